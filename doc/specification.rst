@@ -1,0 +1,581 @@
+.. ==============================================================================
+.. specification.rst  LEVEE-DRE block specification
+.. ==============================================================================
+
+==========================================
+LEVEE-DRE Die-to-Die Registration Engine
+==========================================
+
+1 Description
+=============
+
+LEVEE-DRE registers each live die frame of a patterned-wafer inspector
+against the matching reference die frame, and streams the aligned reference
+to the defect comparator. A frame is 32 lines of 1,024 pixels at 8 bits. The
+block is built on IHP SG13G2 with the kit's standard cells and the
+RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAM, and runs at 115 MHz.
+
+The block has two levels. The lane partition (module ``levee_lane``,
+sign-off name ``lane``) is hardened once and placed four times as
+``u_lane0`` to ``u_lane3``. Lane k owns frame columns 256k to 256k+255. The
+top (module ``levee_dre``, sign-off name ``top``) holds the four lanes and
+the shared logic on a cross-shaped spine. The planned size is about 18,000
+cells per lane and 13,000 in the top, with 20 SRAM macros.
+
+Each frame is processed in four steps:
+
+1. A coarse search in each lane correlates a 4x4-binned template of the live
+   window with the binned reference and reports a refined peak.
+2. The top fits a shift (tx, ty) and a scale s to the four lane peaks.
+3. Three alignment passes over the live window accumulate the normal
+   equations of a Lucas-Kanade step in each lane, and the top solves them
+   after each pass.
+4. A shift pass warps the whole reference frame by the final parameters and
+   streams it to the comparator.
+
+The coarse search of frame n+1 runs in the free bank cycles of the passes of
+frame n, so the block accepts a frame every sensor frame period.
+
+2 Frame and Word Formats
+========================
+
+Pixels are unsigned 8-bit values P(x, y), with column x from 0 to 1023 and
+line y from 0 to 31. The interfaces carry them as follows.
+
+=================  ====================================================================
+Stream             Format
+=================  ====================================================================
+Frame-store link   64-bit words, 128 a line, 4,096 a frame, in raster order. Word w of
+                   line y holds pixels x = 8w to 8w+7, pixel 8w+i in bits 8i+7:8i.
+Sensor             32-bit beats, 256 a line, 8,192 a frame, in raster order. Beat b of
+                   line y holds pixels x = 4b to 4b+3, pixel 4b+i in bits 8i+7:8i.
+Comparator         32-bit beats, 8,192 a frame. Beat j holds the aligned pixels of line
+                   j div 256 at local column c = j mod 256 of the four lanes. The pixel
+                   of lane k (frame column 256k+c) is in bits 8k+7:8k.
+=================  ====================================================================
+
+3 Memories
+==========
+
+3.1 Bank Map
+------------
+
+Each lane holds five 512x64 macros behind the wrapper ``levee_sram_512x64``.
+A lane word holds 8 pixels of one line. Local word j (0 to 31) of a lane is
+frame word 32k+j.
+
+=================  =========================================  ========================================
+Instance           Contents                                   Address
+=================  =========================================  ========================================
+``u_ref_bank0-3``  Reference lines y with y mod 4 = bank,      {buffer, y div 4 (3 bits), word (5 bits)}
+                   both buffers
+``u_live_bank``    Live window, lines 12 to 19, both buffers  {buffer, y - 12 (3 bits), word (5 bits)}
+=================  =========================================  ========================================
+
+One read of the four reference banks at one address returns the same word
+of four consecutive lines 4r to 4r+3, which is one row of 4x4 bins. A read
+for the bicubic kernel gives each bank its own line, so that one cycle
+returns one word of each of the four kernel lines.
+
+3.2 Replacement of the Withdrawn Macro
+--------------------------------------
+
+The earlier plan held each reference buffer of a lane in one
+RM_IHPSG13_1P_1024x64_c2_bm_bist. That macro is withdrawn. The following
+table maps each withdrawn instance to its replacement; it applies to each of
+the four lanes (``u_lane0`` to ``u_lane3``).
+
+===============================  ===================  ==================================================
+Withdrawn instance (1024x64)     Held                 Replacement
+===============================  ===================  ==================================================
+Reference buffer A               Frame n, lines 0-31  ``u_ref_bank0`` to ``u_ref_bank3``, addresses 0-255
+Reference buffer B               Frame n+1, lines     ``u_ref_bank0`` to ``u_ref_bank3``, addresses
+                                 0-31                 256-511
+===============================  ===================  ==================================================
+
+The flow takes its macro list from the installed kit and removes
+RM_IHPSG13_1P_1024x64_c2_bm_bist from it. Synthesis fails on a macro outside
+the list. A_BM is tied high, the BIST port is tied off and A_DLY is tied to 1.
+
+3.3 Bank Port Schedule
+----------------------
+
+During a pass, the cycles of a lane are numbered t = 0, 1, 2 and so on from
+the cycle in which the pass command is accepted. All four lanes accept the
+command in the same cycle, so their slots are aligned. Each cycle of a
+reference bank goes to one requester, as the following table gives.
+
+=========  ================================================================
+t mod 4    Owner, in priority order
+=========  ================================================================
+0, 2       Own interpolator read; else write; else correlator read
+1          Read for the right neighbour (lane k+1); else write; else
+           correlator read
+3          Read for the left neighbour (lane k-1); else write; else
+           correlator read
+=========  ================================================================
+
+Outside a pass every cycle goes to a write, else to a correlator read. The
+interpolator never stalls. Writes wait in a 16-entry FIFO, and the
+correlator waits for a free cycle. The live bank serves the gradient
+accumulator's reads first and the live writes second; live writes wait in a
+4-entry FIFO.
+
+3.4 Reference Read Latency
+--------------------------
+
+A local kernel read is fixed at four cycles from address issue to the window
+register. The read controller issues the address at edge 0. A staging
+register at the mouth of the bank's channel loads it at edge 1, and the
+macro latches it at edge 2. A capture register within 20 um of the A_DOUT
+pins loads the word at edge 3. Bank select loads the window register at
+edge 4: each of the four window lines takes its word from the bank that
+holds its line, through its own 4:1 select, so that a line repeated by
+edge clamping (section 4.2) reaches two window lines in the same cycle. The
+window holds 16 pixels on each of four lines.
+
+The reference-read latency figure is measured in lane 0 on the first local
+kernel read of each pass, from the cycle of issue to the cycle in which the
+window register holds the word, and is read in REF_READ_CYCLES.
+
+4 Warp and Interpolation
+========================
+
+4.1 Warp Parameters
+-------------------
+
+The warp is a shift (tx, ty) and a scale s about the frame centre (column
+511.5, line 15.5). The parameters are held in the following formats.
+
+=========  ===================  ===============  ==============================
+Parameter  Format               Unit             Range
+=========  ===================  ===============  ==============================
+tx         signed, 12 bits      1/64 pixel       -1920 to +1920 (30 pixels)
+ty         signed, 10 bits      1/64 line        -448 to +448 (7 lines)
+sigma      signed, 10 bits      2^-16            -327 to +327 (s = 1 + sigma/65536)
+=========  ===================  ===============  ==============================
+
+Every result of the peak fit and of each solve is clamped to this range, and
+a clamp sets the CLAMPED flag of the frame. The range keeps every lane's
+displacement inside the coarse search and inside the five seam words of
+section 4.4.
+
+4.2 Source Position
+-------------------
+
+Output pixel (x, y) samples the reference at the source position (xs, ys),
+in 1/64 pixel. Here ``>>>`` is an arithmetic shift, which rounds toward minus
+infinity.
+
+::
+
+    u  = 2x - 1023                    v  = 2y - 31
+    xs = 64x + tx + ((sigma * u) >>> 11)
+    ys = 64y + ty + ((sigma * v) >>> 11)
+    xi = xs >>> 6     fx = xs & 63
+    yi = ys >>> 6     fy = ys & 63
+
+The kernel covers columns xi-1 to xi+2 and lines yi-1 to yi+2. Each kernel
+column is clamped to 0 to 1023 and each kernel line to 0 to 31, since no
+reference exists beyond the frame. Only the frame edges are clamped. Near a
+seam the lane reads its neighbour's columns (section 4.4).
+
+4.3 Bicubic Filter
+------------------
+
+The filter is the Keys cubic with a = -0.5, at a phase of 1/64 pixel. The
+four weights of phase k (0 to 63) are integers in 1/256 and sum to exactly
+256.
+
+::
+
+    A0 = -k^3 + 128k^2 - 4096k        W0 = (A0 + 1024) >>> 11
+    A2 = -3k^3 + 256k^2 + 4096k       W2 = (A2 + 1024) >>> 11
+    A3 =  k^3 -  64k^2                W3 = (A3 + 1024) >>> 11
+                                      W1 = 256 - W0 - W2 - W3
+
+The filter is separable, horizontal first. For kernel line j (0 to 3, line
+yi-1+j clamped):
+
+::
+
+    h[j]  = sum over i of W_i(fx) * P(col_i, line_j)      (col_i = clamp(xi-1+i))
+    hr[j] = (h[j] + 8) >>> 4
+    acc   = sum over j of W_j(fy) * hr[j]
+    R     = clamp((acc + 2048) >>> 12, 0, 255)
+
+The interpolator produces one pixel a cycle.
+
+4.4 Seam Exchange
+-----------------
+
+The shift pass produces every pixel, so near a seam a lane reads the
+neighbouring lane's columns. With the range of section 4.1 the kernel of a
+lane reaches at most five words beyond its own columns. At the start of an
+output line a lane may need its left neighbour's last words, and at the end
+its right neighbour's first ones.
+
+A lane sends a neighbour read on ``nbr_req_*`` with the four kernel lines and
+the neighbour's local word. The top forwards it with one register stage to
+the neighbour's ``nbr_srv_*`` port. The neighbour serves it in the slot of
+section 3.3 that belongs to the requesting side, which the requester meets
+by the cycle in which it issues, and returns the four kernel-line words in
+window order on ``nbr_rsp_*``. The top forwards the response with one
+register stage to the requester's ``nbr_ret_*`` port. The path has a fixed
+latency, and the requester issues its neighbour reads early enough that
+each word reaches the window in the same cycle as a local word would. Lane
+0 never reads to its left and lane 3 never to its right, since their outer
+columns are clamped.
+
+Alignment passes make no neighbour reads. A pixel whose kernel columns
+xi-1 to xi+2 are not all within the lane's own columns is left out of the
+alignment sums.
+
+5 Coarse Search
+===============
+
+5.1 Binning
+-----------
+
+A bin is the mean of a 4x4 block, truncated:
+
+::
+
+    B(r, c) = (sum over dy, dx in 0..3 of P(4c + dx, 4r + dy)) >> 4
+
+with binned row r from 0 to 7 and binned column c from 0 to 63, counted from
+the lane's first column. The template is the binned live window at rows 3
+and 4 (lines 12 to 19) and columns 8 to 55, 96 values T(r, c). The live
+store bins the window as it is written.
+
+5.2 Scores
+----------
+
+The search covers offsets dr from -2 to +2 binned rows and dc from -8 to +8
+binned columns, 85 offsets, which is plus or minus 8 lines and 32 pixels.
+For each offset the reference values are R(r, c) = B_ref(r + dr, c + dc)
+over the same 96 positions of the template. With N = 96:
+
+::
+
+    cov = N * sum(T*R) - sum(T) * sum(R)
+    vt  = N * sum(T*T) - sum(T)^2
+    vr  = N * sum(R*R) - sum(R)^2
+
+An offset is valid when vt and vr are both at least VAR_FLOOR. An invalid
+offset never wins and never blocks a later one. Offsets are visited with dr
+from -2 to +2 and, within a row, dc from -8 to +8. A valid offset a replaces
+the best so far b when
+
+::
+
+    cov_a * |cov_a| * vr_b  >  cov_b * |cov_b| * vr_a
+
+which compares the signed squares of the correlations without a division.
+The first valid offset becomes the best unconditionally. A tie keeps the
+earlier offset. A lane with no valid offset reports no peak.
+
+The ``MAC_LANES`` engines (planned 2, accepted 1 to 4) take adjacent offsets
+dc of one row. One four-bank read returns two binned reference values, each
+of which feeds every engine, so the correlator needs one four-bank read
+every two cycles whatever ``MAC_LANES`` is.
+
+5.3 Sub-bin Refinement
+----------------------
+
+With best offset (dr*, dc*), let c0 be its cov and cm and cp the covs at
+dc*-1 and dc*+1 in the same row, valid or not. The refinement d, in 1/64
+binned column, is
+
+::
+
+    den = cm - 2*c0 + cp
+    d   = 0                                  if dc* = -8 or +8, or den >= 0
+    d   = clamp(trunc(32 * (cm - cp) / den), -32, +32)   otherwise
+
+where trunc rounds toward zero. The lane reports, in 1/64 pixel and 1/64
+line:
+
+::
+
+    peak_dx = 256 * dc* + 4 * d          peak_dy = 256 * dr*
+
+6 Peak Fit and Solve
+====================
+
+6.1 Peak Fit
+------------
+
+The template centre of lane k lies 256k - 384 pixels from the frame centre.
+With all four lanes reporting a peak (d_k = peak_dx of lane k):
+
+::
+
+    tx0    = (d_0 + d_1 + d_2 + d_3) >>> 2
+    ty0    = (peak_dy_0 + ... + peak_dy_3) >>> 2
+    sigma0 = ((-3*d_0 - d_1 + d_2 + 3*d_3) * 13107) >>> 15
+
+which is the least-squares fit of a shift and a scale to the four peaks. With
+one to three peaks, sigma0 is 0 and tx0 and ty0 are the means of the peaks
+found: the sum for one, the sum >>> 1 for two, and (sum * 21845) >>> 16 for
+three. With no peak the previous frame's final parameters are used and the
+frame is flagged NO_PEAK. The result is clamped (section 4.1).
+
+6.2 Alignment Sums
+------------------
+
+Each alignment pass warps the reference over the live window (lines 12 to
+19) with the current parameters. For every pixel with y from 13 to 18, local
+column from 1 to 254, and kernel columns within the lane (section 4.4):
+
+::
+
+    gx = L(x+1, y) - L(x-1, y)        gy = L(x, y+1) - L(x, y-1)
+    e  = L(x, y) - R(x, y)
+    J1 = gx    J2 = gy    J3 = (gx*u + gy*v) >>> 9
+
+L is the live frame and R the interpolated reference of section 4.3. Each
+lane accumulates nine sums, exactly, in 40-bit registers, and sends them
+sign-extended to 64 bits in this order:
+
+=====  ==========  =====  ==========  =====  ==========
+Index  Sum         Index  Sum         Index  Sum
+=====  ==========  =====  ==========  =====  ==========
+0      J1*J1       3      J2*J2       6      J1*e
+1      J1*J2       4      J2*J3       7      J2*e
+2      J1*J3       5      J3*J3       8      J3*e
+=====  ==========  =====  ==========  =====  ==========
+
+The scale column J3 is shifted by 9 so that its size matches gx and gy over
+the frame, and the solve keeps precision in all three unknowns.
+
+6.3 Solve
+---------
+
+The solver adds the four lanes' sums into totals S0 to S8 and solves one
+Lucas-Kanade step:
+
+1. Normalise. Let n be the bit length of the largest |S_i|, and r = max(0,
+   n - 15). Each N_i = S_i >>> r, so |N_i| < 2^15.
+2. Form H = [[N0, N1, N2], [N1, N3, N4], [N2, N4, N5]] and b = [N6, N7, N8].
+3. Test the pivots in the order tx, ty, sigma. Let D_prev = 1. For each
+   parameter i, let D_new be the determinant of H over the accepted
+   parameters and i. Parameter i is accepted when D_new >= PIVOT_FLOOR *
+   D_prev, and D_prev then becomes D_new.
+4. Replace the row and column of each parameter not accepted by those of the
+   identity matrix, and its b entry by 0. Let D be the determinant of the
+   result and D_i the determinant with column i replaced by b.
+5. q_i = trunc(512 * D_i / D), saturated to -32768 to +32767, for each
+   accepted i, and 0 otherwise.
+6. tx += q_1 >>> 2, ty += q_2 >>> 2, sigma += q_3, each clamped (section
+   4.1).
+
+A parameter that is not accepted is unobservable in this frame. It is set to
+the previous frame's final value, not left at the coarse start, and the
+frame is flagged UNOBSERVED. With no parameter accepted, all three take the
+previous frame's final values. The previous values are 0 after ``rst_n``.
+
+The solve runs three times a frame, once after each alignment pass. Sum
+transfer, solve and parameter broadcast take at most 150 cycles a pass.
+
+7 Frame Sequencing
+==================
+
+7.1 Frame Pairing
+-----------------
+
+Reference frames and live frames are counted from 0 at the release of
+``rst_n``. Frame n pairs reference frame n with live frame n. The link
+carries no frame number, so the pairing rests on the count.
+
+Each lane has two reference buffers and two live buffers. A reference
+buffer is loaded by one frame and freed after that frame's shift pass. A
+live buffer is freed after the frame's third alignment pass. The link holds
+``fs_ready`` low while no reference buffer is free. The sensor cannot be
+stopped, so when live frame n starts and no live buffer is free, its live
+window is dropped: frame n then gets no search and no alignment, its shift
+pass uses the previous frame's final parameters, and it is flagged DROPPED.
+The pairing of later frames is kept.
+
+7.2 Schedule
+------------
+
+The search of frame n starts when reference n and live window n are
+complete and the correlators are free. The passes of frame n start when its
+search is done and the shift pass of frame n-1 has ended. The planned
+schedule of a frame follows.
+
+=============================================================  ==============
+Step                                                           Cycles
+=============================================================  ==============
+Three alignment passes over the live window, 2,048 pixels each  3 x 2,080
+Sum transfer, solve and parameter broadcast, per pass          3 x 150
+Shift pass, 8,192 pixels, with fill                            8,224
+Frame time                                                     14,914
+=============================================================  ==============
+
+Frame time is measured in FRAME_CYCLES, from the cycle in which the first
+alignment pass of a frame is commanded to the cycle of the frame's last
+comparator beat. It must not exceed 15,000 cycles. The sensor delivers a
+frame every 8,192 x 16 ns = 131.07 us, which is 15,074 core cycles, so the
+block keeps up with 160 cycles to spare.
+
+The search takes about 8,200 cycles with ``MAC_LANES`` = 1 and 4,200 with 2,
+which fits within the frame time, so throughput holds from 1 to 4. The
+template completes about 9,400 cycles into the sensor frame, later than the
+reference, so it gates the search. The search length sets the delay from a
+live frame to its aligned output, which doc/interface.rst gives for each
+value of ``MAC_LANES``. SEARCH_CYCLES holds the last search length of lane
+0.
+
+7.3 Swath-end Turnaround
+------------------------
+
+When the stage turns at a swath end, the sensor stops. Once no frame is in
+flight at either input and no step is pending, the top closes every clock
+gate of the lanes and of its own datapath. The gates open again on the next
+link word or sensor beat, before that word reaches a gated register. Only
+frame control, the register file, the crossings and the die-edge registers
+keep the free clock. The idle standard-cell power is at most 15% of the
+full-load power.
+
+8 Clocks, Resets and Modes
+==========================
+
+8.1 Clocks
+----------
+
+The block has three clocks. All clock-domain crossings lie in the top.
+
+===========  ======================  ========  =============  =================================
+Clock        Frequency               Period    Reset          Logic
+===========  ======================  ========  =============  =================================
+``clk``      115 MHz                 8.695 ns  ``rst_n``      Lanes, solver, merges, registers
+``sen_clk``  62.5 MHz, asynchronous  16 ns     ``sen_rst_n``  Sensor capture, write side of the
+                                                              live FIFO
+``cfg_clk``  25 MHz, asynchronous    40 ns     ``cfg_rst_n``  Register-port handshake
+===========  ======================  ========  =============  =================================
+
+The sensor data cross to ``clk`` in an asynchronous FIFO of 16 beats with
+Gray-coded pointers. The register port crosses in a four-phase request and
+acknowledge synchronizer. Each crossing also carries the other domain's
+reset state, so that a reset of one domain alone leaves the others
+consistent.
+
+8.2 Resets
+----------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. ``test_mode`` bypasses the
+synchronizers for scan. No port accepts a transfer while the logic behind it
+is in reset. The following table gives what a reset of one domain alone
+does, and its minimum length, which covers every clock, pipeline and
+handshake that it must clear.
+
+===============  =============================================================  ==========
+Reset            Effect                                                         Minimum
+===============  =============================================================  ==========
+``rst_n``        Clears the lanes, the top's ``clk`` logic and the registers    200 ns
+                 to their reset values. ``fs_ready`` and ``cmp_valid`` are
+                 low. The FIFO's write side drops sensor beats until the
+                 core is out of reset and a new frame starts. A register
+                 request waits, unacknowledged, until the core is out of
+                 reset, and is then served. Frame counts restart at 0.
+``sen_rst_n``    Clears sensor capture and the FIFO's write side. The core      100 ns
+                 drops the live frame in progress (DROPPED) and resumes at
+                 the next ``sen_sof`` after release.
+``cfg_rst_n``    Clears the handshake in ``cfg_clk``. ``cfg_ack`` is low. A     200 ns
+                 request in progress is completed in the core but not
+                 acknowledged. Registers keep their values.
+===============  =============================================================  ==========
+
+8.3 Modes
+---------
+
+Two modes are signed off. In ``func`` the clocks run as in section 8.1. In
+``shift`` every clock port runs at 25 MHz, ``scan_en`` and ``test_mode`` are
+held at 1, and every clock gate is open. Scan is full and muxed, with
+``sg13g2_slgcp_1`` gates whose test enable is ``scan_en``. Each lane has four
+chains and the top four more (two on ``clk``, one on ``sen_clk``, one on
+``cfg_clk``). A chain holds at most 1,200 flops of one clock domain and
+never ends on a synchronizer's first stage.
+
+9 Floorplan
+===========
+
+9.1 Die
+-------
+
+The four lanes sit in a 2x2 array around a cross-shaped top spine, in a
+near-square outline with an aspect from 1.0 to 1.2.
+
+=====================  ================================================
+Item                   First estimate
+=====================  ================================================
+Lane outline           1,270 x 1,310 um
+Spine arms             140 um west to east, 60 um south to north
+Die                    2,600 x 2,760 um, aspect 1.06
+Lane orientation       ``u_lane0`` NW R0, ``u_lane1`` NE MY, ``u_lane2``
+                       SW MX, ``u_lane3`` SE R180
+=====================  ================================================
+
+The sensor and link enter the west edge, the comparator stream leaves the
+east edge, the register port is on the south edge and the scan ports on the
+north. No plain channel between partitions exceeds 30 um.
+
+9.2 Lane
+--------
+
+In R0 the lane's macro column stands against its west edge, away from the
+spine. A 512x64 macro is 784.48 x 191.34 um with its pins on one long edge
+and its supply pins upright on Metal4. From north to south the column holds
+bank 0 (R0), channel A, bank 1 (MX), bank 2 (R0), channel B, bank 3 (MX),
+the live bank (R0) and channel C, so that each channel faces the pins of two
+banks. Capture registers sit in the channels within 20 um of the A_DOUT
+pins and the staging registers at the channel mouths. The channels also take
+the bank-side logic, so that the logic region on the east side stays at or
+below 65% local density at placement. Lane pins are on the south edge near
+the south-east corner, facing the west-to-east arm.
+
+Utilisation is the standard-cell area entering placement (after scan
+replacement, before the tree and repair) over the core area outside macros
+and their 10 um halos. It starts at 52% in the lanes, and the outline is
+fixed at RTL freeze.
+
+10 Clock and Power
+==================
+
+The clock enters on the west edge and runs along the west-to-east arm to a
+root at the centre, and from there to the four lane clock pins. Each lane
+has five gates at its clock entry, enabled by ``en_ref``, ``en_corr``,
+``en_interp``, ``en_live`` and ``en_ctrl``. The enables come from registers
+in ``dre_frame_control`` on the balanced tree and drive the gates directly,
+which is the one exception to registered lane inputs. Insertion delay is at
+most 5.1 ns from the ``clk`` port to any sink, planned as 1.6 ns in the top
+and 3.0 ns in the lane, and skew over all sinks is at most 0.7 ns. SRAM
+clock pins may be scheduled up to 0.3 ns early.
+
+The lane grid has Metal1 rails, Metal5 straps that cross the macros' Metal4
+supply pins, and TopMetal1 straps as its supply pins. The top adds TopMetal2
+across the die. The static IR-drop limit of 3% per rail is shared as 2.0% in
+the lane and 1.0% in the top.
+
+11 Timing Targets
+=================
+
+The block is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and
+for hold also at the fast corner. Setup uncertainty is 3% of each period
+(260 ps on ``clk``) and hold uncertainty 50 ps. The port budgets follow.
+
+====================  =============  ==================
+Interface             Clock          Budget, in and out
+====================  =============  ==================
+Frame-store link      ``clk``        3.1 ns
+Comparator stream     ``clk``        3.9 ns
+Sensor                ``sen_clk``    8.0 ns of 16 ns
+Register port         ``cfg_clk``    20 ns of 40 ns
+====================  =============  ==================
+
+The budgets count from the mean clock arrival at the port registers, so the
+outside device is taken to be clocked with the same insertion delay as the
+block's port registers (doc/integration.rst).
