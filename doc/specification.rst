@@ -392,10 +392,15 @@ Each lane has two reference buffers and two live buffers. A reference
 buffer is loaded by one frame and freed after that frame's shift pass. A
 live buffer is freed after the frame's third alignment pass. The link holds
 ``fs_ready`` low while no reference buffer is free. The sensor cannot be
-stopped, so when live frame n starts and no live buffer is free, its live
-window is dropped: frame n then gets no search and no alignment, its shift
-pass uses the previous frame's final parameters, and it is flagged DROPPED.
-The pairing of later frames is kept.
+stopped, so a live window is dropped when, at its first line (line 12), no
+live buffer is free or the search of the previous window has not ended.
+Each lane holds the template of one window only, in registers that the next
+window's binning overwrites, so the second condition protects a search that
+waits for a late reference. Frame n with a dropped window gets no search
+and no alignment, its shift pass uses the previous frame's final
+parameters, and it is flagged DROPPED. The pairing of later frames is kept.
+A live frame that ``sen_rst_n`` interrupts, or that an early ``sen_sof``
+cuts short, is dropped in the same way.
 
 7.2 Schedule
 ------------

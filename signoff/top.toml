@@ -1,0 +1,42 @@
+# ==============================================================================
+# top.toml  Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/top.limits.toml"
+design  = "designs/top.json"
+
+[files]
+synth = "build/top/results/ihp-sg13g2/top/base/1_2_yosys.v"
+odb   = "build/top/results/ihp-sg13g2/top/base/6_final.odb"
+gds   = "build/top/results/ihp-sg13g2/top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros and inserted logic
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "levee_lane"
+lef  = "build/lane/views/levee_lane.lef"
+gds  = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
+lib  = { slow = "build/lane/views/levee_lane_slow.lib", typical = "build/lane/views/levee_lane_typ.lib", fast = "build/lane/views/levee_lane_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
