@@ -630,6 +630,7 @@ task automatic cfg_access(input bit write, input logic [7:0] address, input logi
             cfg_req   = 1'b0;
             cfg_clean = 1'b0;
             wait (cfg_rst_n);
+            @(negedge cfg_clk);
             cfg_req   = 1'b1;
             waited    = 0;
         end else begin
@@ -871,9 +872,10 @@ endtask
 initial begin
     link_item_t item;
     forever begin
+        // A queued frame is taken at a falling edge of clk, so that its
+        // first word is held for a whole cycle.
         while (link_pending == 0) begin
-            link_idle_drive();
-            @(negedge clk or link_pending);
+            link_idle_cycle();
         end
         item         = link_q.pop_front();
         link_pending = link_q.size();
@@ -988,9 +990,10 @@ initial begin
     sen_item_t item;
     forever begin
         sen_beat = -1;
+        // A queued frame is taken at a falling edge of sen_clk, so that its
+        // sen_sof beat is held for a whole cycle.
         while (sen_pending == 0) begin
-            sen_idle_drive();
-            @(negedge sen_clk or sen_pending);
+            sen_idle_cycle();
         end
         item        = sen_q.pop_front();
         sen_pending = sen_q.size();
@@ -1487,18 +1490,14 @@ task automatic test_rst_core();
     // A link word in the first cycle after the release
     wait (!link_busy);
     link_abort = 1'b0;
-    fork
-        begin
-            @(negedge clk);
-            #0.5;
-            rst_n        = 1'b1;
-            live_started = 0;
-            for (int frame = 0; frame < 2; frame++) begin
-                push_link(link_item(frame, REF_WORDS, -1));
-                exp_q.push_back(case_frame(frame, 32'd0));
-            end
-        end
-    join
+    for (int frame = 0; frame < 2; frame++) begin
+        push_link(link_item(frame, REF_WORDS, -1));
+        exp_q.push_back(case_frame(frame, 32'd0));
+    end
+    @(negedge clk);
+    #0.5;
+    rst_n        = 1'b1;
+    live_started = 0;
 
     // The sensor frame in progress ends early, and frame 0 follows
     repeat (500) begin
@@ -1563,12 +1562,12 @@ task automatic test_rst_sensor();
     #(600.0);
 
     // A lone frame start in the first cycle after the release is not taken either
-    @(negedge sen_clk);
-    #0.5;
-    sen_rst_n    = 1'b1;
     item         = sen_item(-1, 1);
     item.counted = 1'b0;
     push_sen(item);
+    @(negedge sen_clk);
+    #0.5;
+    sen_rst_n = 1'b1;
     for (int frame = dropped + 1; frame < case_frames; frame++) begin
         item = sen_item(frame, LIVE_BEATS);
         if (frame == dropped + 1) begin
@@ -1652,29 +1651,35 @@ task automatic random_start();
     cfg_rst_n = 1'b1;
     length    = 100.0 + ($urandom % 500);
     fork
-        while ($realtime < length) begin
-            fs_valid = $urandom;
-            fs_sof   = $urandom;
-            fs_data  = {$urandom, $urandom};
-            @(negedge clk);
+        begin
+            while ($realtime < length) begin
+                fs_valid = $urandom;
+                fs_sof   = $urandom;
+                fs_data  = {$urandom, $urandom};
+                @(negedge clk);
+            end
+            fs_valid = 1'b0;
         end
-        while ($realtime < length) begin
-            sen_valid = $urandom;
-            sen_sof   = $urandom;
-            sen_data  = $urandom;
-            @(negedge sen_clk);
+        begin
+            while ($realtime < length) begin
+                sen_valid = $urandom;
+                sen_sof   = $urandom;
+                sen_data  = $urandom;
+                @(negedge sen_clk);
+            end
+            sen_valid = 1'b0;
         end
-        while ($realtime < length) begin
-            cfg_req   = $urandom;
-            cfg_we    = $urandom;
-            cfg_addr  = $urandom;
-            cfg_wdata = $urandom;
-            @(negedge cfg_clk);
+        begin
+            while ($realtime < length) begin
+                cfg_req   = $urandom;
+                cfg_we    = $urandom;
+                cfg_addr  = $urandom;
+                cfg_wdata = $urandom;
+                @(negedge cfg_clk);
+            end
+            cfg_req = 1'b0;
         end
     join
-    fs_valid  = 1'b0;
-    sen_valid = 1'b0;
-    cfg_req   = 1'b0;
 endtask
 
 task automatic test_rst_min();
@@ -1798,9 +1803,18 @@ task automatic test_rst_min();
         end
     end
 
-    // Frames of the case after the dropped ones
+    // Frames of the case after the dropped ones. The live frames wait for the
+    // last dropped frame to start, because the reference of case frame 0 is
+    // taken only as the dropped frames free their buffers, and a search still
+    // waiting for it at line 12 of the next window drops that window.
     for (int frame = 0; frame < 2; frame++) begin
-        queue_frame(frame, case_frame(frame, 32'd0));
+        push_link(link_item(frame, REF_WORDS, -1));
+        item = sen_item(frame, LIVE_BEATS);
+        if (frame == 0) begin
+            item.after_out = sweep_frames;
+        end
+        push_sen(item);
+        exp_q.push_back(case_frame(frame, 32'd0));
     end
     wait_out(sweep_frames + 2, 7.0);
     check_idle_counts();
