@@ -83,6 +83,23 @@ class Flat:
         return self.level
 
 
+class Dots:
+    def __init__(self, rng, level, count):
+        self.level = level
+        self.dots = [(rng.uniform(8.0, 1015.0), rng.uniform(13.0, 18.0),
+                      rng.uniform(1.0, 1.8), rng.choice((-3.0, 3.0)))
+                     for _ in range(count)]
+
+    def __call__(self, x, y):
+        value = self.level
+        for centre_x, centre_y, radius, amplitude in self.dots:
+            distance = (x - centre_x) ** 2 + (y - centre_y) ** 2
+            if distance < 36.0:
+                value += amplitude * math.exp(-distance /
+                                              (2.0 * radius * radius))
+        return value
+
+
 class Lines:
     def __init__(self, rng, level, contrast, vertical, irregular):
         self.level = level
@@ -250,6 +267,13 @@ def clear_lanes(rng, layout, lanes):
     return cleared
 
 
+# A few faint dots on a flat field keep every alignment sum below 2^15, so
+# the solve normalises by no shift and the low bits of each sum count.
+def faint_layout(rng):
+    return [(SPAN_LEFT, SPAN_RIGHT,
+             [(SPAN_TOP, SPAN_BOTTOM, Dots(rng, rng.randrange(80, 140), 12))])]
+
+
 def flat_layout(rng):
     return [(SPAN_LEFT, SPAN_RIGHT,
              [(SPAN_TOP, SPAN_BOTTOM, Flat(rng.randrange(60, 160)))])]
@@ -328,6 +352,10 @@ def make_frame(rng, kind, warp):
         layout = flat_layout(rng)
         noise = 0.0
         defects = 0
+    elif kind == "faint":
+        layout = faint_layout(rng)
+        noise = 0.0
+        defects = 0
     elif kind == "vertical":
         layout = vertical_layout(rng)
         noise = NOISE
@@ -360,9 +388,9 @@ CASES = [
     ("seams", 303, "Largest tx with extreme scale, seam reads",
      [("mixed", W(1920, 96, -327)), ("mixed", W(1920, -128, 327)),
       ("mixed", W(-1920, 32, -327)), ("mixed", W(-1920, -64, 327))], ()),
-    ("flat_lines", 404, "Normal, flat and vertical-line frames",
+    ("flat_lines", 404, "Normal, flat, vertical-line and faint frames",
      [("mixed", W(300, 100, 60)), ("flat", W(-200, 60, -50)),
-      ("vertical", W(-150, -70, 100))], ()),
+      ("vertical", W(-150, -70, 100)), ("faint", W(40, -20, 30))], ()),
     ("late_ref", 505, "Like workload, live window of frame 2 dropped",
      [("bare03", W(-260, 110, 150)), ("mixed", W(540, -70, -90)),
       ("mixed", W(120, 40, 20)), ("bare013", W(-700, -160, 200))], (2,)),
