@@ -1,0 +1,59 @@
+# ==============================================================================
+# Makefile  LEVEE-DRE physical flow, by level and stage
+# ==============================================================================
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+LANE = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=build/lane
+TOP  = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top
+
+STAGES = synth floorplan place cts route finish
+
+.PHONY: $(addprefix lane-,$(STAGES)) $(addprefix top-,$(STAGES))
+.PHONY: lane-abstract lane-check lane-ci-checks lane-report ci-flow clean-lane clean-top
+
+# ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+
+$(addprefix lane-,$(STAGES)):
+	$(LANE) $(@:lane-%=%)
+
+# One corner a session, since with several loaded the fast view takes the slow
+# clock-to-output. The top's sign-off needs the typical view as well.
+lane-abstract:
+	$(LANE) CORNERS=slow generate_abstract
+	$(LANE) CORNERS=typ do-generate_abstract
+	$(LANE) CORNERS=fast do-generate_abstract
+
+lane-check:
+	$(LANE) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+lane-ci-checks:
+	$(LANE) run RUN_SCRIPT=flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+lane-report:
+	$(LANE) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+clean-lane:
+	rm -rf build/lane
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+# The top places the lane's abstract, made by lane-abstract
+$(addprefix top-,$(STAGES)):
+	$(TOP) $(@:top-%=%)
+
+clean-top:
+	rm -rf build/top
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The lane through placement, then the checks that stop a landing
+ci-flow:
+	$(MAKE) lane-place
+	$(MAKE) lane-ci-checks
+	$(MAKE) lane-check

@@ -1,0 +1,110 @@
+# ==============================================================================
+# config.mk  Lane partition flow settings
+# ==============================================================================
+
+export DESIGN_NAME     = levee_lane
+export DESIGN_NICKNAME = lane
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(sort $(wildcard rtl/lane/*.v rtl/lane/*/*.v rtl/common/*.v))
+export SDC_FILE      = constraints/lane_func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+export FLOW_SCRIPTS  = flow/scripts
+export NUM_CORES     = 4
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+export SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+export CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export TYP_LIB_FILES   = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export LIB_FILES       = $(TYP_LIB_FILES)
+export SLOW_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CORNERS         = slow fast
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# First outline of the specification, section 9.2. The core is inset by ten
+# sites and one row.
+export LANE_WIDTH  = 1270
+export LANE_HEIGHT = 1310
+export DIE_AREA    = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA   = 4.8 3.78 $(shell echo "$(LANE_WIDTH) - 4.8" | bc) $(shell echo "$(LANE_HEIGHT) - 3.78" | bc)
+
+export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACE_HALO     = 10 10
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/lane_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/lane_channels.tcl
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/cut_rows.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/lane_pdn.tcl
+
+# Pins on the south edge, east of the macro column, up to the south-east corner
+export PIN_SPAN                     = 440
+export IO_PLACER_V                  = Metal2 Metal4
+export IO_PLACER_H                  = Metal3
+export PLACE_PINS_ARGS              = -min_distance 1 -min_distance_in_tracks
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
+export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/lane_pins.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chain i runs from scan_in[i] to scan_out[i] on the named clock port
+export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:clk
+export SCAN_MAX_LENGTH       = 1200
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The logic region's limit of the specification, section 9.2
+export PLACE_DENSITY     = 0.65
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.05
+
+# The channel fences stall near 20% overflow, and the placer then reports
+# divergence. Stop there, with smaller steps, and leave the rest to the
+# legalizer.
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF    = 1.03
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.2
+
+# The placement improver moves cells across the channel fences
+export ENABLE_DPO            = 0
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/channel_members.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Clock tree and route
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,6 @@
+# ==============================================================================
+# cut_rows.tcl  Rows cut around the macros and their halos
+# ==============================================================================
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

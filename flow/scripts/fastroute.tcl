@@ -1,0 +1,6 @@
+# ==============================================================================
+# fastroute.tcl  Global routing layers and adjustment
+# ==============================================================================
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

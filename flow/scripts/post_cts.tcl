@@ -1,0 +1,14 @@
+# ==============================================================================
+# post_cts.tcl  Port budgets on the built tree, then repair
+# ==============================================================================
+
+# The port budgets count from the tree's mean arrival, which exists only now.
+# The flow has dropped SDC_FILE by this stage, so the path comes as FLOW_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+source $::env(FLOW_SCRIPTS)/channel_members.tcl
+detailed_placement
+check_placement -verbose

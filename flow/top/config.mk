@@ -1,0 +1,103 @@
+# ==============================================================================
+# config.mk  LEVEE-DRE top flow settings
+# ==============================================================================
+
+export DESIGN_NAME     = levee_dre
+export DESIGN_NICKNAME = top
+export PLATFORM        = ihp-sg13g2
+
+# The lanes come as the lane flow's abstract, so their RTL is left out
+export VERILOG_FILES = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
+export SDC_FILE      = constraints/top_func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+export FLOW_SCRIPTS  = flow/scripts
+export NUM_CORES     = 4
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+export LANE_VIEWS  = build/lane/results/ihp-sg13g2/lane/base
+export LANE_NAME   = levee_lane
+export HARD_BLOCKS = $(LANE_NAME)
+
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/$(LANE_NAME).lef
+export CELL_LIBS       = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export TYP_LIB_FILES   = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(LANE_VIEWS)/$(LANE_NAME)_typ.lib
+export SLOW_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/$(LANE_NAME)_slow.lib
+export FAST_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/$(LANE_NAME)_fast.lib
+export LIB_FILES       = $(TYP_LIB_FILES)
+export CORNERS         = slow fast
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Specification, section 9.1: two lanes across with the 60 um arm between
+# them, two lanes down with the 140 um arm between them
+export LANE_WIDTH      = 1270
+export LANE_HEIGHT     = 1310
+export ARM_WEST_EAST   = 140
+export ARM_SOUTH_NORTH = 60
+export DIE_WIDTH       = $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
+export DIE_HEIGHT      = $(shell echo "2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
+export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA       = $(DIE_AREA)
+
+# Rows remain only on the spine, so the top's own logic is placed there
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_lanes.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/cut_rows.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Sensor and link west, comparator east, register port south, scan north
+export IO_PLACER_V                  = Metal2 Metal4
+export IO_PLACER_H                  = Metal3 Metal5
+export PLACE_PINS_ARGS              = -min_distance 1 -min_distance_in_tracks
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/top_pins.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The lanes' chains pass straight through on bits 0 to 15
+export SCAN_CHAINS           = 16:clk 17:clk 18:sen_clk 19:cfg_clk
+export SCAN_MAX_LENGTH       = 1200
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.65
+export GPL_TIMING_DRIVEN     = 0
+export HOLD_SLACK_MARGIN     = 0.05
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Clock tree and route
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
