@@ -57,3 +57,31 @@ ci-flow:
 	$(MAKE) lane-place
 	$(MAKE) lane-ci-checks
 	$(MAKE) lane-check
+
+# ------------------------------------------------------------------------------
+# Early sign-off and the landing check
+# ------------------------------------------------------------------------------
+
+LANE_RESULTS = build/lane/results/ihp-sg13g2/lane/base
+TOP_RESULTS  = build/top/results/ihp-sg13g2/top/base
+
+.PHONY: function-lane function-top early-lane early-top ci
+
+function-lane:
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane.function
+
+function-top:
+	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top.function
+
+early-lane:
+	signoff run signoff/lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+# The top is held on its synthesized netlist, with the lane's placed abstract
+early-top:
+	$(MAKE) lane-abstract
+	$(MAKE) top-synth
+	signoff run signoff/top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# The function checks run beside the flow; every step is reported
+ci:
+	@sh scripts/ci.sh

@@ -23,6 +23,36 @@ name = "shift"
 sdc  = ["constraints/lane_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# A lane port is registered on both sides of the spine, so each side takes
+# half the cycle. The gate enables are launched on the balanced tree about
+# 3.0 ns after the lane's clock pin, which leaves them 3.0 ns outside.
+[[timing.port]]
+name      = ["en_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------------------
 # Macros and inserted logic
 # ------------------------------------------------------------------------------
 
