@@ -86,17 +86,18 @@ passes start. At the sensor's full rate it is as follows.
 ===========  ==============  ==================  ==================
 MAC_LANES    Search, cycles  First beat, frames  Last beat, frames
 ===========  ==============  ==================  ==================
-1            8,200           1.61                2.16
-2            4,200           1.35                1.89
-3            3,000           1.27                1.81
-4            2,500           1.24                1.78
+1            8,243           1.62                2.16
+2            4,443           1.37                1.91
+3            3,068           1.27                1.82
+4            2,669           1.25                1.79
 ===========  ==============  ==================  ==================
 
-The first beat leaves about 9,420 + S + 6,690 + 20 cycles after the first
+The first beat leaves about 9,420 + S + 6,690 + 28 cycles after the first
 live beat, where S is the search length, 9,420 cycles is the end of the live
 window and 6,690 cycles are the three alignment passes with their solves.
-One frame is 15,074 core cycles. The search lengths are planned figures,
-and the workload run measures SEARCH_CYCLES at the chosen value.
+One frame is 15,074 core cycles. The search lengths were measured on the
+correlator alone with every read granted at once. The block is built with
+``MAC_LANES`` = 1, and the workload run measures SEARCH_CYCLES there.
 
 2.4 Register Port
 -----------------

@@ -425,8 +425,10 @@ comparator beat. It must not exceed 15,000 cycles. The sensor delivers a
 frame every 8,192 x 16 ns = 131.07 us, which is 15,074 core cycles, so the
 block keeps up with 160 cycles to spare.
 
-The search takes about 8,200 cycles with ``MAC_LANES`` = 1 and 4,200 with 2,
-which fits within the frame time, so throughput holds from 1 to 4. The
+The search takes about 8,200 cycles with ``MAC_LANES`` = 1 and 4,400 with 2,
+which fits within the frame time, so throughput holds from 1 to 4. The lane
+is built with ``MAC_LANES`` = 1, the value that brings its cell count
+nearest the plan (section 12). The
 template completes about 9,400 cycles into the sensor frame, later than the
 reference, so it gates the search. The search length sets the delay from a
 live frame to its aligned output, which doc/interface.rst gives for each
@@ -584,3 +586,26 @@ Register port         ``cfg_clk``    20 ns of 40 ns
 The budgets count from the mean clock arrival at the port registers, so the
 outside device is taken to be clocked with the same insertion delay as the
 block's port registers (doc/integration.rst).
+
+12 Size
+=======
+
+``MAC_LANES`` was set at the first synthesis. The following table gives the
+lane's cells and flops for each value (Yosys with ABC on the slow library,
+flattened, before scan insertion and buffering).
+
+=========  ======  ======  ===============
+MAC_LANES  Cells   Flops   Area (um2)
+=========  ======  ======  ===============
+1          49,710  8,367   866,000
+2          50,629  8,512   881,000
+3          51,681  8,663   899,000
+4          52,751  8,805   914,000
+=========  ======  ======  ===============
+
+No value comes near the planned 18,000 cells. The bulk lies in the
+specified function: the bicubic filter at one pixel a cycle (about 10,600
+cells), the nine exact alignment products (about 9,700), the exact 92-bit
+score comparison and the correlator engines (about 12,400), and the
+registered ports, write FIFO, capture and window registers. The lane
+outline follows from this size at the 52% starting utilisation.

@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module levee_lane #(
-    parameter MAC_LANES = 2
+    parameter MAC_LANES = 1
 ) (
     input          clk,
     input          rst_n,
