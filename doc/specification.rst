@@ -355,8 +355,9 @@ the frame, and the solve keeps precision in all three unknowns.
 The solver adds the four lanes' sums into totals S0 to S8 and solves one
 Lucas-Kanade step:
 
-1. Normalise. Let n be the bit length of the largest |S_i|, and r = max(0,
-   n - 15). Each N_i = S_i >>> r, so |N_i| < 2^15.
+1. Normalise. Let n be the bit length of the largest magnitude among the
+   S_i, and r = max(0, n - 15). Each N_i = S_i >>> r, which lies in -2^15 to
+   2^15 - 1.
 2. Form H = [[N0, N1, N2], [N1, N3, N4], [N2, N4, N5]] and b = [N6, N7, N8].
 3. Test the pivots in the order tx, ty, sigma. Let D_prev = 1. For each
    parameter i, let D_new be the determinant of H over the accepted
@@ -410,16 +411,16 @@ complete and the correlators are free. The passes of frame n start when its
 search is done and the shift pass of frame n-1 has ended. The planned
 schedule of a frame follows.
 
-=============================================================  ==============
-Step                                                           Cycles
-=============================================================  ==============
-Three alignment passes over the live window, 2,048 pixels each  3 x 2,080
-Sum transfer, solve and parameter broadcast, per pass          3 x 150
-Shift pass, 8,192 pixels, with fill                            8,224
-Frame time                                                     14,914
-=============================================================  ==============
+================================================================  ==============
+Step                                                              Cycles
+================================================================  ==============
+Three alignment passes over the live window, 2,048 pixels each    3 x 2,080
+Sum transfer, solve and parameter broadcast, per pass             3 x 150
+Shift pass, 8,192 pixels, with fill                               8,224
+Frame time                                                        14,914
+================================================================  ==============
 
-Frame time is measured in FRAME_CYCLES, from the cycle in which the first
+Frame time                                                        is measured in FRAME_CYCLES, from the cycle in which the first
 alignment pass of a frame is commanded to the cycle of the frame's last
 comparator beat. It must not exceed 15,000 cycles. The sensor delivers a
 frame every 8,192 x 16 ns = 131.07 us, which is 15,074 core cycles, so the
