@@ -390,14 +390,21 @@ CASES = [
       ("mixed", W(-1920, 32, -327)), ("mixed", W(-1920, -64, 327))], ()),
     ("flat_lines", 404, "Normal, flat, vertical-line and faint frames",
      [("mixed", W(300, 100, 60)), ("flat", W(-200, 60, -50)),
-      ("vertical", W(-150, -70, 100)), ("faint", W(40, -20, 30))], ()),
+      ("vertical", W(-150, -70, 100)), ("faint", W(230, -60, 30))], ()),
     ("late_ref", 505, "Like workload, live window of frame 2 dropped",
      [("bare03", W(-260, 110, 150)), ("mixed", W(540, -70, -90)),
       ("mixed", W(120, 40, 20)), ("bare013", W(-700, -160, 200))], (2,)),
 ]
 
 
+# The faint frame of flat_lines passes a low floor, so that its coarse peaks
+# start an alignment that three iterations cannot finish and the peaks show
+# in the result.
+VAR_FLOORS = {"flat_lines": 16}
+
+
 def write_case(output, name, seed, frames, dropped):
+    var_floor = VAR_FLOORS.get(name, model.VAR_FLOOR_RESET)
     rng = random.Random(seed)
     refs = []
     lives = []
@@ -405,13 +412,13 @@ def write_case(output, name, seed, frames, dropped):
         ref, live = make_frame(rng, kind, warp)
         refs.append(ref)
         lives.append(live)
-    results = model.run_frames(refs, lives, set(dropped))
+    results = model.run_frames(refs, lives, set(dropped), var_floor)
 
     folder = os.path.join(output, name)
     os.makedirs(folder, exist_ok=True)
     drop_mask = sum(1 << n for n in dropped)
     model.write_hex(os.path.join(folder, "meta.hex"),
-                    [len(frames), drop_mask, model.VAR_FLOOR_RESET,
+                    [len(frames), drop_mask, var_floor,
                      model.PIVOT_FLOOR_RESET], 8)
     model.write_hex(os.path.join(folder, "ref.hex"),
                     [w for ref in refs for w in model.link_words(ref)], 16)
@@ -497,7 +504,8 @@ def write_readme(output, summary):
             ]
     text += rst_table(("Case", "Frames", "Content"), case_rows)
     text += ["",
-             "VAR_FLOOR and PIVOT_FLOOR keep their reset values in every case.",
+             "VAR_FLOOR keeps its reset value in every case but flat_lines, "
+             "which sets it to 16, and PIVOT_FLOOR keeps its reset value.",
              "",
              "2 Files",
              "=======",
