@@ -200,18 +200,54 @@ module lane_gradient #(
     end
 
     // ==========================================================================
-    // Stage 3, products and accumulators
+    // Stage 3, products
     // ==========================================================================
 
-    wire signed [19:0] product_0 = j1_2 * j1_2;
-    wire signed [19:0] product_1 = j1_2 * j2_2;
-    wire signed [19:0] product_2 = j1_2 * j3_2;
-    wire signed [19:0] product_3 = j2_2 * j2_2;
-    wire signed [19:0] product_4 = j2_2 * j3_2;
-    wire signed [19:0] product_5 = j3_2 * j3_2;
-    wire signed [19:0] product_6 = j1_2 * error_2;
-    wire signed [19:0] product_7 = j2_2 * error_2;
-    wire signed [19:0] product_8 = j3_2 * error_2;
+    // The products are registered ahead of the 40-bit adds, since a 10-bit
+    // multiply and a 40-bit add do not fit one cycle at the slow corner.
+    reg               use_3;
+    reg               last_3;
+    reg signed [19:0] product_0;
+    reg signed [19:0] product_1;
+    reg signed [19:0] product_2;
+    reg signed [19:0] product_3;
+    reg signed [19:0] product_4;
+    reg signed [19:0] product_5;
+    reg signed [19:0] product_6;
+    reg signed [19:0] product_7;
+    reg signed [19:0] product_8;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            use_3     <= 1'b0;
+            last_3    <= 1'b0;
+            product_0 <= 20'sd0;
+            product_1 <= 20'sd0;
+            product_2 <= 20'sd0;
+            product_3 <= 20'sd0;
+            product_4 <= 20'sd0;
+            product_5 <= 20'sd0;
+            product_6 <= 20'sd0;
+            product_7 <= 20'sd0;
+            product_8 <= 20'sd0;
+        end else begin
+            use_3     <= use_2;
+            last_3    <= last_2;
+            product_0 <= j1_2 * j1_2;
+            product_1 <= j1_2 * j2_2;
+            product_2 <= j1_2 * j3_2;
+            product_3 <= j2_2 * j2_2;
+            product_4 <= j2_2 * j3_2;
+            product_5 <= j3_2 * j3_2;
+            product_6 <= j1_2 * error_2;
+            product_7 <= j2_2 * error_2;
+            product_8 <= j3_2 * error_2;
+        end
+    end
+
+    // ==========================================================================
+    // Stage 4, accumulators
+    // ==========================================================================
 
     reg [39:0] sum_0;
     reg [39:0] sum_1;
@@ -244,7 +280,7 @@ module lane_gradient #(
             sum_6 <= 40'd0;
             sum_7 <= 40'd0;
             sum_8 <= 40'd0;
-        end else if (use_2) begin
+        end else if (use_3) begin
             sum_0 <= sum_0 + {{20{product_0[19]}}, product_0};
             sum_1 <= sum_1 + {{20{product_1[19]}}, product_1};
             sum_2 <= sum_2 + {{20{product_2[19]}}, product_2};
@@ -285,7 +321,7 @@ module lane_gradient #(
             beat_index <= 4'd0;
             beat_data  <= 40'd0;
         end else begin
-            if (last_2)
+            if (last_3)
                 sending <= 1'b1;
             else if (beat == 4'd8)
                 sending <= 1'b0;
