@@ -19,11 +19,14 @@ $(addprefix lane-,$(STAGES)):
 	$(LANE) $(@:lane-%=%)
 
 # One corner a session, since with several loaded the fast view takes the slow
-# clock-to-output. The top's sign-off needs the typical view as well.
+# clock-to-output. The top's sign-off needs the typical view as well. The views
+# come from the placed lane until the lane is routed.
+LANE_ABSTRACT_SOURCE ?= 3_place
+
 lane-abstract:
-	$(LANE) CORNERS=slow generate_abstract
-	$(LANE) CORNERS=typ do-generate_abstract
-	$(LANE) CORNERS=fast do-generate_abstract
+	$(LANE) CORNERS=slow ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
+	$(LANE) CORNERS=typ  ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
+	$(LANE) CORNERS=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
 
 lane-check:
 	$(LANE) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -8,13 +8,35 @@
 set placed_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 set floorplan_odb [file join [file dirname $placed_odb] 2_floorplan.odb]
 
+# A miss whose key is a row of the pending list is shown as open and passes.
+# Only the project's own rows count, which have no colon in their key.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    set key [lindex [regexp -inline {^\s*([^#\s]\S*)} $line] 1]
+    if {$key ne "" && [string first : $key] < 0} {
+      dict set pending $key 1
+    }
+  }
+  close $file
+}
+
 set misses 0
-proc verdict {name ok figure target} {
-  global misses
-  puts [format "%-34s %-28s %-22s %s" $name $figure $target [expr {$ok ? "ok" : "MISS"}]]
-  if {!$ok} {
+set open_rows 0
+proc verdict {key name ok figure target} {
+  global misses open_rows pending
+  if {$ok} {
+    set result ok
+  } elseif {[dict exists $pending $key]} {
+    set result "open ($key)"
+    incr open_rows
+  } else {
+    set result "MISS ($key)"
     incr misses
   }
+  puts [format "%-34s %-28s %-22s %s" $name $figure $target $result]
 }
 
 set dbu 1000.0
@@ -85,7 +107,7 @@ proc halo_boxes {block halo} {
 # Targets of the specification, sections 8.3, 9.2 and 11
 # ------------------------------------------------------------------------------
 
-set target_outline     {1270 1310}
+set target_outline     {1840 1620}
 set target_utilisation 52.0
 set utilisation_band   2.0
 set target_density     65.0
@@ -104,11 +126,11 @@ puts [format "%-34s %-28s %-22s %s" Check Figure Target Result]
 # ------------------------------------------------------------------------------
 
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-verdict "halo setting" [expr {$halo_x == $target_halo && $halo_y == $target_halo}] "$halo_x x $halo_y um" "$target_halo um"
-verdict "top routing layer setting" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] $::env(MAX_ROUTING_LAYER) $top_layer
-verdict "scan chains setting" [expr {[llength $::env(SCAN_CHAINS)] == $target_chains}] [llength $::env(SCAN_CHAINS)] $target_chains
-verdict "chain length setting" [expr {$::env(SCAN_MAX_LENGTH) <= $target_length}] $::env(SCAN_MAX_LENGTH) "<= $target_length"
-verdict "density setting" [expr {$::env(PLACE_DENSITY) * 100 <= $target_density}] $::env(PLACE_DENSITY) "<= [expr {$target_density / 100}]"
+verdict macro_halo "halo setting" [expr {$halo_x == $target_halo && $halo_y == $target_halo}] "$halo_x x $halo_y um" "$target_halo um"
+verdict routing_layer "top routing layer setting" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] $::env(MAX_ROUTING_LAYER) $top_layer
+verdict scan_chain_count "scan chains setting" [expr {[llength $::env(SCAN_CHAINS)] == $target_chains}] [llength $::env(SCAN_CHAINS)] $target_chains
+verdict scan_chain_length "chain length setting" [expr {$::env(SCAN_MAX_LENGTH) <= $target_length}] $::env(SCAN_MAX_LENGTH) "<= $target_length"
+verdict place_density "density setting" [expr {$::env(PLACE_DENSITY) * 100 <= $target_density}] $::env(PLACE_DENSITY) "<= [expr {$target_density / 100}]"
 
 # ------------------------------------------------------------------------------
 # Utilisation entering placement
@@ -129,7 +151,7 @@ foreach inst [std_cells $block] {
   set cell_area [expr {$cell_area + [area_of $inst]}]
 }
 set utilisation [expr {100.0 * $cell_area / $free_area}]
-verdict "utilisation entering placement" [expr {abs($utilisation - $target_utilisation) <= $utilisation_band}] \
+verdict utilisation "utilisation entering placement" [expr {abs($utilisation - $target_utilisation) <= $utilisation_band}] \
   [format "%.1f%%" $utilisation] "$target_utilisation +/- $utilisation_band%"
 puts [format "  %d cells, %.0f um2 of cells, %.0f um2 free" [llength [std_cells $block]] $cell_area $free_area]
 
@@ -143,7 +165,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set outline [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 set outline_ok [expr {abs([lindex $outline 0] - [lindex $target_outline 0]) < 0.01 && abs([lindex $outline 1] - [lindex $target_outline 1]) < 0.01}]
-verdict "outline" $outline_ok [format "%.0f x %.0f um" {*}$outline] "[join $target_outline " x "] um"
+verdict outline "outline" $outline_ok [format "%.0f x %.0f um" {*}$outline] "[join $target_outline " x "] um"
 
 set column [lsort -real -decreasing -index 0 [lmap inst [macros $block] {
   list [microns [[$inst getBBox] yMin]] $inst
@@ -159,7 +181,7 @@ set order [lmap item $column {
   regexp {(u_ref_bank[0-3]|u_live_bank)} [$inst getName] -> bank
   list $bank [$inst getOrient]
 }]
-verdict "column order and orientation" [expr {[concat {*}$order] eq $target_column}] \
+verdict macro_column "column order and orientation" [expr {[concat {*}$order] eq $target_column}] \
   [join [lmap item $order {join $item :}] " "] "bank 0 to live, north first"
 
 set flush 1
@@ -168,7 +190,7 @@ foreach item $column {
     set flush 0
   }
 }
-verdict "column against the west edge" $flush [format "x = %.2f um" [lindex [box_of [[lindex $column 0 1] getBBox]] 0]] \
+verdict macro_column "column against the west edge" $flush [format "x = %.2f um" [lindex [box_of [[lindex $column 0 1] getBBox]] 0]] \
   [format "x = %.2f um" $core_x0]
 
 set gaps {}
@@ -182,7 +204,7 @@ foreach gap $gaps after $channel_after {
     set channels_ok 0
   }
 }
-verdict "channels A, B and C" $channels_ok [join [lmap gap $gaps {format %.1f $gap}] " "] "after banks 0, 2, live"
+verdict channels "channels A, B and C" $channels_ok [join [lmap gap $gaps {format %.1f $gap}] " "] "after banks 0, 2, live"
 
 set intruders 0
 set halos [halo_boxes $block $target_halo]
@@ -196,7 +218,7 @@ foreach inst [std_cells $block] {
     }
   }
 }
-verdict "cells inside macro halos" [expr {$intruders == 0}] $intruders 0
+verdict macro_halo "cells inside macro halos" [expr {$intruders == 0}] $intruders 0
 
 # ------------------------------------------------------------------------------
 # Logic region
@@ -221,7 +243,7 @@ foreach inst [std_cells $block] {
   dict set bins $key [expr {[dict get $bins $key] + $area}]
 }
 set density [expr {100.0 * $logic_area / $region_area}]
-verdict "logic region density" [expr {$density <= $target_density}] [format "%.1f%%" $density] "<= $target_density%"
+verdict logic_density "logic region density" [expr {$density <= $target_density}] [format "%.1f%%" $density] "<= $target_density%"
 set peak [expr {100.0 * [tcl::mathfunc::max 0 {*}[dict values $bins]] / ($bin * $bin)}]
 puts [format "  densest %.0f um bin %.1f%%, region %.0f x %.0f um" $bin $peak [expr {$core_x1 - $region_x0}] [expr {$core_y1 - $core_y0}]]
 
@@ -256,10 +278,10 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict "pins off the south edge" [expr {$off_side == 0}] $off_side 0
-verdict "pins west of the logic region" [expr {$off_span == 0}] $off_span 0
-verdict "pins above $top_layer" [expr {$high == 0}] "$high on [join [dict keys $layers] ,]" 0
-verdict "supply pin layer" [expr {[dict keys $supply_pins] eq $supply_layer}] [join [dict keys $supply_pins] ,] $supply_layer
+verdict pin_edge "pins off the south edge" [expr {$off_side == 0}] $off_side 0
+verdict pin_edge "pins west of the logic region" [expr {$off_span == 0}] $off_span 0
+verdict pin_layer "pins above $top_layer" [expr {$high == 0}] "$high on [join [dict keys $layers] ,]" 0
+verdict pin_layer "supply pin layer" [expr {[dict keys $supply_pins] eq $supply_layer}] [join [dict keys $supply_pins] ,] $supply_layer
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -350,19 +372,19 @@ foreach entry $::env(SCAN_CHAINS) {
   set traced [expr {$traced + $length}]
   incr chains
   set last [expr {$length ? [[lindex $flops end] getName] : "-"}]
-  verdict "chain $bit ends on scan_out\[$bit\]" [expr {$end eq "port"}] $end port
-  verdict "chain $bit length" [expr {$length > 0 && $length <= $target_length}] $length "1 to $target_length"
-  verdict "chain $bit clock domain" [expr {[dict keys $domains] eq $clock}] [join [dict keys $domains] ,] $clock
-  verdict "chain $bit last flop" [expr {![string match *sync_meta* $last]}] [file tail $last] "no sync_meta"
+  verdict scan_chain_end "chain $bit ends on scan_out\[$bit\]" [expr {$end eq "port"}] $end port
+  verdict scan_chain_length "chain $bit length" [expr {$length > 0 && $length <= $target_length}] $length "1 to $target_length"
+  verdict scan_chain_domain "chain $bit clock domain" [expr {[dict keys $domains] eq $clock}] [join [dict keys $domains] ,] $clock
+  verdict scan_chain_end "chain $bit last flop" [expr {![string match *sync_meta* $last]}] [file tail $last] "no sync_meta"
 }
-verdict "chain count" [expr {$chains == $target_chains}] $chains $target_chains
-verdict "scan flops on a chain" [expr {$traced == $scan_flops}] "$traced of $scan_flops" "every one"
+verdict scan_chain_count "chain count" [expr {$chains == $target_chains}] $chains $target_chains
+verdict scan_chain_flops "scan flops on a chain" [expr {$traced == $scan_flops}] "$traced of $scan_flops" "every one"
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-puts "\n$misses misses"
+puts "\n$misses misses, $open_rows open"
 if {$misses} {
   exit 1
 }

@@ -97,10 +97,6 @@ proc bank_side {macro depth} {
   return [dict values $found]
 }
 
-# ------------------------------------------------------------------------------
-# Fences
-# ------------------------------------------------------------------------------
-
 set members {}
 foreach macro $macros {
   set channel [channel_of $macro $channels]
@@ -110,6 +106,45 @@ foreach macro $macros {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Write FIFOs
+# ------------------------------------------------------------------------------
+
+# Without them the logic region exceeds its 65% limit once placement repair
+# has added its buffers. Each FIFO joins the channels of the banks it feeds.
+# One shared by two channels is cut in name order, which keeps most of its
+# entries together.
+set letters {A B C D E F}
+foreach entry [expr {[info exists ::env(CHANNEL_MODULES)] ? $::env(CHANNEL_MODULES) : ""}] {
+  lassign [split $entry :] module homes
+  set homes [split $homes ,]
+  set names [lsort [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $module/* $name] || [dict exists $members $name]} continue
+    set name
+  }]]
+  set areas [lmap name $names {
+    set master [[$block findInst $name] getMaster]
+    expr {double([$master getWidth]) * [$master getHeight]}
+  }]
+  set share [expr {[tcl::mathop::+ 0.0 {*}$areas] / [llength $homes]}]
+  set sum 0.0
+  foreach name $names area $areas {
+    set letter [lindex $homes [expr {min(int($sum / $share), [llength $homes] - 1)}]]
+    set channel [lindex $channels [lsearch $letters $letter]]
+    if {$channel eq ""} {
+      utl::error FLW 12 "Channel $letter for $module does not exist"
+    }
+    dict set members $name [list [$block findInst $name] $channel]
+    set sum [expr {$sum + $area}]
+  }
+  utl::info FLW 13 "$module: [llength $names] cells over channels [join $homes ,]"
+}
+
+# ------------------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------------------
 
 foreach channel $channels letter {A B C D E F} {
   if {$channel eq ""} break
