@@ -9,7 +9,18 @@ rm -f build/ci/*.log
 step() {
     name=$1
     shift
-    if "$@" > build/ci/$name.log 2>&1; then
+    "$@" > build/ci/$name.log 2>&1
+    status=$?
+
+    # signoff can lose a bench start to a race between its own threads
+    # ("Text file busy"); such a step is run once more, and says so.
+    if [ $status -ne 0 ] && grep -q "Text file busy" build/ci/$name.log; then
+        echo "RERUN $name: signoff could not start a bench (Text file busy)"
+        "$@" > build/ci/$name.log 2>&1
+        status=$?
+    fi
+
+    if [ $status -eq 0 ]; then
         echo "PASS  $name"
         echo pass > build/ci/$name.result
     else

@@ -459,6 +459,8 @@ module dre_frame_control (
     // frame, so each frame parity keeps its own timer.
     reg  [15:0] frame_time [0:1];
     reg  [1:0]  frame_timing;
+    integer     timer;
+
     wire        first_command = (align_issue & (pass_count == 2'd0)) | (shift_issue & t_dropped[pass_index]);
 
     always @(posedge clk or negedge rst_n) begin
@@ -469,12 +471,12 @@ module dre_frame_control (
             out_index     <= 3'd0;
             out_pending   <= 1'b0;
         end else begin
-            for (entry = 0; entry < 2; entry = entry + 1) begin
-                if (first_command & (pass_index[0] == entry)) begin
-                    frame_time[entry]   <= 16'd0;
-                    frame_timing[entry] <= 1'b1;
-                end else if (frame_timing[entry] & (frame_time[entry] != 16'hFFFF)) begin
-                    frame_time[entry] <= frame_time[entry] + 16'd1;
+            for (timer = 0; timer < 2; timer = timer + 1) begin
+                if (first_command & (pass_index[0] == timer)) begin
+                    frame_time[timer]   <= 16'd0;
+                    frame_timing[timer] <= 1'b1;
+                end else if (frame_timing[timer] & (frame_time[timer] != 16'hFFFF)) begin
+                    frame_time[timer] <= frame_time[timer] + 16'd1;
                 end
             end
             if (shift_issue) begin

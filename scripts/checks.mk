@@ -1,0 +1,27 @@
+# ==============================================================================
+# checks.mk  Project checks beside sign-off
+# ==============================================================================
+
+# Either netlist may be named on the command line, as a Verilog file or, for
+# scan-shift, a database
+export CHECK_LANE_NETLIST
+export CHECK_TOP_NETLIST
+
+CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
+CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
+
+.PHONY: scan-shift x-check power-ratio flat-timing
+
+# The top follows once it has a placed netlist
+scan-shift:
+	scripts/scan_shift.sh lane
+	$(if $(strip $(CHECK_TOP_LAYOUT)),scripts/scan_shift.sh top)
+
+x-check:
+	scripts/x_check.sh
+
+power-ratio:
+	scripts/power_ratio.sh
+
+flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl

@@ -1,0 +1,191 @@
+# ==============================================================================
+# flat_timing.tcl  Flat timing of the top with its four lanes
+# ==============================================================================
+
+# Run from the project's root as 'sta -no_init -no_splash -exit' on this file.
+# Each mode and corner is timed in a session of its own, since a second SDC or
+# corner in one session mixes the clock latencies.
+
+set modes            {func shift}
+set corners          {slow fast}
+set latency_limit_ns 5.1
+set skew_limit_ns    0.7
+set work             build/checks/flat-timing
+
+set kit_libs  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set cell_lib(slow) $kit_libs/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit_libs/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib(slow) $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+set sram_lib(fast) $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The file named in the environment, else the first candidate that exists,
+# else the first candidate
+proc pick {variable candidates} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  foreach file $candidates {
+    if {[file exists $file]} {
+      return $file
+    }
+  }
+  return [lindex $candidates 0]
+}
+
+proc need {file what} {
+  if {![file exists $file]} {
+    puts "FLAT FAIL: no $what: $file is missing"
+    exit 1
+  }
+}
+
+set netlist(lane) [pick CHECK_LANE_NETLIST {
+  build/signoff/lane/layout/final.v
+  build/lane/results/ihp-sg13g2/lane/base/6_final.v
+}]
+set netlist(top) [pick CHECK_TOP_NETLIST {
+  build/signoff/top/layout/final.v
+  build/top/results/ihp-sg13g2/top/base/6_final.v
+}]
+foreach level {lane top} {
+  need $netlist($level) "$level netlist (CHECK_[string toupper $level]_NETLIST may name a placed one)"
+  foreach corner $corners {
+    set variable CHECK_[string toupper $level]_SPEF_[string toupper $corner]
+    set spef($level,$corner) [pick $variable [list \
+      build/signoff/$level/parasitics/$corner.spef \
+      build/$level/results/ihp-sg13g2/$level/base/6_final.spef]]
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      need $spef($level,$corner) "$level parasitics at $corner"
+    } elseif {![file exists $spef($level,$corner)]} {
+      set spef($level,$corner) ""
+    }
+  }
+}
+foreach mode $modes {
+  need constraints/top_$mode.sdc "SDC of mode $mode"
+}
+
+# ------------------------------------------------------------------------------
+# One mode at one corner
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(FLAT_MODE)]} {
+  set mode $::env(FLAT_MODE)
+  set corner $::env(FLAT_CORNER)
+
+  read_liberty $cell_lib($corner)
+  read_liberty $sram_lib($corner)
+  read_verilog $netlist(lane)
+  read_verilog $netlist(top)
+  link_design levee_dre
+
+  set lanes [get_cells -filter {ref_name == levee_lane} *]
+  if {[llength $lanes] != 4} {
+    puts "FLAT FAIL: the top holds [llength $lanes] lanes, not 4"
+    exit 1
+  }
+  if {$spef(top,$corner) ne ""} {
+    read_spef $spef(top,$corner)
+  }
+  if {$spef(lane,$corner) ne ""} {
+    foreach lane $lanes {
+      read_spef -path [get_full_name $lane] $spef(lane,$corner)
+    }
+  }
+
+  # The SDC measures its port budgets on the built tree
+  set ::clock_tree_built 1
+  read_sdc constraints/top_$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "SLACK %s %s %.3f %.3f" $mode $corner $setup $hold]
+  report_checks -path_delay max -digits 3 > $work/$mode-$corner-setup.rpt
+  report_checks -path_delay min -digits 3 > $work/$mode-$corner-hold.rpt
+
+  # Insertion delay of every sink of clk, flops and macros alike
+  if {$mode eq "func"} {
+    set latest 0.0
+    set earliest 1e9
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
+      }
+    }
+    puts [format "CLOCK %s %.3f %.3f %s %s" $corner $latest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
+  }
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Every mode and corner
+# ------------------------------------------------------------------------------
+
+file mkdir $work
+puts "lane netlist  $netlist(lane)"
+puts "top netlist   $netlist(top)"
+foreach corner $corners {
+  foreach level {lane top} {
+    puts [format "%-4s %-4s   %s" $level $corner [expr {$spef($level,$corner) eq "" ? "no parasitics" : $spef($level,$corner)}]]
+  }
+}
+
+set checks 0
+set failures 0
+set slack_lines {}
+set clock_lines {}
+foreach mode $modes {
+  foreach corner $corners {
+    set log $work/$mode-$corner.log
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_CORNER) $corner
+    catch {exec sta -no_init -no_splash -exit [info script] > $log 2>@1}
+    set text [read [set handle [open $log]]]
+    close $handle
+    if {[regexp -line {^FLAT FAIL: .*$} $text message]} {
+      puts $message
+      exit 1
+    }
+    if {![regexp -line {^SLACK \S+ \S+ (\S+) (\S+)$} $text -> setup hold]} {
+      puts "FLAT FAIL: the $mode session at $corner ended without slack, see $log"
+      exit 1
+    }
+    incr checks
+    set mark ""
+    if {$setup < 0 || $hold < 0} {
+      set mark "  FAIL"
+      incr failures
+    }
+    lappend slack_lines [format "%-6s %-6s %9.3f %9.3f%s" $mode $corner $setup $hold $mark]
+    if {[regexp -line {^CLOCK \S+ (\S+) (\S+) (\S+) (\S+)$} $text -> latency skew latest_pin earliest_pin]} {
+      incr checks
+      set mark ""
+      if {$latency > $latency_limit_ns || $skew > $skew_limit_ns} {
+        set mark "  FAIL"
+        incr failures
+      }
+      lappend clock_lines [format "%-6s %9.3f %9.3f%s" $corner $latency $skew $mark]
+      lappend clock_lines "       latest   $latest_pin" "       earliest $earliest_pin"
+    }
+  }
+}
+
+puts "\nmode   corner  setup ns   hold ns"
+puts [join $slack_lines "\n"]
+puts "\nclk sinks, limits $latency_limit_ns ns and $skew_limit_ns ns"
+puts "corner  insertion    skew"
+puts [join $clock_lines "\n"]
+puts "\nflat timing: [expr {$checks - $failures}] passed, $failures failed"
+exit [expr {$failures > 0}]
