@@ -1,0 +1,106 @@
+# LEVEE-DRE
+
+LEVEE-DRE is the die-to-die registration engine of a patterned-wafer
+inspector's image ASIC, built on IHP SG13G2 at 115 MHz. It registers each
+live die frame (32 lines of 1,024 pixels) against the matching reference
+die frame with a coarse 4x4-binned correlation in each of four lanes, a
+least-squares fit of shift and scale, and three Lucas-Kanade iterations,
+and streams the bicubic-warped reference to the defect comparator. The
+block has two levels: the lane partition `levee_lane`, hardened once and
+placed four times, and the top `levee_dre` with the sensor and link
+inputs, the solver and the register port. It holds 20 RM_IHPSG13_1P_512x64
+SRAMs, five a lane.
+
+![Placed lane](doc/images/lane_placed.png)
+
+*The lane after detailed placement, run lane-place-3 (1,840 x 1,620 um):
+the macro column with its three channels on the west, the logic region on
+the east.*
+
+## Targets and results
+
+The figures below come from commit 4a6f5e6 (testbench, coverage and
+mutants as run by `make ci`) and from the flow runs named, whose records
+are in runs/.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Frame time | 15,000 cycles (plan 14,914) | 14,860 cycles | testbench `workload`, FRAME_CYCLES |
+| Reference-read latency | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
+| Coarse search, `MAC_LANES` = 1 | within the frame | 8,367 cycles | testbench `workload`, SEARCH_CYCLES |
+| Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
+| Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.3% and 98.1% | `signoff --only coverage` |
+| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 83.3% and 80% (open) | `signoff --only mutants` |
+| Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
+| Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
+| Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
+| Lane logic-region density at placement | 65% | 57.7% | run lane-place-3 |
+| Die aspect | 1.0 to 1.2 | 1.09 (3,740 x 3,430 um) | runs/floorplan.rst |
+| Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.43 ns, TNS -24.2 ns | run lane-place-3 |
+| Top setup slack, placed, slow corner | -0.43 ns at placement | not valid yet (lane view before its tree) | run top-place-1 |
+| Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
+| Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
+| Clock insertion delay and skew | 5.1 ns and 0.7 ns | not built | |
+| Static IR drop, lane plus top | 3% per rail | not run | |
+
+## Status
+
+The design is not signed off. The RTL, the testbench, the reference model
+and both floorplans are complete. The lane is placed within 5% of the
+period at the slow corner. The top is placed, but its timing waits for a
+lane view written after the lane's clock tree, and the lane's tree stops in
+legalisation (runs/lane-place-3.rst). Routing, GDS and the full sign-off
+run are not done yet.
+signoff/pending lists every known miss with its figure. The main open
+items are:
+
+- The lane is 2.8 times the planned size (section 12 of the
+  specification), so the lane outline grew from 1,270 x 1,310 um to the
+  outline derived in runs/floorplan.rst.
+- Each lane chain holds about 2,100 flops against 1,200, because the
+  lane keeps its four chains.
+- A coarse offset is refined in columns only, so a thin horizontal line two
+  lines off can stay unaligned (design review DR-13).
+- The top's mutants: two of the five survivors change nothing that is
+  read, but the proof does not finish at this size, and three need a test.
+- The idle-to-full power ratio is an estimate on a trial top netlist and
+  sits just under its limit. It must be measured on the final netlist.
+- `signoff` can lose a bench start to a race between its own threads
+  ("Text file busy"); `make ci` then runs that step once more and says so.
+
+## Building and testing
+
+Required tools: the `signoff` sign-off command, OpenROAD-flow-scripts with
+the ihp-sg13g2 platform, Yosys, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog and KLayout, and Python 3 for the model. The test command, which
+CI runs, is
+
+    make ci
+
+It runs lock, design, bench, coverage and mutants at both levels, places
+the lane with its landing checks, and runs `signoff --early` on the placed
+lane and on the top's synthesized netlist. Other targets:
+
+| Target | Result |
+|---|---|
+| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-finish` | Lane stages, in build/lane |
+| `make lane-abstract` | Lane LEF and Liberty, one corner a session |
+| `make top-synth` ... `top-finish` | Top stages, in build/top |
+| `make lane-check` | Floorplan and scan targets on the placed lane |
+| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing` | The project's own checks |
+| `python3 model/gen_cases.py` | Regenerates tests/cases from the model |
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| doc/ | Specification, interface, design review, integration notes |
+| rtl/ | Lane units (rtl/lane), top units (rtl/top), shared wrappers (rtl/common) |
+| tb/ | Self-checking testbench of `levee_dre`, twelve runs |
+| model/ | Bit-exact reference model and case generator |
+| tests/cases/ | Generated frames and expected outputs |
+| constraints/ | SDC for each level and mode |
+| flow/ | Flow settings and hook scripts for each level |
+| scripts/ | Landing and project checks |
+| signoff/, designs/ | Sign-off configurations, locked limits, open items |
+| runs/ | Run table and records |
