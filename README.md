@@ -30,7 +30,7 @@ are in runs/.
 | Coarse search, `MAC_LANES` = 1 | within the frame | 8,367 cycles | testbench `workload`, SEARCH_CYCLES |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.3% and 98.1% | `signoff --only coverage` |
-| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 83.3% and 80% (open) | `signoff --only mutants` |
+| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 86.7% and 80% | `signoff --only mutants` |
 | Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
 | Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
 | Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
@@ -61,8 +61,11 @@ items are:
   lane keeps its four chains.
 - A coarse offset is refined in columns only, so a thin horizontal line two
   lines off can stay unaligned (design review DR-13).
-- The top's mutants: two of the five survivors change nothing that is
-  read, but the proof does not finish at this size, and three need a test.
+- Four mutants survive at the top. Two change nothing that is read (the
+  score engine index, constant with one engine, and a binning register's
+  value between reads), but the proof does not finish at this size. Two
+  (the interpolator's line-end column and its neighbour-request decision)
+  still need a test.
 - The idle-to-full power ratio is an estimate on a trial top netlist and
   sits just under its limit. It must be measured on the final netlist.
 - `signoff` can lose a bench start to a race between its own threads
