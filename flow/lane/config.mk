@@ -116,6 +116,7 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
