@@ -22,6 +22,7 @@ lane-place-1    lane   detailed placement  -7.60       -14,860   -0.62      n/a 
 lane-place-2    lane   detailed placement  -1.16       -78.9     n/a        n/a        n/a          70,318 cells entering placement
 lane-place-3    lane   detailed placement  -0.43       -24.2     n/a        n/a        n/a          79,931 cells, 1,178,960 um2
 lane-cts-3      lane   clock tree, failed  n/a         n/a       n/a        n/a        n/a          DPL-0036 in the tree's legalisation
+lane-cts-4      lane   clock tree          -2.05       -447.5    n/a        n/a        n/a          sink arrivals 2.85 to 4.21 ns
 top-fp-1        top    macro placement     n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
 top-place-1     top    detailed placement  -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
@@ -35,6 +36,7 @@ lane-size.rst      lane-fp-1 and lane-place-1: the lane outgrows its first outli
 floorplan.rst      The lane and die outlines derived from the measured area
 lane-place-2.rst   lane-place-2: the gradient accumulators bind
 lane-place-3.rst   lane-place-3 and lane-cts-3: placement within 5% of the period
+lane-cts-4.rst     lane-cts-4: the gated branches of the first tree are not balanced
 =================  =================================================================
 
 lane-place-3 was made from commit 53cb94b (the RTL and flow of that commit)

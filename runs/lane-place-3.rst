@@ -42,8 +42,8 @@ Run lane-cts-3 stopped in the tree's legalisation:
 
    Error: cts.tcl, 53 Detailed placement failed in CTS: DPL-0036
 
-Clock buffers placed by the tree builder land where the channel fences or
-the macro halos leave no legal site, and the flow has no hook yet that
-moves them into a fence before legalisation, as the placement stage does
-for repair buffers. The tree, routing and the top's placement on a
-post-tree abstract wait for that fix.
+Clock buffers that the tree builder dropped in a channel could be legalised
+only inside its fence, and the flow has no hook between the tree and its
+legalisation. A pre-tree hook (flow/scripts/pre_cts.tcl) now wraps the
+legaliser so that they join the nearest fence first, as repair buffers do
+at placement. Run lane-cts-4 records the tree that followed.
