@@ -25,6 +25,7 @@ lane-cts-3      lane   clock tree, failed  n/a         n/a       n/a        n/a 
 lane-cts-4      lane   clock tree          -2.05       -447.5    n/a        n/a        n/a          sink arrivals 2.85 to 4.21 ns
 top-fp-1        top    macro placement     n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
 top-place-1     top    detailed placement  -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
+top-place-2     top    placement repair    -6.01       -208.7    n/a        n/a        n/a          stopped; 5,259 endpoints failing
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -37,6 +38,7 @@ floorplan.rst      The lane and die outlines derived from the measured area
 lane-place-2.rst   lane-place-2: the gradient accumulators bind
 lane-place-3.rst   lane-place-3 and lane-cts-3: placement within 5% of the period
 lane-cts-4.rst     lane-cts-4: the gated branches of the first tree are not balanced
+top-place-2.rst    top-place-2: the top on the post-tree lane view; the solver binds
 =================  =================================================================
 
 lane-place-3 was made from commit 53cb94b (the RTL and flow of that commit)

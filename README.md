@@ -37,7 +37,7 @@ are in runs/.
 | Lane logic-region density at placement | 65% | 57.7% | run lane-place-3 |
 | Die aspect | 1.0 to 1.2 | 1.09 (3,740 x 3,430 um) | runs/floorplan.rst |
 | Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.43 ns, TNS -24.2 ns | run lane-place-3 |
-| Top setup slack, placed, slow corner | -0.43 ns at placement | not valid yet (lane view before its tree) | run top-place-1 |
+| Top setup slack, placed, slow corner | -0.43 ns at placement | -6.0 ns, repair stopped (open) | run top-place-2 |
 | Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
 | Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
 | Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | lane alone 2.85 to 4.21 ns, skew 1.36 ns (open) | run lane-cts-4 |
@@ -49,8 +49,9 @@ The design is not signed off. The RTL, the testbench, the reference model
 and both floorplans are complete. The lane is placed within 5% of the
 period at the slow corner. The lane's first clock tree is built
 but leaves 1.36 ns of skew between its gated branches, which costs 1.6 ns
-of setup slack (runs/lane-cts-4.rst). The top is placed, but its timing is
-not yet a result (runs/README.rst). Routing, GDS and the full sign-off run
+of setup slack (runs/lane-cts-4.rst). The top is placed on the lane's post-tree
+view but misses setup by 6.0 ns, because the solver spreads along the
+spine (runs/top-place-2.rst). Routing, GDS and the full sign-off run
 are not done yet.
 signoff/pending lists every known miss with its figure. The main open
 items are:
