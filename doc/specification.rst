@@ -432,7 +432,7 @@ is built with ``MAC_LANES`` = 1, the value that brings its cell count
 nearest the plan (section 12). The
 template completes about 9,400 cycles into the sensor frame, later than the
 reference, so it gates the search. The search length sets the delay from a
-live frame to its aligned output, which doc/interface.rst gives for each
+live frame to its aligned output, which the interface document gives for each
 value of ``MAC_LANES``. SEARCH_CYCLES holds the last search length of lane
 0.
 
@@ -586,7 +586,7 @@ Register port         ``cfg_clk``    20 ns of 40 ns
 
 The budgets count from the mean clock arrival at the port registers, so the
 outside device is taken to be clocked with the same insertion delay as the
-block's port registers (doc/integration.rst).
+block's port registers (Integration Notes, section 2).
 
 12 Size
 =======
