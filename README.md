@@ -19,15 +19,15 @@ the east.*
 
 ## Targets and results
 
-The figures below come from commit 4a6f5e6 (testbench, coverage and
-mutants as run by `make ci`) and from the flow runs named, whose records
-are in runs/.
+The testbench, coverage and mutant figures come from `make ci` on a clean
+clone of commit 9fc7275 (5 passed, 0 failed, 16.5 minutes); the flow
+figures come from the runs named, whose records are in runs/.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame time | 15,000 cycles (plan 14,914) | 14,860 cycles | testbench `workload`, FRAME_CYCLES |
+| Frame time | 15,000 cycles (plan 14,914) | 14,863 cycles | testbench `workload`, FRAME_CYCLES |
 | Reference-read latency | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
-| Coarse search, `MAC_LANES` = 1 | within the frame | 8,367 cycles | testbench `workload`, SEARCH_CYCLES |
+| Coarse search, `MAC_LANES` = 1 | within the frame | 8,349 cycles | testbench `workload`, SEARCH_CYCLES |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.3% and 98.1% | `signoff --only coverage` |
 | Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 86.7% and 80% | `signoff --only mutants` |
@@ -63,11 +63,11 @@ items are:
   lane keeps its four chains.
 - A coarse offset is refined in columns only, so a thin horizontal line two
   lines off can stay unaligned (design review DR-13).
-- Four mutants survive at the top. Two change nothing that is read (the
-  score engine index, constant with one engine, and a binning register's
-  value between reads), but the proof does not finish at this size. Two
-  (the interpolator's line-end column and its neighbour-request decision)
-  still need a test.
+- Four of the top's 30 drawn mutants survive. One changes nothing that is
+  read (the score engine index, constant with one engine), but the proof
+  does not finish at this size. Three still need a test: the
+  interpolator's line-end column, its neighbour-request decision, and a
+  bit of the correlator's held reference energy.
 - The idle-to-full power ratio is an estimate on a trial top netlist and
   sits just under its limit. It must be measured on the final netlist.
 - `signoff` can lose a bench start to a race between its own threads
