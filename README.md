@@ -20,7 +20,7 @@ the east.*
 ## Targets and results
 
 The testbench, coverage and mutant figures come from `make ci` on a clean
-clone of commit 9fc7275 (5 passed, 0 failed, 16.5 minutes); the flow
+clone of commit 9fc7275 (5 passed, 0 failed, 17 minutes); the flow
 figures come from the runs named, whose records are in runs/.
 
 | Target | Limit | Measured | Source |
