@@ -88,3 +88,9 @@ early-top:
 # The function checks run beside the flow; every step is reported
 ci:
 	@sh scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Own checks, hand-off views and the whole sign-off
+# ------------------------------------------------------------------------------
+
+include scripts/signoff.mk

@@ -10,7 +10,7 @@ export CHECK_TOP_NETLIST
 CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
 
-.PHONY: scan-shift x-check power-ratio flat-timing
+.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum
 
 # The top follows once it has a placed netlist
 scan-shift:
@@ -25,3 +25,11 @@ power-ratio:
 
 flat-timing:
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# The top's latest database, or the one that CHECK_ODB names
+die-check:
+	openroad -no_init -no_splash -exit scripts/check_die.tcl
+
+# Both levels' reports of a whole sign-off run
+ir-sum:
+	$(or $(PYTHON_EXE),python3) scripts/ir_sum.py
