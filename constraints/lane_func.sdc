@@ -72,7 +72,10 @@ budget_outputs [get_ports scan_out] $port_budget
 # Reset
 # ------------------------------------------------------------------------------
 
-budget_inputs [get_ports rst_n] $port_budget
+# The top's reset synchronizer stands in the spine beside the lanes' pins,
+# while the lane's reset tree spans the whole lane, so the outside share is
+# cut to 3.5 ns and the tree takes the rest of the cycle.
+budget_inputs [get_ports rst_n] 3.5
 
 # The reset is released by the top's synchronizer and asserted asynchronously.
 # Bound its tree to one cycle, input delay included, instead of a recovery

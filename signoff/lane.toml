@@ -36,6 +36,15 @@ input_ns  = [0.0, 3.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# The reset tree spans the lane, and the top's synchronizer stands beside
+# the lanes' pins, so the reset's outside share is 3.5 ns.
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]

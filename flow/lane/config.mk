@@ -102,7 +102,8 @@ export ENABLE_DPO            = 0
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
 export RESET_TREE_PORTS      = rst_n
 export SETUP_SLACK_MARGIN    = 0.1
-export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/channel_members.tcl
+export FENCE_MEMBERS_TCL     = $(FLOW_SCRIPTS)/channel_members.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FENCE_MEMBERS_TCL)
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 export MIN_ROUTING_LAYER = Metal2
@@ -112,11 +113,26 @@ export MAX_ROUTING_LAYER = Metal5
 # Clock tree and route
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree as well
+# The kit's fanout limit of 8 binds the tree as well. The builder would
+# balance the flops against the SRAMs' internal clock delay, and put 1.5 ns of
+# delay buffers ahead of the three branches without macros.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 250
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/fence_wrap.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fence_wrap.tcl
+
+# The gated branches are balanced to one insertion delay after the tree is
+# built. The tree builder moves each unit gate to the middle of its sinks;
+# held at the clock entry, the gates drove 1.2 to 1.8 mm trunks and the lane's
+# insertion delay rose by 0.7 ns (run record lane-cts-5).
+export CLOCK_GATE_MASTER = sg13g2_slgcp_1
+export BALANCE_BUFFER    = sg13g2_buf_2
+export BALANCE_TOLERANCE = 0.06
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,10 +5,13 @@
 # The port budgets count from the tree's mean arrival, which exists only now.
 # The flow has dropped SDC_FILE by this stage, so the path comes as FLOW_SDC.
 set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_GATE_MASTER)]} {
+  source $::env(FLOW_SCRIPTS)/tree_balance.tcl
+}
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
-source $::env(FLOW_SCRIPTS)/channel_members.tcl
+source $::env(FENCE_MEMBERS_TCL)
 detailed_placement
 check_placement -verbose

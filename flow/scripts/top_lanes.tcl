@@ -27,3 +27,8 @@ foreach {name orient x y} $quadrants {
   $inst setPlacementStatus FIRM
   utl::info FLW 61 "$name $orient at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
 }
+
+# The units that the architecture puts at the centre of the spine
+if {[info exists ::env(TOP_REGIONS)]} {
+  source $::env(FLOW_SCRIPTS)/top_regions.tcl
+}

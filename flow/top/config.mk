@@ -47,7 +47,7 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
 # the floorplan record.
 export LANE_WIDTH      = 1840
 export LANE_HEIGHT     = 1620
-export ARM_WEST_EAST   = 190
+export ARM_WEST_EAST   = 300
 export ARM_SOUTH_NORTH = 60
 export DIE_WIDTH       = $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
 export DIE_HEIGHT      = $(shell echo "2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
@@ -62,6 +62,12 @@ export MACRO_PLACE_HALO    = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_lanes.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# The solver in a fence of the west-to-east arm, just east of the lanes'
+# pins at the centre, which the seam and live-data logic need. Left free, its
+# cells spread over both arms and its 17 x 17 product missed by 11 ns
+# (top-place-2). 1,000 um of the arm hold its area at about 55%.
+export TOP_REGIONS = u_solver 2340 $(LANE_HEIGHT) 3340 $(shell echo "$(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
 
 # Sensor and link west, comparator east, register port south, scan north
 export IO_PLACER_V                  = Metal2 Metal4
@@ -87,9 +93,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.65
-export GPL_TIMING_DRIVEN     = 0
+export GPL_TIMING_DRIVEN     = 1
 export HOLD_SLACK_MARGIN     = 0.05
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+export FENCE_MEMBERS_TCL     = $(FLOW_SCRIPTS)/region_members.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FENCE_MEMBERS_TCL)
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 export MIN_ROUTING_LAYER = Metal2
@@ -103,6 +111,8 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/fence_wrap.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fence_wrap.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
