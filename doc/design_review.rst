@@ -98,8 +98,8 @@ and during a second reading of the plan. The following table holds them.
    * - DR-12
      - Vertical lines at the template, a horizontal edge elsewhere: the coarse ty (say 8 lines) is kept by the pivot floor
      - Medium
-     - An unobservable parameter is restored to the      ` previous frame's final value, also when no lane reports a peak
-     - `flat_lines``
+     - An unobservable parameter is restored to the previous frame's final value, also when no lane reports a peak
+     - ``flat_lines``
    * - DR-13
      - A thin horizontal line two lines off: the search returns a multiple of 4 lines and the gradient sum at that offset is zero
      - Medium
@@ -114,7 +114,7 @@ and during a second reading of the plan. The following table holds them.
      - 16-pixel pitch: lanes report -16, 0, 0, +16 px, the fit gives s = 1.0375, seam reads exceed five words
      - Medium
      - tx, ty and s clamped to the specified range after the peak fit and after every solve, and the frame flagged CLAMPED
-     - ``corners`` (clamp at the range edge); the pitch case is open
+     - ``corners``: frames at the range edge, and a 16-pixel-pitch frame that locks a period off, with CLAMPED and the clamped scale checked
    * - DR-16
      - ``cmp_`` valid by 4.535 ns from the clk port while its register is clocked at about 4.6 ns
      - Medium
@@ -122,8 +122,8 @@ and during a second reading of the plan. The following table holds them.
      - Sign-off port budgets
    * - DR-17
      - The next window's binning overwrites the template while a late search still uses it
-     - Medium o
-     - A new live window is taken only after the search f the previous one has ended
+     - Medium
+     - A new live window is taken only after the search of the previous one has ended
      - ``late_ref``
    * - DR-18
      - At a line end a lane serves its left neighbour's last reads while its right neighbour prefetches the next line's first words
@@ -131,12 +131,12 @@ and during a second reading of the plan. The following table holds them.
      - Fixed bank slots: t mod 4 = 1 for the right neighbour, 3 for the left one, 0 and 2 for the own interpolator
      - ``seams``
    * - DR-19
-     - The first synthesis gives 49,710 lane     Hi cells against 18,000 planned; at 1,270 x 1,310 um the lane needs 140% utilisation
-     - gh      Th c
-     - e lane outline is derived from the measured      Fl ell area at 52%, and the die and spine from the top's own cells, within an aspect of 1.0 to 1.2
-     - oorplan check at placement
+     - The first synthesis gives 49,710 lane cells against 18,000 planned; at 1,270 x 1,310 um the lane needs 140% utilisation
+     - High
+     - The lane outline is derived from the measured cell area at 52%, and the die and spine from the top's own cells, within an aspect of 1.0 to 1.2
+     - Floorplan check at placement
    * - DR-20
-     - 8,367 lane flops in four chains give       M 2,092 flops a chain against 1,200
-     - edium    N
-     - ot fixed. Four chains a lane are fixed by the     O top's 20 scan ports
-     - pen, listed in signoff/pending
+     - 8,367 lane flops in four chains give 2,092 flops a chain against 1,200
+     - Medium
+     - Not fixed. Four chains a lane are fixed by the top's 20 scan ports
+     - Open, listed in signoff/pending

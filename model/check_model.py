@@ -97,6 +97,8 @@ check("tie keeps the first row", model.coarse_search(cut, uniform_rows)[0],
 
 check("flat template gives no peak",
       model.coarse_search([50] * 96, ref_bins)[0], None)
+check("flat reference gives no peak",
+      model.coarse_search(cut, [[77] * 64 for _ in range(8)], 16)[0], None)
 
 live = [row[12:] + [0] * 12 for row in ref[4:]] + [[0] * model.WIDTH] * 4
 peak = model.search_lane(ref, live, 1)
@@ -123,6 +125,9 @@ check("peak fit of a pure shift", model.peak_fit(peaks((100,) * 4)),
 check("peak fit of a scale, clamped",
       model.peak_fit(peaks([64 + 50 * p for p in (-3, -1, 1, 3)])),
       (W(64, 256, 327), model.FLAG_CLAMPED))
+check("peak fit of lanes one 16-pixel period off, clamped",
+      model.peak_fit(peaks((-1024, 0, 0, 1024))),
+      (W(0, 256, 327), model.FLAG_CLAMPED))
 check("peak fit of three peaks",
       model.peak_fit(peaks((90, None, 90, 90))), (W(89, 255, 0), 0))
 check("peak fit without a peak",

@@ -9,6 +9,7 @@ import math
 import os
 import random
 import sys
+import textwrap
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -145,6 +146,22 @@ class Diagonal:
                                                            self.phase)
 
 
+class Grating:
+    def __init__(self, rng, level, contrast, pitch, top, bottom):
+        self.level = level
+        self.contrast = contrast
+        self.pitch = pitch
+        self.width = pitch * rng.uniform(0.4, 0.6)
+        self.phase = rng.uniform(0.0, pitch)
+        self.top = top
+        self.bottom = bottom
+
+    def __call__(self, x, y):
+        across = periodic_train(x, self.pitch, self.width, self.phase)
+        return self.level + self.contrast * across * soft_box(y, self.top,
+                                                              self.bottom)
+
+
 class Contacts:
     def __init__(self, rng, level, contrast, left, right, top, bottom):
         self.level = level
@@ -268,15 +285,27 @@ def clear_lanes(rng, layout, lanes):
 
 
 # A few faint dots on a flat field keep every alignment sum below 2^15, so
-# the solve normalises by no shift and the low bits of each sum count.
-def faint_layout(rng):
-    return [(SPAN_LEFT, SPAN_RIGHT,
-             [(SPAN_TOP, SPAN_BOTTOM, Dots(rng, rng.randrange(80, 140), 12))])]
+# the solve normalises by no shift and the low bits of each sum count. Dots
+# stay 8 pixels clear of a blank lane, beyond the reach of their tails.
+def faint_layout(rng, blank_lanes=(), count=12):
+    dots = Dots(rng, rng.randrange(80, 140), count)
+    dots.dots = [dot for dot in dots.dots
+                 if int(dot[0] + 8.0) // model.LANE_WIDTH not in blank_lanes
+                 and int(dot[0] - 8.0) // model.LANE_WIDTH not in blank_lanes]
+    return [(SPAN_LEFT, SPAN_RIGHT, [(SPAN_TOP, SPAN_BOTTOM, dots)])]
 
 
 def flat_layout(rng):
     return [(SPAN_LEFT, SPAN_RIGHT,
              [(SPAN_TOP, SPAN_BOTTOM, Flat(rng.randrange(60, 160)))])]
+
+
+# One row of contacts at a fixed pitch, four lines high within the template
+# rows, so that the search finds the row but not which period of it.
+def pitch_layout(rng, pitch):
+    content = Grating(rng, rng.uniform(50.0, 90.0), rng.uniform(70.0, 110.0),
+                      pitch, 12.0, 16.0)
+    return [(SPAN_LEFT, SPAN_RIGHT, [(SPAN_TOP, SPAN_BOTTOM, content)])]
 
 # ==============================================================================
 # Rendering
@@ -334,6 +363,22 @@ def add_defects(rng, image, count, bare_lanes):
                                                     (2.0 * radius * radius))
 
 
+# A defect over a blank reference gives the template variance while every
+# reference offset has none, so the lane must still report no peak.
+def add_window_defects(rng, image, lanes):
+    for lane in lanes:
+        centre_x = model.LANE_WIDTH * lane + rng.uniform(48.0, 208.0)
+        centre_y = rng.uniform(model.WINDOW_FIRST + 2.0,
+                               model.WINDOW_LAST - 2.0)
+        radius = rng.uniform(0.9, 1.6)
+        amplitude = rng.uniform(50.0, 110.0) * rng.choice((1.0, -1.0))
+        for y in range(int(centre_y) - 5, int(centre_y) + 6):
+            for x in range(int(centre_x) - 5, int(centre_x) + 6):
+                distance = (x - centre_x) ** 2 + (y - centre_y) ** 2
+                image[y][x] += amplitude * math.exp(-distance /
+                                                    (2.0 * radius * radius))
+
+
 def quantise(rng, image, noise):
     pixels = []
     for row in image:
@@ -348,6 +393,7 @@ def quantise(rng, image, noise):
 
 def make_frame(rng, kind, warp):
     bare_lanes = [int(k) for k in kind[4:]] if kind.startswith("bare") else []
+    blank_lanes = [int(k) for k in kind[5:]] if kind.startswith("blank") else []
     if kind == "flat":
         layout = flat_layout(rng)
         noise = 0.0
@@ -356,6 +402,14 @@ def make_frame(rng, kind, warp):
         layout = faint_layout(rng)
         noise = 0.0
         defects = 0
+    elif blank_lanes:
+        layout = faint_layout(rng, blank_lanes, 48)
+        noise = 0.0
+        defects = 0
+    elif kind.startswith("pitch"):
+        layout = pitch_layout(rng, float(kind[5:]))
+        noise = NOISE
+        defects = rng.randrange(2, 6)
     elif kind == "vertical":
         layout = vertical_layout(rng)
         noise = NOISE
@@ -370,6 +424,7 @@ def make_frame(rng, kind, warp):
                  [float(y) for y in range(model.HEIGHT)])
     live = render(layout, *warped_positions(warp))
     add_defects(rng, live, defects, bare_lanes)
+    add_window_defects(rng, live, blank_lanes)
     return quantise(rng, ref, noise), quantise(rng, live, noise)
 
 # ==============================================================================
@@ -382,15 +437,19 @@ CASES = [
     ("workload", 101, "Mixed patterns with modest warps, one bare lane",
      [("mixed", W(217, 80, 79)), ("mixed", W(-410, -45, -131)),
       ("mixed", W(1030, 150, 40)), ("bare1", W(-95, -230, -210))], ()),
-    ("corners", 202, "Corners of the warp range, ty up to 7 lines",
+    ("corners", 202,
+     "Corners of the warp range, ty up to 7 lines, 16-pixel pitch",
      [("mixed", W(1792, 384, 327)), ("mixed", W(-1792, -384, -327)),
-      ("mixed", W(-1792, 448, 327)), ("mixed", W(1792, -448, -327))], ()),
+      ("mixed", W(-1792, 448, 327)), ("mixed", W(1792, -448, -327)),
+      ("pitch16", W(-192, -52, 115))], ()),
     ("seams", 303, "Largest tx with extreme scale, seam reads",
      [("mixed", W(1920, 96, -327)), ("mixed", W(1920, -128, 327)),
       ("mixed", W(-1920, 32, -327)), ("mixed", W(-1920, -64, 327))], ()),
-    ("flat_lines", 404, "Normal, flat, vertical-line and faint frames",
+    ("flat_lines", 404,
+     "Normal, flat, vertical-line, faint and blank-lane frames",
      [("mixed", W(300, 100, 60)), ("flat", W(-200, 60, -50)),
-      ("vertical", W(-150, -70, 100)), ("faint", W(230, -60, 30))], ()),
+      ("vertical", W(-150, -70, 100)), ("faint", W(230, -60, 30)),
+      ("blank03", W(100, -10, 0))], ()),
     ("late_ref", 505, "Like workload, live window of frame 2 dropped",
      [("bare03", W(-260, 110, 150)), ("mixed", W(540, -70, -90)),
       ("mixed", W(120, 40, 20)), ("bare013", W(-700, -160, 200))], (2,)),
@@ -453,9 +512,44 @@ def residual_notes(kind, result):
     if kind.startswith("bare"):
         lanes = ", ".join(kind[4:])
         return ("Lane %s bare" if len(kind) == 5 else "Lanes %s bare") % lanes
+    if kind.startswith("blank"):
+        lanes = ", ".join(kind[5:])
+        return ("Lane %s blank" if len(kind) == 6 else "Lanes %s blank") % lanes
+    if kind.startswith("pitch"):
+        return "%s-pixel pitch" % kind[5:]
     if result.flags & model.FLAG_UNOBSERVED:
         return "Unobserved"
     return ""
+
+
+# Lanes of a pitch frame that lock a whole period off, and the clamps
+def pitch_notes(summary):
+    notes = []
+    for name, description, frames, results in summary:
+        for (kind, truth), result in zip(frames, results):
+            if not kind.startswith("pitch") or result.dropped:
+                continue
+            period = 64 * int(kind[5:])
+            lanes = []
+            for lane, peak in enumerate(result.peaks):
+                centre = truth.tx + truth.sigma * (256 * lane - 384) / 1024.0
+                if peak.found and abs(peak.dx - centre) > period / 2:
+                    lanes.append(str(lane))
+            if not lanes:
+                continue
+            solves = sum(1 for record in result.passes
+                         if record.solution.clamped)
+            notes.append(
+                "In the pitch frame of %s, the search of lane%s %s locks one "
+                "period off. The peak fit gives tx %+d, ty %+d and sigma %+d "
+                "after its clamp, %d of the %d solves are clamped as well, "
+                "and the final warp is tx %+d, ty %+d and sigma %+d."
+                % (name, "s" if len(lanes) > 1 else "", " and ".join(lanes),
+                   result.fit.tx, result.fit.ty, result.fit.sigma, solves,
+                   len(result.passes), result.warp.tx, result.warp.ty,
+                   result.warp.sigma))
+    return [line for note in notes
+            for line in ["", *textwrap.wrap(note, 66)]]
 
 
 def write_readme(output, summary):
@@ -496,10 +590,15 @@ def write_readme(output, summary):
             "(x - 511.5) and line y + ty/64 + (sigma/65536) (y - 15.5), with a",
             "few defects added. Both frames carry sensor noise of 1 grey level",
             "rms, except the flat frame, which is noise-free so that every",
-            "alignment sum is 0. A bare lane is flat over its own columns and",
-            "free of defects, so that it reports no peak. The expected results",
-            "come from the bit-exact model in model/levee_model.py. The cases",
-            "are listed in the following table.",
+            "alignment sum is 0, and the faint and blank-lane frames. A bare",
+            "lane is flat over its own columns and free of defects, so that it",
+            "reports no peak. A blank lane is flat in the reference frame, but",
+            "its live window holds one defect, so that the template passes",
+            "VAR_FLOOR while no reference offset does, and it reports no peak",
+            "either. The pitch frame is a single row of contacts at 16-pixel",
+            "pitch, four lines high, on which a lane's search can lock one",
+            "period off. The expected results come from the bit-exact model in",
+            "model/levee_model.py. The cases are listed in the following table.",
             "",
             ]
     text += rst_table(("Case", "Frames", "Content"), case_rows)
@@ -557,6 +656,7 @@ def write_readme(output, summary):
              "The true warp of a dropped frame or of a flat frame cannot be",
              "measured, and the vertical-line frame has no ty to measure, so",
              "the model keeps the final value of the frame before.",
+             ] + pitch_notes(summary) + [
              "",
              "4 Use",
              "=====",

@@ -35,11 +35,21 @@ localparam logic [31:0] PIVOT_FLOOR_RESET = 32'h0000_0100;
 
 localparam logic [31:0] FLAG_UNOBSERVED  = 32'h01;
 localparam logic [31:0] FLAG_NO_PEAK     = 32'h02;
+localparam logic [31:0] FLAG_CLAMPED     = 32'h04;
 localparam logic [31:0] FLAG_DROPPED     = 32'h08;
 localparam logic [31:0] FLAG_SEN_OVERRUN = 32'h10;
 localparam logic [31:0] FLAG_LINK_SHORT  = 32'h20;
 localparam logic [31:0] FLAG_LINK_LONG   = 32'h40;
 localparam logic [31:0] FLAGS_CARRIED    = FLAG_UNOBSERVED | FLAG_NO_PEAK | FLAG_DROPPED;
+
+// Warp range, frame time and read latency of the specification
+localparam int TX_LIMIT         = 1920;
+localparam int TY_LIMIT         = 448;
+localparam int SIGMA_LIMIT      = 327;
+localparam int FRAME_CYCLES_MAX = 15000;
+localparam int SHIFT_CYCLES_MIN = 8192;
+localparam int PASS_CYCLES_MIN  = 3*2048 + 8192;
+localparam int READ_LATENCY     = 4;
 
 localparam int KIND_NONE     = 0;
 localparam int KIND_CASE     = 1;
@@ -782,6 +792,26 @@ task automatic check_frame(input done_t done);
         error($sformatf("STATUS %s reads %h, expected at least %h and at most %h",
                         name, status, done.status_low, done.status_high));
     end
+
+    // Range and timing limits
+    if ($signed(tx) < -TX_LIMIT || $signed(tx) > TX_LIMIT
+        || $signed(ty) < -TY_LIMIT || $signed(ty) > TY_LIMIT
+        || $signed(sigma) < -SIGMA_LIMIT || $signed(sigma) > SIGMA_LIMIT) begin
+        error($sformatf("warp %s is outside the range: tx %0d, ty %0d, sigma %0d",
+                        name, $signed(tx), $signed(ty), $signed(sigma)));
+    end
+    if (frame_cycles > FRAME_CYCLES_MAX || frame_cycles < SHIFT_CYCLES_MIN) begin
+        error($sformatf("FRAME_CYCLES %s reads %0d, expected %0d to %0d",
+                        name, frame_cycles, SHIFT_CYCLES_MIN, FRAME_CYCLES_MAX));
+    end
+    if ((done.frame.care & FLAG_DROPPED) && !(done.frame.flags & FLAG_DROPPED) && frame_cycles < PASS_CYCLES_MIN) begin
+        error($sformatf("FRAME_CYCLES %s reads %0d, shorter than three alignment passes and a shift pass (%0d)",
+                        name, frame_cycles, PASS_CYCLES_MIN));
+    end
+    if (read_cycles !== READ_LATENCY) begin
+        error($sformatf("REF_READ_CYCLES %s reads %0d, expected %0d", name, read_cycles, READ_LATENCY));
+    end
+
     if (frame_cycles > max_frame_cycles && !(done.frame.flags & FLAG_DROPPED)) begin
         max_frame_cycles = frame_cycles;
     end
@@ -1174,6 +1204,32 @@ task automatic test_case(input string name);
     end
     wait_out(case_frames, case_frames + 3.0);
     check_idle_counts();
+endtask
+
+// The last frame of corners is a 16-pixel pitch, on which the search of some
+// lanes locks one period off and the fit runs beyond the range.
+task automatic test_corners();
+    logic [31:0] flags;
+    logic [31:0] sigma;
+    int          last;
+
+    test_case("corners");
+    last = case_frames - 1;
+    if (!(regs_mem[4*last + 3] & FLAG_CLAMPED) || ($signed(regs_mem[4*last + 2]) != SIGMA_LIMIT && $signed(regs_mem[4*last + 2]) != -SIGMA_LIMIT)) begin
+        fatal($sformatf("case corners ends with flags %h and sigma %0d, not with a clamped scale",
+                        regs_mem[4*last + 3], $signed(regs_mem[4*last + 2])));
+    end
+
+    // Clamp flag and clamped scale
+    cfg_read(REG_LAST_FLAGS, flags);
+    cfg_read(REG_WARP_SIGMA, sigma);
+    if (!(flags & FLAG_CLAMPED)) begin
+        error($sformatf("LAST_FLAGS after the pitch frame reads %h, without CLAMPED", flags));
+    end
+    if (sigma !== regs_mem[4*last + 2]) begin
+        error($sformatf("WARP_SIGMA after the pitch frame reads %0d, expected the range limit %0d",
+                        $signed(sigma), $signed(regs_mem[4*last + 2])));
+    end
 endtask
 
 // =============================================================================
@@ -1835,7 +1891,7 @@ initial begin
     void'($urandom(seed));
     case (test_name)
         "workload":   test_workload();
-        "corners":    test_case("corners");
+        "corners":    test_corners();
         "seams":      test_case("seams");
         "flat_lines": test_case("flat_lines");
         "regs":       test_regs();
