@@ -121,3 +121,26 @@ The 20 worst lane endpoints are all accumulators of the gradient, which add a
 written before its clock tree was built, so it carries 11.9 ns of macro
 clock tree delay. The top's reset tree from the reset core to its 5,021
 flops was built from the smallest buffer, which gives its -2.86 ns.
+
+4 Wider Spine
+=============
+
+Run top-place-4 placed the top with the solver fenced at the centre of the
+190 um arm. Once placement repair had sized the top's cells for timing,
+they took 701,333 um2, 77% of the 905,000 um2 spine, and global placement
+diverged. The solver alone grew from its synthesized area to 250,759 um2
+(18,055 cells), so the 10% allowance of section 2 was far too small. The
+west-to-east arm is widened to 300 um, which gives the following die.
+
+=====================  =====================  =====================
+Item                   190 um arm             300 um arm
+=====================  =====================  =====================
+Spine area             905,000 um2            1,316,400 um2
+Die                    3,740 x 3,430 um       3,740 x 3,540 um
+Aspect                 1.09                   1.06
+Spine density          77% after repair       53% after repair
+=====================  =====================  =====================
+
+The lane outline is unchanged. The solver takes a fence of 1,400 x 300 um in
+the arm, just east of the lanes' pins, which leaves the centre to the seam,
+live-data and peak-merge logic that the lane pins feed.

@@ -124,7 +124,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/fence_wrap.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fence_wrap.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 
 # The gated branches are balanced to one insertion delay after the tree is
 # built. The tree builder moves each unit gate to the middle of its sinks;

@@ -113,33 +113,98 @@ foreach macro $macros {
 
 # Without them the logic region exceeds its 65% limit once placement repair
 # has added its buffers. Each FIFO joins the channels of the banks it feeds.
-# One shared by two channels is cut in name order, which keeps most of its
-# entries together.
+# One shared by two channels is cut by bit: a register name[k][b] goes to the
+# channel of its bit b, and every other cell to the channel that most of its
+# neighbours in the FIFO went to. A cut by entry left each read multiplexer
+# with inputs in both channels, and 1,763 nets then had to pass round the
+# banks between them, which have no vertical layer free (run lane-grt-1).
 set letters {A B C D E F}
+
+proc last_index {name} {
+  if {[regexp {(\d+)\\?\]\$} $name -> index]} {
+    return $index
+  }
+  return ""
+}
+
+proc fifo_neighbours {inst module} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] > 64} continue
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {[string match $module/* $name]} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
 foreach entry [expr {[info exists ::env(CHANNEL_MODULES)] ? $::env(CHANNEL_MODULES) : ""}] {
   lassign [split $entry :] module homes
   set homes [split $homes ,]
-  set names [lsort [lmap inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match $module/* $name] || [dict exists $members $name]} continue
-    set name
-  }]]
-  set areas [lmap name $names {
-    set master [[$block findInst $name] getMaster]
-    expr {double([$master getWidth]) * [$master getHeight]}
+  set cells [lmap inst [$block getInsts] {
+    if {![string match $module/* [$inst getName]] || [dict exists $members [$inst getName]]} continue
+    set inst
   }]
-  set share [expr {[tcl::mathop::+ 0.0 {*}$areas] / [llength $homes]}]
-  set sum 0.0
-  foreach name $names area $areas {
-    set letter [lindex $homes [expr {min(int($sum / $share), [llength $homes] - 1)}]]
-    set channel [lindex $channels [lsearch $letters $letter]]
-    if {$channel eq ""} {
+  foreach letter $homes {
+    if {[lsearch $letters $letter] >= [llength $channels]} {
       utl::error FLW 12 "Channel $letter for $module does not exist"
     }
-    dict set members $name [list [$block findInst $name] $channel]
-    set sum [expr {$sum + $area}]
   }
-  utl::info FLW 13 "$module: [llength $names] cells over channels [join $homes ,]"
+
+  # Registers by bit
+  set widest 0
+  foreach inst $cells {
+    if {[[$inst getMaster] isSequential]} {
+      set index [last_index [$inst getName]]
+      if {$index ne "" && $index > $widest} {
+        set widest $index
+      }
+    }
+  }
+  set home {}
+  set rest {}
+  foreach inst $cells {
+    set index [last_index [$inst getName]]
+    if {[[$inst getMaster] isSequential] && $index ne ""} {
+      dict set home [$inst getName] [lindex $homes [expr {$index * [llength $homes] / ($widest + 1)}]]
+    } else {
+      lappend rest $inst
+    }
+  }
+
+  # Other cells follow their neighbours
+  for {set pass 0} {$pass < 8 && [llength $rest]} {incr pass} {
+    set left {}
+    foreach inst $rest {
+      set votes {}
+      foreach name [fifo_neighbours $inst $module] {
+        if {[dict exists $home $name]} {
+          dict incr votes [dict get $home $name]
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend left $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set home [$inst getName] $best
+    }
+    set rest $left
+  }
+  foreach inst $rest {
+    dict set home [$inst getName] [lindex $homes 0]
+  }
+
+  dict for {name letter} $home {
+    set channel [lindex $channels [lsearch $letters $letter]]
+    dict set members $name [list [$block findInst $name] $channel]
+  }
+  utl::info FLW 13 "$module: [dict size $home] cells over channels [join $homes ,], cut by bit"
 }
 
 # ------------------------------------------------------------------------------

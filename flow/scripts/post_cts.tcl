@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 if {[info exists ::env(CLOCK_GATE_MASTER)]} {
   source $::env(FLOW_SCRIPTS)/tree_balance.tcl
 }
+if {[info exists ::env(LANE_CLOCK_LATENCY)]} {
+  source $::env(FLOW_SCRIPTS)/top_clock.tcl
+}
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

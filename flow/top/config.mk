@@ -66,8 +66,9 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 # The solver in a fence of the west-to-east arm, just east of the lanes'
 # pins at the centre, which the seam and live-data logic need. Left free, its
 # cells spread over both arms and its 17 x 17 product missed by 11 ns
-# (top-place-2). 1,000 um of the arm hold its area at about 55%.
-export TOP_REGIONS = u_solver 2340 $(LANE_HEIGHT) 3340 $(shell echo "$(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
+# (top-place-2). Its cells take 255,000 um2 in global placement, once
+# sized for timing, so 1,400 um of the arm hold them at about 61%.
+export TOP_REGIONS = u_solver 2300 $(LANE_HEIGHT) 3700 $(shell echo "$(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
 
 # Sensor and link west, comparator east, register port south, scan north
 export IO_PLACER_V                  = Metal2 Metal4
@@ -94,9 +95,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 export PLACE_DENSITY         = 0.65
 export GPL_TIMING_DRIVEN     = 1
+
+# With the fence, the routability pass inflated the solver past its fence
+# and the placer diverged (GPL-0307); smaller steps, as in the lane
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF    = 1.03
 export HOLD_SLACK_MARGIN     = 0.05
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Rebuffering strung chains of 30 single buffers on the solver's side paths
+# (run top-place-5, -3.56 ns), so setup repair resizes and clones only
+export SETUP_MOVE_SEQUENCE   = unbuffer,sizeup,swap,clone,split
 export FENCE_MEMBERS_TCL     = $(FLOW_SCRIPTS)/region_members.tcl
+
+# The placement improver moves cells across the solver's fence
+export ENABLE_DPO            = 0
 export PRE_DETAIL_PLACE_TCL  = $(FENCE_MEMBERS_TCL)
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
@@ -112,7 +125,16 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/fence_wrap.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fence_wrap.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# The lanes' clock pins get a trunk of their own, and lead the top's sinks by
+# the lane's mean insertion delay after its tree (run lane-cts-7, slow corner)
+export CLOCK_PORT         = clk
+export LANE_CLOCK_LATENCY = 2.58
+export TRUNK_BUFFER       = sg13g2_buf_16
+export TRUNK_SPACING      = 300
+export BALANCE_BUFFER     = sg13g2_buf_2
+export BALANCE_TOLERANCE  = 0.06
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -358,17 +358,19 @@ module dre_solver (
     reg               op_clear;
     reg        [3:0]  op_write;
     reg               product_valid;
-    reg signed [33:0] product;
-    reg        [1:0]  product_chunk;
+    reg        [65:0] product_shifted;
     reg               product_subtract;
     reg               product_clear;
     reg        [3:0]  product_write;
     reg        [65:0] acc;
 
-    wire [65:0] product_wide    = {{32{product[33]}}, product};
-    wire [65:0] product_shifted = product_wide << {product_chunk, 4'd0};
+    // The chunk shift and the inversion of a subtrahend are done before the
+    // product register, so that the accumulator stage holds one 66-bit add
+    // whose carry-in completes the two's complement.
+    wire signed [33:0] op_product = op_x * op_y;
+    wire        [65:0] op_wide    = {{32{op_product[33]}}, op_product};
     wire [65:0] acc_base        = product_clear ? 66'd0 : acc;
-    wire [65:0] acc_next        = product_subtract ? (acc_base - product_shifted) : (acc_base + product_shifted);
+    wire [65:0] acc_next        = acc_base + product_shifted + {65'd0, product_subtract};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -380,8 +382,7 @@ module dre_solver (
             op_clear         <= 1'b0;
             op_write         <= W_NONE;
             product_valid    <= 1'b0;
-            product          <= 34'sd0;
-            product_chunk    <= 2'd0;
+            product_shifted  <= 66'd0;
             product_subtract <= 1'b0;
             product_clear    <= 1'b0;
             product_write    <= W_NONE;
@@ -396,8 +397,7 @@ module dre_solver (
             op_write    <= ((phase == PHASE_MAC) & issue) ? write : W_NONE;
 
             product_valid    <= op_valid;
-            product          <= op_x * op_y;
-            product_chunk    <= op_chunk;
+            product_shifted  <= (op_wide << {op_chunk, 4'd0}) ^ {66{op_subtract}};
             product_subtract <= op_subtract;
             product_clear    <= op_clear;
             product_write    <= op_write;
