@@ -65,3 +65,26 @@ The lane is powered through TopMetal1 pins, which the top reaches from its
 TopMetal2 grid. The block's own static IR drop is at most 3% per rail, of
 which 2% is in the lanes and 1% in the top. The chip's grid must feed the
 top's TopMetal2 straps at the points given in the sign-off configuration.
+
+6 Replacement of the Withdrawn Macro
+====================================
+
+The earlier plan held each reference buffer of a lane in one
+RM_IHPSG13_1P_1024x64_c2_bm_bist, which is withdrawn. The following table
+maps each withdrawn instance to its RM_IHPSG13_1P_512x64_c2_bm_bist banks and
+address ranges. Each bank holds the lines of one kernel line phase (line
+mod 4) of both buffers, as the specification, section 3, describes, and the
+live bank of each lane (``u_live_store/u_live_bank/u_macro``) is unchanged.
+
+==============================  =====  ======================================================================  ==========
+Withdrawn instance              Frame  Replacement banks                                                       Addresses
+==============================  =====  ======================================================================  ==========
+``u_lane0`` reference buffer A  n      ``u_lane0/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
+``u_lane0`` reference buffer B  n+1    ``u_lane0/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
+``u_lane1`` reference buffer A  n      ``u_lane1/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
+``u_lane1`` reference buffer B  n+1    ``u_lane1/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
+``u_lane2`` reference buffer A  n      ``u_lane2/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
+``u_lane2`` reference buffer B  n+1    ``u_lane2/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
+``u_lane3`` reference buffer A  n      ``u_lane3/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
+``u_lane3`` reference buffer B  n+1    ``u_lane3/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
+==============================  =====  ======================================================================  ==========

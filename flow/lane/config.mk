@@ -135,4 +135,9 @@ export BALANCE_BUFFER    = sg13g2_buf_2
 export BALANCE_TOLERANCE = 0.06
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
+# Global routing leaves about 220 overflowing edges among the 300-odd pins at
+# the south edge (run lane-grt-2), which the detailed router resolves
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 \
+                           -allow_congestion -verbose
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
