@@ -458,7 +458,9 @@ module dre_solver (
                               : accept1 ? {{16{c22[32]}}, c22}
                               : accept2 ? {{16{c11[32]}}, c11}
                               : {{33{f[15]}}, f};
-    wire signed [48:0] trial  = (step == 6'd23) ? trial2 : trial3;
+    // The trial is read only at steps 23 and 29, which differ in bit 1, so
+    // that bit selects it instead of a full decode of the step.
+    wire signed [48:0] trial  = step[1] ? trial2 : trial3;
     wire               passed = $signed({{17{trial[48]}}, trial}) >= $signed(acc);
 
     always @(posedge clk or negedge rst_n) begin
