@@ -128,13 +128,11 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/fence_wrap.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
-# The lanes' clock pins get a trunk of their own, and lead the top's sinks by
-# the lane's mean insertion delay after its tree (run lane-cts-7, slow corner)
+# The lanes' clock pins lead the top's sinks by the lane's mean insertion
+# delay after its tree (run lane-cts-8, slow corner)
 export CLOCK_PORT         = clk
 export LANE_CLOCK_LATENCY = 2.58
-export TRUNK_BUFFER       = sg13g2_buf_16
-export TRUNK_SPACING      = 300
-export BALANCE_BUFFER     = sg13g2_buf_2
+export BALANCE_BUFFER     = sg13g2_buf_8
 export BALANCE_TOLERANCE  = 0.06
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
