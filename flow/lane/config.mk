@@ -21,6 +21,7 @@ export SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 export CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export TYP_LIB_FILES   = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export LIB_FILES       = $(TYP_LIB_FILES)
 export SLOW_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
@@ -136,8 +137,12 @@ export BALANCE_TOLERANCE = 0.06
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Global routing leaves about 220 overflowing edges among the 300-odd pins at
-# the south edge (run lane-grt-2), which the detailed router resolves
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 \
-                           -allow_congestion -verbose
+# the south edge (run lane-grt-2), which the detailed router resolves. The
+# flow's repair after global routing reroutes without that allowance and
+# ran for over 20 minutes on them (lane-grt-3), so it is skipped; the tree
+# stage's repair left setup and hold met with margin.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
+                                 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

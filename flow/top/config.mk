@@ -22,6 +22,7 @@ export LANE_NAME   = levee_lane
 export HARD_BLOCKS = $(LANE_NAME)
 
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/$(LANE_NAME).lef
+export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
 export CELL_LIBS       = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export TYP_LIB_FILES   = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(LANE_VIEWS)/$(LANE_NAME)_typ.lib
 export SLOW_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/$(LANE_NAME)_slow.lib
@@ -134,5 +135,11 @@ export CLOCK_PORT         = clk
 export LANE_CLOCK_LATENCY = 2.58
 export BALANCE_BUFFER     = sg13g2_buf_8
 export BALANCE_TOLERANCE  = 0.06
+
+# The flow's repair after global routing also works on the scan enable's
+# paths, which the flow leaves free for hold repair and which stay over 2 ns
+# short after the tree (top-cts-1); sign-off holds the enable in functional
+# mode. The tree stage's repair stands instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
