@@ -10,9 +10,9 @@ LEVEE-DRE Runs
 ===========
 
 Each run that decided something is listed below. Slacks are at the slow
-corner with 5% derates and 260 ps setup uncertainty, before the clock tree
-(ideal clocks), so hold is not yet repaired. No run has been routed, so
-overflow and DRC counts are not available.
+corner with 5% derates and 260 ps setup uncertainty, from placement
+parasitics, with ideal clocks up to placement and the built tree after it.
+Hold is at the fast corner. Overflow is the global router's total.
 
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 Run             Level  Stage reached       WNS, ns     TNS, ns   Hold, ns   Overflow   DRC          Area, cells and um2
@@ -23,9 +23,24 @@ lane-place-2    lane   detailed placement  -1.16       -78.9     n/a        n/a 
 lane-place-3    lane   detailed placement  -0.43       -24.2     n/a        n/a        n/a          79,931 cells, 1,178,960 um2
 lane-cts-3      lane   clock tree, failed  n/a         n/a       n/a        n/a        n/a          DPL-0036 in the tree's legalisation
 lane-cts-4      lane   clock tree          -2.05       -447.5    n/a        n/a        n/a          sink arrivals 2.85 to 4.21 ns
+lane-cts-5      lane   clock tree, stopped n/a         n/a       n/a        n/a        n/a          gates at the entry; 5.1 to 5.6 ns
+lane-cts-6      lane   clock tree, stopped -0.31       n/a       n/a        n/a        n/a          repair stalled on the reset tree
+lane-cts-7      lane   clock tree          -0.06       n/a       -0.02      n/a        n/a          flops 2.32 to 2.94 ns, 603 hold cells
+lane-grt-1      lane   global route, stop  n/a         n/a       n/a        11,661     n/a          FIFO nets across banks 1 and 2
+lane-place-4    lane   detailed placement  -0.32       -6.7      n/a        n/a        n/a          FIFO cut by bit
+lane-cts-8      lane   clock tree          +0.10       0.0       -0.02      n/a        n/a          flops 2.33 to 2.87 ns, 576 hold cells
+lane-grt-2      lane   global route, fail  n/a         n/a       n/a        221        n/a          GRT-0116 at the pin edge
 top-fp-1        top    macro placement     n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
 top-place-1     top    detailed placement  -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
 top-place-2     top    placement repair    -6.01       -208.7    n/a        n/a        n/a          stopped; 5,259 endpoints failing
+top-place-3     top    detailed placement  -3.45       -121.6    n/a        n/a        n/a          DPL-0036 on 2,494 cells (region)
+top-place-4     top    global placement   n/a         n/a       n/a        n/a        n/a          GPL-0307, spine 77% after repair
+top-place-5     top    detailed placement  -3.56       n/a       n/a        n/a        n/a          DPL-0036 on 5 repair buffers
+top-place-6     top    detailed placement  -3.69       n/a       n/a        n/a        n/a          accumulator ripple carry binds
+top-place-7     top    detailed placement  -0.75       n/a       n/a        n/a        n/a          pivot compare binds
+top-place-8     top    detailed placement  -0.35       -0.7      n/a        n/a        n/a          worst on scan_en; 300 um arm
+top-cts-1       top    clock tree          -0.31       -7.1      +0.05      n/a        n/a          functional mode, scan held at 0
+top-grt-1       top    global route, stop  n/a         n/a       n/a        60,316     n/a          centre of the spine
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -39,6 +54,9 @@ lane-place-2.rst   lane-place-2: the gradient accumulators bind
 lane-place-3.rst   lane-place-3 and lane-cts-3: placement within 5% of the period
 lane-cts-4.rst     lane-cts-4: the gated branches of the first tree are not balanced
 top-place-2.rst    top-place-2: the top on the post-tree lane view; the solver binds
+lane-cts-7.rst     lane-cts-5 to lane-cts-7 and lane-grt-1: balanced tree, FIFO cut
+top-place-7.rst    top-place-3 to top-place-7: solver fence and accumulator
+top-route-1.rst    top-place-8 to top-grt-1: the top placed; the centre overflows
 =================  =================================================================
 
 lane-place-3 was made from commit 53cb94b (the RTL and flow of that commit)

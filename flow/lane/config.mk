@@ -141,7 +141,7 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 # flow's repair after global routing reroutes without that allowance and
 # ran for over 20 minutes on them (lane-grt-3), so it is skipped; the tree
 # stage's repair left setup and hold met with margin.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 \
                                  -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 

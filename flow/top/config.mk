@@ -48,8 +48,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
 # the floorplan record.
 export LANE_WIDTH      = 1840
 export LANE_HEIGHT     = 1620
-export ARM_WEST_EAST   = 300
-export ARM_SOUTH_NORTH = 60
+export ARM_WEST_EAST   = 500
+export ARM_SOUTH_NORTH = 200
 export DIE_WIDTH       = $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
 export DIE_HEIGHT      = $(shell echo "2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
 export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -69,7 +69,7 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 # cells spread over both arms and its 17 x 17 product missed by 11 ns
 # (top-place-2). Its cells take 255,000 um2 in global placement, once
 # sized for timing, so 1,400 um of the arm hold them at about 61%.
-export TOP_REGIONS = u_solver 2300 $(LANE_HEIGHT) 3700 $(shell echo "$(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
+export TOP_REGIONS = u_solver 2500 $(LANE_HEIGHT) 3500 $(shell echo "$(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
 
 # Sensor and link west, comparator east, register port south, scan north
 export IO_PLACER_V                  = Metal2 Metal4
