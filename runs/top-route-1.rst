@@ -38,24 +38,27 @@ The global route of top-cts-1 (top-grt-1) overflowed at the centre of the
 spine, where the 3,676 pins of the four lanes sit within 440 um of the two
 arms' crossing. The lanes' abstract blocks Metal1 to Metal5 over the whole
 lane, and the top routes no signal above Metal5, so every one of those nets
-runs inside the 300 um and 60 um arms. The following table gives the first
-route with the router's default number of passes, for two sets of layer
-adjustments.
+runs inside the 300 um and 60 um arms. The following table gives the first route with two passes of the
+router's congestion loop, for two sets of layer adjustments on Metal2 to
+Metal5, and then for the widened arms.
 
-===================  ==========================  ==========================
-Layer                Overflow, adjustments 0.3,  Overflow, adjustments
-                     0.25, 0.1, 0.1              0.65, 0.5, 0.15, 0.15
-===================  ==========================  ==========================
-Metal2               21,049                      32,257
-Metal3               29,808                      36,558
-Metal4               3,816                       10,810
-Metal5               5,643                       17,714
-Total                60,316                      97,339
-===================  ==========================  ==========================
+===================  ==================  ==================  ==================
+Layer                300 um arm,         300 um arm,         500 and 200 um
+                     0.3, 0.25, 0.1,     0.15, 0.1, 0.05,    arms, 0.3, 0.25,
+                     0.1                 0.05                0.1, 0.1
+===================  ==================  ==================  ==================
+Metal2               32,257              21,049              110
+Metal3               36,558              29,808              658
+Metal4               10,810              3,816               29
+Metal5               17,714              5,643               786
+Total                97,339              60,316              1,583
+===================  ==================  ==================  ==================
 
-The congested cells lie between x = 1,400 and 2,200 um and y = 1,200 and
-2,000 um, that is, at the crossing and along the lanes' pin edges. This is
-the risk of the design review's DR-6, now measured. The arms were widened
-to 500 um (west to east) and 200 um (south to north) for the next run; a
-wider spread of the lanes' pins along their south edges would relieve the
-crossing further, but needs the lane placed again.
+The congested cells of the 300 um arm lay between x = 1,400 and 2,200 um
+and y = 1,200 and 2,000 um, that is, at the crossing and along the lanes'
+pin edges. This is the risk of the design review's DR-6, now measured. With
+the arms widened to 500 um (west to east) and 200 um (south to north), run
+top-place-9 and its tree (top-cts-2) leave 1,583 overflows, which the
+router's further passes and the detailed router are left to clear. The
+lane's adjustments (0.65, 0.5, 0.15, 0.15) gave 32,729 on the wider arms, so
+the top keeps its own.

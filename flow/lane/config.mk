@@ -54,6 +54,11 @@ export REMOVE_ABC_BUFFERS = 1
 
 export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# Metal2 holds the pin access and Metal3 the short hops, so the router keeps
+# more of their tracks free; detailed routing then takes about half the time
+# of a flat adjustment
+export ROUTE_ADJUSTMENTS    = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export MACRO_PLACE_HALO     = 10 10
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/lane_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/lane_channels.tcl
@@ -144,5 +149,10 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 \
                                  -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The antenna repair after global routing reroutes the same way and ran for
+# over ten minutes (lane-grt-5); the detailed router's own antenna repair
+# stands in
+export SKIP_ANTENNA_REPAIR     = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

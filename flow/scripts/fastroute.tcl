@@ -2,10 +2,9 @@
 # fastroute.tcl  Global routing layers and adjustment
 # ==============================================================================
 
-# Metal2 holds the pin access and Metal3 the short hops, so the router keeps
-# more of their tracks free. The detailed router then finishes in about half
-# the time of a flat adjustment.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+# ROUTE_ADJUSTMENTS holds pairs of a layer and the share of its tracks that
+# the global router leaves to the detailed router
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -59,6 +59,11 @@ export CORE_AREA       = $(DIE_AREA)
 export REMOVE_ABC_BUFFERS  = 1
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# Every net to the lanes' 3,676 pins runs in the spine, so the top keeps less
+# in reserve than the lane: 1,583 overflows against 32,729 with the lane's
+# adjustments (runs/top-route-1.rst)
+export ROUTE_ADJUSTMENTS   = Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1
 export MACRO_PLACE_HALO    = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_lanes.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/cut_rows.tcl
@@ -141,5 +146,8 @@ export BALANCE_TOLERANCE  = 0.06
 # short after the tree (top-cts-1); sign-off holds the enable in functional
 # mode. The tree stage's repair stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                 -allow_congestion -verbose
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -74,6 +74,14 @@ module dre_solver (
     // Totals over the four lanes
     // ==========================================================================
 
+    // The lanes' sums are registered as they arrive, so that the lane port
+    // paths end in a register beside the spine and the adders start from it.
+    reg         lane_valid;
+    reg  [3:0]  lane_index;
+    reg  [41:0] lane_sum0;
+    reg  [41:0] lane_sum1;
+    reg  [41:0] lane_sum2;
+    reg  [41:0] lane_sum3;
     reg         pair_valid;
     reg  [3:0]  pair_index;
     reg  [42:0] pair_low;
@@ -90,6 +98,12 @@ module dre_solver (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            lane_valid      <= 1'b0;
+            lane_index      <= 4'd0;
+            lane_sum0       <= 42'd0;
+            lane_sum1       <= 42'd0;
+            lane_sum2       <= 42'd0;
+            lane_sum3       <= 42'd0;
             pair_valid      <= 1'b0;
             pair_index      <= 4'd0;
             pair_low        <= 43'd0;
@@ -100,10 +114,17 @@ module dre_solver (
             magnitude_valid <= 1'b0;
             magnitude_or    <= 44'd0;
         end else begin
-            pair_valid <= sum_valid;
-            pair_index <= sum_index;
-            pair_low   <= {sum_data[41], sum_data[41:0]} + {sum_data[105], sum_data[105:64]};
-            pair_high  <= {sum_data[169], sum_data[169:128]} + {sum_data[233], sum_data[233:192]};
+            lane_valid <= sum_valid;
+            lane_index <= sum_index;
+            lane_sum0  <= sum_data[41:0];
+            lane_sum1  <= sum_data[105:64];
+            lane_sum2  <= sum_data[169:128];
+            lane_sum3  <= sum_data[233:192];
+
+            pair_valid <= lane_valid;
+            pair_index <= lane_index;
+            pair_low   <= {lane_sum0[41], lane_sum0} + {lane_sum1[41], lane_sum1};
+            pair_high  <= {lane_sum2[41], lane_sum2} + {lane_sum3[41], lane_sum3};
 
             total_valid <= pair_valid;
             total_index <= pair_index;

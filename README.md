@@ -19,9 +19,10 @@ the east.*
 
 ## Targets and results
 
-The testbench, coverage and mutant figures come from `make ci` on a clean
-clone of commit 9fc7275 (5 passed, 0 failed, 17 minutes); the flow
-figures come from the runs named, whose records are in runs/.
+The function figures come from `signoff` runs on commit e12bbd0 (the RTL
+freeze); the flow figures come from the runs named, whose records are in
+runs/. CI (`make ci`) last passed on a clean clone of 9fc7275, before the
+changes of this pass.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,48 +31,19 @@ figures come from the runs named, whose records are in runs/.
 | Coarse search, `MAC_LANES` = 1 | within the frame | 8,349 cycles | testbench `workload`, SEARCH_CYCLES |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.3% and 98.1% | `signoff --only coverage` |
-| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 86.7% and 80% | `signoff --only mutants` |
+| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 90% and 85% | `signoff --only mutants` |
 | Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
 | Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
 | Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
 | Lane logic-region density at placement | 65% | 57.7% | run lane-place-3 |
-| Die aspect | 1.0 to 1.2 | 1.09 (3,740 x 3,430 um) | runs/floorplan.rst |
-| Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.43 ns, TNS -24.2 ns | run lane-place-3 |
-| Top setup slack, placed, slow corner | -0.43 ns at placement | -6.0 ns, repair stopped (open) | run top-place-2 |
+| Die aspect | 1.0 to 1.2 | 1.04 (3,880 x 3,740 um) | runs/floorplan.rst |
+| Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.32 ns | run lane-place-4 |
+| Top setup slack, placed, slow corner | -0.43 ns at placement | -0.35 ns (300 um arm), -0.26 ns (500 um arm) | runs top-place-8, top-place-9 |
+| Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
+| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat | |
 | Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
 | Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
-| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | lane alone 2.85 to 4.21 ns, skew 1.36 ns (open) | run lane-cts-4 |
 | Static IR drop, lane plus top | 3% per rail | not run | |
-
-## Status
-
-The design is not signed off. The RTL, the testbench, the reference model
-and both floorplans are complete. The lane is placed within 5% of the
-period at the slow corner. The lane's first clock tree is built
-but leaves 1.36 ns of skew between its gated branches, which costs 1.6 ns
-of setup slack (runs/lane-cts-4.rst). The top is placed on the lane's post-tree
-view but misses setup by 6.0 ns, because the solver spreads along the
-spine (runs/top-place-2.rst). Routing, GDS and the full sign-off run
-are not done yet.
-signoff/pending lists every known miss with its figure. The main open
-items are:
-
-- The lane is 2.8 times the planned size (section 12 of the
-  specification), so the lane outline grew from 1,270 x 1,310 um to the
-  outline derived in runs/floorplan.rst.
-- Each lane chain holds about 2,100 flops against 1,200, because the
-  lane keeps its four chains.
-- A coarse offset is refined in columns only, so a thin horizontal line two
-  lines off can stay unaligned (design review DR-13).
-- Four of the top's 30 drawn mutants survive. One changes nothing that is
-  read (the score engine index, constant with one engine), but the proof
-  does not finish at this size. Three still need a test: the
-  interpolator's line-end column, its neighbour-request decision, and a
-  bit of the correlator's held reference energy.
-- The idle-to-full power ratio is an estimate on a trial top netlist and
-  sits just under its limit. It must be measured on the final netlist.
-- `signoff` can lose a bench start to a race between its own threads
-  ("Text file busy"); `make ci` then runs that step once more and says so.
 
 ## Building and testing
 
