@@ -144,3 +144,27 @@ Spine density          77% after repair       53% after repair
 The lane outline is unchanged. The solver takes a fence of 1,400 x 300 um in
 the arm, just east of the lanes' pins, which leaves the centre to the seam,
 live-data and peak-merge logic that the lane pins feed.
+
+5 Spine for Routing
+===================
+
+The 300 um arm placed the top within its target but did not route: the four
+lanes' 3,676 pins sit at the crossing of the arms, and every net to them
+runs in the spine, since the lanes' abstract blocks Metal1 to Metal5 and the
+top routes no signal above Metal5. Global routing left 60,316 to 97,339
+overflows there (runs/top-route-1.rst). Both arms are widened, which gives
+the following die.
+
+=====================  =====================  =====================
+Item                   300 and 60 um arms     500 and 200 um arms
+=====================  =====================  =====================
+Spine area             1,316,400 um2          2,588,000 um2
+Die                    3,740 x 3,540 um       3,880 x 3,740 um
+Aspect                 1.06                   1.04
+Overflow at the first  60,316 or more         1,583
+global route
+=====================  =====================  =====================
+
+The spine is now sized by the routing to the lanes' pins, not by the top's
+cells, which fill about 27% of it after repair. The lane outline stays at 1,840 x 1,620 um. The
+arms hold rows and logic, so no plain channel lies between partitions.
