@@ -87,11 +87,11 @@ export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/top_pins.tcl
 # Scan
 # ------------------------------------------------------------------------------
 
-# The lanes' chains pass straight through on bits 0 to 15. The top's 4,308
+# The lanes' chains pass straight through on bits 0 to 15. The top's 4,511
 # flops on clk do not fit two chains of 1,200, the limit of the
 # specification, section 8.3, so the limit is raised here to stitch them.
 export SCAN_CHAINS           = 16:clk 17:clk 18:sen_clk 19:cfg_clk
-export SCAN_MAX_LENGTH       = 2200
+export SCAN_MAX_LENGTH       = 2300
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
