@@ -41,6 +41,8 @@ top-place-7     top    detailed placement  -0.75       n/a       n/a        n/a 
 top-place-8     top    detailed placement  -0.35       -0.7      n/a        n/a        n/a          worst on scan_en; 300 um arm
 top-cts-1       top    clock tree          -0.31       -7.1      +0.05      n/a        n/a          functional mode, scan held at 0
 top-grt-1       top    global route, stop  n/a         n/a       n/a        60,316     n/a          centre of the spine
+top-place-9     top    clock tree          -0.81       -10.8     +0.26      1,583      n/a          500 and 200 um arms
+top-place-10    top    detailed placement  -0.11       n/a       n/a        n/a        n/a          sums registered at the solver
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -58,6 +60,10 @@ lane-cts-7.rst     lane-cts-5 to lane-cts-7 and lane-grt-1: balanced tree, FIFO 
 top-place-7.rst    top-place-3 to top-place-7: solver fence and accumulator
 top-route-1.rst    top-place-8 to top-grt-1: the top placed; the centre overflows
 =================  =================================================================
+
+RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
+used the lane RTL of that commit (unchanged since d3a50d0), and top-place-10
+and later its top RTL.
 
 lane-place-3 was made from commit 53cb94b (the RTL and flow of that commit)
 with ``make lane-place``. lane-place-1 and lane-place-2 were made from the

@@ -19,14 +19,15 @@ the east.*
 
 ## Targets and results
 
-The function figures come from `signoff` runs on commit e12bbd0 (the RTL
-freeze); the flow figures come from the runs named, whose records are in
+The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
+freeze; the lane's mutants from d3a50d0, whose lane RTL is the same); the
+flow figures come from the runs named, whose records are in
 runs/. CI (`make ci`) last passed on a clean clone of 9fc7275, before the
 changes of this pass.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame time | 15,000 cycles (plan 14,914) | 14,863 cycles | testbench `workload`, FRAME_CYCLES |
+| Frame time | 15,000 cycles (plan 14,914) | 14,866 cycles | testbench `workload`, FRAME_CYCLES |
 | Reference-read latency | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
 | Coarse search, `MAC_LANES` = 1 | within the frame | 8,349 cycles | testbench `workload`, SEARCH_CYCLES |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
@@ -35,15 +36,50 @@ changes of this pass.
 | Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
 | Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
 | Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
-| Lane logic-region density at placement | 65% | 57.7% | run lane-place-3 |
 | Die aspect | 1.0 to 1.2 | 1.04 (3,880 x 3,740 um) | runs/floorplan.rst |
 | Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.32 ns | run lane-place-4 |
-| Top setup slack, placed, slow corner | -0.43 ns at placement | -0.35 ns (300 um arm), -0.26 ns (500 um arm) | runs top-place-8, top-place-9 |
+| Lane logic-region density at placement | 65% | 57.8% | run lane-place-4, `make lane-check` |
+| Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
 | Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
 | Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat | |
 | Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
 | Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
 | Static IR drop, lane plus top | 3% per rail | not run | |
+
+## Status
+
+The design is not signed off. RTL freeze is declared at commit e1a5ea3:
+from there an RTL change needs a reason from a report, a review or a
+failing test. The lane and the top are placed within 5% of the period at
+the slow corner, and the lane's gated branches are balanced to one
+insertion delay (runs/lane-cts-7.rst). The lane is being routed, and the
+top is being taken to routing on a spine widened for the wiring to the
+lanes' pins (runs/top-route-1.rst). The full sign-off runs, flat timing,
+the power ratio on the final netlists and the summed IR drop are not done
+yet. signoff/pending lists every known miss with its figure. The main open
+items are:
+
+- Each lane chain holds about 2,140 flops and each of the top's two clk
+  chains about 2,260, against 1,200, because the lane keeps its four chains
+  and the top has 20 scan ports.
+- A coarse offset is refined in columns only, so a thin horizontal line two
+  lines off can stay unaligned (design review DR-13).
+- Six of the top's 30 drawn mutants survive. One changes nothing that is
+  read (the score engine index, constant with one engine). Two change only
+  which bank slots a lane uses for its neighbour reads (the interpolator's
+  line-end column and its neighbour-request decision), which no output
+  shows. Three control mutants still need a test: the live distributor's
+  window-done event, the divider's zero-limit end, and a bit of the frame
+  control's held enables.
+- The tree builder moves each lane clock gate to the middle of its sinks,
+  so the gates do not stand at the clock entry as the clock plan draws
+  them, and the trunk ahead of them toggles while the lane is idle.
+- The lane's timing views are written from an SDC that sets a driving
+  cell on the clock port, which adds that cell's delay to every arc.
+- The idle-to-full power ratio is an estimate on a trial top netlist and
+  sits just under its limit. It must be measured on the final netlist.
+- `signoff` can lose a bench start to a race between its own threads
+  ("Text file busy"); `make ci` then runs that step once more and says so.
 
 ## Building and testing
 
@@ -64,7 +100,9 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-abstract` | Lane LEF and Liberty, one corner a session |
 | `make top-synth` ... `top-finish` | Top stages, in build/top |
 | `make lane-check` | Floorplan and scan targets on the placed lane |
-| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing` | The project's own checks |
+| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum` | The project's own checks |
+| `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
+| `make signoff` | Both levels to GDS, `signoff` on each, and every own check |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the model |
 
 ## Contents
