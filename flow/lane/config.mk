@@ -142,11 +142,13 @@ export BALANCE_TOLERANCE = 0.06
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Global routing leaves about 220 overflowing edges among the 300-odd pins at
-# the south edge (run lane-grt-2), which the detailed router resolves. The
+# the south edge (run lane-grt-2), which the detailed router resolves. With
+# five passes of its congestion loop in place of thirty, 1,569 more were left
+# over banks 1 and 2 (lane-grt-6), which became shorts in detailed routing. The
 # flow's repair after global routing reroutes without that allowance and
 # ran for over 20 minutes on them (lane-grt-3), so it is skipped; the tree
 # stage's repair left setup and hold met with margin.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 \
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
                                  -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
@@ -154,5 +156,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # over ten minutes (lane-grt-5); the detailed router's own antenna repair
 # stands in
 export SKIP_ANTENNA_REPAIR     = 1
+
+export MACRO_BLOCKAGES = 1
+
+# Markers left by the global route's overflow at the pin edge stay put after
+# a dozen passes of two to three minutes each, so the router stops there and
+# what remains stands in the routing check
+export DETAILED_ROUTE_END_ITERATION = 12
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

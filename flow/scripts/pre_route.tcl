@@ -6,6 +6,9 @@
 # them would need the floorplan rebuilt. They are set again here.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/fence_wrap.tcl
+if {[info exists ::env(MACRO_BLOCKAGES)] && $::env(MACRO_BLOCKAGES)} {
+  source $::env(FLOW_SCRIPTS)/macro_blockages.tcl
+}
 
 # Where the level allows the router to end with overflow, the flow's own
 # incremental reroutes after the first route must allow it too, or the step

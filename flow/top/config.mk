@@ -147,7 +147,7 @@ export BALANCE_TOLERANCE  = 0.06
 # mode. The tree stage's repair stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 \
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
                                  -allow_congestion -verbose
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
