@@ -53,17 +53,17 @@ architecture.
      - Lane pins on the narrow arm: 380 to 510 nets against 416 tracks
      - Medium
      - Pins face the 140 um west-to-east arm; shared ``ref_``, ``live_``, ``par_`` buses
-     - Top global route congestion near the centre
+     - Top global route: 60,316 to 97,339 overflows at the crossing with 300 and 60 um arms (top-grt-1), 693 with 500 and 200 um arms (top-run-10); the arms are widened
    * - DR-7
      - A_DIN hold 1.05 ns at the slow corner; staging register beside the macro gives 0.27 ns
      - Low
      - Staging registers at the channel mouths; one or two delay cells a pin budgeted
-     - Lane hold at slow and fast corners, delay-cell count
+     - Lane hold at slow and fast corners, delay-cell count: 149 delay cells on 99 of 1,420 macro inputs after the tree (lane-cts-8)
    * - DR-8
      - 52% overall puts the logic region at 62%, over 70% after the tree
      - Medium
      - Bank-side logic in the channels; logic region at most 65% at placement
-     - Floorplan check at placement
+     - Floorplan check at placement: 57.8% (lane-place-4)
    * - DR-9
      - Flat field: zero variance makes the first offset win; vertical lines: singular 3x3
      - Medium

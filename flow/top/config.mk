@@ -150,4 +150,9 @@ export SKIP_ANTENNA_REPAIR     = 1
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
                                  -allow_congestion -verbose
 
+# The global route ends with about 700 overflows at the spine's crossing
+# (top-run-10), so the detailed router stops after fifteen passes and what
+# remains stands in the routing check
+export DETAILED_ROUTE_END_ITERATION = 15
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
