@@ -30,6 +30,7 @@ lane-grt-1      lane   global route, stop  n/a         n/a       n/a        11,6
 lane-place-4    lane   detailed placement  -0.32       -6.7      n/a        n/a        n/a          FIFO cut by bit
 lane-cts-8      lane   clock tree          +0.10       0.0       -0.02      n/a        n/a          flops 2.33 to 2.87 ns, 576 hold cells
 lane-grt-2      lane   global route, fail  n/a         n/a       n/a        221        n/a          GRT-0116 at the pin edge
+lane-grt-6      lane   global route        n/a         n/a       n/a        1,790      n/a          five passes; shorts over banks
 top-fp-1        top    macro placement     n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
 top-place-1     top    detailed placement  -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
 top-place-2     top    placement repair    -6.01       -208.7    n/a        n/a        n/a          stopped; 5,259 endpoints failing
@@ -43,6 +44,9 @@ top-cts-1       top    clock tree          -0.31       -7.1      +0.05      n/a 
 top-grt-1       top    global route, stop  n/a         n/a       n/a        60,316     n/a          centre of the spine
 top-place-9     top    clock tree          -0.81       -10.8     +0.26      1,583      n/a          500 and 200 um arms
 top-place-10    top    detailed placement  -0.11       n/a       n/a        n/a        n/a          sums registered at the solver
+top-run-10      top    detailed route, st  -1.01       -70.5     -0.25      693        17,822       global route figures; stopped
+lane-grt-8      lane   global route        n/a         n/a       n/a        221        n/a          full congestion loop, blockages
+lane-route-3    lane   detailed route, lost n/a        n/a       n/a        221        63           antenna diodes failed DPL-0036
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -58,7 +62,8 @@ lane-cts-4.rst     lane-cts-4: the gated branches of the first tree are not bala
 top-place-2.rst    top-place-2: the top on the post-tree lane view; the solver binds
 lane-cts-7.rst     lane-cts-5 to lane-cts-7 and lane-grt-1: balanced tree, FIFO cut
 top-place-7.rst    top-place-3 to top-place-7: solver fence and accumulator
-top-route-1.rst    top-place-8 to top-grt-1: the top placed; the centre overflows
+top-route-1.rst    top-place-8 to top-run-10: the centre overflows; wider arms
+lane-route-1.rst   lane-place-4 to lane-route-4: the lane routed
 =================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

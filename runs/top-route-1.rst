@@ -62,3 +62,29 @@ top-place-9 and its tree (top-cts-2) leave 1,583 overflows, which the
 router's further passes and the detailed router are left to clear. The
 lane's adjustments (0.65, 0.5, 0.15, 0.15) gave 32,729 on the wider arms, so
 the top keeps its own.
+
+3 Run top-run-10
+================
+
+Run top-run-10 took the frozen RTL (commit e1a5ea3, with the lanes' sums
+registered at the solver) through placement (top-place-10), the tree and
+global routing on the widened arms, at four threads. The following table
+gives its figures with ``scan_en`` and ``test_mode`` held at 0.
+
+==================================  ==============  ==============
+Figure                              Slow corner     Fast corner
+==================================  ==============  ==============
+Setup slack after placement         -0.11 ns        n/a
+Setup slack at global route         -1.01 ns        +3.24 ns
+Total negative slack, global route  -70.5 ns        0.0 ns
+Hold slack at global route          +0.01 ns        -0.25 ns
+Global route overflow               693 after ten passes of the loop
+Lane clock pins ahead of the top    2.53 to 2.55 ns (target 2.58 ns)
+==================================  ==============  ==============
+
+The worst setup paths at global route end in the solver's divider
+(``u_solver/u_divider/remainder``). Detailed routing started from 34,832
+markers and had reached 17,822 after two passes, each taking about ten
+minutes; at that rate its fifteen passes would not have ended within the
+time left for sign-off, and the run was stopped. The top has therefore no
+routed database, no GDS and no sign-off run yet.
