@@ -30,7 +30,7 @@ lane-grt-1      lane   global route, stop  n/a         n/a       n/a        11,6
 lane-place-4    lane   detailed placement  -0.32       -6.7      n/a        n/a        n/a          FIFO cut by bit
 lane-cts-8      lane   clock tree          +0.10       0.0       -0.02      n/a        n/a          flops 2.33 to 2.87 ns, 576 hold cells
 lane-grt-2      lane   global route, fail  n/a         n/a       n/a        221        n/a          GRT-0116 at the pin edge
-lane-grt-6      lane   global route        n/a         n/a       n/a        1,790      n/a          five passes; shorts over banks
+lane-grt-6      lane   global route        n/a         n/a       n/a        n/a        n/a          five passes; 1,569 cells over banks
 top-fp-1        top    macro placement     n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
 top-place-1     top    detailed placement  -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
 top-place-2     top    placement repair    -6.01       -208.7    n/a        n/a        n/a          stopped; 5,259 endpoints failing
