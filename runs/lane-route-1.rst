@@ -53,3 +53,32 @@ Global routing took six runs to settle.
 - lane-grt-8 ran the full loop, with a routing blockage on Metal2 to Metal4
   over each SRAM but its pin edge, and ended with the same 221 overflows at
   the pin edge.
+
+3 Detailed Route and Layout
+===========================
+
+Run lane-route-3 reached 63 markers in twelve passes, but the antenna repair
+after it placed 255 diodes partly in the channels, outside any fence, where
+the legaliser could not place them (DPL-0036), and the routed database was
+lost. Run lane-route-4 routed lane-grt-8 again at 14 threads, with eight
+passes and no antenna repair, and went on through fill and GDS. The
+router's markers per pass follow.
+
+.. code-block:: text
+
+   pass      0      1      2    ...    5      6      7
+   markers  23,984  5,130  4,820       323    313    267
+
+The 267 markers that remain are 203 shorts and 64 spacing violations, all
+on the south edge between x = 1,300 and 1,600 um, where the global route
+left its 221 overflows among the lane's pins. They stand in the routing
+check. Antennas are not repaired. The routed layout follows, with the macro
+column on the west and the pins on the south edge near the south-east
+corner.
+
+.. image:: ../doc/images/lane_routed.png
+
+The final database holds 646 hold cells, 149 of them on 99 of the 1,420
+SRAM input pins, the same as after the tree. The scan shift script passes
+all four chains on the routed netlist (2,143, 2,143, 2,143 and 2,141 flops),
+each over the 1,200 limit as listed.
