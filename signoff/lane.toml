@@ -73,3 +73,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings and allowed structure
+# ------------------------------------------------------------------------------
+
+# The lane takes its reset already released on clk by the top's synchronizer,
+# and the SDC bounds the reset tree to one cycle
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "released synchronously to clk by the top's reset synchronizer; the tree is bounded to one cycle"
+
+# test_mode is a lane port so that the lane's LEF and RTL agree with the
+# top's scan plan; nothing in the lane reads it
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "port kept for the top's scan plan; the lane's gates take scan_en"
