@@ -47,6 +47,7 @@ top-place-10    top    detailed placement  -0.11       n/a       n/a        n/a 
 top-run-10      top    detailed route, st  -1.01       -70.5     -0.25      693        17,822       global route figures; stopped
 lane-grt-8      lane   global route        n/a         n/a       n/a        221        n/a          full congestion loop, blockages
 lane-route-3    lane   detailed route, lost n/a        n/a       n/a        221        63           antenna diodes failed DPL-0036
+lane-route-4    lane   GDS                 -8.16       -552.7    -0.46      221        267          signoff figures; 83,459 cells
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -64,6 +65,7 @@ lane-cts-7.rst     lane-cts-5 to lane-cts-7 and lane-grt-1: balanced tree, FIFO 
 top-place-7.rst    top-place-3 to top-place-7: solver fence and accumulator
 top-route-1.rst    top-place-8 to top-run-10: the centre overflows; wider arms
 lane-route-1.rst   lane-place-4 to lane-route-4: the lane routed
+lane-signoff-1.rst the routed lane judged by signoff in six groups
 =================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

@@ -11,11 +11,11 @@ placed four times, and the top `levee_dre` with the sensor and link
 inputs, the solver and the register port. It holds 20 RM_IHPSG13_1P_512x64
 SRAMs, five a lane.
 
-![Placed lane](doc/images/lane_placed.png)
+![Routed lane](doc/images/lane_routed.png)
 
-*The lane after detailed placement, run lane-place-3 (1,840 x 1,620 um):
-the macro column with its three channels on the west, the logic region on
-the east.*
+*The lane after detailed routing, run lane-route-4 (1,840 x 1,620 um): the
+macro column with its three channels on the west, the logic region on the
+east, the pins on the south edge near the south-east corner.*
 
 ## Targets and results
 
@@ -41,7 +41,11 @@ changes of this pass.
 | Lane logic-region density at placement | 65% | 57.8% | run lane-place-4, `make lane-check` |
 | Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
 | Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
-| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat | |
+| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat; top sinks 4.49 ns mean, lane pins 2.53 to 2.55 ns ahead of them | run top-run-10 |
+| Lane routing | no marker | 248 rule markers and 122 net shorts, all at the pin edge | run lane-signoff-1 |
+| Lane setup and hold slack, routed | 0 ns | -8.16 ns (slow), -0.46 ns (fast) | run lane-signoff-1 |
+| Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.97 ns port skew | run lane-signoff-1 |
+| Top routing | no marker | stopped after two passes (17,822 markers) | run top-run-10 |
 | Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
 | Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
 | Static IR drop, lane plus top | 3% per rail | not run | |
@@ -52,13 +56,23 @@ The design is not signed off. RTL freeze is declared at commit e1a5ea3:
 from there an RTL change needs a reason from a report, a review or a
 failing test. The lane and the top are placed within 5% of the period at
 the slow corner, and the lane's gated branches are balanced to one
-insertion delay (runs/lane-cts-7.rst). The lane is being routed, and the
-top is being taken to routing on a spine widened for the wiring to the
-lanes' pins (runs/top-route-1.rst). The full sign-off runs, flat timing,
-the power ratio on the final netlists and the summed IR drop are not done
-yet. signoff/pending lists every known miss with its figure. The main open
+insertion delay (runs/lane-cts-7.rst). The lane is routed and streamed to GDS
+with 267 router markers left at its pin edge and its antennas not repaired
+(runs/lane-route-1.rst), and its checks were run by `signoff` in six
+groups (runs/lane-signoff-1.rst): it misses setup by 8.16 ns and hold by
+0.46 ns, because the flow's repair after global routing was skipped, and
+the gate-level bench fails from random starts for a cause not yet found. The top reached global routing on a spine widened for
+the wiring to the lanes' pins, at -1.01 ns, and its detailed routing was
+stopped for time (runs/top-route-1.rst), so the top has no GDS, no
+sign-off run and no flat timing yet, and neither has the summed IR drop or
+the power ratio on final netlists. signoff/pending lists every known miss with its figure. The main open
 items are:
 
+- The lane keeps 267 shorts and spacing markers among its pins on the
+  south edge, where global routing leaves 221 overflows; the pins need a
+  wider span, which means placing the lane again.
+- The lane's antennas are not repaired: the flow's repair put diodes in
+  the channels, outside the fences, and could not legalise them.
 - Each lane chain holds about 2,140 flops and each of the top's two clk
   chains about 2,260, against 1,200, because the lane keeps its four chains
   and the top has 20 scan ports.
