@@ -15,8 +15,8 @@ started together after its timing views were written from the final
 database one corner a session (``make lane-abstract
 LANE_ABSTRACT_SOURCE=6_final``). Together they name every check of the
 block except frozen, rebuilt, levels, faults and record. This is not one
-whole run. The ``drc``/``lvs`` and ``power``/``ir`` runs had not ended when
-this record was written, and their results are not given.
+whole run. The ``drc`` check had not ended when this record was written,
+and its result is not given.
 
 =========  ===================================================  ==================================
 Group      Checks                                               Verdict
@@ -27,8 +27,8 @@ logic      size, equiv, rtl, structure, crossings               size, structure,
 timing     corners, parasitics, slack, clocks, electrical,      slack, clocks, electrical fail
            sdc, constrained, exceptions
 layout     placement, macros, grid, routing, antenna            routing, antenna fail
-decks      drc, lvs                                             not ended
-power      power, ir                                            not ended
+decks      drc, lvs                                             lvs fails, drc not ended
+power      power, ir                                            pass
 =========  ===================================================  ==================================
 
 2 Figures
@@ -50,6 +50,9 @@ Clock skew, port-register skew      1.25 ns, 0.97 ns           clocks
 Router markers, net shorts          248, 122                   routing
 Nets over the antenna ratio         254                        antenna
 Utilisation, die                    69.3% of 2,980,800 um2     placement
+Power on the workload, typical      55.2 mW (clock 27.5 mW)    power
+Static IR drop, worst rail          0.115% (1.4 mV), limit 2%  ir
+LVS shorts                          29                         lvs
 ==================================  =========================  ==============
 
 3 Causes

@@ -50,7 +50,7 @@ lane-signoff-1 at the same figures.
 | Top routing | no marker | stopped after two passes (17,822 markers) | run top-run-10 |
 | Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
 | Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
-| Static IR drop, lane plus top | 3% per rail | not run | |
+| Static IR drop, lane plus top | 3% per rail | lane 0.115% (fed at its pins); top not run | run lane-signoff-1 |
 
 ## Status
 
