@@ -22,9 +22,8 @@ east, the pins on the south edge near the south-east corner.*
 The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
 freeze; the lane's mutants from d3a50d0, whose lane RTL is the same); the
 flow figures come from the runs named, whose records are in
-runs/. CI (`make ci`) passed on a clean clone of 8494a90 (5 passed, 0
-failed); later commits change route-stage flow settings, records and the
-sign-off configuration only. The lane's mutants were run again in
+runs/. CI (`make ci`) passed on a clean clone of e773e4d (5 passed, 0
+failed); the later commit adds records and a pending row only. The lane's mutants were run again in
 lane-signoff-1 at the same figures.
 
 | Target | Limit | Measured | Source |
