@@ -28,6 +28,17 @@ lane-abstract:
 	$(LANE) CORNERS=typ  ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
 	$(LANE) CORNERS=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
 
+# Repair on the routed lane in place of the flow's fill stage, then its
+# report and GDS. The flow's run target drops OpenROAD's status, so the
+# database is checked; the stage removes it first.
+LANE_RESULTS_DIR = build/lane/results/ihp-sg13g2/lane/base
+
+.PHONY: lane-eco
+lane-eco:
+	$(LANE) run RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@test -f $(LANE_RESULTS_DIR)/6_1_fill.odb || { echo "lane-eco: no 6_1_fill.odb written"; exit 1; }
+	$(LANE) do-6_report do-gds
+
 lane-check:
 	$(LANE) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 

@@ -171,3 +171,17 @@ export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export SKIP_REPORT_METRICS           = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Repair on the routed lane
+# ------------------------------------------------------------------------------
+
+# The repair and antenna steps skipped above run on the routed database as a
+# stage of their own, flow/scripts/lane_eco.tcl, in place of the flow's fill
+# stage (make lane-eco). Its detailed routing takes up to twenty passes, since
+# the pin edge's markers still fell after the eighth (run lane-eco-2).
+export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
+export ECO_ROUTE_END_ITERATION = 20
+export ECO_ANTENNA_ROUNDS      = 1
+export ECO_THREADS             = 12
+export ECO_DIODE               = sg13g2_antennanp

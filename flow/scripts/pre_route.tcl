@@ -9,6 +9,9 @@ source $::env(FLOW_SCRIPTS)/fence_wrap.tcl
 if {[info exists ::env(MACRO_BLOCKAGES)] && $::env(MACRO_BLOCKAGES)} {
   source $::env(FLOW_SCRIPTS)/macro_blockages.tcl
 }
+if {[info exists ::env(LANE_DIODES)] && $::env(LANE_DIODES)} {
+  source $::env(FLOW_SCRIPTS)/lane_diodes.tcl
+}
 
 # Where the level allows the router to end with overflow, the flow's own
 # incremental reroutes after the first route must allow it too, or the step

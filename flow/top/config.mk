@@ -11,7 +11,8 @@ export VERILOG_FILES = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 export SDC_FILE      = constraints/top_func.sdc
 export FLOW_SDC      = $(SDC_FILE)
 export FLOW_SCRIPTS  = flow/scripts
-export NUM_CORES     = 4
+# Up to the clock tree the record runs used 4 threads; routing takes 8
+export NUM_CORES     = 8
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -147,6 +148,13 @@ export BALANCE_TOLERANCE  = 0.06
 # mode. The tree stage's repair stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
+
+# The lane's abstract has no antenna values, so flow/scripts/lane_diodes.tcl
+# can put a diode at each lane input and at each top gate that a lane drives
+# before global routing. All 4,159 of them crowded the lanes' pin edges, and
+# global routing had not ended after three hours (run top-grt-11), so they
+# are left out until fewer are placed, and the antenna caveat stays open.
+export LANE_DIODES             = 0
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
                                  -allow_congestion -verbose
 
