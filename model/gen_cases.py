@@ -300,6 +300,28 @@ def flat_layout(rng):
              [(SPAN_TOP, SPAN_BOTTOM, Flat(rng.randrange(60, 160)))])]
 
 
+# Thin horizontal lines over the whole width, flat along x
+class Streaks:
+    def __init__(self, level, contrast, centres, width):
+        self.level = level
+        self.contrast = contrast
+        self.centres = centres
+        self.width = width
+
+    def __call__(self, x, y):
+        total = 0.0
+        for centre in self.centres:
+            total += soft_box(y, centre - self.width / 2.0,
+                              centre + self.width / 2.0)
+        return self.level + self.contrast * total
+
+
+def streak_layout(rng):
+    content = Streaks(rng.uniform(50.0, 80.0), rng.uniform(70.0, 100.0),
+                      (16.0,), 1.5)
+    return [(SPAN_LEFT, SPAN_RIGHT, [(SPAN_TOP, SPAN_BOTTOM, content)])]
+
+
 # One row of contacts at a fixed pitch, four lines high within the template
 # rows, so that the search finds the row but not which period of it.
 def pitch_layout(rng, pitch):
@@ -414,6 +436,16 @@ def make_frame(rng, kind, warp):
         layout = vertical_layout(rng)
         noise = NOISE
         defects = rng.randrange(2, 5)
+
+    # Noise and defects would give the stripes a small gradient along y.
+    elif kind == "stripes":
+        layout = vertical_layout(rng)
+        noise = 0.0
+        defects = 0
+    elif kind == "streaks":
+        layout = streak_layout(rng)
+        noise = NOISE
+        defects = 0
     else:
         layout = mixed_layout(rng)
         if bare_lanes:
@@ -453,6 +485,11 @@ CASES = [
     ("late_ref", 505, "Like workload, live window of frame 2 dropped",
      [("bare03", W(-260, 110, 150)), ("mixed", W(540, -70, -90)),
       ("mixed", W(120, 40, 20)), ("bare013", W(-700, -160, 200))], (2,)),
+    ("pivot_zero", 606, "Noise-free vertical stripes, PIVOT_FLOOR 0",
+     [("stripes", W(150, 40, 30)), ("stripes", W(-220, -90, -60))], ()),
+    ("line_offset", 707, "Thin horizontal line, ty of two lines",
+     [("streaks", W(0, 128, 0)), ("streaks", W(0, 128, 0)),
+      ("streaks", W(0, 128, 0))], ()),
 ]
 
 
@@ -461,9 +498,14 @@ CASES = [
 # in the result.
 VAR_FLOORS = {"flat_lines": 16}
 
+# With PIVOT_FLOOR 0 the stripes, which have no gradient along y, pass the
+# pivot test with D = 0, and the step must come out as zero.
+PIVOT_FLOORS = {"pivot_zero": 0}
+
 
 def write_case(output, name, seed, frames, dropped):
     var_floor = VAR_FLOORS.get(name, model.VAR_FLOOR_RESET)
+    pivot_floor = PIVOT_FLOORS.get(name, model.PIVOT_FLOOR_RESET)
     rng = random.Random(seed)
     refs = []
     lives = []
@@ -471,14 +513,14 @@ def write_case(output, name, seed, frames, dropped):
         ref, live = make_frame(rng, kind, warp)
         refs.append(ref)
         lives.append(live)
-    results = model.run_frames(refs, lives, set(dropped), var_floor)
+    results = model.run_frames(refs, lives, set(dropped), var_floor,
+                               pivot_floor)
 
     folder = os.path.join(output, name)
     os.makedirs(folder, exist_ok=True)
     drop_mask = sum(1 << n for n in dropped)
     model.write_hex(os.path.join(folder, "meta.hex"),
-                    [len(frames), drop_mask, var_floor,
-                     model.PIVOT_FLOOR_RESET], 8)
+                    [len(frames), drop_mask, var_floor, pivot_floor], 8)
     model.write_hex(os.path.join(folder, "ref.hex"),
                     [w for ref in refs for w in model.link_words(ref)], 16)
     model.write_hex(os.path.join(folder, "live.hex"),
@@ -509,6 +551,10 @@ def residual_notes(kind, result):
         return "Flat"
     if kind == "vertical":
         return "Vertical lines"
+    if kind == "stripes":
+        return "Stripes, D = 0"
+    if kind == "streaks":
+        return "Horizontal line"
     if kind.startswith("bare"):
         lanes = ", ".join(kind[4:])
         return ("Lane %s bare" if len(kind) == 5 else "Lanes %s bare") % lanes
@@ -548,6 +594,28 @@ def pitch_notes(summary):
                    result.fit.tx, result.fit.ty, result.fit.sigma, solves,
                    len(result.passes), result.warp.tx, result.warp.ty,
                    result.warp.sigma))
+    return [line for note in notes
+            for line in ["", *textwrap.wrap(note, 66)]]
+
+
+# Coarse and final line offset of the streak frames
+def offset_notes(summary):
+    notes = []
+    for name, description, frames, results in summary:
+        streaks = [(truth, result) for (kind, truth), result
+                   in zip(frames, results) if kind == "streaks"]
+        if not streaks:
+            continue
+        coarse = sorted({result.fit.ty for truth, result in streaks})
+        errors = [result.warp.ty - truth.ty for truth, result in streaks]
+        notes.append(
+            "In %s, the coarse search places the line at ty %s against a "
+            "true %+d, half a bin off. After three solves the residual in ty "
+            "is %+d to %+d (%+.2f to %+.2f lines). Only ty passes the pivot "
+            "test, so tx and sigma take the final values of the frame before."
+            % (name, " or ".join("%+d" % ty for ty in coarse),
+               streaks[0][0].ty, min(errors), max(errors),
+               min(errors) / 64.0, max(errors) / 64.0))
     return [line for note in notes
             for line in ["", *textwrap.wrap(note, 66)]]
 
@@ -597,14 +665,19 @@ def write_readme(output, summary):
             "VAR_FLOOR while no reference offset does, and it reports no peak",
             "either. The pitch frame is a single row of contacts at 16-pixel",
             "pitch, four lines high, on which a lane's search can lock one",
-            "period off. The expected results come from the bit-exact model in",
+            "period off. The stripe frame is made of vertical lines without",
+            "noise or defects, so that every sum that holds gy is exactly 0.",
+            "The streak frame is a single horizontal line, 1.5 lines wide at",
+            "line 16 of the pattern, on a flat field without defects. The",
+            "expected results come from the bit-exact model in",
             "model/levee_model.py. The cases are listed in the following table.",
             "",
             ]
     text += rst_table(("Case", "Frames", "Content"), case_rows)
     text += ["",
-             "VAR_FLOOR keeps its reset value in every case but flat_lines, "
-             "which sets it to 16, and PIVOT_FLOOR keeps its reset value.",
+             "VAR_FLOOR keeps its reset value in every case but flat_lines,",
+             "which sets it to 16. PIVOT_FLOOR keeps its reset value in every",
+             "case but pivot_zero, which sets it to 0.",
              "",
              "2 Files",
              "=======",
@@ -656,7 +729,14 @@ def write_readme(output, summary):
              "The true warp of a dropped frame or of a flat frame cannot be",
              "measured, and the vertical-line frame has no ty to measure, so",
              "the model keeps the final value of the frame before.",
-             ] + pitch_notes(summary) + [
+             "",
+             "The stripe frames of pivot_zero have no gradient along y, so H has",
+             "a zero row. With PIVOT_FLOOR 0 the test D_new >= 0 passes for",
+             "every parameter, and D = 0. The quotient 512 D_i / D is",
+             "not defined there, and the step is taken as zero in all three",
+             "parameters, so the frame keeps its peak fit and is not flagged",
+             "UNOBSERVED.",
+             ] + pitch_notes(summary) + offset_notes(summary) + [
              "",
              "4 Use",
              "=====",

@@ -64,6 +64,16 @@ stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # ------------------------------------------------------------------------------
+# Benches beyond the design's twelve runs
+# ------------------------------------------------------------------------------
+
+# The same bench with the cases for a zero determinant and for a line offset
+[[extra_bench]]
+top      = "levee_tb"
+files    = ["tb/levee_tb.sv"]
+plusargs = ["+test=pivot_zero", "+test=line_offset"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -844,6 +844,7 @@ typedef struct {
     int src;
     int words;
     int after_live;
+    bit after_stall;
 } link_item_t;
 
 link_item_t link_q [$];
@@ -881,9 +882,10 @@ endtask
 
 function automatic link_item_t link_item(input int src, input int words, input int after_live);
     link_item_t item;
-    item.src        = src;
-    item.words      = words;
-    item.after_live = after_live;
+    item.src         = src;
+    item.words       = words;
+    item.after_live  = after_live;
+    item.after_stall = 1'b0;
     return item;
 endfunction
 
@@ -910,7 +912,7 @@ initial begin
         item         = link_q.pop_front();
         link_pending = link_q.size();
         link_busy = 1'b1;
-        while (item.after_live >= 0 && live_started <= item.after_live && !link_abort) begin
+        while (((item.after_live >= 0 && live_started <= item.after_live) || (item.after_stall && !sen_stalled)) && !link_abort) begin
             link_idle_cycle();
         end
         for (int word = 0; word < item.words && !link_abort; word++) begin
@@ -961,12 +963,15 @@ typedef struct {
     int burst_at;
     int burst_len;
     int after_out;
+    int stall_at;
+    int stall_until_out;
     bit counted;
 } sen_item_t;
 
 sen_item_t sen_q [$];
 int        sen_pending;
 bit        sen_busy;
+bit        sen_stalled;
 bit        sen_abort;
 int        sen_gap_pct;
 int        sen_beat;
@@ -980,6 +985,7 @@ initial begin
     sen_abort   = 1'b0;
     sen_gap_pct = 0;
     sen_beat    = -1;
+    sen_stalled = 1'b0;
 end
 
 task automatic push_sen(input sen_item_t item);
@@ -994,14 +1000,16 @@ endtask
 
 function automatic sen_item_t sen_item(input int src, input int beats);
     sen_item_t item;
-    item.src       = src;
-    item.beats     = beats;
-    item.extra     = 0;
-    item.gap       = 0;
-    item.burst_at  = -1;
-    item.burst_len = 0;
-    item.after_out = -1;
-    item.counted   = 1'b1;
+    item.src             = src;
+    item.beats           = beats;
+    item.extra           = 0;
+    item.gap             = 0;
+    item.burst_at        = -1;
+    item.burst_len       = 0;
+    item.after_out       = -1;
+    item.stall_at        = -1;
+    item.stall_until_out = 0;
+    item.counted         = 1'b1;
     return item;
 endfunction
 
@@ -1043,6 +1051,13 @@ initial begin
             end
             while (sen_gap_pct != 0 && beat != 0 && ($urandom % 100) < sen_gap_pct) begin
                 sen_idle_cycle();
+            end
+            if (beat == item.stall_at) begin
+                sen_stalled = 1'b1;
+                while (out_started < item.stall_until_out && !sen_abort) begin
+                    sen_idle_cycle();
+                end
+                sen_stalled = 1'b0;
             end
             sen_valid = 1'b1;
             sen_sof   = (beat == 0);
@@ -1414,9 +1429,14 @@ endtask
 // The reference frames are held back until the live frame to be dropped has
 // started, so that the live frames before it still hold both buffers. Later
 // live frames wait for the output to catch up, so that no other is dropped.
+// The dropped frame also stalls before the last beat of its window until the
+// frame before it leaves, and that frame's reference is sent only during the
+// stall, so its search starts while the window is open. A window-done event
+// from the stalled frame would hold that search back for good.
 task automatic test_late_ref();
     int dropped;
     sen_item_t item;
+    link_item_t link;
 
     load_case("late_ref");
     dropped = -1;
@@ -1428,19 +1448,25 @@ task automatic test_late_ref();
     if (dropped < 2) begin
         fatal($sformatf("case late_ref drops frame %0d, not 2 or later", dropped));
     end
-    set_watchdog(case_frames + 6.0);
+    set_watchdog(case_frames + 8.0);
     power_up(1000.0);
     set_case_floors();
     for (int frame = 0; frame < case_frames; frame++) begin
-        push_link(link_item(frame, REF_WORDS, frame == dropped - 1 ? dropped : -1));
+        link = link_item(frame, REF_WORDS, frame == dropped - 1 ? dropped : -1);
+        link.after_stall = (frame == dropped - 1);
+        push_link(link);
         item = sen_item(frame, LIVE_BEATS);
+        if (frame == dropped) begin
+            item.stall_at        = 19*256 + 255;
+            item.stall_until_out = dropped;
+        end
         if (frame > dropped) begin
             item.after_out = frame - 1;
         end
         push_sen(item);
         exp_q.push_back(case_frame(frame, 32'd0));
     end
-    wait_out(case_frames, case_frames + 5.0);
+    wait_out(case_frames, case_frames + 7.0);
     check_idle_counts();
 endtask
 
@@ -1890,19 +1916,21 @@ initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case (test_name)
-        "workload":   test_workload();
-        "corners":    test_corners();
-        "seams":      test_case("seams");
-        "flat_lines": test_case("flat_lines");
-        "regs":       test_regs();
-        "link":       test_link();
-        "late_ref":   test_late_ref();
-        "too_fast":   test_too_fast();
-        "rst_core":   test_rst_core();
-        "rst_sensor": test_rst_sensor();
-        "rst_cfg":    test_rst_cfg();
-        "rst_min":    test_rst_min();
-        default:      fatal($sformatf("unknown test %s", test_name));
+        "workload":    test_workload();
+        "corners":     test_corners();
+        "seams":       test_case("seams");
+        "flat_lines":  test_case("flat_lines");
+        "pivot_zero":  test_case("pivot_zero");
+        "line_offset": test_case("line_offset");
+        "regs":        test_regs();
+        "link":        test_link();
+        "late_ref":    test_late_ref();
+        "too_fast":    test_too_fast();
+        "rst_core":    test_rst_core();
+        "rst_sensor":  test_rst_sensor();
+        "rst_cfg":     test_rst_cfg();
+        "rst_min":     test_rst_min();
+        default:       fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
 end
