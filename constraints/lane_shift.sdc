@@ -28,9 +28,7 @@ set_case_analysis 1 [get_ports test_mode]
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-# The clock port is driven by the top's tree, whose delay the top balances;
-# a driving cell there would enter every arc of the lane's timing views
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -48,6 +48,8 @@ top-run-10      top    detailed route, st  -1.01       -70.5     -0.25      693 
 lane-grt-8      lane   global route        n/a         n/a       n/a        221        n/a          full congestion loop, blockages
 lane-route-3    lane   detailed route, lost n/a        n/a       n/a        221        63           antenna diodes failed DPL-0036
 lane-route-4    lane   GDS                 -8.16       -552.7    -0.46      221        267          signoff figures; 83,459 cells
+top-grt-11      top    global route, stop  n/a         n/a       n/a        n/a        n/a          4,159 lane diodes; not ended in 3 h
+lane-eco-1      lane   repair, lost        -1.48       -23.9     +0.05      n/a        18           stopped on a net name after routing
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.

@@ -33,7 +33,7 @@ lane-signoff-1 at the same figures.
 | Coarse search, `MAC_LANES` = 1 | within the frame | 8,349 cycles | testbench `workload`, SEARCH_CYCLES |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.3% and 98.1% | `signoff --only coverage` |
-| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 90% and 85% | `signoff --only mutants` |
+| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 90% and 95% (with the extra bench) | `signoff --only mutants` (top at commit 736119a) |
 | Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
 | Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
 | Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
@@ -77,20 +77,27 @@ items are:
 - Each lane chain holds about 2,140 flops and each of the top's two clk
   chains about 2,260, against 1,200, because the lane keeps its four chains
   and the top has 20 scan ports.
-- A coarse offset is refined in columns only, so a thin horizontal line two
-  lines off can stay unaligned (design review DR-13).
-- Six of the top's 30 drawn mutants survive. One changes nothing that is
-  read (the score engine index, constant with one engine). Two change only
-  which bank slots a lane uses for its neighbour reads (the interpolator's
+- A coarse offset is refined in columns only (design review DR-13). One
+  thin horizontal line two lines off is pulled in to within 1/64 line by
+  the alignment passes (case line_offset), but in a trial two lines 5.5
+  lines apart locked on the wrong pair and ended 5.61 lines off.
+- Four of the top's 30 drawn mutants survive (27 of 30 caught with the
+  extra bench, 19 of 20 control). One changes nothing that is read (the
+  score engine index, constant with one engine). Two change only which
+  bank slots a lane uses for its neighbour reads (the interpolator's
   line-end column and its neighbour-request decision), which no output
-  shows. Three control mutants still need a test: the live distributor's
-  window-done event, the divider's zero-limit end, and a bit of the frame
-  control's held enables.
+  shows. One control mutant, a bit of the frame control's held clock
+  enable, keeps a lane's control clock gate open longer and has no test
+  yet. The divider's zero-limit mutant is caught only by the extra bench
+  (case pivot_zero), so the design's own bench alone catches 90% of each
+  draw.
 - The tree builder moves each lane clock gate to the middle of its sinks,
   so the gates do not stand at the clock entry as the clock plan draws
   them, and the trunk ahead of them toggles while the lane is idle.
 - The lane's timing views are written from an SDC that sets a driving
-  cell on the clock port, which adds that cell's delay to every arc.
+  cell on the clock port, which adds that cell's delay to every arc. The
+  sign-off's sdc check wants a driving cell on every input, the clock
+  included, so the views need a constraint file of their own.
 - The idle-to-full power ratio is an estimate on a trial top netlist and
   sits just under its limit. It must be measured on the final netlist.
 - `signoff` can lose a bench start to a race between its own threads
