@@ -558,7 +558,9 @@ root at the centre, and from there to the four lane clock pins. Each lane
 has five gates at its clock entry, enabled by ``en_ref``, ``en_corr``,
 ``en_interp``, ``en_live`` and ``en_ctrl``. The enables come from registers
 in ``dre_frame_control`` on the balanced tree and drive the gates directly,
-which is the one exception to registered lane inputs. Insertion delay is at
+which is the one exception to registered lane inputs. The enables reset to
+1, so every gate is open while reset is asserted and each gated register
+also sees clock edges then. Insertion delay is at
 most 5.1 ns from the ``clk`` port to any sink, planned as 1.6 ns in the top
 and 3.0 ns in the lane, and skew over all sinks is at most 0.7 ns. SRAM
 clock pins may be scheduled up to 0.3 ns early.

@@ -529,6 +529,9 @@ module dre_frame_control (
     reg [1:0] hold_solve;
     reg [1:0] hold_out;
 
+    // Every gate is held open during reset so that the flops behind it are
+    // also cleared by clock edges. A simulation that starts with rst_n already
+    // low has no falling edge to clear them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_ref       <= 5'd0;
@@ -541,17 +544,17 @@ module dre_frame_control (
             hold_peak      <= 2'd0;
             hold_solve     <= 2'd0;
             hold_out       <= 2'd0;
-            en_ref         <= 1'b0;
-            en_corr        <= 1'b0;
-            en_interp      <= 1'b0;
-            en_live        <= 1'b0;
-            en_ctrl        <= 1'b0;
-            en_link        <= 1'b0;
-            en_live_read   <= 1'b0;
-            en_peak        <= 1'b0;
-            en_solve       <= 1'b0;
-            en_out         <= 1'b0;
-            en_seam        <= 1'b0;
+            en_ref         <= 1'b1;
+            en_corr        <= 1'b1;
+            en_interp      <= 1'b1;
+            en_live        <= 1'b1;
+            en_ctrl        <= 1'b1;
+            en_link        <= 1'b1;
+            en_live_read   <= 1'b1;
+            en_peak        <= 1'b1;
+            en_solve       <= 1'b1;
+            en_out         <= 1'b1;
+            en_seam        <= 1'b1;
         end else begin
             hold_ref       <= (act_link | act_search | act_align | act_shift) ? 5'd31 : (hold_ref - {4'd0, hold_ref != 5'd0});
             hold_live      <= (act_live | act_align) ? 5'd31 : (hold_live - {4'd0, hold_live != 5'd0});
