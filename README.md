@@ -13,18 +13,21 @@ SRAMs, five a lane.
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The lane after detailed routing, run lane-route-4 (1,840 x 1,620 um): the
-macro column with its three channels on the west, the logic region on the
-east, the pins on the south edge near the south-east corner.*
+*The lane after the repair stage's detailed routing, run lane-eco-2
+(1,840 x 1,620 um): the macro column with its three channels on the west,
+the logic region on the east, the pins on the south edge near the
+south-east corner, where the remaining router markers (white crosses)
+lie.*
 
 ## Targets and results
 
 The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
-freeze; the lane's mutants from d3a50d0, whose lane RTL is the same); the
-flow figures come from the runs named, whose records are in
-runs/. CI (`make ci`) passed on a clean clone of e773e4d (5 passed, 0
-failed); the later commit adds records and a pending row only. The lane's mutants were run again in
-lane-signoff-1 at the same figures.
+freeze; the lane's mutants from d3a50d0, whose lane RTL is the same), the
+top's mutants and both benches from commit 736119a and b630734, whose only
+RTL change resets the clock enables to 1; the flow figures come from the
+runs named, whose records are in runs/. CI (`make ci`) passed on a clean
+clone of b630734 (5 passed, 0 failed); the later commit adds records, the
+README and pending rows only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,8 +35,8 @@ lane-signoff-1 at the same figures.
 | Reference-read latency | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
 | Coarse search, `MAC_LANES` = 1 | within the frame | 8,349 cycles | testbench `workload`, SEARCH_CYCLES |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
-| Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.3% and 98.1% | `signoff --only coverage` |
-| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 90% and 95% (with the extra bench) | `signoff --only mutants` (top at commit 736119a) |
+| Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.5% and 98.3% | `signoff --only coverage` in CI on commit b630734 |
+| Mutants caught, all and control | 85% and 70% | lane 86.7% and 85%, top 86.7% and 95% | `signoff --only mutants` in CI on commit b630734 |
 | Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
 | Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
 | Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
@@ -43,8 +46,8 @@ lane-signoff-1 at the same figures.
 | Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
 | Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
 | Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat; top sinks 4.49 ns mean, lane pins 2.53 to 2.55 ns ahead of them | run top-run-10 |
-| Lane routing | no marker | 248 rule markers and 122 net shorts, all at the pin edge | run lane-signoff-1 |
-| Lane setup and hold slack, routed | 0 ns | -8.16 ns (slow), -0.46 ns (fast) | run lane-signoff-1 |
+| Lane routing | no marker | 18 router markers (267 before); the check finds 13 shorts at the pin edge (122 before) and 18,890 new minimum-area markers on clock nets | run lane-eco-2, `signoff --only routing` |
+| Lane setup and hold slack, routed | 0 ns | -3.35 ns (slow), -0.06 ns (fast); -8.16 ns and -0.46 ns before the repair stage | run lane-eco-2, `signoff --only` timing checks |
 | Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.97 ns port skew | run lane-signoff-1 |
 | Top routing | no marker | stopped after two passes (17,822 markers) | run top-run-10 |
 | Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
@@ -58,22 +61,36 @@ from there an RTL change needs a reason from a report, a review or a
 failing test. The lane and the top are placed within 5% of the period at
 the slow corner, and the lane's gated branches are balanced to one
 insertion delay (runs/lane-cts-7.rst). The lane is routed and streamed to GDS
-with 267 router markers left at its pin edge and its antennas not repaired
-(runs/lane-route-1.rst), and its checks were run by `signoff` in six
-groups (runs/lane-signoff-1.rst): it misses setup by 8.16 ns and hold by
-0.46 ns, because the flow's repair after global routing was skipped, and
-the gate-level bench fails from random starts for a cause not yet found. The top reached global routing on a spine widened for
+(runs/lane-route-1.rst), and a repair stage on the routed database
+(`make lane-eco`, runs/lane-eco-2.rst) took its setup miss from 8.16 to
+3.35 ns, its hold miss from 0.46 to 0.06 ns and its net shorts from 122
+to 13, but left 18,890 minimum-area markers on clock nets, whose cause is
+not yet found; its antennas are not yet repaired on the lane of record. The
+gate-level bench failed from random starts because every clock gate was
+closed during reset; the enables now reset to 1 (commit b630734, an RTL
+change after freeze for that failing test), and the lane's gate-level
+bench passes (24 of 25 items, the 25th being the pending row it made
+obsolete). The top reached global routing on a spine widened for
 the wiring to the lanes' pins, at -1.01 ns, and its detailed routing was
 stopped for time (runs/top-route-1.rst), so the top has no GDS, no
 sign-off run and no flat timing yet, and neither has the summed IR drop or
-the power ratio on final netlists. signoff/pending lists every known miss with its figure. The main open
+the power ratio on final netlists. The top's physical runs predate commit
+b630734 and must be made again from its synthesis. signoff/pending lists every known miss with its figure. The main open
 items are:
 
-- The lane keeps 267 shorts and spacing markers among its pins on the
-  south edge, where global routing leaves 221 overflows; the pins need a
-  wider span, which means placing the lane again.
-- The lane's antennas are not repaired: the flow's repair put diodes in
-  the channels, outside the fences, and could not legalise them.
+- The repair stage's routing left 18,890 minimum-area markers on Metal2
+  to Metal4, nearly all on clock nets, which the flow's routing did not.
+- The lane's router ends with 18 markers after the repair stage; global
+  routing still leaves 221 overflows among the pins on the south edge, and
+  a wider pin span, which means placing the lane again, is the lasting fix.
+- The lane of record keeps 304 nets over the antenna ratio. The repair
+  stage's antenna round (635 diodes beside the gates, legalised with the
+  fences) had not ended in time, so the lane was finished without it.
+- Setup still misses by 3.35 ns on the write FIFO's read multiplexer,
+  whose drivers the resizer could not buffer, with 287 slew misses.
+- The top's antenna caveat (the lane's abstract has no antenna values) is
+  not handled: diodes at every lane input and driven gate (4,159) kept the
+  top's global routing from ending (run top-grt-11).
 - Each lane chain holds about 2,140 flops and each of the top's two clk
   chains about 2,260, against 1,200, because the lane keeps its four chains
   and the top has 20 scan ports.
@@ -81,16 +98,15 @@ items are:
   thin horizontal line two lines off is pulled in to within 1/64 line by
   the alignment passes (case line_offset), but in a trial two lines 5.5
   lines apart locked on the wrong pair and ended 5.61 lines off.
-- Four of the top's 30 drawn mutants survive (27 of 30 caught with the
-  extra bench, 19 of 20 control). One changes nothing that is read (the
-  score engine index, constant with one engine). Two change only which
-  bank slots a lane uses for its neighbour reads (the interpolator's
-  line-end column and its neighbour-request decision), which no output
-  shows. One control mutant, a bit of the frame control's held clock
-  enable, keeps a lane's control clock gate open longer and has no test
-  yet. The divider's zero-limit mutant is caught only by the extra bench
-  (case pivot_zero), so the design's own bench alone catches 90% of each
-  draw.
+- Of the top's 30 drawn mutants, 26 are caught in CI on commit b630734,
+  one is proved equivalent and one (a lane clock gate's test enable) is
+  set aside by signoff. Four survive: the score engine index, constant
+  with one engine; two that change only which bank slots a lane uses for
+  its neighbour reads (the interpolator's line-end column and its
+  neighbour-request decision), which no output shows; and the seam's
+  return data left without reset, which no test shows yet. Of the 20 control mutants 19 are caught; the survivor, a bit
+  of the frame control's held clock enable, keeps a lane's control clock
+  gate open longer and has no test yet.
 - The tree builder moves each lane clock gate to the middle of its sinks,
   so the gates do not stand at the clock entry as the clock plan draws
   them, and the trunk ahead of them toggles while the lane is idle.
