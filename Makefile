@@ -29,8 +29,8 @@ lane-abstract:
 	$(LANE) CORNERS=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
 
 # Repair on the routed lane in place of the flow's fill stage, then its
-# report and GDS. The flow's run target drops OpenROAD's status, so the
-# database is checked; the stage removes it first.
+# report and GDS. The stage removes its database first, and the database is
+# checked as well as the run's status.
 LANE_RESULTS_DIR = build/lane/results/ihp-sg13g2/lane/base
 
 .PHONY: lane-eco
