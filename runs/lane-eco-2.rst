@@ -75,7 +75,7 @@ Capacitance misses, slow     263                 200                 electrical
 Nets over the antenna ratio  254                 304                 antenna
 Gate-level bench             fails (seed1)       passes              gatesim
 Net shorts                   122                 13                  routing
-Minimum-area markers         none listed         18,890              routing
+Minimum-area markers         0                   18,890              routing
 LVS shorts                   29                  8                   lvs
 ===========================  ==================  ==================  ==============
 
@@ -91,7 +91,8 @@ placement, macros, grid, corners, parasitics, sdc, constrained,
 exceptions, equiv, rtl, structure and crossings pass; size stays open at
 65,243 cells, and clocks at a port-register skew of 1.00 ns (0.97 ns
 before). power passes. The routing check finds 18,890 minimum-area
-markers on Metal2 to Metal4 (15,315 on Metal2), nearly all on clock nets,
+markers on Metal2 to Metal4 (15,315 on Metal2) over many nets, 1,313 of
+them on clock nets,
 which lane-route-4 did not show; the stage's detailed routing differs from
 the flow's in some setting not yet found, and this is the first thing to
 read in the next round. The gate-level bench ran

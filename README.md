@@ -46,7 +46,7 @@ README and pending rows only.
 | Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
 | Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
 | Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat; top sinks 4.49 ns mean, lane pins 2.53 to 2.55 ns ahead of them | run top-run-10 |
-| Lane routing | no marker | 18 router markers (267 before); the check finds 13 shorts at the pin edge (122 before) and 18,890 new minimum-area markers on clock nets | run lane-eco-2, `signoff --only routing` |
+| Lane routing | no marker | 18 router markers (267 before); the check finds 13 shorts at the pin edge (122 before) and 18,890 new minimum-area markers, 1,313 of them on clock nets | run lane-eco-2, `signoff --only routing` |
 | Lane setup and hold slack, routed | 0 ns | -3.35 ns (slow), -0.06 ns (fast); -8.16 ns and -0.46 ns before the repair stage | run lane-eco-2, `signoff --only` timing checks |
 | Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.97 ns port skew | run lane-signoff-1 |
 | Top routing | no marker | stopped after two passes (17,822 markers) | run top-run-10 |
@@ -64,7 +64,7 @@ insertion delay (runs/lane-cts-7.rst). The lane is routed and streamed to GDS
 (runs/lane-route-1.rst), and a repair stage on the routed database
 (`make lane-eco`, runs/lane-eco-2.rst) took its setup miss from 8.16 to
 3.35 ns, its hold miss from 0.46 to 0.06 ns and its net shorts from 122
-to 13, but left 18,890 minimum-area markers on clock nets, whose cause is
+to 13, but left 18,890 minimum-area markers over many nets, whose cause is
 not yet found; its antennas are not yet repaired on the lane of record. The
 gate-level bench failed from random starts because every clock gate was
 closed during reset; the enables now reset to 1 (commit b630734, an RTL
@@ -79,7 +79,8 @@ b630734 and must be made again from its synthesis. signoff/pending lists every k
 items are:
 
 - The repair stage's routing left 18,890 minimum-area markers on Metal2
-  to Metal4, nearly all on clock nets, which the flow's routing did not.
+  to Metal4 over many nets (1,313 on clock nets), which the flow's
+  routing did not.
 - The lane's router ends with 18 markers after the repair stage; global
   routing still leaves 221 overflows among the pins on the south edge, and
   a wider pin span, which means placing the lane again, is the lasting fix.
