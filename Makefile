@@ -21,12 +21,23 @@ $(addprefix lane-,$(STAGES)):
 # One corner a session, since with several loaded the fast view takes the slow
 # clock-to-output. The top's sign-off needs the typical view as well. The views
 # come from the placed lane until the lane is routed.
+# The views are timed without the inputs' driving cells: write_timing_model
+# counts a driving cell into every arc, and the top drives the lane's pins
+# with cells of its own. The flow's SDC keeps them, as the sdc check wants, so
+# the views read a copy without them, beside a link to the same database.
 LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_VIEW_STEM = $(LANE_ABSTRACT_SOURCE)_views
 
 lane-abstract:
-	$(LANE) CORNERS=slow ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
-	$(LANE) CORNERS=typ  ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
-	$(LANE) CORNERS=fast ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) do-generate_abstract
+	cd $(LANE_RESULTS_DIR) && ln -sfn $(LANE_ABSTRACT_SOURCE).odb $(LANE_VIEW_STEM).odb && \
+	    if [ -f $(LANE_ABSTRACT_SOURCE).spef ]; then ln -sfn $(LANE_ABSTRACT_SOURCE).spef $(LANE_VIEW_STEM).spef; \
+	    else rm -f $(LANE_VIEW_STEM).spef; fi
+	grep -v '^set_driving_cell' $(LANE_RESULTS_DIR)/$(LANE_ABSTRACT_SOURCE).sdc > $(LANE_RESULTS_DIR)/$(LANE_VIEW_STEM).sdc
+	@! grep -q 'set_driving_cell' $(LANE_RESULTS_DIR)/$(LANE_VIEW_STEM).sdc || \
+	    { echo "lane-abstract: a driving cell is left in $(LANE_VIEW_STEM).sdc"; exit 1; }
+	$(LANE) CORNERS=slow ABSTRACT_SOURCE=$(LANE_VIEW_STEM) do-generate_abstract
+	$(LANE) CORNERS=typ  ABSTRACT_SOURCE=$(LANE_VIEW_STEM) do-generate_abstract
+	$(LANE) CORNERS=fast ABSTRACT_SOURCE=$(LANE_VIEW_STEM) do-generate_abstract
 
 # Repair on the routed lane in place of the flow's fill stage, then its
 # report and GDS. The stage removes its database first, and the database is

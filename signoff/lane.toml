@@ -5,6 +5,10 @@
 include = "signoff/lane.limits.toml"
 design  = "designs/lane.json"
 
+# The layout checks read a full-size level (65,000 cells a lane, 20 SRAMs),
+# so every tool's time-out is tripled
+patience = 3
+
 [files]
 synth = "build/lane/results/ihp-sg13g2/lane/base/1_2_yosys.v"
 odb   = "build/lane/results/ihp-sg13g2/lane/base/6_final.odb"

@@ -5,6 +5,10 @@
 include = "signoff/top.limits.toml"
 design  = "designs/top.json"
 
+# The layout checks read a full-size level (65,000 cells a lane, 20 SRAMs),
+# so every tool's time-out is tripled
+patience = 3
+
 [files]
 synth = "build/top/results/ihp-sg13g2/top/base/1_2_yosys.v"
 odb   = "build/top/results/ihp-sg13g2/top/base/6_final.odb"

@@ -136,9 +136,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # The lanes' clock pins lead the top's sinks by the lane's mean insertion
-# delay after its tree (run lane-cts-8, slow corner)
+# delay on its routed and repaired layout (the sign-off's mean clock arrival
+# at the slow corner in run lane-eco-2; 2.58 ns after the tree in lane-cts-8)
 export CLOCK_PORT         = clk
-export LANE_CLOCK_LATENCY = 2.58
+export LANE_CLOCK_LATENCY = 2.30
 export BALANCE_BUFFER     = sg13g2_buf_8
 export BALANCE_TOLERANCE  = 0.06
 
