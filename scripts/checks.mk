@@ -10,7 +10,7 @@ export CHECK_TOP_NETLIST
 CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
 
-.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum
+.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict
 
 # The top follows once it has a placed netlist
 scan-shift:
@@ -33,3 +33,9 @@ die-check:
 # Both levels' reports of a whole sign-off run
 ir-sum:
 	$(or $(PYTHON_EXE),python3) scripts/ir_sum.py
+
+# The top's GDS by a copy of the kit's antenna deck that counts no diode
+# behind a via, for the nets across the lanes' edges (ANTENNA_GDS may name
+# another GDS, with ANTENNA_TOPCELL)
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOPCELL)

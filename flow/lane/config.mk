@@ -180,8 +180,25 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # stage of their own, flow/scripts/lane_eco.tcl, in place of the flow's fill
 # stage (make lane-eco). Its detailed routing takes up to twenty passes, since
 # the pin edge's markers still fell after the eighth (run lane-eco-2).
+# Two repair rounds, the second on the first's extracted parasitics, and
+# seven threads, so that the top's eight run beside it.
 export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
+export ECO_REPAIR_ROUNDS       = 2
 export ECO_ROUTE_END_ITERATION = 20
 export ECO_ANTENNA_ROUNDS      = 1
-export ECO_THREADS             = 12
+export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
+export ECO_SETUP_MARGIN        = 0.5
+
+# ECO_PORT_BUFFER names the buffer that the stage can put between an output
+# port and the logic that its net also feeds (the four scan_out ports). The
+# scan_out pins sit beside clk and scan_in at the south-east corner. In run
+# lane-eco-3 the detailed router stopped there with the buffers, on clk and
+# then on scan_in[1], broken at their pins (DRT-0206), and without them on
+# clk as well. The buffers are left out while that corner is unsettled, every
+# port net there is routed again, and a net the router still finds broken is
+# routed once more.
+export ECO_PORT_BUFFER         =
+export ECO_REROUTE_NETS        = clk scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
+                                 scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export ECO_ROUTE_RETRIES       = 2

@@ -9,10 +9,12 @@
 # stage. It reads the routed database with its extracted parasitics, repairs
 # in place, and routes again only what changed:
 #
-#   1. repair_design, then setup and hold repair, at both corners
+#   1. repair_design, then setup and hold repair, at both corners, on
+#      parasitics extracted from the routed database
 #   2. legalisation of the new and resized cells only, the rest held
 #   3. the wires of every net whose pins changed are removed and the nets
-#      routed again, globally and in detail
+#      routed again, globally and in detail; steps 1 to 3 are repeated for
+#      ECO_REPAIR_ROUNDS rounds
 #   4. a diode beside each gate of every net over the antenna ratio, and
 #      those nets routed again, for ECO_ANTENNA_ROUNDS rounds
 #   5. fill, supply connections, 6_1_fill.odb and .sdc
@@ -47,16 +49,35 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty ECO_SPEF]} {
-  set spef $::env(ECO_SPEF)
-} else {
-  set spef $::env(OBJECTS_DIR)/6_0_eco.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-}
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $spef
+# extract_parasitics drops the router's minimum-area patches from every wire
+# of the database it runs on (150,159 patches read, none left, in run
+# lane-eco-2, whose sign-off then found 18,890 minimum-area markers), so each
+# extraction runs in a session of its own on the database as written.
+# ECO_SPEF, where set, stands in for the first round's extraction.
+proc ::eco_parasitics {database round} {
+  if {$round == 1 && [env_var_exists_and_non_empty ECO_SPEF]} {
+    set spef $::env(ECO_SPEF)
+  } else {
+    set spef $::env(OBJECTS_DIR)/6_0_eco_$round.spef
+    file delete -force $spef
+    set script $::env(OBJECTS_DIR)/6_0_eco_extract.tcl
+    set stream [open $script w]
+    puts $stream "read_db [list $database]"
+    puts $stream "define_process_corner -ext_model_index 0 X"
+    puts $stream "extract_parasitics -ext_model_file [list $::env(RCX_RULES)]"
+    puts $stream "write_spef [list $spef]"
+    close $stream
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    if {[catch {exec $openroad -no_init -exit -threads $::env(ECO_THREADS) $script >@ stdout 2>@ stderr} message]} {
+      utl::error FLW 96 "extraction session failed: $message"
+    }
+    if {![file exists $spef]} {
+      utl::error FLW 97 "extraction session wrote no $spef"
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -100,20 +121,99 @@ proc ::eco_snapshot {block} {
   list $nets $insts
 }
 
+# An output port whose net also feeds logic gets a buffer of its own, so that
+# the port meets no logic (the scan_out ports share their last flop's net
+# with its functional loads; sign-off's port_buffers check, run lane-eco-2).
+# The buffer starts just inside the die beside its pin.
+proc ::eco_port_buffers {block} {
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 99 "port buffer master $::env(ECO_PORT_BUFFER) not found"
+  }
+  set die [$block getDieArea]
+  set inset 5000
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} continue
+    set stem [string map {[ _ ] _} [$bterm getName]]
+    set port_net [odb::dbNet_create $block "${stem}_port"]
+    $bterm disconnect
+    $bterm connect $port_net
+    set inst [odb::dbInst_create $block $master "${stem}_port_buffer"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $port_net
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  utl::info FLW 100 "$added output ports given a buffer of their own"
+}
+
+# Whether a cell lies wholly inside its fence, or has none
+proc ::eco_in_fence {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return 1
+  }
+  set cell [$inst getBBox]
+  foreach box [[$group getRegion] getBoundaries] {
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+        && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Cells that kept their master stay where they are; new and resized cells
-# are legalised around them, each joining its fence first
+# are legalised around them, each joining its fence first. A kept cell that
+# the fence script has just put in a fence it overhangs is legalised too: held
+# there, it stopped the legaliser (DPL-0017, a flop 4 um over channel_A's
+# east edge, run lane-eco-3).
 proc ::eco_legalise {block insts} {
+  source $::env(FENCE_MEMBERS_TCL)
   set held {}
+  set freed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $insts $name]} continue
     lassign [dict get $insts $name] master status
     if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
+    if {![::eco_in_fence $inst]} {
+      incr freed
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
-  source $::env(FENCE_MEMBERS_TCL)
-  detailed_placement_unfenced
+  utl::info FLW 98 "[llength $held] cells held, $freed kept cells outside their fence legalised"
+  # A full fence can leave no room for an upsized cell (DPL-0017 on a flop in
+  # channel_A, run lane-eco-3): then the resized cells in fences take their
+  # old masters back and the rest is legalised again
+  if {[catch {detailed_placement_unfenced} message]} {
+    set reverted 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $insts $name] || [$inst getGroup] eq "NULL"} continue
+      set master [lindex [dict get $insts $name] 0]
+      if {$master eq [[$inst getMaster] getName]} continue
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr reverted
+    }
+    utl::warn FLW 101 "legalisation failed ($message); $reverted resized cells in fences take their old masters back"
+    detailed_placement_unfenced
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -121,13 +221,16 @@ proc ::eco_legalise {block insts} {
 }
 
 # Wires of every net whose pins changed are removed, so that the routers
-# connect them again; nets are counted as they go
+# connect them again; nets are counted as they go. ECO_REROUTE_NETS names
+# nets that the detailed router cannot keep as they are, which are routed
+# again as well.
 proc ::eco_reroute {block nets} {
   set touched 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $nets $name] && [dict get $nets $name] eq [::eco_net_pins $net]} continue
+    if {[dict exists $nets $name] && [dict get $nets $name] eq [::eco_net_pins $net]
+        && !([info exists ::env(ECO_REROUTE_NETS)] && $name in $::env(ECO_REROUTE_NETS))} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -145,7 +248,36 @@ proc ::eco_route {} {
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
   append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  log_cmd detailed_route {*}$args
+  # The router can stop on a net that it found broken at a pin once routed
+  # (DRT-0206), though the edit had not touched it. That net's wires are
+  # removed and the route is run again, up to ECO_ROUTE_RETRIES times. The
+  # net's name is read from the run's log, where the router printed it.
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  for {set try 0} {1} {incr try} {
+    if {![catch {log_cmd detailed_route {*}$args} message]} break
+    if {$try >= $::env(ECO_ROUTE_RETRIES) || ![string match *DRT-0206* $message]} {
+      utl::error FLW 103 "detailed routing failed: $message"
+    }
+    flush stdout
+    after 5000
+    set stream [open $log]
+    set names [regexp -all -inline {checkConnectivity break, net (\S+)} [read $stream]]
+    close $stream
+    set broken {}
+    foreach {match name} $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend broken $name
+    }
+    if {[llength $broken] == 0} {
+      utl::error FLW 104 "detailed routing failed ($message) and no broken net with wires was found in $log"
+    }
+    utl::warn FLW 105 "detailed routing found [join $broken {, }] broken; routed again without their wires"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -160,21 +292,64 @@ if {[info commands ::detailed_placement_unfenced] eq ""} {
   rename ::detailed_placement ::detailed_placement_unfenced
 }
 
+# Each round repairs on the parasitics extracted from the last round's
+# routed database, which is written after every round. One round left the
+# write FIFO's read multiplexer 1.9 ns worse at sign-off than its estimate
+# (run lane-eco-2), since the rerouted nets' detours were not yet extracted.
+# The stage extracts one nominal corner, and its slack at the slow corner read
+# 0.94 ns better than sign-off's on the same routing (-2.41 against -3.35 ns, runs
+# lane-eco-2 and lane-eco-3), so setup is repaired with a margin of its own
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
+
 if {!$resume} {
-  ::eco_report "before repair"
   remove_fillers
-  lassign [::eco_snapshot $block] nets insts
-  global_route_strict -start_incremental
+  for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+    ::eco_parasitics $database $round
+    ::eco_report "round $round, before repair"
+    lassign [::eco_snapshot $block] nets insts
+    global_route_strict -start_incremental
+    if {$round == 1 && [env_var_exists_and_non_empty ECO_PORT_BUFFER]} {
+      ::eco_port_buffers $block
+    }
 
-  repair_design_helper
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-  ::eco_report "after repair, on the old parasitics"
+    # The clock network stays as built and balanced. In run lane-eco-3 the
+    # detailed router found the clk net broken at its first buffer's pin
+    # after repair (DRT-0206), so no clock net or driver is repaired.
+    set clock_nets {}
+    set clock_cells {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+      lappend clock_nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} { lappend clock_cells $inst }
+      }
+    }
+    set clock_cells [lsort -unique $clock_cells]
+    foreach object [concat $clock_nets $clock_cells] {
+      $object setDoNotTouch 1
+    }
+    utl::info FLW 102 "[llength $clock_nets] clock nets and [llength $clock_cells] of their drivers kept out of repair"
 
-  ::eco_legalise $block $insts
-  ::eco_reroute $block $nets
-  ::eco_route
-  orfs_write_db $routed
+    repair_design_helper
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+
+    foreach object [concat $clock_nets $clock_cells] {
+      $object setDoNotTouch 0
+    }
+    ::eco_report "round $round, after repair, on the old parasitics"
+
+    ::eco_legalise $block $insts
+    ::eco_reroute $block $nets
+    ::eco_route
+    orfs_write_db $routed
+    set database $routed
+  }
+  ::eco_parasitics $database final
+  ::eco_report "after the last round, extracted"
 }
 
 # ------------------------------------------------------------------------------

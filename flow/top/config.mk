@@ -156,12 +156,17 @@ export SKIP_ANTENNA_REPAIR     = 1
 # global routing had not ended after three hours (run top-grt-11), so they
 # are left out until fewer are placed, and the antenna caveat stays open.
 export LANE_DIODES             = 0
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
+# Ten passes of the congestion loop, as in top-run-10 (693 overflows in about
+# 17 minutes); with thirty, run top-run-12's global route still held 433
+# congested cells at the crossing after 65 minutes and was stopped
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                  -allow_congestion -verbose
 
 # The global route ends with about 700 overflows at the spine's crossing
-# (top-run-10), so the detailed router stops after fifteen passes and what
-# remains stands in the routing check
-export DETAILED_ROUTE_END_ITERATION = 15
+# (top-run-10, top-run-12), and each detailed routing pass takes about ten
+# minutes at eight threads, so the router stops after six passes, which left
+# about 5,600 markers in top-run-10, and what remains stands in the routing
+# check. Fewer overflows at the crossing are the way to a clean route.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
