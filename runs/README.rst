@@ -51,6 +51,8 @@ lane-route-4    lane   GDS                 -8.16       -552.7    -0.46      221 
 top-grt-11      top    global route, stop  n/a         n/a       n/a        n/a        n/a          4,159 lane diodes; not ended in 3 h
 lane-eco-1      lane   repair, lost        -1.48       -23.9     +0.05      n/a        18           stopped on a net name after routing
 lane-eco-2      lane   GDS                 -3.35       -213.5    -0.06      n/a        18           signoff figures; no antenna round
+lane-eco-3      lane   GDS                 -3.41       -31.1     pass       n/a        11           whole signoff run; no antenna round
+top-run-12      top    detailed route      n/a         n/a       n/a        692        see record   from synthesis on b630734's RTL
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -70,6 +72,8 @@ top-route-1.rst    top-place-8 to top-run-10: the centre overflows; wider arms
 lane-route-1.rst   lane-place-4 to lane-route-4: the lane routed
 lane-signoff-1.rst the routed lane judged by signoff in six groups
 lane-eco-2.rst     lane-eco-1 and lane-eco-2: repair on the routed lane
+lane-eco-3.rst     lane-eco-3: the patches lost in extraction, second round, sign-off
+top-run-12.rst     top-run-12: the top again from synthesis, routed in five passes
 =================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

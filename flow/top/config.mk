@@ -149,6 +149,9 @@ export BALANCE_TOLERANCE  = 0.06
 # mode. The tree stage's repair stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
+# The flow's antenna repair after detailed routing could not legalise two of
+# its diodes (DPL-0036, top-run-12) and the routed database was lost with it
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The lane's abstract has no antenna values, so flow/scripts/lane_diodes.tcl
 # can put a diode at each lane input and at each top gate that a lane drives
@@ -164,9 +167,10 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_it
 
 # The global route ends with about 700 overflows at the spine's crossing
 # (top-run-10, top-run-12), and each detailed routing pass takes about ten
-# minutes at eight threads, so the router stops after six passes, which left
-# about 5,600 markers in top-run-10, and what remains stands in the routing
-# check. Fewer overflows at the crossing are the way to a clean route.
-export DETAILED_ROUTE_END_ITERATION = 6
+# minutes at eight threads. In top-run-12 the passes left 33,694, 19,034,
+# 17,277, 7,423, 6,477, 5,988 and 5,843 markers, so the router stops at its
+# fifth end iteration, and what remains stands in the routing check. Fewer
+# overflows at the crossing are the way to a clean route.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

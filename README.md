@@ -13,21 +13,20 @@ SRAMs, five a lane.
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The lane after the repair stage's detailed routing, run lane-eco-2
+*The lane of record after the repair stage's second round, run lane-eco-3
 (1,840 x 1,620 um): the macro column with its three channels on the west,
 the logic region on the east, the pins on the south edge near the
-south-east corner, where the remaining router markers (white crosses)
-lie.*
+south-east corner, where the 7 remaining net shorts lie.*
 
 ## Targets and results
 
 The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
 freeze; the lane's mutants from d3a50d0, whose lane RTL is the same), the
 top's mutants and both benches from commit 736119a and b630734, whose only
-RTL change resets the clock enables to 1; the flow figures come from the
-runs named, whose records are in runs/. CI (`make ci`) passed on a clean
-clone of b630734 (5 passed, 0 failed); the later commit adds records, the
-README and pending rows only.
+RTL change resets the clock enables to 1; the lane's whole sign-off run
+(run lane-eco-3) is on commit 14b8741 with the same RTL; the flow figures
+come from the runs named, whose records are in runs/. The clean-clone CI
+result of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,49 +45,58 @@ README and pending rows only.
 | Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
 | Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
 | Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat; top sinks 4.49 ns mean, lane pins 2.53 to 2.55 ns ahead of them | run top-run-10 |
-| Lane routing | no marker | 18 router markers (267 before); the check finds 13 shorts at the pin edge (122 before) and 18,890 new minimum-area markers, 1,313 of them on clock nets | run lane-eco-2, `signoff --only routing` |
-| Lane setup and hold slack, routed | 0 ns | -3.35 ns (slow), -0.06 ns (fast); -8.16 ns and -0.46 ns before the repair stage | run lane-eco-2, `signoff --only` timing checks |
-| Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.97 ns port skew | run lane-signoff-1 |
-| Top routing | no marker | stopped after two passes (17,822 markers) | run top-run-10 |
-| Idle-to-full standard-cell power | 15% | 14.7% (estimate) | synthesized lanes and a trial top netlist, typical corner |
+| Lane routing | no marker | 11 router markers; the check finds 7 shorts at the pin edge (122 in lane-route-4) and no minimum-area marker | run lane-eco-3, whole `signoff run` |
+| Lane setup and hold slack, routed | 0 ns | setup -3.41 ns at the slow corner on 126 endpoints (TNS -31.1 ns); hold and recovery pass | run lane-eco-3, whole `signoff run` |
+| Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.98 ns port skew | run lane-eco-3 |
+| Top routing | no marker | five detailed-routing passes after 692 global-route overflows at the crossing | run top-run-12 |
+| Idle-to-full standard-cell power | 15% | 5.1% (361.3 mW full, 18.6 mW idle) | `scripts/power_ratio.sh` on the lane netlist of run lane-eco-2 and the top's synthesized netlist of top-run-12, typical corner; not yet on the top's final netlist |
 | Scan chain length | 1,200 flops | 2,102 (open) | floorplan check, run lane-place-3 |
-| Static IR drop, lane plus top | 3% per rail | lane 0.115% (fed at its pins); top not run | run lane-signoff-1 |
+| Static IR drop, lane plus top | 3% per rail | lane 0.07% (VDD) and 0.12% (VSS) fed at its pins; top not run | run lane-eco-3 |
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at commit e1a5ea3:
 from there an RTL change needs a reason from a report, a review or a
-failing test. The lane and the top are placed within 5% of the period at
-the slow corner, and the lane's gated branches are balanced to one
-insertion delay (runs/lane-cts-7.rst). The lane is routed and streamed to GDS
-(runs/lane-route-1.rst), and a repair stage on the routed database
-(`make lane-eco`, runs/lane-eco-2.rst) took its setup miss from 8.16 to
-3.35 ns, its hold miss from 0.46 to 0.06 ns and its net shorts from 122
-to 13, but left 18,890 minimum-area markers over many nets, whose cause is
-not yet found; its antennas are not yet repaired on the lane of record. The
-gate-level bench failed from random starts because every clock gate was
-closed during reset; the enables now reset to 1 (commit b630734, an RTL
-change after freeze for that failing test), and the lane's gate-level
-bench passes (24 of 25 items, the 25th being the pending row it made
-obsolete). The top reached global routing on a spine widened for
-the wiring to the lanes' pins, at -1.01 ns, and its detailed routing was
-stopped for time (runs/top-route-1.rst), so the top has no GDS, no
-sign-off run and no flat timing yet, and neither has the summed IR drop or
-the power ratio on final netlists. The top's physical runs predate commit
-b630734 and must be made again from its synthesis. signoff/pending lists every known miss with its figure. The main open
-items are:
+failing test (the one since, commit b630734, resets the clock enables to 1
+for a failing gate-level test). signoff/pending lists every known miss with
+its figure and cause.
 
-- The repair stage's routing left 18,890 minimum-area markers on Metal2
-  to Metal4 over many nets (1,313 on clock nets), which the flow's
-  routing did not.
-- The lane's router ends with 18 markers after the repair stage; global
-  routing still leaves 221 overflows among the pins on the south edge, and
-  a wider pin span, which means placing the lane again, is the lasting fix.
-- The lane of record keeps 304 nets over the antenna ratio. The repair
-  stage's antenna round (635 diodes beside the gates, legalised with the
-  fences) had not ended in time, so the lane was finished without it.
-- Setup still misses by 3.35 ns on the write FIFO's read multiplexer,
-  whose drivers the resizer could not buffer, with 287 slew misses.
+The lane is routed, repaired in two rounds on its routed database
+(`make lane-eco`, runs/lane-eco-2.rst and runs/lane-eco-3.rst) and
+streamed to GDS, and a whole `signoff run` of it is recorded in
+runs/lane-eco-3.rst. Passing there: lock, design, bench, coverage,
+mutants, equiv, rtl, structure, crossings, placement, grid, macros,
+corners, parasitics, sdc, constrained, exceptions, gatesim, power and ir.
+Open: size, slack (setup only), electrical, clocks, routing, lvs and
+antenna. The 18,890 minimum-area markers of lane-eco-2 came from
+extract_parasitics, which removes the router's patches from the database
+it runs on; the stage now extracts in a session of its own.
+
+The top was built again from synthesis on the RTL of b630734 with the
+routed lane's views (run top-run-12, runs/top-run-12.rst). Its global route
+leaves 692 overflows at the spine's crossing, and its detailed router stops
+after five passes, so its routing is far from clean. What of the top's
+finish, GDS and sign-off had ended at the landing is stated in that
+record. Flat timing, the summed IR drop and the power ratio on the top's
+final netlist are not yet measured. The main open items are:
+
+- Lane setup misses by 3.41 ns on 126 endpoints, on the write FIFO's read
+  multiplexer, whose select nets cross channels A and B; the resizer could
+  not buffer some of its drivers (RSZ-0075), and the second round's
+  upsized cells in full fences had to take their old masters back.
+- The lane keeps 7 net shorts and 3 LVS shorts among the pins on the south
+  edge, where global routing leaves 221 overflows; a wider pin span, which
+  means placing the lane again, is the lasting fix.
+- The lane keeps 303 nets over the antenna ratio: the repair stage's
+  antenna round was stopped for time. `scripts/antenna_strict.sh`, the
+  kit's deck counting a diode only on a gate's own net, finds 2,781 markers
+  in the lane of run lane-eco-2.
+- The four scan_out ports share their last flop's net with its functional
+  loads. The repair stage can put a buffer between (`ECO_PORT_BUFFER`),
+  but the router then stopped on the corner's port nets (DRT-0206), and
+  it did so on clk without the buffers as well, so they are left out.
+- Lane port-register skew is 0.98 ns against 0.5 ns: the write FIFO's
+  entries are clocked 1 ns after the lane's mean.
 - The top's antenna caveat (the lane's abstract has no antenna values) is
   not handled: diodes at every lane input and driven gate (4,159) kept the
   top's global routing from ending (run top-grt-11).
@@ -105,18 +113,17 @@ items are:
   with one engine; two that change only which bank slots a lane uses for
   its neighbour reads (the interpolator's line-end column and its
   neighbour-request decision), which no output shows; and the seam's
-  return data left without reset, which no test shows yet. Of the 20 control mutants 19 are caught; the survivor, a bit
-  of the frame control's held clock enable, keeps a lane's control clock
-  gate open longer and has no test yet.
+  return data left without reset, which no test shows yet. Of the 20
+  control mutants 19 are caught; the survivor, a bit of the frame
+  control's held clock enable, keeps a lane's control clock gate open
+  longer and has no test yet. The lane's run lists survivors 27, 96, 103
+  and 106 among others, within its bars.
 - The tree builder moves each lane clock gate to the middle of its sinks,
   so the gates do not stand at the clock entry as the clock plan draws
   them, and the trunk ahead of them toggles while the lane is idle.
-- The lane's timing views are written from an SDC that sets a driving
-  cell on the clock port, which adds that cell's delay to every arc. The
-  sign-off's sdc check wants a driving cell on every input, the clock
-  included, so the views need a constraint file of their own.
-- The idle-to-full power ratio is an estimate on a trial top netlist and
-  sits just under its limit. It must be measured on the final netlist.
+- The idle-to-full power ratio (5.1%) is measured on the routed lane's
+  netlist with the top's synthesized netlist, not yet on the top's final
+  one.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
