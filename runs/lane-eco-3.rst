@@ -76,3 +76,71 @@ The antenna round found 303 nets over the ratio. It was stopped for time,
 and the lane of record was finished from the saved database without it
 (``ECO_RESUME=1 ECO_ANTENNA_ROUNDS=0``): fill, the flow's report and GDS.
 The final database keeps 149,956 patches in 58,386 nets.
+
+3 Sign-off
+==========
+
+The finished lane's views were written again, one corner a session, from
+its SDC without driving cells (``make lane-abstract
+LANE_ABSTRACT_SOURCE=6_final``), and ``signoff run signoff/lane.toml --out
+build/signoff/lane`` judged it as a whole, on commit 14b8741 with the
+stage's changes and ``patience = 3``.
+
+===========================  ==================  ==================  ==============
+Figure                       lane-eco-2          lane-eco-3          Check
+===========================  ==================  ==================  ==============
+Setup slack, slow corner     -3.35 ns (1,076)    -3.41 ns (126)      slack
+Setup TNS, slow corner       -213.5 ns           -31.1 ns            slack
+Hold slack, fast corner      -0.06 ns (1)        passes              slack
+Recovery, slow corner        -0.12 ns (147)      passes              slack
+Slew misses, slow corner     287                 252                 electrical
+Capacitance misses, slow     200                 182                 electrical
+Port-register skew, slow     1.00 ns             0.98 ns             clocks
+Nets over the antenna ratio  304                 303                 antenna
+Router markers               18                  11                  routing
+Net shorts                   13                  7                   routing
+Minimum-area markers         18,890              0                   routing
+LVS shorts                   8                   3                   lvs
+IR drop, VDD and VSS         not ended           0.07% and 0.12%     ir
+===========================  ==================  ==================  ==============
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -3.4101 ns (at least 0), u_ref_store/u_write_fifo/read_ptr[0]$_DFFE_PN0P_/Q
+     to u_ref_store/write_data[53]$_DFFE_PP_/D; 126 of 26089 endpoints miss, by 31.12 ns in all
+   slew/func/slow_1p08V_125C: 252 pins over; worst u_ref_store/stage_addr[30]$_DFFE_PP_/D 6.516 ns (at most 2.507)
+   capacitance/func/slow_1p08V_125C: 182 pins over; worst u_ref_store/stage_wdata[47]$_DFF_P_/Q 623.2 fF (at most 300)
+   port_skew/func/slow_1p08V_125C/clk: 0.98423 ns (at most 0.5), u_ref_store/u_write_fifo/entry[3][13]$_DFFE_PP_/CLK
+     at 3.278, mean 2.294; 454 of 8570 port registers over
+   rules/Short/Metal3: 7: VDD and nbr_ret_data[100] at 1540.320 7.560 um, VDD and nbr_ret_data[103] at 1540.800 7.560 um, ...
+   ir: Worstcase IR drop 8.17e-04 V, 0.07 % (VDD); 1.39e-03 V, 0.12 % (VSS); static, fed at the pins
+
+The run took 72 minutes, most of it drc (4,323 s), and ended ``SIGNOFF
+FAIL lane``: 21 checks passed, seven are open on their pending rows, and
+record failed, since runs/signoff.csv held no row for the lane yet (the
+figures are recorded by a run with ``--record``, section 4).
+
+Passing: lock, design, bench (15 of 15), coverage, mutants, equiv, rtl,
+structure, crossings, placement, grid, macros, corners, parasitics, sdc,
+constrained, exceptions, gatesim (24 of 24), power, ir and drc (the kit's
+deck, the SRAMs as black boxes, density not checked). Open, each with its
+pending row: size (65,243 cells), slack (setup only), electrical (also
+port_buffers on the four scan_out ports), clocks, routing, lvs and
+antenna.
+
+The sign-off notes that the kit's extraction rules are nominal and that it
+takes max and min RC as their capacitance times 1.12 and 0.88. The repair
+stage extracts the nominal corner only, which is why its slack at the slow
+corner reads about 0.9 ns better than sign-off's on the same routing.
+
+4 Recorded Figures
+==================
+
+runs/signoff.csv is written by ``signoff run ... --record`` and holds the
+figures that later whole runs must repeat within 2%. It was written by a
+second run of every check but drc (``--only`` all others, ``--record``,
+build/signoff/lane-record), on the same database, which ended ``SIGNOFF
+PARTIAL`` with the same 20 passes and seven open checks, drc not run. Its
+main figures: frame 14,866 cycles, reference read 4 cycles, setup
+-3.410 ns, hold +0.042 ns, power 55.4 mW on the workload, cell area
+1,302,040 um2 on a die of 2,980,800 um2, wire length 4,858,910 um.

@@ -63,3 +63,99 @@ flow's antenna repair after it could not legalise two of its diodes
 (DPL-0036) and the routed database was lost. That repair is now off
 (``SKIP_ANTENNA_REPAIR_POST_DRT``), and the router stops at its fifth end
 iteration.
+
+The route of record ran to its fifth end iteration in 52 minutes at 8
+threads beside other runs and left 33,694, 19,034, 17,277, 7,423, 6,477
+and 5,988 markers. Fill, the flow's report and the GDS merge with the
+lane's GDS of run lane-eco-3 followed (6_final.gds, 203 MB); the whole
+route-to-GDS took 70 minutes.
+
+.. image:: ../doc/images/top_routed.png
+
+The picture shows the four lanes, the two arms and the crossing, where the
+top's logic and the wiring to the lanes' pins sit.
+
+The flow's own supply analysis in its report stage reads a worst drop of
+0.235 V (19.6%) on VDD and 1.54% on VSS. That analysis is the platform's
+default and not sign-off's; its sources and the lanes' currents have not
+been read, so the figure is listed as not understood, and the summed drop
+of lane and top is not yet measured.
+
+4 Sign-off and Own Checks
+=========================
+
+A whole ``signoff run signoff/top.toml --out build/signoff/top`` was
+started on the finished top at the landing, with the lane's whole run of
+lane-eco-3 beside it. The checks that had ended when this record was
+written:
+
+===========  ======  ===========================================================
+Check        Result  Figure
+===========  ======  ===========================================================
+lock         pass
+design       pass
+size         pass
+bench        pass
+equiv        pass
+rtl          pass
+structure    pass
+gatesim      pass
+coverage     pass
+mutants      pass
+placement    pass
+grid         pass
+macros       pass
+corners      pass
+parasitics   pass
+power        pass
+sdc          pass
+constrained  pass
+exceptions   pass
+crossings    fail    1,450 crossings with no entry (the top's own were unlisted)
+slack        fail    recovery -2.51 ns and setup -1.91 ns from test_mode
+electrical   fail    505 slew and 74 capacitance misses at the slow corner
+clocks       fail    one clock pin at 192 ps against 150 ps, typical corner
+antenna      fail    636 nets over the ratio
+routing      fail    2,204 net shorts, spacing markers by the thousand
+ir           fail    VDD 2.73% against 1% at 72 source points
+drc, lvs     not ended at the landing
+===========  ======  ===========================================================
+
+Two of the misses came from the configuration. The flow's SDC leaves
+scan_en and test_mode free for hold repair, and the functional mode read
+only that SDC, so test_mode was timed into reset pins. The functional mode
+now also reads constraints/top_func_mode.sdc, which holds both at 0. The
+top's own crossings were not listed; they now are in signoff/top.toml,
+each with its scheme. Run again on the same database with ``--only``
+(build/signoff/top-timing and build/signoff/top-crossings2):
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed
+   setup/func/slow_1p08V_125C: -0.72597 ns (at least 0), u_solver/step[1]$_DFFE_PN0P_/Q
+     to u_solver/norm[6][12]$_DFFE_PP_/D; 120 of 12502 endpoints miss, by 36.72 ns in all
+   (hold and recovery pass; 38 of 39 slack items)
+
+The project's own checks on the final netlists and layouts of top-run-12
+and lane-eco-3:
+
+.. code-block:: text
+
+   make flat-timing (scripts/flat_timing.tcl, flow's nominal parasitics)
+   mode   corner  setup ns   hold ns
+   func   slow      -2.448     0.025  FAIL
+   func   fast       1.569     0.004
+   shift  slow      12.286     0.025
+   shift  fast      16.191     0.004
+   clk sinks, limits 5.1 ns and 0.7 ns
+   corner  insertion    skew
+   slow       4.879     1.351  FAIL   latest u_lane3/u_ref_store/u_write_fifo/entry[3][13]
+   fast       2.733     1.037  FAIL   latest u_lane3/u_ref_store/capture[101]
+
+   make die-check (scripts/check_die.tcl)
+   die aspect 1.037 (3880 x 3740 um); four lanes; plain channels 0.32 to 3.20 um
+   PASS: 6 figures, 0 misses, 0 open
+
+The flat skew comes mostly from the lanes' own port-register skew (the
+write FIFO's entries 1 ns late, lane:clocks). The summed IR drop (ir-sum)
+needs the top's whole run to end, and was not run.

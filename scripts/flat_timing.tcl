@@ -101,6 +101,10 @@ if {[info exists ::env(FLAT_MODE)]} {
   # The SDC measures its port budgets on the built tree
   set ::clock_tree_built 1
   read_sdc constraints/top_$mode.sdc
+  # A mode's case analysis beside the flow's SDC, as sign-off reads it
+  if {[file exists constraints/top_${mode}_mode.sdc]} {
+    read_sdc constraints/top_${mode}_mode.sdc
+  }
   set_propagated_clock [all_clocks]
 
   set setup [worst_slack -max]

@@ -20,7 +20,7 @@ gds   = "build/top/results/ihp-sg13g2/top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/top_func.sdc"]
+sdc  = ["constraints/top_func.sdc", "constraints/top_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
@@ -66,6 +66,62 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The top's own crossings, drafted by a sign-off run (top-timing, run
+# top-run-12) and each given its scheme from the clock plan in the
+# architecture: the register port's request and acknowledge, the sensor
+# FIFO's Gray pointers, the three reset synchronisers, and the data that
+# those synchronisers qualify
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_ack", "u_regs.port_req", "u_sensor_rx.read_gray", "u_sensor_rx.read_ptr[4]",
+          "u_sensor_rx.write_gray", "u_sensor_rx.write_ptr[4]"]
+reason = "the register port's request and acknowledge between cfg_clk and clk, and the sensor FIFO's Gray pointers between sen_clk and clk, whose top bit synthesis shares with the binary pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["sen_rst_n"]
+to     = ["u_rst_sen.sync_meta", "u_rst_sen.sync_out"]
+reason = "the sensor reset is released through its own two-stage synchroniser on sen_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.sync_meta", "u_rst_core.sync_out"]
+reason = "the core reset is released through its own two-stage synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_rst_cfg.sync_meta", "u_rst_cfg.sync_out"]
+reason = "the register port's reset is released through its own two-stage synchroniser on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.sync_out", "u_rst_sen.sync_out"]
+reason = "a synchronised reset of one domain reaches the other domain only through that domain's reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.port_wdata", "u_regs.port_addr", "u_regs.port_we"]
+to     = ["u_regs.core_rdata", "u_regs.pivot_floor", "u_regs.status", "u_regs.var_floor"]
+reason = "the register port's address, write data and write enable are held while its request crosses to clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+to     = ["u_regs.cfg_rdata"]
+reason = "read data is held on clk while the acknowledge crosses back to cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_rx.fifo_mem"]
+to     = ["u_live_dist.entry"]
+reason = "FIFO words are read only behind the synchronised Gray write pointer"
 
 # ------------------------------------------------------------------------------
 # Benches beyond the design's twelve runs

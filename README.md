@@ -18,6 +18,13 @@ SRAMs, five a lane.
 the logic region on the east, the pins on the south edge near the
 south-east corner, where the 7 remaining net shorts lie.*
 
+![Routed top](doc/images/top_routed.png)
+
+*The top of run top-run-12 (3,880 x 3,740 um) with its four lanes, the
+500 um west-to-east arm and the 200 um south-to-north arm; the top's
+logic and the wiring to the lanes' pins fill the crossing, where its
+global route overflows and its 5,988 router markers lie.*
+
 ## Targets and results
 
 The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
@@ -43,8 +50,11 @@ result of each landed commit is in runs/README.rst.
 | Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.32 ns | run lane-place-4 |
 | Lane logic-region density at placement | 65% | 57.8% | run lane-place-4, `make lane-check` |
 | Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
+| Top setup and hold slack, routed | 0 ns | setup -0.73 ns at the slow corner on 120 endpoints; hold and recovery pass | run top-run-12, `signoff --only` timing with functional case analysis |
 | Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
-| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | not yet measured flat; top sinks 4.49 ns mean, lane pins 2.53 to 2.55 ns ahead of them | run top-run-10 |
+| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | 4.88 ns and 1.35 ns (slow), 2.73 ns and 1.04 ns (fast), flat over all clk sinks | `make flat-timing` on top-run-12 and lane-eco-3 |
+| Flat setup and hold, functional mode | 0 ns | setup -2.45 ns (slow), hold +0.025 ns (slow) and +0.004 ns (fast), on the flow's nominal parasitics | `make flat-timing`, same runs |
+| Plain channels between lanes, die aspect | 30 um, 1.0 to 1.2 | 0.32 to 3.20 um, 1.037 | `make die-check` on top-run-12 |
 | Lane routing | no marker | 11 router markers; the check finds 7 shorts at the pin edge (122 in lane-route-4) and no minimum-area marker | run lane-eco-3, whole `signoff run` |
 | Lane setup and hold slack, routed | 0 ns | setup -3.41 ns at the slow corner on 126 endpoints (TNS -31.1 ns); hold and recovery pass | run lane-eco-3, whole `signoff run` |
 | Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.98 ns port skew | run lane-eco-3 |
@@ -66,19 +76,26 @@ The lane is routed, repaired in two rounds on its routed database
 streamed to GDS, and a whole `signoff run` of it is recorded in
 runs/lane-eco-3.rst. Passing there: lock, design, bench, coverage,
 mutants, equiv, rtl, structure, crossings, placement, grid, macros,
-corners, parasitics, sdc, constrained, exceptions, gatesim, power and ir.
-Open: size, slack (setup only), electrical, clocks, routing, lvs and
-antenna. The 18,890 minimum-area markers of lane-eco-2 came from
+corners, parasitics, sdc, constrained, exceptions, gatesim, power, ir and
+drc. Open: size, slack (setup only), electrical, clocks, routing, lvs and
+antenna. The run failed its record check, since the figures had not yet
+been recorded in runs/signoff.csv; the recording run is described there. The 18,890 minimum-area markers of lane-eco-2 came from
 extract_parasitics, which removes the router's patches from the database
 it runs on; the stage now extracts in a session of its own.
 
 The top was built again from synthesis on the RTL of b630734 with the
-routed lane's views (run top-run-12, runs/top-run-12.rst). Its global route
-leaves 692 overflows at the spine's crossing, and its detailed router stops
-after five passes, so its routing is far from clean. What of the top's
-finish, GDS and sign-off had ended at the landing is stated in that
-record. Flat timing, the summed IR drop and the power ratio on the top's
-final netlist are not yet measured. The main open items are:
+routed lane's views (run top-run-12, runs/top-run-12.rst), routed and
+streamed to GDS with its four lanes. Its global route leaves 692 overflows,
+all at the spine's crossing, and its detailed router stops after its fifth
+end iteration with 5,988 markers, so its routing is far from clean (2,204
+net shorts at sign-off). A whole `signoff run` of the top was started at
+the landing; the checks that had ended are in its record (20 pass; drc and
+lvs had not ended). With scan_en and test_mode held at 0 in functional
+mode (constraints/top_func_mode.sdc, added after that run's first timing)
+and its own crossings listed, the top misses setup by 0.73 ns on 120
+endpoints and passes hold and crossings. Flat timing through both levels,
+the die check and the power ratio on the final netlists are in the
+record. The summed IR drop is not yet measured. The main open items are:
 
 - Lane setup misses by 3.41 ns on 126 endpoints, on the write FIFO's read
   multiplexer, whose select nets cross channels A and B; the resizer could
@@ -97,9 +114,15 @@ final netlist are not yet measured. The main open items are:
   it did so on clk without the buffers as well, so they are left out.
 - Lane port-register skew is 0.98 ns against 0.5 ns: the write FIFO's
   entries are clocked 1 ns after the lane's mean.
+- The top's routing is far from clean: 692 global-route overflows and
+  5,988 router markers at the spine's crossing, 2,204 net shorts, 636 nets
+  over the antenna ratio, 505 slew misses and a 2.73% VDD drop at the top
+  (each a pending row).
 - The top's antenna caveat (the lane's abstract has no antenna values) is
   not handled: diodes at every lane input and driven gate (4,159) kept the
   top's global routing from ending (run top-grt-11).
+- Flat through both levels, the clk sinks' skew is 1.35 ns (slow) and
+  1.04 ns (fast) against 0.7 ns, mostly the lanes' write FIFO entries.
 - Each lane chain holds about 2,140 flops and each of the top's two clk
   chains about 2,260, against 1,200, because the lane keeps its four chains
   and the top has 20 scan ports.
