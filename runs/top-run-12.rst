@@ -141,10 +141,11 @@ and lane-eco-3:
 
 .. code-block:: text
 
-   make flat-timing (scripts/flat_timing.tcl, flow's nominal parasitics)
+   make flat-timing (scripts/flat_timing.tcl, flow's nominal parasitics,
+   functional case analysis of constraints/top_func_mode.sdc)
    mode   corner  setup ns   hold ns
    func   slow      -2.448     0.025  FAIL
-   func   fast       1.569     0.004
+   func   fast       3.330     0.004
    shift  slow      12.286     0.025
    shift  fast      16.191     0.004
    clk sinks, limits 5.1 ns and 0.7 ns
@@ -156,6 +157,7 @@ and lane-eco-3:
    die aspect 1.037 (3880 x 3740 um); four lanes; plain channels 0.32 to 3.20 um
    PASS: 6 figures, 0 misses, 0 open
 
-The flat skew comes mostly from the lanes' own port-register skew (the
+Without the functional case analysis the fast corner's setup read 1.569 ns
+(test_mode paths). The flat skew comes mostly from the lanes' own port-register skew (the
 write FIFO's entries 1 ns late, lane:clocks). The summed IR drop (ir-sum)
 needs the top's whole run to end, and was not run.
