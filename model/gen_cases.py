@@ -490,6 +490,8 @@ CASES = [
     ("line_offset", 707, "Thin horizontal line, ty of two lines",
      [("streaks", W(0, 128, 0)), ("streaks", W(0, 128, 0)),
       ("streaks", W(0, 128, 0))], ()),
+    ("faint", 926, "Faint dots without a peak, sums below 2^15",
+     [("faint", W(-254, 28, 73)), ("faint", W(-345, -12, 83))], ()),
 ]
 
 
@@ -678,6 +680,12 @@ def write_readme(output, summary):
              "VAR_FLOOR keeps its reset value in every case but flat_lines,",
              "which sets it to 16. PIVOT_FLOOR keeps its reset value in every",
              "case but pivot_zero, which sets it to 0.",
+             "",
+             "The frames of faint give no peak at the reset VAR_FLOOR. Each",
+             "alignment starts from the final parameters of the frame before,",
+             "and three solves do not reach the true warp. Every sum stays below",
+             "2^15, and the solve normalises by no shift, which makes the lowest",
+             "bit of each lane's sums count in the result.",
              "",
              "2 Files",
              "=======",

@@ -96,3 +96,17 @@ reason = "released synchronously to clk by the top's reset synchronizer; the tre
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "port kept for the top's scan plan; the lane's gates take scan_en"
+
+# ------------------------------------------------------------------------------
+# Benches beyond the design's twelve runs
+# ------------------------------------------------------------------------------
+
+# The same bench with the case of faint frames, whose sums reach the solve
+# without a shift
+[[extra_bench]]
+top      = "levee_tb"
+files    = ["rtl/top/dre_frame_control.v", "rtl/top/dre_fs_rx.v", "rtl/top/dre_live_dist.v",
+            "rtl/top/dre_out_merge.v", "rtl/top/dre_peak_merge.v", "rtl/top/dre_regs.v",
+            "rtl/top/dre_seam.v", "rtl/top/dre_sensor_rx.v", "rtl/top/dre_solver.v",
+            "rtl/top/dre_solver_divider.v", "rtl/top/levee_dre.v", "tb/levee_tb.sv"]
+plusargs = ["+test=faint"]

@@ -127,11 +127,12 @@ reason = "FIFO words are read only behind the synchronised Gray write pointer"
 # Benches beyond the design's twelve runs
 # ------------------------------------------------------------------------------
 
-# The same bench with the cases for a zero determinant and for a line offset
+# The same bench with the cases for a zero determinant, for a line offset and
+# for faint frames
 [[extra_bench]]
 top      = "levee_tb"
 files    = ["tb/levee_tb.sv"]
-plusargs = ["+test=pivot_zero", "+test=line_offset"]
+plusargs = ["+test=pivot_zero", "+test=line_offset", "+test=faint"]
 
 # ------------------------------------------------------------------------------
 # Power

@@ -1922,6 +1922,7 @@ initial begin
         "flat_lines":  test_case("flat_lines");
         "pivot_zero":  test_case("pivot_zero");
         "line_offset": test_case("line_offset");
+        "faint":       test_case("faint");
         "regs":        test_regs();
         "link":        test_link();
         "late_ref":    test_late_ref();
