@@ -121,6 +121,35 @@ ir           fail    VDD 2.73% against 1% at 72 source points
 drc, lvs     not ended at the landing
 ===========  ======  ===========================================================
 
+5 Whole Sign-off Run
+====================
+
+The whole run was made again on the same database with the functional case
+analysis and the crossings listed (``signoff run signoff/top.toml -j 8
+--record``, commit 0c09ef6, 104 minutes, build/signoff/top). Its verdict
+and the key lines:
+
+.. code-block:: text
+
+   SIGNOFF FAIL top (not signed off): 21 passed; failed: drc, lvs, levels;
+     open: routing, antenna, ir, slack, clocks, electrical
+   OPEN  slack       setup/func/slow -0.72597 ns, u_solver/step[1] to
+                     u_solver/norm[6][12]; 120 of 12502 endpoints
+   OPEN  routing     rules/Short/Metal2 1811, Metal3 1091, Metal4 884,
+                     Metal5 468; shorts: 2204
+   FAIL  lvs         shorts: 158; error inside/levee_lane: nothing shows that
+                     this macro is clean
+   ERROR drc         klayout exited with -9: no output (extra4 deck), 6263 s
+   FAIL  levels      levee_lane: build/signoff/lane/report.json says FAIL
+   OPEN  ir          drop/VDD 2.7323 % (at most 1) at delaybuf_55_clk
+
+The drc check did not end. Its decks run side by side, and the kernel
+stopped three of them for memory (12 to 18 GB each on a 47 GB machine,
+with the lane's repair stage and simulations beside them). The levels
+check reads the lane's whole run of lane-eco-3, whose verdict was FAIL for
+want of a recorded row, and lvs cannot judge inside the lane until the
+lane's own run passes. The figures of this run are in runs/signoff.csv.
+
 Two of the misses came from the configuration. The flow's SDC leaves
 scan_en and test_mode free for hold repair, and the functional mode read
 only that SDC, so test_mode was timed into reset pins. The functional mode
