@@ -84,6 +84,9 @@ yosys -q -p "read_liberty -ignore_miss_func $stdcell_lib; write_verilog -noattr 
 # Only the nets are dumped, and the cells' pins take their nets' activity
 # afterwards, which keeps the dump and the build small. The RTL stays traced,
 # since Verilator drops the nets of a netlist instantiated in an untraced file.
+# Verilator 5.046 leaves the top netlist's own nets out of the dump as well
+# (a tenth of the pins, with a shell module or without), and tracing the
+# bench stops it in V3Localize; power_window.tcl then fails the window.
 cat > "$work/trace.vlt" <<EOF
 \`verilator_config
 tracing_off -file "$sram_models/*"

@@ -24,10 +24,27 @@ foreach {port period} {sen_clk 16.0 cfg_clk 40.0} {
 # Each instance of the netlist in the dump
 # ------------------------------------------------------------------------------
 
-# Macros are left out of the figure
+# Macros are left out of the figure. Every pin must take its activity from
+# the dump: a pin left to the timer's default activity makes the figure
+# meaningless, so more than one in a thousand fails the window.
+set max_unannotated 0.001
 set sum 0.0
 foreach scope $::env(POWER_SCOPES) {
   read_saif -scope $scope $::env(POWER_SAIF)
+  report_activity_annotation > $::env(POWER_REPORT).annotation
+  set handle [open $::env(POWER_REPORT).annotation]
+  set annotation [read $handle]
+  close $handle
+  if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+    puts "no activity annotation report for $scope"
+    exit 1
+  }
+  set share [expr {double($unannotated) / max(1, $annotated + $unannotated)}]
+  puts [format "%-40s %d pins annotated, %d not (%.2f%%)" $scope $annotated $unannotated [expr {100 * $share}]]
+  if {$share > $max_unannotated} {
+    puts "FAIL: $unannotated pins of $scope have no activity from the dump"
+    exit 1
+  }
   set report $::env(POWER_REPORT).[string map {/ .} $scope]
   report_power -digits 6 > $report
   set groups {}
