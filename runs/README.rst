@@ -53,6 +53,7 @@ lane-eco-1      lane   repair, lost        -1.48       -23.9     +0.05      n/a 
 lane-eco-2      lane   GDS                 -3.35       -213.5    -0.06      n/a        18           signoff figures; no antenna round
 lane-eco-3      lane   GDS                 -3.41       -31.1     pass       n/a        11           whole signoff run; no antenna round
 top-run-12      top    detailed route      n/a         n/a       n/a        692        see record   from synthesis on b630734's RTL
+top-run-13      top    GDS                 -1.66       -94.5     -0.005     27         2,924        650 um west-to-east arm
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -74,6 +75,7 @@ lane-signoff-1.rst the routed lane judged by signoff in six groups
 lane-eco-2.rst     lane-eco-1 and lane-eco-2: repair on the routed lane
 lane-eco-3.rst     lane-eco-3: the patches lost in extraction, second round, sign-off
 top-run-12.rst     top-run-12: the top again from synthesis, routed in five passes
+top-run-13.rst     top-run-13: a taller west-to-east arm clears the crossing
 =================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

@@ -12,19 +12,20 @@ about 450 um in both directions. The strap positions follow the top's grid
 """
 
 DIE_WIDTH = 3880.0
-DIE_HEIGHT = 3740.0
+DIE_HEIGHT = 3890.0
+STRAP_OFFSET = 29.6
 STRAP_PITCH = 75.6
-STRAP_WIDTH = 6.0
-STRAP_SPACING = 10.0
-STRAPS = 50
+STRAP_SPACING = 16.0
 ROW_STEP = 6
 COLUMN_PITCH = 450.0
 
-# The grid places its last VDD strap at the die's north edge
-top_vdd = 3731.0 + STRAP_WIDTH / 2
+# The grid's VDD straps start at the offset and run to the die's north edge,
+# each VSS strap one spacing below its VDD strap
+straps = int((DIE_HEIGHT - STRAP_OFFSET) // STRAP_PITCH) + 1
+top_vdd = STRAP_OFFSET + (straps - 1) * STRAP_PITCH
 rows = {
-    "VDD": [top_vdd - k * STRAP_PITCH for k in range(1, STRAPS, ROW_STEP)],
-    "VSS": [top_vdd - STRAP_WIDTH - STRAP_SPACING - k * STRAP_PITCH for k in range(1, STRAPS, ROW_STEP)],
+    "VDD": [top_vdd - k * STRAP_PITCH for k in range(1, straps, ROW_STEP)],
+    "VSS": [top_vdd - STRAP_SPACING - k * STRAP_PITCH for k in range(1, straps, ROW_STEP)],
 }
 columns = [COLUMN_PITCH / 2 + i * COLUMN_PITCH for i in range(int(DIE_WIDTH // COLUMN_PITCH))]
 

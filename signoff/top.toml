@@ -142,42 +142,42 @@ plusargs = ["+test=pivot_zero", "+test=line_offset", "+test=faint"]
 # straps. Written by scripts/power_sources.py.
 [power]
 sources.VDD = [
-  ["TopMetal2", 225.0, 3658.4], ["TopMetal2", 675.0, 3658.4], ["TopMetal2", 1125.0, 3658.4], ["TopMetal2", 1575.0, 3658.4],
-  ["TopMetal2", 2025.0, 3658.4], ["TopMetal2", 2475.0, 3658.4], ["TopMetal2", 2925.0, 3658.4], ["TopMetal2", 3375.0, 3658.4],
-  ["TopMetal2", 225.0, 3204.8], ["TopMetal2", 675.0, 3204.8], ["TopMetal2", 1125.0, 3204.8], ["TopMetal2", 1575.0, 3204.8],
-  ["TopMetal2", 2025.0, 3204.8], ["TopMetal2", 2475.0, 3204.8], ["TopMetal2", 2925.0, 3204.8], ["TopMetal2", 3375.0, 3204.8],
-  ["TopMetal2", 225.0, 2751.2], ["TopMetal2", 675.0, 2751.2], ["TopMetal2", 1125.0, 2751.2], ["TopMetal2", 1575.0, 2751.2],
-  ["TopMetal2", 2025.0, 2751.2], ["TopMetal2", 2475.0, 2751.2], ["TopMetal2", 2925.0, 2751.2], ["TopMetal2", 3375.0, 2751.2],
-  ["TopMetal2", 225.0, 2297.6], ["TopMetal2", 675.0, 2297.6], ["TopMetal2", 1125.0, 2297.6], ["TopMetal2", 1575.0, 2297.6],
-  ["TopMetal2", 2025.0, 2297.6], ["TopMetal2", 2475.0, 2297.6], ["TopMetal2", 2925.0, 2297.6], ["TopMetal2", 3375.0, 2297.6],
-  ["TopMetal2", 225.0, 1844.0], ["TopMetal2", 675.0, 1844.0], ["TopMetal2", 1125.0, 1844.0], ["TopMetal2", 1575.0, 1844.0],
-  ["TopMetal2", 2025.0, 1844.0], ["TopMetal2", 2475.0, 1844.0], ["TopMetal2", 2925.0, 1844.0], ["TopMetal2", 3375.0, 1844.0],
-  ["TopMetal2", 225.0, 1390.4], ["TopMetal2", 675.0, 1390.4], ["TopMetal2", 1125.0, 1390.4], ["TopMetal2", 1575.0, 1390.4],
-  ["TopMetal2", 2025.0, 1390.4], ["TopMetal2", 2475.0, 1390.4], ["TopMetal2", 2925.0, 1390.4], ["TopMetal2", 3375.0, 1390.4],
-  ["TopMetal2", 225.0, 936.8], ["TopMetal2", 675.0, 936.8], ["TopMetal2", 1125.0, 936.8], ["TopMetal2", 1575.0, 936.8],
-  ["TopMetal2", 2025.0, 936.8], ["TopMetal2", 2475.0, 936.8], ["TopMetal2", 2925.0, 936.8], ["TopMetal2", 3375.0, 936.8],
-  ["TopMetal2", 225.0, 483.2], ["TopMetal2", 675.0, 483.2], ["TopMetal2", 1125.0, 483.2], ["TopMetal2", 1575.0, 483.2],
-  ["TopMetal2", 2025.0, 483.2], ["TopMetal2", 2475.0, 483.2], ["TopMetal2", 2925.0, 483.2], ["TopMetal2", 3375.0, 483.2],
-  ["TopMetal2", 225.0, 29.6], ["TopMetal2", 675.0, 29.6], ["TopMetal2", 1125.0, 29.6], ["TopMetal2", 1575.0, 29.6],
-  ["TopMetal2", 2025.0, 29.6], ["TopMetal2", 2475.0, 29.6], ["TopMetal2", 2925.0, 29.6], ["TopMetal2", 3375.0, 29.6],
+  ["TopMetal2", 225.0, 3809.6], ["TopMetal2", 675.0, 3809.6], ["TopMetal2", 1125.0, 3809.6], ["TopMetal2", 1575.0, 3809.6],
+  ["TopMetal2", 2025.0, 3809.6], ["TopMetal2", 2475.0, 3809.6], ["TopMetal2", 2925.0, 3809.6], ["TopMetal2", 3375.0, 3809.6],
+  ["TopMetal2", 225.0, 3356.0], ["TopMetal2", 675.0, 3356.0], ["TopMetal2", 1125.0, 3356.0], ["TopMetal2", 1575.0, 3356.0],
+  ["TopMetal2", 2025.0, 3356.0], ["TopMetal2", 2475.0, 3356.0], ["TopMetal2", 2925.0, 3356.0], ["TopMetal2", 3375.0, 3356.0],
+  ["TopMetal2", 225.0, 2902.4], ["TopMetal2", 675.0, 2902.4], ["TopMetal2", 1125.0, 2902.4], ["TopMetal2", 1575.0, 2902.4],
+  ["TopMetal2", 2025.0, 2902.4], ["TopMetal2", 2475.0, 2902.4], ["TopMetal2", 2925.0, 2902.4], ["TopMetal2", 3375.0, 2902.4],
+  ["TopMetal2", 225.0, 2448.8], ["TopMetal2", 675.0, 2448.8], ["TopMetal2", 1125.0, 2448.8], ["TopMetal2", 1575.0, 2448.8],
+  ["TopMetal2", 2025.0, 2448.8], ["TopMetal2", 2475.0, 2448.8], ["TopMetal2", 2925.0, 2448.8], ["TopMetal2", 3375.0, 2448.8],
+  ["TopMetal2", 225.0, 1995.2], ["TopMetal2", 675.0, 1995.2], ["TopMetal2", 1125.0, 1995.2], ["TopMetal2", 1575.0, 1995.2],
+  ["TopMetal2", 2025.0, 1995.2], ["TopMetal2", 2475.0, 1995.2], ["TopMetal2", 2925.0, 1995.2], ["TopMetal2", 3375.0, 1995.2],
+  ["TopMetal2", 225.0, 1541.6], ["TopMetal2", 675.0, 1541.6], ["TopMetal2", 1125.0, 1541.6], ["TopMetal2", 1575.0, 1541.6],
+  ["TopMetal2", 2025.0, 1541.6], ["TopMetal2", 2475.0, 1541.6], ["TopMetal2", 2925.0, 1541.6], ["TopMetal2", 3375.0, 1541.6],
+  ["TopMetal2", 225.0, 1088.0], ["TopMetal2", 675.0, 1088.0], ["TopMetal2", 1125.0, 1088.0], ["TopMetal2", 1575.0, 1088.0],
+  ["TopMetal2", 2025.0, 1088.0], ["TopMetal2", 2475.0, 1088.0], ["TopMetal2", 2925.0, 1088.0], ["TopMetal2", 3375.0, 1088.0],
+  ["TopMetal2", 225.0, 634.4], ["TopMetal2", 675.0, 634.4], ["TopMetal2", 1125.0, 634.4], ["TopMetal2", 1575.0, 634.4],
+  ["TopMetal2", 2025.0, 634.4], ["TopMetal2", 2475.0, 634.4], ["TopMetal2", 2925.0, 634.4], ["TopMetal2", 3375.0, 634.4],
+  ["TopMetal2", 225.0, 180.8], ["TopMetal2", 675.0, 180.8], ["TopMetal2", 1125.0, 180.8], ["TopMetal2", 1575.0, 180.8],
+  ["TopMetal2", 2025.0, 180.8], ["TopMetal2", 2475.0, 180.8], ["TopMetal2", 2925.0, 180.8], ["TopMetal2", 3375.0, 180.8],
 ]
 sources.VSS = [
-  ["TopMetal2", 225.0, 3642.4], ["TopMetal2", 675.0, 3642.4], ["TopMetal2", 1125.0, 3642.4], ["TopMetal2", 1575.0, 3642.4],
-  ["TopMetal2", 2025.0, 3642.4], ["TopMetal2", 2475.0, 3642.4], ["TopMetal2", 2925.0, 3642.4], ["TopMetal2", 3375.0, 3642.4],
-  ["TopMetal2", 225.0, 3188.8], ["TopMetal2", 675.0, 3188.8], ["TopMetal2", 1125.0, 3188.8], ["TopMetal2", 1575.0, 3188.8],
-  ["TopMetal2", 2025.0, 3188.8], ["TopMetal2", 2475.0, 3188.8], ["TopMetal2", 2925.0, 3188.8], ["TopMetal2", 3375.0, 3188.8],
-  ["TopMetal2", 225.0, 2735.2], ["TopMetal2", 675.0, 2735.2], ["TopMetal2", 1125.0, 2735.2], ["TopMetal2", 1575.0, 2735.2],
-  ["TopMetal2", 2025.0, 2735.2], ["TopMetal2", 2475.0, 2735.2], ["TopMetal2", 2925.0, 2735.2], ["TopMetal2", 3375.0, 2735.2],
-  ["TopMetal2", 225.0, 2281.6], ["TopMetal2", 675.0, 2281.6], ["TopMetal2", 1125.0, 2281.6], ["TopMetal2", 1575.0, 2281.6],
-  ["TopMetal2", 2025.0, 2281.6], ["TopMetal2", 2475.0, 2281.6], ["TopMetal2", 2925.0, 2281.6], ["TopMetal2", 3375.0, 2281.6],
-  ["TopMetal2", 225.0, 1828.0], ["TopMetal2", 675.0, 1828.0], ["TopMetal2", 1125.0, 1828.0], ["TopMetal2", 1575.0, 1828.0],
-  ["TopMetal2", 2025.0, 1828.0], ["TopMetal2", 2475.0, 1828.0], ["TopMetal2", 2925.0, 1828.0], ["TopMetal2", 3375.0, 1828.0],
-  ["TopMetal2", 225.0, 1374.4], ["TopMetal2", 675.0, 1374.4], ["TopMetal2", 1125.0, 1374.4], ["TopMetal2", 1575.0, 1374.4],
-  ["TopMetal2", 2025.0, 1374.4], ["TopMetal2", 2475.0, 1374.4], ["TopMetal2", 2925.0, 1374.4], ["TopMetal2", 3375.0, 1374.4],
-  ["TopMetal2", 225.0, 920.8], ["TopMetal2", 675.0, 920.8], ["TopMetal2", 1125.0, 920.8], ["TopMetal2", 1575.0, 920.8],
-  ["TopMetal2", 2025.0, 920.8], ["TopMetal2", 2475.0, 920.8], ["TopMetal2", 2925.0, 920.8], ["TopMetal2", 3375.0, 920.8],
-  ["TopMetal2", 225.0, 467.2], ["TopMetal2", 675.0, 467.2], ["TopMetal2", 1125.0, 467.2], ["TopMetal2", 1575.0, 467.2],
-  ["TopMetal2", 2025.0, 467.2], ["TopMetal2", 2475.0, 467.2], ["TopMetal2", 2925.0, 467.2], ["TopMetal2", 3375.0, 467.2],
-  ["TopMetal2", 225.0, 13.6], ["TopMetal2", 675.0, 13.6], ["TopMetal2", 1125.0, 13.6], ["TopMetal2", 1575.0, 13.6],
-  ["TopMetal2", 2025.0, 13.6], ["TopMetal2", 2475.0, 13.6], ["TopMetal2", 2925.0, 13.6], ["TopMetal2", 3375.0, 13.6],
+  ["TopMetal2", 225.0, 3793.6], ["TopMetal2", 675.0, 3793.6], ["TopMetal2", 1125.0, 3793.6], ["TopMetal2", 1575.0, 3793.6],
+  ["TopMetal2", 2025.0, 3793.6], ["TopMetal2", 2475.0, 3793.6], ["TopMetal2", 2925.0, 3793.6], ["TopMetal2", 3375.0, 3793.6],
+  ["TopMetal2", 225.0, 3340.0], ["TopMetal2", 675.0, 3340.0], ["TopMetal2", 1125.0, 3340.0], ["TopMetal2", 1575.0, 3340.0],
+  ["TopMetal2", 2025.0, 3340.0], ["TopMetal2", 2475.0, 3340.0], ["TopMetal2", 2925.0, 3340.0], ["TopMetal2", 3375.0, 3340.0],
+  ["TopMetal2", 225.0, 2886.4], ["TopMetal2", 675.0, 2886.4], ["TopMetal2", 1125.0, 2886.4], ["TopMetal2", 1575.0, 2886.4],
+  ["TopMetal2", 2025.0, 2886.4], ["TopMetal2", 2475.0, 2886.4], ["TopMetal2", 2925.0, 2886.4], ["TopMetal2", 3375.0, 2886.4],
+  ["TopMetal2", 225.0, 2432.8], ["TopMetal2", 675.0, 2432.8], ["TopMetal2", 1125.0, 2432.8], ["TopMetal2", 1575.0, 2432.8],
+  ["TopMetal2", 2025.0, 2432.8], ["TopMetal2", 2475.0, 2432.8], ["TopMetal2", 2925.0, 2432.8], ["TopMetal2", 3375.0, 2432.8],
+  ["TopMetal2", 225.0, 1979.2], ["TopMetal2", 675.0, 1979.2], ["TopMetal2", 1125.0, 1979.2], ["TopMetal2", 1575.0, 1979.2],
+  ["TopMetal2", 2025.0, 1979.2], ["TopMetal2", 2475.0, 1979.2], ["TopMetal2", 2925.0, 1979.2], ["TopMetal2", 3375.0, 1979.2],
+  ["TopMetal2", 225.0, 1525.6], ["TopMetal2", 675.0, 1525.6], ["TopMetal2", 1125.0, 1525.6], ["TopMetal2", 1575.0, 1525.6],
+  ["TopMetal2", 2025.0, 1525.6], ["TopMetal2", 2475.0, 1525.6], ["TopMetal2", 2925.0, 1525.6], ["TopMetal2", 3375.0, 1525.6],
+  ["TopMetal2", 225.0, 1072.0], ["TopMetal2", 675.0, 1072.0], ["TopMetal2", 1125.0, 1072.0], ["TopMetal2", 1575.0, 1072.0],
+  ["TopMetal2", 2025.0, 1072.0], ["TopMetal2", 2475.0, 1072.0], ["TopMetal2", 2925.0, 1072.0], ["TopMetal2", 3375.0, 1072.0],
+  ["TopMetal2", 225.0, 618.4], ["TopMetal2", 675.0, 618.4], ["TopMetal2", 1125.0, 618.4], ["TopMetal2", 1575.0, 618.4],
+  ["TopMetal2", 2025.0, 618.4], ["TopMetal2", 2475.0, 618.4], ["TopMetal2", 2925.0, 618.4], ["TopMetal2", 3375.0, 618.4],
+  ["TopMetal2", 225.0, 164.8], ["TopMetal2", 675.0, 164.8], ["TopMetal2", 1125.0, 164.8], ["TopMetal2", 1575.0, 164.8],
+  ["TopMetal2", 2025.0, 164.8], ["TopMetal2", 2475.0, 164.8], ["TopMetal2", 2925.0, 164.8], ["TopMetal2", 3375.0, 164.8],
 ]

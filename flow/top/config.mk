@@ -44,12 +44,15 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Two lanes across with the 60 um arm between them, two lanes down with the
-# west-to-east arm between them. The lane outline and the arm are derived in
-# the floorplan record.
+# Two lanes across with the south-to-north arm between them, two lanes down
+# with the west-to-east arm between them. The lane outline and the arms are
+# derived in the floorplan record. With a 500 um west-to-east arm, global
+# routing left 692 overflows at the crossing, 583 of them horizontal, where
+# every seam net between the west and east lanes passes (top-run-12); at
+# 650 um it left 27 (top-run-13).
 export LANE_WIDTH      = 1840
 export LANE_HEIGHT     = 1620
-export ARM_WEST_EAST   = 500
+export ARM_WEST_EAST   = 650
 export ARM_SOUTH_NORTH = 200
 export DIE_WIDTH       = $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
 export DIE_HEIGHT      = $(shell echo "2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
@@ -148,6 +151,11 @@ export BALANCE_TOLERANCE  = 0.06
 # short after the tree (top-cts-1); sign-off holds the enable in functional
 # mode. The tree stage's repair stands instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The flow's antenna repair after global routing could not legalise four of
+# its diodes (DPL-0036, top-run-13). With jumpers alone it took the global
+# router's count from 875 to 598, but the flow's next step then found no
+# global route (EST-0005), so the repair is off.
 export SKIP_ANTENNA_REPAIR     = 1
 # The flow's antenna repair after detailed routing could not legalise two of
 # its diodes (DPL-0036, top-run-12) and the routed database was lost with it
@@ -165,12 +173,13 @@ export LANE_DIODES             = 0
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                  -allow_congestion -verbose
 
-# The global route ends with about 700 overflows at the spine's crossing
-# (top-run-10, top-run-12), and each detailed routing pass takes about ten
-# minutes at eight threads. In top-run-12 the passes left 33,694, 19,034,
-# 17,277, 7,423, 6,477, 5,988 and 5,843 markers, so the router stops at its
-# fifth end iteration, and what remains stands in the routing check. Fewer
-# overflows at the crossing are the way to a clean route.
+# With the 500 um arm the global route ended with about 700 overflows at the
+# spine's crossing and the passes left 33,694, 19,034, 17,277, 7,423, 6,477
+# and 5,988 markers (top-run-12). With the 650 um arm they left 27,916,
+# 12,577, 11,630, 3,616, 3,153 and 2,924 (top-run-13), nearly all along the
+# lanes' pin edges, where every lane's pins stand at the smallest pitch. The
+# router stops at its fifth end iteration, and what remains stands in the
+# routing check; a wider pin span in the lane is the way to a clean route.
 export DETAILED_ROUTE_END_ITERATION = 5
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
