@@ -54,6 +54,7 @@ lane-eco-2      lane   GDS                 -3.35       -213.5    -0.06      n/a 
 lane-eco-3      lane   GDS                 -3.41       -31.1     pass       n/a        11           whole signoff run; no antenna round
 top-run-12      top    detailed route      n/a         n/a       n/a        692        see record   from synthesis on b630734's RTL
 top-run-13      top    GDS                 -1.66       -94.5     -0.005     27         2,924        650 um west-to-east arm
+lane-eco-4      lane   repair, stopped     -1.47       -3.2      -0.29      n/a        120          stage's figures; not adopted
 ==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -76,6 +77,7 @@ lane-eco-2.rst     lane-eco-1 and lane-eco-2: repair on the routed lane
 lane-eco-3.rst     lane-eco-3: the patches lost in extraction, second round, sign-off
 top-run-12.rst     top-run-12: the top again from synthesis, routed in five passes
 top-run-13.rst     top-run-13: a taller west-to-east arm clears the crossing
+lane-eco-4.rst     lane-eco-4: buffers outside the channel fences, antenna round
 =================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

@@ -190,6 +190,15 @@ export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
 export ECO_SETUP_MARGIN        = 0.5
 
+# ECO_FENCE_BUFFER names a buffer that the stage puts outside the driver's
+# fence and outside each load fence of a net between channel fences, which
+# crosses the macro column where the resizer placed no buffer. In run
+# lane-eco-4 the stage's extracted setup slack went from -2.45 to -1.47 ns
+# (lane-eco-3 read -3.41 at sign-off), but its hold slack from 0.00 to
+# -0.29 ns, and the antenna round's route kept 120 markers, so the lane of
+# record (lane-eco-3) is without it.
+export ECO_FENCE_BUFFER        =
+
 # ECO_PORT_BUFFER names the buffer that the stage can put between an output
 # port and the logic that its net also feeds (the four scan_out ports). The
 # scan_out pins sit beside clk and scan_in at the south-east corner. In run

@@ -160,6 +160,86 @@ proc ::eco_port_buffers {block} {
   utl::info FLW 100 "$added output ports given a buffer of their own"
 }
 
+# A net from one channel fence into another runs over the macro column,
+# where no buffer can stand, and the resizer could not buffer it (RSZ-0075 on
+# the write FIFO's read multiplexer, 4.27 ns on one nand3_1 driving 431 fF,
+# run lane-eco-3). Such a net gets a buffer just outside its driver's fence
+# and one just outside each fence of its loads, both in the logic region on
+# the side that faces the core's centre, so that the long run between them is
+# driven and routed in the open. Nets from a buffer outside every fence are
+# not taken again, so a later round finds only what is new.
+proc ::eco_fence_box {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return {}
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  return [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc ::eco_fence_exit_point {box y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $box name xmin ymin xmax ymax
+  set x [expr {$centre > $xmax ? $xmax + 3 * $dbu : $xmin - 3 * $dbu}]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc ::eco_fence_exits {block} {
+  set added 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} continue
+    set home [::eco_fence_box [$driver getInst]]
+    if {$home eq {}} continue
+    set away [dict create]
+    foreach iterm $loads {
+      set box [::eco_fence_box [$iterm getInst]]
+      if {$box eq {} || [lindex $box 0] eq [lindex $home 0]} continue
+      dict lappend away $box $iterm
+    }
+    if {[dict size $away] == 0} continue
+    incr nets
+
+    # Entry buffers first, so that the exit buffer then drives them
+    dict for {box iterms} $away {
+      set ys {}
+      set pins {}
+      foreach iterm $iterms {
+        set pin [$iterm getBBox]
+        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      insert_buffer -buffer_cell $::env(ECO_FENCE_BUFFER) -load_pins $pins \
+        -location [::eco_fence_exit_point $box $y] -buffer_name eco_entry_[incr added]
+    }
+    set pin [$driver getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set box [::eco_fence_box [$iterm getInst]]
+      if {$box ne {} && [lindex $box 0] eq [lindex $home 0]} continue
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $::env(ECO_FENCE_BUFFER) -load_pins $pins \
+      -location [::eco_fence_exit_point $home $y] -buffer_name eco_exit_[incr added]
+  }
+  utl::info FLW 103 "$nets nets between channel fences given $added buffers outside them"
+}
+
 # Whether a cell lies wholly inside its fence, or has none
 proc ::eco_in_fence {inst} {
   set group [$inst getGroup]
@@ -333,6 +413,9 @@ if {!$resume} {
     }
     utl::info FLW 102 "[llength $clock_nets] clock nets and [llength $clock_cells] of their drivers kept out of repair"
 
+    if {[env_var_exists_and_non_empty ECO_FENCE_BUFFER]} {
+      ::eco_fence_exits $block
+    }
     repair_design_helper
     repair_timing_helper -setup
     repair_timing_helper -hold
