@@ -83,3 +83,58 @@ The routing is about twice as clean, but the solver's placement in its
 fence came out differently and its pivot path is 0.93 ns worse; the top has
 no repair stage on the routed database yet. The die check passes (aspect
 1.003, plain channels 0.32 to 2.00 um).
+
+4 Sign-off Run and Own Checks
+=============================
+
+The top's sign-off then ran every check but drc and levels, with the lanes
+of lane-eco-3 (``signoff run signoff/top.toml -j 4 --record --only ...``,
+commit af21549, build/signoff/top). drc was left out because its decks,
+run side by side in top-run-12, were stopped by the kernel for memory.
+levels was run on its own afterwards.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL top (not signed off): 21 passed; open: routing, antenna,
+     ir, lvs, slack, clocks, electrical; not run: drc, levels
+   OPEN  ir      drop/VDD: 1.0122 % (at most 1), 12.1 mV at delaybuf_53_clk
+                 (1181.04, 1622.13)
+   OPEN  lvs     shorts: 163 shorts; error inside/levee_lane: nothing shows
+                 that this macro is clean
+   OPEN  levels  levee_lane: build/signoff/lane-record/report.json says PARTIAL
+
+The VDD drop fell from 2.73% to 1.01% with the power sources moved to the
+new strap rows. The project's own checks on top-run-13 and lane-eco-3:
+
+.. code-block:: text
+
+   make flat-timing
+   mode   corner  setup ns   hold ns
+   func   slow      -2.448     0.013  FAIL
+   func   fast       3.330     0.001
+   shift  slow      12.403     0.013
+   shift  fast      16.354     0.001
+   corner  insertion    skew
+   slow       4.842     1.341  FAIL
+   fast       2.702     1.040  FAIL
+
+   make ir-sum
+   Rail         Lane %    Top %    Sum %  Limit    Result
+   VDD           0.068    1.012    1.080  <= 3.0   ok
+   VSS           0.116    0.223    0.339  <= 3.0   ok
+
+   make die-check
+   die aspect  1.003 (3880 x 3890 um); plain channels 0.32 to 2.00 um; PASS
+
+   scripts/scan_shift.sh top
+   chain 0 to 19: pattern never seen; scan shift: 0 passed, 20 failed
+
+The flat functional setup miss is the lane's write FIFO path; the top's own
+worst path is shorter than the lane's in flat timing. The scan shift fails
+on every chain of the top, the 79-flop cfg_clk chain too, while the lane's
+four chains shift on the routed lane. With a 50 ps clock-to-output delay on
+the cell models the result was the same, so a race between tree branches
+in the zero-delay simulation is not the cause; the cause is not found. The
+trial with the delay took 34 minutes and 18 GB to compile, and while it
+ran the kernel stopped the lane's whole sign-off run for memory, so the
+lane's record stays the run of lane-eco-3.
