@@ -90,3 +90,16 @@ working tree before the commits that record their fixes. top-place-1 read a
 lane abstract written before the lane's clock tree, so its clk slack holds
 11.9 ns of lane clock delay against the lane's input pins and is not a
 timing result.
+
+2 Continuous Integration
+========================
+
+CI runs ``.ci/run`` on a clean clone with an empty HOME. The last check
+before a landing is listed here.
+
+=========  ===========================  ========
+Commit     Result                       Time
+=========  ===========================  ========
+b5afd32    5 passed, 0 failed           27 min
+5d3cb0d    5 passed, 0 failed           16 min
+=========  ===========================  ========
