@@ -134,7 +134,11 @@ worst path is shorter than the lane's in flat timing. The scan shift fails
 on every chain of the top, the 79-flop cfg_clk chain too, while the lane's
 four chains shift on the routed lane. With a 50 ps clock-to-output delay on
 the cell models the result was the same, so a race between tree branches
-in the zero-delay simulation is not the cause; the cause is not found. The
+in the zero-delay simulation is not the cause. A run that printed the first
+200 samples showed scan_out[18] and scan_out[19] at 0 throughout, although
+the last flop of chain 19 (u_regs/port_addr[0]) takes scan_en through a
+buffer tree and its clock from cfg_clk through the clock tree; the cause is
+not found. The
 trial with the delay took 34 minutes and 18 GB to compile, and while it
 ran the kernel stopped the lane's whole sign-off run for memory, so the
 lane's record stays the run of lane-eco-3.
