@@ -30,10 +30,10 @@ markers lie along the lanes' pin edges.*
 The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
 freeze; the lane's mutants from d3a50d0, whose lane RTL is the same), the
 top's mutants and both benches from commit 736119a and b630734, whose only
-RTL change resets the clock enables to 1. The whole sign-off runs of the
-lane (lane-eco-3) and of the top (top-run-13, all checks but drc and
-levels) are on commit 97abeaf with the same RTL; the flow figures come from
-the runs named, whose records are in runs/. The clean-clone CI result of
+RTL change resets the clock enables to 1. The lane's whole sign-off run
+(lane-eco-3) is on commit 14b8741 and the top's (top-run-13, all checks
+but drc and levels) on commit af21549, both with that RTL; the flow figures
+come from the runs named, whose records are in runs/. The clean-clone CI result of
 each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
