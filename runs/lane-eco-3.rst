@@ -144,3 +144,20 @@ PARTIAL`` with the same 20 passes and seven open checks, drc not run. Its
 main figures: frame 14,866 cycles, reference read 4 cycles, setup
 -3.410 ns, hold +0.042 ns, power 55.4 mW on the workload, cell area
 1,302,040 um2 on a die of 2,980,800 um2, wire length 4,858,910 um.
+
+Second Whole Run
+================
+
+The whole run was made again on the same database with the recorded row in
+place and the extra bench of the case faint (``signoff run
+signoff/lane.toml -j 12 --record``, commit cb1e3df, 63 minutes,
+build/signoff/lane):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3749 s
+   SIGNOFF OPEN lane (not signed off): 21 passed; open: size, routing,
+     antenna, lvs, slack, clocks, electrical
+
+Every miss stands on its pending row, and the top's levels check now reads
+this run as open.

@@ -77,7 +77,8 @@ its figure and cause.
 Both levels are routed and streamed to GDS. The lane of record is
 lane-eco-3: routed, repaired in two rounds on its routed database
 (`make lane-eco`, runs/lane-eco-2.rst and runs/lane-eco-3.rst), and judged
-by a whole `signoff run` whose figures are in runs/signoff.csv. The top of
+by a whole `signoff run` (SIGNOFF OPEN: 21 pass, every miss on its
+pending row; commit cb1e3df) whose figures are in runs/signoff.csv. The top of
 record is top-run-13 (runs/top-run-13.rst), built from synthesis with the
 lane's views and a 650 um west-to-east arm, which took the crossing's
 global-route overflow from 692 to 27 and the router's markers from 5,988
