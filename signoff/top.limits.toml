@@ -4,10 +4,10 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 26000                     # twice the top's own estimate of 13,000
+cells = 42000                     # twice the top's own estimate of 21,000
 
 [limits]
-ir_drop_pct = 1.0                 # top share of 3% per rail; lanes hold 2.0
+ir_drop_pct = 2.0                 # top share of 3% per rail, since the die-wide grid carries most of the drop; lanes hold 1.0
 
 [routing]
 top_layer        = "Metal5"
@@ -80,6 +80,14 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (die 3,880 x 3,890 um)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 15093200
 
 # ------------------------------------------------------------------------------
 # Frame time and reference-read latency, from the workload run
