@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # Either netlist may be named on the command line, as a Verilog file or, for
-# scan-shift, a database
+# scan-shift, a database. CHECK_SCAN_WORK moves the scan-shift work folders.
 export CHECK_LANE_NETLIST
 export CHECK_TOP_NETLIST
+export CHECK_SCAN_WORK
 
 CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
@@ -20,8 +21,10 @@ scan-shift:
 x-check:
 	scripts/x_check.sh
 
+# Four windowed power runs of sign-off, or the reports of earlier ones in the
+# folder that POWER_REPORTS names
 power-ratio:
-	scripts/power_ratio.sh
+	scripts/power_ratio.sh $(POWER_REPORTS)
 
 flat-timing:
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl

@@ -7,9 +7,11 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # The level is lane or top. CHECK_LANE_NETLIST and CHECK_TOP_NETLIST may name
-# a Verilog netlist or a database in place of the latest stage built.
+# a Verilog netlist or a database in place of the latest stage built, and
+# CHECK_SCAN_WORK a folder other than build/checks to hold scan-lane and
+# scan-top.
 level=${1:-lane}
-work=build/checks/scan-$level
+work=${CHECK_SCAN_WORK:-build/checks}/scan-$level
 mkdir -p "$work"
 
 stdcell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib

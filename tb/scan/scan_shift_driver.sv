@@ -17,10 +17,13 @@ localparam int  WINDOW    = 64;
 localparam int  SLACK     = 32;
 localparam real HALF_NS   = 20.0;
 
-int   length   [CHAINS];
-int   inverted [CHAINS];
-bit   sent     [CHAINS][$];
-logic seen     [CHAINS][$];
+int                length   [CHAINS];
+int                inverted [CHAINS];
+
+// Samples are kept as one word a cycle, bit n for chain n, because Verilator
+// 5.046 mixes up the entries of an unpacked array of more than 16 queues.
+logic [CHAINS-1:0] sent     [$];
+logic [CHAINS-1:0] seen     [$];
 
 // Offset at which the chain's output repeats its input
 function automatic int find_offset(int chain, int cycles);
@@ -28,7 +31,7 @@ function automatic int find_offset(int chain, int cycles);
         bit match;
         match = 1'b1;
         for (int index = 0; index < WINDOW && match; index++) begin
-            match = seen[chain][offset + index] === (sent[chain][index] ^ inverted[chain][0]);
+            match = seen[offset + index][chain] === (sent[index][chain] ^ inverted[chain][0]);
         end
         if (match) begin
             return offset;
@@ -75,13 +78,24 @@ initial begin
 
     // Shift, sampling each output just ahead of the rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
+        logic [CHAINS-1:0] pattern;
         #(HALF_NS / 2.0);
         for (int chain = 0; chain < CHAINS; chain++) begin
-            bit value;
-            value = 1'($urandom);
-            seen[chain].push_back(scan_out[chain]);
-            sent[chain].push_back(value);
-            scan_in[chain] = value;
+            pattern[chain] = 1'($urandom);
+        end
+        seen.push_back(scan_out);
+        sent.push_back(pattern);
+        scan_in = pattern;
+
+        // The record is read back at once, so that a fault in the bench's own
+        // storage stops here and is not taken for a chain that never shifts.
+        if (seen.size() != cycle + 1 || sent.size() != cycle + 1) begin
+            $fatal(1, "record holds %0d samples and %0d inputs after %0d cycles", seen.size(), sent.size(), cycle + 1);
+        end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            if (seen[cycle][chain] !== scan_out[chain] || sent[cycle][chain] !== scan_in[chain]) begin
+                $fatal(1, "record of chain %0d does not read back cycle %0d", chain, cycle);
+            end
         end
         #(HALF_NS / 2.0);
         clk = 1'b1;
