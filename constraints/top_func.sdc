@@ -51,10 +51,10 @@ set_input_delay  {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay  {*}$outside -max 3.1 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 
-# Chains on clk: four in each lane on bits 0 to 15, and two of the top
+# Chains on clk: eight in each lane on bits 0 to 31, and four of the top
 set clk_scan_in  {}
 set clk_scan_out {}
-for {set bit 0} {$bit < 18} {incr bit} {
+for {set bit 0} {$bit < 36} {incr bit} {
   lappend clk_scan_in  [get_ports scan_in[$bit]]
   lappend clk_scan_out [get_ports scan_out[$bit]]
 }
@@ -73,10 +73,10 @@ set_input_delay  {*}$outside -max 8.0 [get_ports {sen_valid sen_sof sen_data sen
 set_input_delay  {*}$outside -min 0.0 [get_ports {sen_valid sen_sof sen_data sen_rst_n}]
 
 # Chain on sen_clk
-set_input_delay  {*}$outside -max 8.0 [get_ports scan_in[18]]
-set_input_delay  {*}$outside -min 0.0 [get_ports scan_in[18]]
-set_output_delay {*}$outside -max 8.0 [get_ports scan_out[18]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[18]]
+set_input_delay  {*}$outside -max 8.0 [get_ports scan_in[36]]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_in[36]]
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out[36]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[36]]
 
 # ------------------------------------------------------------------------------
 # Register port, cfg_clk
@@ -90,10 +90,10 @@ set_output_delay {*}$outside -max 20.0 [get_ports {cfg_ack cfg_rdata}]
 set_output_delay {*}$outside -min 0.0  [get_ports {cfg_ack cfg_rdata}]
 
 # Chain on cfg_clk
-set_input_delay  {*}$outside -max 20.0 [get_ports scan_in[19]]
-set_input_delay  {*}$outside -min 0.0  [get_ports scan_in[19]]
-set_output_delay {*}$outside -max 20.0 [get_ports scan_out[19]]
-set_output_delay {*}$outside -min 0.0  [get_ports scan_out[19]]
+set_input_delay  {*}$outside -max 20.0 [get_ports scan_in[37]]
+set_input_delay  {*}$outside -min 0.0  [get_ports scan_in[37]]
+set_output_delay {*}$outside -max 20.0 [get_ports scan_out[37]]
+set_output_delay {*}$outside -min 0.0  [get_ports scan_out[37]]
 
 # ------------------------------------------------------------------------------
 # Crossings

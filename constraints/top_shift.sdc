@@ -44,7 +44,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set clk_inputs  [get_ports {fs_valid fs_sof fs_data rst_n}]
 set clk_outputs [get_ports {fs_ready cmp_valid cmp_sof cmp_data}]
-for {set bit 0} {$bit < 18} {incr bit} {
+for {set bit 0} {$bit < 36} {incr bit} {
   lappend clk_inputs  [get_ports scan_in[$bit]]
   lappend clk_outputs [get_ports scan_out[$bit]]
 }
@@ -59,20 +59,20 @@ set_output_delay {*}$outside -min 0.0  $clk_outputs
 # ------------------------------------------------------------------------------
 
 set outside [at_mean_arrival sen_clk]
-set sen_inputs [get_ports {sen_valid sen_sof sen_data sen_rst_n scan_in[18]}]
+set sen_inputs [get_ports {sen_valid sen_sof sen_data sen_rst_n scan_in[36]}]
 
 set_input_delay  {*}$outside -max 20.0 $sen_inputs
 set_input_delay  {*}$outside -min 0.0  $sen_inputs
-set_output_delay {*}$outside -max 20.0 [get_ports scan_out[18]]
-set_output_delay {*}$outside -min 0.0  [get_ports scan_out[18]]
+set_output_delay {*}$outside -max 20.0 [get_ports scan_out[36]]
+set_output_delay {*}$outside -min 0.0  [get_ports scan_out[36]]
 
 # ------------------------------------------------------------------------------
 # Ports on cfg_clk
 # ------------------------------------------------------------------------------
 
 set outside [at_mean_arrival cfg_clk]
-set cfg_inputs  [get_ports {cfg_req cfg_we cfg_addr cfg_wdata cfg_rst_n scan_in[19]}]
-set cfg_outputs [get_ports {cfg_ack cfg_rdata scan_out[19]}]
+set cfg_inputs  [get_ports {cfg_req cfg_we cfg_addr cfg_wdata cfg_rst_n scan_in[37]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata scan_out[37]}]
 
 set_input_delay  {*}$outside -max 20.0 $cfg_inputs
 set_input_delay  {*}$outside -min 0.0  $cfg_inputs

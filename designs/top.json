@@ -82,8 +82,8 @@
     "plusargs": [
       "+test=workload",
       "+test=corners",
-      "+test=seams",
-      "+test=flat_lines",
+      "+test=seams +cases=pivot_zero,faint",
+      "+test=flat_lines +cases=line_offset,line_pair",
       "+test=regs",
       "+test=link",
       "+test=late_ref",

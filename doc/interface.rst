@@ -39,8 +39,8 @@ Port                   Dir   Width  Clock      Edge   Function
 ``cfg_rdata``          out   32     cfg_clk    South  Read data, valid while ``cfg_ack`` is high
 ``scan_en``            in    1                 North  Scan shift enable
 ``test_mode``          in    1                 North  Reset synchronizer bypass and gate test
-``scan_in``            in    20     per chain  North  Chain inputs
-``scan_out``           out   20     per chain  North  Chain outputs
+``scan_in``            in    38     per chain  North  Chain inputs, lane k on bits 8k to 8k+7
+``scan_out``           out   38     per chain  North  Chain outputs, the top's own on bits 32 to 37
 =====================  ====  =====  =========  =====  ================================================
 
 2 Protocols
@@ -86,18 +86,26 @@ passes start. At the sensor's full rate it is as follows.
 ===========  ==============  ==================  ==================
 MAC_LANES    Search, cycles  First beat, frames  Last beat, frames
 ===========  ==============  ==================  ==================
-1            8,243           1.62                2.16
-2            4,443           1.37                1.91
-3            3,068           1.27                1.82
-4            2,669           1.25                1.79
+1            15,179          2.08                2.62
+2            8,315           1.62                2.17
+3            6,053           1.47                2.02
+4            5,273           1.42                1.96
 ===========  ==============  ==================  ==================
 
 The first beat leaves about 9,420 + S + 6,690 + 28 cycles after the first
 live beat, where S is the search length, 9,420 cycles is the end of the live
 window and 6,690 cycles are the three alignment passes with their solves.
 One frame is 15,074 core cycles. The search lengths were measured on the
-correlator alone with every read granted at once. The block is built with
-``MAC_LANES`` = 1, and the workload run measures SEARCH_CYCLES there.
+correlator alone with every read granted at once. With ``MAC_LANES`` = 1 the
+search is longer than the specification allows (section 7.2), so at the full
+rate live windows are dropped and its delays hold only for the frames that
+are aligned. The block is built with ``MAC_LANES`` = 2, with which the
+workload run measures searches of up to 8,692 cycles (SEARCH_CYCLES). The
+run counts the delay from the ``sen_clk`` edge that takes a live frame's
+``sen_sof`` beat to the ``clk`` edges that launch the first and last beats
+of its aligned frame. The largest delays over the run are 24,846 cycles
+(216.0 us, 1.65 frames) to the first beat and 33,038 cycles (287.3 us, 2.19
+frames) to the last.
 
 2.4 Register Port
 -----------------
@@ -179,8 +187,8 @@ Port                 Dir   Width  Function
 ``rst_n``            in    1      Reset, synchronized in the top
 ``scan_en``          in    1      Scan shift enable and gate test enable
 ``test_mode``        in    1      Test mode
-``scan_in``          in    4      Chain inputs
-``scan_out``         out   4      Chain outputs
+``scan_in``          in    8      Chain inputs, one for each chain
+``scan_out``         out   8      Chain outputs
 ``lane_index``       in    2      Lane number k, tied in the top
 ``en_ref``           in    1      Gate of the reference read path
 ``en_corr``          in    1      Gate of the correlator

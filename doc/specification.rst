@@ -80,18 +80,28 @@ returns one word of each of the four kernel lines.
 3.2 Replacement of the Withdrawn Macro
 --------------------------------------
 
-The earlier plan held each reference buffer of a lane in one
-RM_IHPSG13_1P_1024x64_c2_bm_bist. That macro is withdrawn. The following
-table maps each withdrawn instance to its replacement; it applies to each of
-the four lanes (``u_lane0`` to ``u_lane3``).
+The earlier plan held each reference buffer of a lane, the 32 lines of one
+reference frame in 1,024 words, in one RM_IHPSG13_1P_1024x64_c2_bm_bist.
+That macro is withdrawn. Each buffer is now spread over the four reference
+banks by line (y mod 4), and the buffer bit is the top address bit of every
+bank (section 3.1). The following table maps each withdrawn instance to its
+banks, named as in the lane's final netlist. It applies to each of the four
+lanes, whose paths begin with ``u_lane0/`` to ``u_lane3/``.
 
-===============================  ===================  ==================================================
-Withdrawn instance (1024x64)     Held                 Replacement
-===============================  ===================  ==================================================
-Reference buffer A               Frame n, lines 0-31  ``u_ref_bank0`` to ``u_ref_bank3``, addresses 0-255
-Reference buffer B               Frame n+1, lines     ``u_ref_bank0`` to ``u_ref_bank3``, addresses
-                                 0-31                 256-511
-===============================  ===================  ==================================================
+==========================================  ===================================  ============  =========
+Withdrawn instance (1024x64)                Replacement bank                     Lines         Addresses
+==========================================  ===================================  ============  =========
+Reference buffer A (``ref_buffer`` = 0)     ``u_ref_store/u_ref_bank0/u_macro``  0, 4 ... 28   0-255
+Reference buffer A (``ref_buffer`` = 0)     ``u_ref_store/u_ref_bank1/u_macro``  1, 5 ... 29   0-255
+Reference buffer A (``ref_buffer`` = 0)     ``u_ref_store/u_ref_bank2/u_macro``  2, 6 ... 30   0-255
+Reference buffer A (``ref_buffer`` = 0)     ``u_ref_store/u_ref_bank3/u_macro``  3, 7 ... 31   0-255
+Reference buffer B (``ref_buffer`` = 1)     ``u_ref_store/u_ref_bank0/u_macro``  0, 4 ... 28   256-511
+Reference buffer B (``ref_buffer`` = 1)     ``u_ref_store/u_ref_bank1/u_macro``  1, 5 ... 29   256-511
+Reference buffer B (``ref_buffer`` = 1)     ``u_ref_store/u_ref_bank2/u_macro``  2, 6 ... 30   256-511
+Reference buffer B (``ref_buffer`` = 1)     ``u_ref_store/u_ref_bank3/u_macro``  3, 7 ... 31   256-511
+==========================================  ===================================  ============  =========
+
+The live bank (``u_live_store/u_live_bank/u_macro``) replaces nothing.
 
 The flow takes its macro list from the installed kit and removes
 RM_IHPSG13_1P_1024x64_c2_bm_bist from it. Synthesis fails on a macro outside
@@ -116,10 +126,33 @@ t mod 4    Owner, in priority order
 =========  ================================================================
 
 Outside a pass every cycle goes to a write, else to a correlator read. The
-interpolator never stalls. Writes wait in a 16-entry FIFO, and the
-correlator waits for a free cycle. The live bank serves the gradient
-accumulator's reads first and the live writes second; live writes wait in a
-4-entry FIFO.
+interpolator never stalls, and the correlator waits for a free cycle.
+
+A reference word passes through the write stages of the following table.
+Each stage takes a word only while it is empty or passes its own word on in
+the same cycle, so no word is lost and ``ref_ready`` follows the fill of the
+FIFO alone.
+
+================  ============================  ====================================
+Stage             Placement                     Contents
+================  ============================  ====================================
+Write FIFO        Beside the port registers     16 words
+Write register    Beside the port registers     The FIFO head
+Mouth register A  Mouth of channel A            One word for bank 0 or bank 1
+Mouth register B  Mouth of channel B            One word for bank 2 or bank 3
+Staging register  Mouth of the bank's channel   Address, select and data of a write
+================  ============================  ====================================
+
+The word in the write register moves to the mouth register of its bank's
+channel. A write is issued from a mouth register in any cycle that no
+interpolator or neighbour read takes, at most one a cycle and mouth register
+A first. The staging register loads it at the end of that cycle and the macro
+writes it one cycle later, so a word reaches its bank no earlier than four
+cycles after it enters the FIFO. A correlator read is granted only while
+both mouth registers are empty.
+
+The live bank serves the gradient accumulator's reads first and the live
+writes second. Live writes wait in a 4-entry FIFO.
 
 3.4 Reference Read Latency
 --------------------------
@@ -275,7 +308,7 @@ which compares the signed squares of the correlations without a division.
 The first valid offset becomes the best unconditionally. A tie keeps the
 earlier offset. A lane with no valid offset reports no peak.
 
-The ``MAC_LANES`` engines (planned 2, accepted 1 to 4) take adjacent offsets
+The ``MAC_LANES`` engines (built 2, accepted 1 to 4) take adjacent offsets
 dc of one row. One four-bank read returns two binned reference values, each
 of which feeds every engine, so the correlator needs one four-bank read
 every two cycles whatever ``MAC_LANES`` is.
@@ -293,12 +326,64 @@ binned column, is
     d   = 0                                  if dc* = -8 or +8, or den >= 0
     d   = clamp(trunc(32 * (cm - cp) / den), -32, +32)   otherwise
 
-where trunc rounds toward zero. The lane reports, in 1/64 pixel and 1/64
-line:
+where trunc rounds toward zero. With the best line offset dy* of section
+5.4, the lane reports, in 1/64 pixel and 1/64 line:
 
 ::
 
-    peak_dx = 256 * dc* + 4 * d          peak_dy = 256 * dr*
+    peak_dx = 256 * dc* + 4 * d          peak_dy = 64 * dy*
+
+If no line offset is valid, peak_dy is 256 * dr*.
+
+5.4 Line Refinement
+-------------------
+
+A binned row is four lines high, so dr* places the template only to within
+a bin. A lane with a peak therefore scores every line offset of the search
+range, dy = -8 to +8, at full line resolution, with the columns binned as
+before and held at dc*. The offsets are not limited to the lines around
+dr*, because a pattern of thin horizontal lines can lock the coarse search
+onto the wrong line, several lines from the true offset. A line value is
+the mean of four pixels of one line, truncated:
+
+::
+
+    V(y, c) = (sum over dx in 0..3 of P(4c + dx, y)) >> 2
+
+The line template is V of the live window at lines 12 to 19 and columns 8
+to 55, 384 values T(y, c). For offset dy the reference values are
+
+::
+
+    R(y, c) = V_ref(clamp(dy + y, 0, 31), c + dc*)
+
+over the same 384 positions. The scores, the validity test against
+VAR_FLOOR and the comparison rule are those of section 5.2 with N = 384,
+and the offsets are visited from dy = -8 to +8. The best valid offset is
+dy*. Each reference line is clamped as the kernel lines are (section 4.2).
+The lines lie within 4 to 27, so the clamp never takes effect.
+
+At N = 384 the sums of T*T and R*R take 25 bits, vt and vr stay below
+N^2 * 255^2 / 4 < 2^32, and the magnitude of cov stays below the geometric
+mean of vt and vr. The comparison products therefore take 96 bits.
+
+The correlator reads the line template from the live bank, which holds the
+raw window (section 3.1), in the cycles that neither the gradient reads nor
+the live writes use. The live clock gate must stay open while a search
+runs. One four-bank read gives the values V of lines 2k and 2k+1 at one
+column bin. The engines take adjacent line offsets in groups of
+``MAC_LANES`` and share each reference value as in section 5.2. A group of g
+offsets takes 48 x (8 + g - 1) steps, which gives the following lengths of
+the line refinement.
+
+=========  ========================  ============
+MAC_LANES  Groups of offsets         Steps
+=========  ========================  ============
+1          17 of 1                   6,528
+2          8 of 2, 1 of 1            3,840
+3          5 of 3, 1 of 2            2,832
+4          4 of 4, 1 of 1            2,496
+=========  ========================  ============
 
 6 Peak Fit and Solve
 ====================
@@ -420,21 +505,27 @@ Shift pass, 8,192 pixels, with fill                               8,224
 Frame time                                                        14,914
 ================================================================  ==============
 
-Frame time                                                        is measured in FRAME_CYCLES, from the cycle in which the first
-alignment pass of a frame is commanded to the cycle of the frame's last
-comparator beat. It must not exceed 15,000 cycles. The sensor delivers a
-frame every 8,192 x 16 ns = 131.07 us, which is 15,074 core cycles, so the
+The frame time is measured in FRAME_CYCLES, from the cycle in which the
+first alignment pass of a frame is commanded to the cycle of the frame's
+last comparator beat. It must not exceed 15,000 cycles. The sensor delivers
+a frame every 8,192 x 16 ns = 131.07 us, which is 15,074 core cycles, so the
 block keeps up with 160 cycles to spare.
 
-The search takes about 8,200 cycles with ``MAC_LANES`` = 1 and 4,400 with 2,
-which fits within the frame time, so throughput holds from 1 to 4. The lane
-is built with ``MAC_LANES`` = 1, the value that brings its cell count
-nearest the plan (section 12). The
+The search, with its line refinement, takes about 15,200 cycles with
+``MAC_LANES`` = 1, 8,300 with 2 and 6,100 with 3. With two reference
+buffers, the search, the alignment passes and the shift pass of a frame and
+the load of the reference after next must fit within two sensor frames
+(30,148 cycles). A link that needs 6,300 cycles for a frame therefore allows
+a search of about 8,900 cycles, which ``MAC_LANES`` = 1 exceeds. The lane
+must be built with ``MAC_LANES`` = 2, the smallest value that holds
+throughput. Its margin is small, because bank contention during the passes
+stretches the searches of the workload and link runs to at most 8,715
+cycles. The
 template completes about 9,400 cycles into the sensor frame, later than the
 reference, so it gates the search. The search length sets the delay from a
-live frame to its aligned output, which the interface document gives for each
-value of ``MAC_LANES``. SEARCH_CYCLES holds the last search length of lane
-0.
+live frame to its aligned output, which the interface document gives for
+each value of ``MAC_LANES``. SEARCH_CYCLES holds the last search length of
+lane 0.
 
 7.3 Swath-end Turnaround
 ------------------------
@@ -503,10 +594,80 @@ Reset            Effect                                                         
 Two modes are signed off. In ``func`` the clocks run as in section 8.1. In
 ``shift`` every clock port runs at 25 MHz, ``scan_en`` and ``test_mode`` are
 held at 1, and every clock gate is open. Scan is full and muxed, with
-``sg13g2_slgcp_1`` gates whose test enable is ``scan_en``. Each lane has four
-chains and the top four more (two on ``clk``, one on ``sen_clk``, one on
-``cfg_clk``). A chain holds at most 1,200 flops of one clock domain and
-never ends on a synchronizer's first stage.
+``sg13g2_slgcp_1`` gates whose test enable is ``scan_en``. A chain holds at
+most 1,200 flops of one clock domain and never ends on a synchronizer's first
+stage. Each lane has eight chains on ``clk``, and the top has six of its own.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with the bits assigned
+as the following table gives.
+
+==========  ===========================  ===========
+Bits        Chains                       Clock
+==========  ===========================  ===========
+8k to 8k+7  Lane k (``u_lane0`` to       ``clk``
+            ``u_lane3``), lane bits 0-7
+32 to 35    Top                          ``clk``
+36          Top                          ``sen_clk``
+37          Top                          ``cfg_clk``
+==========  ===========================  ===========
+
+The chains are stitched after placement. Until then the RTL ties every
+``scan_out`` bit to 0.
+
+8.4 Clock Gating
+----------------
+
+Each lane has five clock gates at its clock entry, and the top has six for
+its own datapath. Every enable is driven by a register in frame control
+(section 10). An enable must be low while its unit has no work.
+
+The work of a unit is stated in terms of the following spans. A link frame
+is in flight from its ``fs_sof`` word to its 4,096th word, and a live frame
+from its ``sen_sof`` beat to its 8,192nd beat or an earlier ``sen_rst_n``. A
+search runs from its command to ``peak_valid``. A frame aligns from its first
+pass command to its shift command, both included, which covers the three
+alignment passes, the sum transfers and the solves. A frame without alignment
+aligns only in the cycle of its shift command. A shift pass runs from its
+command to the frame's last comparator beat.
+
+The following table gives, for each gate, the registers behind it and the
+condition under which its enable must be low.
+
+======================  ================  ========================================  ============================================
+Gate                    Enable            Registers it clocks                       Enable must be low when
+======================  ================  ========================================  ============================================
+Lane ``u_gate_ref``     ``en_ref``        Reference store, with the write FIFO,     No link frame is in flight, no reference
+                                          the bank staging and capture registers,   word is on its way to the lane, and no
+                                          the window register and the neighbour     search or pass runs
+                                          service
+Lane ``u_gate_corr``    ``en_corr``       Correlator, with its engines, the score   No search runs and no score is draining
+                                          comparison and the sub-bin refinement
+Lane ``u_gate_interp``  ``en_interp``     Interpolator and gradient accumulator     No alignment or shift pass runs, and no sum
+                                                                                    or pixel is leaving the lane
+Lane ``u_gate_live``    ``en_live``       Live store, with its write FIFO, the      No live frame is in flight, no live word is
+                                          live bank port, the binning and the       on its way to the lane, no search runs and
+                                          template                                  no frame aligns
+Lane ``u_gate_ctrl``    ``en_ctrl``       Lane control and the lane's port          No link or live frame is in flight, no word
+                                          registers                                 is on its way to the lane, and no search or
+                                                                                    pass runs
+Top ``u_gate_link``     ``en_link``       Link receiver, with its skid buffer,      No link frame is in flight and no link word
+                                          word count and lane write path            is taken
+Top ``u_gate_live``     ``en_live_read``  Read side of the sensor FIFO and the      No live frame is in flight and no live word
+                                          live distribution to the lanes            is on its way to the lanes
+Top ``u_gate_peak``     ``en_peak``       Peak merge and peak fit                   No search runs
+Top ``u_gate_solve``    ``en_solve``      Solver, with the totals, the determinant  No frame aligns
+                                          steps, the divider and the frame's
+                                          parameters
+Top ``u_gate_out``      ``en_out``        Merge of the lanes' pixels into           No shift pass runs
+                                          comparator beats
+Top ``u_gate_seam``     ``en_seam``       Seam registers between neighbouring       No shift pass runs, because alignment passes
+                                          lanes                                     make no neighbour reads (section 4.4)
+======================  ================  ========================================  ============================================
+
+An enable may rise up to 8 cycles before the work that needs its unit and
+must be low from 40 cycles after that work ends, so that every valid and
+pulse register behind the gate has returned to 0 when it closes. Every
+enable is high while ``rst_n`` is asserted (section 10), and the rules apply
+from its release.
 
 9 Floorplan
 ===========
@@ -515,21 +676,33 @@ never ends on a synchronizer's first stage.
 -------
 
 The four lanes sit in a 2x2 array around a cross-shaped top spine, in a
-near-square outline with an aspect from 1.0 to 1.2.
+near-square outline with an aspect from 1.0 to 1.2 and at most
+15,093,200 um2. The arms are the top's placement region. The following
+table gives the outline, derived in the floorplan record.
 
 =====================  ================================================
-Item                   First estimate
+Item                   Value
 =====================  ================================================
-Lane outline           1,270 x 1,310 um
-Spine arms             140 um west to east, 60 um south to north
-Die                    2,600 x 2,760 um, aspect 1.06
+Lane outline           1,840 x 1,620 um
+South-to-north arm     275.2 um wide
+West-to-east arm       569.94 um tall
+Die                    3,955.2 x 3,810.3 um, 15,070,499 um2, aspect 1.038
 Lane orientation       ``u_lane0`` NW R0, ``u_lane1`` NE MY, ``u_lane2``
                        SW MX, ``u_lane3`` SE R180
 =====================  ================================================
 
-The sensor and link enter the west edge, the comparator stream leaves the
-east edge, the register port is on the south edge and the scan ports on the
-north. No plain channel between partitions exceeds 30 um.
+The south lanes stand 0.36 um above the die's south edge, so that every
+lane pin falls on the top's routing tracks (0.48 um in x and 0.42 um in y),
+and the arm's width puts the mirrored lanes' supply pairs on the same
+75.6 um grid as the top's. The sensor and link enter the west edge, the
+comparator stream leaves the east edge, the register port is on the south
+edge and the scan ports on the north. No plain channel between partitions
+exceeds 30 um, and a stretch of an arm wider than 30 um that holds no logic
+counts as a plain channel. The top's units stand along the arms by data
+flow: the sensor and link receivers at the west end, the output merge at
+the east end, the register file at the south end of the south-to-north
+arm, the three seam parts beside the lanes' seam pins and the solver and
+peak merge beside their peak and sum pins.
 
 9.2 Lane
 --------
@@ -540,10 +713,31 @@ and its supply pins upright on Metal4. From north to south the column holds
 bank 0 (R0), channel A, bank 1 (MX), bank 2 (R0), channel B, bank 3 (MX),
 the live bank (R0) and channel C, so that each channel faces the pins of two
 banks. Capture registers sit in the channels within 20 um of the A_DOUT
-pins and the staging registers at the channel mouths. The channels also take
-the bank-side logic, so that the logic region on the east side stays at or
-below 65% local density at placement. Lane pins are on the south edge near
-the south-east corner, facing the west-to-east arm.
+pins, the staging registers and the reference write path's mouth registers
+at the channel mouths. The channels also take the bank-side logic, so that
+the logic region on the east side stays at or below 65% local density at
+placement.
+
+The lane's pins stand on both inner edges by data flow, at least two routing
+tracks apart on their layer, as the following table gives (R0).
+
+==========================  ======  =======================  ==============
+Group                       Pins    Edge and span, um        Layers
+==========================  ======  =======================  ==============
+Seam serving                284     east, y 10 to 170        Metal3, Metal5
+Seam requests               284     east, y 170 to 330       Metal3, Metal5
+All other buses             357     south, x 900 to 1,830    Metal2, Metal4
+==========================  ======  =======================  ==============
+
+The seam serving group holds the ``nbr_srv_`` and ``nbr_rsp_`` pins, the
+requests group the ``nbr_req_`` and ``nbr_ret_`` pins.
+The seam group at the south end of the east edge lands beside the crossing
+in every orientation. On the south edge the groups run from west to east in
+the order link, live, pixel, parameter, control and clock, peak and sum,
+each with a share of the span by its pin count. The lane's TopMetal1 supply
+pairs are centred 40 um from the core's west edge and every 75.6 um after
+it, and no pin stands within 2.5 um of a pair, where the pair's via stacks
+reach down to Metal1.
 
 Utilisation is the standard-cell area entering placement (after scan
 replacement, before the tree and repair) over the core area outside macros
@@ -567,8 +761,9 @@ clock pins may be scheduled up to 0.3 ns early.
 
 The lane grid has Metal1 rails, Metal5 straps that cross the macros' Metal4
 supply pins, and TopMetal1 straps as its supply pins. The top adds TopMetal2
-across the die. The static IR-drop limit of 3% per rail is shared as 2.0% in
-the lane and 1.0% in the top.
+across the die. The static IR-drop limit of 3% per rail is shared as 1.0% in
+the lane and 2.0% in the top, since the die-wide grid carries most of the
+drop.
 
 11 Timing Targets
 =================
@@ -593,22 +788,25 @@ block's port registers (Integration Notes, section 2).
 12 Size
 =======
 
-``MAC_LANES`` was set at the first synthesis. The following table gives the
-lane's cells and flops for each value (Yosys with ABC on the slow library,
-flattened, before scan insertion and buffering).
+The lane is built with ``MAC_LANES`` = 2. The line refinement over the
+whole search range (section 5.4) makes the search too long at 1 for the
+frame pace of section 7.2, and 2 is the smallest value that fits. The
+following table gives the lane's cells and flops for each value (Yosys with
+ABC on the slow library, flattened, before scan insertion and buffering).
+The area excludes the macros.
 
 =========  ======  ======  ===============
 MAC_LANES  Cells   Flops   Area (um2)
 =========  ======  ======  ===============
-1          49,710  8,367   866,000
-2          50,629  8,512   881,000
-3          51,681  8,663   899,000
-4          52,751  8,805   914,000
+1          51,792  8,952   912,000
+2          52,900  9,107   928,000
+3          54,013  9,272   947,000
+4          55,187  9,422   963,000
 =========  ======  ======  ===============
 
 No value comes near the planned 18,000 cells. The bulk lies in the
 specified function: the bicubic filter at one pixel a cycle (about 10,600
-cells), the nine exact alignment products (about 9,700), the exact 92-bit
-score comparison and the correlator engines (about 12,400), and the
+cells), the nine exact alignment products (about 9,700), the exact 96-bit
+score comparison and the correlator engines (about 14,400), and the
 registered ports, write FIFO, capture and window registers. The lane
 outline follows from this size at the 52% starting utilisation.

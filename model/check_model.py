@@ -105,6 +105,35 @@ peak = model.search_lane(ref, live, 1)
 check("search of a frame moved 12 pixels and 4 lines",
       (peak.found, peak.dr, peak.dc, peak.dy), (True, 1, 3, 256))
 
+live = [row[12:] + [0] * 12 for row in ref[5:]] + [[0] * model.WIDTH] * 5
+peak = model.search_lane(ref, live, 1)
+check("search of a frame moved 12 pixels and 5 lines",
+      (peak.dr, peak.dc, peak.line, peak.dy), (1, 3, 5, 320))
+
+live = [[0] * model.WIDTH] * 7 + [row[12:] + [0] * 12 for row in ref[:25]]
+peak = model.search_lane(ref, live, 1)
+check("search of a frame moved 12 pixels and -7 lines",
+      (peak.dr, peak.dc, peak.line, peak.dy), (-2, 3, -7, -448))
+
+check("line template of a flat frame",
+      model.line_template(flat, 2), [77] * 384)
+check("reference lines at the ends of the search",
+      (model.reference_lines(-8)[0], model.reference_lines(8)[-1]), (4, 27))
+
+ref_lines = model.column_bins(ref, 1, range(model.HEIGHT))
+cut = [ref_lines[y + 7][c + 3] for y in model.WINDOW_LINES
+       for c in model.TEMPLATE_COLUMNS]
+check("line search of a cut at dc +3, line +7",
+      model.line_search(cut, ref_lines, 3)[0], 7)
+check("line search without a valid offset",
+      model.line_search(cut, model.column_bins(flat, 1, range(32)), 3)[0],
+      None)
+
+cut = [ref_lines[y - 8][c - 2] for y in model.WINDOW_LINES
+       for c in model.TEMPLATE_COLUMNS]
+check("line search of a cut at dc -2, line -8",
+      model.line_search(cut, ref_lines, -2)[0], -8)
+
 scores = {(0, 2): model.Score(100, 0, 0), (0, 3): model.Score(400, 0, 0),
           (0, 4): model.Score(300, 0, 0)}
 check("sub-bin refinement", model.refine(scores, (0, 3)), 16)
@@ -116,8 +145,8 @@ check("refinement off for a convex row", model.refine(scores, (0, 3)), 0)
 # ==============================================================================
 
 def peaks(dxs, dy=256):
-    return [model.Peak(True, dx, dy, 0, 0, 0) if dx is not None else
-            model.Peak(False, 0, 0, 0, 0, 0) for dx in dxs]
+    return [model.Peak(True, dx, dy, 0, 0, 0, 0) if dx is not None else
+            model.Peak(False, 0, 0, 0, 0, 0, 0) for dx in dxs]
 
 
 check("peak fit of a pure shift", model.peak_fit(peaks((100,) * 4)),

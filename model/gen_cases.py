@@ -27,6 +27,7 @@ SPAN_RIGHT   = 1120.0
 SPAN_TOP     = -24.0
 SPAN_BOTTOM  = 56.0
 CUTOFF       = 4.5 * BLUR
+PAIR_LINES   = (13.0, 18.5)
 
 # ==============================================================================
 # Edge profiles
@@ -322,6 +323,15 @@ def streak_layout(rng):
     return [(SPAN_LEFT, SPAN_RIGHT, [(SPAN_TOP, SPAN_BOTTOM, content)])]
 
 
+# Two lines 5.5 lines apart. At a ty of two lines the template holds the lower
+# line and the tail of the upper one, and one binned row up the upper line of
+# the reference meets it almost as well as the lower line at the true offset.
+def pair_layout(rng):
+    content = Streaks(rng.uniform(50.0, 80.0), rng.uniform(70.0, 100.0),
+                      PAIR_LINES, 1.5)
+    return [(SPAN_LEFT, SPAN_RIGHT, [(SPAN_TOP, SPAN_BOTTOM, content)])]
+
+
 # One row of contacts at a fixed pitch, four lines high within the template
 # rows, so that the search finds the row but not which period of it.
 def pitch_layout(rng, pitch):
@@ -446,6 +456,10 @@ def make_frame(rng, kind, warp):
         layout = streak_layout(rng)
         noise = NOISE
         defects = 0
+    elif kind == "pair":
+        layout = pair_layout(rng)
+        noise = NOISE
+        defects = 0
     else:
         layout = mixed_layout(rng)
         if bare_lanes:
@@ -492,6 +506,10 @@ CASES = [
       ("streaks", W(0, 128, 0))], ()),
     ("faint", 926, "Faint dots without a peak, sums below 2^15",
      [("faint", W(-254, 28, 73)), ("faint", W(-345, -12, 83))], ()),
+    ("line_pair", 808,
+     "Two thin horizontal lines 5.5 lines apart, ty of two lines",
+     [("pair", W(0, 128, 0)), ("pair", W(0, 120, 0)),
+      ("pair", W(0, 136, 0))], ()),
 ]
 
 
@@ -503,6 +521,10 @@ VAR_FLOORS = {"flat_lines": 16}
 # With PIVOT_FLOOR 0 the stripes, which have no gradient along y, pass the
 # pivot test with D = 0, and the step must come out as zero.
 PIVOT_FLOORS = {"pivot_zero": 0}
+
+# The testbench holds the final ty of these cases within the tolerance of the
+# true ty, in 1/64 line, beside the comparison with the model.
+TY_TOLERANCES = {"line_pair": 32}
 
 
 def write_case(output, name, seed, frames, dropped):
@@ -531,6 +553,11 @@ def write_case(output, name, seed, frames, dropped):
                     [b for result in results for b in result.beats], 8)
     model.write_hex(os.path.join(folder, "regs.hex"),
                     [r for result in results for r in result.registers], 8)
+    if name in TY_TOLERANCES:
+        model.write_hex(os.path.join(folder, "truth.hex"),
+                        [value & 0xFFFFFFFF for kind, truth in frames
+                         for value in (truth.tx, truth.ty, truth.sigma,
+                                       TY_TOLERANCES[name])], 8)
 
     lines = ["# " + GENERATED, "# LEVEE-DRE reference model trace, case " + name,
              ""]
@@ -557,6 +584,8 @@ def residual_notes(kind, result):
         return "Stripes, D = 0"
     if kind == "streaks":
         return "Horizontal line"
+    if kind == "pair":
+        return "Two lines"
     if kind.startswith("bare"):
         lanes = ", ".join(kind[4:])
         return ("Lane %s bare" if len(kind) == 5 else "Lanes %s bare") % lanes
@@ -622,6 +651,30 @@ def offset_notes(summary):
             for line in ["", *textwrap.wrap(note, 66)]]
 
 
+# Coarse and final ty of the cases with a truth check
+def truth_notes(summary):
+    notes = []
+    for name, description, frames, results in summary:
+        if name not in TY_TOLERANCES:
+            continue
+        coarse = sorted({result.fit.ty for result in results})
+        truths = [truth.ty for kind, truth in frames]
+        errors = [result.warp.ty - truth.ty
+                  for (kind, truth), result in zip(frames, results)]
+        tolerance = TY_TOLERANCES[name]
+        misses = sum(1 for error in errors if abs(error) > tolerance)
+        notes.append(
+            "In %s, the coarse search gives ty %s against a true %+d to %+d. "
+            "After three solves the error in ty is %+.2f to %+.2f lines, and "
+            "%d of the %d frames lie outside the testbench's tolerance of %d "
+            "(%.1f line) about the true ty of truth.hex."
+            % (name, " or ".join("%+d" % ty for ty in coarse), min(truths),
+               max(truths), min(errors) / 64.0, max(errors) / 64.0, misses,
+               len(errors), tolerance, tolerance / 64.0))
+    return [line for note in notes
+            for line in ["", *textwrap.wrap(note, 66)]]
+
+
 def write_readme(output, summary):
     case_rows = [(name, str(len(frames)), description)
                  for name, description, frames, results in summary]
@@ -670,9 +723,10 @@ def write_readme(output, summary):
             "period off. The stripe frame is made of vertical lines without",
             "noise or defects, so that every sum that holds gy is exactly 0.",
             "The streak frame is a single horizontal line, 1.5 lines wide at",
-            "line 16 of the pattern, on a flat field without defects. The",
-            "expected results come from the bit-exact model in",
-            "model/levee_model.py. The cases are listed in the following table.",
+            "line 16 of the pattern, on a flat field without defects. The pair",
+            "frame holds two such lines at lines 13 and 18.5. The expected",
+            "results come from the bit-exact model in model/levee_model.py.",
+            "The cases are listed in the following table.",
             "",
             ]
     text += rst_table(("Case", "Frames", "Content"), case_rows)
@@ -690,9 +744,9 @@ def write_readme(output, summary):
              "2 Files",
              "=======",
              "",
-             "Every case folder contains the files of the following table. The",
-             "hex files hold one value a line for ``$readmemh``, with the frames",
-             "in order.",
+             "Every case folder contains the files of the following table, and",
+             "a case with a truth check also truth.hex. The hex files hold one",
+             "value a line for ``$readmemh``, with the frames in order.",
              "",
              ]
     text += rst_table(("File", "Values a frame", "Content"), [
@@ -702,6 +756,7 @@ def write_readme(output, summary):
         ("expect.hex", "8,192", "Comparator beats of the aligned frame"),
         ("regs.hex", "4", "WARP_TX, WARP_TY, WARP_SIGMA and LAST_FLAGS "
          "after the frame"),
+        ("truth.hex", "4", "True tx, ty and sigma, and the tolerance on ty"),
         ("trace.txt", "", "Peaks, peak fit, sums, solves and flags"),
     ])
     text += ["",
@@ -744,13 +799,16 @@ def write_readme(output, summary):
              "not defined there, and the step is taken as zero in all three",
              "parameters, so the frame keeps its peak fit and is not flagged",
              "UNOBSERVED.",
-             ] + pitch_notes(summary) + offset_notes(summary) + [
+             ] + pitch_notes(summary) + offset_notes(summary) + truth_notes(summary) + [
              "",
              "4 Use",
              "=====",
              "",
              "Run ``python3 model/gen_cases.py`` to rewrite every file here from",
-             "the fixed seeds. Run ``python3 model/levee_model.py",
+             "the fixed seeds. Naming cases, as in ``python3 model/gen_cases.py",
+             "line_pair``, rewrites only their folders and leaves this file as",
+             "it is. The truth of truth.hex comes from the case list of the",
+             "generator, not from the model. Run ``python3 model/levee_model.py",
              "tests/cases/NAME`` to compute a case again from its ref.hex and",
              "live.hex and compare it with expect.hex and regs.hex. The option",
              "``--trace`` also prints the trace.",

@@ -26,6 +26,8 @@ TEMPLATE_COLUMNS  = range(8, 56)
 TEMPLATE_SIZE     = 96
 SEARCH_ROWS       = range(-2, 3)
 SEARCH_COLUMNS    = range(-8, 9)
+WINDOW_LINES      = range(WINDOW_FIRST, WINDOW_LAST + 1)
+LINE_OFFSETS      = range(-8, 9)
 
 SUM_LINES         = range(13, 19)
 SUM_COLUMNS       = range(1, 255)
@@ -50,7 +52,7 @@ FLAG_NAMES        = ((FLAG_UNOBSERVED, "UNOBSERVED"),
 
 Warp     = collections.namedtuple("Warp", "tx ty sigma")
 Score    = collections.namedtuple("Score", "cov vt vr")
-Peak     = collections.namedtuple("Peak", "found dx dy dr dc d")
+Peak     = collections.namedtuple("Peak", "found dx dy dr dc d line")
 Solution = collections.namedtuple("Solution",
                                   "warp shift normalised accepted q clamped")
 Pass     = collections.namedtuple("Pass", "warp lane_sums totals solution")
@@ -207,18 +209,22 @@ def template(live_bins):
     return [live_bins[r][c] for r in TEMPLATE_ROWS for c in TEMPLATE_COLUMNS]
 
 
-def offset_score(template_bins, ref_bins, dr, dc):
-    values = [ref_bins[r + dr][c + dc]
-              for r in TEMPLATE_ROWS for c in TEMPLATE_COLUMNS]
-    n = TEMPLATE_SIZE
-    sum_t = sum(template_bins)
+def score(template_values, values):
+    n = len(values)
+    sum_t = sum(template_values)
     sum_r = sum(values)
-    sum_tt = sum(t * t for t in template_bins)
+    sum_tt = sum(t * t for t in template_values)
     sum_rr = sum(v * v for v in values)
-    sum_tr = sum(t * v for t, v in zip(template_bins, values))
+    sum_tr = sum(t * v for t, v in zip(template_values, values))
     return Score(n * sum_tr - sum_t * sum_r,
                  n * sum_tt - sum_t * sum_t,
                  n * sum_rr - sum_r * sum_r)
+
+
+def offset_score(template_bins, ref_bins, dr, dc):
+    values = [ref_bins[r + dr][c + dc]
+              for r in TEMPLATE_ROWS for c in TEMPLATE_COLUMNS]
+    return score(template_bins, values)
 
 
 def replaces(candidate, best):
@@ -253,15 +259,58 @@ def refine(scores, best):
     return clamp(trunc_div(32 * (cm - cp), den), -32, 32)
 
 
+# ------------------------------------------------------------------------------
+# Line refinement
+# ------------------------------------------------------------------------------
+
+def column_bins(frame, lane, lines):
+    first = lane * LANE_WIDTH
+    return {y: [sum(frame[y][first + 4 * c:first + 4 * c + 4]) >> 2
+                for c in range(BIN_COLUMNS)]
+            for y in lines}
+
+
+def line_template(live, lane):
+    lines = column_bins(live, lane, WINDOW_LINES)
+    return [lines[y][c] for y in WINDOW_LINES for c in TEMPLATE_COLUMNS]
+
+
+def reference_lines(dy):
+    return [clamp(dy + y, 0, HEIGHT - 1) for y in WINDOW_LINES]
+
+
+def line_score(template_values, ref_lines, dc, dy):
+    values = [ref_lines[y][c + dc]
+              for y in reference_lines(dy) for c in TEMPLATE_COLUMNS]
+    return score(template_values, values)
+
+
+def line_search(template_values, ref_lines, dc, var_floor=VAR_FLOOR_RESET):
+    scores = {}
+    best = None
+    for dy in LINE_OFFSETS:
+        result = line_score(template_values, ref_lines, dc, dy)
+        scores[dy] = result
+        if result.vt < var_floor or result.vr < var_floor:
+            continue
+        if best is None or replaces(result, scores[best]):
+            best = dy
+    return best, scores
+
+
 def search_lane(ref, live, lane, var_floor=VAR_FLOOR_RESET):
     ref_bins = bin_lane(ref, lane)
     live_bins = bin_lane(live, lane, TEMPLATE_ROWS)
     best, scores = coarse_search(template(live_bins), ref_bins, var_floor)
     if best is None:
-        return Peak(False, 0, 0, 0, 0, 0)
+        return Peak(False, 0, 0, 0, 0, 0, None)
     dr, dc = best
     d = refine(scores, best)
-    return Peak(True, 256 * dc + 4 * d, 256 * dr, dr, dc, d)
+    ref_lines = column_bins(ref, lane, range(HEIGHT))
+    line, _ = line_search(line_template(live, lane), ref_lines, dc, var_floor)
+    if line is None:
+        return Peak(True, 256 * dc + 4 * d, 256 * dr, dr, dc, d, None)
+    return Peak(True, 256 * dc + 4 * d, 64 * line, dr, dc, d, line)
 
 # ==============================================================================
 # Peak fit
@@ -524,9 +573,11 @@ def trace_frame(frame):
     for lane, peak in enumerate(frame.peaks):
         if peak.found:
             lines.append("  lane %d peak   found 1  dx %6s  dy %5s"
-                         "   (dr %s  dc %s  d %s)"
+                         "   (dr %s  dc %s  d %s  line %s)"
                          % (lane, signed(peak.dx), signed(peak.dy),
-                            signed(peak.dr), signed(peak.dc), signed(peak.d)))
+                            signed(peak.dr), signed(peak.dc), signed(peak.d),
+                            "none" if peak.line is None
+                            else signed(peak.line)))
         else:
             lines.append("  lane %d peak   found 0" % lane)
     if frame.fit is not None:

@@ -84,6 +84,28 @@ RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
 used the lane RTL of that commit (unchanged since d3a50d0), and top-place-10
 and later its top RTL.
 
+The RTL changed after the freeze for the following reasons, each from a
+report, a review row or a failing test, as the following table gives. After
+them the bench, coverage and mutants are run again and the model agrees.
+
+==============================  ================================================================
+Change                          Reason
+==============================  ================================================================
+Line refinement over every      Design review DR-13 and DR-26: two lines 5.5 lines apart locked
+line offset of the search,      on the wrong pair (case line_pair fails before, passes after);
+two correlator engines          with one engine the longer search drops windows in the link run
+Reference write path beside     Sign-off of lane-eco-3: setup -3.41 ns and port-register skew
+the port registers, mouth       0.98 ns on the write FIFO's read multiplexer across the macro
+registers at each channel       column (design review DR-21)
+Solver pivot test pipelined     Sign-off of top-run-13: setup -1.66 ns from u_solver/accept1 to
+                                prev_det
+Eight chains a lane, six own    Pending row scan_chain_length: chains of 2,143 and 2,256 flops
+chains at the top, 38 ports     against 1,200 (design review DR-20 and DR-25)
+Seam logic split by seam        Design review RV-1 and RV-2: the parts stand beside their pins
+Live gate open during a search  Failing bench: the line refinement reads the live bank, and the
+                                last frame never came out once the sensor stopped
+==============================  ================================================================
+
 lane-place-3 was made from commit 53cb94b (the RTL and flow of that commit)
 with ``make lane-place``. lane-place-1 and lane-place-2 were made from the
 working tree before the commits that record their fixes. top-place-1 read a

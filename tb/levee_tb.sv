@@ -88,8 +88,8 @@ wire         cfg_ack;
 wire  [31:0] cfg_rdata;
 logic        scan_en;
 logic        test_mode;
-logic [19:0] scan_in;
-wire  [19:0] scan_out;
+logic [37:0] scan_in;
+wire  [37:0] scan_out;
 
 levee_dre dut (
     .clk       (clk),
@@ -123,7 +123,7 @@ levee_dre dut (
 initial begin
     scan_en   = 1'b0;
     test_mode = 1'b0;
-    scan_in   = 20'd0;
+    scan_in   = 38'd0;
 end
 
 // =============================================================================
@@ -217,6 +217,8 @@ logic [31:0] live_mem [0:ALL_FRAMES*LIVE_BEATS-1];
 logic [31:0] exp_mem  [0:CASE_FRAMES*CMP_BEATS-1];
 logic [31:0] regs_mem [0:CASE_FRAMES*4-1];
 logic [31:0] meta_mem [0:3];
+logic [31:0] truth_mem [0:CASE_FRAMES*4-1];
+bit          case_truth;
 int          case_frames;
 logic [31:0] case_dropped;
 logic [31:0] case_var_floor;
@@ -224,6 +226,7 @@ logic [31:0] case_pivot_floor;
 
 task automatic load_case(input string name);
     string folder;
+    int    truth_file;
     folder = {"tests/cases/", name, "/"};
     $readmemh({folder, "meta.hex"}, meta_mem);
     $readmemh({folder, "ref.hex"}, ref_mem);
@@ -237,7 +240,16 @@ task automatic load_case(input string name);
     if (case_frames < 1 || case_frames > CASE_FRAMES) begin
         fatal($sformatf("case %s has %0d frames", name, case_frames));
     end
-    $display("case %s: %0d frames, dropped 0x%0h", name, case_frames, case_dropped);
+
+    // True warp of the generator, in cases that carry one
+    truth_file = $fopen({folder, "truth.hex"}, "r");
+    case_truth = (truth_file != 0);
+    if (case_truth) begin
+        $fclose(truth_file);
+        $readmemh({folder, "truth.hex"}, truth_mem);
+    end
+    $display("case %s: %0d frames, dropped 0x%0h%s", name, case_frames, case_dropped,
+             case_truth ? ", with a truth check" : "");
 endtask
 
 // Random frames for runs that need no model.
@@ -283,6 +295,9 @@ typedef struct {
     logic [31:0] sigma;
     logic [31:0] flags;
     logic [31:0] care;
+    bit          truth;
+    int          true_ty;
+    int          ty_tolerance;
 } frame_t;
 
 frame_t exp_q [$];
@@ -298,6 +313,9 @@ function automatic frame_t case_frame(input int src, input logic [31:0] more_fla
     frame.sigma = regs_mem[4*src + 2];
     frame.flags = regs_mem[4*src + 3] | more_flags;
     frame.care  = 32'hFFFF_FFFF;
+    frame.truth        = case_truth;
+    frame.true_ty      = case_truth ? $signed(truth_mem[4*src + 1]) : 0;
+    frame.ty_tolerance = case_truth ? $signed(truth_mem[4*src + 3]) : 0;
     return frame;
 endfunction
 
@@ -313,6 +331,9 @@ function automatic frame_t identity_frame(input int src, input logic [31:0] flag
     frame.sigma = 32'd0;
     frame.flags = flags;
     frame.care  = 32'hFFFF_FFFF;
+    frame.truth        = 1'b0;
+    frame.true_ty      = 0;
+    frame.ty_tolerance = 0;
     return frame;
 endfunction
 
@@ -327,6 +348,9 @@ function automatic frame_t loose_frame(input logic [31:0] flags);
     frame.sigma = 32'd0;
     frame.flags = flags;
     frame.care  = flags;
+    frame.truth        = 1'b0;
+    frame.true_ty      = 0;
+    frame.ty_tolerance = 0;
     return frame;
 endfunction
 
@@ -745,6 +769,7 @@ task automatic check_frame(input done_t done);
     logic [31:0] frame_cycles;
     logic [31:0] search_cycles;
     logic [31:0] read_cycles;
+    int          ty_error;
     string       name;
 
     // Frame registers first, since the next frame replaces them
@@ -784,6 +809,17 @@ task automatic check_frame(input done_t done);
     end
     if (count !== done.count) begin
         error($sformatf("FRAME_COUNT %s reads %0d, expected %0d", name, count, done.count));
+    end
+
+    // Final ty against the true warp, which does not come from the model
+    if (done.frame.truth) begin
+        ty_error = $signed(ty) - done.frame.true_ty;
+        $display("truth of case frame %0d: final ty %0d, true ty %0d, error %0d (%0.2f lines)",
+                 done.frame.src, $signed(ty), done.frame.true_ty, ty_error, ty_error / 64.0);
+        if (ty_error > done.frame.ty_tolerance || ty_error < -done.frame.ty_tolerance) begin
+            error($sformatf("WARP_TY %s is %0d, %0.2f lines from the true ty %0d, beyond the tolerance of %0d",
+                            name, $signed(ty), ty_error / 64.0, done.frame.true_ty, done.frame.ty_tolerance));
+        end
     end
     if (drops < done.drops_low || drops > done.drops_high) begin
         error($sformatf("DROP_COUNT %s reads %0d, expected %0d to %0d", name, drops, done.drops_low, done.drops_high));
@@ -975,6 +1011,7 @@ bit        sen_stalled;
 bit        sen_abort;
 int        sen_gap_pct;
 int        sen_beat;
+real       sen_sof_ns [0:255];
 
 initial begin
     sen_valid   = 1'b0;
@@ -1064,6 +1101,9 @@ initial begin
             sen_data  = (item.src >= 0 && beat < LIVE_BEATS) ? live_mem[item.src*LIVE_BEATS + beat] : $urandom;
             sen_beat  = beat;
             if (beat == 0 && item.counted) begin
+                if (live_started < 256) begin
+                    sen_sof_ns[live_started] = $realtime;
+                end
                 live_started++;
             end
             @(negedge sen_clk);
@@ -1258,6 +1298,11 @@ task automatic test_workload();
     real idle_end;
     real latency;
     real traffic_start;
+    real first_delay;
+    real last_delay;
+    real sof_edge;
+    real first_after;
+    real last_after;
     int  replay;
 
     load_case("workload");
@@ -1283,6 +1328,25 @@ task automatic test_workload();
     latency    = last_beat_ns[0] - traffic_start;
     wait_checks();
 
+    // Live frame to aligned frame, from the sen_clk edge that takes sen_sof
+    // to the clk edges that launch the first and last comparator beats. The
+    // monitor samples half a clk period after launch.
+    first_delay = 0.0;
+    last_delay  = 0.0;
+    for (int frame = 0; frame < case_frames; frame++) begin
+        sof_edge    = sen_sof_ns[frame] + SEN_PERIOD / 2.0;
+        first_after = first_beat_ns[frame] - clk_period / 2.0 - sof_edge;
+        last_after  = last_beat_ns[frame] - clk_period / 2.0 - sof_edge;
+        $display("live frame %0d: sen_sof at %0.1f ns, first beat %0.1f ns and last beat %0.1f ns later",
+                 frame, sof_edge, first_after, last_after);
+        if (first_after > first_delay) begin
+            first_delay = first_after;
+        end
+        if (last_after > last_delay) begin
+            last_delay = last_after;
+        end
+    end
+
     // Turnaround, a third of the run
     idle_start = $realtime + 1000.0;
     idle_end   = idle_start + (idle_start + latency) / 2.0;
@@ -1298,6 +1362,10 @@ task automatic test_workload();
     $display("FIGURE frame_cycles %0d", max_frame_cycles);
     $display("FIGURE ref_read_cycles %0d", max_read_cycles);
     $display("FIGURE search_cycles %0d", max_search_cycles);
+    $display("FIGURE first_beat_delay_cycles %0d", $rtoi(first_delay / clk_period + 0.5));
+    $display("FIGURE first_beat_delay_ns %0.1f", first_delay);
+    $display("FIGURE last_beat_delay_cycles %0d", $rtoi(last_delay / clk_period + 0.5));
+    $display("FIGURE last_beat_delay_ns %0.1f", last_delay);
     $display("FIGURE full_start_ns %0.1f", full_start);
     $display("FIGURE full_end_ns %0.1f", full_end);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
@@ -1906,13 +1974,38 @@ endtask
 // Test selection
 // =============================================================================
 
+// Further cases of a run, each from its own power-up with every reset
+task automatic play_cases(input string names);
+    string name;
+    int    first;
+    first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+        if (index == names.len() || names[index] == ",") begin
+            name  = names.substr(first, index - 1);
+            first = index + 1;
+            if (name.len() != 0) begin
+                wait_checks();
+                wait_drivers();
+                idle_noise    = 1'b1;
+                link_gap_pct  = 0;
+                link_stall_pm = 0;
+                sen_gap_pct   = 0;
+                test_case(name);
+            end
+        end
+    end
+endtask
+
 initial begin
+    string more_cases;
     rst_n     = 1'b1;
     sen_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    test_name = "workload";
-    seed      = 1;
+    test_name  = "workload";
+    seed       = 1;
+    more_cases = "";
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", more_cases));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case (test_name)
@@ -1923,6 +2016,7 @@ initial begin
         "pivot_zero":  test_case("pivot_zero");
         "line_offset": test_case("line_offset");
         "faint":       test_case("faint");
+        "line_pair":   test_case("line_pair");
         "regs":        test_regs();
         "link":        test_link();
         "late_ref":    test_late_ref();
@@ -1933,6 +2027,7 @@ initial begin
         "rst_min":     test_rst_min();
         default:       fatal($sformatf("unknown test %s", test_name));
     endcase
+    play_cases(more_cases);
     finish_run();
 end
 

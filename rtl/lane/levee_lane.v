@@ -3,14 +3,14 @@
 // ==============================================================================
 
 module levee_lane #(
-    parameter MAC_LANES = 1
+    parameter MAC_LANES = 2
 ) (
     input          clk,
     input          rst_n,
     input          scan_en,
     input          test_mode,
-    input  [3:0]   scan_in,
-    output [3:0]   scan_out,
+    input  [7:0]   scan_in,
+    output [7:0]   scan_out,
     input  [1:0]   lane_index,
 
     input          en_ref,
@@ -77,7 +77,7 @@ module levee_lane #(
     localparam PIXEL_LEAD = 25;
 
     // Scan chains are stitched by the flow.
-    assign scan_out = 4'd0;
+    assign scan_out = 8'd0;
 
     // --------------------------------------------------------------------------
     // Clock gates
@@ -164,6 +164,7 @@ module levee_lane #(
 
     wire          search_start;
     wire          search_ref_buffer;
+    wire          search_live_buffer;
     wire [31:0]   search_var_floor;
     wire          search_busy;
     wire          search_peak_valid;
@@ -175,6 +176,11 @@ module levee_lane #(
     wire          corr_rd_grant;
     wire          corr_rd_valid;
     wire [255:0]  corr_rd_data;
+    wire          corr_live_req;
+    wire [8:0]    corr_live_addr;
+    wire          corr_live_grant;
+    wire          corr_live_valid;
+    wire [63:0]   corr_live_data;
 
     wire          pass_shift;
     wire          pass_live_buffer;
@@ -252,34 +258,44 @@ module levee_lane #(
         .wr_word       (live_wr_word),
         .wr_data       (live_wr_data),
         .tmpl_flat     (tmpl_flat),
-        .tmpl_buffer   (),
         .grd_rd_req    (grd_rd_req),
         .grd_rd_buffer (grd_rd_buffer),
         .grd_rd_line   (grd_rd_line),
         .grd_rd_word   (grd_rd_word),
         .grd_rd_valid  (grd_rd_valid),
-        .grd_rd_data   (grd_rd_data)
+        .grd_rd_data   (grd_rd_data),
+        .corr_rd_req   (corr_live_req),
+        .corr_rd_addr  (corr_live_addr),
+        .corr_rd_grant (corr_live_grant),
+        .corr_rd_valid (corr_live_valid),
+        .corr_rd_data  (corr_live_data)
     );
 
     lane_correlator #(
         .MAC_LANES (MAC_LANES)
     ) u_correlator (
-        .clk        (gclk_corr),
-        .rst_n      (rst_n),
-        .start      (search_start),
-        .ref_buffer (search_ref_buffer),
-        .var_floor  (search_var_floor),
-        .tmpl_flat  (tmpl_flat),
-        .rd_req     (corr_rd_req),
-        .rd_addr    (corr_rd_addr),
-        .rd_grant   (corr_rd_grant),
-        .rd_valid   (corr_rd_valid),
-        .rd_data    (corr_rd_data),
-        .busy       (search_busy),
-        .peak_valid (search_peak_valid),
-        .peak_found (search_peak_found),
-        .peak_dx    (search_peak_dx),
-        .peak_dy    (search_peak_dy)
+        .clk           (gclk_corr),
+        .rst_n         (rst_n),
+        .start         (search_start),
+        .ref_buffer    (search_ref_buffer),
+        .live_buffer   (search_live_buffer),
+        .var_floor     (search_var_floor),
+        .tmpl_flat     (tmpl_flat),
+        .rd_req        (corr_rd_req),
+        .rd_addr       (corr_rd_addr),
+        .rd_grant      (corr_rd_grant),
+        .rd_valid      (corr_rd_valid),
+        .rd_data       (corr_rd_data),
+        .live_rd_req   (corr_live_req),
+        .live_rd_addr  (corr_live_addr),
+        .live_rd_grant (corr_live_grant),
+        .live_rd_valid (corr_live_valid),
+        .live_rd_data  (corr_live_data),
+        .busy          (search_busy),
+        .peak_valid    (search_peak_valid),
+        .peak_found    (search_peak_found),
+        .peak_dx       (search_peak_dx),
+        .peak_dy       (search_peak_dy)
     );
 
     lane_interpolator #(
@@ -411,6 +427,7 @@ module levee_lane #(
         .live_wr_data       (live_wr_data),
         .search_start       (search_start),
         .search_ref_buffer  (search_ref_buffer),
+        .search_live_buffer (search_live_buffer),
         .search_var_floor   (search_var_floor),
         .search_busy        (search_busy),
         .search_peak_valid  (search_peak_valid),

@@ -557,7 +557,7 @@ module dre_frame_control (
             en_seam        <= 1'b1;
         end else begin
             hold_ref       <= (act_link | act_search | act_align | act_shift) ? 5'd31 : (hold_ref - {4'd0, hold_ref != 5'd0});
-            hold_live      <= (act_live | act_align) ? 5'd31 : (hold_live - {4'd0, hold_live != 5'd0});
+            hold_live      <= (act_live | act_search | act_align) ? 5'd31 : (hold_live - {4'd0, hold_live != 5'd0});
             hold_ctrl      <= act_any ? 5'd31 : (hold_ctrl - {4'd0, hold_ctrl != 5'd0});
             hold_corr      <= act_search ? 3'd7 : (hold_corr - {2'd0, hold_corr != 3'd0});
             hold_interp    <= (act_align | act_shift) ? 3'd7 : (hold_interp - {2'd0, hold_interp != 3'd0});
@@ -568,7 +568,7 @@ module dre_frame_control (
             hold_out       <= act_shift ? 2'd3 : (hold_out - {1'd0, hold_out != 2'd0});
 
             en_ref       <= act_link | act_search | act_align | act_shift | (hold_ref != 5'd0);
-            en_live      <= act_live | act_align | (hold_live != 5'd0);
+            en_live      <= act_live | act_search | act_align | (hold_live != 5'd0);
             en_ctrl      <= act_any | (hold_ctrl != 5'd0);
             en_corr      <= act_search | (hold_corr != 3'd0);
             en_interp    <= act_align | act_shift | (hold_interp != 3'd0);

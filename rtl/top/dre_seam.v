@@ -1,31 +1,39 @@
 // ==============================================================================
-// dre_seam.v  Neighbour read routing between lanes
+// dre_seam.v  Neighbour read registers of one lane seam
 // ==============================================================================
 
 module dre_seam (
-    input  wire          clk,
-    input  wire          rst_n,
-    input  wire [3:0]    req_valid,
-    input  wire [3:0]    req_side,
-    input  wire [19:0]   req_word,
-    input  wire [79:0]   req_lines,
-    output reg  [3:0]    srv_valid,
-    output reg  [19:0]   srv_word,
-    output reg  [79:0]   srv_lines,
-    input  wire [3:0]    rsp_valid,
-    input  wire [3:0]    rsp_side,
-    input  wire [1023:0] rsp_data,
-    output reg  [3:0]    ret_valid,
-    output reg  [1023:0] ret_data
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         left_req_valid,
+    input  wire         left_req_side,
+    input  wire [4:0]   left_req_word,
+    input  wire [19:0]  left_req_lines,
+    input  wire         right_req_valid,
+    input  wire         right_req_side,
+    input  wire [4:0]   right_req_word,
+    input  wire [19:0]  right_req_lines,
+    output reg          left_srv_valid,
+    output reg          right_srv_valid,
+    output reg  [4:0]   srv_word,
+    output reg  [19:0]  srv_lines,
+    input  wire         left_rsp_valid,
+    input  wire         left_rsp_side,
+    input  wire [255:0] left_rsp_data,
+    input  wire         right_rsp_valid,
+    input  wire         right_rsp_side,
+    input  wire [255:0] right_rsp_data,
+    output reg          left_ret_valid,
+    output reg          right_ret_valid,
+    output reg  [255:0] ret_data
 );
 
-    // Lane k hears its right neighbour on side 0 and its left one on side 1.
-    // The requester times its reads to the server's slots, so at most one
-    // of the two is valid in any cycle.
-    wire [3:0] req_from_right = {1'b0, req_valid[3:1] & ~req_side[3:1]};
-    wire [3:0] req_from_left  = {req_valid[2:0] & req_side[2:0], 1'b0};
-    wire [3:0] rsp_from_right = {1'b0, rsp_valid[3:1] & ~rsp_side[3:1]};
-    wire [3:0] rsp_from_left  = {rsp_valid[2:0] & rsp_side[2:0], 1'b0};
+    // One register carries both directions across the seam. The lanes run in
+    // step and read each side in its own slot, so reads never cross a seam
+    // both ways in the same cycle. If they did, the rightward read would take
+    // the register and the leftward one would be lost.
+    wire req_rightward = left_req_valid & left_req_side;
+    wire rsp_rightward = left_rsp_valid & left_rsp_side;
 
     // ==========================================================================
     // Requests
@@ -33,23 +41,15 @@ module dre_seam (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            srv_valid <= 4'd0;
-            srv_word  <= 20'd0;
-            srv_lines <= 80'd0;
+            left_srv_valid  <= 1'b0;
+            right_srv_valid <= 1'b0;
+            srv_word        <= 5'd0;
+            srv_lines       <= 20'd0;
         end else begin
-            srv_valid <= req_from_right | req_from_left;
-
-            srv_word[4:0]   <= req_word[9:5];
-            srv_lines[19:0] <= req_lines[39:20];
-
-            srv_word[9:5]    <= req_from_right[1] ? req_word[14:10]  : req_word[4:0];
-            srv_lines[39:20] <= req_from_right[1] ? req_lines[59:40] : req_lines[19:0];
-
-            srv_word[14:10]  <= req_from_right[2] ? req_word[19:15]  : req_word[9:5];
-            srv_lines[59:40] <= req_from_right[2] ? req_lines[79:60] : req_lines[39:20];
-
-            srv_word[19:15]  <= req_word[14:10];
-            srv_lines[79:60] <= req_lines[59:40];
+            left_srv_valid  <= right_req_valid & ~right_req_side;
+            right_srv_valid <= req_rightward;
+            srv_word        <= req_rightward ? left_req_word : right_req_word;
+            srv_lines       <= req_rightward ? left_req_lines : right_req_lines;
         end
     end
 
@@ -59,15 +59,13 @@ module dre_seam (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ret_valid <= 4'd0;
-            ret_data  <= 1024'd0;
+            left_ret_valid  <= 1'b0;
+            right_ret_valid <= 1'b0;
+            ret_data        <= 256'd0;
         end else begin
-            ret_valid <= rsp_from_right | rsp_from_left;
-
-            ret_data[255:0]    <= rsp_data[511:256];
-            ret_data[511:256]  <= rsp_from_right[1] ? rsp_data[767:512]  : rsp_data[255:0];
-            ret_data[767:512]  <= rsp_from_right[2] ? rsp_data[1023:768] : rsp_data[511:256];
-            ret_data[1023:768] <= rsp_data[767:512];
+            left_ret_valid  <= right_rsp_valid & ~right_rsp_side;
+            right_ret_valid <= rsp_rightward;
+            ret_data        <= rsp_rightward ? left_rsp_data : right_rsp_data;
         end
     end
 

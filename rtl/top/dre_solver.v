@@ -137,9 +137,11 @@ module dre_solver (
         end
     end
 
+    // The totals are written from the total register, which keeps the adder
+    // off the write enables of the nine entries.
     always @(posedge clk) begin
-        if (pair_valid) begin
-            totals[pair_index] <= total_next;
+        if (total_valid) begin
+            totals[total_index] <= total;
         end
     end
 
@@ -176,13 +178,32 @@ module dre_solver (
         end
     end
 
+    // Each total is read into norm_total at steps 0 to 8 and shifted into
+    // its entry one step later, so that the normalisation takes ten steps.
     reg  [15:0] norm [0:8];
-    wire [43:0] norm_source  = totals[step[3:0]];
-    wire [43:0] norm_shifted = $signed(norm_source) >>> shift;
+    reg  [43:0] norm_total;
+    reg  [3:0]  norm_index;
+    reg         norm_write;
+    wire        norm_read    = (phase == PHASE_NORM) & (step != 6'd9);
+    wire [43:0] norm_shifted = $signed(norm_total) >>> shift;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            norm_total <= 44'd0;
+            norm_index <= 4'd0;
+            norm_write <= 1'b0;
+        end else begin
+            norm_write <= norm_read;
+            norm_index <= step[3:0];
+            if (norm_read) begin
+                norm_total <= totals[step[3:0]];
+            end
+        end
+    end
 
     always @(posedge clk) begin
-        if (phase == PHASE_NORM) begin
-            norm[step[3:0]] <= norm_shifted[15:0];
+        if (norm_write) begin
+            norm[norm_index] <= norm_shifted[15:0];
         end
     end
 
@@ -236,6 +257,73 @@ module dre_solver (
     localparam W_D2    = 4'd9;
     localparam W_D3    = 4'd10;
 
+    // The step ahead is decoded into registers, so that the operand selects
+    // start from a register. A step's operands are still taken in that step.
+    wire [5:0] step_ahead = (phase == PHASE_MAC) ? step + 6'd1 : 6'd0;
+
+    reg        next_issue;
+    reg [3:0]  next_x;
+    reg [3:0]  next_y;
+    reg [1:0]  next_chunk;
+    reg        next_subtract;
+    reg        next_clear;
+    reg [3:0]  next_write;
+
+    always @(*) begin
+        next_issue    = 1'b1;
+        next_x        = X_A;
+        next_y        = Y_B;
+        next_chunk    = 2'd0;
+        next_subtract = 1'b0;
+        next_clear    = 1'b0;
+        next_write    = W_NONE;
+        case (step_ahead)
+            6'd0:  begin next_x = X_D;     next_y = Y_F;    next_clear = 1'b1; end
+            6'd1:  begin next_x = X_E;     next_y = Y_E;    next_subtract = 1'b1; next_write = W_C11; end
+            6'd2:  begin next_x = X_C;     next_y = Y_E;    next_clear = 1'b1; end
+            6'd3:  begin next_x = X_B;     next_y = Y_F;    next_subtract = 1'b1; next_write = W_C12; end
+            6'd4:  begin next_x = X_B;     next_y = Y_E;    next_clear = 1'b1; end
+            6'd5:  begin next_x = X_C;     next_y = Y_D;    next_subtract = 1'b1; next_write = W_C13; end
+            6'd6:  begin next_x = X_A;     next_y = Y_F;    next_clear = 1'b1; end
+            6'd7:  begin next_x = X_C;     next_y = Y_C;    next_subtract = 1'b1; next_write = W_C22; end
+            6'd8:  begin next_x = X_B;     next_y = Y_C;    next_clear = 1'b1; end
+            6'd9:  begin next_x = X_A;     next_y = Y_E;    next_subtract = 1'b1; next_write = W_C23; end
+            6'd10: begin next_x = X_A;     next_y = Y_D;    next_clear = 1'b1; end
+            6'd11: begin next_x = X_B;     next_y = Y_B;    next_subtract = 1'b1; next_write = W_C33; end
+            6'd12: begin next_x = X_A;     next_y = Y_C11;  next_clear = 1'b1; end
+            6'd13: begin next_x = X_A;     next_y = Y_C11;  next_chunk = 2'd1; end
+            6'd14: begin next_x = X_B;     next_y = Y_C12; end
+            6'd15: begin next_x = X_B;     next_y = Y_C12;  next_chunk = 2'd1; end
+            6'd16: begin next_x = X_C;     next_y = Y_C13; end
+            6'd17: begin next_x = X_C;     next_y = Y_C13;  next_chunk = 2'd1; next_write = W_DET; end
+            6'd18: begin next_x = X_FLOOR; next_y = Y_PREV; next_clear = 1'b1; end
+            6'd19: begin next_x = X_FLOOR; next_y = Y_PREV; next_chunk = 2'd1; end
+            6'd20: begin next_x = X_FLOOR; next_y = Y_PREV; next_chunk = 2'd2; end
+            6'd26: begin next_x = X_FLOOR; next_y = Y_PREV; next_clear = 1'b1; end
+            6'd27: begin next_x = X_FLOOR; next_y = Y_PREV; next_chunk = 2'd1; end
+            6'd28: begin next_x = X_FLOOR; next_y = Y_PREV; next_chunk = 2'd2; end
+            6'd35: begin next_x = X_U1;    next_y = Y_C11;  next_clear = 1'b1; end
+            6'd36: begin next_x = X_U1;    next_y = Y_C11;  next_chunk = 2'd1; end
+            6'd37: begin next_x = X_U2;    next_y = Y_C12; end
+            6'd38: begin next_x = X_U2;    next_y = Y_C12;  next_chunk = 2'd1; end
+            6'd39: begin next_x = X_U3;    next_y = Y_C13; end
+            6'd40: begin next_x = X_U3;    next_y = Y_C13;  next_chunk = 2'd1; next_write = W_D1; end
+            6'd41: begin next_x = X_U1;    next_y = Y_C12;  next_clear = 1'b1; end
+            6'd42: begin next_x = X_U1;    next_y = Y_C12;  next_chunk = 2'd1; end
+            6'd43: begin next_x = X_U2;    next_y = Y_C22; end
+            6'd44: begin next_x = X_U2;    next_y = Y_C22;  next_chunk = 2'd1; end
+            6'd45: begin next_x = X_U3;    next_y = Y_C23; end
+            6'd46: begin next_x = X_U3;    next_y = Y_C23;  next_chunk = 2'd1; next_write = W_D2; end
+            6'd47: begin next_x = X_U1;    next_y = Y_C13;  next_clear = 1'b1; end
+            6'd48: begin next_x = X_U1;    next_y = Y_C13;  next_chunk = 2'd1; end
+            6'd49: begin next_x = X_U2;    next_y = Y_C23; end
+            6'd50: begin next_x = X_U2;    next_y = Y_C23;  next_chunk = 2'd1; end
+            6'd51: begin next_x = X_U3;    next_y = Y_C33; end
+            6'd52: begin next_x = X_U3;    next_y = Y_C33;  next_chunk = 2'd1; next_write = W_D3; end
+            default: begin next_issue = 1'b0; end
+        endcase
+    end
+
     reg        issue;
     reg [3:0]  x_select;
     reg [3:0]  y_select;
@@ -244,59 +332,24 @@ module dre_solver (
     reg        clear;
     reg [3:0]  write;
 
-    always @(*) begin
-        issue    = 1'b1;
-        x_select = X_A;
-        y_select = Y_B;
-        chunk    = 2'd0;
-        subtract = 1'b0;
-        clear    = 1'b0;
-        write    = W_NONE;
-        case (step)
-            6'd0:  begin x_select = X_D;     y_select = Y_F;    clear = 1'b1; end
-            6'd1:  begin x_select = X_E;     y_select = Y_E;    subtract = 1'b1; write = W_C11; end
-            6'd2:  begin x_select = X_C;     y_select = Y_E;    clear = 1'b1; end
-            6'd3:  begin x_select = X_B;     y_select = Y_F;    subtract = 1'b1; write = W_C12; end
-            6'd4:  begin x_select = X_B;     y_select = Y_E;    clear = 1'b1; end
-            6'd5:  begin x_select = X_C;     y_select = Y_D;    subtract = 1'b1; write = W_C13; end
-            6'd6:  begin x_select = X_A;     y_select = Y_F;    clear = 1'b1; end
-            6'd7:  begin x_select = X_C;     y_select = Y_C;    subtract = 1'b1; write = W_C22; end
-            6'd8:  begin x_select = X_B;     y_select = Y_C;    clear = 1'b1; end
-            6'd9:  begin x_select = X_A;     y_select = Y_E;    subtract = 1'b1; write = W_C23; end
-            6'd10: begin x_select = X_A;     y_select = Y_D;    clear = 1'b1; end
-            6'd11: begin x_select = X_B;     y_select = Y_B;    subtract = 1'b1; write = W_C33; end
-            6'd12: begin x_select = X_A;     y_select = Y_C11;  clear = 1'b1; end
-            6'd13: begin x_select = X_A;     y_select = Y_C11;  chunk = 2'd1; end
-            6'd14: begin x_select = X_B;     y_select = Y_C12;  end
-            6'd15: begin x_select = X_B;     y_select = Y_C12;  chunk = 2'd1; end
-            6'd16: begin x_select = X_C;     y_select = Y_C13;  end
-            6'd17: begin x_select = X_C;     y_select = Y_C13;  chunk = 2'd1; write = W_DET; end
-            6'd18: begin x_select = X_FLOOR; y_select = Y_PREV; clear = 1'b1; end
-            6'd19: begin x_select = X_FLOOR; y_select = Y_PREV; chunk = 2'd1; end
-            6'd20: begin x_select = X_FLOOR; y_select = Y_PREV; chunk = 2'd2; end
-            6'd24: begin x_select = X_FLOOR; y_select = Y_PREV; clear = 1'b1; end
-            6'd25: begin x_select = X_FLOOR; y_select = Y_PREV; chunk = 2'd1; end
-            6'd26: begin x_select = X_FLOOR; y_select = Y_PREV; chunk = 2'd2; end
-            6'd31: begin x_select = X_U1;    y_select = Y_C11;  clear = 1'b1; end
-            6'd32: begin x_select = X_U1;    y_select = Y_C11;  chunk = 2'd1; end
-            6'd33: begin x_select = X_U2;    y_select = Y_C12;  end
-            6'd34: begin x_select = X_U2;    y_select = Y_C12;  chunk = 2'd1; end
-            6'd35: begin x_select = X_U3;    y_select = Y_C13;  end
-            6'd36: begin x_select = X_U3;    y_select = Y_C13;  chunk = 2'd1; write = W_D1; end
-            6'd37: begin x_select = X_U1;    y_select = Y_C12;  clear = 1'b1; end
-            6'd38: begin x_select = X_U1;    y_select = Y_C12;  chunk = 2'd1; end
-            6'd39: begin x_select = X_U2;    y_select = Y_C22;  end
-            6'd40: begin x_select = X_U2;    y_select = Y_C22;  chunk = 2'd1; end
-            6'd41: begin x_select = X_U3;    y_select = Y_C23;  end
-            6'd42: begin x_select = X_U3;    y_select = Y_C23;  chunk = 2'd1; write = W_D2; end
-            6'd43: begin x_select = X_U1;    y_select = Y_C13;  clear = 1'b1; end
-            6'd44: begin x_select = X_U1;    y_select = Y_C13;  chunk = 2'd1; end
-            6'd45: begin x_select = X_U2;    y_select = Y_C23;  end
-            6'd46: begin x_select = X_U2;    y_select = Y_C23;  chunk = 2'd1; end
-            6'd47: begin x_select = X_U3;    y_select = Y_C33;  end
-            6'd48: begin x_select = X_U3;    y_select = Y_C33;  chunk = 2'd1; write = W_D3; end
-            default: begin issue = 1'b0; end
-        endcase
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue    <= 1'b0;
+            x_select <= X_A;
+            y_select <= Y_B;
+            chunk    <= 2'd0;
+            subtract <= 1'b0;
+            clear    <= 1'b0;
+            write    <= W_NONE;
+        end else begin
+            issue    <= next_issue;
+            x_select <= next_x;
+            y_select <= next_y;
+            chunk    <= next_chunk;
+            subtract <= next_subtract;
+            clear    <= next_clear;
+            write    <= next_write;
+        end
     end
 
     // ==========================================================================
@@ -368,7 +421,7 @@ module dre_solver (
     end
 
     // ==========================================================================
-    // Multiply and accumulate, three stages
+    // Multiply and accumulate, four stages
     // ==========================================================================
 
     reg               op_valid;
@@ -378,6 +431,12 @@ module dre_solver (
     reg               op_subtract;
     reg               op_clear;
     reg        [3:0]  op_write;
+    reg               mult_valid;
+    reg signed [33:0] mult_product;
+    reg        [1:0]  mult_chunk;
+    reg               mult_subtract;
+    reg               mult_clear;
+    reg        [3:0]  mult_write;
     reg               product_valid;
     reg        [65:0] product_shifted;
     reg               product_subtract;
@@ -385,13 +444,12 @@ module dre_solver (
     reg        [3:0]  product_write;
     reg        [65:0] acc;
 
-    // The chunk shift and the inversion of a subtrahend are done before the
-    // product register, so that the accumulator stage holds one 66-bit add
-    // whose carry-in completes the two's complement.
-    wire signed [33:0] op_product = op_x * op_y;
-    wire        [65:0] op_wide    = {{32{op_product[33]}}, op_product};
-    wire [65:0] acc_base        = product_clear ? 66'd0 : acc;
-    wire [65:0] acc_next        = acc_base + product_shifted + {65'd0, product_subtract};
+    // The multiply has a stage of its own. The chunk shift and the inversion
+    // of a subtrahend follow in the next stage, so that the accumulator stage
+    // holds one 66-bit add whose carry-in completes the two's complement.
+    wire        [65:0] mult_wide = {{32{mult_product[33]}}, mult_product};
+    wire        [65:0] acc_base  = product_clear ? 66'd0 : acc;
+    wire        [65:0] acc_next  = acc_base + product_shifted + {65'd0, product_subtract};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -402,6 +460,12 @@ module dre_solver (
             op_subtract      <= 1'b0;
             op_clear         <= 1'b0;
             op_write         <= W_NONE;
+            mult_valid       <= 1'b0;
+            mult_product     <= 34'sd0;
+            mult_chunk       <= 2'd0;
+            mult_subtract    <= 1'b0;
+            mult_clear       <= 1'b0;
+            mult_write       <= W_NONE;
             product_valid    <= 1'b0;
             product_shifted  <= 66'd0;
             product_subtract <= 1'b0;
@@ -417,15 +481,34 @@ module dre_solver (
             op_clear    <= clear;
             op_write    <= ((phase == PHASE_MAC) & issue) ? write : W_NONE;
 
-            product_valid    <= op_valid;
-            product_shifted  <= (op_wide << {op_chunk, 4'd0}) ^ {66{op_subtract}};
-            product_subtract <= op_subtract;
-            product_clear    <= op_clear;
-            product_write    <= op_write;
+            mult_valid    <= op_valid;
+            mult_product  <= op_x * op_y;
+            mult_chunk    <= op_chunk;
+            mult_subtract <= op_subtract;
+            mult_clear    <= op_clear;
+            mult_write    <= op_write;
+
+            product_valid    <= mult_valid;
+            product_shifted  <= (mult_wide << {mult_chunk, 4'd0}) ^ {66{mult_subtract}};
+            product_subtract <= mult_subtract;
+            product_clear    <= mult_clear;
+            product_write    <= mult_write;
 
             if (product_valid) begin
                 acc <= acc_next;
             end
+        end
+    end
+
+    // The cofactor step is decoded one step early, which keeps the step count
+    // off the selects of the six cofactors.
+    reg cofactor_step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cofactor_step <= 1'b0;
+        end else begin
+            cofactor_step <= (phase == PHASE_MAC) & (step == 6'd33);
         end
     end
 
@@ -441,7 +524,7 @@ module dre_solver (
             cramer1 <= 50'd0;
             cramer2 <= 50'd0;
             cramer3 <= 50'd0;
-        end else if ((phase == PHASE_MAC) & (step == 6'd30)) begin
+        end else if (cofactor_step) begin
             // Cofactors of the system with the rejected parameters replaced
             // by identity rows, only where both indices are accepted.
             if (!(accept1 & accept2 & accept3)) begin
@@ -473,16 +556,28 @@ module dre_solver (
     // Pivot tests
     // ==========================================================================
 
+    // A test takes three steps. The trial determinant is registered at
+    // steps 23 and 31, compared with PIVOT_FLOOR * D_prev in acc at steps 24
+    // and 32, and the result is applied at steps 25 and 33. The accept flags
+    // and prev_det, which fan out across the solver, stay off the 66-bit
+    // compare that way.
     wire signed [16:0] floor_value = {1'b0, pivot_floor};
     wire signed [48:0] trial2 = accept1 ? {{16{c33[32]}}, c33} : {{33{d[15]}}, d};
     wire signed [48:0] trial3 = (accept1 & accept2) ? det3
                               : accept1 ? {{16{c22[32]}}, c22}
                               : accept2 ? {{16{c11[32]}}, c11}
                               : {{33{f[15]}}, f};
-    // The trial is read only at steps 23 and 29, which differ in bit 1, so
-    // that bit selects it instead of a full decode of the step.
-    wire signed [48:0] trial  = step[1] ? trial2 : trial3;
-    wire               passed = $signed({{17{trial[48]}}, trial}) >= $signed(acc);
+
+    reg  [48:0] trial;
+    reg         passed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            passed <= 1'b0;
+        end else begin
+            passed <= $signed({{17{trial[48]}}, trial}) >= $signed(acc);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -490,6 +585,7 @@ module dre_solver (
             accept2  <= 1'b0;
             accept3  <= 1'b0;
             prev_det <= 49'd1;
+            trial    <= 49'd0;
         end else if (phase == PHASE_MAC) begin
             case (step)
                 6'd0: begin
@@ -501,15 +597,21 @@ module dre_solver (
                     prev_det <= accept1 ? {{33{a[15]}}, a} : 49'd1;
                 end
                 6'd23: begin
+                    trial <= trial2;
+                end
+                6'd25: begin
                     accept2 <= passed;
                     if (passed) begin
-                        prev_det <= trial2;
+                        prev_det <= trial;
                     end
                 end
-                6'd29: begin
+                6'd31: begin
+                    trial <= trial3;
+                end
+                6'd33: begin
                     accept3 <= passed;
                     if (passed) begin
-                        prev_det <= trial3;
+                        prev_det <= trial;
                     end
                 end
                 default: ;
@@ -541,12 +643,19 @@ module dre_solver (
 
     wire accepted_now = (divide_index == 2'd0) ? accept1 : (divide_index == 2'd1) ? accept2 : accept3;
 
-    always @(*) begin
-        case (divide_index)
-            2'd0:    divide_numerator = cramer1;
-            2'd1:    divide_numerator = cramer2;
-            default: divide_numerator = cramer3;
-        endcase
+    // The numerator is registered in every cycle. divide_index settles at
+    // least one cycle before divide_start, so the divider still takes the
+    // numerator of its own parameter.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_numerator <= 50'd0;
+        end else begin
+            case (divide_index)
+                2'd0:    divide_numerator <= cramer1;
+                2'd1:    divide_numerator <= cramer2;
+                default: divide_numerator <= cramer3;
+            endcase
+        end
     end
 
     wire signed [14:0] step_tx    = $signed({par_tx[11], par_tx[11], par_tx[11], par_tx}) + ($signed(q1) >>> 2);
@@ -600,14 +709,14 @@ module dre_solver (
                 end
                 PHASE_NORM: begin
                     step <= step + 6'd1;
-                    if (step == 6'd8) begin
+                    if (step == 6'd9) begin
                         step  <= 6'd0;
                         phase <= PHASE_MAC;
                     end
                 end
                 PHASE_MAC: begin
                     step <= step + 6'd1;
-                    if (step == 6'd50) begin
+                    if (step == 6'd55) begin
                         q1           <= 16'd0;
                         q2           <= 16'd0;
                         q3           <= 16'd0;

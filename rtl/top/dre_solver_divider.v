@@ -24,8 +24,16 @@ module dre_solver_divider (
     reg  [48:0] limit;
     reg  [14:0] bits;
 
-    wire        fits  = ({6'd0, remainder} >= divisor);
-    wire [14:0] shifted = {bits[13:0], fits};
+    // The step test is the borrow of the subtraction itself, and both signs
+    // of the last quotient are prepared from bits, so that the test drives
+    // only the selects.
+    wire [58:0] difference  = {1'b0, remainder} - {1'b0, divisor[57:0]};
+    wire        fits        = (divisor[63:58] == 6'd0) & ~difference[58];
+    wire [14:0] shifted     = {bits[13:0], fits};
+    wire [14:0] kept        = {1'b0, bits[13:0]};
+    wire [14:0] negated     = ~kept + 15'd1;
+    wire [15:0] result_one  = flip ? {~kept, 1'b1} : {kept, 1'b1};
+    wire [15:0] result_zero = flip ? {negated, 1'b0} : {kept, 1'b0};
 
     // The first step compares against D << 15. Any quotient of 32768 or more
     // saturates, so the remaining 15 steps never overflow the quotient.
@@ -69,12 +77,12 @@ module dre_solver_divider (
                     steps <= steps + 4'd1;
                     bits  <= shifted;
                     if (fits) begin
-                        remainder <= remainder - divisor[57:0];
+                        remainder <= difference[57:0];
                     end
                     if (steps == 4'd14) begin
                         running  <= 1'b0;
                         done     <= 1'b1;
-                        quotient <= flip ? (~{1'b0, shifted} + 16'd1) : {1'b0, shifted};
+                        quotient <= fits ? result_one : result_zero;
                     end
                 end
             end

@@ -27,8 +27,8 @@ module levee_dre (
     output wire [31:0] cfg_rdata,
     input  wire        scan_en,
     input  wire        test_mode,
-    input  wire [19:0] scan_in,
-    output wire [19:0] scan_out
+    input  wire [37:0] scan_in,
+    output wire [37:0] scan_out
 );
 
     // ==========================================================================
@@ -470,37 +470,150 @@ module levee_dre (
     // Seam exchange
     // ==========================================================================
 
-    dre_seam u_seam (
-        .clk       (gclk_seam),
-        .rst_n     (core_rst_n),
-        .req_valid (nbr_req_valid),
-        .req_side  (nbr_req_side),
-        .req_word  (nbr_req_word),
-        .req_lines (nbr_req_lines),
-        .srv_valid (nbr_srv_valid),
-        .srv_word  (nbr_srv_word),
-        .srv_lines (nbr_srv_lines),
-        .rsp_valid (nbr_rsp_valid),
-        .rsp_side  (nbr_rsp_side),
-        .rsp_data  (nbr_rsp_data),
-        .ret_valid (nbr_ret_valid),
-        .ret_data  (nbr_ret_data)
+    // Each seam has its own part, so that it can be placed between the pin
+    // groups of its two lanes.
+    wire          seam01_left_srv_valid;
+    wire          seam01_right_srv_valid;
+    wire [4:0]    seam01_srv_word;
+    wire [19:0]   seam01_srv_lines;
+    wire          seam01_left_ret_valid;
+    wire          seam01_right_ret_valid;
+    wire [255:0]  seam01_ret_data;
+    wire          seam12_left_srv_valid;
+    wire          seam12_right_srv_valid;
+    wire [4:0]    seam12_srv_word;
+    wire [19:0]   seam12_srv_lines;
+    wire          seam12_left_ret_valid;
+    wire          seam12_right_ret_valid;
+    wire [255:0]  seam12_ret_data;
+    wire          seam23_left_srv_valid;
+    wire          seam23_right_srv_valid;
+    wire [4:0]    seam23_srv_word;
+    wire [19:0]   seam23_srv_lines;
+    wire          seam23_left_ret_valid;
+    wire          seam23_right_ret_valid;
+    wire [255:0]  seam23_ret_data;
+
+    dre_seam u_seam01 (
+        .clk             (gclk_seam),
+        .rst_n           (core_rst_n),
+        .left_req_valid  (nbr_req_valid[0]),
+        .left_req_side   (nbr_req_side[0]),
+        .left_req_word   (nbr_req_word[4:0]),
+        .left_req_lines  (nbr_req_lines[19:0]),
+        .right_req_valid (nbr_req_valid[1]),
+        .right_req_side  (nbr_req_side[1]),
+        .right_req_word  (nbr_req_word[9:5]),
+        .right_req_lines (nbr_req_lines[39:20]),
+        .left_srv_valid  (seam01_left_srv_valid),
+        .right_srv_valid (seam01_right_srv_valid),
+        .srv_word        (seam01_srv_word),
+        .srv_lines       (seam01_srv_lines),
+        .left_rsp_valid  (nbr_rsp_valid[0]),
+        .left_rsp_side   (nbr_rsp_side[0]),
+        .left_rsp_data   (nbr_rsp_data[255:0]),
+        .right_rsp_valid (nbr_rsp_valid[1]),
+        .right_rsp_side  (nbr_rsp_side[1]),
+        .right_rsp_data  (nbr_rsp_data[511:256]),
+        .left_ret_valid  (seam01_left_ret_valid),
+        .right_ret_valid (seam01_right_ret_valid),
+        .ret_data        (seam01_ret_data)
     );
+
+    dre_seam u_seam12 (
+        .clk             (gclk_seam),
+        .rst_n           (core_rst_n),
+        .left_req_valid  (nbr_req_valid[1]),
+        .left_req_side   (nbr_req_side[1]),
+        .left_req_word   (nbr_req_word[9:5]),
+        .left_req_lines  (nbr_req_lines[39:20]),
+        .right_req_valid (nbr_req_valid[2]),
+        .right_req_side  (nbr_req_side[2]),
+        .right_req_word  (nbr_req_word[14:10]),
+        .right_req_lines (nbr_req_lines[59:40]),
+        .left_srv_valid  (seam12_left_srv_valid),
+        .right_srv_valid (seam12_right_srv_valid),
+        .srv_word        (seam12_srv_word),
+        .srv_lines       (seam12_srv_lines),
+        .left_rsp_valid  (nbr_rsp_valid[1]),
+        .left_rsp_side   (nbr_rsp_side[1]),
+        .left_rsp_data   (nbr_rsp_data[511:256]),
+        .right_rsp_valid (nbr_rsp_valid[2]),
+        .right_rsp_side  (nbr_rsp_side[2]),
+        .right_rsp_data  (nbr_rsp_data[767:512]),
+        .left_ret_valid  (seam12_left_ret_valid),
+        .right_ret_valid (seam12_right_ret_valid),
+        .ret_data        (seam12_ret_data)
+    );
+
+    dre_seam u_seam23 (
+        .clk             (gclk_seam),
+        .rst_n           (core_rst_n),
+        .left_req_valid  (nbr_req_valid[2]),
+        .left_req_side   (nbr_req_side[2]),
+        .left_req_word   (nbr_req_word[14:10]),
+        .left_req_lines  (nbr_req_lines[59:40]),
+        .right_req_valid (nbr_req_valid[3]),
+        .right_req_side  (nbr_req_side[3]),
+        .right_req_word  (nbr_req_word[19:15]),
+        .right_req_lines (nbr_req_lines[79:60]),
+        .left_srv_valid  (seam23_left_srv_valid),
+        .right_srv_valid (seam23_right_srv_valid),
+        .srv_word        (seam23_srv_word),
+        .srv_lines       (seam23_srv_lines),
+        .left_rsp_valid  (nbr_rsp_valid[2]),
+        .left_rsp_side   (nbr_rsp_side[2]),
+        .left_rsp_data   (nbr_rsp_data[767:512]),
+        .right_rsp_valid (nbr_rsp_valid[3]),
+        .right_rsp_side  (nbr_rsp_side[3]),
+        .right_rsp_data  (nbr_rsp_data[1023:768]),
+        .left_ret_valid  (seam23_left_ret_valid),
+        .right_ret_valid (seam23_right_ret_valid),
+        .ret_data        (seam23_ret_data)
+    );
+
+    // Seam merge
+    // Lanes 1 and 2 take reads from both of their seams, and the right-hand
+    // seam's registered valid selects the source. The two sides never arrive
+    // in the same cycle, because their service slots differ.
+    assign nbr_srv_valid[0]        = seam01_left_srv_valid;
+    assign nbr_srv_word[4:0]       = seam01_srv_word;
+    assign nbr_srv_lines[19:0]     = seam01_srv_lines;
+    assign nbr_ret_valid[0]        = seam01_left_ret_valid;
+    assign nbr_ret_data[255:0]     = seam01_ret_data;
+
+    assign nbr_srv_valid[1]        = seam01_right_srv_valid | seam12_left_srv_valid;
+    assign nbr_srv_word[9:5]       = seam12_left_srv_valid ? seam12_srv_word : seam01_srv_word;
+    assign nbr_srv_lines[39:20]    = seam12_left_srv_valid ? seam12_srv_lines : seam01_srv_lines;
+    assign nbr_ret_valid[1]        = seam01_right_ret_valid | seam12_left_ret_valid;
+    assign nbr_ret_data[511:256]   = seam12_left_ret_valid ? seam12_ret_data : seam01_ret_data;
+
+    assign nbr_srv_valid[2]        = seam12_right_srv_valid | seam23_left_srv_valid;
+    assign nbr_srv_word[14:10]     = seam23_left_srv_valid ? seam23_srv_word : seam12_srv_word;
+    assign nbr_srv_lines[59:40]    = seam23_left_srv_valid ? seam23_srv_lines : seam12_srv_lines;
+    assign nbr_ret_valid[2]        = seam12_right_ret_valid | seam23_left_ret_valid;
+    assign nbr_ret_data[767:512]   = seam23_left_ret_valid ? seam23_ret_data : seam12_ret_data;
+
+    assign nbr_srv_valid[3]        = seam23_right_srv_valid;
+    assign nbr_srv_word[19:15]     = seam23_srv_word;
+    assign nbr_srv_lines[79:60]    = seam23_srv_lines;
+    assign nbr_ret_valid[3]        = seam23_right_ret_valid;
+    assign nbr_ret_data[1023:768]  = seam23_ret_data;
 
     // ==========================================================================
     // Lanes
     // ==========================================================================
 
     // The top's own chains are stitched by the flow.
-    assign scan_out[19:16] = 4'd0;
+    assign scan_out[37:32] = 6'd0;
 
     levee_lane u_lane0 (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (scan_in[3:0]),
-        .scan_out        (scan_out[3:0]),
+        .scan_in         (scan_in[7:0]),
+        .scan_out        (scan_out[7:0]),
         .lane_index      (2'd0),
         .en_ref          (en_ref),
         .en_corr         (en_corr),
@@ -558,8 +671,8 @@ module levee_dre (
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (scan_in[7:4]),
-        .scan_out        (scan_out[7:4]),
+        .scan_in         (scan_in[15:8]),
+        .scan_out        (scan_out[15:8]),
         .lane_index      (2'd1),
         .en_ref          (en_ref),
         .en_corr         (en_corr),
@@ -617,8 +730,8 @@ module levee_dre (
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (scan_in[11:8]),
-        .scan_out        (scan_out[11:8]),
+        .scan_in         (scan_in[23:16]),
+        .scan_out        (scan_out[23:16]),
         .lane_index      (2'd2),
         .en_ref          (en_ref),
         .en_corr         (en_corr),
@@ -676,8 +789,8 @@ module levee_dre (
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (scan_in[15:12]),
-        .scan_out        (scan_out[15:12]),
+        .scan_in         (scan_in[31:24]),
+        .scan_out        (scan_out[31:24]),
         .lane_index      (2'd3),
         .en_ref          (en_ref),
         .en_corr         (en_corr),

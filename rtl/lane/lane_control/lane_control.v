@@ -84,6 +84,7 @@ module lane_control (
     // Correlator
     output reg           search_start,
     output reg           search_ref_buffer,
+    output reg           search_live_buffer,
     output reg [31:0]    search_var_floor,
     input                search_busy,
     input                search_peak_valid,
@@ -186,8 +187,9 @@ module lane_control (
 
     always @(posedge clk) begin
         if (search_command) begin
-            search_ref_buffer <= command_ref_buffer;
-            search_var_floor  <= command_var_floor;
+            search_ref_buffer  <= command_ref_buffer;
+            search_live_buffer <= command_live_buffer;
+            search_var_floor   <= command_var_floor;
         end
         if (pass_command) begin
             pass_ref_buffer  <= command_ref_buffer;

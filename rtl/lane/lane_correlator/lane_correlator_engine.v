@@ -14,9 +14,9 @@ module lane_correlator_engine (
     input  [7:0]  acc_ref,
     input  [15:0] acc_ref_square,
     input         transfer,
-    output [22:0] held_tr,
-    output [14:0] held_r,
-    output [22:0] held_rr
+    output [24:0] held_tr,
+    output [16:0] held_r,
+    output [24:0] held_rr
 );
 
     // ==========================================================================
@@ -40,23 +40,23 @@ module lane_correlator_engine (
     // Accumulators
     // ==========================================================================
 
-    wire [22:0] add_tr = used ? {7'd0, product}         : 23'd0;
-    wire [14:0] add_r  = used ? {7'd0, acc_ref}         : 15'd0;
-    wire [22:0] add_rr = used ? {7'd0, acc_ref_square}  : 23'd0;
+    wire [24:0] add_tr = used ? {9'd0, product}        : 25'd0;
+    wire [16:0] add_r  = used ? {9'd0, acc_ref}        : 17'd0;
+    wire [24:0] add_rr = used ? {9'd0, acc_ref_square} : 25'd0;
 
-    reg [22:0] sum_tr;
-    reg [14:0] sum_r;
-    reg [22:0] sum_rr;
+    reg [24:0] sum_tr;
+    reg [16:0] sum_r;
+    reg [24:0] sum_rr;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_tr <= 23'd0;
-            sum_r  <= 15'd0;
-            sum_rr <= 23'd0;
+            sum_tr <= 25'd0;
+            sum_r  <= 17'd0;
+            sum_rr <= 25'd0;
         end else if (acc_step) begin
-            sum_tr <= (acc_first ? 23'd0 : sum_tr) + add_tr;
-            sum_r  <= (acc_first ? 15'd0 : sum_r)  + add_r;
-            sum_rr <= (acc_first ? 23'd0 : sum_rr) + add_rr;
+            sum_tr <= (acc_first ? 25'd0 : sum_tr) + add_tr;
+            sum_r  <= (acc_first ? 17'd0 : sum_r)  + add_r;
+            sum_rr <= (acc_first ? 25'd0 : sum_rr) + add_rr;
         end
     end
 
@@ -64,15 +64,15 @@ module lane_correlator_engine (
     // Hold for the score unit
     // ==========================================================================
 
-    reg [22:0] hold_tr;
-    reg [14:0] hold_r;
-    reg [22:0] hold_rr;
+    reg [24:0] hold_tr;
+    reg [16:0] hold_r;
+    reg [24:0] hold_rr;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_tr <= 23'd0;
-            hold_r  <= 15'd0;
-            hold_rr <= 23'd0;
+            hold_tr <= 25'd0;
+            hold_r  <= 17'd0;
+            hold_rr <= 25'd0;
         end else if (transfer) begin
             hold_tr <= sum_tr;
             hold_r  <= sum_r;

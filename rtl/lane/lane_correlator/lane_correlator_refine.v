@@ -1,21 +1,16 @@
 // ==============================================================================
-// lane_correlator_refine.v  Sub-bin refinement and peak result
+// lane_correlator_refine.v  Sub-bin refinement of the peak column
 // ==============================================================================
 
 module lane_correlator_refine (
     input         clk,
     input         rst_n,
     input         start,
-    input         found,
-    input  [2:0]  best_row,
     input  [4:0]  best_column,
     input  [30:0] best_cov,
     input  [30:0] best_cm,
     input  [30:0] best_cp,
-    output        peak_valid,
-    output        peak_found,
-    output [12:0] peak_dx,
-    output [10:0] peak_dy
+    output [12:0] peak_dx
 );
 
     localparam IDLE   = 2'd0;
@@ -34,12 +29,13 @@ module lane_correlator_refine (
     wire [32:0] cp_wide = {{2{best_cp[30]}}, best_cp};
     wire [32:0] c0_wide = {{2{best_cov[30]}}, best_cov};
 
+    reg  [4:0]  column;
     reg  [32:0] den;
     reg  [32:0] diff;
 
     wire [32:0] den_magnitude  = 33'd0 - den;
     wire [32:0] diff_magnitude = diff[32] ? 33'd0 - diff : diff;
-    wire        edge_column    = (best_column == 5'd0) || (best_column == 5'd16);
+    wire        edge_column    = (column == 5'd0) || (column == 5'd16);
 
     // ==========================================================================
     // Restoring divider, five quotient bits
@@ -62,17 +58,14 @@ module lane_correlator_refine (
 
     wire [5:0]  magnitude = zero_step ? 6'd0 : saturated ? 6'd32 : {1'b0, quotient};
     wire [12:0] step_dx   = slope_negative ? {5'd0, magnitude, 2'b00} : 13'd0 - {5'd0, magnitude, 2'b00};
-    wire [12:0] column_dx = {best_column - 5'd8, 8'd0};
-    wire [10:0] row_dy    = {best_row - 3'd2, 8'd0};
+    wire [12:0] column_dx = {column - 5'd8, 8'd0};
 
-    reg        valid_q;
-    reg        found_q;
     reg [12:0] dx_q;
-    reg [10:0] dy_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= IDLE;
+            column         <= 5'd0;
             den            <= 33'd0;
             diff           <= 33'd0;
             zero_step      <= 1'b0;
@@ -81,18 +74,15 @@ module lane_correlator_refine (
             remainder      <= 34'd0;
             quotient       <= 5'd0;
             count          <= 3'd0;
-            valid_q        <= 1'b0;
-            found_q        <= 1'b0;
             dx_q           <= 13'd0;
-            dy_q           <= 11'd0;
         end else begin
-            valid_q <= 1'b0;
             case (state)
                 IDLE: begin
                     if (start) begin
-                        den   <= cm_wide - {c0_wide[31:0], 1'b0} + cp_wide;
-                        diff  <= cm_wide - cp_wide;
-                        state <= SPLIT;
+                        column <= best_column;
+                        den    <= cm_wide - {c0_wide[31:0], 1'b0} + cp_wide;
+                        diff   <= cm_wide - cp_wide;
+                        state  <= SPLIT;
                     end
                 end
                 SPLIT: begin
@@ -115,19 +105,13 @@ module lane_correlator_refine (
                         state <= REPORT;
                 end
                 default: begin
-                    valid_q <= 1'b1;
-                    found_q <= found;
-                    dx_q    <= found ? column_dx + step_dx : 13'd0;
-                    dy_q    <= found ? row_dy : 11'd0;
-                    state   <= IDLE;
+                    dx_q  <= column_dx + step_dx;
+                    state <= IDLE;
                 end
             endcase
         end
     end
 
-    assign peak_valid = valid_q;
-    assign peak_found = found_q;
-    assign peak_dx    = dx_q;
-    assign peak_dy    = dy_q;
+    assign peak_dx = dx_q;
 
 endmodule

@@ -8,16 +8,17 @@ module lane_correlator_score #(
     input                      clk,
     input                      rst_n,
     input                      clear,
+    input                      line_mode,
     input                      hold_full,
     input  [2:0]               hold_row,
     input  [4:0]               hold_column,
     input  [2:0]               hold_count,
     input                      hold_last,
-    input  [23*MAC_LANES-1:0]  held_tr,
-    input  [15*MAC_LANES-1:0]  held_r,
-    input  [23*MAC_LANES-1:0]  held_rr,
-    input  [14:0]              sum_t,
-    input  [22:0]              sum_tt,
+    input  [25*MAC_LANES-1:0]  held_tr,
+    input  [17*MAC_LANES-1:0]  held_r,
+    input  [25*MAC_LANES-1:0]  held_rr,
+    input  [16:0]              sum_t,
+    input  [24:0]              sum_tt,
     input  [31:0]              var_floor,
     output                     release_hold,
     output                     finished,
@@ -46,20 +47,20 @@ module lane_correlator_score #(
     // Engine select
     // ==========================================================================
 
-    reg [22:0] lane_tr;
-    reg [14:0] lane_r;
-    reg [22:0] lane_rr;
+    reg [24:0] lane_tr;
+    reg [16:0] lane_r;
+    reg [24:0] lane_rr;
     integer    k;
 
     always @* begin
-        lane_tr = 23'd0;
-        lane_r  = 15'd0;
-        lane_rr = 23'd0;
+        lane_tr = 25'd0;
+        lane_r  = 17'd0;
+        lane_rr = 25'd0;
         for (k = 0; k < MAC_LANES; k = k + 1) begin
             if (lane == k) begin
-                lane_tr = held_tr[23*k +: 23];
-                lane_r  = held_r[15*k +: 15];
-                lane_rr = held_rr[23*k +: 23];
+                lane_tr = held_tr[25*k +: 25];
+                lane_r  = held_r[17*k +: 17];
+                lane_rr = held_rr[25*k +: 25];
             end
         end
     end
@@ -72,22 +73,22 @@ module lane_correlator_score #(
     // for vt. Long runs form |cov_a|^2 * vr_b and |cov_b|^2 * vr_a as
     // |cov| * (|cov| * vr) in two passes.
     reg         have_best;
-    reg  [30:0] cov;
-    reg  [29:0] vr;
-    reg  [30:0] best_cov_q;
-    reg  [29:0] best_vr;
+    reg  [32:0] cov;
+    reg  [31:0] vr;
+    reg  [32:0] best_cov_q;
+    reg  [31:0] best_vr;
     reg         vt_ok;
 
     // vr holds vt until the vt test, then the vr of each offset
-    wire        above_floor    = ({2'b00, vr} >= var_floor);
+    wire        above_floor    = (vr >= var_floor);
     wire        offset_valid   = vt_ok && above_floor;
-    wire [29:0] cov_magnitude  = cov[30] ? 30'd0 - cov[29:0] : cov[29:0];
-    wire [29:0] best_magnitude = best_cov_q[30] ? 30'd0 - best_cov_q[29:0] : best_cov_q[29:0];
+    wire [31:0] cov_magnitude  = cov[32] ? 32'd0 - cov[31:0] : cov[31:0];
+    wire [31:0] best_magnitude = best_cov_q[32] ? 32'd0 - best_cov_q[31:0] : best_cov_q[31:0];
 
     wire        candidate_busy;
-    wire [91:0] candidate_product;
+    wire [95:0] candidate_product;
     wire        best_busy;
-    wire [91:0] best_product;
+    wire [95:0] best_product;
     wire        multipliers_idle = !candidate_busy && !best_busy;
 
     wire short_start  = (state == VT_START) || (state == COV_START);
@@ -95,34 +96,34 @@ module lane_correlator_score #(
     wire second_pass  = (state == CROSS) && multipliers_idle;
     wire long_start   = first_pass || second_pass;
 
-    reg  [59:0] candidate_operand;
+    reg  [63:0] candidate_operand;
     reg  [31:0] candidate_digits;
-    reg  [59:0] best_operand;
+    reg  [63:0] best_operand;
     reg  [31:0] best_digits;
 
     always @* begin
         if (state == VT_START) begin
-            candidate_operand = {45'd0, sum_t};
-            candidate_digits  = {17'd0, sum_t};
+            candidate_operand = {47'd0, sum_t};
+            candidate_digits  = {15'd0, sum_t};
         end else if (state == COV_START) begin
-            candidate_operand = {45'd0, sum_t};
-            candidate_digits  = {17'd0, lane_r};
+            candidate_operand = {47'd0, sum_t};
+            candidate_digits  = {15'd0, lane_r};
         end else if (state == CHECK) begin
-            candidate_operand = {30'd0, best_vr};
-            candidate_digits  = {2'b00, cov_magnitude};
+            candidate_operand = {32'd0, best_vr};
+            candidate_digits  = cov_magnitude;
         end else begin
-            candidate_operand = candidate_product[59:0];
-            candidate_digits  = {2'b00, cov_magnitude};
+            candidate_operand = candidate_product[63:0];
+            candidate_digits  = cov_magnitude;
         end
         if (state == COV_START) begin
-            best_operand = {45'd0, lane_r};
-            best_digits  = {17'd0, lane_r};
+            best_operand = {47'd0, lane_r};
+            best_digits  = {15'd0, lane_r};
         end else if (state == CHECK) begin
-            best_operand = {30'd0, vr};
-            best_digits  = {2'b00, best_magnitude};
+            best_operand = {32'd0, vr};
+            best_digits  = best_magnitude;
         end else begin
-            best_operand = best_product[59:0];
-            best_digits  = {2'b00, best_magnitude};
+            best_operand = best_product[63:0];
+            best_digits  = best_magnitude;
         end
     end
 
@@ -152,26 +153,32 @@ module lane_correlator_score #(
     // Covariance and variances
     // ==========================================================================
 
-    wire [29:0] candidate_short = {candidate_product[45:32], candidate_product[31:16]};
-    wire [29:0] best_short      = {best_product[45:32], best_product[31:16]};
+    // N is 96 in the coarse phase and 384 in the line phase. Each result is
+    // kept modulo 2^32 or 2^33, which holds it exactly, since vt and vr lie
+    // below N^2 * 255^2 / 4 < 2^32 and |cov| below their geometric mean.
+    wire [32:0] candidate_short = {candidate_product[44:32], candidate_product[31:12]};
+    wire [32:0] best_short      = {best_product[44:32], best_product[31:12]};
 
-    wire [22:0] square_sum   = (state == VT_WAIT) ? sum_tt : lane_rr;
-    wire [29:0] square_short = (state == VT_WAIT) ? candidate_short : best_short;
-    wire [29:0] variance     = square_sum * 7'd96 - square_short;
-    wire [29:0] tr_scaled    = lane_tr * 7'd96;
+    wire [24:0] square_sum    = (state == VT_WAIT) ? sum_tt : lane_rr;
+    wire [32:0] square_short  = (state == VT_WAIT) ? candidate_short : best_short;
+    wire [31:0] square_scaled = square_sum * 7'd96;
+    wire [31:0] tr_scaled     = lane_tr * 7'd96;
+    wire [31:0] square_n      = line_mode ? {square_scaled[29:0], 2'b00} : square_scaled;
+    wire [32:0] tr_n          = line_mode ? {tr_scaled[30:0], 2'b00} : {1'b0, tr_scaled};
+    wire [31:0] variance      = square_n - square_short[31:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vt_ok <= 1'b0;
-            cov   <= 31'd0;
-            vr    <= 30'd0;
+            cov   <= 33'd0;
+            vr    <= 32'd0;
         end else begin
             if (state == VT_TEST)
                 vt_ok <= above_floor;
             if (((state == VT_WAIT) || (state == COV_WAIT)) && multipliers_idle)
                 vr <= variance;
             if ((state == COV_WAIT) && multipliers_idle)
-                cov <= {1'b0, tr_scaled} - {1'b0, candidate_short};
+                cov <= tr_n - candidate_short;
         end
     end
 
@@ -179,13 +186,13 @@ module lane_correlator_score #(
     // Cross-multiplied comparison
     // ==========================================================================
 
-    wire [92:0] product_difference = {1'b0, candidate_product} - {1'b0, best_product};
-    wire        product_less       = product_difference[92];
-    wire        product_equal      = (product_difference == 93'd0);
+    wire [96:0] product_difference = {1'b0, candidate_product} - {1'b0, best_product};
+    wire        product_less       = product_difference[96];
+    wire        product_equal      = (product_difference == 97'd0);
     wire        product_greater    = !product_less && !product_equal;
-    wire        product_nonzero    = (candidate_product != 92'd0) || (best_product != 92'd0);
-    wire        candidate_negative = cov[30];
-    wire        best_negative      = best_cov_q[30];
+    wire        product_nonzero    = (candidate_product != 96'd0) || (best_product != 96'd0);
+    wire        candidate_negative = cov[32];
+    wire        best_negative      = best_cov_q[32];
 
     wire replaces = (!candidate_negative && !best_negative && product_greater)
                  || ( candidate_negative &&  best_negative && product_less)
@@ -217,8 +224,8 @@ module lane_correlator_score #(
             have_best     <= 1'b0;
             cp_pending    <= 1'b0;
             previous_cov  <= 31'd0;
-            best_cov_q    <= 31'd0;
-            best_vr       <= 30'd0;
+            best_cov_q    <= 33'd0;
+            best_vr       <= 32'd0;
             best_row_q    <= 3'd0;
             best_column_q <= 5'd0;
             best_cm_q     <= 31'd0;
@@ -253,7 +260,7 @@ module lane_correlator_score #(
                 end
                 CHECK: begin
                     if (cp_pending)
-                        best_cp_q <= cov;
+                        best_cp_q <= cov[30:0];
                     cp_pending <= 1'b0;
                     if (offset_valid && have_best)
                         state <= CROSS;
@@ -274,7 +281,7 @@ module lane_correlator_score #(
                     best_cm_q     <= previous_cov;
                     cp_pending    <= (column != 5'd16);
                 end
-                previous_cov <= cov;
+                previous_cov <= cov[30:0];
                 lane         <= lane + 2'd1;
                 state        <= last_lane ? IDLE : COV_START;
             end
@@ -286,7 +293,7 @@ module lane_correlator_score #(
     assign found        = have_best;
     assign best_row     = best_row_q;
     assign best_column  = best_column_q;
-    assign best_cov     = best_cov_q;
+    assign best_cov     = best_cov_q[30:0];
     assign best_cm      = best_cm_q;
     assign best_cp      = best_cp_q;
 

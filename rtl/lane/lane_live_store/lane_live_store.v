@@ -11,13 +11,17 @@ module lane_live_store (
     input  [4:0]   wr_word,
     input  [63:0]  wr_data,
     output [767:0] tmpl_flat,
-    output         tmpl_buffer,
     input          grd_rd_req,
     input          grd_rd_buffer,
     input  [2:0]   grd_rd_line,
     input  [4:0]   grd_rd_word,
     output         grd_rd_valid,
-    output [63:0]  grd_rd_data
+    output [63:0]  grd_rd_data,
+    input          corr_rd_req,
+    input  [8:0]   corr_rd_addr,
+    output         corr_rd_grant,
+    output         corr_rd_valid,
+    output [63:0]  corr_rd_data
 );
 
     // ==========================================================================
@@ -27,6 +31,7 @@ module lane_live_store (
     wire        fifo_empty;
     wire [72:0] fifo_head;
     wire        write_issue = !grd_rd_req && !fifo_empty;
+    wire        corr_issue  = !grd_rd_req && fifo_empty && corr_rd_req;
 
     lane_live_store_fifo u_write_fifo (
         .clk       (clk),
@@ -39,7 +44,7 @@ module lane_live_store (
     );
 
     // ==========================================================================
-    // Bank port staging, gradient reads first
+    // Bank port staging, gradient reads, then writes, then correlator reads
     // ==========================================================================
 
     reg        port_cs;
@@ -54,12 +59,14 @@ module lane_live_store (
             port_addr  <= 9'd0;
             port_wdata <= 64'd0;
         end else begin
-            port_cs <= grd_rd_req || write_issue;
+            port_cs <= grd_rd_req || write_issue || corr_issue;
             port_we <= write_issue;
             if (grd_rd_req)
                 port_addr <= {grd_rd_buffer, grd_rd_line, grd_rd_word};
             else if (write_issue)
                 port_addr <= fifo_head[72:64];
+            else if (corr_issue)
+                port_addr <= corr_rd_addr;
             if (write_issue)
                 port_wdata <= fifo_head[63:0];
         end
@@ -87,6 +94,9 @@ module lane_live_store (
     reg        read_issued;
     reg        read_in_macro;
     reg        capture_valid;
+    reg        corr_issued;
+    reg        corr_in_macro;
+    reg        corr_valid;
     reg [63:0] capture_data;
 
     always @(posedge clk or negedge rst_n) begin
@@ -94,18 +104,27 @@ module lane_live_store (
             read_issued   <= 1'b0;
             read_in_macro <= 1'b0;
             capture_valid <= 1'b0;
+            corr_issued   <= 1'b0;
+            corr_in_macro <= 1'b0;
+            corr_valid    <= 1'b0;
             capture_data  <= 64'd0;
         end else begin
             read_issued   <= grd_rd_req;
             read_in_macro <= read_issued;
             capture_valid <= read_in_macro;
-            if (read_in_macro)
+            corr_issued   <= corr_issue;
+            corr_in_macro <= corr_issued;
+            corr_valid    <= corr_in_macro;
+            if (read_in_macro || corr_in_macro)
                 capture_data <= bank_rdata;
         end
     end
 
-    assign grd_rd_valid = capture_valid;
-    assign grd_rd_data  = capture_data;
+    assign grd_rd_valid  = capture_valid;
+    assign grd_rd_data   = capture_data;
+    assign corr_rd_grant = corr_issue;
+    assign corr_rd_valid = corr_valid;
+    assign corr_rd_data  = capture_data;
 
     // ==========================================================================
     // Template
@@ -115,12 +134,10 @@ module lane_live_store (
         .clk         (clk),
         .rst_n       (rst_n),
         .wr_valid    (wr_valid),
-        .wr_buffer   (wr_buffer),
         .wr_line     (wr_line),
         .wr_word     (wr_word),
         .wr_data     (wr_data),
-        .tmpl_flat   (tmpl_flat),
-        .tmpl_buffer (tmpl_buffer)
+        .tmpl_flat   (tmpl_flat)
     );
 
 endmodule

@@ -6,12 +6,10 @@ module lane_live_store_binning (
     input          clk,
     input          rst_n,
     input          wr_valid,
-    input          wr_buffer,
     input  [2:0]   wr_line,
     input  [4:0]   wr_word,
     input  [63:0]  wr_data,
-    output [767:0] tmpl_flat,
-    output         tmpl_buffer
+    output [767:0] tmpl_flat
 );
 
     // ==========================================================================
@@ -33,7 +31,6 @@ module lane_live_store_binning (
     reg       stage_first;
     reg [9:0] stage_low;
     reg [9:0] stage_high;
-    reg       buffer_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -43,7 +40,6 @@ module lane_live_store_binning (
             stage_first <= 1'b0;
             stage_low   <= 10'd0;
             stage_high  <= 10'd0;
-            buffer_q    <= 1'b0;
         end else begin
             stage_valid <= wr_valid && template_word;
             if (wr_valid) begin
@@ -52,7 +48,6 @@ module lane_live_store_binning (
                 stage_first <= (wr_line[1:0] == 2'd0);
                 stage_low   <= low_sum;
                 stage_high  <= high_sum;
-                buffer_q    <= wr_buffer;
             end
         end
     end
@@ -102,7 +97,5 @@ module lane_live_store_binning (
             assign tmpl_flat[8*(bin+48) +: 8] = sum[11:4];
         end
     endgenerate
-
-    assign tmpl_buffer = buffer_q;
 
 endmodule

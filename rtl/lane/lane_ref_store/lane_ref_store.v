@@ -44,53 +44,107 @@ module lane_ref_store (
 );
 
     // --------------------------------------------------------------------------
-    // Write FIFO
+    // Write queue, beside the port registers
     // --------------------------------------------------------------------------
 
-    wire [74:0] fifo_head;
-    wire        fifo_not_empty;
-    wire        fifo_pop;
+    wire [74:0] queue_head;
+    wire        queue_not_empty;
+    wire        queue_pop;
 
-    lane_ref_store_fifo u_write_fifo (
+    lane_ref_store_fifo u_write_queue (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (wr_valid),
         .push_data ({wr_buffer, wr_line, wr_word, wr_data}),
-        .pop       (fifo_pop),
-        .head      (fifo_head),
-        .not_empty (fifo_not_empty),
+        .pop       (queue_pop),
+        .head      (queue_head),
+        .not_empty (queue_not_empty),
         .ready     (wr_ready)
     );
 
-    // The FIFO head waits in a write register, which keeps the FIFO read
-    // select out of the arbiter path to the staging registers.
+    // The queue head waits in a write register, which keeps the read select
+    // of the queue out of every path that crosses the macro column.
     reg         write_valid;
     reg         write_buffer;
     reg  [4:0]  write_line;
     reg  [4:0]  write_word;
     reg  [63:0] write_data;
-    wire        write_go;
+    wire        write_moves;
 
-    assign fifo_pop = fifo_not_empty & (~write_valid | write_go);
+    assign queue_pop = queue_not_empty & (~write_valid | write_moves);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
-        end else if (fifo_pop) begin
+        end else if (queue_pop) begin
             write_valid <= 1'b1;
-        end else if (write_go) begin
+        end else if (write_moves) begin
             write_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (fifo_pop) begin
-            write_buffer <= fifo_head[74];
-            write_line   <= fifo_head[73:69];
-            write_word   <= fifo_head[68:64];
-            write_data   <= fifo_head[63:0];
+        if (queue_pop) begin
+            write_buffer <= queue_head[74];
+            write_line   <= queue_head[73:69];
+            write_word   <= queue_head[68:64];
+            write_data   <= queue_head[63:0];
         end
     end
+
+    // --------------------------------------------------------------------------
+    // Mouth occupancy, beside the port registers
+    // --------------------------------------------------------------------------
+
+    // Each channel mouth holds one word for its two banks (A for banks 0 and
+    // 1, B for banks 2 and 3). Its occupancy is kept here with the queue, so
+    // that the pop decision never waits for a flag from across the column.
+    reg  [1:0]  mouth_held;
+    wire [1:0]  mouth_go;
+    wire [1:0]  mouth_load;
+
+    assign mouth_load[0] = write_valid & ~write_line[1] & (~mouth_held[0] | mouth_go[0]);
+    assign mouth_load[1] = write_valid & write_line[1] & (~mouth_held[1] | mouth_go[1]);
+    assign write_moves   = |mouth_load;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mouth_held <= 2'd0;
+        end else begin
+            mouth_held <= mouth_load | (mouth_held & ~mouth_go);
+        end
+    end
+
+    // --------------------------------------------------------------------------
+    // Mouth registers, channels A and B
+    // --------------------------------------------------------------------------
+
+    reg  [8:0]  mouth_a_addr;
+    reg         mouth_a_bank;
+    reg  [63:0] mouth_a_data;
+    reg  [8:0]  mouth_b_addr;
+    reg         mouth_b_bank;
+    reg  [63:0] mouth_b_data;
+
+    always @(posedge clk) begin
+        if (mouth_load[0]) begin
+            mouth_a_addr <= {write_buffer, write_line[4:2], write_word};
+            mouth_a_bank <= write_line[0];
+            mouth_a_data <= write_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (mouth_load[1]) begin
+            mouth_b_addr <= {write_buffer, write_line[4:2], write_word};
+            mouth_b_bank <= write_line[0];
+            mouth_b_data <= write_data;
+        end
+    end
+
+    wire [17:0] mouth_addr = {mouth_b_addr, mouth_a_addr};
+    wire [3:0]  mouth_cs   = {mouth_go[1] & mouth_b_bank, mouth_go[1] & ~mouth_b_bank,
+                              mouth_go[0] & mouth_a_bank, mouth_go[0] & ~mouth_a_bank};
 
     // --------------------------------------------------------------------------
     // Kernel line clamp
@@ -152,8 +206,11 @@ module lane_ref_store (
     wire srv_go    = srv_valid & slot_phase[0];
     wire kernel_go = own_go | srv_go;
 
-    assign write_go      = ~kernel_go & write_valid;
-    assign corr_rd_grant = ~kernel_go & ~write_valid & corr_rd_req;
+    // One write a cycle, channel A first. The two mouths feed disjoint banks,
+    // so their words may reach the macros in either order.
+    assign mouth_go[0]   = ~kernel_go & mouth_held[0];
+    assign mouth_go[1]   = ~kernel_go & mouth_held[1] & ~mouth_held[0];
+    assign corr_rd_grant = ~kernel_go & ~(|mouth_held) & corr_rd_req;
 
     // --------------------------------------------------------------------------
     // Bank rows
@@ -189,24 +246,22 @@ module lane_ref_store (
 
     integer     n;
 
-    reg  [3:0]  stage_cs;
-    reg         stage_we;
-    reg  [35:0] stage_addr;
-    reg  [63:0] stage_wdata;
+    reg  [3:0]   stage_cs;
+    reg  [1:0]   stage_we;
+    reg  [35:0]  stage_addr;
+    reg  [127:0] stage_wdata;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_cs <= 4'd0;
-            stage_we <= 1'b0;
+            stage_we <= 2'd0;
         end else begin
             if (kernel_go) begin
                 stage_cs <= bank_hit;
-            end else if (write_go) begin
-                stage_cs <= 4'd1 << write_line[1:0];
             end else begin
-                stage_cs <= {4{corr_rd_grant}};
+                stage_cs <= mouth_cs | {4{corr_rd_grant}};
             end
-            stage_we <= write_go;
+            stage_we <= mouth_go;
         end
     end
 
@@ -214,13 +269,18 @@ module lane_ref_store (
         for (n = 0; n < 4; n = n + 1) begin
             if (kernel_go) begin
                 stage_addr[9*n +: 9] <= {pass_buffer, bank_row[3*n +: 3], kernel_word};
-            end else if (write_go) begin
-                stage_addr[9*n +: 9] <= {write_buffer, write_line[4:2], write_word};
+            end else if (mouth_go[n/2]) begin
+                stage_addr[9*n +: 9] <= mouth_addr[9*(n/2) +: 9];
             end else if (corr_rd_grant) begin
                 stage_addr[9*n +: 9] <= corr_rd_addr;
             end
         end
-        stage_wdata <= write_data;
+    end
+
+    // A mouth register may take its next word at the edge that stages the
+    // last one, so the write data is staged once more beside the pins.
+    always @(posedge clk) begin
+        stage_wdata <= {mouth_b_data, mouth_a_data};
     end
 
     // --------------------------------------------------------------------------
@@ -232,36 +292,36 @@ module lane_ref_store (
     levee_sram_512x64 u_ref_bank0 (
         .clk   (clk),
         .cs    (stage_cs[0]),
-        .we    (stage_we),
+        .we    (stage_we[0]),
         .addr  (stage_addr[8:0]),
-        .wdata (stage_wdata),
+        .wdata (stage_wdata[63:0]),
         .rdata (bank_rdata[63:0])
     );
 
     levee_sram_512x64 u_ref_bank1 (
         .clk   (clk),
         .cs    (stage_cs[1]),
-        .we    (stage_we),
+        .we    (stage_we[0]),
         .addr  (stage_addr[17:9]),
-        .wdata (stage_wdata),
+        .wdata (stage_wdata[63:0]),
         .rdata (bank_rdata[127:64])
     );
 
     levee_sram_512x64 u_ref_bank2 (
         .clk   (clk),
         .cs    (stage_cs[2]),
-        .we    (stage_we),
+        .we    (stage_we[1]),
         .addr  (stage_addr[26:18]),
-        .wdata (stage_wdata),
+        .wdata (stage_wdata[127:64]),
         .rdata (bank_rdata[191:128])
     );
 
     levee_sram_512x64 u_ref_bank3 (
         .clk   (clk),
         .cs    (stage_cs[3]),
-        .we    (stage_we),
+        .we    (stage_we[1]),
         .addr  (stage_addr[35:27]),
-        .wdata (stage_wdata),
+        .wdata (stage_wdata[127:64]),
         .rdata (bank_rdata[255:192])
     );
 
