@@ -114,7 +114,7 @@ set target_density     65.0
 set target_halo        10.0
 set target_column      {u_ref_bank0 R0 u_ref_bank1 MX u_ref_bank2 R0 u_ref_bank3 MX u_live_bank R0}
 set channel_after      {1 0 1 0 1}
-set target_chains      4
+set target_chains      8
 set target_length      1200
 set top_layer          Metal5
 set supply_layer       TopMetal1
@@ -266,7 +266,9 @@ foreach bterm [$block getBTerms] {
       }
       dict set layers $layer 1
       lassign [box_of $box] x0 y0 x1 y1
-      if {abs($y0 - $die_y0) > 0.01} {
+      set on_east [expr {abs($x1 - $die_x1) <= 0.01}]
+      set on_south [expr {abs($y0 - $die_y0) <= 0.01}]
+      if {[string match nbr_* [$bterm getName]] ? !$on_east : !$on_south} {
         incr off_side
       }
       if {$x0 < $region_x0} {
@@ -278,8 +280,38 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict pin_edge "pins off the south edge" [expr {$off_side == 0}] $off_side 0
+verdict pin_edge "pins off their edge (seam east, others south)" [expr {$off_side == 0}] $off_side 0
 verdict pin_edge "pins west of the logic region" [expr {$off_span == 0}] $off_span 0
+
+# Pins beside the via stacks under the TopMetal1 supply pairs
+set columns {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_layer} {
+        lappend columns [lrange [box_of $box] 0 2]
+      }
+    }
+  }
+}
+set crowded 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [box_of $box] x0 y0 x1 y1
+      if {abs($y0 - $die_y0) > 0.01} continue
+      foreach column $columns {
+        lassign $column column_x0 - column_x1
+        if {$x1 > $column_x0 - 2.0 && $x0 < $column_x1 + 2.0} {
+          incr crowded
+        }
+      }
+    }
+  }
+}
+verdict pin_edge "south pins within 2 um of a supply pair" [expr {[llength $columns] > 0 && $crowded == 0}] $crowded 0
 verdict pin_layer "pins above $top_layer" [expr {$high == 0}] "$high on [join [dict keys $layers] ,]" 0
 verdict pin_layer "supply pin layer" [expr {[dict keys $supply_pins] eq $supply_layer}] [join [dict keys $supply_pins] ,] $supply_layer
 

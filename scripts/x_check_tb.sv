@@ -43,8 +43,8 @@ wire         cfg_ack;
 wire  [31:0] cfg_rdata;
 logic        scan_en;
 logic        test_mode;
-logic [19:0] scan_in;
-wire  [19:0] scan_out;
+logic [37:0] scan_in;
+wire  [37:0] scan_out;
 
 levee_dre dut (
     .clk       (clk),
@@ -126,7 +126,7 @@ initial begin
     cfg_wdata = 32'd0;
     scan_en   = 1'b0;
     test_mode = 1'b0;
-    scan_in   = 20'd0;
+    scan_in   = 38'd0;
 end
 
 // =============================================================================

@@ -8,8 +8,8 @@ logic       clk;
 logic       rst_n;
 logic       scan_en;
 logic       test_mode;
-logic [3:0] scan_in;
-wire  [3:0] scan_out;
+logic [7:0] scan_in;
+wire  [7:0] scan_out;
 
 // Functional inputs stay open, since shift mode ignores them
 levee_lane dut (
@@ -22,7 +22,7 @@ levee_lane dut (
 );
 
 scan_shift_driver #(
-    .CHAINS (4)
+    .CHAINS (8)
 ) u_driver (
     .clk       (clk),
     .rst_n     (rst_n),

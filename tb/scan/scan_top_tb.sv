@@ -8,8 +8,8 @@ logic        clk;
 logic        rst_n;
 logic        scan_en;
 logic        test_mode;
-logic [19:0] scan_in;
-wire  [19:0] scan_out;
+logic [37:0] scan_in;
+wire  [37:0] scan_out;
 
 // Every clock port shifts on the one scan clock
 levee_dre dut (
@@ -26,7 +26,7 @@ levee_dre dut (
 );
 
 scan_shift_driver #(
-    .CHAINS (20)
+    .CHAINS (38)
 ) u_driver (
     .clk       (clk),
     .rst_n     (rst_n),
