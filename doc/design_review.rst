@@ -138,5 +138,165 @@ and during a second reading of the plan. The following table holds them.
    * - DR-20
      - 8,367 lane flops in four chains give 2,092 flops a chain against 1,200
      - Medium
-     - Not fixed. Four chains a lane are fixed by the top's 20 scan ports
-     - Open, listed in signoff/pending
+     - Eight chains a lane and 38 scan ports at the top in the revised plan (DR-25)
+     - Lane floorplan check (chain count and length)
+
+3 Findings of the First Full Pass
+=================================
+
+The first full pass routed both levels and judged them with the sign-off
+tool. The faults it showed in the plan, and the fixes in the revised plan
+(the architecture's revision after the first full pass), are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - The lane's reference write FIFO stood in the channels, and its read multiplexer crossed the macro column in one cycle: setup -3.41 ns, port-register skew 0.98 ns, 6.52 ns slew on the stage address (run lane-eco-3)
+     - High
+     - The FIFO, its pointers and read multiplexer stand beside the port registers, and the head word is registered again at each channel mouth before the banks
+     - Lane run lane-run-5: placement and tree reports; bench ``workload`` (REF_READ_CYCLES 4, no lost write)
+   * - DR-22
+     - 919 lane pins on 440 um of the south edge at every track, beside the via stacks: 7 shorts in the lane and 970 at the top (runs lane-eco-3, top-run-13)
+     - High
+     - Pins by data flow on both inner edges, two tracks apart, clear of the supply pairs' columns; the seam exchange at the south end of the east edge
+     - Pin placement check in lane-run-5 (no south pin within 2 um of a pair); the router's markers at the pin edges
+   * - DR-23
+     - The seam's buses crossed the west-to-east arm at the crossing: 583 of 692 global-route overflows (top-run-12); at 650 um the arm held only wires over most of its length
+     - High
+     - Arms sized from demand within the area goal: 275.2 um south to north and 569.94 um west to east; seam split by seam and placed beside its pins
+     - The top's global route, with the crossing's demand in its record
+   * - DR-24
+     - The routed top's 20 chains did not shift in the scan bench, not even the 79-flop ``cfg_clk`` chain
+     - Medium
+     - The bench kept one sample queue a chain, and Verilator 5.046 mixes the entries of an array of more than 16 queues; it now keeps one word a cycle and checks each record as it is written
+     - ``make scan-shift`` on top-run-13: 20 of 20 chains shift; the record check fails on the old storage
+   * - DR-25
+     - Four chains a lane and two ``clk`` chains at the top held 2,143 and 2,256 flops against 1,200
+     - Medium
+     - Eight chains a lane and six own chains at the top, 38 scan ports
+     - Lane floorplan check (chain count and length) and ``make scan-shift``
+   * - DR-26
+     - Two thin horizontal lines 5.5 lines apart: the binned search locked onto the wrong pair and the final ty ended 5.61 lines off; the trial was not kept as a case
+     - High
+     - The coarse peak is refined over every line offset of the search range at full line resolution, and the lane is built with two engines so the search keeps the frame pace
+     - ``flat_lines`` plays ``line_pair`` with a check of the final ty against the true warp (fails before the fix, passes after)
+   * - DR-27
+     - Two mutants that hold a clock gate's enable open survive, since nothing reads the enables
+     - Medium
+     - The specification states when each gate's enable must be low (section 8.4)
+     - Not covered: the bench may not reach inside the design, and no check of the rules stands in the bench (open)
+   * - DR-28
+     - The power sources stopped at x = 3,375 um on a 3,880 um die
+     - Low
+     - The array is generated from the die's outline by script
+     - ``signoff --only ir`` on the top; ``make ir-sum``
+
+4 Findings on the Revised Plan
+==============================
+
+The revised plan was reviewed in the same way before the lane was placed
+again. The findings on the architecture's revision come first (RV), then
+those on the floorplan as written for the flow (FP), with the fixes taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The 511|512 seam is diagonal, so about 570 of its nets pass the crossing
+     - High
+     - Seam pins at the south end of the R0 east edge, beside the crossing in every orientation; ``dre_seam`` split by seam
+     - The top's global route
+   * - RV-2
+     - A 200 um south-to-north arm has 832 vertical tracks at the crossing, 78% of them taken by seam and scan nets
+     - High
+     - South-to-north arm widened to 275.2 um from the west-to-east arm, within the area goal
+     - The top's global route, overflow at the crossing
+   * - RV-3
+     - From the ``clk`` port the comparator output must be valid by 4.535 ns, which under the skew limit caps the latest sink near 4.5 ns
+     - Medium
+     - The integration notes state the outside clock latency that the budgets assume, and the flat check reports the comparator slack from the port
+     - ``make flat-timing`` on the final layout
+   * - RV-4
+     - The cell ceilings allow 150,000 lane cells, more than the outline holds
+     - Low
+     - No change to the limits; the floorplan check holds the starting utilisation
+     - Lane floorplan check at each placement
+   * - RV-5
+     - Outside the crossing the arms held only wires over most of their length
+     - Medium
+     - The arms are the top's placement region and the units stand along them by data flow; a stretch over 30 um without logic counts as a plain channel
+     - ``make die-check``
+   * - FP-1
+     - The grid generator centres a strap on its offset, so the pins' keep-out stood 2 um east of the pairs and 14 south pins came within 2 um of one
+     - High
+     - The pin script reads the pairs' columns from the built grid and keeps 2.5 um on each side
+     - Pin placement check: no south pin within 2 um of a pair
+   * - FP-2
+     - The mirrored lanes' pins fell 0.16 um off the top's tracks and every east pin 0.06 to 0.12 um off, which loses the track beside each pin
+     - High
+     - Arm of 275.2 um, south lanes at y = 0.36 um and a 569.94 um west-to-east arm
+     - The top's floorplan: every lane pin on a track
+   * - FP-3
+     - At 279.2 um the mirrored lanes' supply pairs stood 4 um off the top's grid
+     - Medium
+     - The 275.2 um arm aligns them
+     - The top's floorplan
+   * - FP-4
+     - The crossing's vertical demand is about 700 nets against about 1,000 tracks clear of the grid
+     - Medium
+     - Kept at 275.2 um; 426.4 um is the next step if the global route overflows
+     - The top's global route
+   * - FP-5
+     - The solver fence covered the lanes' south pins east of the crossing, and the seam fences kept the seam multiplexers and peak merge out
+     - Medium
+     - Solver fence 80 um clear of the lanes' edges; seam regions that let other cells in
+     - The top's placement
+   * - FP-6
+     - The top's own north and south pins stood at one track with no keep-out at the supply pairs
+     - Medium
+     - Two tracks a pin and the lane's keep-out
+     - The top's pin placement
+   * - FP-7
+     - The specification still put the lane pins on the south edge
+     - Medium
+     - Sections 9.1 and 9.2 amended
+     - This review
+   * - FP-8
+     - The 1|2 seam pins stand at the two ends of the crossing, and the placer packed each seam group at the far end of its span
+     - Low
+     - Each half of the seam exchange takes its own 160 um stretch from the south end
+     - Pin placement in lane-run-5
+   * - FP-9
+     - The floorplan record's arm table did not match the configuration
+     - Low
+     - Table rewritten from the configuration
+     - ``make die-check``
+   * - FP-10
+     - The functional-mode budgets of lanes 2 and 3's scan ports keep only about 0.25 ns
+     - Low
+     - None yet
+     - The top's sign-off timing
+   * - FP-11
+     - The outline was sized for one engine, and two are built
+     - Low
+     - Two engines add about 15,000 um2, within the utilisation band
+     - Lane floorplan check
+   * - FP-12
+     - Every south pin went to Metal2
+     - Low
+     - Accepted: 48% of the Metal2 sites are used
+     - Pin placement

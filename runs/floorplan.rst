@@ -168,3 +168,93 @@ global route
 The spine is now sized by the routing to the lanes' pins, not by the top's
 cells, which fill about 27% of it after repair. The lane outline stays at 1,840 x 1,620 um. The
 arms hold rows and logic, so no plain channel lies between partitions.
+
+6 Pins by Data Flow
+===================
+
+The first full pass routed both levels but left its shorts at the lanes'
+pin edges: 919 pins stood on 440 um of the lane's south edge at every track
+of Metal2 and Metal4, beside the via stacks of the lane's TopMetal1 pairs
+(7 shorts in the lane and 970 at the top, runs lane-eco-3 and top-run-13).
+The seam's 568 pins also crossed the west-to-east arm, which took 583 of the
+692 global-route overflows of top-run-12. The lane's pins are now placed by
+data flow over both inner edges, as the following table gives (R0, in um
+from the lane's origin, with the sites at two tracks a pin on the layers
+that the pin placer used).
+
+==========================  ======  ==============  =============  ============  ===========
+Group                       Pins    Edge and span   Layers         Sites at two  Use of the
+                                                                   tracks        sites
+==========================  ======  ==============  =============  ============  ===========
+Seam serving                284     east, 10-170    Metal3, Metal5 380           75%
+Seam requests               284     east, 170-330   Metal3, Metal5 380           75%
+Other buses                 357     south, 900-     Metal2         743           48%
+                                    1,830
+==========================  ======  ==============  =============  ============  ===========
+
+Each pin stands at least two tracks from the next on its layer (0.84 um on
+Metal3 and Metal5, 0.96 um on Metal2). The TopMetal1 pairs are centred 40 um
+from the core's west edge (the grid generator centres a strap on its
+offset), so the last pair ends 44 um short of the east edge and no seam pin
+meets a via stack. On the south edge each pair's column and 2.5 um on each
+side (19 of every 75.6 um) hold no pin. The pin script reads the columns
+from the built grid, and a check of its placement found no south pin within
+2 um of a pair. The two halves of the seam exchange take their own stretches
+from the south end, since the placer packed a shared group at the far end of
+its span. From west to east the south groups are the link (``ref_``) and
+live inputs beside the stores at the macro column, the pixel output, the
+parameters, the clock and control pins in the middle, where the clock
+enters, and the peak and sum buses at the south-east corner, beside the
+solver and peak merge at the crossing.
+
+The seam pins at the south end of the R0 east edge land beside the crossing
+in every orientation. Lanes 0 and 1 face each other across the north half of
+the south-to-north arm and lanes 2 and 3 across its south half. The pins of
+lanes 1 and 2 stand at the two ends of the crossing (die y 2,200 to 2,520 and
+1,290 to 1,610 um), so their 568 nets pass it vertically.
+
+7 Arms from Demand
+==================
+
+With the seam pins on the east edges, the seam's nets no longer cross the
+west-to-east arm, but the 568 nets of the 1|2 seam, about 130 of the register
+file and about 46 scan nets pass the crossing vertically. A 200 um
+south-to-north arm has 832 vertical tracks on Metal2 and Metal4, so those
+nets would take most of them before the grid and the pin access. The arm is
+widened, and the width is taken from the west-to-east arm, which keeps the
+die within the area goal of 15,093,200 um2, as the following table gives.
+
+=====================  =====================  =====================
+Item                   650 and 200 um arms    569.94 and 275.2 um arms
+=====================  =====================  =====================
+Die                    3,880 x 3,890 um       3,955.2 x 3,810.3 um
+Area                   15,093,200 um2         15,070,499 um2
+Aspect                 1.003                  1.038
+Vertical tracks at     832                    1,146 (about 1,000 clear
+the crossing                                  of the four pairs)
+Horizontal tracks at   3,096                  2,714
+the crossing
+=====================  =====================  =====================
+
+The arm's width is set by the lane's grids as well. At 275.2 um the
+mirrored lanes' pins fall on the top's 0.48 um tracks (the die is 8,240
+tracks wide) and their supply pairs on the top's 75.6 um grid, whose
+TopMetal1 offset is 44.8 um, as the unmirrored lanes' do. The south lanes
+stand 0.36 um above the die's edge and the west-to-east arm is 569.94 um
+tall, so that the east pins of every lane fall on the 0.42 um tracks. At
+about 700 nets the crossing's vertical demand is about 70% of the tracks
+clear of the grid. If the global route overflows there, the next step is an
+arm of 426.4 um (both grids still align) with a 434.7 um west-to-east arm.
+
+The seam logic is split by seam (``u_seam01``, ``u_seam12`` and
+``u_seam23``), and each part stands in a region beside the pin groups that it
+serves, which other cells may also enter: the 0|1 part in the north half of
+the south-to-north arm, the 2|3 part in its south half and the 1|2 part at
+the crossing. The solver stands in a fence of 1,400 x 410 um in the
+west-to-east arm, east of the crossing and 80 um clear of the lanes' edges,
+where the buffers of the lanes' pins stand. The sensor and link receivers
+are at the arm's west end, the output merge at its east end and the register
+file at the south end of the south-to-north arm. The top's own pins on the
+north and south edges keep the same clearance from its supply pairs as the
+lane's. The arms' widths are confirmed by the top's global route, with the
+crossing's demand in the run record.

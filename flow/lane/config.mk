@@ -62,15 +62,30 @@ export ROUTE_ADJUSTMENTS    = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export MACRO_PLACE_HALO     = 10 10
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/lane_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/lane_channels.tcl
-export CHANNEL_MODULES      = u_ref_store/u_write_fifo:A,B u_live_store/u_write_fifo:C
+# The write queue stands beside the port registers, and each mouth register
+# of the reference write path in the channel it feeds
+export CHANNEL_MODULES      = u_ref_store/mouth_a_*:A u_ref_store/mouth_b_*:B u_live_store/u_write_fifo:C
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/lane_pdn.tcl
 
-# Pins on the south edge, east of the macro column, up to the south-east corner
-export PIN_SPAN                     = 440
+# TopMetal1 supply pairs, centred 40 um from the core's west edge and every
+# 75.6 um after it. The last pair then ends 44 um short of the east edge, so
+# that the seam pins there meet no via stack, and the top's arms, built on
+# the same grid, keep their stacks in the same columns (floorplan record).
+export LANE_STRAP_WIDTH   = 4.0
+export LANE_STRAP_SPACING = 6.0
+export LANE_STRAP_PITCH   = 75.6
+export LANE_STRAP_OFFSET  = 40.0
+
+# Pins by data flow, at two tracks a pin: the seam exchange on the east edge
+# from its south end, the other buses on the south edge east of x = 900 um,
+# clear of the supply pairs' via stacks (lane_pins.tcl)
+export EAST_PIN_START               = 10
+export EAST_PIN_END                 = 330
+export SOUTH_PIN_START              = 900
 export IO_PLACER_V                  = Metal2 Metal4
-export IO_PLACER_H                  = Metal3
-export PLACE_PINS_ARGS              = -min_distance 1 -min_distance_in_tracks
+export IO_PLACER_H                  = Metal3 Metal5
+export PLACE_PINS_ARGS              = -min_distance 2 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/lane_pins.tcl
 
@@ -78,12 +93,11 @@ export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/lane_pins.tcl
 # Scan
 # ------------------------------------------------------------------------------
 
-# Chain i runs from scan_in[i] to scan_out[i] on the named clock port. The
-# lane's 8,407 flops do not fit four chains of 1,200, the limit of the
-# specification, section 8.3. The limit is raised here to stitch them, and the
-# floorplan check still holds the chains to 1,200.
-export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:clk
-export SCAN_MAX_LENGTH       = 2200
+# Chain i runs from scan_in[i] to scan_out[i] on the named clock port, eight
+# chains of at most 1,200 flops (the specification, section 8.3)
+export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:clk
+export SCAN_MAX_LENGTH       = 1200
+export SCAN_PORT_BUFFER      = sg13g2_buf_4
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -129,14 +143,18 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
                                 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/fence_wrap.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 
-# The gated branches are balanced to one insertion delay after the tree is
-# built. The tree builder moves each unit gate to the middle of its sinks;
-# held at the clock entry, the gates drove 1.2 to 1.8 mm trunks and the lane's
-# insertion delay rose by 0.7 ns (run record lane-cts-5).
+# The five unit gates stand at the clock pin, fixed before the tree, so that
+# the trunk ahead of them is short, since it toggles while the lane idles.
+# Each drives a strong buffer beside it, put in once the tree is built, since
+# the tree builder skips a net that a buffer drives. The gated branches are
+# then balanced to one insertion delay. On lane-place-4's placement, with the
+# pin at the south-east corner, the branches' means came to 3.40 to 3.50 ns
+# (2.53 to 2.60 with each gate at the middle of its sinks, lane-cts-7).
 export CLOCK_GATE_MASTER = sg13g2_slgcp_1
+export CLOCK_GATE_DRIVER = sg13g2_buf_16
 export BALANCE_BUFFER    = sg13g2_buf_2
 export BALANCE_TOLERANCE = 0.06
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
@@ -208,6 +226,5 @@ export ECO_FENCE_BUFFER        =
 # port net there is routed again, and a net the router still finds broken is
 # routed once more.
 export ECO_PORT_BUFFER         =
-export ECO_REROUTE_NETS        = clk scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
-                                 scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export ECO_REROUTE_NETS        =
 export ECO_ROUTE_RETRIES       = 2

@@ -135,7 +135,7 @@ proc fifo_neighbours {inst module} {
     if {[llength [$net getITerms]] > 64} continue
     foreach other [$net getITerms] {
       set name [[$other getInst] getName]
-      if {[string match $module/* $name]} {
+      if {[string match $module $name]} {
         lappend found $name
       }
     }
@@ -143,13 +143,18 @@ proc fifo_neighbours {inst module} {
   return $found
 }
 
+# An entry names a module instance or, with a wildcard, a group of registers
 foreach entry [expr {[info exists ::env(CHANNEL_MODULES)] ? $::env(CHANNEL_MODULES) : ""}] {
   lassign [split $entry :] module homes
   set homes [split $homes ,]
+  set pattern [expr {[string match {*\**} $module] ? $module : "$module/*"}]
   set cells [lmap inst [$block getInsts] {
-    if {![string match $module/* [$inst getName]] || [dict exists $members [$inst getName]]} continue
+    if {![string match $pattern [$inst getName]] || [dict exists $members [$inst getName]]} continue
     set inst
   }]
+  if {[llength $cells] == 0} {
+    utl::error FLW 14 "No cell matches $pattern of CHANNEL_MODULES"
+  }
   foreach letter $homes {
     if {[lsearch $letters $letter] >= [llength $channels]} {
       utl::error FLW 12 "Channel $letter for $module does not exist"
@@ -182,7 +187,7 @@ foreach entry [expr {[info exists ::env(CHANNEL_MODULES)] ? $::env(CHANNEL_MODUL
     set left {}
     foreach inst $rest {
       set votes {}
-      foreach name [fifo_neighbours $inst $module] {
+      foreach name [fifo_neighbours $inst $pattern] {
         if {[dict exists $home $name]} {
           dict incr votes [dict get $home $name]
         }

@@ -23,7 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0  -pitch 75.6 -offset 13.6 -spacing 6.0
+# The pairs keep clear of the east edge, where the seam pins enter on Metal3
+# and Metal5 (lane_pins.tcl)
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(LANE_STRAP_WIDTH) \
+  -pitch $::env(LANE_STRAP_PITCH) -offset $::env(LANE_STRAP_OFFSET) -spacing $::env(LANE_STRAP_SPACING)
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 

@@ -5,6 +5,9 @@
 # The port budgets count from the tree's mean arrival, which exists only now.
 # The flow has dropped SDC_FILE by this stage, so the path comes as FLOW_SDC.
 set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_GATE_DRIVER)] && $::env(CLOCK_GATE_DRIVER) ne ""} {
+  source $::env(FLOW_SCRIPTS)/gate_drivers.tcl
+}
 if {[info exists ::env(CLOCK_GATE_MASTER)]} {
   source $::env(FLOW_SCRIPTS)/tree_balance.tcl
 }

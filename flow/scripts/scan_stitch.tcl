@@ -90,6 +90,28 @@ proc safe_end {chain} {
   return $chain
 }
 
+# A buffer just inside the core beside a scan port, between the port's net
+# and the chain. Given an output net, the buffer drives it from the input
+# net; otherwise it takes the input net and drives a new net, which it
+# returns.
+proc port_buffer {input name port {output ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block ${name}_buffered]
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 set chains_of {}
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] bit clock
@@ -130,6 +152,7 @@ dict for {clock flops} $domains {
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in_$bit"]
       $scan_in connect $previous
+      set previous [port_buffer $previous scan_in_${bit} $scan_in]
     }
 
     foreach inst $chain {
@@ -146,11 +169,30 @@ dict for {clock flops} $domains {
       }
     }
 
-    # The port was tied low in the RTL: move it to the last flop's output and
-    # drop the tie cell if it served the port alone
+    # The port was tied low in the RTL. The port buffer that placement put on
+    # the tie now takes the last flop's output, so that the port never shares
+    # a net with the flop's own loads; without one, a buffer is added.
     set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
+    set buffer ""
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+    }
+    if {$buffer ne ""} {
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      $input disconnect
+      $input connect $previous
+      set tied $feed
+    } else {
+      $scan_out disconnect
+      set net [odb::dbNet_create $block "scan_out_$bit"]
+      $scan_out connect $net
+      port_buffer $previous scan_out_${bit} $scan_out $net
+    }
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
       set tie [[lindex [$tied getITerms] 0] getInst]
       if {[string match *tie* [[$tie getMaster] getName]]} {

@@ -7,15 +7,16 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
 set east  [expr {round(($::env(LANE_WIDTH) + $::env(ARM_SOUTH_NORTH)) * $dbu)}]
-set north [expr {round(($::env(LANE_HEIGHT) + $::env(ARM_WEST_EAST)) * $dbu)}]
+set south [expr {round($::env(LANE_SOUTH_Y) * $dbu)}]
+set north [expr {round(($::env(LANE_SOUTH_Y) + $::env(LANE_HEIGHT) + $::env(ARM_WEST_EAST)) * $dbu)}]
 
 # Specification, section 9.1. Each lane's pins then face the centre and its
 # macro column the die edge.
 set quadrants [list \
   u_lane0 R0   [$die xMin] $north \
   u_lane1 MY   $east       $north \
-  u_lane2 MX   [$die xMin] [$die yMin] \
-  u_lane3 R180 $east       [$die yMin]]
+  u_lane2 MX   [$die xMin] $south \
+  u_lane3 R180 $east       $south]
 
 foreach {name orient x y} $quadrants {
   set inst [$block findInst $name]

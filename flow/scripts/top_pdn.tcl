@@ -20,7 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0  -pitch 75.6 -offset 13.6 -spacing 6.0
+# TopMetal1 pairs on the lanes' 75.6 um grid, so that the arms' via stacks
+# stand in the same columns as the lanes' and clear of their pins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0  -pitch 75.6 -offset 44.8 -spacing 6.0
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0  -pitch 75.6 -offset 13.6 -spacing 10.0
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

@@ -7,7 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
 # Arms of the spine, in um from the die origin
-set arm_south [expr {double($::env(LANE_HEIGHT))}]
+set arm_south [expr {$::env(LANE_SOUTH_Y) + $::env(LANE_HEIGHT)}]
 set arm_north [expr {$arm_south + $::env(ARM_WEST_EAST)}]
 set arm_west  [expr {double($::env(LANE_WIDTH))}]
 set arm_east  [expr {$arm_west + $::env(ARM_SOUTH_NORTH)}]
@@ -39,5 +39,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -min_distance 1 -min_distance_in_tracks
+# The arms' TopMetal1 pairs join the rails through via stacks on every layer
+# below, so the north and south pins keep 2.5 um clear of each pair
+set stacks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      lappend stacks [list [expr {[$box xMin] / double($dbu) - 2.5}] [expr {[$box xMax] / double($dbu) + 2.5}]]
+    }
+  }
+}
+set excludes {}
+foreach stack [lsort -unique $stacks] {
+  lassign $stack low high
+  if {$high <= $arm_west || $low >= $arm_east} continue
+  foreach edge {top bottom} {
+    lappend excludes -exclude $edge:[format %.2f [expr {max($low, $arm_west)}]]-[format %.2f [expr {min($high, $arm_east)}]]
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat -min_distance 2 -min_distance_in_tracks $excludes]
+
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$::env(PLACE_PINS_ARGS)
