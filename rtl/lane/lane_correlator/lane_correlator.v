@@ -334,6 +334,7 @@ module lane_correlator #(
     reg [63:0] line_tmpl;
     reg [2:0]  line_tmpl_write;
     reg [2:0]  line_tmpl_read;
+    integer    k;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -346,8 +347,15 @@ module lane_correlator #(
                 live_returned <= 4'd0;
             else if (live_rd_valid)
                 live_returned <= live_returned + 4'd1;
+
+            // The entry is decoded against constant selects. A variable
+            // part-select on the left comes out of Yosys as a select at a
+            // negative offset, which Verilator misreads in the netlist bench.
             if (live_rd_valid) begin
-                line_tmpl[{line_tmpl_write, 3'b000} +: 8] <= live_sum[9:2];
+                for (k = 0; k < 8; k = k + 1) begin
+                    if (line_tmpl_write == k)
+                        line_tmpl[8*k +: 8] <= live_sum[9:2];
+                end
                 line_tmpl_write <= line_tmpl_write + 3'd1;
             end
             if (live_pop)
