@@ -1,90 +1,381 @@
 .. ==============================================================================
-.. integration.rst  Notes for the chip integration team
+.. integration.rst  Integration datasheet of the LEVEE-DRE hard macro
 .. ==============================================================================
 
-=============================
-LEVEE-DRE Integration Notes
-=============================
+================================
+LEVEE-DRE Integration Datasheet
+================================
 
-1 Deliverables
-==============
-
-The block is delivered as a hardened top (``levee_dre``) that contains four
-instances of the hardened lane (``levee_lane``). Each level has the
-following views, built by ``make`` from this repository.
-
-==============  ===================================================
-View            Use
-==============  ===================================================
-GDS             Layout, with the four lane instances and 20 SRAMs
-LEF             Abstract for placement and routing at the chip level
-Liberty         Timing view, one file for each corner
-Netlist         Verilog of the final layout
-SPEF            Extracted parasitics, one file for each corner
-SDC             Constraints, one file for each mode
-==============  ===================================================
-
-2 Clocks and Port Timing
-========================
-
-The port budgets of the specification (section 11) count from the mean
-arrival of the block's clock at its own port registers. The budget of an
-output is therefore met only if the receiving device is clocked at that
-same mean arrival. The chip's clock tree must deliver ``clk``, ``sen_clk``
-and ``cfg_clk`` to the outside device with the insertion delay that the
-SDC's ``at_mean_arrival`` reports for each corner, within the port skew of
-the sign-off (2% of the period or 300 ps). An outside device clocked at the
-clock port itself sees the outputs late by that insertion delay, which is
-planned at up to 5.1 ns on ``clk``.
-
-``sen_clk`` and ``cfg_clk`` are asynchronous to ``clk``. Every crossing
-lies inside the top, so the chip needs no constraint between the three
-clocks beyond declaring them asynchronous.
-
-3 Resets
-========
-
-Each reset is asynchronous, active low, and released inside the block
-through its own synchronizer. The minimum pulse widths are in the
-specification, section 8.2. The resets may be asserted in any order and at
-any time.
-
-4 Test
-======
-
-Scan is full and muxed. ``scan_in[19:0]`` and ``scan_out[19:0]`` enter and
-leave the north edge. Chains 0 to 15 run through the lanes (chains 4k to
-4k+3 through lane k), chains 16 and 17 through the top's ``clk`` logic, 18
-through ``sen_clk`` and 19 through ``cfg_clk``. In shift mode every clock
-port runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
-
-5 Power
+1 Block
 =======
 
-The lane is powered through TopMetal1 pins, which the top reaches from its
-TopMetal2 grid. The block's own static IR drop is at most 3% per rail, of
-which 2% is in the lanes and 1% in the top. The chip's grid must feed the
-top's TopMetal2 straps at the points given in the sign-off configuration.
+LEVEE-DRE is delivered as one hard macro, the top ``levee_dre``
+(3,880 x 3,890 um). It holds four placements of the hard lane
+``levee_lane`` (1,840 x 1,620 um) and 20 RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAMs, five in each lane. The chip places the top alone. The lane's views
+are delivered as well, because the top's netlist, timing model and
+parasitics stop at the lane boundary, and flat timing, simulation and LVS
+need both levels.
 
-6 Replacement of the Withdrawn Macro
+The layout of record is run top-run-13 for the top and run lane-eco-3 for
+the lane. Neither level is signed off, and the open items are listed with
+the figures of record in section 9.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+``make handoff-lane`` and ``make handoff-top`` write each level's views
+from its final database into build/handoff/lane and build/handoff/top. The
+following table lists the files of a level, with the sizes of the views of
+lane-eco-3 and top-run-13.
+
+========================  =====================================================  ========  ========
+File                      Contents                                               Lane, MB  Top, MB
+========================  =====================================================  ========  ========
+``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     114.1     210.7
+                          lanes
+``<design>.lef``          Abstract with pins, obstructions and antenna areas     0.26      0.09
+``<design>.v``            Netlist of the final layout, with scan and tree        17.0      6.1
+``<design>_slow.lib``     Timing model at each corner, also ``_typ``, ``_fast``  0.71      0.19
+``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    92.6      61.9
+``<design>_func.sdc``     Constraints of the functional mode                     0.004     0.008
+``<design>_shift.sdc``    Constraints of the scan shift mode                     0.003     0.005
+``readback.txt``          Results of the readback (section 2.4)
+``manifest.txt``          SHA-256 of every file
+========================  =====================================================  ========  ========
+
+A level's folder is replaced only after every view in it has been read
+back, so a failed readback leaves the previous folder in place.
+
+2.2 Corners
+-----------
+
+Each Liberty and SPEF file belongs to one corner, as the following table
+gives. The kit's extraction rules hold a single process corner, and the
+sign-off scales their capacitance for the slow and fast corners, which the
+SPEF header records as its C_UNIT.
+
+========  =======================  =================  ===========
+Corner    Standard cells           SRAM               SPEF C_UNIT
+========  =======================  =================  ===========
+slow      1.08 V, 125 C            1.08 V, 125 C      1.12 pF
+typ       1.20 V, 25 C             1.20 V, 25 C       1.00 pF
+fast      1.32 V, -40 C            1.32 V, -55 C      0.88 pF
+========  =======================  =================  ===========
+
+The SPEF files are the sign-off's extraction of the same database. Where no
+sign-off run is newer than the database, the hand-off extracts it once with
+the kit's rules and ships that file at every corner.
+
+2.3 Reading the Views
+---------------------
+
+The LEF is read after the kit's technology and cell LEFs, and after the
+SRAM LEF (lane) or the lane LEF (top). Every signal pin carries antenna
+areas from its own database. An input pin gives the summed gate area of
+the cell inputs that its net reaches inside the level (ANTENNAGATEAREA)
+and the metal area of its inside route on each layer
+(ANTENNAPARTIALMETALAREA). An output pin gives its driver's diffusion area
+(ANTENNADIFFAREA). A few of the lane's pins are given in the following
+table.
+
+====================  ======  ==========  ==========  ======================================
+Pin                   Dir     Gate, um2   Diff, um2   Inside metal, um2 (Metal2 to Metal5)
+====================  ======  ==========  ==========  ======================================
+``clk``               in      1.4508                  91.07, 73.34, 0, 0
+``rst_n``             in      1.4508                  0.65, 23.89, 5.20, 8.80
+``scan_en``           in      2.9016                  1.11, 87.66, 15.43, 92.72
+``en_corr``           in      0.2132                  3.42, 1.67, 0, 0
+``ref_data[53]``      in      0.1092                  66.36, 281.76, 12.25, 89.64
+``scan_out[0]``       out     0.4680      0.6324
+``peak_valid``        out                 0.7086
+====================  ======  ==========  ==========  ======================================
+
+OpenROAD's antenna check reads the gate and diffusion areas of a macro pin
+and not its partial metal areas. ``test_mode`` is the only input without a
+gate area, since nothing in the lane reads it.
+
+The timing models are written one corner a session, from the level's SDC
+without its driving cells, so the arcs start at the pins and the parent's
+own drivers are timed by the parent.
+
+The functional SDC of the top is the flow's ``top_func.sdc`` followed by
+``top_func_mode.sdc``, which holds ``scan_en`` and ``test_mode`` at 0. Every
+SDC sources the sign-off's ``sdc.tcl``, whose ``at_mean_arrival`` makes each
+port budget count from the register nearest the mean clock arrival. On the
+routed layout ``::clock_tree_built`` must be set to 1 before the SDC is
+read, and the clocks propagated after it, otherwise the budgets count from
+an ideal clock.
+
+2.4 Readback
+------------
+
+Each view is read once into the tool that consumes it. The LEF and the
+netlist are linked in OpenROAD. The Liberty, SPEF and SDC are read in
+OpenSTA at every corner in the functional mode and at the slow corner in
+the shift mode, with the netlist linked against the cell, SRAM and lane
+models. The GDS is read in KLayout and its outline compared with the LEF.
+A missing or unreadable view, a driver with loads but no parasitics, or an
+SDC that names a port or pin the netlist lacks stops the target with a
+non-zero exit. The results on lane-eco-3 follow.
+
+==============  ==================================================================================
+View            Result, lane-eco-3
+==============  ==================================================================================
+LEF             1,840 x 1,620 um, 919 pins, 520 with a gate area
+Netlist         83,943 instances (5 SRAMs), 917 ports, every port a pin of the LEF
+Liberty         945 pins, 1,431 arc sets at each corner
+SPEF            83,797 of 83,802 nets, and none of the 978 drivers without parasitics has a load
+SDC, func       setup -3.410, 1.234 and 2.195 ns, hold 0.090, 0.069 and 0.042 ns (slow, typ, fast)
+SDC, shift      setup 14.238 ns, hold 0.090 ns (slow)
+GDS             1,840 x 1,620 um, 204 cells
+==============  ==================================================================================
+
+The top of top-run-13 reads back in the same way (3,880 x 3,890 um, 36,012
+instances, 258 ports, 37,249 SPEF nets, setup -1.658 ns at the slow
+corner). Its hand-off stops at the SDC, because the constraints now follow
+the scan plan of section 5.2, whose 38 scan ports the netlist of
+top-run-13 does not have (it has 20).
+
+3 Ports and Port Timing
+=======================
+
+3.1 Port Budgets
+----------------
+
+The ports are grouped by interface in the following table. Each budget is
+the outside share of one cycle, for inputs and outputs alike, counted from
+the mean clock arrival at the block's registers (section 3.2). Every
+minimum delay is 0 ns. The budgets are timed with an sg13g2_buf_4 driving
+each input and 20 fF on each output.
+
+=================  ==========================================  =========  =====  =============  =========
+Interface          Ports                                       Clock      Edge   func, ns       shift, ns
+=================  ==========================================  =========  =====  =============  =========
+Frame-store link   ``fs_valid``, ``fs_sof``, ``fs_data``,      clk        West   3.1 of 8.695   20 of 40
+                   ``fs_ready``
+Comparator stream  ``cmp_valid``, ``cmp_sof``, ``cmp_data``    clk        East   3.9 of 8.695   20 of 40
+Sensor             ``sen_valid``, ``sen_sof``, ``sen_data``,   sen_clk    West   8.0 of 16      20 of 40
+                   ``sen_rst_n``
+Register port      ``cfg_req``, ``cfg_we``, ``cfg_addr``,      cfg_clk    South  20 of 40       20 of 40
+                   ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
+                   ``cfg_rst_n``
+Core reset         ``rst_n``                                   clk        West   3.1 of 8.695   20 of 40
+Test               ``scan_en``, ``test_mode``                  clk        North  3.1 of 8.695   held at 1
+Scan               ``scan_in``, ``scan_out``                   per chain  North  that of the    20 of 40
+                                                                                 chain's clock
+=================  ==========================================  =========  =====  =============  =========
+
+The three clocks are asynchronous to each other. Every crossing lies inside
+the top, so the chip declares them asynchronous and needs no other
+constraint between them.
+
+3.2 Clock Latency
+-----------------
+
+The budgets assume an outside device clocked at the mean arrival of its
+clock at the block's registers. The chip's clock tree must therefore clock
+the device of each interface later than the block's clock port by the
+latency of the following table, which the sign-off of top-run-13 measured. The spread of the top's port registers about the
+mean of ``clk`` is 0.21 ns at the slow corner. The last column is the mean
+arrival at the lane's registers from the lane's clock pin (run
+lane-eco-3), from which the lane's port budgets count, for flat timing.
+
+=========  ==================  ==================  ==================  ===================
+Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
+=========  ==================  ==================  ==================  ===================
+slow       3.953               1.287               1.027               2.294
+typ        2.519               0.817               0.653               1.492
+fast       1.739               0.560               0.447               1.029
+=========  ==================  ==================  ==================  ===================
+
+The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
+mean arrival, which is 8.488 ns after the edge at the ``clk`` port at the
+slow corner. A receiver clocked at the ``clk`` port itself would see them
+late by the latency of the table.
+
+4 Resets
+========
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The resets may be asserted in any
+order and at any time. The following table gives what a reset of one domain
+alone does, and its minimum length.
+
+===============  =============================================================  ==========
+Reset            Effect of this reset alone                                     Minimum
+===============  =============================================================  ==========
+``rst_n``        The lanes, the top's ``clk`` logic and the registers return    200 ns
+                 to their reset values. ``fs_ready`` and ``cmp_valid`` are
+                 low. The sensor FIFO drops beats until the core is out of
+                 reset and a new frame starts. A register request waits
+                 unacknowledged and is served after the release. Frame
+                 counts restart at 0.
+``sen_rst_n``    Sensor capture and the FIFO's write side are cleared. The      100 ns
+                 live frame in progress is dropped (DROPPED), and capture
+                 resumes at the next ``sen_sof`` after the release.
+``cfg_rst_n``    The handshake in ``cfg_clk`` is cleared and ``cfg_ack`` is     200 ns
+                 low. A request in progress is completed in the core but not
+                 acknowledged, so the master must start it again. Registers
+                 keep their values.
+===============  =============================================================  ==========
+
+Each reset takes the input budget of its clock (section 3.1), and its tree
+is bounded to one period of that clock. ``test_mode`` bypasses the
+synchronizers and must be 0 in functional operation.
+
+5 Test
+======
+
+5.1 Modes
+---------
+
+Scan is full and muxed, with ``sg13g2_slgcp_1`` clock gates whose test
+enable is ``scan_en``. The block is signed off in the two modes of the
+following table.
+
+=======  ===========  =============  =====================================================
+Mode     ``scan_en``  ``test_mode``  Clocks
+=======  ===========  =============  =====================================================
+func     0            0              ``clk`` 115 MHz, ``sen_clk`` 62.5 MHz, ``cfg_clk``
+                                     25 MHz
+shift    1            1              Every clock port at 25 MHz, every clock gate open
+=======  ===========  =============  =====================================================
+
+5.2 Chains
+----------
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and holds at most 1,200
+flops of one clock domain. The plan has eight chains in each lane and six
+in the top, on the bits of the following table.
+
+==========  ========================================  ===========  ============
+Bits        Chains                                    Clock        Flops
+==========  ========================================  ===========  ============
+8k to 8k+7  Lane k (``u_lane0`` to ``u_lane3``)       ``clk``      at most 1,200
+32 to 35    Top                                       ``clk``      at most 1,200
+36          Top                                       ``sen_clk``  at most 1,200
+37          Top                                       ``cfg_clk``  at most 1,200
+==========  ========================================  ===========  ============
+
+The layout of record is built with an earlier plan of 20 scan ports, as the
+following table gives (runs lane-eco-3 and top-run-13, ``make
+scan-shift``). Its lane and ``clk`` chains exceed 1,200 flops. The lane's
+four chains shift on the routed lane, while none of the routed top's 20
+chains shifts in the project's scan bench, and the cause is not found.
+
+==========  ========================================  ===========  ============
+Bits        Chains                                    Clock        Flops
+==========  ========================================  ===========  ============
+4k to 4k+3  Lane k (``u_lane0`` to ``u_lane3``)       ``clk``      2,141 to 2,143
+16, 17      Top                                       ``clk``      2,256, 2,255
+18          Top                                       ``sen_clk``  634
+19          Top                                       ``cfg_clk``  79
+==========  ========================================  ===========  ============
+
+6 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``. The following table
+gives each level's supply pins and its share of the static IR-drop limit of
+3% per rail, with the drops measured on the layout of record (``make
+ir-sum`` on the sign-off runs of lane-eco-3 and top-run-13).
+
+=====  =========================================  ========  ======================
+Level  Supply pins                                IR share  Measured, VDD and VSS
+=====  =========================================  ========  ======================
+Top    ``TopMetal2`` straps across the die        2.0%      1.01% and 0.22%
+Lane   ``TopMetal1`` straps, reached from the     1.0%      0.07% and 0.12%
+       top's ``TopMetal2`` grid
+Sum                                               3.0%      1.08% and 0.34%
+=====  =========================================  ========  ======================
+
+The drops assume a bump array on the top's ``TopMetal2`` straps, the
+[power] sources of the top's sign-off configuration, generated by
+scripts/power_sources.py. It has 9 columns at x = 140 to 3,740 um, 450 um
+apart, and 9 rows at y = 105.2 to 3,734.0 um for ``VDD``, 453.6 um apart,
+with each ``VSS`` bump 16 um below its ``VDD`` bump. The chip's grid must
+feed the top at these points or at a finer pitch.
+
+7 Outline
+=========
+
+The die is 3,880 x 3,890 um (aspect 1.003), with the lanes in a 2x2 array
+around a spine of a 650 um west-to-east arm and a 200 um south-to-north
+arm. The sensor and link enter the west edge, the comparator stream leaves
+the east edge, the register port is on the south edge and the scan ports
+are on the north edge, on Metal2 to Metal5. The lanes are placed by
+flow/scripts/top_lanes.tcl as the following table gives, so that each
+lane's pins face the centre and its macro column the die edge.
+
+===========  ===========  ================================
+Instance     Orientation  Placed outline, um
+===========  ===========  ================================
+``u_lane0``  R0           (0, 2,270) to (1,840, 3,890)
+``u_lane1``  MY           (2,040, 2,270) to (3,880, 3,890)
+``u_lane2``  MX           (0, 0) to (1,840, 1,620)
+``u_lane3``  R180         (2,040, 0) to (3,880, 1,620)
+===========  ===========  ================================
+
+8 Replacement of the Withdrawn Macro
 ====================================
 
 The earlier plan held each reference buffer of a lane in one
-RM_IHPSG13_1P_1024x64_c2_bm_bist, which is withdrawn. The following table
-maps each withdrawn instance to its RM_IHPSG13_1P_512x64_c2_bm_bist banks and
-address ranges. Each bank holds the lines of one kernel line phase (line
-mod 4) of both buffers, as the specification, section 3, describes, and the
-live bank of each lane (``u_live_store/u_live_bank/u_macro``) is unchanged.
+RM_IHPSG13_1P_1024x64_c2_bm_bist, which is withdrawn. Each buffer is now
+spread over the lane's four reference banks of 512x64, bank b holding lines
+b, b+4 and so on to b+28, with the buffer bit as the top address bit
+(specification, section 3.2). The following table maps each lane's two
+withdrawn instances to the banks of the final netlists, where the top's
+netlist names the lane and the lane's netlist the bank. The live bank of
+each lane (``u_laneK/u_live_store/u_live_bank/u_macro``) replaces nothing.
 
-==============================  =====  ======================================================================  ==========
-Withdrawn instance              Frame  Replacement banks                                                       Addresses
-==============================  =====  ======================================================================  ==========
-``u_lane0`` reference buffer A  n      ``u_lane0/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
-``u_lane0`` reference buffer B  n+1    ``u_lane0/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
-``u_lane1`` reference buffer A  n      ``u_lane1/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
-``u_lane1`` reference buffer B  n+1    ``u_lane1/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
-``u_lane2`` reference buffer A  n      ``u_lane2/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
-``u_lane2`` reference buffer B  n+1    ``u_lane2/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
-``u_lane3`` reference buffer A  n      ``u_lane3/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  0 to 255
-``u_lane3`` reference buffer B  n+1    ``u_lane3/u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro``  256 to 511
-==============================  =====  ======================================================================  ==========
+=====================================  ===================================================  =========
+Withdrawn instance                     Replacement banks                                    Addresses
+=====================================  ===================================================  =========
+``u_lane0`` reference buffer A         ``u_lane0/u_ref_store/u_ref_bank0/u_macro`` to       0-255
+                                       ``u_lane0/u_ref_store/u_ref_bank3/u_macro``
+``u_lane0`` reference buffer B         the same four banks                                  256-511
+``u_lane1`` reference buffer A         ``u_lane1/u_ref_store/u_ref_bank0/u_macro`` to       0-255
+                                       ``u_lane1/u_ref_store/u_ref_bank3/u_macro``
+``u_lane1`` reference buffer B         the same four banks                                  256-511
+``u_lane2`` reference buffer A         ``u_lane2/u_ref_store/u_ref_bank0/u_macro`` to       0-255
+                                       ``u_lane2/u_ref_store/u_ref_bank3/u_macro``
+``u_lane2`` reference buffer B         the same four banks                                  256-511
+``u_lane3`` reference buffer A         ``u_lane3/u_ref_store/u_ref_bank0/u_macro`` to       0-255
+                                       ``u_lane3/u_ref_store/u_ref_bank3/u_macro``
+``u_lane3`` reference buffer B         the same four banks                                  256-511
+=====================================  ===================================================  =========
+
+Buffer A is written and read with ``ref_buffer`` at 0, buffer B with it at
+1, and the two hold alternate reference frames.
+
+9 Figures of Record
+===================
+
+The figures of record follow, each with the run that it comes from.
+
+=================================  ===============  =================================================  ======================
+Figure                             Limit            Measured                                           Run
+=================================  ===============  =================================================  ======================
+Die and aspect                     1.0 to 1.2       3,880 x 3,890 um, 1.003                            top-run-13
+Lane outline                       fixed            1,840 x 1,620 um                                   lane-eco-3
+Frame time                         15,000 cycles    14,866 cycles                                      top-run-13 sign-off
+Top setup, slow corner             0 ns             -1.66 ns on 166 endpoints                          top-run-13
+Top hold, fast corner              0 ns             -0.005 ns on one endpoint                          top-run-13
+Lane setup, slow corner            0 ns             -3.41 ns on 126 endpoints                          lane-eco-3
+Lane hold, fast corner             0 ns             +0.042 ns                                          lane-eco-3
+Flat setup, func, slow corner      0 ns             -2.45 ns                                           top-run-13, lane-eco-3
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   4.84 and 1.34 ns (slow), 2.70 and 1.04 ns (fast)   top-run-13, lane-eco-3
+Router markers                     none             2,924 at the top, 11 in the lane                   top-run-13, lane-eco-3
+Net shorts                         none             970 at the top, 7 in the lane                      top-run-13, lane-eco-3
+Nets over the antenna ratio        none             790 at the top, 303 in the lane                    top-run-13, lane-eco-3
+Static IR drop, VDD                3% per rail      1.08% (lane 0.07%, top 1.01%)                      top-run-13, lane-eco-3
+Lane power on the workload         n/a              55.4 mW                                            lane-eco-3
+=================================  ===============  =================================================  ======================
+
+The top's antenna count of top-run-13 was taken with a lane abstract that
+had no antenna areas, so the lanes' inputs were not checked. The lane LEF
+of the hand-off carries them.

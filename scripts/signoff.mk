@@ -4,7 +4,6 @@
 
 SIGNOFF_STAGES  = synth floorplan place cts route finish
 SIGNOFF_CORNERS = slow typ fast
-SIGNOFF_MODES   = func shift
 SIGNOFF_CHECKS  = lane-check scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict
 
 SIGNOFF_LANE_RESULTS = build/lane/results/ihp-sg13g2/lane/base
@@ -29,20 +28,62 @@ $(SIGNOFF_LANE_RESULTS)/6_final.odb $(SIGNOFF_TOP_RESULTS)/6_final.odb:
 	@exit 1
 
 LANE_VIEWS_FINAL = $(SIGNOFF_LANE_RESULTS)/levee_lane.lef $(SIGNOFF_CORNERS:%=$(SIGNOFF_LANE_RESULTS)/levee_lane_%.lib)
-TOP_VIEWS_FINAL  = $(SIGNOFF_TOP_RESULTS)/levee_dre.lef $(SIGNOFF_CORNERS:%=$(SIGNOFF_TOP_RESULTS)/levee_dre_%.lib)
 
-# Each corner is written in a session of its own, as lane-abstract does. A
-# set is written again when its database or any of its views is newer than
-# its stamp, so that views written from the placed lane are replaced too.
+# The lane's views in its own results, which the top's flow reads. Each
+# corner is written in a session of its own, as lane-abstract does. The set is
+# written again when its database or any of its views is newer than its
+# stamp, so that views written from the placed lane are replaced too.
 $(HANDOFF)/stamps/lane-views: $(SIGNOFF_LANE_RESULTS)/6_final.odb $(wildcard $(LANE_VIEWS_FINAL))
 	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_SOURCE=6_final
 	mkdir -p $(@D)
 	touch $@
 
-$(HANDOFF)/stamps/top-views: $(SIGNOFF_TOP_RESULTS)/6_final.odb $(wildcard $(TOP_VIEWS_FINAL))
-	$(TOP) CORNERS=slow ABSTRACT_SOURCE=6_final do-generate_abstract
-	$(TOP) CORNERS=typ  ABSTRACT_SOURCE=6_final do-generate_abstract
-	$(TOP) CORNERS=fast ABSTRACT_SOURCE=6_final do-generate_abstract
+# The hand-off's own views are written in a work folder of its own, whose
+# results hold links to the final database, its SDC, SPEF and GDS, so that
+# the flows' results are only read. The top's views time the lanes with the
+# hand-off's lane views.
+HANDOFF_THREADS      = 4
+HANDOFF_LANE_HOME    = $(HANDOFF)/work/lane
+HANDOFF_TOP_HOME     = $(HANDOFF)/work/top
+HANDOFF_LANE_RESULTS = $(HANDOFF_LANE_HOME)/results/ihp-sg13g2/lane/base
+HANDOFF_TOP_RESULTS  = $(HANDOFF_TOP_HOME)/results/ihp-sg13g2/top/base
+
+# The top's settings that its config computes with $(shell) are blanked for
+# the hand-off. Exported, each one is expanded again for every other $(shell)
+# of the flow's parse, which then takes many minutes. Neither the abstract
+# nor the settings that the readback takes use the die or the regions.
+HANDOFF_TOP_PLAIN    = DIE_WIDTH= DIE_HEIGHT= ARM_NORTH= ARM_EAST= TOP_REGIONS=
+HANDOFF_TOP_ARGS     = LANE_VIEWS=$(HANDOFF_LANE_RESULTS) $(HANDOFF_TOP_PLAIN)
+HANDOFF_TOP_FLOW     = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(HANDOFF_TOP_HOME) \
+                       NUM_CORES=$(HANDOFF_THREADS) $(HANDOFF_TOP_ARGS)
+
+define link_final
+	mkdir -p $(2)
+	for file in $(3); do \
+	    test -f $(1)/$$file || { echo "$(1)/$$file is missing"; exit 1; }; \
+	    ln -sfn $(abspath $(1))/$$file $(2)/$$file; \
+	done
+endef
+
+$(HANDOFF)/stamps/lane-handoff: $(SIGNOFF_LANE_RESULTS)/6_final.odb $(SIGNOFF_LANE_RESULTS)/6_final.sdc \
+                                scripts/handoff_antenna.py
+	$(call link_final,$(SIGNOFF_LANE_RESULTS),$(HANDOFF_LANE_RESULTS),6_final.odb 6_final.sdc 6_final.spef 6_final.gds)
+	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_SOURCE=6_final LANE_RESULTS_DIR=$(HANDOFF_LANE_RESULTS) \
+	    LANE='$$(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(HANDOFF_LANE_HOME) NUM_CORES=$(HANDOFF_THREADS)'
+	mkdir -p $(@D)
+	touch $@
+
+$(HANDOFF)/stamps/top-handoff: $(SIGNOFF_TOP_RESULTS)/6_final.odb $(SIGNOFF_TOP_RESULTS)/6_final.sdc \
+                               $(HANDOFF)/stamps/lane-handoff scripts/handoff_antenna.py
+	$(call link_final,$(SIGNOFF_TOP_RESULTS),$(HANDOFF_TOP_RESULTS),6_final.odb 6_final.sdc 6_final.spef)
+	cd $(HANDOFF_TOP_RESULTS) && ln -sfn 6_final.odb 6_final_views.odb && ln -sfn 6_final.spef 6_final_views.spef
+	grep -v '^set_driving_cell' $(SIGNOFF_TOP_RESULTS)/6_final.sdc > $(HANDOFF_TOP_RESULTS)/6_final_views.sdc
+	@! grep -q 'set_driving_cell' $(HANDOFF_TOP_RESULTS)/6_final_views.sdc || \
+	    { echo "handoff-top: a driving cell is left in 6_final_views.sdc"; exit 1; }
+	$(HANDOFF_TOP_FLOW) CORNERS=slow ABSTRACT_SOURCE=6_final_views do-generate_abstract
+	$(HANDOFF_TOP_FLOW) CORNERS=typ  ABSTRACT_SOURCE=6_final_views do-generate_abstract
+	$(HANDOFF_TOP_FLOW) CORNERS=fast ABSTRACT_SOURCE=6_final_views do-generate_abstract
+	$(HANDOFF_TOP_FLOW) ABSTRACT_SOURCE=6_final_views RUN_SCRIPT=scripts/handoff_antenna.py RUN_LOG_NAME_STEM=antenna_lef run
 	mkdir -p $(@D)
 	touch $@
 
@@ -50,30 +91,15 @@ $(HANDOFF)/stamps/top-views: $(SIGNOFF_TOP_RESULTS)/6_final.odb $(wildcard $(TOP
 # Hand-off
 # ------------------------------------------------------------------------------
 
-LANE_HANDOFF = $(addprefix $(SIGNOFF_LANE_RESULTS)/,6_final.gds 6_final.v 6_final.spef) $(LANE_VIEWS_FINAL) \
-               $(SIGNOFF_MODES:%=constraints/lane_%.sdc)
-TOP_HANDOFF  = $(addprefix $(SIGNOFF_TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef) $(TOP_VIEWS_FINAL) \
-               $(SIGNOFF_MODES:%=constraints/top_%.sdc)
+# GDS, LEF, netlist, Liberty and SPEF at each corner and SDC of each mode,
+# each read back before the level's folder is replaced. A missing or
+# unreadable view stops the target and leaves the last folder in place.
+handoff-lane: $(HANDOFF)/stamps/lane-handoff
+	scripts/handoff_views.sh lane levee_lane flow/lane/config.mk $(SIGNOFF_LANE_RESULTS) $(HANDOFF_LANE_HOME) $(HANDOFF)/lane
 
-# Every view is checked before the folder is replaced. Sign-off's parasitics
-# of each corner come along where a whole run has left them.
-define collect_views
-	@for view in $(2); do \
-	    test -f $$view || { echo "handoff-$(1): $$view is missing"; missing=1; }; \
-	done; \
-	exit $${missing:-0}
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp -p $(2) $(HANDOFF)/$(1)/
-	$(if $(wildcard build/signoff/$(1)/parasitics/*.spef),mkdir -p $(HANDOFF)/$(1)/parasitics)
-	$(if $(wildcard build/signoff/$(1)/parasitics/*.spef),cp -p build/signoff/$(1)/parasitics/*.spef $(HANDOFF)/$(1)/parasitics/)
-endef
-
-handoff-lane: $(HANDOFF)/stamps/lane-views
-	$(call collect_views,lane,$(LANE_HANDOFF))
-
-handoff-top: $(HANDOFF)/stamps/top-views
-	$(call collect_views,top,$(TOP_HANDOFF))
+handoff-top: $(HANDOFF)/stamps/top-handoff
+	HANDOFF_FLOW_ARGS="$(HANDOFF_TOP_ARGS)" \
+	    scripts/handoff_views.sh top levee_dre flow/top/config.mk $(SIGNOFF_TOP_RESULTS) $(HANDOFF_TOP_HOME) $(HANDOFF)/top
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -46,16 +46,21 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
 
 # Two lanes across with the south-to-north arm between them, two lanes down
 # with the west-to-east arm between them. The lane outline and the arms are
-# derived in the floorplan record. With a 500 um west-to-east arm, global
-# routing left 692 overflows at the crossing, 583 of them horizontal, where
-# every seam net between the west and east lanes passes (top-run-12); at
-# 650 um it left 27 (top-run-13).
+# derived in the floorplan record. With the seam pins on the lanes' east
+# edges, about 570 seam nets and the scan nets pass the crossing vertically,
+# so the south-to-north arm is widened from 200 um and the west-to-east arm
+# narrowed from 650 um within the area goal. The arm of 275.2 um puts the
+# mirrored lanes' pins on the top's 0.48 um tracks and their supply pairs on
+# the top's 75.6 um grid. The south lanes stand 0.36 um above the die's edge
+# and the arm is 569.94 um tall, so that every lane's east pins fall on the
+# top's 0.42 um tracks.
 export LANE_WIDTH      = 1840
 export LANE_HEIGHT     = 1620
-export ARM_WEST_EAST   = 650
-export ARM_SOUTH_NORTH = 200
-export DIE_WIDTH       = $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
-export DIE_HEIGHT      = $(shell echo "2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
+export LANE_SOUTH_Y    = 0.36
+export ARM_WEST_EAST   = 569.94
+export ARM_SOUTH_NORTH = 275.2
+export DIE_WIDTH       := $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
+export DIE_HEIGHT      := $(shell echo "$(LANE_SOUTH_Y) + 2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
 export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA       = $(DIE_AREA)
 
@@ -73,17 +78,29 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_lanes.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 
-# The solver in a fence of the west-to-east arm, just east of the lanes'
-# pins at the centre, which the seam and live-data logic need. Left free, its
-# cells spread over both arms and its 17 x 17 product missed by 11 ns
-# (top-place-2). Its cells take 255,000 um2 in global placement, once
-# sized for timing, so 1,400 um of the arm hold them at about 61%.
-export TOP_REGIONS = u_solver 2500 $(LANE_HEIGHT) 3500 $(shell echo "$(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
+# The solver in a fence of the west-to-east arm, just east of the crossing
+# and the lanes' sum pins, and 80 um clear of the lanes' edges, where the
+# buffers of the lanes' pins stand. Left free, its cells spread over both
+# arms and its 17 x 17 product missed by 11 ns (top-place-2). Its cells take
+# 255,000 um2 in global placement once sized for timing, so the fence holds
+# them at about 44%. The seam parts stand beside the pin groups they serve:
+# the 0|1 part in the north half of the south-to-north arm, the 2|3 part in
+# its south half and the 1|2 part at the crossing. Their regions let other
+# cells in, such as the lanes' seam multiplexers and the peak merge.
+ARM_SOUTH := $(shell echo "$(LANE_SOUTH_Y) + $(LANE_HEIGHT)" | bc)
+ARM_NORTH := $(shell echo "$(ARM_SOUTH) + $(ARM_WEST_EAST)" | bc)
+ARM_EAST  := $(shell echo "$(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
+export TOP_REGIONS := u_solver $(shell echo "$(ARM_EAST) + 30" | bc) $(shell echo "$(ARM_SOUTH) + 80" | bc) \
+                      $(shell echo "$(ARM_EAST) + 1430" | bc) $(shell echo "$(ARM_NORTH) - 80" | bc) \
+                      u_seam01 $(LANE_WIDTH) $(ARM_NORTH) $(ARM_EAST) $(shell echo "$(ARM_NORTH) + 600" | bc) \
+                      u_seam12 $(LANE_WIDTH) $(ARM_SOUTH) $(ARM_EAST) $(ARM_NORTH) \
+                      u_seam23 $(LANE_WIDTH) $(shell echo "$(ARM_SOUTH) - 600" | bc) $(ARM_EAST) $(ARM_SOUTH)
+export TOP_REGIONS_INCLUSIVE = u_seam01 u_seam12 u_seam23
 
 # Sensor and link west, comparator east, register port south, scan north
 export IO_PLACER_V                  = Metal2 Metal4
 export IO_PLACER_H                  = Metal3 Metal5
-export PLACE_PINS_ARGS              = -min_distance 1 -min_distance_in_tracks
+export PLACE_PINS_ARGS              = -min_distance 2 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/top_pins.tcl
 
@@ -91,11 +108,12 @@ export PRE_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/top_pins.tcl
 # Scan
 # ------------------------------------------------------------------------------
 
-# The lanes' chains pass straight through on bits 0 to 15. The top's 4,511
-# flops on clk do not fit two chains of 1,200, the limit of the
-# specification, section 8.3, so the limit is raised here to stitch them.
-export SCAN_CHAINS           = 16:clk 17:clk 18:sen_clk 19:cfg_clk
-export SCAN_MAX_LENGTH       = 2300
+# The lanes' chains pass straight through on bits 0 to 31, and the top's own
+# take bits 32 to 37, each at most 1,200 flops (the specification, section
+# 8.3). Each own chain's ports are buffered apart from the logic.
+export SCAN_CHAINS           = 32:clk 33:clk 34:clk 35:clk 36:sen_clk 37:cfg_clk
+export SCAN_MAX_LENGTH       = 1200
+export SCAN_PORT_BUFFER      = sg13g2_buf_4
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -139,10 +157,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # The lanes' clock pins lead the top's sinks by the lane's mean insertion
-# delay on its routed and repaired layout (the sign-off's mean clock arrival
-# at the slow corner in run lane-eco-2; 2.58 ns after the tree in lane-cts-8)
+# delay: 2.93 to 3.00 ns over the five gated branches after the tree of run
+# lane-run-5, whose gates stand at the clock pin (2.30 ns, the routed
+# lane-eco-2, with the gates at the middle of their branches)
 export CLOCK_PORT         = clk
-export LANE_CLOCK_LATENCY = 2.30
+export LANE_CLOCK_LATENCY = 3.00
 export BALANCE_BUFFER     = sg13g2_buf_8
 export BALANCE_TOLERANCE  = 0.06
 
@@ -183,3 +202,41 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_it
 export DETAILED_ROUTE_END_ITERATION = 5
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Repair on the routed top
+# ------------------------------------------------------------------------------
+
+# The flow's repairs after routing are off at the top, so slew, capacitance,
+# setup, hold, port buffers and antennas are repaired on the routed database
+# by a stage of its own, flow/scripts/top_eco.tcl, in place of the fill stage
+# (make top-eco). It starts from 5_route.odb, since the report stage that
+# follows writes 6_final.odb again. Sign-off's parasitics serve the first
+# round only while they belong to that database; where the files are absent
+# the stage extracts its own.
+export ECO_DATABASE              = $(RESULTS_DIR)/5_route.odb
+export ECO_SPEF_SLOW             = build/signoff/top/parasitics/slow_1p08V_125C.spef
+export ECO_SPEF_FAST             = build/signoff/top/parasitics/fast_1p32V_m40C.spef
+export ECO_SETUP_SDC             = constraints/top_func_mode.sdc
+export ECO_ROUNDS                = 1
+export ECO_THREADS               = 4
+export ECO_PORT_BUFFER           = sg13g2_buf_4
+export ECO_PORT_BUFFER_PORTS     = scan_in* scan_out*
+export ECO_DIODE                 = sg13g2_antennanp
+export ECO_ANTENNA_ITERATIONS    = 1
+
+# With the global router's default of 50 congestion passes, the incremental
+# route of the 790 antenna nets had not ended after 17 minutes, since the
+# lanes' pin edges cannot be cleared
+export ECO_CONGESTION_ITERATIONS = 5
+export ECO_ROUTE_END_ITERATION   = 5
+
+# On the routed top of top-run-13 the detailed router stopped on one pin
+# after another that it found no access point for (DRT-1231), seven
+# untouched nets of the solver, its gated clock and the seam, each in the
+# first or second pass of a try of about nine minutes. Those nets are routed
+# again from the start.
+export ECO_ROUTE_RETRIES         = 10
+export ECO_REROUTE_NETS          = u_solver/net11655 u_solver/prev_det[24] u_solver/_04125_ \
+                                   u_solver/_10813_ u_solver/net9268 clknet_leaf_106_gclk_solve \
+                                   u_seam/net14112

@@ -1,0 +1,130 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# handoff_views.sh  Hand-off folder of one level, read back
+# ==============================================================================
+
+# Usage: handoff_views.sh LEVEL DESIGN CONFIG FINAL_RESULTS WORK_HOME OUT
+# FINAL_RESULTS holds the level's 6_final database, netlist and GDS, and the
+# flow's results under WORK_HOME its LEF and Liberty views. HANDOFF_FLOW_ARGS
+# passes overrides to the flow's make when the level's settings are read.
+
+set -u -o pipefail
+
+level=$1
+design=$2
+config=$3
+final=$4
+work=$5
+out=$6
+
+corners="slow typ fast"
+views=$work/results/ihp-sg13g2/$level/base
+logs=$work/readback
+staging=$out.new
+flow="make --no-print-directory -f $FLOW_HOME/Makefile DESIGN_CONFIG=$config WORK_HOME=$work ${HANDOFF_FLOW_ARGS:-}"
+
+fail() {
+    echo "handoff-$level: $*" >&2
+    rm -rf "$staging"
+    exit 1
+}
+
+setting() {
+    $flow "print-$1" | sed -n "s/^$1: //p"
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+for file in "$final/6_final.odb" "$final/6_final.gds" "$final/6_final.v" "$views/$design.lef" \
+            "$views/${design}_slow.lib" "$views/${design}_typ.lib" "$views/${design}_fast.lib"; do
+    [ -s "$file" ] || fail "$file is missing"
+done
+
+rm -rf "$staging" "$logs"
+mkdir -p "$staging" "$logs"
+
+cp "$final/6_final.gds" "$staging/$design.gds"
+cp "$final/6_final.v" "$staging/$design.v"
+cp "$views/$design.lef" "$staging/$design.lef"
+for corner in $corners; do
+    cp "$views/${design}_$corner.lib" "$staging/${design}_$corner.lib"
+done
+
+# One SDC a mode, the files of signoff's [[mode]] table in their order
+modes=$(python3 -c "import tomllib; [print(m['name'], *m['sdc']) for m in tomllib.load(open('signoff/$level.toml', 'rb'))['mode']]") ||
+    fail "no modes in signoff/$level.toml"
+while read -r mode files; do
+    for file in $files; do
+        [ -s "$file" ] || fail "$file of mode $mode is missing"
+        cat "$file"
+    done > "$staging/${design}_$mode.sdc"
+done <<< "$modes"
+
+# Sign-off's parasitics where its run is newer than the database, else the
+# flow's own extraction for every corner
+for corner in $corners; do
+    spef=$(ls build/signoff/$level/parasitics/${corner}_*.spef 2>/dev/null | head -n 1)
+    if [ -n "$spef" ] && [ "$spef" -nt "$final/6_final.odb" ]; then
+        echo "handoff-$level: $corner parasitics from $spef"
+        cp "$spef" "$staging/${design}_$corner.spef"
+        continue
+    fi
+    if [ ! -s "$logs/extracted.spef" ]; then
+        echo "handoff-$level: extracting $final/6_final.odb"
+        HANDOFF_ODB=$final/6_final.odb HANDOFF_RCX_RULES=$(setting RCX_RULES) HANDOFF_SPEF=$logs/extracted.spef \
+            openroad -no_init -no_splash -exit -threads 4 scripts/handoff_spef.tcl > "$logs/extract.log" 2>&1 ||
+            fail "extraction failed, see $logs/extract.log"
+    fi
+    cp "$logs/extracted.spef" "$staging/${design}_$corner.spef"
+done
+
+# ------------------------------------------------------------------------------
+# Readback
+# ------------------------------------------------------------------------------
+
+readback() {
+    local name=$1
+    shift
+    "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    grep '^READBACK' "$logs/$name.log" | tee -a "$logs/readback.txt"
+    [ $status -eq 0 ] || fail "readback $name failed (exit $status), see $logs/$name.log"
+}
+
+HANDOFF_LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS) $staging/$design.lef" \
+HANDOFF_NETLIST=$staging/$design.v HANDOFF_DESIGN=$design \
+    readback link openroad -no_init -no_splash -exit -threads 4 scripts/handoff_link.tcl
+
+# Every corner in the functional mode, and the shift mode at the slow corner
+for run in func:slow func:typ func:fast shift:slow; do
+    mode=${run%:*}
+    corner=${run#*:}
+    libs=$(setting "$(echo "$corner" | tr a-z A-Z)_LIB_FILES")
+    HANDOFF_CORNER=$corner HANDOFF_MODE=$mode HANDOFF_DESIGN=$design HANDOFF_NETLIST=$staging/$design.v \
+    HANDOFF_VIEW_LIB=$staging/${design}_$corner.lib HANDOFF_LIBS=$libs \
+    HANDOFF_SPEF=$staging/${design}_$corner.spef HANDOFF_SDC="$(grep "^$mode " <<< "$modes" | cut -d' ' -f2-)" \
+    HANDOFF_REPORT=$logs/sta-$mode-$corner \
+        readback "sta-$mode-$corner" sta -no_init -no_splash -exit scripts/handoff_sta.tcl
+
+    # An SDC that names objects the netlist lacks belongs to another layout
+    unknown=$(grep -cE '^Warning [0-9]+: \S+\.sdc line [0-9]+, .* not found' "$logs/sta-$mode-$corner.log")
+    [ "$unknown" -eq 0 ] ||
+        fail "the $mode SDC names $unknown objects that $design.v lacks, see $logs/sta-$mode-$corner.log"
+done
+
+read -r width height < <(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' "$staging/$design.lef" | head -n 1)
+readback gds klayout -b -r scripts/handoff_gds.py -rd gds="$staging/$design.gds" -rd design="$design" \
+    -rd width="$width" -rd height="$height"
+
+# ------------------------------------------------------------------------------
+# Folder
+# ------------------------------------------------------------------------------
+
+cp "$logs/readback.txt" "$staging/readback.txt"
+(cd "$staging" && sha256sum $(ls | grep -v '^manifest.txt$') > manifest.txt)
+rm -rf "$out"
+mv "$staging" "$out"
+echo "handoff-$level: $out written, every view read back"
+ls -l "$out"
