@@ -25,6 +25,9 @@ $(addprefix lane-,$(STAGES)):
 # counts a driving cell into every arc, and the top drives the lane's pins
 # with cells of its own. The flow's SDC keeps them, as the sdc check wants, so
 # the views read a copy without them, beside a link to the same database.
+# The abstract LEF has no antenna values, so they are added from the same
+# database after the last corner, the gate and diffusion areas that each pin
+# reaches inside and the metal of each input's own route by layer.
 LANE_ABSTRACT_SOURCE ?= 3_place
 LANE_VIEW_STEM = $(LANE_ABSTRACT_SOURCE)_views
 
@@ -38,6 +41,9 @@ lane-abstract:
 	$(LANE) CORNERS=slow ABSTRACT_SOURCE=$(LANE_VIEW_STEM) do-generate_abstract
 	$(LANE) CORNERS=typ  ABSTRACT_SOURCE=$(LANE_VIEW_STEM) do-generate_abstract
 	$(LANE) CORNERS=fast ABSTRACT_SOURCE=$(LANE_VIEW_STEM) do-generate_abstract
+	$(LANE) ABSTRACT_SOURCE=$(LANE_VIEW_STEM) RUN_SCRIPT=scripts/handoff_antenna.py RUN_LOG_NAME_STEM=antenna_lef run
+	@grep -q 'ANTENNAGATEAREA' $(LANE_RESULTS_DIR)/levee_lane.lef || \
+	    { echo "lane-abstract: no antenna values in levee_lane.lef"; exit 1; }
 
 # Repair on the routed lane in place of the flow's fill stage, then its
 # report and GDS. The stage removes its database first, and the database is
