@@ -79,6 +79,22 @@ $(addprefix top-,$(STAGES)):
 clean-top:
 	rm -rf build/top
 
+# Repair rounds on the routed top in place of the flow's fill stage, then its
+# report and GDS. TOP_ECO_HOME can name a work folder that holds copies of
+# the routed databases, and TOP_ECO_CONFIG the configuration they were built
+# with. The stage removes its database first, and the database is checked
+# as well as the run's status.
+TOP_ECO_HOME        ?= build/top
+TOP_ECO_CONFIG      ?= flow/top/config.mk
+TOP_ECO_RESULTS_DIR  = $(TOP_ECO_HOME)/results/ihp-sg13g2/top/base
+TOP_ECO              = $(ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) WORK_HOME=$(TOP_ECO_HOME)
+
+.PHONY: top-eco
+top-eco:
+	$(TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@test -f $(TOP_ECO_RESULTS_DIR)/6_1_fill.odb || { echo "top-eco: no 6_1_fill.odb written"; exit 1; }
+	$(TOP_ECO) do-6_report do-gds
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

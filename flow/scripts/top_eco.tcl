@@ -1,0 +1,505 @@
+# ==============================================================================
+# top_eco.tcl  Repair rounds on the routed top
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(ECO_THREADS)
+set ::eco_script [file normalize [info script]]
+
+# ------------------------------------------------------------------------------
+# Rounds, one session a step
+# ------------------------------------------------------------------------------
+
+# Every step runs in an openroad session of its own with one corner loaded,
+# as sign-off times them. With both corners in one session the generated
+# clocks take latency from both, and hold repair then chases misses that
+# sign-off does not see. With ECO_RESUME set, a step whose output an earlier
+# run has written is skipped, so that a stopped run starts again there.
+set ::eco_resume [expr {[env_var_exists_and_non_empty ECO_RESUME] && $::env(ECO_RESUME)}]
+
+proc ::eco_session {step corner input output {parasitics ""}} {
+  if {$::eco_resume && [file exists $output]} {
+    utl::info FLW 109 "ECO step $step at $corner kept from an earlier run ($output)"
+    return
+  }
+  set ::env(ECO_STEP)       $step
+  set ::env(CORNERS)        $corner
+  set ::env(ECO_INPUT)      $input
+  set ::env(ECO_OUTPUT)     $output
+  set ::env(ECO_RETRY)      [file rootname $output]_retry.odb
+  set ::env(ECO_PARASITICS) $parasitics
+  file delete -force $::env(ECO_RETRY)
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set start [clock seconds]
+  if {[catch {exec $openroad -no_init -no_splash -exit -threads $::env(ECO_THREADS) \
+                $::eco_script >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 110 "ECO step $step at $corner failed: $message"
+  }
+  if {![file exists $output] && ![file exists $::env(ECO_RETRY)]} {
+    utl::error FLW 111 "ECO step $step at $corner wrote no $output"
+  }
+  utl::info FLW 112 "ECO step $step at $corner took [expr {[clock seconds] - $start}] s"
+}
+
+if {![env_var_exists_and_non_empty ECO_STEP]} {
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
+  set database $::env(ECO_DATABASE)
+  if {![file exists $database]} {
+    utl::error FLW 113 "ECO input $database is missing"
+  }
+  set stem $::env(OBJECTS_DIR)/6_0_eco
+  if {!$::eco_resume} {
+    file delete -force {*}[glob -nocomplain ${stem}_*]
+  }
+
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    # Sign-off's parasitics serve the first round only if they were
+    # extracted from ECO_DATABASE itself
+    set slow_spef ${stem}_${round}.spef
+    set fast_spef $slow_spef
+    if {$round == 1 && [file exists $::env(ECO_SPEF_SLOW)] && [file exists $::env(ECO_SPEF_FAST)]} {
+      set slow_spef $::env(ECO_SPEF_SLOW)
+      set fast_spef $::env(ECO_SPEF_FAST)
+    } else {
+      ::eco_session extract slow $database $slow_spef
+    }
+
+    ::eco_session hold    fast $database ${stem}_${round}_hold.odb $fast_spef
+    ::eco_session setup   slow ${stem}_${round}_hold.odb ${stem}_${round}_setup.odb $slow_spef
+    ::eco_session antenna slow ${stem}_${round}_setup.odb ${stem}_${round}_antenna.odb
+
+    # A route that stops on a pin leaves a database with that pin's net
+    # unwired, and is run again from it in a fresh session
+    set routed ${stem}_${round}_route.odb
+    set input ${stem}_${round}_antenna.odb
+    for {set try 0} {![file exists $routed]} {incr try} {
+      if {$try > $::env(ECO_ROUTE_RETRIES)} {
+        utl::error FLW 108 "detailed routing stopped $try times in round $round"
+      }
+      ::eco_session route slow $input $routed
+      if {![file exists $routed]} {
+        file rename -force ${stem}_${round}_route_retry.odb ${stem}_${round}_try_$try.odb
+        set input ${stem}_${round}_try_$try.odb
+      }
+    }
+    set database $routed
+  }
+
+  ::eco_session extract slow $database ${stem}_final.spef
+  ::eco_session report  slow $database $::env(REPORTS_DIR)/6_0_eco_slow.rpt ${stem}_final.spef
+  ::eco_session report  fast $database $::env(REPORTS_DIR)/6_0_eco_fast.rpt ${stem}_final.spef
+  ::eco_session fill    slow $database $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# extract_parasitics drops the router's minimum-area patches from the
+# database it runs on, so it only ever runs in this session, which writes no
+# database
+set step $::env(ECO_STEP)
+if {$step eq "extract"} {
+  log_cmd read_db $::env(ECO_INPUT)
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $::env(ECO_OUTPUT)
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+log_cmd read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+
+# The port budgets count from the built tree. Sessions that judge setup add
+# the functional mode's case analysis, since the free scan enable otherwise
+# times reset and test paths that sign-off holds constant.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_SDC)
+if {$step in {setup report} && $corner eq "slow"} {
+  foreach sdc $::env(ECO_SETUP_SDC) {
+    log_cmd read_sdc $sdc
+  }
+}
+# Nets are estimated first and the extraction is then annotated over them,
+# so that new and changed nets keep an estimate. With the extraction alone
+# the resizer fell back on wire load models for them (EST-0027).
+set_propagated_clock [all_clocks]
+if {$::env(ECO_PARASITICS) ne ""} {
+  log_cmd estimate_parasitics -placement
+  log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set round_label "[file rootname [file tail $::env(ECO_INPUT)]], $step at $corner"
+
+proc ::eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "  setup endpoints failing [sta::endpoint_violation_count max],\
+    hold endpoints failing [sta::endpoint_violation_count min]"
+  puts "  slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+if {$step eq "report"} {
+  ::eco_report "$round_label, routed and extracted"
+  report_checks -path_delay min_max -format full_clock_expanded > $::env(ECO_OUTPUT)
+  report_check_types -max_slew -max_capacitance -violators >> $::env(ECO_OUTPUT)
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Edit bookkeeping
+# ------------------------------------------------------------------------------
+
+# A net's pins as names, masters and places, to find the nets an edit touched
+proc ::eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  lsort $pins
+}
+
+proc ::eco_snapshot {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [::eco_net_pins $net]
+  }
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  list $nets $insts
+}
+
+# Cells that kept their master are locked, so that legalisation moves only
+# new and resized cells. The locked cells are returned to be released.
+proc ::eco_hold {block insts} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts $name]} continue
+    lassign [dict get $insts $name] master status
+    if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  utl::info FLW 114 "[llength $held] unchanged cells locked"
+  return $held
+}
+
+proc ::eco_release {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# New cells join their fence before legalisation (FENCE_MEMBERS_TCL). A
+# resized cell can find no room in a full fence (DPL-0017 in the lane's
+# channels), so on failure the resized cells in fences take their old
+# masters back and the rest is legalised again.
+proc ::eco_legalise {block insts} {
+  set held [::eco_hold $block $insts]
+  source $::env(FENCE_MEMBERS_TCL)
+  if {[catch {log_cmd detailed_placement} message]} {
+    set reverted 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $insts $name] || [$inst getGroup] eq "NULL"} continue
+      set master [lindex [dict get $insts $name] 0]
+      if {$master eq [[$inst getMaster] getName]} continue
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr reverted
+    }
+    utl::warn FLW 115 "legalisation failed ($message); $reverted resized cells in fences take their old masters back"
+    log_cmd detailed_placement
+  }
+  ::eco_release $held
+  global_connect
+  check_placement
+}
+
+# Wires of every net whose pins changed are removed, so that the routers
+# connect them again
+proc ::eco_unwire {block nets} {
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $nets $name] && [dict get $nets $name] eq [::eco_net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  utl::info FLW 116 "$touched nets touched by the edit lose their wires"
+}
+
+# The clock network stays as built and balanced. In the lane's repair the
+# detailed router found clk broken at its first buffer after the tree had
+# been repaired (DRT-0206), so no clock net or driver is repaired here. The
+# nets and cells marked are returned to be released.
+proc ::eco_keep_clocks {block} {
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    lappend kept $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        lappend kept $inst
+      }
+    }
+  }
+  set kept [lsort -unique $kept]
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  utl::info FLW 117 "[llength $kept] clock nets and drivers kept out of repair"
+  return $kept
+}
+
+# Whether a master is a buffer in the loaded Liberty
+proc ::eco_is_buffer {master} {
+  set cells [get_lib_cells -quiet */[$master getName]]
+  expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}
+}
+
+# A port of ECO_PORT_BUFFER_PORTS whose net meets logic gets a buffer of its
+# own. buffer_ports is of no use here, since it skips inputs under case
+# analysis. Lanes count as no logic, as their ports are buffered inside.
+proc ::eco_port_buffers {block} {
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set inset [expr {5 * $dbu}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set listed 0
+    foreach pattern $::env(ECO_PORT_BUFFER_PORTS) {
+      if {[string match $pattern [$bterm getName]]} { set listed 1 }
+    }
+    set net [$bterm getNet]
+    if {!$listed || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![::eco_is_buffer $master]} { incr logic }
+    }
+    if {$logic == 0} continue
+
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set stem eco_port_[string map {[ _ ] ""} [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+        -location $location -buffer_name $stem -net_name ${stem}_net
+    } else {
+      insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+        -location $location -buffer_name $stem -net_name ${stem}_net
+    }
+    utl::info FLW 118 "[$bterm getName] meets logic and is given a buffer"
+    incr added
+  }
+  utl::info FLW 119 "$added ports given a buffer of their own"
+}
+
+# ------------------------------------------------------------------------------
+# Hold at the fast corner, slew, capacitance, ports and setup at the slow
+# ------------------------------------------------------------------------------
+
+if {$step in {hold setup}} {
+  remove_fillers
+  lassign [::eco_snapshot $block] nets insts
+  ::eco_report "$round_label, before repair"
+
+  set kept [::eco_keep_clocks $block]
+  if {$step eq "hold"} {
+    repair_timing_helper -hold
+  } else {
+    if {$::env(ECO_PORT_BUFFER) ne ""} {
+      ::eco_port_buffers $block
+    }
+    repair_design_helper
+    repair_timing_helper -setup
+  }
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+  ::eco_report "$round_label, after repair, on the old parasitics"
+
+  ::eco_legalise $block $insts
+  ::eco_unwire $block $nets
+  orfs_write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Antenna diodes, global and detailed route
+# ------------------------------------------------------------------------------
+
+proc ::eco_antenna_count {report} {
+  check_antennas -report_file $report
+  return [ant::antenna_violation_count]
+}
+
+if {$step eq "antenna"} {
+  lassign [::eco_snapshot $block] nets insts
+  set before [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_before.log]
+  utl::info FLW 120 "$before nets over the antenna ratio before repair"
+
+  # repair_antennas legalises its diodes itself, without the fence script,
+  # and so cannot place the diodes of the solver's flops at the fence's lane
+  # edges (DPL-0036 on six of the 385 it moved). It then stops, and its diodes
+  # are placed here once they have joined their fence.
+  set held [::eco_hold $block $insts]
+  if {[catch {repair_antennas $::env(ECO_DIODE) -diode_only -iterations $::env(ECO_ANTENNA_ITERATIONS)} message]} {
+    utl::warn FLW 121 "repair_antennas could not place its diodes ($message); they are legalised again"
+  }
+  ::eco_release $held
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $insts [$inst getName]] || [[$inst getMaster] getName] ne $::env(ECO_DIODE)} continue
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 122 "$added diodes added"
+  ::eco_legalise $block $insts
+  ::eco_unwire $block $nets
+
+  # Nets of ECO_REROUTE_NETS lose their wires as well
+  if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::warn FLW 107 "ECO_REROUTE_NETS names $name, which the block lacks"
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  orfs_write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+if {$step eq "route"} {
+  source $::env(FASTROUTE_TCL)
+
+  # The repairs of the earlier sessions are unknown to the global router, so
+  # every net without wires is reconnected once inside the incremental
+  # route, which marks it for routing
+  log_cmd global_route -start_incremental -allow_congestion \
+    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr unrouted
+  }
+  utl::info FLW 124 "$unrouted nets without wires are routed again"
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set report $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_drc.rpt
+  set args [list -output_drc $report -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+  # The router can stop on a net it found broken at a pin once routed
+  # (DRT-0206), or on a pin it finds no access point for (DRT-1231, on
+  # u_solver/place11656/X, which the edit had not touched). The router keeps
+  # its state between calls in one session, so that net loses its wires and
+  # the database is written for a fresh session to route again. The names
+  # are read from the session's output, which is tee'd into the log.
+  if {[catch {log_cmd detailed_route {*}$args} message]} {
+    if {![regexp {DRT-0206|DRT-1231} $message]} {
+      utl::error FLW 125 "detailed routing failed: $message"
+    }
+    flush stdout
+    after 5000
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set names [regexp -all -inline {checkConnectivity break, net (\S+)} $text]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend names $match [[$iterm getNet] getName]
+      }
+    }
+    set broken {}
+    foreach {match name} $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend broken $name
+    }
+    if {[llength $broken] == 0} {
+      utl::error FLW 126 "detailed routing failed ($message) and no net with wires was found for it in $log"
+    }
+    utl::warn FLW 127 "detailed routing stopped on [join $broken {, }]; they lose their wires for another try"
+    orfs_write_db $::env(ECO_RETRY)
+    exit
+  }
+
+  set stream [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  utl::info FLW 128 "$markers router markers after the route"
+  orfs_write_db $::env(ECO_OUTPUT)
+  set after [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_antennas.log]
+  utl::info FLW 129 "$after nets over the antenna ratio after the route"
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Fill and write
+# ------------------------------------------------------------------------------
+
+if {$step eq "fill"} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  file mkdir $::env(RESULTS_DIR)
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
