@@ -212,7 +212,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # by a stage of its own, flow/scripts/top_eco.tcl, in place of the fill stage
 # (make top-eco). It starts from 5_route.odb, since the report stage that
 # follows writes 6_final.odb again. Sign-off's parasitics serve the first
-# round only while they belong to that database; where the files are absent
+# round only while they belong to that database. Where the files are absent
 # the stage extracts its own.
 export ECO_DATABASE              = $(RESULTS_DIR)/5_route.odb
 export ECO_SPEF_SLOW             = build/signoff/top/parasitics/slow_1p08V_125C.spef
@@ -232,11 +232,11 @@ export ECO_CONGESTION_ITERATIONS = 5
 export ECO_ROUTE_END_ITERATION   = 5
 
 # On the routed top of top-run-13 the detailed router stopped on one pin
-# after another that it found no access point for (DRT-1231), seven
-# untouched nets of the solver, its gated clock and the seam, each in the
-# first or second pass of a try of about nine minutes. Those nets are routed
-# again from the start.
+# after another that it found no access point for (DRT-1231), eight
+# untouched nets of the solver, its gated clock and the seam, each in one of
+# the first three passes of a try of seven to ten minutes. Those nets are
+# routed again from the start.
 export ECO_ROUTE_RETRIES         = 10
 export ECO_REROUTE_NETS          = u_solver/net11655 u_solver/prev_det[24] u_solver/_04125_ \
-                                   u_solver/_10813_ u_solver/net9268 clknet_leaf_106_gclk_solve \
-                                   u_seam/net14112
+                                   u_solver/_10813_ u_solver/net9268 u_solver/_10863_ \
+                                   clknet_leaf_106_gclk_solve u_seam/net14112
