@@ -171,8 +171,8 @@ following table.
    * - DR-23
      - The seam's buses crossed the west-to-east arm at the crossing: 583 of 692 global-route overflows (top-run-12); at 650 um the arm held only wires over most of its length
      - High
-     - Arms sized from demand within the area goal: 275.2 um south to north and 569.94 um west to east; seam split by seam and placed beside its pins
-     - The top's global route, with the crossing's demand in its record
+     - Arms sized from demand within the area goal: 426.4 um south to north and 434.7 um west to east; seam split by seam and placed beside its pins
+     - The top's global route: no overflow at 426.4 um (top-run-15), 6,571 at 275.2 um (top-run-14)
    * - DR-24
      - The routed top's 20 chains did not shift in the scan bench, not even the 79-flop ``cfg_clk`` chain
      - Medium
@@ -223,8 +223,8 @@ those on the floorplan as written for the flow (FP), with the fixes taken.
    * - RV-2
      - A 200 um south-to-north arm has 832 vertical tracks at the crossing, 78% of them taken by seam and scan nets
      - High
-     - South-to-north arm widened to 275.2 um from the west-to-east arm, within the area goal
-     - The top's global route, overflow at the crossing
+     - South-to-north arm widened to 426.4 um from the west-to-east arm, within the area goal
+     - The top's global route: no overflow (top-run-15)
    * - RV-3
      - From the ``clk`` port the comparator output must be valid by 4.535 ns, which under the skew limit caps the latest sink near 4.5 ns
      - Medium
@@ -248,18 +248,18 @@ those on the floorplan as written for the flow (FP), with the fixes taken.
    * - FP-2
      - The mirrored lanes' pins fell 0.16 um off the top's tracks and every east pin 0.06 to 0.12 um off, which loses the track beside each pin
      - High
-     - Arm of 275.2 um, south lanes at y = 0.36 um and a 569.94 um west-to-east arm
+     - An arm of 48.4 um plus a multiple of 75.6 um (426.4 um), south lanes at y = 0.36 um and a west-to-east arm of a multiple of 0.42 um (434.7 um)
      - The top's floorplan: every lane pin on a track
    * - FP-3
      - At 279.2 um the mirrored lanes' supply pairs stood 4 um off the top's grid
      - Medium
-     - The 275.2 um arm aligns them
+     - An arm of 48.4 um plus a multiple of 75.6 um aligns them
      - The top's floorplan
    * - FP-4
      - The crossing's vertical demand is about 700 nets against about 1,000 tracks clear of the grid
      - Medium
-     - Kept at 275.2 um; 426.4 um is the next step if the global route overflows
-     - The top's global route
+     - At 275.2 um the global route overflowed by 6,571 beside the crossing, so the arm is 426.4 um
+     - The top's global route (top-run-14 and top-run-15)
    * - FP-5
      - The solver fence covered the lanes' south pins east of the crossing, and the seam fences kept the seam multiplexers and peak merge out
      - Medium

@@ -684,9 +684,9 @@ table gives the outline, derived in the floorplan record.
 Item                   Value
 =====================  ================================================
 Lane outline           1,840 x 1,620 um
-South-to-north arm     275.2 um wide
-West-to-east arm       569.94 um tall
-Die                    3,955.2 x 3,810.3 um, 15,070,499 um2, aspect 1.038
+South-to-north arm     426.4 um wide
+West-to-east arm       434.7 um tall
+Die                    4,106.4 x 3,675.06 um, 15,091,266 um2, aspect 1.117
 Lane orientation       ``u_lane0`` NW R0, ``u_lane1`` NE MY, ``u_lane2``
                        SW MX, ``u_lane3`` SE R180
 =====================  ================================================

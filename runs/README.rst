@@ -14,71 +14,75 @@ corner with 5% derates and 260 ps setup uncertainty, from placement
 parasitics, with ideal clocks up to placement and the built tree after it.
 Hold is at the fast corner. Overflow is the global router's total.
 
-==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
-Run             Level  Stage reached       WNS, ns     TNS, ns   Hold, ns   Overflow   DRC          Area, cells and um2
-==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
-lane-fp-1       lane   macro placement     n/a         n/a       n/a        n/a        n/a          1,172,191 um2 for 833,504 free
-lane-place-1    lane   detailed placement  -7.60       -14,860   -0.62      n/a        n/a          75,675 cells
-lane-place-2    lane   detailed placement  -1.16       -78.9     n/a        n/a        n/a          70,318 cells entering placement
-lane-place-3    lane   detailed placement  -0.43       -24.2     n/a        n/a        n/a          79,931 cells, 1,178,960 um2
-lane-cts-3      lane   clock tree, failed  n/a         n/a       n/a        n/a        n/a          DPL-0036 in the tree's legalisation
-lane-cts-4      lane   clock tree          -2.05       -447.5    n/a        n/a        n/a          sink arrivals 2.85 to 4.21 ns
-lane-cts-5      lane   clock tree, stopped n/a         n/a       n/a        n/a        n/a          gates at the entry; 5.1 to 5.6 ns
-lane-cts-6      lane   clock tree, stopped -0.31       n/a       n/a        n/a        n/a          repair stalled on the reset tree
-lane-cts-7      lane   clock tree          -0.06       n/a       -0.02      n/a        n/a          flops 2.32 to 2.94 ns, 603 hold cells
-lane-grt-1      lane   global route, stop  n/a         n/a       n/a        11,661     n/a          FIFO nets across banks 1 and 2
-lane-place-4    lane   detailed placement  -0.32       -6.7      n/a        n/a        n/a          FIFO cut by bit
-lane-cts-8      lane   clock tree          +0.10       0.0       -0.02      n/a        n/a          flops 2.33 to 2.87 ns, 576 hold cells
-lane-grt-2      lane   global route, fail  n/a         n/a       n/a        221        n/a          GRT-0116 at the pin edge
-lane-grt-6      lane   global route        n/a         n/a       n/a        n/a        n/a          five passes; 1,569 cells over banks
-top-fp-1        top    macro placement     n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
-top-place-1     top    detailed placement  -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
-top-place-2     top    placement repair    -6.01       -208.7    n/a        n/a        n/a          stopped; 5,259 endpoints failing
-top-place-3     top    detailed placement  -3.45       -121.6    n/a        n/a        n/a          DPL-0036 on 2,494 cells (region)
-top-place-4     top    global placement   n/a         n/a       n/a        n/a        n/a          GPL-0307, spine 77% after repair
-top-place-5     top    detailed placement  -3.56       n/a       n/a        n/a        n/a          DPL-0036 on 5 repair buffers
-top-place-6     top    detailed placement  -3.69       n/a       n/a        n/a        n/a          accumulator ripple carry binds
-top-place-7     top    detailed placement  -0.75       n/a       n/a        n/a        n/a          pivot compare binds
-top-place-8     top    detailed placement  -0.35       -0.7      n/a        n/a        n/a          worst on scan_en; 300 um arm
-top-cts-1       top    clock tree          -0.31       -7.1      +0.05      n/a        n/a          functional mode, scan held at 0
-top-grt-1       top    global route, stop  n/a         n/a       n/a        60,316     n/a          centre of the spine
-top-place-9     top    clock tree          -0.81       -10.8     +0.26      1,583      n/a          500 and 200 um arms
-top-place-10    top    detailed placement  -0.11       n/a       n/a        n/a        n/a          sums registered at the solver
-top-run-10      top    detailed route, st  -1.01       -70.5     -0.25      693        17,822       global route figures; stopped
-lane-grt-8      lane   global route        n/a         n/a       n/a        221        n/a          full congestion loop, blockages
-lane-route-3    lane   detailed route, lost n/a        n/a       n/a        221        63           antenna diodes failed DPL-0036
-lane-route-4    lane   GDS                 -8.16       -552.7    -0.46      221        267          signoff figures; 83,459 cells
-top-grt-11      top    global route, stop  n/a         n/a       n/a        n/a        n/a          4,159 lane diodes; not ended in 3 h
-lane-eco-1      lane   repair, lost        -1.48       -23.9     +0.05      n/a        18           stopped on a net name after routing
-lane-eco-2      lane   GDS                 -3.35       -213.5    -0.06      n/a        18           signoff figures; no antenna round
-lane-eco-3      lane   GDS                 -3.41       -31.1     pass       n/a        11           whole signoff run; no antenna round
-top-run-12      top    detailed route      n/a         n/a       n/a        692        see record   from synthesis on b630734's RTL
-top-run-13      top    GDS                 -1.66       -94.5     -0.005     27         2,924        650 um west-to-east arm
-lane-eco-4      lane   repair, stopped     -1.47       -3.2      -0.29      n/a        120          stage's figures; not adopted
-==============  =====  ==================  ==========  ========  =========  =========  ===========  ===================================
+==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
+Run             Level  Stage reached         WNS, ns     TNS, ns   Hold, ns   Overflow   DRC          Area, cells and um2
+==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
+lane-fp-1       lane   macro placement       n/a         n/a       n/a        n/a        n/a          1,172,191 um2 for 833,504 free
+lane-place-1    lane   detailed placement    -7.60       -14,860   -0.62      n/a        n/a          75,675 cells
+lane-place-2    lane   detailed placement    -1.16       -78.9     n/a        n/a        n/a          70,318 cells entering placement
+lane-place-3    lane   detailed placement    -0.43       -24.2     n/a        n/a        n/a          79,931 cells, 1,178,960 um2
+lane-cts-3      lane   clock tree, failed    n/a         n/a       n/a        n/a        n/a          DPL-0036 in the tree's legalisation
+lane-cts-4      lane   clock tree            -2.05       -447.5    n/a        n/a        n/a          sink arrivals 2.85 to 4.21 ns
+lane-cts-5      lane   clock tree, stopped   n/a         n/a       n/a        n/a        n/a          gates at the entry; 5.1 to 5.6 ns
+lane-cts-6      lane   clock tree, stopped   -0.31       n/a       n/a        n/a        n/a          repair stalled on the reset tree
+lane-cts-7      lane   clock tree            -0.06       n/a       -0.02      n/a        n/a          flops 2.32 to 2.94 ns, 603 hold cells
+lane-grt-1      lane   global route, stop    n/a         n/a       n/a        11,661     n/a          FIFO nets across banks 1 and 2
+lane-place-4    lane   detailed placement    -0.32       -6.7      n/a        n/a        n/a          FIFO cut by bit
+lane-cts-8      lane   clock tree            +0.10       0.0       -0.02      n/a        n/a          flops 2.33 to 2.87 ns, 576 hold cells
+lane-grt-2      lane   global route, fail    n/a         n/a       n/a        221        n/a          GRT-0116 at the pin edge
+lane-grt-6      lane   global route          n/a         n/a       n/a        n/a        n/a          five passes; 1,569 cells over banks
+top-fp-1        top    macro placement       n/a         n/a       n/a        n/a        n/a          31,113 cells, 106% of the spine
+top-place-1     top    detailed placement    -15.30      n/a       n/a        n/a        n/a          29,149 cells, spine at 63.4%
+top-place-2     top    placement repair      -6.01       -208.7    n/a        n/a        n/a          stopped; 5,259 endpoints failing
+top-place-3     top    detailed placement    -3.45       -121.6    n/a        n/a        n/a          DPL-0036 on 2,494 cells (region)
+top-place-4     top    global placement      n/a         n/a       n/a        n/a        n/a          GPL-0307, spine 77% after repair
+top-place-5     top    detailed placement    -3.56       n/a       n/a        n/a        n/a          DPL-0036 on 5 repair buffers
+top-place-6     top    detailed placement    -3.69       n/a       n/a        n/a        n/a          accumulator ripple carry binds
+top-place-7     top    detailed placement    -0.75       n/a       n/a        n/a        n/a          pivot compare binds
+top-place-8     top    detailed placement    -0.35       -0.7      n/a        n/a        n/a          worst on scan_en; 300 um arm
+top-cts-1       top    clock tree            -0.31       -7.1      +0.05      n/a        n/a          functional mode, scan held at 0
+top-grt-1       top    global route, stop    n/a         n/a       n/a        60,316     n/a          centre of the spine
+top-place-9     top    clock tree            -0.81       -10.8     +0.26      1,583      n/a          500 and 200 um arms
+top-place-10    top    detailed placement    -0.11       n/a       n/a        n/a        n/a          sums registered at the solver
+top-run-10      top    detailed route, stop  -1.01       -70.5     -0.25      693        17,822       global route figures; stopped
+lane-grt-8      lane   global route          n/a         n/a       n/a        221        n/a          full congestion loop, blockages
+lane-route-3    lane   detailed route, lost  n/a         n/a       n/a        221        63           antenna diodes failed DPL-0036
+lane-route-4    lane   GDS                   -8.16       -552.7    -0.46      221        267          signoff figures; 83,459 cells
+top-grt-11      top    global route, stop    n/a         n/a       n/a        n/a        n/a          4,159 lane diodes; not ended in 3 h
+lane-eco-1      lane   repair, lost          -1.48       -23.9     +0.05      n/a        18           stopped on a net name after routing
+lane-eco-2      lane   GDS                   -3.35       -213.5    -0.06      n/a        18           signoff figures; no antenna round
+lane-eco-3      lane   GDS                   -3.41       -31.1     pass       n/a        11           whole signoff run; no antenna round
+top-run-12      top    detailed route        n/a         n/a       n/a        692        see record   from synthesis on b630734's RTL
+top-run-13      top    GDS                   -1.66       -94.5     -0.005     27         2,924        650 um west-to-east arm
+lane-eco-4      lane   repair, stopped       -1.47       -3.2      -0.29      n/a        120          stage's figures; not adopted
+lane-run-5      lane   detailed route        -2.40       n/a       -0.69      0          0            pins by data flow; extracted
+top-run-14      top    global route          -4.75       -53.2     +0.05      6,571      n/a          275.2 um arm; crossing overflows
+==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
 
-=================  =================================================================
-Record             Runs
-=================  =================================================================
-lane-size.rst      lane-fp-1 and lane-place-1: the lane outgrows its first outline
-floorplan.rst      The lane and die outlines derived from the measured area
-lane-place-2.rst   lane-place-2: the gradient accumulators bind
-lane-place-3.rst   lane-place-3 and lane-cts-3: placement within 5% of the period
-lane-cts-4.rst     lane-cts-4: the gated branches of the first tree are not balanced
-top-place-2.rst    top-place-2: the top on the post-tree lane view; the solver binds
-lane-cts-7.rst     lane-cts-5 to lane-cts-7 and lane-grt-1: balanced tree, FIFO cut
-top-place-7.rst    top-place-3 to top-place-7: solver fence and accumulator
-top-route-1.rst    top-place-8 to top-run-10: the centre overflows; wider arms
-lane-route-1.rst   lane-place-4 to lane-route-4: the lane routed
-lane-signoff-1.rst the routed lane judged by signoff in six groups
-lane-eco-2.rst     lane-eco-1 and lane-eco-2: repair on the routed lane
-lane-eco-3.rst     lane-eco-3: the patches lost in extraction, second round, sign-off
-top-run-12.rst     top-run-12: the top again from synthesis, routed in five passes
-top-run-13.rst     top-run-13: a taller west-to-east arm clears the crossing
-lane-eco-4.rst     lane-eco-4: buffers outside the channel fences, antenna round
-=================  =================================================================
+==================  =================================================================
+Record              Runs
+==================  =================================================================
+lane-size.rst       lane-fp-1 and lane-place-1: the lane outgrows its first outline
+floorplan.rst       The lane and die outlines derived from the measured area
+lane-place-2.rst    lane-place-2: the gradient accumulators bind
+lane-place-3.rst    lane-place-3 and lane-cts-3: placement within 5% of the period
+lane-cts-4.rst      lane-cts-4: the gated branches of the first tree are not balanced
+top-place-2.rst     top-place-2: the top on the post-tree lane view; the solver binds
+lane-cts-7.rst      lane-cts-5 to lane-cts-7 and lane-grt-1: balanced tree, FIFO cut
+top-place-7.rst     top-place-3 to top-place-7: solver fence and accumulator
+top-route-1.rst     top-place-8 to top-run-10: the centre overflows; wider arms
+lane-route-1.rst    lane-place-4 to lane-route-4: the lane routed
+lane-signoff-1.rst  the routed lane judged by signoff in six groups
+lane-eco-2.rst      lane-eco-1 and lane-eco-2: repair on the routed lane
+lane-eco-3.rst      lane-eco-3: the patches lost in extraction, second round, sign-off
+top-run-12.rst      top-run-12: the top again from synthesis, routed in five passes
+top-run-13.rst      top-run-13: a taller west-to-east arm clears the crossing
+lane-eco-4.rst      lane-eco-4: buffers outside the channel fences, antenna round
+lane-run-5.rst      lane-run-5: pins by data flow, clock gates at the clock pin
+top-run-14.rst      top-run-14 and top-run-15: the arms sized from demand
+==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
 used the lane RTL of that commit (unchanged since d3a50d0), and top-place-10
@@ -124,4 +128,5 @@ Commit     Result                       Time
 =========  ===========================  ========
 b5afd32    5 passed, 0 failed           27 min
 5d3cb0d    5 passed, 0 failed           16 min
+11fc666    5 passed, 0 failed           13 min
 =========  ===========================  ========

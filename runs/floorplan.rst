@@ -182,15 +182,13 @@ data flow over both inner edges, as the following table gives (R0, in um
 from the lane's origin, with the sites at two tracks a pin on the layers
 that the pin placer used).
 
-==========================  ======  ==============  =============  ============  ===========
-Group                       Pins    Edge and span   Layers         Sites at two  Use of the
-                                                                   tracks        sites
-==========================  ======  ==============  =============  ============  ===========
-Seam serving                284     east, 10-170    Metal3, Metal5 380           75%
-Seam requests               284     east, 170-330   Metal3, Metal5 380           75%
-Other buses                 357     south, 900-     Metal2         743           48%
-                                    1,830
-==========================  ======  ==============  =============  ============  ===========
+==============  ======  ==================  ==============  =====  ========
+Group           Pins    Edge and span       Layers          Sites  Use
+==============  ======  ==================  ==============  =====  ========
+Seam serving    284     east, 10-170        Metal3, Metal5  380    75%
+Seam requests   284     east, 170-330       Metal3, Metal5  380    75%
+Other buses     357     south, 900-1,830    Metal2          743    48%
+==============  ======  ==================  ==============  =====  ========
 
 Each pin stands at least two tracks from the next on its layer (0.84 um on
 Metal3 and Metal5, 0.96 um on Metal2). The TopMetal1 pairs are centred 40 um
@@ -218,43 +216,46 @@ lanes 1 and 2 stand at the two ends of the crossing (die y 2,200 to 2,520 and
 
 With the seam pins on the east edges, the seam's nets no longer cross the
 west-to-east arm, but the 568 nets of the 1|2 seam, about 130 of the register
-file and about 46 scan nets pass the crossing vertically. A 200 um
-south-to-north arm has 832 vertical tracks on Metal2 and Metal4, so those
-nets would take most of them before the grid and the pin access. The arm is
-widened, and the width is taken from the west-to-east arm, which keeps the
-die within the area goal of 15,093,200 um2, as the following table gives.
+file and about 46 scan nets pass the crossing vertically, and beside the
+crossing every lane's 568 seam pins meet the arm. The south-to-north arm is
+therefore widened, and the width is taken from the west-to-east arm, which
+keeps the die within the area goal of 15,093,200 um2. Two widths were
+routed globally (runs/top-run-14.rst), as the following table gives.
 
-=====================  =====================  =====================
-Item                   650 and 200 um arms    569.94 and 275.2 um arms
-=====================  =====================  =====================
-Die                    3,880 x 3,890 um       3,955.2 x 3,810.3 um
-Area                   15,093,200 um2         15,070,499 um2
-Aspect                 1.003                  1.038
-Vertical tracks at     832                    1,146 (about 1,000 clear
-the crossing                                  of the four pairs)
-Horizontal tracks at   3,096                  2,714
-the crossing
-=====================  =====================  =====================
+=========================  ===================  ===================  ===================
+Item                       650 and 200 um       569.94 and 275.2 um  434.7 and 426.4 um
+=========================  ===================  ===================  ===================
+Run                        top-run-13           top-run-14           top-run-15
+Die, um                    3,880 x 3,890        3,955.2 x 3,810.3    4,106.4 x 3,675.06
+Area, um2                  15,093,200           15,070,499           15,091,266
+Aspect                     1.003                1.038                1.117
+Vertical tracks, arm       832                  1,146                1,776
+Horizontal tracks, arm     3,096                2,714                2,070
+Global-route overflow      27                   6,571                0
+=========================  ===================  ===================  ===================
 
-The arm's width is set by the lane's grids as well. At 275.2 um the
-mirrored lanes' pins fall on the top's 0.48 um tracks (the die is 8,240
-tracks wide) and their supply pairs on the top's 75.6 um grid, whose
-TopMetal1 offset is 44.8 um, as the unmirrored lanes' do. The south lanes
-stand 0.36 um above the die's edge and the west-to-east arm is 569.94 um
-tall, so that the east pins of every lane fall on the 0.42 um tracks. At
-about 700 nets the crossing's vertical demand is about 70% of the tracks
-clear of the grid. If the global route overflows there, the next step is an
-arm of 426.4 um (both grids still align) with a 434.7 um west-to-east arm.
+The vertical tracks are those of Metal2 and Metal4 across the
+south-to-north arm, the horizontal ones those of Metal3 and Metal5 across
+the west-to-east arm.
+
+At 275.2 um the overflow was vertical, on Metal2 and Metal4, in the 300 um
+beside the crossing where the seam pins stand, and 1,447 of its edges had
+no capacity at all. The arm of 426.4 um is kept. Its width is set by the
+lane's grids as well: the mirrored lanes' pins fall on the top's 0.48 um
+tracks (the die is 8,555 tracks wide) and their supply pairs on the top's
+75.6 um grid (426.4 = 48.4 + 5 x 75.6), whose TopMetal1 offset is 44.8 um,
+as the unmirrored lanes' do. The south lanes stand 0.36 um above the die's
+edge and the west-to-east arm is 434.7 um tall, so that the east pins of
+every lane fall on the 0.42 um tracks.
 
 The seam logic is split by seam (``u_seam01``, ``u_seam12`` and
 ``u_seam23``), and each part stands in a region beside the pin groups that it
 serves, which other cells may also enter: the 0|1 part in the north half of
 the south-to-north arm, the 2|3 part in its south half and the 1|2 part at
-the crossing. The solver stands in a fence of 1,400 x 410 um in the
+the crossing. The solver stands in a fence of 1,800 x 275 um in the
 west-to-east arm, east of the crossing and 80 um clear of the lanes' edges,
 where the buffers of the lanes' pins stand. The sensor and link receivers
 are at the arm's west end, the output merge at its east end and the register
 file at the south end of the south-to-north arm. The top's own pins on the
 north and south edges keep the same clearance from its supply pairs as the
-lane's. The arms' widths are confirmed by the top's global route, with the
-crossing's demand in the run record.
+lane's.

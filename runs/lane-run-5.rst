@@ -2,9 +2,9 @@
 .. lane-run-5.rst  The lane placed again with pins by data flow
 .. ==============================================================================
 
-=============================================
+=================================================
 Run lane-run-5: Pins by Data Flow, Gates at Entry
-=============================================
+=================================================
 
 1 Run
 =====

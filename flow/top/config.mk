@@ -49,16 +49,18 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_macros.tcl
 # derived in the floorplan record. With the seam pins on the lanes' east
 # edges, about 570 seam nets and the scan nets pass the crossing vertically,
 # so the south-to-north arm is widened from 200 um and the west-to-east arm
-# narrowed from 650 um within the area goal. The arm of 275.2 um puts the
-# mirrored lanes' pins on the top's 0.48 um tracks and their supply pairs on
-# the top's 75.6 um grid. The south lanes stand 0.36 um above the die's edge
-# and the arm is 569.94 um tall, so that every lane's east pins fall on the
-# top's 0.42 um tracks.
+# narrowed from 650 um within the area goal. At 275.2 um global routing left
+# 6,571 overflows, vertical, beside the crossing where the seam pins stand
+# (top-run-14); at 426.4 um it left none (top-run-15). The arm's width puts
+# the mirrored lanes' pins on the top's 0.48 um tracks and their supply pairs
+# on the top's 75.6 um grid. The south lanes stand 0.36 um above the die's
+# edge and the arm is 434.7 um tall, so that every lane's east pins fall on
+# the top's 0.42 um tracks.
 export LANE_WIDTH      = 1840
 export LANE_HEIGHT     = 1620
 export LANE_SOUTH_Y    = 0.36
-export ARM_WEST_EAST   = 569.94
-export ARM_SOUTH_NORTH = 275.2
+export ARM_WEST_EAST   = 434.7
+export ARM_SOUTH_NORTH = 426.4
 export DIE_WIDTH       := $(shell echo "2 * $(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
 export DIE_HEIGHT      := $(shell echo "$(LANE_SOUTH_Y) + 2 * $(LANE_HEIGHT) + $(ARM_WEST_EAST)" | bc)
 export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -82,16 +84,17 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 # and the lanes' sum pins, and 80 um clear of the lanes' edges, where the
 # buffers of the lanes' pins stand. Left free, its cells spread over both
 # arms and its 17 x 17 product missed by 11 ns (top-place-2). Its cells take
-# 255,000 um2 in global placement once sized for timing, so the fence holds
-# them at about 44%. The seam parts stand beside the pin groups they serve:
-# the 0|1 part in the north half of the south-to-north arm, the 2|3 part in
-# its south half and the 1|2 part at the crossing. Their regions let other
-# cells in, such as the lanes' seam multiplexers and the peak merge.
+# 255,000 um2 in global placement once sized for timing, so the fence of
+# 1,800 x 275 um holds them at about 52%. The seam parts stand beside the
+# pin groups they serve: the 0|1 part in the north half of the
+# south-to-north arm, the 2|3 part in its south half and the 1|2 part at the
+# crossing. Their regions let other cells in, such as the lanes' seam
+# multiplexers and the peak merge.
 ARM_SOUTH := $(shell echo "$(LANE_SOUTH_Y) + $(LANE_HEIGHT)" | bc)
 ARM_NORTH := $(shell echo "$(ARM_SOUTH) + $(ARM_WEST_EAST)" | bc)
 ARM_EAST  := $(shell echo "$(LANE_WIDTH) + $(ARM_SOUTH_NORTH)" | bc)
 export TOP_REGIONS := u_solver $(shell echo "$(ARM_EAST) + 30" | bc) $(shell echo "$(ARM_SOUTH) + 80" | bc) \
-                      $(shell echo "$(ARM_EAST) + 1430" | bc) $(shell echo "$(ARM_NORTH) - 80" | bc) \
+                      $(shell echo "$(ARM_EAST) + 1830" | bc) $(shell echo "$(ARM_NORTH) - 80" | bc) \
                       u_seam01 $(LANE_WIDTH) $(ARM_NORTH) $(ARM_EAST) $(shell echo "$(ARM_NORTH) + 600" | bc) \
                       u_seam12 $(LANE_WIDTH) $(ARM_SOUTH) $(ARM_EAST) $(ARM_NORTH) \
                       u_seam23 $(LANE_WIDTH) $(shell echo "$(ARM_SOUTH) - 600" | bc) $(ARM_EAST) $(ARM_SOUTH)
@@ -122,7 +125,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.65
-export GPL_TIMING_DRIVEN     = 1
+# The timing-driven pass's repair stopped on the core reset's net (RSZ-2008,
+# "wire step options empty", top-run-14), so placement is not timing-driven
+export GPL_TIMING_DRIVEN     = 0
 
 # With the fence, the routability pass inflated the solver past its fence
 # and the placer diverged (GPL-0307); smaller steps, as in the lane
