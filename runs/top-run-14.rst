@@ -52,3 +52,16 @@ reset's synchronised net across the die under an 8 ns crossing limit.
 The core reset's tree spans the die, so the crossing taps it far from its
 root. The cause is open: the next run must take the sensor's copy of the
 core reset from the root of the tree. Hold met after repair (+0.05 ns).
+
+4 Detailed Route
+================
+
+top-run-15 was routed in detail with six threads. The router's markers by
+pass were 21,205, 8,899, 7,867, 359, 170 and 161 (123 shorts and 38 spacing
+markers), all beside the seam pins of lanes 0 and 3 (x = 1,800 to 2,000 um,
+y = 2,200 to 2,400 um, and x = 2,200 to 2,400 um, y = 1,400 to 1,600 um).
+top-run-13 ended with 2,924 markers along every lane's pin edge. The layout
+picture shows that the north end of the south-to-north arm, about 900 um
+long, carries only the scan nets, and the east end of the west-to-east arm
+little logic, so both count as plain channels over 30 um. The run has not
+been taken through repair, the report stage or sign-off.

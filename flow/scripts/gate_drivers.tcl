@@ -20,7 +20,15 @@ foreach gate [$block getInsts] {
     -buffer_name ${name}_driver -net_name ${name}_root
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      [$iterm getInst] setPlacementStatus FIRM
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] driver_x driver_y
+      foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $driver_y} {
+          $driver setOrient [$row getOrient]
+          $driver setLocation $driver_x $driver_y
+        }
+      }
+      $driver setPlacementStatus FIRM
     }
   }
 }

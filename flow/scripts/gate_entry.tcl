@@ -30,8 +30,16 @@ if {[llength $gates] == 0} {
 set pitch [expr {12 * $dbu}]
 set x [expr {min(max($clk_x - ([llength $gates] * $pitch) / 2, [$core xMin]), [$core xMax] - [llength $gates] * $pitch)}]
 set y [expr {[$core yMin] + 2 * $row_height}]
+
+# The row's orientation, so that the supply pins meet their rails
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $y} {
+    set orient [$row getOrient]
+  }
+}
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
   set x [expr {$x - $x % $site_width}]
+  $gate setOrient $orient
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
 

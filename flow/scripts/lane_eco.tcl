@@ -436,6 +436,50 @@ if {!$resume} {
 }
 
 # ------------------------------------------------------------------------------
+# Cells against their row
+# ------------------------------------------------------------------------------
+
+# A fixed cell placed by a script keeps the orientation it came with, and in
+# a row of the other orientation its supply pins meet the wrong rails, which
+# left the clock gates and their drivers without VDD (PSM-0069, lane-run-5).
+# Such a cell takes its row's orientation, and its nets are routed again.
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set flipped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orient $y]} continue
+  set flip [dict get {R0 {MX MX R180 R180} MX {R0 R0 MY MY}} [dict get $row_orient $y]]
+  if {[dict exists $flip [$inst getOrient]]} {
+    lappend flipped [list $inst [dict get {R0 MX MX R0 MY R180 R180 MY} [$inst getOrient]]]
+  }
+}
+if {[llength $flipped]} {
+  global_route_strict -start_incremental
+  foreach item $flipped {
+    lassign $item inst orient
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  utl::info FLW 106 "[llength $flipped] cells take their row's orientation: [join [lmap item $flipped {[lindex $item 0] getName}] {, }]"
+  ::eco_route
+}
+
+# ------------------------------------------------------------------------------
 # 4: antenna diodes
 # ------------------------------------------------------------------------------
 

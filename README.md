@@ -13,132 +13,118 @@ SRAMs, five a lane.
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The lane of record after the repair stage's second round, run lane-eco-3
-(1,840 x 1,620 um): the macro column with its three channels on the west,
-the logic region on the east, the pins on the south edge near the
-south-east corner, where the 7 remaining net shorts lie.*
+*The lane of run lane-run-5 after its repair stage (1,840 x 1,620 um): the
+macro column with its three channels on the west, the logic region on the
+east, the seam pins at the south end of the east edge and the other buses
+on the south edge. The router ended with no marker.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of run top-run-13 (3,880 x 3,890 um) with its four lanes, the
-650 um west-to-east arm and the 200 um south-to-north arm; the top's logic
-and the wiring to the lanes' pins fill the crossing. Its 2,924 router
-markers lie along the lanes' pin edges.*
+*The top of trial run top-run-15 after detailed routing (4,106.4 x 3,675.06
+um) with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
+south-to-north arm. Its global route had no overflow, and its 161 router
+markers lie beside two lanes' seam pins. The north end of the
+south-to-north arm and the east end of the west-to-east arm hold wires but
+little logic.*
 
 ## Targets and results
 
-The function figures come from `signoff` runs on commit e1a5ea3 (the RTL
-freeze; the lane's mutants from d3a50d0, whose lane RTL is the same), the
-top's mutants and both benches from commit 736119a and b630734, whose only
-RTL change resets the clock enables to 1. The lane's whole sign-off run
-(lane-eco-3) is on commit 14b8741 and the top's (top-run-13, all checks
-but drc and levels) on commit af21549, both with that RTL; the flow figures
-come from the runs named, whose records are in runs/. The clean-clone CI result of
-each landed commit is in runs/README.rst.
+The function figures come from `signoff` runs on commit 4b29da6, the RTL
+as revised after the first full pass (reasons in the freeze note of
+runs/README.rst); the benches' figures are the same on every later commit.
+The flow figures come from the runs named, whose records are in runs/. The
+lane of record is lane-run-5 (runs/lane-run-5.rst), whose netlist comes
+from the RTL before commit 4b29da6 changed one register write in the
+correlator to a form that Verilator reads the same way as Yosys; the
+function is the same. The top of record for sign-off is still top-run-13,
+built on the RTL and lane before the revision; top-run-15 is a trial of the
+revised top. The clean-clone CI result of each landed commit is in
+runs/README.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame time | 15,000 cycles (plan 14,914) | 14,866 cycles | testbench `workload`, FRAME_CYCLES |
-| Reference-read latency | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
-| Coarse search, `MAC_LANES` = 1 | within the frame | 8,351 cycles | testbench `workload`, SEARCH_CYCLES |
-| Testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
-| Line and branch coverage | 90% | lane 99.8% and 99.2%, top 99.5% and 98.3% | `signoff --only coverage` in CI on commit b630734 |
-| Mutants caught, all and control | 85% and 70% | lane 90% and 85%, top 90% and 95% | `signoff --only mutants` on commit 736d251 |
-| Lane cells at synthesis | plan 18,000, limit 54,000 | 49,710 | Yosys, section 12 of the specification |
-| Top cells | plan 13,000, limit 39,000 at synthesis | 20,901 at synthesis, 29,149 entering placement | Yosys; run top-place-1 |
-| Lane starting utilisation | 52% | 51.4% at 1,840 x 1,620 um | run lane-place-3 |
-| Die aspect | 1.0 to 1.2 | 1.003 (3,880 x 3,890 um) | `make die-check` on top-run-13 |
-| Plain channels between lanes | 30 um | 0.32 to 2.00 um | `make die-check` on top-run-13 |
-| Lane setup slack, placed, slow corner | -0.43 ns at placement | -0.32 ns | run lane-place-4 |
-| Lane logic-region density at placement | 65% | 57.8% | run lane-place-4, `make lane-check` |
-| Top setup slack, placed, slow corner | -0.43 ns at placement | -0.11 ns | run top-place-10 (500 and 200 um arms) |
-| Top setup and hold slack, routed | 0 ns | setup -1.66 ns (slow) on 166 endpoints, hold -0.005 ns (fast) on one | run top-run-13, `signoff` |
-| Top global-route overflow at the crossing (DR-6) | none | 27 (692 with a 500 um arm) | runs top-run-13 and top-run-12 |
-| Top routing | no marker | 2,924 router markers, 970 net shorts, along the lanes' pin edges | run top-run-13, `signoff` |
-| Lane clock insertion and spread, slow corner | 3.0 ns planned in the lane | 2.33 to 2.87 ns | run lane-cts-8 |
-| Clock insertion delay and skew | 5.1 ns and 0.7 ns through both levels | 4.84 ns and 1.34 ns (slow), 2.70 ns and 1.04 ns (fast), flat over all clk sinks | `make flat-timing` on top-run-13 and lane-eco-3 |
-| Flat setup and hold, functional mode | 0 ns | setup -2.45 ns (slow), hold +0.013 ns (slow) and +0.001 ns (fast), on the flow's nominal parasitics | `make flat-timing`, same runs |
-| Lane routing | no marker | 11 router markers; the check finds 7 shorts at the pin edge | run lane-eco-3, `signoff` |
-| Lane setup and hold slack, routed | 0 ns | setup -3.41 ns at the slow corner on 126 endpoints (TNS -31.1 ns); hold and recovery pass | run lane-eco-3, `signoff` |
-| Lane clock latency and skew, routed | 0.5 ns port-register skew | 2.29 ns mean, 0.98 ns port skew | run lane-eco-3 |
-| Idle-to-full standard-cell power | 15% | not measured: the simulation dump leaves the top netlist's own nets out | `scripts/power_ratio.sh`, signoff/pending idle_power_ratio |
-| Scan chain length | 1,200 flops | lane chains 2,141 to 2,143, top clk chains 2,255 and 2,256 (open) | `make scan-shift` on lane-eco-3 and top-run-13 |
-| Scan shift through every chain, routed netlists | all shift | lane 4 of 4; top 0 of 20 (open, cause not found) | `make scan-shift` on lane-eco-3 and top-run-13 |
-| Static IR drop, lane plus top | 3% per rail (lane 2%, top 1%) | VDD 1.08% (lane 0.07%, top 1.01%), VSS 0.34% (lane 0.12%, top 0.22%) | `make ir-sum` on `signoff` runs of lane-eco-3 and top-run-13 |
+| Frame time | 15,000 cycles (plan 14,914) | 14,884 cycles | testbench `workload`, FRAME_CYCLES |
+| Reference-read latency, address issue to window register | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
+| Coarse search and line refinement, `MAC_LANES` = 2 | within the frame pace | 8,316 to 8,715 cycles a frame (link run 8,715 against about 8,934 allowed) | testbench `workload` and `link`, SEARCH_CYCLES |
+| Delay from a live frame's `sen_sof` to its aligned output | none (interface document) | first beat 24,846 cycles (216.0 us), last beat 33,038 cycles (287.3 us) | testbench `workload`, FIGURE first_beat_delay and last_beat_delay |
+| Two lines 5.5 lines apart (design review DR-26) | final ty within 0.5 line | within 0.03 line (5.6 lines off before the revision) | case `line_pair` in the `flat_lines` run |
+| Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
+| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
+| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.9% (16.4 mW idle, 418.3 mW full; every pin annotated) | `make power-ratio` from `signoff`'s windowed power runs on lane-eco-3 and top-run-13 |
+| Lane cells at synthesis | limit 100,000 | 52,900 (`MAC_LANES` = 2) | Yosys, section 12 of the specification |
+| Lane starting utilisation | 52% +/- 2% | 54.8% (open) | run lane-run-5, `make lane-check` |
+| Lane logic-region density at placement | 65% | 69.4% (open) | run lane-run-5, `make lane-check` |
+| Lane pins beside a supply pair's via stacks | none | 0 (221 on lane-eco-3) | `make lane-check` on lane-run-5 |
+| Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-5 and top-run-15 stitch reports |
+| Scan shift through every chain, routed netlists | all shift | lane-eco-3 4 of 4, top-run-13 20 of 20 (after the bench fix); the revised netlists not yet run | `make scan-shift` |
+| Lane global-route overflow and router markers | none | 0 and 0 (221 and 11 on lane-eco-3) | run lane-run-5 |
+| Lane clock gates at the clock pin (DR-4) | gates at the entry | five gates in a row beside the clk pin; branches 2.93 to 3.00 ns after balancing | run lane-run-5, tree stage |
+| Lane setup and hold slack, routed | 0 ns | see the sign-off row of runs/signoff.csv for lane-run-5 | run lane-run-5, `signoff` |
+| Top global-route overflow at the crossing | none | 0 with a 426.4 um arm (6,571 at 275.2 um, 27 at 200 um with the old pins) | runs top-run-15, top-run-14, top-run-13 |
+| Top router markers | none | 161 after five passes, beside two lanes' seam pins (2,924 in top-run-13) | run top-run-15 |
+| Top setup slack after the tree | 0 ns | -5.33 ns on the sensor's copy of the core reset (open) | run top-run-15 |
+| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-15 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 4.84 ns and 1.34 ns (slow) on top-run-13 and lane-eco-3; the revised top's tree puts its sinks at 5.46 ns (open) | `make flat-timing`; top-run-14 tree report |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | VDD 1.08% (lane 0.07%, top 1.01%), VSS 0.34% | `make ir-sum` on `signoff` runs of lane-eco-3 and top-run-13 |
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit e1a5ea3:
-from there an RTL change needs a reason from a report, a review or a
-failing test (the one since, commit b630734, resets the clock enables to 1
-for a failing gate-level test). signoff/pending lists every known miss with
-its figure and cause.
+The design is not signed off. The RTL was revised after the freeze at
+commit e1a5ea3 for the reasons listed in runs/README.rst: line refinement
+over every line offset with two correlator engines, the reference write
+path beside the port registers, a pipelined pivot test in the solver, eight
+scan chains a lane and 38 scan ports, the seam split by seam, and the live
+gate held open during a search. The bench, coverage and mutants pass again
+at both levels, and the model agrees. signoff/pending lists every known miss
+with its figure and cause.
 
-Both levels are routed and streamed to GDS. The lane of record is
-lane-eco-3: routed, repaired in two rounds on its routed database
-(`make lane-eco`, runs/lane-eco-2.rst and runs/lane-eco-3.rst), and judged
-by a whole `signoff run` (SIGNOFF OPEN: 21 pass, every miss on its
-pending row; commit cb1e3df) whose figures are in runs/signoff.csv. The top of
-record is top-run-13 (runs/top-run-13.rst), built from synthesis with the
-lane's views and a 650 um west-to-east arm, which took the crossing's
-global-route overflow from 692 to 27 and the router's markers from 5,988
-to 2,924. Its sign-off ran every check but drc and levels (recorded in
-runs/signoff.csv). Passing at the top: lock, design, size, bench, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, placement, grid,
-macros, corners, parasitics, power, sdc, constrained and exceptions. Open:
-slack, electrical, clocks, routing, antenna, lvs and ir (VDD 1.01% against
-1%). The top's drc decks did not end in top-run-12's whole run, where the
-kernel stopped three of them for memory, and were not run on top-run-13.
+The lane was placed again with its pins by data flow (runs/floorplan.rst,
+sections 6 and 7, reviewed before the build in doc/design_review.rst,
+section 4): the seam exchange at the south end of the east edge and the
+other buses on the south edge, two tracks a pin and clear of the supply
+pairs' via stacks, with the five clock gates fixed at the clock pin. Run
+lane-run-5 routed it with no global-route overflow and no router marker,
+against 221 and 11 on lane-eco-3, and its repair stage ran two rounds and
+an antenna round. Its sign-off figures are in runs/signoff.csv.
+
+The top's arms were sized from the global route: 275.2 um for the
+south-to-north arm left 6,571 overflows beside the crossing (top-run-14),
+426.4 um left none (top-run-15), within the area goal. top-run-15's detailed
+route ended with 161 markers beside two lanes' seam pins, against 2,924
+along every lane's pin edge in top-run-13. It is a trial on the lane's
+tree-stage views and has not been taken through repair or sign-off. The top
+of record for sign-off stays top-run-13 (all checks but drc and levels in
+runs/signoff.csv).
 
 The main open items are:
 
-- Lane setup misses by 3.41 ns on 126 endpoints, on the write FIFO's read
-  multiplexer, whose nets cross from channel B to channel A over the macro
-  column. An optional repair step that buffers such nets at the channel
-  mouths (`ECO_FENCE_BUFFER`, run lane-eco-4) took the stage's own setup
-  figure from -2.45 to -1.47 ns, but its hold read -0.29 ns and its
-  antenna round's route kept 120 markers, so it is off.
-- The top misses setup by 1.66 ns in the solver's pivot path and hold by
-  5 ps on one scan data pin; it has no repair stage on its routed database.
-- Both levels' routing ends at the lanes' pin edges: 7 net shorts in the
-  lane, 970 at the top, and 163 LVS shorts at the top. Each lane's 919
-  pins stand at the smallest pitch near its corner; a wider pin span, which
-  means placing the lane again, is the lasting fix.
-- Antennas: 303 nets in the lane (lane-eco-4's round took them to 17) and
-  790 at the top, whose diodes the flow could not legalise. The top's
-  antenna caveat (the lane's abstract has no antenna values) is not
-  handled: diodes at every lane input and driven gate (4,159) kept the
-  top's global routing from ending (run top-grt-11).
-- The idle-to-full power ratio is not measured: the project's check now
-  requires every pin's activity from the dump, and Verilator 5.046 leaves
-  the top netlist's own nets out of it. The 5.1% recorded before, whose
-  top cells took default activity, is withdrawn.
-- Flat through both levels, the clk sinks' skew is 1.34 ns (slow) and
-  1.04 ns (fast) against 0.7 ns, mostly the lanes' write FIFO entries, and
-  lane port-register skew is 0.98 ns against 0.5 ns.
-- The four lane scan_out ports and four top scan ports meet logic with no
-  buffer between. Each lane chain holds about 2,140 flops and each of the
-  top's two clk chains about 2,260, against 1,200, because the lane keeps
-  its four chains and the top has 20 scan ports. The lane's four chains
-  shift on the routed lane, but none of the routed top's 20 chains does in
-  the project's scan bench, the 79-flop cfg_clk chain included; a 50 ps
-  clock-to-output delay on the cell models changed nothing, and the cause
-  is not found.
-- A coarse offset is refined in columns only (design review DR-13). One
-  thin horizontal line two lines off is pulled in to within 1/64 line by
-  the alignment passes (case line_offset), but in a trial two lines 5.5
-  lines apart locked on the wrong pair and ended 5.61 lines off.
-- Mutants: the lane's gradient sum mutant is now caught by the case faint,
-  which runs in an extra bench; extra benches do not count at a release.
-  Of the survivors, the lane's 1, 18, 27, 96, 103 and 106 and the top's
-  0, 11, 13, 16 and 103 were each read against the RTL, and no output or
-  register read shows them: two registers without reset that reload from
-  cleared registers every clock, two clock enables held open (power only),
-  values read only after they are reloaded, and extra neighbour reads that
-  change no result. The testbench does not check clock enables.
-- The tree builder moves each lane clock gate to the middle of its sinks,
-  so the gates do not stand at the clock entry as the clock plan draws
-  them, and the trunk ahead of them toggles while the lane is idle.
+- Lane utilisation 54.8% and logic-region density 69.4% against 52% +/- 2%
+  and 65%: the revision added about 69,000 um2 at synthesis to the fixed
+  outline (pending rows utilisation and logic_density).
+- Lane setup on the reference read path from the channels' capture
+  registers to the window registers, whose long nets the repair stage does
+  not buffer (runs/lane-run-5.rst); antenna nets after the stage's round.
+- Top: the sensor's copy of the core reset misses its 8 ns crossing limit by
+  5.33 ns after the tree (top-run-15); the top's sinks reach 5.46 ns, over
+  the 5.1 ns insertion limit through both levels, because the lanes' gates at
+  the clock pin add about 0.4 ns and the top's tree to the lanes' pins takes
+  2.4 ns; 161 router markers; no repair stage has completed on a routed top
+  (`make top-eco` mends hold and the scan ports, but its incremental route
+  stops on untouched pins, DRT-1231).
+- The north end of the south-to-north arm (about 900 um, scan nets only)
+  and the east end of the west-to-east arm hold wires but little logic, so
+  they count as plain channels over 30 um (design review RV-5); `make
+  die-check` has not been run on top-run-15.
+- Top drc has never completed (the decks took 12 to 18 GB each); top lvs and
+  antenna are open on top-run-13.
+- The clock-gate rules of the specification, section 8.4, are not checked:
+  the bench may not reach inside the design, and no assertion in the RTL
+  stands in. The two mutants that hold an enable open (lane 18 and top 103
+  in earlier draws) are therefore not caught by a check of the rules.
+- The scan shift and the flat timing have not been run on the revised
+  netlists; the top's scan bench was fixed (Verilator 5.046 mixed the
+  entries of more than 16 queues) and shifts all 20 chains of top-run-13.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
