@@ -54,7 +54,7 @@ LANE_RESULTS_DIR = build/lane/results/ihp-sg13g2/lane/base
 lane-eco:
 	$(LANE) run RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	@test -f $(LANE_RESULTS_DIR)/6_1_fill.odb || { echo "lane-eco: no 6_1_fill.odb written"; exit 1; }
-	$(LANE) do-6_report do-gds
+	$(LANE) do-6_final.sdc do-6_report do-gds
 
 lane-check:
 	$(LANE) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

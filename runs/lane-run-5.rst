@@ -14,10 +14,14 @@ the revised RTL (two correlator engines, line refinement, the write path
 beside the port registers, eight scan chains) and the revised floorplan:
 pins by data flow on the south and east edges, the five clock gates at the
 clock pin, scan port buffers and the write path's mouth registers in their
-channels (floorplan record, sections 6 and 7). Its correlator was later
-found to simulate differently from its synthesized form, so the run judges
-the floorplan and the flow, not the function. It was made from the working
-tree of commit 96eda04 with six and seven threads.
+channels (floorplan record, sections 6 and 7), and then through the repair
+stage (`make lane-eco`), the report and the GDS. It was made from the
+working tree of commit 96eda04 with six and seven threads. Commit 4b29da6
+later rewrote one register write of the correlator (the line-template
+queue) into constant selects, because Verilator misreads the form that
+Yosys makes of the original; synthesis reads both forms alike, so the
+run's netlist has the same function as the RTL of record, which sign-off's
+equivalence check judges.
 
 2 Clock Gates at the Clock Pin
 ==============================
@@ -65,5 +69,37 @@ Router markers, last pass           11 (8 passes)       0 (8 passes)
 The router's markers by pass were 24,997, 6,656, 6,049, 254, 13, 7, 7 and
 0. The utilisation and logic region density miss their targets of 52% +/- 2%
 and 65%, since the revision added about 69,000 um2 at synthesis to the fixed
-outline; both are listed in signoff/pending. The run was not taken through
-the repair stage, since its correlator was replaced.
+outline; both are listed in signoff/pending.
+
+4 Repair Stage
+==============
+
+The repair stage ran two rounds and an antenna round on the routed
+database. Its own figures, at the slow corner for setup and the fast corner
+for hold, follow.
+
+===================================  ============  ============
+Step                                 Setup, ns     Hold, ns
+===================================  ============  ============
+Routed, extracted                    -2.40         -0.69
+Round 1, after repair                -0.45         +0.05
+Round 1, routed and extracted        -3.01         +0.04
+Round 2, after repair                -1.89         +0.05
+Round 2, routed and extracted        -2.55         +0.04
+===================================  ============  ============
+
+The worst path runs from a capture register in a channel
+(``u_ref_store/capture[209]``) through two small gates on nets of 0.29 to
+0.33 pF with 3 to 4 ns of slew to a window register across the macro
+column's edge (``u_ref_store/window_word[0][17]``). Repair on the estimated
+parasitics reads these nets as short, and after routing they are long
+again, so each round gains little. The reset input, with its 3.5 ns outside
+share, misses its recovery by 0.43 ns. The antenna round put 873 diodes
+beside the gates of 360 nets, and 14 nets stay over the ratio. Every route
+of the stage ended with no marker.
+
+The report stage first failed (PSM-0069): two of the clock gates and the
+five gate drivers stood in rows of the other orientation, so their VDD pins
+met the VSS rails. The scripts that fix them now take the row's orientation,
+and the repair stage turns any such cell and routes its nets again
+(``FLW-0106``, seven cells here) before its antenna round.
