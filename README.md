@@ -57,10 +57,11 @@ runs/README.rst.
 | Lane logic-region density at placement | 65% | 69.4% (open) | run lane-run-5, `make lane-check` |
 | Lane pins beside a supply pair's via stacks | none | 0 (221 on lane-eco-3) | `make lane-check` on lane-run-5 |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-5 and top-run-15 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-eco-3 4 of 4, top-run-13 20 of 20 (after the bench fix); the revised netlists not yet run | `make scan-shift` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-5 8 of 8; top-run-13 20 of 20 (after the bench fix); the revised top not yet run | `make scan-shift` |
 | Lane global-route overflow and router markers | none | 0 and 0 (221 and 11 on lane-eco-3) | run lane-run-5 |
 | Lane clock gates at the clock pin (DR-4) | gates at the entry | five gates in a row beside the clk pin; branches 2.93 to 3.00 ns after balancing | run lane-run-5, tree stage |
-| Lane setup and hold slack, routed | 0 ns | see the sign-off row of runs/signoff.csv for lane-run-5 | run lane-run-5, `signoff` |
+| Lane setup, hold and recovery slack, routed | 0 ns | setup -2.60 ns (slow) on 288 endpoints, on the read path out of the channels; hold -0.054 ns on 2; recovery -0.55 ns from rst_n (open) | run lane-run-5, `signoff` |
+| Lane sign-off checks, all but drc and the bench group | pass | 19 pass, among them routing and lvs (no short), equiv, gatesim (24 of 24) and ir (0.05%); open: slack, electrical (312 slew misses), clocks (port skew 1.39 ns), antenna (14 nets) | run lane-run-5, `signoff`, commit 8c06bb3 |
 | Top global-route overflow at the crossing | none | 0 with a 426.4 um arm (6,571 at 275.2 um, 27 at 200 um with the old pins) | runs top-run-15, top-run-14, top-run-13 |
 | Top router markers | none | 161 after five passes, beside two lanes' seam pins (2,924 in top-run-13) | run top-run-15 |
 | Top setup slack after the tree | 0 ns | -5.33 ns on the sensor's copy of the core reset (open) | run top-run-15 |
@@ -86,7 +87,12 @@ other buses on the south edge, two tracks a pin and clear of the supply
 pairs' via stacks, with the five clock gates fixed at the clock pin. Run
 lane-run-5 routed it with no global-route overflow and no router marker,
 against 221 and 11 on lane-eco-3, and its repair stage ran two rounds and
-an antenna round. Its sign-off figures are in runs/signoff.csv.
+an antenna round. Its `signoff` run (all checks but drc and the bench
+group, which ran on commit 4b29da6; commit 8c06bb3) passed 19 checks, among
+them routing and lvs with no short, equiv against the RTL of record and
+gatesim; slack, electrical, clocks and antenna are open on their pending
+rows, and the figures are in runs/signoff.csv. Its eight chains shift in
+the scan bench.
 
 The top's arms were sized from the global route: 275.2 um for the
 south-to-north arm left 6,571 overflows beside the crossing (top-run-14),
@@ -102,9 +108,11 @@ The main open items are:
 - Lane utilisation 54.8% and logic-region density 69.4% against 52% +/- 2%
   and 65%: the revision added about 69,000 um2 at synthesis to the fixed
   outline (pending rows utilisation and logic_density).
-- Lane setup on the reference read path from the channels' capture
-  registers to the window registers, whose long nets the repair stage does
-  not buffer (runs/lane-run-5.rst); antenna nets after the stage's round.
+- Lane setup -2.60 ns on the reference read path from the channels'
+  capture registers to the window registers, whose long nets the repair
+  stage reads as short; recovery -0.55 ns from rst_n; 312 slew misses on the
+  same nets; port-register skew 1.39 ns (the write path's port registers);
+  14 antenna nets; drc not run on lane-run-5 (runs/lane-run-5.rst).
 - Top: the sensor's copy of the core reset misses its 8 ns crossing limit by
   5.33 ns after the tree (top-run-15); the top's sinks reach 5.46 ns, over
   the 5.1 ns insertion limit through both levels, because the lanes' gates at
