@@ -55,8 +55,9 @@ lane-eco-3      lane   GDS                   -3.41       -31.1     pass       n/
 top-run-12      top    detailed route        n/a         n/a       n/a        692        see record   from synthesis on b630734's RTL
 top-run-13      top    GDS                   -1.66       -94.5     -0.005     27         2,924        650 um west-to-east arm
 lane-eco-4      lane   repair, stopped       -1.47       -3.2      -0.29      n/a        120          stage's figures; not adopted
-lane-run-5      lane   detailed route        -2.40       n/a       -0.69      0          0            pins by data flow; extracted
+lane-run-5      lane   GDS                   -2.60       -76.9     -0.054     0          0            pins by data flow; 90,227 cells
 top-run-14      top    global route          -4.75       -53.2     +0.05      6,571      n/a          275.2 um arm; crossing overflows
+top-run-15      top    detailed route        -5.33       -66.9     +0.05      0          161          426.4 um arm; trial, no repair
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.

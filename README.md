@@ -154,7 +154,8 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-finish` | Lane stages, in build/lane |
 | `make lane-abstract` | Lane LEF and Liberty, one corner a session |
 | `make top-synth` ... `top-finish` | Top stages, in build/top |
-| `make lane-check` | Floorplan and scan targets on the placed lane |
+| `make lane-eco`, `make top-eco` | Repair stage on each level's routed database (the top's does not yet complete) |
+| `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
 | `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum` | The project's own checks |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
 | `make signoff` | Both levels to GDS, `signoff` on each, and every own check |
