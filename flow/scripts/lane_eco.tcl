@@ -93,33 +93,7 @@ proc ::eco_report {label} {
   puts "  slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-# A net's pins as names, masters and places, to find the nets that an edit
-# touched
-proc ::eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  lsort $pins
-}
-
-proc ::eco_snapshot {block} {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] [::eco_net_pins $net]
-  }
-  set insts [dict create]
-  foreach inst [$block getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-  list $nets $insts
-}
+source $::env(FLOW_SCRIPTS)/eco_nets.tcl
 
 # An output port whose net also feeds logic gets a buffer of its own, so that
 # the port meets no logic (the scan_out ports share their last flop's net
