@@ -103,8 +103,8 @@ and during a second reading of the plan. The following table holds them.
    * - DR-13
      - A thin horizontal line two lines off: the search returns a multiple of 4 lines and the gradient sum at that offset is zero
      - Medium
-     - Not fixed. The search is refined in columns only. A line-resolution rescoring around the peak is the planned fix
-     - Open, listed in signoff/pending
+     - The coarse peak is rescored at line resolution over every line offset of the search range (DR-26)
+     - ``flat_lines`` plays ``line_offset`` and ``line_pair``
    * - DR-14
      - Reference n 30,000 cycles late: live frame n+2 overwrites window n, or a drop shifts every later pairing
      - High

@@ -57,7 +57,7 @@ runs/README.rst.
 | Lane logic-region density at placement | 65% | 69.4% (open) | run lane-run-5, `make lane-check` |
 | Lane pins beside a supply pair's via stacks | none | 0 (221 on lane-eco-3) | `make lane-check` on lane-run-5 |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-5 and top-run-15 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-5 8 of 8; top-run-13 20 of 20 (after the bench fix); the revised top not yet run | `make scan-shift` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-5 8 of 8; top-run-15 with lane-run-5, 38 of 38 (top-run-13 20 of 20 after the bench fix) | `make scan-shift` |
 | Lane global-route overflow and router markers | none | 0 and 0 (221 and 11 on lane-eco-3) | run lane-run-5 |
 | Lane clock gates at the clock pin (DR-4) | gates at the entry | five gates in a row beside the clk pin; branches 2.93 to 3.00 ns after balancing | run lane-run-5, tree stage |
 | Lane setup, hold and recovery slack, routed | 0 ns | setup -2.60 ns (slow) on 288 endpoints, on the read path out of the channels; hold -0.054 ns on 2; recovery -0.55 ns from rst_n (open) | run lane-run-5, `signoff` |
@@ -122,17 +122,26 @@ The main open items are:
   stops on untouched pins, DRT-1231).
 - The north end of the south-to-north arm (about 900 um, scan nets only)
   and the east end of the west-to-east arm hold wires but little logic, so
-  they count as plain channels over 30 um (design review RV-5); `make
-  die-check` has not been run on top-run-15.
+  they count as plain channels over 30 um (design review RV-5). `make
+  die-check` passes on top-run-15 (aspect 1.117, every channel between
+  facing lanes holds rows and cells), but it does not measure stretches
+  along an arm, so those stretches are not yet recorded.
 - Top drc has never completed (the decks took 12 to 18 GB each); top lvs and
   antenna are open on top-run-13.
 - The clock-gate rules of the specification, section 8.4, are not checked:
   the bench may not reach inside the design, and no assertion in the RTL
   stands in. The two mutants that hold an enable open (lane 18 and top 103
   in earlier draws) are therefore not caught by a check of the rules.
-- The scan shift and the flat timing have not been run on the revised
-  netlists; the top's scan bench was fixed (Verilator 5.046 mixed the
-  entries of more than 16 queues) and shifts all 20 chains of top-run-13.
+- The flat timing has not been run on the revised netlists. The scan bench
+  was fixed (Verilator 5.046 mixed the entries of more than 16 queues), and
+  every chain of lane-run-5 and top-run-15 shifts at its length, each at
+  most 1,200 flops.
+- `make handoff-lane` fails its own readback on lane-run-5: sign-off's
+  slow SPEF leaves 162 loaded drivers of the final netlist unannotated,
+  around the repair stage's antenna diodes, whose names the SPEF and the
+  netlist do not share (it passed on lane-eco-3, which had no diodes).
+  `make handoff-top` fails on top-run-13, whose netlist lacks the 38 scan
+  ports that the committed constraints name.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
