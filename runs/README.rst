@@ -130,4 +130,6 @@ Commit     Result                       Time
 b5afd32    5 passed, 0 failed           27 min
 5d3cb0d    5 passed, 0 failed           16 min
 11fc666    5 passed, 0 failed           13 min
+00faa74    5 passed, 0 failed           14 min
+ffbde2e    5 passed, 0 failed           14 min
 =========  ===========================  ========
