@@ -85,14 +85,35 @@ set_propagated_clock [all_clocks]
 
 # Drivers left without parasitics must be those whose nets have no load,
 # such as the tree's dummy loads and unread inputs. A cut SPEF leaves others.
+# Every load must also be joined to its driver by resistors. The report lists
+# the partly annotated drivers after the others, each with its unreached
+# loads indented below it.
 report_parasitic_annotation -report_unannotated > $report.annotation
 set unannotated 0
 set loaded 0
+set partial 0
+set unreached 0
+set section ""
 set stream [open $report.annotation]
 foreach line [split [read $stream] \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+    set section [expr {$part eq "" ? "unannotated" : "partial"}]
     continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {$section eq "partial"} {
+    if {[string match "  *" $line]} {
+      incr unreached
+    } else {
+      incr partial
+    }
+    continue
+  }
+  if {$section ne "unannotated"} {
+    fail "unexpected line in $report.annotation: $line"
   }
   incr unannotated
   set driver [get_pins -quiet $name]
@@ -122,8 +143,8 @@ report_checks -path_delay min -digits 3 > $report.hold
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 
-puts [format "READBACK SPEF  %s  %s, %d nets in the SPEF, %d in the netlist, %d drivers unannotated, %d of them with loads" \
-  [file tail $spef] $corner $spef_nets $nets $unannotated $loaded]
+puts [format "READBACK SPEF  %s  %s, %d nets in the SPEF, %d in the netlist, %d drivers unannotated, %d of them with loads, %d loads unreached on %d nets" \
+  [file tail $spef] $corner $spef_nets $nets $unannotated $loaded $unreached $partial]
 puts [format "READBACK SDC  %s  %s at %s, %d clocks, setup %.3f ns, hold %.3f ns" \
   $mode [join [lmap sdc $::env(HANDOFF_SDC) {file tail $sdc}] " + "] $corner \
   [llength [all_clocks]] $setup $hold]
@@ -138,5 +159,8 @@ if {[info commands mean_clock_arrival] ne ""} {
 
 if {$loaded > 0} {
   fail "$loaded drivers with loads are not annotated by $spef"
+}
+if {$partial > 0} {
+  fail "$unreached loads of $partial drivers are not joined to their drivers in $spef"
 }
 exit 0

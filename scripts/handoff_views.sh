@@ -4,9 +4,10 @@
 # ==============================================================================
 
 # Usage: handoff_views.sh LEVEL DESIGN CONFIG FINAL_RESULTS WORK_HOME OUT
-# FINAL_RESULTS holds the level's 6_final database, netlist and GDS, and the
-# flow's results under WORK_HOME its LEF and Liberty views. HANDOFF_FLOW_ARGS
-# passes overrides to the flow's make when the level's settings are read.
+# FINAL_RESULTS holds the level's 6_final database and GDS, and the flow's
+# results under WORK_HOME its LEF and Liberty views. HANDOFF_FLOW_ARGS passes
+# overrides to the flow's make when the level's settings are read, and
+# HANDOFF_THREADS caps the threads of each tool (4).
 
 set -u -o pipefail
 
@@ -18,6 +19,7 @@ work=$5
 out=$6
 
 corners="slow typ fast"
+threads=${HANDOFF_THREADS:-4}
 views=$work/results/ihp-sg13g2/$level/base
 logs=$work/readback
 staging=$out.new
@@ -37,7 +39,7 @@ setting() {
 # Views
 # ------------------------------------------------------------------------------
 
-for file in "$final/6_final.odb" "$final/6_final.gds" "$final/6_final.v" "$views/$design.lef" \
+for file in "$final/6_final.odb" "$final/6_final.gds" "$views/$design.lef" \
             "$views/${design}_slow.lib" "$views/${design}_typ.lib" "$views/${design}_fast.lib"; do
     [ -s "$file" ] || fail "$file is missing"
 done
@@ -46,7 +48,6 @@ rm -rf "$staging" "$logs"
 mkdir -p "$staging" "$logs"
 
 cp "$final/6_final.gds" "$staging/$design.gds"
-cp "$final/6_final.v" "$staging/$design.v"
 cp "$views/$design.lef" "$staging/$design.lef"
 for corner in $corners; do
     cp "$views/${design}_$corner.lib" "$staging/${design}_$corner.lib"
@@ -64,20 +65,33 @@ done <<< "$modes"
 
 # Sign-off's parasitics where its run is newer than the database, else the
 # flow's own extraction for every corner
+signoff_spef() {
+    local spef
+    spef=$(ls build/signoff/$level/parasitics/${1}_*.spef 2>/dev/null | head -n 1)
+    [ -n "$spef" ] && [ "$spef" -nt "$final/6_final.odb" ] && echo "$spef"
+}
+extracted=
+rules=
 for corner in $corners; do
-    spef=$(ls build/signoff/$level/parasitics/${corner}_*.spef 2>/dev/null | head -n 1)
-    if [ -n "$spef" ] && [ "$spef" -nt "$final/6_final.odb" ]; then
+    [ -n "$(signoff_spef $corner)" ] || extracted=$logs/extracted.spef
+done
+[ -z "$extracted" ] || rules=$(setting RCX_RULES)
+
+# The netlist is written from the database, because the flow's 6_final.v
+# lacks the antenna diodes that the parasitics connect
+echo "handoff-$level: netlist ${extracted:+and parasitics }of $final/6_final.odb"
+HANDOFF_ODB=$final/6_final.odb HANDOFF_NETLIST=$staging/$design.v HANDOFF_SPEF=$extracted HANDOFF_RCX_RULES=$rules \
+    openroad -no_init -no_splash -exit -threads "$threads" scripts/handoff_spef.tcl > "$logs/database.log" 2>&1 ||
+    fail "netlist or extraction failed, see $logs/database.log"
+
+for corner in $corners; do
+    spef=$(signoff_spef $corner)
+    if [ -n "$spef" ]; then
         echo "handoff-$level: $corner parasitics from $spef"
         cp "$spef" "$staging/${design}_$corner.spef"
-        continue
+    else
+        cp "$extracted" "$staging/${design}_$corner.spef"
     fi
-    if [ ! -s "$logs/extracted.spef" ]; then
-        echo "handoff-$level: extracting $final/6_final.odb"
-        HANDOFF_ODB=$final/6_final.odb HANDOFF_RCX_RULES=$(setting RCX_RULES) HANDOFF_SPEF=$logs/extracted.spef \
-            openroad -no_init -no_splash -exit -threads 4 scripts/handoff_spef.tcl > "$logs/extract.log" 2>&1 ||
-            fail "extraction failed, see $logs/extract.log"
-    fi
-    cp "$logs/extracted.spef" "$staging/${design}_$corner.spef"
 done
 
 # ------------------------------------------------------------------------------
@@ -95,7 +109,7 @@ readback() {
 
 HANDOFF_LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS) $staging/$design.lef" \
 HANDOFF_NETLIST=$staging/$design.v HANDOFF_DESIGN=$design \
-    readback link openroad -no_init -no_splash -exit -threads 4 scripts/handoff_link.tcl
+    readback link openroad -no_init -no_splash -exit -threads "$threads" scripts/handoff_link.tcl
 
 # Every corner in the functional mode, and the shift mode at the slow corner
 for run in func:slow func:typ func:fast shift:slow; do
@@ -108,10 +122,15 @@ for run in func:slow func:typ func:fast shift:slow; do
     HANDOFF_REPORT=$logs/sta-$mode-$corner \
         readback "sta-$mode-$corner" sta -no_init -no_splash -exit scripts/handoff_sta.tcl
 
-    # An SDC that names objects the netlist lacks belongs to another layout
+    # An SDC or SPEF that names objects the netlist lacks belongs to another
+    # layout. The SPEF reader only warns, and drops the resistors of a missing
+    # pin, which also cuts off the loads beyond it.
     unknown=$(grep -cE '^Warning [0-9]+: \S+\.sdc line [0-9]+, .* not found' "$logs/sta-$mode-$corner.log")
     [ "$unknown" -eq 0 ] ||
         fail "the $mode SDC names $unknown objects that $design.v lacks, see $logs/sta-$mode-$corner.log"
+    unknown=$(grep -cE '^Warning [0-9]+: \S+\.spef line [0-9]+, .* not found' "$logs/sta-$mode-$corner.log")
+    [ "$unknown" -eq 0 ] ||
+        fail "the $corner SPEF names $unknown objects that $design.v lacks, see $logs/sta-$mode-$corner.log"
 done
 
 read -r width height < <(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' "$staging/$design.lef" | head -n 1)
