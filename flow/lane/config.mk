@@ -99,7 +99,7 @@ export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:clk
 export SCAN_MAX_LENGTH       = 1200
 export SCAN_PORT_BUFFER      = sg13g2_buf_4
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -120,6 +120,12 @@ export GLOBAL_PLACEMENT_ARGS  = -overflow 0.2
 # The placement improver moves cells across the channel fences
 export ENABLE_DPO            = 0
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+# Repeaters on wires over 500 um, and margins on slew and capacitance, since
+# routing lengthens the channels' nets after the placed estimate (312 slew
+# and 116 capacitance misses at sign-off in run lane-run-5)
+export MAX_WIRE_LENGTH       = 500
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export RESET_TREE_PORTS      = rst_n
 export SETUP_SLACK_MARGIN    = 0.1
 export FENCE_MEMBERS_TCL     = $(FLOW_SCRIPTS)/channel_members.tcl
@@ -156,6 +162,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_route.tcl
 export CLOCK_GATE_MASTER = sg13g2_slgcp_1
 export CLOCK_GATE_DRIVER = sg13g2_buf_16
 export BALANCE_BUFFER    = sg13g2_buf_2
+export CLOCK_REPAIR_BUFFER = sg13g2_buf_16
 export BALANCE_TOLERANCE = 0.06
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
@@ -166,9 +173,16 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 # flow's repair after global routing reroutes without that allowance and
 # ran for over 20 minutes on them (lane-grt-3), so it is skipped; the tree
 # stage's repair left setup and hold met with margin.
+#
+# With the pins by data flow, global routing ends with no overflow (run
+# lane-run-5), so the repair after it runs again: on the global route's
+# parasitics, which carry the detours that the placed estimate misses (a
+# 0.2 mm net of the read path routed over 2.2 mm and missed setup by 2.6 ns
+# in lane-run-5). The 10% of nets with the least slack go first in the
+# router's congestion passes, so that they take the short way.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 \
-                                 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+                                 -critical_nets_percentage 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The antenna repair after global routing reroutes the same way and ran for
 # over ten minutes (lane-grt-5); the detailed router's own antenna repair
@@ -203,7 +217,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
 export ECO_REPAIR_ROUNDS       = 2
 export ECO_ROUTE_END_ITERATION = 20
-export ECO_ANTENNA_ROUNDS      = 1
+# A second antenna round takes the nets that the first one's reroute leaves
+# (14 in run lane-run-5)
+export ECO_ANTENNA_ROUNDS      = 2
 export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
 export ECO_SETUP_MARGIN        = 0.5
@@ -226,5 +242,7 @@ export ECO_FENCE_BUFFER        =
 # port net there is routed again, and a net the router still finds broken is
 # routed once more.
 export ECO_PORT_BUFFER         =
+# Output ports drive the top's wires to the far receivers (lane_eco.tcl)
+export ECO_OUTPUT_DRIVER       = sg13g2_buf_8
 export ECO_REROUTE_NETS        =
 export ECO_ROUTE_RETRIES       = 2

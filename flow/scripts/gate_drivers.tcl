@@ -35,5 +35,6 @@ foreach gate [$block getInsts] {
 
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CTS_BUF_DISTANCE)
+source $::env(FLOW_SCRIPTS)/clock_buffers.tcl
 source $::env(FENCE_MEMBERS_TCL)
 detailed_placement

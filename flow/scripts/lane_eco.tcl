@@ -134,6 +134,32 @@ proc ::eco_port_buffers {block} {
   utl::info FLW 100 "$added output ports given a buffer of their own"
 }
 
+# The flow buffers each output port with sg13g2_buf_1, which the lane's
+# timing view then carries to the top, where a lane output can drive half a
+# millimetre of wire: ref_ready of a north-east lane reached the link
+# receiver with 2.98 ns of slew and missed setup by 1.66 ns at the top's
+# global route (run top-run-16). Each port's own buffer takes
+# ECO_OUTPUT_DRIVER.
+proc ::eco_output_drivers {block} {
+  set master [[ord::get_db] findMaster $::env(ECO_OUTPUT_DRIVER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 107 "output driver master $::env(ECO_OUTPUT_DRIVER) not found"
+  }
+  set resized 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $inst swapMaster $master
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 108 "$resized output port buffers take $::env(ECO_OUTPUT_DRIVER)"
+}
+
 # A net from one channel fence into another runs over the macro column,
 # where no buffer can stand, and the resizer could not buffer it (RSZ-0075 on
 # the write FIFO's read multiplexer, 4.27 ns on one nand3_1 driving 431 fF,
@@ -366,6 +392,14 @@ if {!$resume} {
     global_route_strict -start_incremental
     if {$round == 1 && [env_var_exists_and_non_empty ECO_PORT_BUFFER]} {
       ::eco_port_buffers $block
+    }
+    # Weak buffers that the tree's repair left on clock nets, in a database
+    # built before the tree stage strengthened them
+    if {$round == 1} {
+      source $::env(FLOW_SCRIPTS)/clock_buffers.tcl
+    }
+    if {$round == 1 && [env_var_exists_and_non_empty ECO_OUTPUT_DRIVER]} {
+      ::eco_output_drivers $block
     }
 
     # The clock network stays as built and balanced. In run lane-eco-3 the

@@ -3,6 +3,21 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Long wires
+# ------------------------------------------------------------------------------
+
+# The placed repair buffers by slew and capacitance only, so a long wire with
+# a strong driver keeps its whole RC delay: in run lane-run-5 one hop of the
+# reset tree took 1.02 ns over its wire, and recovery from rst_n missed by
+# 0.55 ns. Wires longer than MAX_WIRE_LENGTH (um) get repeaters here, where
+# set.
+if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
+# ------------------------------------------------------------------------------
 # Reset tree
 # ------------------------------------------------------------------------------
 

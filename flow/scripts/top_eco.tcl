@@ -76,6 +76,7 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
       if {$try > $::env(ECO_ROUTE_RETRIES)} {
         utl::error FLW 108 "detailed routing stopped $try times in round $round"
       }
+      set ::env(ECO_TRY) $try
       ::eco_session route slow $input $routed
       if {![file exists $routed]} {
         file rename -force ${stem}_${round}_route_retry.odb ${stem}_${round}_try_$try.odb
@@ -452,6 +453,18 @@ if {$step eq "route"} {
       utl::error FLW 126 "detailed routing failed ($message) and no net with wires was found for it in $log"
     }
     utl::warn FLW 127 "detailed routing stopped on [join $broken {, }]; they lose their wires for another try"
+    # On top-run-13 every try stopped on another untouched net, ten times.
+    # From try ECO_ROUTE_FULL_AFTER on, every signal net loses its wires, and
+    # the next session routes the whole top again from the global route.
+    if {[env_var_exists_and_non_empty ECO_ROUTE_FULL_AFTER] && $::env(ECO_TRY) + 1 >= $::env(ECO_ROUTE_FULL_AFTER)} {
+      set cleared 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      utl::warn FLW 130 "$cleared nets lose their wires, so that the next try routes the whole top"
+    }
     orfs_write_db $::env(ECO_RETRY)
     exit
   }

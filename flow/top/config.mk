@@ -8,8 +8,12 @@ export PLATFORM        = ihp-sg13g2
 
 # The lanes come as the lane flow's abstract, so their RTL is left out
 export VERILOG_FILES = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
-export SDC_FILE      = constraints/top_func.sdc
+# The flow reads the functional constraints with test_mode held at 0
+# (top_flow.sdc); the clock period for synthesis is given here, since the
+# flow reads it from the first file's create_clock
+export SDC_FILE      = constraints/top_flow.sdc
 export FLOW_SDC      = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8695
 export FLOW_SCRIPTS  = flow/scripts
 # Up to the clock tree the record runs used 4 threads; routing takes 8
 export NUM_CORES     = 8
@@ -242,6 +246,9 @@ export ECO_ROUTE_END_ITERATION   = 5
 # the first three passes of a try of seven to ten minutes. Those nets are
 # routed again from the start.
 export ECO_ROUTE_RETRIES         = 10
+# After the first stop, the whole top is routed again, the cure that the
+# sign-off tool's closing notes give for DRT-1231 on untouched nets
+export ECO_ROUTE_FULL_AFTER      = 1
 export ECO_REROUTE_NETS          = u_solver/net11655 u_solver/prev_det[24] u_solver/_04125_ \
                                    u_solver/_10813_ u_solver/net9268 u_solver/_10863_ \
                                    clknet_leaf_106_gclk_solve u_seam/net14112
