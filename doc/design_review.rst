@@ -192,7 +192,7 @@ following table.
      - Two mutants that hold a clock gate's enable open survive, since nothing reads the enables
      - Medium
      - The specification states when each gate's enable must be low (section 8.4)
-     - Not covered: the bench may not reach inside the design, and no check of the rules stands in the bench (open)
+     - Not covered (open). Immediate assertions of the eleven rules in the top's RTL passed every bench run and fired on each enable held high in a scratch copy, but were not adopted: the mutant check reads the RTL without assertions, so they catch no mutant, and with them the flow's Yosys reader maps the top to 32,308 cells instead of 32,726 (equivalent, from shifted cell names), which would part the RTL from the top's netlist of record
    * - DR-28
      - The power sources stopped at x = 3,375 um on a 3,880 um die
      - Low

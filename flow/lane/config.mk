@@ -212,10 +212,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # stage of their own, flow/scripts/lane_eco.tcl, in place of the flow's fill
 # stage (make lane-eco). Its detailed routing takes up to twenty passes, since
 # the pin edge's markers still fell after the eighth (run lane-eco-2).
-# Two repair rounds, the second on the first's extracted parasitics, and
-# seven threads, so that the top's eight run beside it.
+# No repair round: with the repair after global routing, a round made the
+# lane worse once its nets were routed again (setup -1.60 to -2.32 ns, 71 to
+# 183 slew misses, run lane-run-6), since the rerouted nets detour round the
+# crowded east edge. The stage then runs its antenna rounds and fill only.
+# Seven threads, so that the top's run beside it.
 export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
-export ECO_REPAIR_ROUNDS       = 2
+export ECO_REPAIR_ROUNDS       = 0
 export ECO_ROUTE_END_ITERATION = 20
 # A second antenna round takes the nets that the first one's reroute leaves
 # (14 in run lane-run-5)

@@ -140,6 +140,7 @@ proc ::eco_port_buffers {block} {
 # receiver with 2.98 ns of slew and missed setup by 1.66 ns at the top's
 # global route (run top-run-16). Each port's own buffer takes
 # ECO_OUTPUT_DRIVER.
+set ::eco_output_drivers {}
 proc ::eco_output_drivers {block} {
   set master [[ord::get_db] findMaster $::env(ECO_OUTPUT_DRIVER)]
   if {$master eq "NULL"} {
@@ -153,6 +154,7 @@ proc ::eco_output_drivers {block} {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
         $inst swapMaster $master
+        lappend ::eco_output_drivers [$inst getName]
         incr resized
       }
     }
@@ -279,19 +281,22 @@ proc ::eco_legalise {block insts} {
   }
   utl::info FLW 98 "[llength $held] cells held, $freed kept cells outside their fence legalised"
   # A full fence can leave no room for an upsized cell (DPL-0017 on a flop in
-  # channel_A, run lane-eco-3): then the resized cells in fences take their
-  # old masters back and the rest is legalised again
+  # channel_A, run lane-eco-3), nor can the pin edge for every output port's
+  # stronger buffer (DPL-0036 on six of them, run lane-run-6): then the
+  # resized cells in fences and the output port buffers take their old
+  # masters back and the rest is legalised again
   if {[catch {detailed_placement_unfenced} message]} {
     set reverted 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![dict exists $insts $name] || [$inst getGroup] eq "NULL"} continue
+      if {![dict exists $insts $name]} continue
+      if {[$inst getGroup] eq "NULL" && $name ni $::eco_output_drivers} continue
       set master [lindex [dict get $insts $name] 0]
       if {$master eq [[$inst getMaster] getName]} continue
       $inst swapMaster [[ord::get_db] findMaster $master]
       incr reverted
     }
-    utl::warn FLW 101 "legalisation failed ($message); $reverted resized cells in fences take their old masters back"
+    utl::warn FLW 101 "legalisation failed ($message); $reverted resized cells in fences or at output ports take their old masters back"
     detailed_placement_unfenced
   }
   foreach inst $held {
@@ -321,9 +326,11 @@ proc ::eco_reroute {block nets} {
   return $touched
 }
 
+# The incremental route writes no congestion report: writing one stopped
+# the second antenna round of run lane-run-6 (ODB-0269, a cell's name taken
+# for the report's file)
 proc ::eco_route {} {
-  global_route_strict -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route_strict -end_incremental -allow_congestion
   set args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
   append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -512,6 +519,10 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 
   lassign [::eco_snapshot $block] nets insts
   global_route_strict -start_incremental
+  # With no repair round, the clock's weak buffers are swapped here
+  if {$round == 1} {
+    source $::env(FLOW_SCRIPTS)/clock_buffers.tcl
+  }
   set added 0
   foreach name $over {
     set net [$block findNet $name]
