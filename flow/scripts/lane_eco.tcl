@@ -431,9 +431,17 @@ if {!$resume} {
     if {[env_var_exists_and_non_empty ECO_FENCE_BUFFER]} {
       ::eco_fence_exits $block
     }
-    repair_design_helper
-    repair_timing_helper -setup
-    repair_timing_helper -hold
+    # ECO_REPAIR_STEPS can narrow a round to some of design, setup and hold
+    set steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {design setup hold}}]
+    if {"design" in $steps} {
+      repair_design_helper
+    }
+    if {"setup" in $steps} {
+      repair_timing_helper -setup
+    }
+    if {"hold" in $steps} {
+      repair_timing_helper -hold
+    }
 
     foreach object [concat $clock_nets $clock_cells] {
       $object setDoNotTouch 0

@@ -392,21 +392,34 @@ if {$step eq "route"} {
   # The repairs of the earlier sessions are unknown to the global router, so
   # every net without wires is reconnected once inside the incremental
   # route, which marks it for routing
-  log_cmd global_route -start_incremental -allow_congestion \
-    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+  set signal 0
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr unrouted
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr signal
+    if {[$net getWire] eq "NULL"} { incr unrouted }
   }
-  utl::info FLW 124 "$unrouted nets without wires are routed again"
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # Once every net has lost its wires, the whole top is routed globally
+  # afresh: the incremental pass left 257 of 39,955 such nets without a
+  # guide, and so without wires (run top-run-17)
+  if {$unrouted > $signal / 2} {
+    utl::info FLW 124 "$unrouted of $signal nets without wires: the whole top is routed again"
+    log_cmd global_route -allow_congestion \
+      -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+  } else {
+    log_cmd global_route -start_incremental -allow_congestion \
+      -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm eq ""} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 124 "$unrouted nets without wires are routed again"
+    log_cmd global_route -end_incremental -allow_congestion \
+      -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+  }
 
   set report $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_drc.rpt
   set args [list -output_drc $report -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
