@@ -58,6 +58,9 @@ lane-eco-4      lane   repair, stopped       -1.47       -3.2      -0.29      n/
 lane-run-5      lane   GDS                   -2.60       -76.9     -0.054     0          0            pins by data flow; 90,227 cells
 top-run-14      top    global route          -4.75       -53.2     +0.05      6,571      n/a          275.2 um arm; crossing overflows
 top-run-15      top    detailed route        -5.33       -66.9     +0.05      0          161          426.4 um arm; trial, no repair
+top-run-16      top    global route          -4.10       -3,264    n/a        0          n/a          test_mode held at 0 in the flow
+lane-run-6      lane   GDS                   -2.51       -832      -0.85      0          0            sign-off figures; 1.44 mm2 cells
+top-run-17      top    GDS                   -2.49       -93.5     -0.058     0          2            sign-off figures; 257 unrouted nets
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -83,6 +86,9 @@ top-run-13.rst      top-run-13: a taller west-to-east arm clears the crossing
 lane-eco-4.rst      lane-eco-4: buffers outside the channel fences, antenna round
 lane-run-5.rst      lane-run-5: pins by data flow, clock gates at the clock pin
 top-run-14.rst      top-run-14 and top-run-15: the arms sized from demand
+top-run-16.rst      top-run-16: the flow's constraints hold test_mode
+lane-run-6.rst      lane-run-6: channel crossings, repair after global routing
+top-run-17.rst      top-run-17: the revised top through repair and sign-off
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

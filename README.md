@@ -13,33 +13,31 @@ SRAMs, five a lane.
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The lane of run lane-run-5 after its repair stage (1,840 x 1,620 um): the
+*The lane of run lane-run-6 after its repair stage (1,840 x 1,620 um): the
 macro column with its three channels on the west, the logic region on the
 east, the seam pins at the south end of the east edge and the other buses
-on the south edge. The router ended with no marker.*
+on the south edge.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of trial run top-run-15 after detailed routing (4,106.4 x 3,675.06
-um) with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
-south-to-north arm. Its global route had no overflow, and its 161 router
-markers lie beside two lanes' seam pins. The north end of the
-south-to-north arm and the east end of the west-to-east arm hold wires but
-little logic.*
+*The top of run top-run-17 after its repair stage (4,106.4 x 3,675.06 um)
+with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
+south-to-north arm. The north end of the south-to-north arm and the east
+end of the west-to-east arm hold wires but little logic.*
 
 ## Targets and results
 
 The function figures come from `signoff` runs on commit 4b29da6, the RTL
 as revised after the first full pass (reasons in the freeze note of
-runs/README.rst); the benches' figures are the same on every later commit.
-The flow figures come from the runs named, whose records are in runs/. The
-lane of record is lane-run-5 (runs/lane-run-5.rst), whose netlist comes
-from the RTL before commit 4b29da6 changed one register write in the
-correlator to a form that Verilator reads the same way as Yosys; the
-function is the same. The top of record for sign-off is still top-run-13,
-built on the RTL and lane before the revision; top-run-15 is a trial of the
-revised top. The clean-clone CI result of each landed commit is in
-runs/README.rst.
+runs/README.rst); the RTL has not changed since, and the benches' figures
+are the same on every later commit. The flow figures come from the runs
+named, whose records are in runs/, made from the working trees of the
+commits that followed 3f4fd48 and landed with them. The lane of record is
+lane-run-6 (runs/lane-run-6.rst) and the top of record is top-run-17
+(runs/top-run-17.rst), built on lane-run-6. Their `signoff` runs left out
+drc and the bench group (design, bench, coverage, mutants), and their
+figures are in the run records, not in runs/signoff.csv. The clean-clone CI
+result of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,97 +49,87 @@ runs/README.rst.
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.9% (16.4 mW idle, 418.3 mW full; every pin annotated) | `make power-ratio` from `signoff`'s windowed power runs on lane-eco-3 and top-run-13 |
-| Lane cells at synthesis | limit 100,000 | 52,900 (`MAC_LANES` = 2) | Yosys, section 12 of the specification |
-| Lane starting utilisation | 52% +/- 2% | 54.8% (open) | run lane-run-5, `make lane-check` |
-| Lane logic-region density at placement | 65% | 69.4% (open) | run lane-run-5, `make lane-check` |
-| Lane pins beside a supply pair's via stacks | none | 0 (221 on lane-eco-3) | `make lane-check` on lane-run-5 |
-| Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-5 and top-run-15 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-5 8 of 8; top-run-15 with lane-run-5, 38 of 38 (top-run-13 20 of 20 after the bench fix) | `make scan-shift` |
-| Lane global-route overflow and router markers | none | 0 and 0 (221 and 11 on lane-eco-3) | run lane-run-5 |
-| Lane clock gates at the clock pin (DR-4) | gates at the entry | five gates in a row beside the clk pin; branches 2.93 to 3.00 ns after balancing | run lane-run-5, tree stage |
-| Lane setup, hold and recovery slack, routed | 0 ns | setup -2.60 ns (slow) on 288 endpoints, on the read path out of the channels; hold -0.054 ns on 2; recovery -0.55 ns from rst_n (open) | run lane-run-5, `signoff` |
-| Lane sign-off checks, all but drc and the bench group | pass | 19 pass, among them routing and lvs (no short), equiv, gatesim (24 of 24) and ir (0.05%); open: slack, electrical (312 slew misses), clocks (port skew 1.39 ns), antenna (14 nets) | run lane-run-5, `signoff`, commit 8c06bb3 |
-| Top global-route overflow at the crossing | none | 0 with a 426.4 um arm (6,571 at 275.2 um, 27 at 200 um with the old pins) | runs top-run-15, top-run-14, top-run-13 |
-| Top router markers | none | 161 after five passes, beside two lanes' seam pins (2,924 in top-run-13) | run top-run-15 |
-| Top setup slack after the tree | 0 ns | -5.33 ns on the sensor's copy of the core reset (open) | run top-run-15 |
-| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-15 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 4.84 ns and 1.34 ns (slow) on top-run-13 and lane-eco-3; the revised top's tree puts its sinks at 5.46 ns (open) | `make flat-timing`; top-run-14 tree report |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | VDD 1.08% (lane 0.07%, top 1.01%), VSS 0.34% | `make ir-sum` on `signoff` runs of lane-eco-3 and top-run-13 |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.9% (16.4 mW idle, 418.3 mW full; every pin annotated) | `make power-ratio` from `signoff`'s windowed power runs on lane-eco-3 and top-run-13 (not repeated on the runs of record) |
+| Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-6 |
+| Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, `make lane-check` |
+| Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, `make lane-check` |
+| Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-17 stitch reports |
+| Scan shift through every chain, routed netlists | all shift | lane-run-5 8 of 8; top-run-15 with lane-run-5, 38 of 38 (not repeated on the runs of record) | `make scan-shift` |
+| Lane global-route overflow and router markers | none | 0 and 0 after the repair stage's route (1 after the flow's eighth pass) | run lane-run-6 |
+| Lane setup, hold and recovery slack, routed | 0 ns | setup -2.51 ns (slow) on 2,044 endpoints; hold -0.85 ns (slow) and -0.58 ns (fast) on 12 to 22 scan data pins; recovery -0.56 ns from rst_n (open) | run lane-run-6, `signoff` |
+| Lane sign-off checks, all but drc and the bench group | pass | 20 pass, among them routing, lvs, equiv, rtl, gatesim (24 of 24), power (61.7 mW) and ir (0.06%); antenna found no net over the ratio and failed only on its pending row, since removed; open: slack, electrical (112 slew misses), clocks (port skew 1.64 ns) | run lane-run-6, `signoff` |
+| Top global-route overflow | none | 0 | runs top-run-15 and top-run-17 |
+| Top setup and hold slack, routed | 0 ns | setup -2.49 ns (slow) on 340 endpoints, from the seam's registers into the lanes' `nbr_ret_data` pins; hold -0.058 ns (fast) on 3 | run top-run-17, `signoff` |
+| Top routing | no open or short | 257 nets without wires after the repair stage's whole reroute; 2 router markers | run top-run-17, `signoff` |
+| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-17 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | the top's sinks at a mean of 5.42 ns after the tree, the lanes' clock pins at 2.42 to 2.46 ns ahead of 2.9 ns inside (open); not run flat on the runs of record | top-run-17 tree stage |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.06%; top VDD 2.68% (open, over the top's 2.0% share) | `signoff` ir on lane-run-6 and top-run-17 |
 
 ## Status
 
 The design is not signed off. The RTL was revised after the freeze at
-commit e1a5ea3 for the reasons listed in runs/README.rst: line refinement
-over every line offset with two correlator engines, the reference write
-path beside the port registers, a pipelined pivot test in the solver, eight
-scan chains a lane and 38 scan ports, the seam split by seam, and the live
-gate held open during a search. The bench, coverage and mutants pass again
-at both levels, and the model agrees. signoff/pending lists every known miss
-with its figure and cause.
+commit e1a5ea3 for the reasons listed in runs/README.rst, and the bench,
+coverage and mutants pass at both levels on it. signoff/pending lists every
+known miss with its figure and cause.
 
-The lane was placed again with its pins by data flow (runs/floorplan.rst,
-sections 6 and 7, reviewed before the build in doc/design_review.rst,
-section 4): the seam exchange at the south end of the east edge and the
-other buses on the south edge, two tracks a pin and clear of the supply
-pairs' via stacks, with the five clock gates fixed at the clock pin. Run
-lane-run-5 routed it with no global-route overflow and no router marker,
-against 221 and 11 on lane-eco-3, and its repair stage ran two rounds and
-an antenna round. Its `signoff` run (all checks but drc and the bench
-group, which ran on commit 4b29da6; commit 8c06bb3) passed 19 checks, among
-them routing and lvs with no short, equiv against the RTL of record and
-gatesim; slack, electrical, clocks and antenna are open on their pending
-rows, and the figures are in runs/signoff.csv. Its eight chains shift in
-the scan bench.
+The lane was built again as lane-run-6 (runs/lane-run-6.rst). Cells that
+synthesis shares between two channels now stand east of the macro column
+instead of in one channel, long wires get repeaters at placement, and the
+flow's repair after global routing runs again, since the pin plan of
+lane-run-5 removed the overflow that had stopped it. The repair stage runs
+no repair round, since one made the lane worse once its nets were routed
+again, and its two antenna rounds left no net over the ratio. Its `signoff`
+run passed 20 checks, among them routing, lvs, equiv, rtl, gatesim, power
+and ir; antenna found nothing and failed only on its pending row, since
+removed; slack, electrical and clocks are open on their pending rows.
+Setup is still 2.5 ns short on the read path out of the channels: 218 short
+nets detour by more than 500 um round the crowded strip along the east
+edge, where the seam inputs' buffers and the lane control's registers that
+they feed stand 200 to 400 um apart.
 
-The top's arms were sized from the global route: 275.2 um for the
-south-to-north arm left 6,571 overflows beside the crossing (top-run-14),
-426.4 um left none (top-run-15), within the area goal. top-run-15's detailed
-route ended with 161 markers beside two lanes' seam pins, against 2,924
-along every lane's pin edge in top-run-13. It is a trial on the lane's
-tree-stage views and has not been taken through repair or sign-off. The top
-of record for sign-off stays top-run-13 (all checks but drc and levels in
-runs/signoff.csv).
+The top was built again as top-run-17 (runs/top-run-16.rst and
+runs/top-run-17.rst). The flow now reads `test_mode` held at 0 and leaves
+`scan_en`'s setup into the other clock domains out, since neither can be
+met from its budget; setup at global route went from -4.05 ns (TNS -13,674
+ns) to -1.62 ns (TNS -172 ns). The repair stage completed for the first
+time: its first route stopped on an untouched pin (DRT-1231), and the whole
+top was routed again with two router markers. Its `signoff` run passed 14
+checks, among them equiv, rtl, gatesim, crossings, sdc and power.
 
 The main open items are:
 
-- Lane utilisation 54.8% and logic-region density 69.4% against 52% +/- 2%
-  and 65%: the revision added about 69,000 um2 at synthesis to the fixed
-  outline (pending rows utilisation and logic_density).
-- Lane setup -2.60 ns on the reference read path from the channels'
-  capture registers to the window registers, whose long nets the repair
-  stage reads as short; recovery -0.55 ns from rst_n; 312 slew misses on the
-  same nets; port-register skew 1.39 ns (the write path's port registers);
-  14 antenna nets; drc not run on lane-run-5 (runs/lane-run-5.rst).
-- Top: the sensor's copy of the core reset misses its 8 ns crossing limit by
-  5.33 ns after the tree (top-run-15); the top's sinks reach 5.46 ns, over
-  the 5.1 ns insertion limit through both levels, because the lanes' gates at
-  the clock pin add about 0.4 ns and the top's tree to the lanes' pins takes
-  2.4 ns; 161 router markers; no repair stage has completed on a routed top
-  (`make top-eco` mends hold and the scan ports, but its incremental route
-  stops on untouched pins, DRT-1231).
-- The north end of the south-to-north arm (about 900 um, scan nets only)
-  and the east end of the west-to-east arm hold wires but little logic, so
-  they count as plain channels over 30 um (design review RV-5). `make
-  die-check` passes on top-run-15 (aspect 1.117, every channel between
-  facing lanes holds rows and cells), but it does not measure stretches
-  along an arm, so those stretches are not yet recorded.
-- Top drc has never completed (the decks took 12 to 18 GB each); top lvs and
-  antenna are open on top-run-13.
-- The clock-gate rules of the specification, section 8.4, are not checked:
-  the bench may not reach inside the design, and no assertion in the RTL
-  stands in. The two mutants that hold an enable open (lane 18 and top 103
-  in earlier draws) are therefore not caught by a check of the rules.
-- The flat timing has not been run on the revised netlists. The scan bench
-  was fixed (Verilator 5.046 mixed the entries of more than 16 queues), and
-  every chain of lane-run-5 and top-run-15 shifts at its length, each at
-  most 1,200 flops.
-- `make handoff-lane` fails its own readback on lane-run-5: sign-off's
-  slow SPEF leaves 162 loaded drivers of the final netlist unannotated,
-  around the repair stage's antenna diodes, whose names the SPEF and the
-  netlist do not share (it passed on lane-eco-3, which had no diodes).
-  `make handoff-top` fails on top-run-13, whose netlist lacks the 38 scan
-  ports that the committed constraints name.
+- Lane: setup -2.51 ns on 2,044 endpoints and 112 slew misses, on nets that
+  detour along the east edge; the seam exchange's registers need a place
+  beside their pins. Recovery -0.56 ns from rst_n: the 3.5 ns outside share
+  after the lane's 2.9 ns insertion leaves 1.9 ns for a reset tree that
+  reaches every flop in 2.3 ns. Hold -0.85 ns on 12 to 22 scan data pins,
+  because the repair stage strengthened 21 weak clock buffers after the
+  hold repair (the flow now does it before the tree is balanced). Port
+  skew 1.64 ns. Utilisation 54.6% and logic density 71.1%. drc not run.
+- Lane outputs are driven by `sg13g2_buf_1`; the repair stage's upsizing
+  to `sg13g2_buf_8` found no room for six of them at the pin edge and was
+  undone, so the top sees 3 ns slews on some lane outputs.
+- Top: 257 nets left without wires by the repair stage's whole reroute
+  (routing, parasitics and lvs fail on them); setup -2.49 ns from the
+  seam's registers into the lanes' pins; 109 slew and 64 capacitance
+  misses; 163 antenna nets; IR drop 2.68% on VDD against the top's 2.0%
+  share; the `macros` check finds the lane's obstructions in the layout
+  wider than in the final abstract (the top was built on the tree-stage
+  abstract, widened); top drc has never completed.
+- The clock's insertion delay through both levels is over 5.1 ns: the
+  lanes' clock pins are reached at 2.4 ns, partly through alignment
+  buffers, and the lanes add 2.9 ns.
+- The north end of the south-to-north arm and the east end of the
+  west-to-east arm are plain channels over 30 um (design review RV-5), not
+  yet measured as stretches.
+- The clock-gate rules of the specification, section 8.4, are not checked
+  (design review DR-27): assertions of them in the top's RTL passed every
+  bench run but were not adopted, since the mutant check reads the RTL
+  without assertions and Yosys then maps the top differently.
+- The flat timing, the scan shift, the power ratio and the hand-off views
+  have not been run on the runs of record. The lane's hand-off now writes
+  its netlist from the database with the antenna diodes, which the flow's
+  netlist leaves out.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
@@ -163,7 +151,7 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-finish` | Lane stages, in build/lane |
 | `make lane-abstract` | Lane LEF and Liberty, one corner a session |
 | `make top-synth` ... `top-finish` | Top stages, in build/top |
-| `make lane-eco`, `make top-eco` | Repair stage on each level's routed database (the top's does not yet complete) |
+| `make lane-eco`, `make top-eco` | Repair stage on each level's routed database |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
 | `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum` | The project's own checks |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
