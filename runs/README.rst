@@ -138,4 +138,5 @@ b5afd32    5 passed, 0 failed           27 min
 11fc666    5 passed, 0 failed           13 min
 00faa74    5 passed, 0 failed           14 min
 ffbde2e    5 passed, 0 failed           14 min
+116c325    5 passed, 0 failed           19 min
 =========  ===========================  ========
