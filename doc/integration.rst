@@ -17,9 +17,14 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The layout of record is run top-run-13 for the top and run lane-eco-3 for
-the lane. Neither level is signed off, and the open items are listed with
-the figures of record in section 9.
+The figures of this document come from run top-run-13 for the top and run
+lane-eco-3 for the lane, the last layouts whose hand-off views were built
+and read back. The runs of record are now lane-run-6 and top-run-17, whose
+views have not yet been handed off; their figures are in the README and in
+their run records. Neither level is signed off, and the open items are
+listed in section 9. The lane's hand-off netlist is now written from the
+final database with its antenna diodes, so its instance count exceeds that
+of the flow's netlist by the number of diodes.
 
 2 Views
 =======

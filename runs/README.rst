@@ -61,6 +61,7 @@ top-run-15      top    detailed route        -5.33       -66.9     +0.05      0 
 top-run-16      top    global route          -4.10       -3,264    n/a        0          n/a          test_mode held at 0 in the flow
 lane-run-6      lane   GDS                   -2.51       -832      -0.85      0          0            sign-off figures; 1.44 mm2 cells
 top-run-17      top    GDS                   -2.49       -93.5     -0.058     0          2            sign-off figures; 257 unrouted nets
+lane-run-7      lane   repair, stopped       -2.82       -680.2    n/a        n/a        0            stage's figures; hold round only
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -87,7 +88,7 @@ lane-eco-4.rst      lane-eco-4: buffers outside the channel fences, antenna roun
 lane-run-5.rst      lane-run-5: pins by data flow, clock gates at the clock pin
 top-run-14.rst      top-run-14 and top-run-15: the arms sized from demand
 top-run-16.rst      top-run-16: the flow's constraints hold test_mode
-lane-run-6.rst      lane-run-6: channel crossings, repair after global routing
+lane-run-6.rst      lane-run-6 and lane-run-7: channel crossings, repair after routing
 top-run-17.rst      top-run-17: the revised top through repair and sign-off
 ==================  =================================================================
 

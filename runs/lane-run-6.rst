@@ -129,3 +129,14 @@ so the branches behind them became earlier after that repair. The flow now
 strengthens them right after the gate drivers' clock net repair, before the
 tree is balanced, and the repair stage does it ahead of its repair in a
 round.
+
+6 Hold Round
+============
+
+Run lane-run-7 repeated the repair stage from the same routed database with
+one round narrowed to hold repair (``ECO_REPAIR_STEPS = hold``), the clock
+buffers strengthened ahead of it. The round rerouted 1,002 nets, and setup
+on the stage's own extraction fell from -1.60 to -2.82 ns (TNS -508.8 to
+-680.2 ns, slew misses 71 to 218), as the rerouted nets detoured along the
+east edge again. The run was stopped before sign-off and is not adopted,
+so the hold misses of lane-run-6 stay open.

@@ -89,3 +89,9 @@ macros          the lane's obstructions in the layout are wider than in the
                 final abstract (section 1)
 levels          the lane's own whole run has not passed
 ==============  ==========================================================
+
+The stage's route now starts from a fresh global route once every net has
+lost its wires. A second try of the route from the stage's stopped
+database, made that way, was stopped in detailed routing for time (7,540
+markers after its third pass), so whether it routes the 257 nets is not
+yet known.

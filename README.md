@@ -104,13 +104,16 @@ The main open items are:
   after the lane's 2.9 ns insertion leaves 1.9 ns for a reset tree that
   reaches every flop in 2.3 ns. Hold -0.85 ns on 12 to 22 scan data pins,
   because the repair stage strengthened 21 weak clock buffers after the
-  hold repair (the flow now does it before the tree is balanced). Port
+  hold repair (the flow now does it before the tree is balanced); a
+  hold-only round (lane-run-7) rerouted 1,002 nets and took setup to -2.82
+  ns on the stage's extraction, so it was not adopted. Port
   skew 1.64 ns. Utilisation 54.6% and logic density 71.1%. drc not run.
 - Lane outputs are driven by `sg13g2_buf_1`; the repair stage's upsizing
   to `sg13g2_buf_8` found no room for six of them at the pin edge and was
   undone, so the top sees 3 ns slews on some lane outputs.
 - Top: 257 nets left without wires by the repair stage's whole reroute
-  (routing, parasitics and lvs fail on them); setup -2.49 ns from the
+  (routing, parasitics and lvs fail on them; the stage now starts that
+  reroute from a fresh global route, not yet run to the end); setup -2.49 ns from the
   seam's registers into the lanes' pins; 109 slew and 64 capacitance
   misses; 163 antenna nets; IR drop 2.68% on VDD against the top's 2.0%
   share; the `macros` check finds the lane's obstructions in the layout
