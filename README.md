@@ -54,7 +54,7 @@ result of each landed commit is in runs/README.rst.
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, `make lane-check` |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-17 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-5 8 of 8; top-run-15 with lane-run-5, 38 of 38 (not repeated on the runs of record) | `make scan-shift` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-6 8 of 8; top-run-17 with lane-run-6, 38 of 38 | `make scan-shift` |
 | Lane global-route overflow and router markers | none | 0 and 0 after the repair stage's route (1 after the flow's eighth pass) | run lane-run-6 |
 | Lane setup, hold and recovery slack, routed | 0 ns | setup -2.51 ns (slow) on 2,044 endpoints; hold -0.85 ns (slow) and -0.58 ns (fast) on 12 to 22 scan data pins; recovery -0.56 ns from rst_n (open) | run lane-run-6, `signoff` |
 | Lane sign-off checks, all but drc and the bench group | pass | 20 pass, among them routing, lvs, equiv, rtl, gatesim (24 of 24), power (61.7 mW) and ir (0.06%); antenna found no net over the ratio and failed only on its pending row, since removed; open: slack, electrical (112 slew misses), clocks (port skew 1.64 ns) | run lane-run-6, `signoff` |
@@ -62,7 +62,8 @@ result of each landed commit is in runs/README.rst.
 | Top setup and hold slack, routed | 0 ns | setup -2.49 ns (slow) on 340 endpoints, from the seam's registers into the lanes' `nbr_ret_data` pins; hold -0.058 ns (fast) on 3 | run top-run-17, `signoff` |
 | Top routing | no open or short | 257 nets without wires after the repair stage's whole reroute; 2 router markers | run top-run-17, `signoff` |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-17 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | the top's sinks at a mean of 5.42 ns after the tree, the lanes' clock pins at 2.42 to 2.46 ns ahead of 2.9 ns inside (open); not run flat on the runs of record | top-run-17 tree stage |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 6.45 ns and 2.04 ns (slow), 3.22 ns and 1.19 ns (fast), latest at a lane's port register (open) | `make flat-timing` on top-run-17 and lane-run-6 |
+| Flat setup and hold, functional mode | 0 ns | setup -2.52 ns (slow), hold -0.73 ns (slow) and -0.67 ns (fast) | `make flat-timing` on top-run-17 and lane-run-6 |
 | Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.06%; top VDD 2.68% (open, over the top's 2.0% share) | `signoff` ir on lane-run-6 and top-run-17 |
 
 ## Status
@@ -119,9 +120,10 @@ The main open items are:
   share; the `macros` check finds the lane's obstructions in the layout
   wider than in the final abstract (the top was built on the tree-stage
   abstract, widened); top drc has never completed.
-- The clock's insertion delay through both levels is over 5.1 ns: the
-  lanes' clock pins are reached at 2.4 ns, partly through alignment
-  buffers, and the lanes add 2.9 ns.
+- The clock's insertion delay through both levels is 6.45 ns against 5.1
+  ns: the top's tree reaches the lanes' clock pins at 2.4 ns, partly
+  through alignment buffers, the lanes add 2.9 ns on average, and the
+  lanes' late port registers (port skew 1.64 ns) add the rest.
 - The north end of the south-to-north arm and the east end of the
   west-to-east arm are plain channels over 30 um (design review RV-5), not
   yet measured as stretches.
@@ -129,8 +131,9 @@ The main open items are:
   (design review DR-27): assertions of them in the top's RTL passed every
   bench run but were not adopted, since the mutant check reads the RTL
   without assertions and Yosys then maps the top differently.
-- The flat timing, the scan shift, the power ratio and the hand-off views
-  have not been run on the runs of record. The lane's hand-off now writes
+- The flat timing fails (insertion 6.45 ns, skew 2.04 ns, hold -0.73
+  ns), and the power ratio and the hand-off views have not been run on
+  the runs of record. The lane's hand-off now writes
   its netlist from the database with the antenna diodes, which the flow's
   netlist leaves out.
 - `signoff` can lose a bench start to a race between its own threads
