@@ -15,7 +15,9 @@ top-run-16 and ``scan_en``'s setup into ``sen_clk`` and ``cfg_clk`` left
 out. Since the tree-stage abstract's obstructions start 4.8 um inside the
 lane's west edge and a routed lane's start nearer to it, the run read a
 copy whose obstructions start at 0.335 um (those of lane-run-5's final
-abstract), which covers the final lane's (3.215 um). The repair stage
+abstract), which covers the final lane's (3.215 um). That copy was made by
+hand, and no committed target builds it, so the run cannot be rebuilt as
+it stands; the next top run is to read the final abstract. The repair stage
 (``make top-eco``) then ran on the routed top, and the report and GDS
 stages on the final views of lane-run-6.
 
