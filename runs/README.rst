@@ -141,4 +141,5 @@ b5afd32    5 passed, 0 failed           27 min
 ffbde2e    5 passed, 0 failed           14 min
 116c325    5 passed, 0 failed           19 min
 df11909    5 passed, 0 failed           19 min
+0dc87ff    5 passed, 0 failed           17 min
 =========  ===========================  ========
