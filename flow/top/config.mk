@@ -80,6 +80,13 @@ export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
 # adjustments (runs/top-route-1.rst)
 export ROUTE_ADJUSTMENTS   = Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1
 export MACRO_PLACE_HALO    = 0 0
+# The first row above each south lane has its VDD rail 1.04 um from the
+# lane's edge, where the grid puts no via stack, so the rail was fed only
+# from the south-to-north arm: the static drop on VDD reached 2.68% at the
+# west end of that row (run top-run-17; 0.09% on every other rail). Rows
+# within 1.3 um of a lane's north or south edge are cut, so that rail is
+# not drawn over the lanes' spans.
+export CUT_ROWS_HALO       = 0 1.3
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_lanes.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
