@@ -79,7 +79,18 @@ budget_inputs [get_ports rst_n] 3.5
 
 # The reset is released by the top's synchronizer and asserted asynchronously.
 # Bound its tree to one cycle, input delay included, instead of a recovery
-# check against the lane's clock.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+# check against the lane's clock. The input delay counts from the register
+# nearest the lane's mean clock arrival, so the release is launched that late,
+# and the lane's registers take it one period after their own arrival, which
+# -ignore_clock_latency leaves out: the bound is the period plus the mean
+# arrival (the least over the corners loaded; the period alone before the
+# tree is built). With the period alone the tree kept 1.9 ns of the cycle
+# and missed by 0.56 ns (run lane-run-6).
+proc reset_bound {clock period} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return $period }
+  return [expr {$period + [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $means]]]}]
+}
+set_max_delay [reset_bound clk 8.695] -ignore_clock_latency -from [get_ports rst_n]
 # Removal of an asynchronous assertion has no meaning here.
 set_false_path -hold -from [get_ports rst_n]
