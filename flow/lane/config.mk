@@ -57,8 +57,16 @@ export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
 
 # Metal2 holds the pin access and Metal3 the short hops, so the router keeps
 # more of their tracks free; detailed routing then takes about half the time
-# of a flat adjustment
-export ROUTE_ADJUSTMENTS    = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# of a flat adjustment. The east part of the logic region, between the seam
+# pins and the read path, keeps Metal2 at 0.3: there, with 0.65 everywhere,
+# 327 nets were routed over 500 um longer than their bounding boxes at global
+# route (279 mm in all) on lane-run-6's tree stage, and 133 (94 mm) with
+# the east part at 0.3, for 4.8% less wire (runs/lane-run-8.rst). Elsewhere
+# a further 0.5 gives Metal2 the 0.65 of before.
+export ROUTE_ADJUSTMENTS    = Metal2 0.3 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_REGION_ADJUSTMENTS = Metal2 0 0 1200 1620 0.5 \
+                                  Metal2 1200 1000 1840 1620 0.5 \
+                                  Metal2 1200 0 1840 60 0.5
 export MACRO_PLACE_HALO     = 10 10
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/lane_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/lane_channels.tcl
