@@ -127,8 +127,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Each reset is asserted asynchronously and released through its own
 # synchronizer. Bound each tree to one period of its clock, input delay
 # included. A port bound also replaces the crossing bounds above on the paths
-# that carry a reset state into another domain.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+# that carry a reset state into another domain. The bound on rst_n is the
+# period plus the mean clock arrival, as in the lane's constraints, since its
+# input delay counts from that arrival: with the period alone its
+# synchronizer missed recovery by 0.38 ns (run top-run-18).
+proc reset_bound {clock period} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return $period }
+  return [expr {$period + [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $means]]]}]
+}
+set_max_delay [reset_bound clk 8.695] -ignore_clock_latency -from [get_ports rst_n]
 # Removal of an asynchronous assertion has no meaning, the bound above stands.
 set_false_path -hold -from [get_ports rst_n]
 # Sensor reset, as rst_n.

@@ -9,10 +9,14 @@ design  = "designs/lane.json"
 # so every tool's time-out is tripled
 patience = 3
 
+# The work folders, which a run of another build names with -D
+[vars]
+lane_work = "build/lane"
+
 [files]
-synth = "build/lane/results/ihp-sg13g2/lane/base/1_2_yosys.v"
-odb   = "build/lane/results/ihp-sg13g2/lane/base/6_final.odb"
-gds   = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
+synth = "$lane_work/results/ihp-sg13g2/lane/base/1_2_yosys.v"
+odb   = "$lane_work/results/ihp-sg13g2/lane/base/6_final.odb"
+gds   = "$lane_work/results/ihp-sg13g2/lane/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -9,10 +9,15 @@ design  = "designs/top.json"
 # so every tool's time-out is tripled
 patience = 3
 
+# The work folders, which a run of another build names with -D
+[vars]
+top_work = "build/top"
+lane_work = "build/lane"
+
 [files]
-synth = "build/top/results/ihp-sg13g2/top/base/1_2_yosys.v"
-odb   = "build/top/results/ihp-sg13g2/top/base/6_final.odb"
-gds   = "build/top/results/ihp-sg13g2/top/base/6_final.gds"
+synth = "$top_work/results/ihp-sg13g2/top/base/1_2_yosys.v"
+odb   = "$top_work/results/ihp-sg13g2/top/base/6_final.odb"
+gds   = "$top_work/results/ihp-sg13g2/top/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -57,9 +62,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "levee_lane"
-lef  = "build/lane/results/ihp-sg13g2/lane/base/levee_lane.lef"
-gds  = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
-lib  = { slow = "build/lane/results/ihp-sg13g2/lane/base/levee_lane_slow.lib", typical = "build/lane/results/ihp-sg13g2/lane/base/levee_lane_typ.lib", fast = "build/lane/results/ihp-sg13g2/lane/base/levee_lane_fast.lib" }
+lef  = "$lane_work/results/ihp-sg13g2/lane/base/levee_lane.lef"
+gds  = "$lane_work/results/ihp-sg13g2/lane/base/6_final.gds"
+lib  = { slow = "$lane_work/results/ihp-sg13g2/lane/base/levee_lane_slow.lib", typical = "$lane_work/results/ihp-sg13g2/lane/base/levee_lane_typ.lib", fast = "$lane_work/results/ihp-sg13g2/lane/base/levee_lane_fast.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

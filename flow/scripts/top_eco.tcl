@@ -344,15 +344,11 @@ proc ::eco_antenna_count {report} {
   return [ant::antenna_violation_count]
 }
 
-if {$step eq "antenna"} {
-  lassign [::eco_snapshot $block] nets insts
-  set before [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_before.log]
-  utl::info FLW 120 "$before nets over the antenna ratio before repair"
-
-  # repair_antennas legalises its diodes itself, without the fence script,
-  # and so cannot place the diodes of the solver's flops at the fence's lane
-  # edges (DPL-0036 on six of the 385 it moved). It then stops, and its diodes
-  # are placed here once they have joined their fence.
+# repair_antennas legalises its diodes itself, without the fence script, and
+# so cannot place the diodes of the solver's flops at the fence's lane edges
+# (DPL-0036 on six of the 385 it moved). It then stops, and its diodes are
+# placed here once they have joined their fence. Returns the diodes added.
+proc ::eco_diodes {block insts} {
   set held [::eco_hold $block $insts]
   if {[catch {repair_antennas $::env(ECO_DIODE) -diode_only -iterations $::env(ECO_ANTENNA_ITERATIONS)} message]} {
     utl::warn FLW 121 "repair_antennas could not place its diodes ($message); they are legalised again"
@@ -364,8 +360,16 @@ if {$step eq "antenna"} {
     $inst setPlacementStatus PLACED
     incr added
   }
-  utl::info FLW 122 "$added diodes added"
   ::eco_legalise $block $insts
+  return $added
+}
+
+if {$step eq "antenna"} {
+  lassign [::eco_snapshot $block] nets insts
+  set before [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_before.log]
+  utl::info FLW 120 "$before nets over the antenna ratio before repair"
+
+  utl::info FLW 122 "[::eco_diodes $block $insts] diodes added"
   ::eco_unwire $block $nets
 
   # Nets of ECO_REROUTE_NETS lose their wires as well
@@ -386,8 +390,28 @@ if {$step eq "antenna"} {
   exit
 }
 
+# Every signal net loses its wires; returns how many had any
+proc ::eco_unwire_all {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  return $cleared
+}
+
 if {$step eq "route"} {
   source $::env(FASTROUTE_TCL)
+
+  # With ECO_ROUTE_WHOLE set, the first try routes the whole top from a fresh
+  # global route. The incremental route stopped on an untouched pin
+  # (DRT-1231) in top-run-13, top-run-17 and top-run-18, and each time the
+  # whole top was routed again after six to ten minutes lost.
+  if {$::env(ECO_TRY) == 0 && [env_var_exists_and_non_empty ECO_ROUTE_WHOLE] && $::env(ECO_ROUTE_WHOLE)} {
+    set cleared [::eco_unwire_all $block]
+    utl::info FLW 131 "$cleared nets lose their wires, so that the whole top is routed from a fresh global route"
+  }
 
   # The repairs of the earlier sessions are unknown to the global router, so
   # every net without wires is reconnected once inside the incremental
@@ -406,6 +430,33 @@ if {$step eq "route"} {
     utl::info FLW 124 "$unrouted of $signal nets without wires: the whole top is routed again"
     log_cmd global_route -allow_congestion \
       -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+
+    # With ECO_ROUTE_ANTENNA set, the antennas of the new global route are
+    # repaired before detailed routing. The antenna step's diodes were placed
+    # for the old wires, and after the whole route of top-run-18 256 nets
+    # were over the ratio again.
+    if {[env_var_exists_and_non_empty ECO_ROUTE_ANTENNA] && $::env(ECO_ROUTE_ANTENNA)} {
+      lassign [::eco_snapshot $block] nets insts
+      utl::info FLW 132 "[::eco_diodes $block $insts] diodes added on the fresh global route"
+
+      # The nets whose pins changed or moved are routed globally again
+      log_cmd global_route -start_incremental -allow_congestion \
+        -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+      set touched 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $nets $name] && [dict get $nets $name] eq [::eco_net_pins $net]} continue
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+        incr touched
+      }
+      utl::info FLW 133 "$touched nets with new or moved diodes are routed globally again"
+      log_cmd global_route -end_incremental -allow_congestion \
+        -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+    }
   } else {
     log_cmd global_route -start_incremental -allow_congestion \
       -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
@@ -470,12 +521,7 @@ if {$step eq "route"} {
     # From try ECO_ROUTE_FULL_AFTER on, every signal net loses its wires, and
     # the next session routes the whole top again from the global route.
     if {[env_var_exists_and_non_empty ECO_ROUTE_FULL_AFTER] && $::env(ECO_TRY) + 1 >= $::env(ECO_ROUTE_FULL_AFTER)} {
-      set cleared 0
-      foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+      set cleared [::eco_unwire_all $block]
       utl::warn FLW 130 "$cleared nets lose their wires, so that the next try routes the whole top"
     }
     orfs_write_db $::env(ECO_RETRY)

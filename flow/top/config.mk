@@ -245,7 +245,10 @@ export ECO_ANTENNA_ITERATIONS    = 1
 # route of the 790 antenna nets had not ended after 17 minutes, since the
 # lanes' pin edges cannot be cleared
 export ECO_CONGESTION_ITERATIONS = 5
-export ECO_ROUTE_END_ITERATION   = 5
+# The whole reroute of top-run-18 ended its fifth pass with 147 markers
+# (391, 171 and 147 after the fourth to sixth), along the lanes' seam pins;
+# the lane's router cleared its last ones by the eighth pass
+export ECO_ROUTE_END_ITERATION   = 10
 
 # On the routed top of top-run-13 the detailed router stopped on one pin
 # after another that it found no access point for (DRT-1231), eight
@@ -256,6 +259,13 @@ export ECO_ROUTE_RETRIES         = 10
 # After the first stop, the whole top is routed again, the cure that the
 # sign-off tool's closing notes give for DRT-1231 on untouched nets
 export ECO_ROUTE_FULL_AFTER      = 1
+# The incremental route stopped so in top-run-13, top-run-17 and top-run-18,
+# so the route starts with the whole top, and the antennas of its fresh
+# global route are repaired before detailed routing: the antenna step's
+# diodes served the old wires, and 256 nets were over the ratio after the
+# whole reroute of top-run-18 (flow/scripts/top_eco.tcl)
+export ECO_ROUTE_WHOLE           = 1
+export ECO_ROUTE_ANTENNA         = 1
 export ECO_REROUTE_NETS          = u_solver/net11655 u_solver/prev_det[24] u_solver/_04125_ \
                                    u_solver/_10813_ u_solver/net9268 u_solver/_10863_ \
                                    clknet_leaf_106_gclk_solve u_seam/net14112
