@@ -310,6 +310,10 @@ proc ::eco_port_buffers {block} {
 # ------------------------------------------------------------------------------
 
 if {$step in {hold setup}} {
+  # ECO_SETUP_MARGIN, where set, is the setup repair's margin
+  if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  }
   remove_fillers
   lassign [::eco_snapshot $block] nets insts
   ::eco_report "$round_label, before repair"

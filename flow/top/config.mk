@@ -235,6 +235,10 @@ export ECO_SPEF_SLOW             = build/signoff/top/parasitics/slow_1p08V_125C.
 export ECO_SPEF_FAST             = build/signoff/top/parasitics/fast_1p32V_m40C.spef
 export ECO_SETUP_SDC             = constraints/top_func_mode.sdc
 export ECO_ROUNDS                = 1
+# The stage repairs on its own nominal extraction, sign-off's slow corner
+# reads the maximum RC, and the whole reroute follows the repair: top-run-18
+# reached -0.34 ns on the stage's figures and -1.25 ns at sign-off
+export ECO_SETUP_MARGIN          = 0.3
 export ECO_THREADS               = 4
 export ECO_PORT_BUFFER           = sg13g2_buf_4
 export ECO_PORT_BUFFER_PORTS     = scan_in* scan_out*
