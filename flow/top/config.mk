@@ -239,7 +239,7 @@ export ECO_ROUNDS                = 1
 # reads the maximum RC, and the whole reroute follows the repair: top-run-18
 # reached -0.34 ns on the stage's figures and -1.25 ns at sign-off
 export ECO_SETUP_MARGIN          = 0.3
-export ECO_THREADS               = 4
+export ECO_THREADS               = 6
 export ECO_PORT_BUFFER           = sg13g2_buf_4
 export ECO_PORT_BUFFER_PORTS     = scan_in* scan_out*
 export ECO_DIODE                 = sg13g2_antennanp
