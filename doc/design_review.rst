@@ -198,6 +198,21 @@ following table.
      - Low
      - The array is generated from the die's outline by script
      - ``signoff --only ir`` on the top; ``make ir-sum``
+   * - DR-29
+     - A reset port's bound, ``set_max_delay -ignore_clock_latency`` of one period, counted the clock's insertion delay on the launch side (the input delay counts from the mean arrival) and not on the capture side: the lane's reset tree kept 1.9 ns and missed recovery by 0.56 ns (lane-run-6), the top's synchronizer by 0.38 ns (top-run-18)
+     - Medium
+     - The bound is the period plus the mean clock arrival, in the lane's and the top's functional constraints
+     - ``signoff`` slack on lane-run-8 (recovery met) and top-run-19
+   * - DR-30
+     - The first row above each south lane had its VDD rail 1.04 um from the lane's edge, where the grid put no via stack; fed only from the south-to-north arm, it dropped 2.68% (top-run-17)
+     - Medium
+     - Rows within 1.3 um of a lane's north or south edge are cut
+     - ``signoff`` ir on top-run-18 (VDD 0.63%, VSS 0.11%)
+   * - DR-31
+     - Between the lane's seam pins and its read path, Metal2 kept 35% of its tracks for global routing, and 327 short nets detoured by over 500 um; the read path's worst stage drove 0.42 pF (lane-run-6)
+     - High
+     - Metal2 at 0.3 in the east part of the logic region (flow/lane/config.mk)
+     - Global-route trials lane-grt-9 to lane-grt-12 (133 detours with the change); ``signoff`` on lane-run-8 (setup -1.92 ns from -2.51 ns, open)
 
 4 Findings on the Revised Plan
 ==============================

@@ -11,11 +11,11 @@ lane,core_area_um2,2.9472e+06
 lane,die_area_um2,2.9808e+06
 lane,excepted_endpoints,16876
 lane,exceptions,6
-lane,hold_slack_ns,-0.054376
-lane,max_delays_ns,48.695
+lane,hold_slack_ns,-0.048218
+lane,max_delays_ns,51.5977
 lane,period_ns,8.695
-lane,power_mw,60.1152
-lane,setup_slack_ns,-2.59925
+lane,power_mw,61.1656
+lane,setup_slack_ns,-1.91994
 lane,synth_cells,75533
 lane,timed_endpoints,55722
 lane,wire_length_um,5.065e+06
