@@ -93,7 +93,7 @@ TOP_ECO              = $(ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) WORK_HOME=$(TOP_E
 top-eco:
 	$(TOP_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	@test -f $(TOP_ECO_RESULTS_DIR)/6_1_fill.odb || { echo "top-eco: no 6_1_fill.odb written"; exit 1; }
-	$(TOP_ECO) do-6_report do-gds
+	$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Continuous integration

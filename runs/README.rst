@@ -62,6 +62,13 @@ top-run-16      top    global route          -4.10       -3,264    n/a        0 
 lane-run-6      lane   GDS                   -2.51       -832      -0.85      0          0            sign-off figures; 1.44 mm2 cells
 top-run-17      top    GDS                   -2.49       -93.5     -0.058     0          2            sign-off figures; 257 unrouted nets
 lane-run-7      lane   repair, stopped       -2.82       -680.2    n/a        n/a        0            stage's figures; hold round only
+lane-grt-9      lane   global route          -1.12       -321.6    n/a        0          n/a          trial on lane-run-6's tree; 327 detours
+lane-grt-10     lane   global route          -1.12       -281.4    n/a        0          n/a          Metal2 at 0.3 in 385 um; 152 detours
+lane-grt-11     lane   global route          -1.13       -302.0    n/a        0          n/a          Metal2 at 0.3 in 640 um; 133 detours
+lane-grt-12     lane   global route          -1.20       -272.4    n/a        0          n/a          as lane-grt-10, Metal3 too; 153
+lane-run-8      lane   GDS                   -1.92       -369      -0.048     0          0            sign-off figures; drc clean
+top-run-18      top    GDS                   -1.25       -56.1     +0.048     0          139          sign-off figures; 37 shorts
+top-run-19      top    GDS                   -0.71       -22.2     +0.045     0          0            sign-off figures; on lane-run-8
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -90,6 +97,9 @@ top-run-14.rst      top-run-14 and top-run-15: the arms sized from demand
 top-run-16.rst      top-run-16: the flow's constraints hold test_mode
 lane-run-6.rst      lane-run-6 and lane-run-7: channel crossings, repair after routing
 top-run-17.rst      top-run-17: the revised top through repair and sign-off
+lane-run-8.rst      lane-grt-9 to lane-grt-12 and lane-run-8: Metal2 freed in the east
+top-run-18.rst      top-run-18: the top on the final lane abstract, rows cut
+top-run-19.rst      top-run-19: the top on lane-run-8, routed whole in repair
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

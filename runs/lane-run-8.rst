@@ -112,9 +112,12 @@ whose RTL has not changed since commit 4b29da6. In that run power, ir and
 exceptions read the lane's SDC while it was being edited (the bound's
 procedure was moved to a file of its own and back, with the same
 figures), so those three, with slack, sdc and constrained, were run again
-on the committed SDC with ``--record``. The drc check ran alone.
+on the committed SDC with ``--record``. The drc check ran alone and
+passed: the kit's main and extra decks, 862 rules, found no marker in
+2,886 s (density not checked); it had passed on lane-run-6 as well, in
+3,320 s. ``make scan-shift`` shifted 8 of 8 chains.
 
-Passed: lock, size, placement, structure, antenna, grid, parasitics,
+Passed: drc, lock, size, placement, structure, antenna, grid, parasitics,
 crossings, macros, corners, equiv, constrained, exceptions, sdc, routing,
 gatesim (24 of 24), lvs, rtl, goals, power (61.2 mW on the workload) and
 ir (0.05% on either rail). The recovery miss is gone.

@@ -26,16 +26,16 @@ top,bench_idle_end_ns,1.16599e+06
 top,bench_idle_start_ns,682932
 top,bench_ref_read_cycles,4
 top,bench_search_cycles,8351
-top,cell_area_um2,667656
-top,core_area_um2,1.50911e+07
-top,die_area_um2,1.50932e+07
-top,excepted_endpoints,8284
+top,cell_area_um2,687249
+top,core_area_um2,1.50876e+07
+top,die_area_um2,1.50913e+07
+top,excepted_endpoints,8256
 top,exceptions,28
-top,hold_slack_ns,-0.00457
-top,max_delays_ns,92.695
+top,hold_slack_ns,0.045439
+top,max_delays_ns,97.2814
 top,period_ns,8.695
-top,power_mw,246.341
-top,setup_slack_ns,-1.65765
-top,synth_cells,29709
-top,timed_endpoints,32759
-top,wire_length_um,4.35179e+06
+top,power_mw,24.8062
+top,setup_slack_ns,-0.710915
+top,synth_cells,32722
+top,timed_endpoints,32478
+top,wire_length_um,4.36729e+06
