@@ -10,21 +10,20 @@ LEVEE-DRE Integration Datasheet
 =======
 
 LEVEE-DRE is delivered as one hard macro, the top ``levee_dre``
-(3,880 x 3,890 um). It holds four placements of the hard lane
+(4,106.4 x 3,675.06 um). It holds four placements of the hard lane
 ``levee_lane`` (1,840 x 1,620 um) and 20 RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, five in each lane. The chip places the top alone. The lane's views
 are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from run top-run-13 for the top and run
-lane-eco-3 for the lane, the last layouts whose hand-off views were built
-and read back. The runs of record are now lane-run-6 and top-run-17, whose
-views have not yet been handed off; their figures are in the README and in
-their run records. Neither level is signed off, and the open items are
-listed in section 9. The lane's hand-off netlist is now written from the
-final database with its antenna diodes, so its instance count exceeds that
-of the flow's netlist by the number of diodes.
+The figures of this document come from the runs of record, top-run-19 for
+the top and lane-run-8 for the lane, whose hand-off views were built and
+read back by ``make handoff-lane`` and ``make handoff-top``, where no other
+run is named. Neither level is signed off, and the open items are listed in
+section 9. The hand-off netlists are written from the final databases with
+their antenna diodes, so their instance counts exceed those of the flow's
+netlists by the number of diodes.
 
 2 Views
 =======
@@ -35,17 +34,17 @@ of the flow's netlist by the number of diodes.
 ``make handoff-lane`` and ``make handoff-top`` write each level's views
 from its final database into build/handoff/lane and build/handoff/top. The
 following table lists the files of a level, with the sizes of the views of
-lane-eco-3 and top-run-13.
+lane-run-8 and top-run-19.
 
 ========================  =====================================================  ========  ========
 File                      Contents                                               Lane, MB  Top, MB
 ========================  =====================================================  ========  ========
-``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     114.1     210.7
+``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.1     207.8
                           lanes
-``<design>.lef``          Abstract with pins, obstructions and antenna areas     0.26      0.09
-``<design>.v``            Netlist of the final layout, with scan and tree        17.0      6.1
-``<design>_slow.lib``     Timing model at each corner, also ``_typ``, ``_fast``  0.71      0.19
-``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    92.6      61.9
+``<design>.lef``          Abstract with pins, obstructions and antenna areas     0.25      0.10
+``<design>.v``            Netlist of the final layout, with scan and tree        17.5      6.2
+``<design>_slow.lib``     Timing model at each corner, also ``_typ``, ``_fast``  0.68      0.21
+``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.5      57.8
 ``<design>_func.sdc``     Constraints of the functional mode                     0.004     0.008
 ``<design>_shift.sdc``    Constraints of the scan shift mode                     0.003     0.005
 ``readback.txt``          Results of the readback (section 2.4)
@@ -125,25 +124,27 @@ the shift mode, with the netlist linked against the cell, SRAM and lane
 models. The GDS is read in KLayout and its outline compared with the LEF.
 A missing or unreadable view, a driver with loads but no parasitics, or an
 SDC that names a port or pin the netlist lacks stops the target with a
-non-zero exit. The results on lane-eco-3 follow.
+non-zero exit. The results on lane-run-8 follow.
 
 ==============  ==================================================================================
-View            Result, lane-eco-3
+View            Result, lane-run-8
 ==============  ==================================================================================
-LEF             1,840 x 1,620 um, 919 pins, 520 with a gate area
-Netlist         83,943 instances (5 SRAMs), 917 ports, every port a pin of the LEF
-Liberty         945 pins, 1,431 arc sets at each corner
-SPEF            83,797 of 83,802 nets, and none of the 978 drivers without parasitics has a load
-SDC, func       setup -3.410, 1.234 and 2.195 ns, hold 0.090, 0.069 and 0.042 ns (slow, typ, fast)
-SDC, shift      setup 14.238 ns, hold 0.090 ns (slow)
-GDS             1,840 x 1,620 um, 204 cells
+LEF             1,840 x 1,620 um, 927 pins with the supplies, 520 with an antenna model
+Netlist         91,695 instances (5 SRAMs), 925 ports, every port a pin of the LEF
+Liberty         953 pins, 1,443 arc sets at each corner
+SPEF            91,068 of 91,077 nets, and none of the 928 drivers without parasitics has a load
+SDC, func       setup -1.920, 1.402 and 2.303 ns, hold -0.048, -0.028 and -0.032 ns (slow, typ, fast)
+SDC, shift      setup 14.439 ns, hold -0.048 ns (slow)
+GDS             1,840 x 1,620 um, 206 cells
 ==============  ==================================================================================
 
-The top of top-run-13 reads back in the same way (3,880 x 3,890 um, 36,012
-instances, 258 ports, 37,249 SPEF nets, setup -1.658 ns at the slow
-corner). Its hand-off stops at the SDC, because the constraints now follow
-the scan plan of section 5.2, whose 38 scan ports the netlist of
-top-run-13 does not have (it has 20).
+The top of top-run-19 reads back in the same way: 4,106.4 x 3,675.06 um,
+296 pins with the supplies (188 with an antenna model), 40,947 instances
+(the four lanes), 294 ports, 40,237 of 40,361 nets in the SPEF with no
+loaded driver unannotated, setup -0.711, 3.094 and 3.560 ns and hold
+0.206, 0.104 and 0.045 ns in the functional mode (slow, typ, fast), setup
+7.177 ns in the shift mode, 209 GDS cells. The slow SPEF of each level is
+sign-off's extraction at its maximum RC, the fast one at its minimum.
 
 3 Ports and Port Timing
 =======================
@@ -184,22 +185,23 @@ constraint between them.
 The budgets assume an outside device clocked at the mean arrival of its
 clock at the block's registers. The chip's clock tree must therefore clock
 the device of each interface later than the block's clock port by the
-latency of the following table, which the sign-off of top-run-13 measured. The spread of the top's port registers about the
-mean of ``clk`` is 0.21 ns at the slow corner. The last column is the mean
+latency of the following table, which the sign-off of top-run-19 measured. The spread of the top's port registers about the
+mean of ``clk`` is 0.34 ns at the slow corner. The last column is the mean
 arrival at the lane's registers from the lane's clock pin (run
-lane-eco-3), from which the lane's port budgets count, for flat timing.
+lane-run-8), from which the lane's port budgets count, for flat timing.
 
 =========  ==================  ==================  ==================  ===================
 Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
 =========  ==================  ==================  ==================  ===================
-slow       3.953               1.287               1.027               2.294
-typ        2.519               0.817               0.653               1.492
-fast       1.739               0.560               0.447               1.029
+slow       4.586               0.869               0.720               2.903
+typ        2.930               0.549               0.456               1.843
+fast       2.031               0.371               0.309               1.260
 =========  ==================  ==================  ==================  ===================
 
 The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
-mean arrival, which is 8.488 ns after the edge at the ``clk`` port at the
-slow corner. A receiver clocked at the ``clk`` port itself would see them
+mean arrival, which is 9.121 ns after the edge at the ``clk`` port at the
+slow corner (design review DR-16 and RV-3 ask for 4.535 ns from the port;
+open). A receiver clocked at the ``clk`` port itself would see them
 late by the latency of the table.
 
 4 Resets
@@ -266,19 +268,17 @@ Bits        Chains                                    Clock        Flops
 37          Top                                       ``cfg_clk``  at most 1,200
 ==========  ========================================  ===========  ============
 
-The layout of record is built with an earlier plan of 20 scan ports, as the
-following table gives (runs lane-eco-3 and top-run-13, ``make
-scan-shift``). Its lane and ``clk`` chains exceed 1,200 flops. The lane's
-four chains shift on the routed lane, while none of the routed top's 20
-chains shifts in the project's scan bench, and the cause is not found.
+The layout of record follows this plan (runs lane-run-8 and top-run-19,
+``make scan-shift``): every chain shifts a pattern through on the routed
+netlists of both levels, 38 of 38.
 
 ==========  ========================================  ===========  ============
 Bits        Chains                                    Clock        Flops
 ==========  ========================================  ===========  ============
-4k to 4k+3  Lane k (``u_lane0`` to ``u_lane3``)       ``clk``      2,141 to 2,143
-16, 17      Top                                       ``clk``      2,256, 2,255
-18          Top                                       ``sen_clk``  634
-19          Top                                       ``cfg_clk``  79
+8k to 8k+7  Lane k (``u_lane0`` to ``u_lane3``)       ``clk``      1,142 to 1,143
+32 to 35    Top                                       ``clk``      1,111 each
+36          Top                                       ``sen_clk``  634
+37          Top                                       ``cfg_clk``  79
 ==========  ========================================  ===========  ============
 
 6 Power
@@ -287,43 +287,46 @@ Bits        Chains                                    Clock        Flops
 The block has one supply pair, ``VDD`` and ``VSS``. The following table
 gives each level's supply pins and its share of the static IR-drop limit of
 3% per rail, with the drops measured on the layout of record (``make
-ir-sum`` on the sign-off runs of lane-eco-3 and top-run-13).
+ir-sum`` on the sign-off runs of lane-run-8 and top-run-19).
 
 =====  =========================================  ========  ======================
 Level  Supply pins                                IR share  Measured, VDD and VSS
 =====  =========================================  ========  ======================
-Top    ``TopMetal2`` straps across the die        2.0%      1.01% and 0.22%
-Lane   ``TopMetal1`` straps, reached from the     1.0%      0.07% and 0.12%
+Top    ``TopMetal2`` straps across the die        2.0%      0.51% and 0.10%
+Lane   ``TopMetal1`` straps, reached from the     1.0%      0.05% and 0.05%
        top's ``TopMetal2`` grid
-Sum                                               3.0%      1.08% and 0.34%
+Sum                                               3.0%      0.56% and 0.15%
 =====  =========================================  ========  ======================
 
 The drops assume a bump array on the top's ``TopMetal2`` straps, the
 [power] sources of the top's sign-off configuration, generated by
-scripts/power_sources.py. It has 9 columns at x = 140 to 3,740 um, 450 um
-apart, and 9 rows at y = 105.2 to 3,734.0 um for ``VDD``, 453.6 um apart,
-with each ``VSS`` bump 16 um below its ``VDD`` bump. The chip's grid must
-feed the top at these points or at a finer pitch.
+scripts/power_sources.py from the die. It has 10 columns at x = 28.2 to
+4,078.2 um, 450 um apart, and 9 rows at y = 29.6 to 3,658.4 um for
+``VDD``, 453.6 um apart, with each ``VSS`` bump 16 um below its ``VDD``
+bump. The chip's grid must feed the top at these points or at a finer
+pitch. The top's rows within 1.3 um of a lane's north or south edge are
+cut, since the grid reaches no rail there.
 
 7 Outline
 =========
 
-The die is 3,880 x 3,890 um (aspect 1.003), with the lanes in a 2x2 array
-around a spine of a 650 um west-to-east arm and a 200 um south-to-north
-arm. The sensor and link enter the west edge, the comparator stream leaves
-the east edge, the register port is on the south edge and the scan ports
-are on the north edge, on Metal2 to Metal5. The lanes are placed by
-flow/scripts/top_lanes.tcl as the following table gives, so that each
-lane's pins face the centre and its macro column the die edge.
+The die is 4,106.4 x 3,675.06 um (aspect 1.117, 15,091,266 um2), with the
+lanes in a 2x2 array around a spine of a 434.7 um west-to-east arm and a
+426.4 um south-to-north arm. The sensor and link enter the west edge, the
+comparator stream leaves the east edge, the register port is on the south
+edge and the scan ports are on the north edge, on Metal2 to Metal5. The
+lanes are placed by flow/scripts/top_lanes.tcl as the following table
+gives, so that each lane's seam pins land beside the crossing and its
+macro column faces the die edge.
 
-===========  ===========  ================================
+===========  ===========  =========================================
 Instance     Orientation  Placed outline, um
-===========  ===========  ================================
-``u_lane0``  R0           (0, 2,270) to (1,840, 3,890)
-``u_lane1``  MY           (2,040, 2,270) to (3,880, 3,890)
-``u_lane2``  MX           (0, 0) to (1,840, 1,620)
-``u_lane3``  R180         (2,040, 0) to (3,880, 1,620)
-===========  ===========  ================================
+===========  ===========  =========================================
+``u_lane0``  R0           (0, 2,055.06) to (1,840, 3,675.06)
+``u_lane1``  MY           (2,266.4, 2,055.06) to (4,106.4, 3,675.06)
+``u_lane2``  MX           (0, 0.36) to (1,840, 1,620.36)
+``u_lane3``  R180         (2,266.4, 0.36) to (4,106.4, 1,620.36)
+===========  ===========  =========================================
 
 8 Replacement of the Withdrawn Macro
 ====================================
@@ -365,22 +368,24 @@ The figures of record follow, each with the run that it comes from.
 =================================  ===============  =================================================  ======================
 Figure                             Limit            Measured                                           Run
 =================================  ===============  =================================================  ======================
-Die and aspect                     1.0 to 1.2       3,880 x 3,890 um, 1.003                            top-run-13
-Lane outline                       fixed            1,840 x 1,620 um                                   lane-eco-3
-Frame time                         15,000 cycles    14,866 cycles                                      top-run-13 sign-off
-Top setup, slow corner             0 ns             -1.66 ns on 166 endpoints                          top-run-13
-Top hold, fast corner              0 ns             -0.005 ns on one endpoint                          top-run-13
-Lane setup, slow corner            0 ns             -3.41 ns on 126 endpoints                          lane-eco-3
-Lane hold, fast corner             0 ns             +0.042 ns                                          lane-eco-3
-Flat setup, func, slow corner      0 ns             -2.45 ns                                           top-run-13, lane-eco-3
-Flat ``clk`` insertion and skew    5.1 and 0.7 ns   4.84 and 1.34 ns (slow), 2.70 and 1.04 ns (fast)   top-run-13, lane-eco-3
-Router markers                     none             2,924 at the top, 11 in the lane                   top-run-13, lane-eco-3
-Net shorts                         none             970 at the top, 7 in the lane                      top-run-13, lane-eco-3
-Nets over the antenna ratio        none             790 at the top, 303 in the lane                    top-run-13, lane-eco-3
-Static IR drop, VDD                3% per rail      1.08% (lane 0.07%, top 1.01%)                      top-run-13, lane-eco-3
-Lane power on the workload         n/a              55.4 mW                                            lane-eco-3
+Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-19
+Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-8
+Top setup, slow corner             0 ns             -0.71 ns on 94 endpoints                           top-run-19
+Top recovery, slow corner          0 ns             -0.074 ns on one endpoint                          top-run-19
+Top hold                           0 ns             +0.045 ns                                          top-run-19
+Lane setup, slow corner            0 ns             -1.92 ns on 1,027 endpoints                        lane-run-8
+Lane hold                          0 ns             -0.048 ns (slow), -0.032 ns (fast)                 lane-run-8
+Flat setup, func, slow corner      0 ns             -1.22 ns (nominal extraction)                      top-run-19, lane-run-8
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.49 and 1.23 ns (slow), 2.47 and 0.51 ns (fast)   top-run-19, lane-run-8
+Router markers                     none             none at either level                               top-run-19, lane-run-8
+Net shorts and opens               none             none at either level                               top-run-19, lane-run-8
+Nets over the antenna ratio        none             128 at the top, none in the lane                   top-run-19, lane-run-8
+Lane drc, main and extra decks     no marker        no marker                                          lane-run-8
+Top drc                            no marker        not run                                            top-run-19
+Static IR drop, VDD                3% per rail      0.56% (lane 0.05%, top 0.51%)                      top-run-19, lane-run-8
+Lane power on the workload         n/a              61.2 mW                                            lane-run-8
+Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-19
 =================================  ===============  =================================================  ======================
 
-The top's antenna count of top-run-13 was taken with a lane abstract that
-had no antenna areas, so the lanes' inputs were not checked. The lane LEF
-of the hand-off carries them.
+The top's antenna check reads the lanes' inputs through the antenna areas
+of the lane's LEF.

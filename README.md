@@ -66,7 +66,7 @@ result of each landed commit is in runs/README.rst.
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 |
 | Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.49 ns and 1.23 ns (slow, open), 2.47 ns and 0.51 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-19 and lane-run-8 |
 | Flat setup and hold, functional mode | 0 ns | setup -1.22 ns (slow), hold -0.054 ns (slow) and -0.018 ns (fast), on the flows' nominal extraction (open) | `make flat-timing` on top-run-19 and lane-run-8 |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.05%; top VDD 0.63%, VSS 0.11% | `signoff` ir on lane-run-8 and top-run-19 |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.05% (VDD) and 0.05% (VSS); top VDD 0.51%, VSS 0.10%; sums 0.56% and 0.15% (`make ir-sum`) | `signoff` ir on lane-run-8 and top-run-19 |
 
 ## Status
 
@@ -90,7 +90,7 @@ among them (the kit's main and extra decks, run alone).
 The top was built again as top-run-18 on lane-run-6's final abstract and
 then as top-run-19 on lane-run-8's (runs/top-run-18.rst and
 runs/top-run-19.rst). Cutting the rows beside the lanes' north and south
-edges took the static drop from 2.68% to 0.63%; reading the final abstract
+edges took the static drop from 2.68% to 0.63% (0.51% in top-run-19); reading the final abstract
 made the macros check pass; the repair stage now routes the whole top from
 a fresh global route, repairs that route's antennas first and gives the
 router ten passes, and every net was routed with no marker. Its `signoff`
