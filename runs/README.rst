@@ -69,6 +69,7 @@ lane-grt-12     lane   global route          -1.20       -272.4    n/a        0 
 lane-run-8      lane   GDS                   -1.92       -369      -0.048     0          0            sign-off figures; drc clean
 top-run-18      top    GDS                   -1.25       -56.1     +0.048     0          139          sign-off figures; 37 shorts
 top-run-19      top    GDS                   -0.71       -22.2     +0.045     0          0            sign-off figures; on lane-run-8
+lane-run-9      lane   repair, stopped       -1.43       -112.3    +0.04      0          11           stage's figures; 0.8 ns margin
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -97,7 +98,7 @@ top-run-14.rst      top-run-14 and top-run-15: the arms sized from demand
 top-run-16.rst      top-run-16: the flow's constraints hold test_mode
 lane-run-6.rst      lane-run-6 and lane-run-7: channel crossings, repair after routing
 top-run-17.rst      top-run-17: the revised top through repair and sign-off
-lane-run-8.rst      lane-grt-9 to lane-grt-12 and lane-run-8: Metal2 freed in the east
+lane-run-8.rst      lane-grt-9 to lane-grt-12, lane-run-8 and lane-run-9: Metal2 freed
 top-run-18.rst      top-run-18: the top on the final lane abstract, rows cut
 top-run-19.rst      top-run-19: the top on lane-run-8, routed whole in repair
 ==================  =================================================================

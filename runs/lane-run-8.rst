@@ -150,3 +150,20 @@ its 50 ps margin.
 
 lane-run-8 is the lane of record, since every figure above is better than
 lane-run-6's, and top-run-19 is built on its final views.
+
+6 Margin Trial
+==============
+
+Run lane-run-9 repeated lane-run-8 from the same tree stage with the
+repair after global routing given a setup margin of 0.8 ns and a hold
+margin of 0.15 ns (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` on the
+command line, five threads), to test whether the 1.2 ns between that
+repair's parasitics and the routed extraction could be met by repairing
+further ahead. The repair found 5,269 endpoints inside the margin, resized
+639 cells and added 238 buffers (315 and 153 in lane-run-8), and left
+3,777 inside it, with the scan enable's path into a clock gate at the top
+of the list. Detailed routing ended its eighth pass with 11 markers. On
+the repair stage's first extraction the routed lane read setup -1.43 ns
+(TNS -112.3 ns) against lane-run-8's -1.22 ns (TNS -84.6 ns), and hold
++0.04 ns against -0.05 ns. The run was stopped there and is not adopted:
+the wider margin bought hold but not setup.
