@@ -111,3 +111,10 @@ Insertion and skew fail at the slow corner (limits 5.1 and 0.7 ns), both
 latest at ``u_lane1/u_control/wr_word[3]``, a lane port register that
 lane-run-8's sign-off also finds 0.78 ns after the lane's mean. The shift
 mode reads setup +7.764 ns and the same hold as the functional mode.
+
+``make power-ratio`` ran ``signoff``'s power check on each level's final
+netlist in the workload's full-load window (214,243 to 680,688 ns) and its
+idle window (685,332 to 1,169,980 ns), every pin annotated. The standard
+cells of a lane took 105.9 mW and 0.18 mW, those of the top 33.3 mW and
+16.1 mW, so the four lanes and the top took 457.0 mW at full load and
+16.8 mW idle: 3.7%, against 15%.
