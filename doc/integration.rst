@@ -385,6 +385,7 @@ Top drc                            no marker        not run                     
 Static IR drop, VDD                3% per rail      0.56% (lane 0.05%, top 0.51%)                      top-run-19, lane-run-8
 Lane power on the workload         n/a              61.2 mW                                            lane-run-8
 Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-19
+Idle-to-full standard-cell power   15%              3.7% (16.8 mW idle, 457.0 mW full)                 top-run-19, lane-run-8
 =================================  ===============  =================================================  ======================
 
 The top's antenna check reads the lanes' inputs through the antenna areas
