@@ -63,10 +63,12 @@ result of each landed commit is in runs/README.rst.
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-19 |
 | Top setup, hold and recovery slack, routed | 0 ns | setup -0.71 ns (slow) on 94 endpoints, from the solver to the frame control's registers; recovery -0.074 ns on one register; hold met (open) | run top-run-19, `signoff` |
 | Top routing and lvs | no open or short | every net routed, no marker, open or short; lvs matches every net and pin (the lane's inside is not judged while the lane is open) | run top-run-19, `signoff` |
+| Nets over the antenna ratio | none | lane 0; top 128 (open) | runs lane-run-8 and top-run-19, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 |
 | Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.49 ns and 1.23 ns (slow, open), 2.47 ns and 0.51 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-19 and lane-run-8 |
 | Flat setup and hold, functional mode | 0 ns | setup -1.22 ns (slow), hold -0.054 ns (slow) and -0.018 ns (fast), on the flows' nominal extraction (open) | `make flat-timing` on top-run-19 and lane-run-8 |
 | Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.05% (VDD) and 0.05% (VSS); top VDD 0.51%, VSS 0.10%; sums 0.56% and 0.15% (`make ir-sum`) | `signoff` ir on lane-run-8 and top-run-19 |
+| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes | `make handoff-lane` and `make handoff-top` on lane-run-8 and top-run-19 |
 
 ## Status
 
