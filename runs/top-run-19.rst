@@ -82,8 +82,15 @@ antenna         128 nets over the ratio
 lvs             every net and pin matches; the inside of the lane is not
                 judged while the lane has no whole passing run
 levels          the lane has no whole passing run
-goals           no bench figures in a run without the bench
+goals           no bench figures in a run without the bench (the die
+                area's goal passed)
 ==============  ==========================================================
+
+A run of the bench and goals alone at commit 464ea1e (RTL unchanged since
+4b29da6) passed the bench at both levels (17 and 15 items) and the top's
+bench goals (frame time 14,884 cycles, reference-read latency 4 cycles);
+its goals check failed only on the die area, which that run does not
+measure. The goals check has so not passed whole in one run.
 
 Against top-run-18 setup went from -1.25 to -0.71 ns, the router's
 markers and shorts from 139 and 37 to none, and the antenna nets from 256
