@@ -125,3 +125,13 @@ idle window (685,332 to 1,169,980 ns), every pin annotated. The standard
 cells of a lane took 105.9 mW and 0.18 mW, those of the top 33.3 mW and
 16.1 mW, so the four lanes and the top took 457.0 mW at full load and
 16.8 mW idle: 3.7%, against 15%.
+
+6 Second Round, Stopped
+=======================
+
+A second repair round was tried on top-run-19's final database with
+sign-off's parasitics (``make top-eco`` with ``TOP_ECO_HOME`` on a copy
+and ``ECO_DATABASE`` naming 6_final.odb). Its hold step stopped in
+``repair_timing`` with EST-0104 (inconsistent parasitics state), after
+the fillers were removed over the read parasitics. The stage serves only
+the routed database before fill; the round was not pursued.
