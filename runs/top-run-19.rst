@@ -132,6 +132,6 @@ cells of a lane took 105.9 mW and 0.18 mW, those of the top 33.3 mW and
 A second repair round was tried on top-run-19's final database with
 sign-off's parasitics (``make top-eco`` with ``TOP_ECO_HOME`` on a copy
 and ``ECO_DATABASE`` naming 6_final.odb). Its hold step stopped in
-``repair_timing`` with EST-0104 (inconsistent parasitics state), after
-the fillers were removed over the read parasitics. The stage serves only
-the routed database before fill; the round was not pursued.
+``repair_timing`` with EST-0104 (inconsistent parasitics state). The
+stage had only run on the routed database before fill; the cause was not
+looked into, and the round was not pursued.
