@@ -126,6 +126,14 @@ cells of a lane took 105.9 mW and 0.18 mW, those of the top 33.3 mW and
 16.1 mW, so the four lanes and the top took 457.0 mW at full load and
 16.8 mW idle: 3.7%, against 15%.
 
+``make antenna-strict`` ran the kit's antenna deck, with a gate counted as
+protected only by a diode on its own net's shapes, on the top's GDS in
+about 40 minutes. It found 1,954 markers of the cumulative rule on Metal2
+to TopMetal2 (415 on Metal4), all inside the outline of ``u_lane2``: 1,902
+in the top cell's coordinates and 52 in the lane's cell. The lane's own
+antenna check and the kit's deck in its drc find none in the lane, and
+the other three lanes, the same cell, have none; the cause was not found.
+
 6 Second Round, Stopped
 =======================
 

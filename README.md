@@ -113,8 +113,9 @@ The main open items are:
 - Top: setup -0.71 ns on 94 endpoints across the west-to-east arm;
   recovery -0.074 ns on one register at the east edge; 76 slew, 32
   capacitance and 1 fanout misses, the worst on the frame-store
-  receiver's nets to the lanes; 128 antenna nets; top drc not run (its
-  decks need the machine alone).
+  receiver's nets to the lanes; 128 antenna nets; the strict antenna deck
+  (`make antenna-strict`) finds 1,954 markers, all inside lane 2's outline,
+  cause not found; top drc not run (its decks need the machine alone).
 - The lane has no whole passing run, so the top's `levels` fails and its
   lvs cannot judge inside the lanes.
 - The clock's insertion delay through both levels is 5.49 ns and its skew
