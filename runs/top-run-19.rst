@@ -129,10 +129,11 @@ cells of a lane took 105.9 mW and 0.18 mW, those of the top 33.3 mW and
 ``make antenna-strict`` ran the kit's antenna deck, with a gate counted as
 protected only by a diode on its own net's shapes, on the top's GDS in
 about 40 minutes. It found 1,954 markers of the cumulative rule on Metal2
-to TopMetal2 (415 on Metal4), all inside the outline of ``u_lane2``: 1,902
-in the top cell's coordinates and 52 in the lane's cell. The lane's own
+to TopMetal2 (415 on Metal4): 1,902 in the top cell, all inside the
+outline of ``u_lane2``, and 52 in the lane's own cell. The lane's own
 antenna check and the kit's deck in its drc find none in the lane, and
-the other three lanes, the same cell, have none; the cause was not found.
+no marker of the top cell lies in the other three lanes; the cause was
+not found.
 
 6 Second Round, Stopped
 =======================

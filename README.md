@@ -114,7 +114,7 @@ The main open items are:
   recovery -0.074 ns on one register at the east edge; 76 slew, 32
   capacitance and 1 fanout misses, the worst on the frame-store
   receiver's nets to the lanes; 128 antenna nets; the strict antenna deck
-  (`make antenna-strict`) finds 1,954 markers, all inside lane 2's outline,
+  (`make antenna-strict`) finds 1,954 markers, 1,902 of them inside lane 2's outline,
   cause not found; top drc not run (its decks need the machine alone).
 - The lane has no whole passing run, so the top's `levels` fails and its
   lvs cannot judge inside the lanes.
