@@ -107,9 +107,10 @@ The main open items are:
   1.9 ns worse on sign-off's maximum RC. Hold -0.048 ns on 6 to 9
   endpoints. 31 slew and 4 capacitance misses. Port skew 0.78 ns.
   Utilisation 54.6% and logic density 71.1% (lane-run-6's placement).
-- Lane outputs are driven by `sg13g2_buf_1`; the repair stage's upsizing
-  to `sg13g2_buf_8` found no room for six of them at the pin edge and was
-  undone, so the top sees slow edges on some lane outputs.
+- The repair stage upsizes the lane's output buffers to `sg13g2_buf_8`
+  only within a repair round, which it no longer runs (in lane-run-6's
+  trial six found no room at the pin edge), so the lane's outputs keep the
+  drivers that the flow chose.
 - Top: setup -0.71 ns on 94 endpoints across the west-to-east arm;
   recovery -0.074 ns on one register at the east edge; 76 slew, 32
   capacitance and 1 fanout misses, the worst on the frame-store
