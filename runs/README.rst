@@ -154,4 +154,5 @@ ffbde2e    5 passed, 0 failed           14 min
 df11909    5 passed, 0 failed           19 min
 0dc87ff    5 passed, 0 failed           17 min
 8100c4a    5 passed, 0 failed           18 min
+bfadb01    5 passed, 0 failed           13 min
 =========  ===========================  ========
