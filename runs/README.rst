@@ -70,6 +70,9 @@ lane-run-8      lane   GDS                   -1.92       -369      -0.048     0 
 top-run-18      top    GDS                   -1.25       -56.1     +0.048     0          139          sign-off figures; 37 shorts
 top-run-19      top    GDS                   -0.71       -22.2     +0.045     0          0            sign-off figures; on lane-run-8
 lane-run-9      lane   repair, stopped       -1.43       -112.3    +0.04      0          11           stage's figures; 0.8 ns margin
+lane-run-10     lane   repair, failed        -2.37       -438.1    +0.04      n/a        0            stage's figures; touched nets rerouted
+lane-run-12     lane   repair, stopped       -0.13       -0.13     +0.05      n/a        2,865        before routing; router not converging
+lane-run-14     lane   repair, stopped       -0.13       -0.13     +0.05      n/a        6,004        before routing; router not converging
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -101,6 +104,7 @@ top-run-17.rst      top-run-17: the revised top through repair and sign-off
 lane-run-8.rst      lane-grt-9 to lane-grt-12, lane-run-8 and lane-run-9: Metal2 freed
 top-run-18.rst      top-run-18: the top on the final lane abstract, rows cut
 top-run-19.rst      top-run-19: the top on lane-run-8, routed whole in repair
+lane-run-10.rst     lane-run-10 to lane-run-14: a repair round on the routed lane
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

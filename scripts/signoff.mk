@@ -135,11 +135,12 @@ $(SIGNOFF_CHECKS:%=signoff-check-%): signoff-check-%:
 	 printf '%-5s %-12s %s\n' $$result $* "$$line" >> $(SIGNOFF_SUMMARY)
 
 # The prerequisites are made in the order given, also under -j, and each
-# stage is left to ORFS, which redoes only what is out of date. The lane's
-# repair stage stands in place of its fill stage, so the lane's finish is
-# made by lane-eco.
+# stage is left to ORFS, which redoes only what is out of date. Each level's
+# repair stage stands in place of its fill stage, so each level's finish is
+# made by lane-eco and top-eco.
 .NOTPARALLEL: signoff
-signoff: $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco $(HANDOFF)/stamps/lane-views $(SIGNOFF_STAGES:%=top-%) \
+signoff: $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco $(HANDOFF)/stamps/lane-views \
+         $(filter-out top-finish,$(SIGNOFF_STAGES:%=top-%)) top-eco \
          signoff-runs $(SIGNOFF_CHECKS:%=signoff-check-%) handoff-lane handoff-top
 	@failed=$$(grep -c -v -E '^(PASS |SIGNOFF (PASS|OPEN) )' $(SIGNOFF_SUMMARY)); \
 	 echo "$$([ $$failed -eq 0 ] && echo PASS || echo FAIL): $$(wc -l < $(SIGNOFF_SUMMARY)) verdicts, $$failed failed" >> $(SIGNOFF_SUMMARY); \

@@ -19,6 +19,13 @@ synth = "$top_work/results/ihp-sg13g2/top/base/1_2_yosys.v"
 odb   = "$top_work/results/ihp-sg13g2/top/base/6_final.odb"
 gds   = "$top_work/results/ihp-sg13g2/top/base/6_final.gds"
 
+# The kit's main rules only, as a release judges a block of over 10,000
+# cells. With the extra rules as well the decks of the top's 15 mm2 ran side
+# by side and the kernel stopped three of them for memory (12 to 18 GB each,
+# run top-run-12). The lane's own run checks both sets.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

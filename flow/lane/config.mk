@@ -223,10 +223,25 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # No repair round: with the repair after global routing, a round made the
 # lane worse once its nets were routed again (setup -1.60 to -2.32 ns, 71 to
 # 183 slew misses, run lane-run-6), since the rerouted nets detour round the
-# crowded east edge. The stage then runs its antenna rounds and fill only.
+# crowded east edge. On lane-run-8's final database with sign-off's
+# parasitics, a round that only resized cells reached -0.13 ns from -1.92,
+# but read -2.37 ns once its 1,496 nets were routed again globally (run
+# lane-run-10); on their kept guides the detailed router had not converged
+# after two to six passes (runs lane-run-12 and lane-run-14). The stage
+# then runs its antenna rounds and fill only.
 # Seven threads, so that the top's run beside it.
 export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
 export ECO_REPAIR_ROUNDS       = 0
+# A repair round keeps the guides of the nets that it touches, and its setup
+# repair only resizes cells and swaps pins (flow/scripts/lane_eco.tcl). In
+# runs lane-run-12 and lane-run-14 the nets without guides were left to the
+# detailed router; the stage now gives them a fresh global route's guides,
+# as the top's does, which no lane run has used yet.
+export ECO_KEEP_GUIDES         = 1
+# How far a pin of a net whose members are unchanged may stand from its
+# guides, in um: one global-route cell (7.2 um)
+export ECO_GUIDE_REACH         = 7.2
+export ECO_SETUP_SEQUENCE      = sizeup,swap
 export ECO_ROUTE_END_ITERATION = 20
 # A second antenna round takes the nets that the first one's reroute leaves
 # (14 in run lane-run-5)
@@ -234,6 +249,9 @@ export ECO_ANTENNA_ROUNDS      = 2
 export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
 export ECO_SETUP_MARGIN        = 0.5
+# The stage's own extraction is read at each corner's capacitance, as
+# sign-off reads it (flow/scripts/spef_scale.tcl)
+export ECO_CAP_SCALE           = slow 1.12 fast 0.88
 
 # ECO_FENCE_BUFFER names a buffer that the stage puts outside the driver's
 # fence and outside each load fence of a net between channel fences, which

@@ -49,13 +49,34 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/spef_scale.tcl
+source $::env(FLOW_SCRIPTS)/eco_guides.tcl
 # extract_parasitics drops the router's minimum-area patches from every wire
 # of the database it runs on (150,159 patches read, none left, in run
 # lane-eco-2, whose sign-off then found 18,890 minimum-area markers), so each
 # extraction runs in a session of its own on the database as written.
 # ECO_SPEF, where set, stands in for the first round's extraction.
 proc ::eco_parasitics {database round} {
-  if {$round == 1 && [env_var_exists_and_non_empty ECO_SPEF]} {
+  # The nets that repair adds have no parasitics and are timed by wire load
+  # models (EST-0027). Estimating every net from placement first, as the
+  # top's stage does, stopped repair_design here with EST-0104 (inconsistent
+  # parasitics state, run lane-run-10), since this stage repairs inside an
+  # incremental global route.
+  # ECO_SPEF_SLOW and ECO_SPEF_FAST, where set, give each corner its own
+  # file for the first round (sign-off's extractions, whose capacitance
+  # scale differs by corner)
+  if {$round == 1 && [env_var_exists_and_non_empty ECO_SPEF_SLOW]} {
+    foreach corner $::env(CORNERS) {
+      set name ECO_SPEF_[string toupper $corner]
+      if {![env_var_exists_and_non_empty $name] || ![file exists $::env($name)]} {
+        utl::error FLW 109 "$name names no file for corner $corner"
+      }
+      log_cmd read_spef -corner $corner $::env($name)
+    }
+    return
+  }
+  set own [expr {!($round == 1 && [env_var_exists_and_non_empty ECO_SPEF])}]
+  if {!$own} {
     set spef $::env(ECO_SPEF)
   } else {
     set spef $::env(OBJECTS_DIR)/6_0_eco_$round.spef
@@ -75,8 +96,9 @@ proc ::eco_parasitics {database round} {
       utl::error FLW 97 "extraction session wrote no $spef"
     }
   }
+  # An extraction of the stage's own is read at each corner's capacitance
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
+    log_cmd read_spef -corner $corner [expr {$own ? [::spef_for_corner $spef $corner] : $spef}]
   }
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -258,6 +280,22 @@ proc ::eco_in_fence {inst} {
   return 0
 }
 
+# Resized cells take their old masters back: the output port buffers
+# (which ports) or the cells in fences (which fences). Returns how many.
+proc ::eco_revert {block insts which} {
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts $name]} continue
+    if {$which eq "ports" ? $name ni $::eco_output_drivers : [$inst getGroup] eq "NULL"} continue
+    set master [lindex [dict get $insts $name] 0]
+    if {$master eq [[$inst getMaster] getName]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr reverted
+  }
+  return $reverted
+}
+
 # Cells that kept their master stay where they are; new and resized cells
 # are legalised around them, each joining its fence first. A kept cell that
 # the fence script has just put in a fence it overhangs is legalised too: held
@@ -282,22 +320,18 @@ proc ::eco_legalise {block insts} {
   utl::info FLW 98 "[llength $held] cells held, $freed kept cells outside their fence legalised"
   # A full fence can leave no room for an upsized cell (DPL-0017 on a flop in
   # channel_A, run lane-eco-3), nor can the pin edge for every output port's
-  # stronger buffer (DPL-0036 on six of them, run lane-run-6): then the
-  # resized cells in fences and the output port buffers take their old
-  # masters back and the rest is legalised again
+  # stronger buffer (DPL-0036 on six of them, run lane-run-6). The output
+  # port buffers take their old masters back first; if legalisation still
+  # fails, so do the resized cells in fences. Both at once undid the setup
+  # repair's 250 resized cells for 13 port buffers (run lane-run-10).
   if {[catch {detailed_placement_unfenced} message]} {
-    set reverted 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $insts $name]} continue
-      if {[$inst getGroup] eq "NULL" && $name ni $::eco_output_drivers} continue
-      set master [lindex [dict get $insts $name] 0]
-      if {$master eq [[$inst getMaster] getName]} continue
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      incr reverted
+    set reverted [::eco_revert $block $insts ports]
+    utl::warn FLW 101 "legalisation failed ($message); $reverted output port buffers take their old masters back"
+    if {[catch {detailed_placement_unfenced} message]} {
+      set reverted [::eco_revert $block $insts fences]
+      utl::warn FLW 110 "legalisation failed again ($message); $reverted resized cells in fences take their old masters back"
+      detailed_placement_unfenced
     }
-    utl::warn FLW 101 "legalisation failed ($message); $reverted resized cells in fences or at output ports take their old masters back"
-    detailed_placement_unfenced
   }
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -329,8 +363,10 @@ proc ::eco_reroute {block nets} {
 # The incremental route writes no congestion report: writing one stopped
 # the second antenna round of run lane-run-6 (ODB-0269, a cell's name taken
 # for the report's file)
-proc ::eco_route {} {
-  global_route_strict -end_incremental -allow_congestion
+proc ::eco_route {{incremental 1}} {
+  if {$incremental} {
+    global_route_strict -end_incremental -allow_congestion
+  }
   set args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
   append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -371,6 +407,41 @@ proc ::eco_route {} {
 # 1 to 3: repair, legalise, route again
 # ------------------------------------------------------------------------------
 
+# With ECO_KEEP_GUIDES set, a repair round keeps the global route's guides of
+# the nets that it touches, and only the nets that it adds are routed
+# globally. Inside an incremental global route, every net of a resized or
+# moved cell was routed globally again around the routed lane's congestion:
+# in run lane-run-10 the repair left -0.13 ns on the old parasitics (from
+# -1.92 ns, 250 cells resized), and after 1,496 nets were so routed again
+# the lane read -2.37 ns, with 104 slew misses for 31. A resized cell moves
+# a few microns at most, so its nets' guides still hold its pins.
+set ::eco_keep_guides [expr {[env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES)}]
+
+# Nets with wires, and nets without whose guides reach their pins, keep their
+# guides; the others (those that the repair added or split) take those of a
+# fresh global route (flow/scripts/eco_guides.tcl). A net whose members are
+# unchanged keeps guides within ECO_GUIDE_REACH um of its pins: of 1,496
+# nets that the repair of run lane-run-13 touched, 1,185 had a pin outside
+# its guides. eco_route then routes in detail.
+proc ::eco_guide_new_nets {block nets} {
+  set reach [expr {round($::env(ECO_GUIDE_REACH) * [$block getDbUnitsPerMicron])}]
+  set kept {}
+  set others 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set name [$net getName]
+    set same [expr {[dict exists $nets $name]
+      && [::eco_net_members [dict get $nets $name]] eq [::eco_net_members [::eco_net_pins $net]]}]
+    if {[$net getWire] ne "NULL" || [::eco_guides_cover $net [expr {$same ? $reach : 0}]]} {
+      lappend kept $net
+    } else {
+      incr others
+    }
+  }
+  ::eco_global_route_keeping $block $kept -allow_congestion
+  utl::info FLW 144 "[llength $kept] nets keep their guides, $others take a fresh global route's"
+}
+
 source $::env(FASTROUTE_TCL)
 if {[info commands ::global_route_strict] eq ""} {
   rename ::global_route ::global_route_strict
@@ -396,7 +467,9 @@ if {!$resume} {
     ::eco_parasitics $database $round
     ::eco_report "round $round, before repair"
     lassign [::eco_snapshot $block] nets insts
-    global_route_strict -start_incremental
+    if {!$::eco_keep_guides} {
+      global_route_strict -start_incremental
+    }
     if {$round == 1 && [env_var_exists_and_non_empty ECO_PORT_BUFFER]} {
       ::eco_port_buffers $block
     }
@@ -436,8 +509,15 @@ if {!$resume} {
     if {"design" in $steps} {
       repair_design_helper
     }
+    # ECO_SETUP_SEQUENCE narrows the setup repair to the moves named (for
+    # example sizeup,swap), so that it adds no buffer and reroutes only the
+    # nets of the cells that it resizes
     if {"setup" in $steps} {
+      if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
+        set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_SEQUENCE)
+      }
       repair_timing_helper -setup
+      unset -nocomplain ::env(SETUP_MOVE_SEQUENCE)
     }
     if {"hold" in $steps} {
       repair_timing_helper -hold
@@ -450,7 +530,10 @@ if {!$resume} {
 
     ::eco_legalise $block $insts
     ::eco_reroute $block $nets
-    ::eco_route
+    if {$::eco_keep_guides} {
+      ::eco_guide_new_nets $block $nets
+    }
+    ::eco_route [expr {!$::eco_keep_guides}]
     orfs_write_db $routed
     set database $routed
   }
@@ -510,7 +593,9 @@ set diode [[ord::get_db] findMaster $::env(ECO_DIODE)]
 if {$diode eq "NULL"} {
   utl::error FLW 92 "diode master $::env(ECO_DIODE) not found"
 }
+set ::eco_diode_serial 0
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set ::eco_diode_serial 0
   set report $::env(REPORTS_DIR)/eco_antennas_$round.log
   check_antennas -report_file $report
   set over {}
@@ -545,7 +630,11 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
       set pin [$iterm getBBox]
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set inst [odb::dbInst_create $block $diode "eco_diode_${round}_[incr added]"]
+      # A database that an earlier run of the stage repaired holds diodes of
+      # these names already (dbInst_create then gives NULL, run lane-run-10)
+      incr added
+      while {[$block findInst [set diode_name eco_diode_${round}_[incr ::eco_diode_serial]]] ne "NULL"} {}
+      set inst [odb::dbInst_create $block $diode $diode_name]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net

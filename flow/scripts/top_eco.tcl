@@ -5,6 +5,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(ECO_THREADS)
 set ::eco_script [file normalize [info script]]
+source [file join [file dirname $::eco_script] spef_scale.tcl]
+source [file join [file dirname $::eco_script] eco_guides.tcl]
 
 # ------------------------------------------------------------------------------
 # Rounds, one session a step
@@ -62,6 +64,8 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
       set fast_spef $::env(ECO_SPEF_FAST)
     } else {
       ::eco_session extract slow $database $slow_spef
+      set fast_spef [::spef_for_corner $slow_spef fast]
+      set slow_spef [::spef_for_corner $slow_spef slow]
     }
 
     ::eco_session hold    fast $database ${stem}_${round}_hold.odb $fast_spef
@@ -87,8 +91,8 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
   }
 
   ::eco_session extract slow $database ${stem}_final.spef
-  ::eco_session report  slow $database $::env(REPORTS_DIR)/6_0_eco_slow.rpt ${stem}_final.spef
-  ::eco_session report  fast $database $::env(REPORTS_DIR)/6_0_eco_fast.rpt ${stem}_final.spef
+  ::eco_session report  slow $database $::env(REPORTS_DIR)/6_0_eco_slow.rpt [::spef_for_corner ${stem}_final.spef slow]
+  ::eco_session report  fast $database $::env(REPORTS_DIR)/6_0_eco_fast.rpt [::spef_for_corner ${stem}_final.spef fast]
   ::eco_session fill    slow $database $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
@@ -117,6 +121,13 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 log_cmd read_db $::env(ECO_INPUT)
+# Fill cells leave before the parasitics are read: removed after them, on a
+# filled database, they left the estimate and the extraction apart, and the
+# hold repair of a second round on top-run-19's final database stopped on
+# EST-0104 (inconsistent parasitics state)
+if {$step in {hold setup}} {
+  remove_fillers
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
@@ -283,6 +294,10 @@ proc ::eco_port_buffers {block} {
     set logic 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
+      # An antenna diode of an earlier round is no logic either: counted as
+      # logic, every scan input of a final database was buffered again
+      # (run top-run-20)
+      if {[$master getName] eq $::env(ECO_DIODE)} continue
       if {![$master isBlock] && ![::eco_is_buffer $master]} { incr logic }
     }
     if {$logic == 0} continue
@@ -314,7 +329,6 @@ if {$step in {hold setup}} {
   if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
   }
-  remove_fillers
   lassign [::eco_snapshot $block] nets insts
   ::eco_report "$round_label, before repair"
 
@@ -427,10 +441,21 @@ if {$step eq "route"} {
     incr signal
     if {[$net getWire] eq "NULL"} { incr unrouted }
   }
+  # With ECO_ROUTE_KEEP_GUIDES set, nets whose guides still reach their pins
+  # keep them, whether their wires were removed for the edit or for a try
+  # after a stopped route, and only the other nets are routed globally
+  # (flow/scripts/eco_guides.tcl). In top-run-20 the second round's repair
+  # read -0.31 ns before routing, but three incremental routes stopped on
+  # untouched pins (DRT-1231), and the whole top was routed again from a
+  # fresh global route, which read -0.58 ns on the same scaled extraction.
+  # On kept guides (top-run-21 and top-run-22) it read -0.21 ns, with 60
+  # nets that had no guides left open.
+  set keep [expr {[env_var_exists_and_non_empty ECO_ROUTE_KEEP_GUIDES] && $::env(ECO_ROUTE_KEEP_GUIDES)}]
+
   # Once every net has lost its wires, the whole top is routed globally
   # afresh: the incremental pass left 257 of 39,955 such nets without a
   # guide, and so without wires (run top-run-17)
-  if {$unrouted > $signal / 2} {
+  if {$unrouted > $signal / 2 && !$keep} {
     utl::info FLW 124 "$unrouted of $signal nets without wires: the whole top is routed again"
     log_cmd global_route -allow_congestion \
       -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
@@ -451,25 +476,34 @@ if {$step eq "route"} {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
         if {[dict exists $nets $name] && [dict get $nets $name] eq [::eco_net_pins $net]} continue
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm eq ""} continue
-        $iterm disconnect
-        $iterm connect $net
-        incr touched
+        incr touched [::eco_mark_net $net]
       }
       utl::info FLW 133 "$touched nets with new or moved diodes are routed globally again"
       log_cmd global_route -end_incremental -allow_congestion \
         -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
     }
+  } elseif {$keep} {
+    # Nets with wires, and nets without whose guides reach their pins, keep
+    # their guides; the others take those of a fresh global route
+    set kept {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL" || [::eco_guides_cover $net]} {
+        lappend kept $net
+      }
+    }
+    set kept [::eco_global_route_keeping $block $kept -allow_congestion \
+      -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)]
+    utl::info FLW 124 "$unrouted nets without wires are routed again; $kept nets keep their guides, [expr {$signal - $kept}] take a fresh global route's"
   } else {
+    # The reconnection marks no net in this session (the incremental route
+    # reroutes none, flow/scripts/eco_guides.tcl), so these nets are routed
+    # in detail on the guides that they have
     log_cmd global_route -start_incremental -allow_congestion \
       -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm eq ""} continue
-      $iterm disconnect
-      $iterm connect $net
+      ::eco_mark_net $net
     }
     utl::info FLW 124 "$unrouted nets without wires are routed again"
     log_cmd global_route -end_incremental -allow_congestion \

@@ -227,12 +227,15 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # setup, hold, port buffers and antennas are repaired on the routed database
 # by a stage of its own, flow/scripts/top_eco.tcl, in place of the fill stage
 # (make top-eco). It starts from 5_route.odb, since the report stage that
-# follows writes 6_final.odb again. Sign-off's parasitics serve the first
-# round only while they belong to that database. Where the files are absent
-# the stage extracts its own.
+# follows writes 6_final.odb again. ECO_SPEF_SLOW and ECO_SPEF_FAST can name
+# sign-off's parasitics of ECO_DATABASE for the first round (a round on a
+# final database); by default they are empty, so that no file of an earlier
+# build is read, and the stage extracts its own, read at each corner's
+# capacitance as sign-off reads it (ECO_CAP_SCALE, flow/scripts/spef_scale.tcl).
 export ECO_DATABASE              = $(RESULTS_DIR)/5_route.odb
-export ECO_SPEF_SLOW             = build/signoff/top/parasitics/slow_1p08V_125C.spef
-export ECO_SPEF_FAST             = build/signoff/top/parasitics/fast_1p32V_m40C.spef
+export ECO_SPEF_SLOW             =
+export ECO_SPEF_FAST             =
+export ECO_CAP_SCALE             = slow 1.12 fast 0.88
 export ECO_SETUP_SDC             = constraints/top_func_mode.sdc
 export ECO_ROUNDS                = 1
 # The stage repairs on its own nominal extraction, sign-off's slow corner
@@ -270,6 +273,11 @@ export ECO_ROUTE_FULL_AFTER      = 1
 # whole reroute of top-run-18 (flow/scripts/top_eco.tcl)
 export ECO_ROUTE_WHOLE           = 1
 export ECO_ROUTE_ANTENNA         = 1
+# A round on a final database (ECO_DATABASE on 6_final.odb, ECO_ROUTE_WHOLE
+# = 0) keeps the guides of the nets whose wires it removes, so that the
+# routing that sign-off judged holds (ECO_ROUTE_KEEP_GUIDES = 1 there). The
+# first round, from the flow's route, routes afresh.
+export ECO_ROUTE_KEEP_GUIDES     = 0
 export ECO_REROUTE_NETS          = u_solver/net11655 u_solver/prev_det[24] u_solver/_04125_ \
                                    u_solver/_10813_ u_solver/net9268 u_solver/_10863_ \
                                    clknet_leaf_106_gclk_solve u_seam/net14112
