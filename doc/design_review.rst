@@ -213,6 +213,16 @@ following table.
      - High
      - Metal2 at 0.3 in the east part of the logic region (flow/lane/config.mk)
      - Global-route trials lane-grt-9 to lane-grt-12 (133 detours with the change); ``signoff`` on lane-run-8 (setup -1.92 ns from -2.51 ns, open)
+   * - DR-32
+     - The repair stages read their own extraction at its nominal capacitance, where sign-off times the slow corner at 1.12 and the fast at 0.88 times it: the top's stage read -0.17 ns where sign-off read -0.71 ns on the same routing (top-run-19)
+     - High
+     - Each corner reads the stage's extraction at sign-off's scale (``ECO_CAP_SCALE``, flow/scripts/spef_scale.tcl)
+     - top-run-20: the stage and sign-off both read -0.58 ns
+   * - DR-33
+     - A second repair round reroutes what it touched. Routed globally again around the finished routing, the lane's 1,496 touched nets detoured (-0.13 ns before routing, -2.37 ns after, lane-run-10); the top's whole reroute took -0.31 ns to -0.58 ns (top-run-20); and an incremental global route in a session with no global route of its own routes no net marked by connecting a pin again, which left 60 top nets without guides and open (top-run-21, top-run-22)
+     - High
+     - Nets keep their guides where these reach their pins; the rest take those of a fresh global route of the whole block (flow/scripts/eco_guides.tcl)
+     - top-run-23 (runs/top-run-20.rst); on the lane, not yet run (the lane's repair stage runs no repair round, lane-run-8 stands)
 
 4 Findings on the Revised Plan
 ==============================

@@ -17,8 +17,9 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from the runs of record, top-run-19 for
-the top and lane-run-8 for the lane, whose hand-off views were built and
+The figures of this document come from the runs of record, top-run-23 for
+the top (top-run-19 and two repair rounds, runs/top-run-20.rst) and
+lane-run-8 for the lane, whose hand-off views were built and
 read back by ``make handoff-lane`` and ``make handoff-top``, where no other
 run is named. Neither level is signed off, and the open items are listed in
 section 9. The hand-off netlists are written from the final databases with
@@ -34,17 +35,17 @@ netlists by the number of diodes.
 ``make handoff-lane`` and ``make handoff-top`` write each level's views
 from its final database into build/handoff/lane and build/handoff/top. The
 following table lists the files of a level, with the sizes of the views of
-lane-run-8 and top-run-19.
+lane-run-8 and top-run-23.
 
 ========================  =====================================================  ========  ========
 File                      Contents                                               Lane, MB  Top, MB
 ========================  =====================================================  ========  ========
-``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.1     207.8
+``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.1     208.1
                           lanes
 ``<design>.lef``          Abstract with pins, obstructions and antenna areas     0.25      0.10
-``<design>.v``            Netlist of the final layout, with scan and tree        17.5      6.2
+``<design>.v``            Netlist of the final layout, with scan and tree        17.5      6.3
 ``<design>_slow.lib``     Timing model at each corner, also ``_typ``, ``_fast``  0.68      0.21
-``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.5      57.8
+``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.5      58.3
 ``<design>_func.sdc``     Constraints of the functional mode                     0.004     0.008
 ``<design>_shift.sdc``    Constraints of the scan shift mode                     0.003     0.005
 ``readback.txt``          Results of the readback (section 2.4)
@@ -138,12 +139,12 @@ SDC, shift      setup 14.439 ns, hold -0.048 ns (slow)
 GDS             1,840 x 1,620 um, 206 cells
 ==============  ==================================================================================
 
-The top of top-run-19 reads back in the same way: 4,106.4 x 3,675.06 um,
-296 pins with the supplies (188 with an antenna model), 40,947 instances
-(the four lanes), 294 ports, 40,237 of 40,361 nets in the SPEF with no
-loaded driver unannotated, setup -0.711, 3.094 and 3.560 ns and hold
-0.206, 0.104 and 0.045 ns in the functional mode (slow, typ, fast), setup
-7.177 ns in the shift mode, 209 GDS cells. The slow SPEF of each level is
+The top of top-run-23 reads back in the same way: 4,106.4 x 3,675.06 um,
+296 pins with the supplies (188 with an antenna model), 41,863 instances
+(the four lanes), 294 ports, 40,563 of 40,687 nets in the SPEF with no
+loaded driver unannotated, setup -0.510, 3.049 and 3.694 ns and hold
+0.232, 0.126 and 0.054 ns in the functional mode (slow, typ, fast), setup
+7.463 ns in the shift mode, 209 GDS cells. The slow SPEF of each level is
 sign-off's extraction at its maximum RC, the fast one at its minimum.
 
 3 Ports and Port Timing
@@ -185,7 +186,7 @@ constraint between them.
 The budgets assume an outside device clocked at the mean arrival of its
 clock at the block's registers. The chip's clock tree must therefore clock
 the device of each interface later than the block's clock port by the
-latency of the following table, which the sign-off of top-run-19 measured. The spread of the top's port registers about the
+latency of the following table, which the sign-off of top-run-23 measured. The spread of the top's port registers about the
 mean of ``clk`` is 0.34 ns at the slow corner. The last column is the mean
 arrival at the lane's registers from the lane's clock pin (run
 lane-run-8), from which the lane's port budgets count, for flat timing.
@@ -193,9 +194,9 @@ lane-run-8), from which the lane's port budgets count, for flat timing.
 =========  ==================  ==================  ==================  ===================
 Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
 =========  ==================  ==================  ==================  ===================
-slow       4.586               0.869               0.720               2.903
-typ        2.930               0.549               0.456               1.843
-fast       2.031               0.371               0.309               1.260
+slow       4.577               0.881               0.715               2.903
+typ        2.925               0.557               0.455               1.843
+fast       2.027               0.375               0.310               1.260
 =========  ==================  ==================  ==================  ===================
 
 The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
@@ -268,7 +269,7 @@ Bits        Chains                                    Clock        Flops
 37          Top                                       ``cfg_clk``  at most 1,200
 ==========  ========================================  ===========  ============
 
-The layout of record follows this plan (runs lane-run-8 and top-run-19,
+The layout of record follows this plan (runs lane-run-8 and top-run-23,
 ``make scan-shift``): every chain shifts a pattern through on the routed
 netlists of both levels, 38 of 38.
 
@@ -287,15 +288,15 @@ Bits        Chains                                    Clock        Flops
 The block has one supply pair, ``VDD`` and ``VSS``. The following table
 gives each level's supply pins and its share of the static IR-drop limit of
 3% per rail, with the drops measured on the layout of record (``make
-ir-sum`` on the sign-off runs of lane-run-8 and top-run-19).
+ir-sum`` on the sign-off runs of lane-run-8 and top-run-23).
 
 =====  =========================================  ========  ======================
 Level  Supply pins                                IR share  Measured, VDD and VSS
 =====  =========================================  ========  ======================
-Top    ``TopMetal2`` straps across the die        2.0%      0.51% and 0.10%
+Top    ``TopMetal2`` straps across the die        2.0%      0.50% and 0.10%
 Lane   ``TopMetal1`` straps, reached from the     1.0%      0.05% and 0.05%
        top's ``TopMetal2`` grid
-Sum                                               3.0%      0.56% and 0.15%
+Sum                                               3.0%      0.55% and 0.15%
 =====  =========================================  ========  ======================
 
 The drops assume a bump array on the top's ``TopMetal2`` straps, the
@@ -368,23 +369,23 @@ The figures of record follow, each with the run that it comes from.
 =================================  ===============  =================================================  ======================
 Figure                             Limit            Measured                                           Run
 =================================  ===============  =================================================  ======================
-Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-19
+Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-23
 Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-8
-Top setup, slow corner             0 ns             -0.71 ns on 94 endpoints                           top-run-19
-Top recovery, slow corner          0 ns             -0.074 ns on one endpoint                          top-run-19
-Top hold                           0 ns             +0.045 ns                                          top-run-19
+Top setup, slow corner             0 ns             -0.51 ns on 12 endpoints                           top-run-23
+Top recovery, slow corner          0 ns             met                                                top-run-23
+Top hold                           0 ns             +0.054 ns                                          top-run-23
 Lane setup, slow corner            0 ns             -1.92 ns on 1,027 endpoints                        lane-run-8
 Lane hold                          0 ns             -0.048 ns (slow), -0.032 ns (fast)                 lane-run-8
-Flat setup, func, slow corner      0 ns             -1.22 ns (nominal extraction)                      top-run-19, lane-run-8
-Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.49 and 1.23 ns (slow), 2.47 and 0.51 ns (fast)   top-run-19, lane-run-8
-Router markers                     none             none at either level                               top-run-19, lane-run-8
-Net shorts and opens               none             none at either level                               top-run-19, lane-run-8
-Nets over the antenna ratio        none             128 at the top, none in the lane                   top-run-19, lane-run-8
+Flat setup, func, slow corner      0 ns             -1.92 ns (sign-off's extractions)                  top-run-23, lane-run-8
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.62 and 1.27 ns (slow), 2.41 and 0.49 ns (fast)   top-run-23, lane-run-8
+Router markers                     none             none at either level                               top-run-23, lane-run-8
+Net shorts and opens               none             none at either level                               top-run-23, lane-run-8
+Nets over the antenna ratio        none             98 at the top, none in the lane                    top-run-23, lane-run-8
 Lane drc, main and extra decks     no marker        no marker                                          lane-run-8
-Top drc                            no marker        not run                                            top-run-19
-Static IR drop, VDD                3% per rail      0.56% (lane 0.05%, top 0.51%)                      top-run-19, lane-run-8
+Top drc                            no marker        see runs/top-run-20.rst                            top-run-23
+Static IR drop, VDD                3% per rail      0.55% (lane 0.05%, top 0.50%)                      top-run-23, lane-run-8
 Lane power on the workload         n/a              61.2 mW                                            lane-run-8
-Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-19
+Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-23
 Idle-to-full standard-cell power   15%              3.7% (16.8 mW idle, 457.0 mW full)                 top-run-19, lane-run-8
 =================================  ===============  =================================================  ======================
 

@@ -73,6 +73,10 @@ lane-run-9      lane   repair, stopped       -1.43       -112.3    +0.04      0 
 lane-run-10     lane   repair, failed        -2.37       -438.1    +0.04      n/a        0            stage's figures; touched nets rerouted
 lane-run-12     lane   repair, stopped       -0.13       -0.13     +0.05      n/a        2,865        before routing; router not converging
 lane-run-14     lane   repair, stopped       -0.13       -0.13     +0.05      n/a        6,004        before routing; router not converging
+top-run-20      top    GDS                   -0.58       -15.99    +0.060     0          0            sign-off figures; round on top-run-19
+top-run-21      top    GDS                   -0.21       -0.22     +0.057     0          0            sign-off figures; 60 nets open
+top-run-22      top    GDS                   -0.21       -0.22     +0.057     0          0            sign-off figures; 60 nets open
+top-run-23      top    GDS                   -0.51       -1.37     +0.054     0          0            sign-off figures; round on top-run-20
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -105,6 +109,7 @@ lane-run-8.rst      lane-grt-9 to lane-grt-12, lane-run-8 and lane-run-9: Metal2
 top-run-18.rst      top-run-18: the top on the final lane abstract, rows cut
 top-run-19.rst      top-run-19: the top on lane-run-8, routed whole in repair
 lane-run-10.rst     lane-run-10 to lane-run-14: a repair round on the routed lane
+top-run-20.rst      top-run-20 to top-run-23: repair rounds on the routed top
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -159,4 +164,5 @@ df11909    5 passed, 0 failed           19 min
 0dc87ff    5 passed, 0 failed           17 min
 8100c4a    5 passed, 0 failed           18 min
 bfadb01    5 passed, 0 failed           13 min
+8fa748c    5 passed, 0 failed           18 min
 =========  ===========================  ========

@@ -26,16 +26,16 @@ top,bench_idle_end_ns,1.16599e+06
 top,bench_idle_start_ns,682932
 top,bench_ref_read_cycles,4
 top,bench_search_cycles,8351
-top,cell_area_um2,687249
+top,cell_area_um2,694580
 top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
-top,excepted_endpoints,8256
+top,excepted_endpoints,8302
 top,exceptions,28
-top,hold_slack_ns,0.045439
-top,max_delays_ns,97.2814
+top,hold_slack_ns,0.054294
+top,max_delays_ns,97.2719
 top,period_ns,8.695
-top,power_mw,24.8062
-top,setup_slack_ns,-0.710915
+top,power_mw,24.807
+top,setup_slack_ns,-0.510028
 top,synth_cells,32722
-top,timed_endpoints,32478
-top,wire_length_um,4.36729e+06
+top,timed_endpoints,32501
+top,wire_length_um,4.46516e+06

@@ -20,7 +20,7 @@ on the south edge.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of run top-run-19 after its repair stage (4,106.4 x 3,675.06 um)
+*The top of run top-run-23 after its repair rounds (4,106.4 x 3,675.06 um)
 with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
 south-to-north arm. The north end of the south-to-north arm and the east
 end of the west-to-east arm hold wires but little logic.*
@@ -34,11 +34,14 @@ are the same on every later commit. The flow figures come from the runs
 named, whose records are in runs/, made from the working trees of the
 commits that followed 3f4fd48 and landed with them. The lane of record is
 lane-run-8 (runs/lane-run-8.rst, from commit 33b9eaf's flow on lane-run-6's
-tree stage) and the top of record is top-run-19 (runs/top-run-19.rst, from
-commit 78a0398), built on lane-run-8's final views. Their `signoff` runs
-left out the bench group (design, bench, coverage, mutants), whose RTL has
-not changed since 4b29da6; the lane's drc ran alone and passed, the top's
-did not run. Their figures are in runs/signoff.csv. The clean-clone CI
+tree stage) and the top of record is top-run-23 (runs/top-run-20.rst):
+top-run-19 (runs/top-run-19.rst, commit 78a0398), built on lane-run-8's
+final views, then two repair rounds with the repair stage of commit
+8fa748c, top-run-20 on top-run-19's final database and top-run-23 on
+top-run-20's. Their `signoff` runs left out the bench group (design,
+bench, coverage, mutants), whose RTL has not changed since 4b29da6; the
+lane's drc ran alone and passed, the top's is reported in
+runs/top-run-20.rst. Their figures are in runs/signoff.csv. The clean-clone CI
 result of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
@@ -51,24 +54,24 @@ result of each landed commit is in runs/README.rst.
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.8 mW idle (685.3 to 1,170.0 us), 457.0 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.1 and 33.3 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-8 and top-run-19 |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.8 mW idle (685.3 to 1,170.0 us), 457.0 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.1 and 33.3 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-8 and top-run-19 (not run again on top-run-23) |
 | Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-8 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-19 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-8 8 of 8; top-run-19 with lane-run-8, 38 of 38 | `make scan-shift` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-8 8 of 8; top-run-23 with lane-run-8, 38 of 38 | `make scan-shift` |
 | Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and the repair stage's routes) | run lane-run-8 |
 | Lane setup, hold and recovery slack, routed | 0 ns | setup -1.92 ns (slow) on 1,027 endpoints; hold -0.048 ns (slow), -0.028 ns (typical) and -0.032 ns (fast) on 6 to 9 endpoints; recovery met (open) | run lane-run-8, `signoff` |
 | Lane sign-off checks, all but the bench group | pass | 22 pass, among them drc, routing, lvs, antenna, equiv, rtl, gatesim (24 of 24), power (61.2 mW) and ir (0.05%); open: slack, electrical (31 slew and 4 capacitance misses), clocks (port skew 0.78 ns) | run lane-run-8, `signoff` |
-| Top global-route overflow | none | 0 | runs top-run-15 to top-run-19 |
-| Top setup, hold and recovery slack, routed | 0 ns | setup -0.71 ns (slow) on 94 endpoints, from the solver to the frame control's registers; recovery -0.074 ns on one register; hold met (open) | run top-run-19, `signoff` |
-| Top routing and lvs | no open or short | every net routed, no marker, open or short; lvs matches every net and pin (the lane's inside is not judged while the lane is open) | run top-run-19, `signoff` |
-| Nets over the antenna ratio | none | lane 0; top 128 (open) | runs lane-run-8 and top-run-19, `signoff` antenna |
-| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.49 ns and 1.23 ns (slow, open), 2.47 ns and 0.51 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-19 and lane-run-8 |
-| Flat setup and hold, functional mode | 0 ns | setup -1.22 ns (slow), hold -0.054 ns (slow) and -0.018 ns (fast), on the flows' nominal extraction (open) | `make flat-timing` on top-run-19 and lane-run-8 |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.05% (VDD) and 0.05% (VSS); top VDD 0.51%, VSS 0.10%; sums 0.56% and 0.15% (`make ir-sum`) | `signoff` ir on lane-run-8 and top-run-19 |
-| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes | `make handoff-lane` and `make handoff-top` on lane-run-8 and top-run-19 |
+| Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
+| Top setup, hold and recovery slack, routed | 0 ns | setup -0.51 ns (slow) on 12 endpoints (TNS -1.37 ns; top-run-19 -0.71 ns on 94), on the bounded crossing from the register port's `cfg_clk` address into `clk`; hold +0.054 ns; recovery met (open) | run top-run-23, `signoff` |
+| Top routing and lvs | no open or short | every net routed, no marker, open or short; lvs matches every net and pin (the lane's inside is not judged while the lane is open) | run top-run-23, `signoff` |
+| Nets over the antenna ratio | none | lane 0; top 98 (open) | runs lane-run-8 and top-run-23, `signoff` antenna |
+| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.62 ns and 1.27 ns (slow, open), 2.41 ns and 0.49 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-23 and lane-run-8, sign-off's extractions |
+| Flat setup and hold, functional mode | 0 ns | setup -1.92 ns (slow) and hold -0.048 ns (slow) and -0.032 ns (fast), the lane's own worst paths (open) | `make flat-timing` on top-run-23 and lane-run-8, sign-off's extractions |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.05% (VDD) and 0.05% (VSS); top VDD 0.50%, VSS 0.10%; sums 0.55% and 0.15% (`make ir-sum`) | `signoff` ir on lane-run-8 and top-run-23 |
+| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes | `make handoff-lane` on lane-run-8, `make handoff-top` on top-run-23 |
 
 ## Status
 
@@ -99,30 +102,51 @@ router ten passes, and every net was routed with no marker. Its `signoff`
 run passed 19 checks, among them routing, parasitics, macros, clocks, ir,
 equiv, rtl, gatesim and power; lvs matches every net and pin of the top.
 
+Two repair rounds followed on the top's final databases
+(runs/top-run-20.rst). The repair stage now reads its own extraction at
+each corner's capacitance as sign-off does (1.12 times the nominal at the
+slow corner, 0.88 at the fast), and on a final database it keeps the nets'
+global route guides where they still reach the pins and gives the rest
+those of a fresh global route. top-run-20 took setup from -0.71 to
+-0.58 ns and top-run-23 to -0.51 ns on 12 endpoints (TNS -22.2 to
+-1.37 ns), with recovery met, antenna nets from 128 to 98 and slew misses
+from 76 to 24; its `signoff` run passed 19 checks, routing among them.
+
+A repair round on the routed lane (runs/lane-run-10.rst) resized 250 cells
+and took setup from -1.92 to -0.13 ns on sign-off's parasitics, but read
+-2.37 ns once its 1,496 nets were routed again globally around the
+finished routing; on their old guides the router did not converge in the
+time. It is not adopted, and lane-run-8 stays the lane of record.
+
 The main open items are:
 
 - Lane: setup -1.92 ns on 1,027 endpoints, on select nets that chains of
   `sg13g2_buf_1` drive: the repair after global routing saw -0.05 ns on
   them, the routed lane reads 1.2 ns worse on the nominal extraction and
-  1.9 ns worse on sign-off's maximum RC. Hold -0.048 ns on 6 to 9
-  endpoints. 31 slew and 4 capacitance misses. Port skew 0.78 ns.
+  1.9 ns worse on sign-off's maximum RC; a repair round on the routed lane
+  fixed them before routing but not after (lane-run-10 to lane-run-14).
+  Hold -0.048 ns on 6 to 9 endpoints. 31 slew and 4 capacitance misses.
+  Port skew 0.78 ns.
   Utilisation 54.6% and logic density 71.1% (lane-run-6's placement).
 - The repair stage upsizes the lane's output buffers to `sg13g2_buf_8`
   only within a repair round, which it no longer runs (in lane-run-6's
   trial six found no room at the pin edge), so the lane's outputs keep the
   drivers that the flow chose.
-- Top: setup -0.71 ns on 94 endpoints across the west-to-east arm;
-  recovery -0.074 ns on one register at the east edge; 76 slew, 32
-  capacitance and 1 fanout misses, the worst on the frame-store
-  receiver's nets to the lanes; 128 antenna nets; the strict antenna deck
-  (`make antenna-strict`) finds 1,954 markers, 1,902 of them inside lane 2's outline,
-  cause not found; top drc not run (its decks need the machine alone).
+- Top: setup -0.51 ns on 12 endpoints, the worst on the bounded crossing
+  from the register port's address (`cfg_clk`) into `clk`; 24 slew and 11
+  capacitance misses at the slow corner; 98 antenna nets; the strict
+  antenna deck (`make antenna-strict`) found 1,954 markers on top-run-19,
+  1,902 of them inside lane 2's outline, cause not found, and was not run
+  on top-run-23; top drc: see runs/top-run-20.rst (its decks take about
+  18 GB each side by side, and on top-run-22 the kernel stopped one beside
+  a repair run).
 - The lane has no whole passing run, so the top's `levels` fails and its
   lvs cannot judge inside the lanes.
-- The clock's insertion delay through both levels is 5.49 ns and its skew
-  1.23 ns at the slow corner (limits 5.1 and 0.7 ns), latest at a lane
-  port register that the lane's own port skew check also finds late. Flat
-  setup -1.22 ns and hold -0.054 ns, on the flows' nominal extraction.
+- The clock's insertion delay through both levels is 5.62 ns and its skew
+  1.27 ns at the slow corner on sign-off's extractions (limits 5.1 and
+  0.7 ns), latest at a lane port register that the lane's own port skew
+  check also finds late. Flat setup and hold are the lane's own worst
+  paths, -1.92 and -0.048 ns.
 - The north end of the south-to-north arm and the east end of the
   west-to-east arm are plain channels over 30 um (design review RV-5), not
   yet measured as stretches.
