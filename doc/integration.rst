@@ -382,7 +382,7 @@ Router markers                     none             none at either level        
 Net shorts and opens               none             none at either level                               top-run-23, lane-run-8
 Nets over the antenna ratio        none             98 at the top, none in the lane                    top-run-23, lane-run-8
 Lane drc, main and extra decks     no marker        no marker                                          lane-run-8
-Top drc                            no marker        see runs/top-run-20.rst                            top-run-23
+Top drc                            no marker        not run to an end                                  top-run-23
 Static IR drop, VDD                3% per rail      0.55% (lane 0.05%, top 0.50%)                      top-run-23, lane-run-8
 Lane power on the workload         n/a              61.2 mW                                            lane-run-8
 Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-23

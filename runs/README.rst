@@ -165,4 +165,5 @@ df11909    5 passed, 0 failed           19 min
 8100c4a    5 passed, 0 failed           18 min
 bfadb01    5 passed, 0 failed           13 min
 8fa748c    5 passed, 0 failed           18 min
+dafc1f4    5 passed, 0 failed           20 min
 =========  ===========================  ========

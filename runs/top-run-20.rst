@@ -131,3 +131,16 @@ latest at ``u_lane1/u_control/wr_word[3]``), and 2.405 and 0.487 ns at the
 fast corner; ``make handoff-top`` wrote and read back every view.
 
 top-run-23 is the top of record. Its drc is reported in section 5.
+
+5 Top drc
+=========
+
+The top's drc (``signoff run ... --only drc -j 2``, build/signoff/top-r23-drc),
+with the kit's main rules only, ran alone on top-run-23's GDS.
+Its GDS-to-database step took seven minutes; the first tiled deck
+(``front``) then read and derived layers for 43 minutes and had executed
+19 rules at 22 GB when it was stopped for the landing. No marker
+count exists, and top drc stays not run. On top-run-22 the same decks,
+three side by side (two tiled at 18 and 10 GB, one whole), were stopped
+by the kernel for memory beside this session's repair run. A whole run
+needs the machine alone for an unknown time over an hour.

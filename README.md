@@ -40,8 +40,8 @@ final views, then two repair rounds with the repair stage of commit
 8fa748c, top-run-20 on top-run-19's final database and top-run-23 on
 top-run-20's. Their `signoff` runs left out the bench group (design,
 bench, coverage, mutants), whose RTL has not changed since 4b29da6; the
-lane's drc ran alone and passed, the top's is reported in
-runs/top-run-20.rst. Their figures are in runs/signoff.csv. The clean-clone CI
+lane's drc ran alone and passed; the top's has not run to an end
+(runs/top-run-20.rst, section 5). Their figures are in runs/signoff.csv. The clean-clone CI
 result of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
@@ -137,9 +137,10 @@ The main open items are:
   capacitance misses at the slow corner; 98 antenna nets; the strict
   antenna deck (`make antenna-strict`) found 1,954 markers on top-run-19,
   1,902 of them inside lane 2's outline, cause not found, and was not run
-  on top-run-23; top drc: see runs/top-run-20.rst (its decks take about
-  18 GB each side by side, and on top-run-22 the kernel stopped one beside
-  a repair run).
+  on top-run-23; top drc has not run to an end: alone on top-run-23 its
+  first deck had run 43 minutes at 22 GB when it was stopped for the
+  landing, and on top-run-22 the kernel stopped a deck for memory beside a
+  repair run (runs/top-run-20.rst).
 - The lane has no whole passing run, so the top's `levels` fails and its
   lvs cannot judge inside the lanes.
 - The clock's insertion delay through both levels is 5.62 ns and its skew
