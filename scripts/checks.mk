@@ -11,7 +11,7 @@ export CHECK_SCAN_WORK
 CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
 
-.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict
+.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict cap-calibrate
 
 # The top follows once it has a placed netlist
 scan-shift:
@@ -42,3 +42,15 @@ ir-sum:
 # another GDS, with ANTENNA_TOPCELL)
 antenna-strict:
 	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOPCELL)
+
+# Extracted against estimated wire capacitance on a routed lane (the factors of
+# flow/scripts/rc_scale.tcl): CAL_DB a routed database, CAL_SPEF sign-off's
+# typical extraction of it, CAL_OUT a folder for the net lists
+CAL_DB   ?= build/lane/results/ihp-sg13g2/lane/base/6_final.odb
+CAL_SPEF ?= build/signoff/lane/parasitics/typ_1p20V_25C.spef
+CAL_OUT  ?= build/calibrate
+cap-calibrate:
+	CAL_DB=$(CAL_DB) CAL_SPEF=$(CAL_SPEF) CAL_OUT=$(CAL_OUT) \
+	ROUTE_ADJUSTMENTS="$$(sed -n 's/^export ROUTE_ADJUSTMENTS *= *//p' flow/lane/config.mk)" \
+	  openroad -no_init -no_splash -exit scripts/cap_calibrate.tcl
+	$(or $(PYTHON_EXE),python3) scripts/cap_calibrate.py $(CAL_OUT)

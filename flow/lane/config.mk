@@ -136,6 +136,14 @@ export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
 export RESET_TREE_PORTS      = rst_n
 export SETUP_SLACK_MARGIN    = 0.1
+# The estimates ahead of routing read the long nets' wire capacitance at
+# sign-off's, per corner (flow/scripts/rc_scale.tcl, sourced by the tree and
+# global-route stages). On lane-run-8's nets with over 50 fF of wire, the
+# typical extraction was 1.25 times the placement estimate and 1.41 times the
+# global route's (make cap-calibrate), times 1.12 at the slow and 0.88 at the
+# fast corner
+export ESTIMATE_WIRE_CAP_SCALE = slow 1.40 fast 1.10
+export ESTIMATE_CAP_SCALE      = slow 1.58 fast 1.24
 export FENCE_MEMBERS_TCL     = $(FLOW_SCRIPTS)/channel_members.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FENCE_MEMBERS_TCL)
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_SCRIPTS)/fence_wrap.tcl
+source $::env(FLOW_SCRIPTS)/rc_scale.tcl
 
 if {[info exists ::env(CLOCK_GATE_DRIVER)] && $::env(CLOCK_GATE_DRIVER) ne ""} {
   source $::env(FLOW_SCRIPTS)/gate_entry.tcl

@@ -6,6 +6,7 @@
 # them would need the floorplan rebuilt. They are set again here.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/fence_wrap.tcl
+source $::env(FLOW_SCRIPTS)/rc_scale.tcl
 if {[info exists ::env(MACRO_BLOCKAGES)] && $::env(MACRO_BLOCKAGES)} {
   source $::env(FLOW_SCRIPTS)/macro_blockages.tcl
 }
