@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_die.tcl  Die aspect and channels between the lanes
+# check_die.tcl  Die aspect, channels and arms between the lanes
 # ==============================================================================
 
 # Runs as 'openroad -exit' from the project's root, on the top's latest
@@ -68,16 +68,34 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
 }
 
-# Widest stretch of low to high that no span covers
-proc widest_plain {low high spans} {
-  set widest 0.0
+# Stretches of low to high that no span covers
+proc uncovered {low high spans} {
+  set stretches {}
   set reach $low
   foreach span [lsort -real -index 0 $spans] {
     lassign $span start end
-    set widest [expr {max($widest, min($start, $high) - $reach)}]
+    if {$start > $reach && $reach < $high} {
+      lappend stretches [list $reach [expr {min($start, $high)}]]
+    }
     set reach [expr {max($reach, $end)}]
   }
-  expr {max($widest, $high - $reach)}
+  if {$reach < $high} {
+    lappend stretches [list $reach $high]
+  }
+  return $stretches
+}
+
+proc longest {stretches} {
+  set longest 0.0
+  foreach stretch $stretches {
+    lassign $stretch start end
+    set longest [expr {max($longest, $end - $start)}]
+  }
+  return $longest
+}
+
+proc widest_plain {low high spans} {
+  longest [uncovered $low $high $spans]
 }
 
 # ------------------------------------------------------------------------------
@@ -103,6 +121,10 @@ puts [format "%-34s %-30s %-16s %s" Check Figure Target Result]
 lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set die_width  [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
+if {$die_width <= 0 || $die_height <= 0} {
+  puts "FAIL: $odb_file has no die outline"
+  exit 1
+}
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 lassign $aspect_range aspect_low aspect_high
 verdict die_aspect "die aspect" [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
@@ -114,26 +136,47 @@ verdict die_aspect "die aspect" [expr {$aspect >= $aspect_low && $aspect <= $asp
 
 set lanes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $lane_master} {
+  if {[[$inst getMaster] getName] eq $lane_master && [$inst isPlaced]} {
     lappend lanes [list [$inst getName] [box_of [$inst getBBox]]]
   }
 }
 set lanes [lsort -index 0 $lanes]
 verdict lane_count "$lane_master instances" [expr {[llength $lanes] == $target_lanes}] [llength $lanes] $target_lanes
 
+# Channels and arms are taken from the lanes' outlines, so nothing further can
+# be measured without them.
+if {![llength $lanes]} {
+  puts "\nFAIL: no placed $lane_master instance in $odb_file, so there are no channels or arms to measure"
+  exit 1
+}
+
 # ------------------------------------------------------------------------------
-# Channels between facing lanes
+# Rows and cells
 # ------------------------------------------------------------------------------
 
-# Rows and placed logic cells, fill left out
+# Placed cells, fill left out. The arms' logic leaves out every other
+# physical-only class too (decap is a spacer in this kit) and marks buffers,
+# inverters and delay cells as repeaters.
 set rows [lmap row [$block getRows] {box_of [$row getBBox]}]
+set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_FEEDTHRU}
+set repeater_pattern {^sg13g2_(buf|inv|dlygate4sd[123])_[0-9]+$}
 set cells {}
+set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
-  if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
-  lappend cells [box_of [$inst getBBox]]
+  set type [$master getType]
+  if {![string match CORE* $type] || $type eq "CORE_SPACER"} continue
+  set box [box_of [$inst getBBox]]
+  lappend cells $box
+  if {$type ni $physical_types} {
+    lappend logic [list $box [regexp $repeater_pattern [$master getName]]]
+  }
 }
+
+# ------------------------------------------------------------------------------
+# Channels between facing lanes
+# ------------------------------------------------------------------------------
 
 # Two lanes face each other where their outlines share a span along one axis
 # and no third lane stands between them. The channel's width is taken across
@@ -200,6 +243,91 @@ for {set first 0} {$first < [llength $lanes]} {incr first} {
   }
 }
 puts "  $channels channels between facing lanes"
+
+# ------------------------------------------------------------------------------
+# Arms
+# ------------------------------------------------------------------------------
+
+# Spans of one axis that no lane covers, between the first lane and the last
+proc lane_gaps {axis} {
+  set gaps {}
+  set reach ""
+  foreach box [lsort -real -index $axis [lmap lane $::lanes {lindex $lane 1}]] {
+    set low  [lindex $box $axis]
+    set high [lindex $box $axis+2]
+    if {$reach ne "" && $low > $reach} {
+      lappend gaps [list $reach $low]
+    }
+    set reach [expr {$reach eq "" ? $high : max($reach, $high)}]
+  }
+  return $gaps
+}
+
+# Positions run from the arm's south or west end
+proc list_stretches {label stretches limit start end_name} {
+  set over 0
+  set total 0.0
+  foreach stretch $stretches {
+    lassign $stretch low high
+    set total [expr {$total + $high - $low}]
+    if {$high - $low > $limit} {
+      incr over
+      puts [format "  %-15s %8.2f to %8.2f um from the %s end, %7.2f um" $label \
+        [expr {$low - $start}] [expr {$high - $start}] $end_name [expr {$high - $low}]]
+    }
+  }
+  puts [format "  %-15s %d stretches, %d over %.0f um, %.2f um in all" $label [llength $stretches] $over $limit $total]
+}
+
+# An arm runs the die's whole length through a gap between the lanes, so the
+# crossing square belongs to both arms. A stretch of an arm is plain where no
+# logic cell stands anywhere across its width. Repeaters count as logic, and
+# the stretches that hold repeaters or nothing are given as a figure only.
+set die [list $die_x0 $die_y0 $die_x1 $die_y1]
+set listed_length 10.0
+set arms 0
+foreach across {0 1} along {1 0} direction {south-to-north west-to-east} origin {south west} {
+  foreach gap [lane_gaps $across] {
+    lassign $gap gap_low gap_high
+    set start [lindex $die $along]
+    set end   [lindex $die $along+2]
+    if {$across == 0} {
+      set arm [list $gap_low $start $gap_high $end]
+    } else {
+      set arm [list $start $gap_low $end $gap_high]
+    }
+    incr arms
+
+    set logic_spans {}
+    set other_spans {}
+    foreach cell $logic {
+      lassign $cell box repeater
+      if {![overlaps $box $arm]} continue
+      set span [list [lindex $box $along] [lindex $box $along+2]]
+      lappend logic_spans $span
+      if {!$repeater} {
+        lappend other_spans $span
+      }
+    }
+    set plain [uncovered $start $end $logic_spans]
+    set repeater_only [uncovered $start $end $other_spans]
+
+    set length [expr {$end - $start}]
+    set longest_plain [longest $plain]
+    verdict arm_plain_stretch "$direction arm" [expr {$longest_plain <= $plain_limit}] \
+      [format "plain %.2f of %.2f um" $longest_plain $length] "plain <= $plain_limit um"
+    puts [format "  %s %.2f to %.2f um, %.2f um wide: %d logic cells, %d of them repeaters" [lindex {x y} $across] \
+      $gap_low $gap_high [expr {$gap_high - $gap_low}] [llength $logic_spans] \
+      [expr {[llength $logic_spans] - [llength $other_spans]}]]
+
+    list_stretches plain $plain $listed_length $start $origin
+    list_stretches "repeaters only" $repeater_only $plain_limit $start $origin
+  }
+}
+if {!$arms} {
+  verdict arm_plain_stretch "arms" 0 "no gap between the lanes" "2 arms"
+}
+puts "  $arms arms"
 
 # ------------------------------------------------------------------------------
 # Verdict
