@@ -296,6 +296,14 @@ proc ::eco_revert {block insts which} {
   return $reverted
 }
 
+proc ::eco_restore {start} {
+  foreach place $start {
+    lassign $place inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+}
+
 # Cells that kept their master stay where they are; new and resized cells
 # are legalised around them, each joining its fence first. A kept cell that
 # the fence script has just put in a fence it overhangs is legalised too: held
@@ -324,10 +332,21 @@ proc ::eco_legalise {block insts} {
   # port buffers take their old masters back first; if legalisation still
   # fails, so do the resized cells in fences. Both at once undid the setup
   # repair's 250 resized cells for 13 port buffers (run lane-run-10).
+  # A failed legalisation leaves the cells that it had placed where it put
+  # them: in run lane-run-15, output port buffers retried from there stood up
+  # to 420 um from their pins and the lane read -1.98 ns on them. Each retry
+  # starts from the positions before the first try.
+  set start {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lappend start [list $inst {*}[$inst getLocation] [$inst getOrient]]
+  }
   if {[catch {detailed_placement_unfenced} message]} {
+    ::eco_restore $start
     set reverted [::eco_revert $block $insts ports]
     utl::warn FLW 101 "legalisation failed ($message); $reverted output port buffers take their old masters back"
     if {[catch {detailed_placement_unfenced} message]} {
+      ::eco_restore $start
       set reverted [::eco_revert $block $insts fences]
       utl::warn FLW 110 "legalisation failed again ($message); $reverted resized cells in fences take their old masters back"
       detailed_placement_unfenced
