@@ -222,7 +222,27 @@ following table.
      - A second repair round reroutes what it touched. Routed globally again around the finished routing, the lane's 1,496 touched nets detoured (-0.13 ns before routing, -2.37 ns after, lane-run-10); the top's whole reroute took -0.31 ns to -0.58 ns (top-run-20); and an incremental global route in a session with no global route of its own routes no net marked by connecting a pin again, which left 60 top nets without guides and open (top-run-21, top-run-22)
      - High
      - Nets keep their guides where these reach their pins; the rest take those of a fresh global route of the whole block (flow/scripts/eco_guides.tcl)
-     - top-run-23 (runs/top-run-20.rst); on the lane, not yet run (the lane's repair stage runs no repair round, lane-run-8 stands)
+     - top-run-23 (runs/top-run-20.rst); on the lane lane-run-17 and lane-run-18 (runs/lane-run-15.rst), 707 and 92 nets routed again with no marker
+   * - DR-34
+     - A failed legalisation left the cells that it had placed where it put them, and the retry with the port buffers' old masters started from there: output buffers stood up to 420 um from their pins and the lane read -1.79 ns once routed (lane-run-15)
+     - High
+     - Each retry starts from the positions before the first try (flow/scripts/lane_eco.tcl)
+     - lane-run-17: one round took lane-run-8 from -1.92 to -0.50 ns at sign-off, and lane-run-18 to -0.25 ns on 4 endpoints
+   * - DR-35
+     - The flow's estimates read the long nets low: over 50 fF, sign-off's typical extraction was 1.25 times the placement estimate and 1.41 times the global route's, so repair ahead of routing saw -0.05 ns where sign-off read -1.92 ns (lane-run-8)
+     - High
+     - The tree and global-route stages scale the platform's wire and layer capacitance per corner (flow/scripts/rc_scale.tcl, factors from ``make cap-calibrate``)
+     - lane-run-16: the routed lane read -0.21 ns before any repair round; not judged by sign-off
+   * - DR-36
+     - At the top, sign-off's drc checks the kit's SRAM layout flat inside the lane, and that layout holds 1,024 Metal1 pin vertices off the 5 nm grid a macro (20,480 markers of metal1_pin_Offgrid on top-run-23)
+     - Medium
+     - Listed as a ``tool:`` row; ``make offgrid-check`` finds every marker on a macro vertex and none elsewhere
+     - top-run-23's drc (runs/top-run-24.rst); tests/cases/offgrid_case.py
+   * - DR-37
+     - On kept guides, nets without wires whose guides reached their pins were left open with no router marker, most at a fanout buffer that the repair had added (8 in top-run-24, 6 in top-run-25)
+     - High
+     - Every net without wires takes a fresh global route's guides, and a net named in ``ECO_REROUTE_NETS`` loses its guides too
+     - top-run-25 closed the eight nets of top-run-24; top-run-26 (runs/top-run-24.rst)
 
 4 Findings on the Revised Plan
 ==============================

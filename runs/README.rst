@@ -77,6 +77,14 @@ top-run-20      top    GDS                   -0.58       -15.99    +0.060     0 
 top-run-21      top    GDS                   -0.21       -0.22     +0.057     0          0            sign-off figures; 60 nets open
 top-run-22      top    GDS                   -0.21       -0.22     +0.057     0          0            sign-off figures; 60 nets open
 top-run-23      top    GDS                   -0.51       -1.37     +0.054     0          0            sign-off figures; round on top-run-20
+lane-run-15     lane   repair, stopped       -1.79       n/a       +0.05      n/a        0            stage's figures; port buffers moved
+lane-run-16     lane   repair, stopped       -0.21       n/a       -0.05      n/a        0            stage's figures; calibrated estimates
+lane-run-17     lane   GDS                   -0.50       -71.2     pass       n/a        0            sign-off figures; round on lane-run-8
+lane-run-18     lane   GDS                   -0.25       -0.47     pass       n/a        0            sign-off figures; round on lane-run-17
+lane-run-19     lane   repair, crashed       -0.21       n/a       -0.05      n/a        n/a          OpenROAD segfault in setup repair
+lane-run-20     lane   repair, crashed       -0.25       n/a       pass       n/a        n/a          OpenROAD segfault in setup repair
+top-run-24      top    GDS                   -0.002      -0.002    pass       0          0            sign-off; 8 open, recovery -0.10
+top-run-25      top    GDS                   pass        0.00      pass       0          0            sign-off figures; 6 nets open
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -110,6 +118,8 @@ top-run-18.rst      top-run-18: the top on the final lane abstract, rows cut
 top-run-19.rst      top-run-19: the top on lane-run-8, routed whole in repair
 lane-run-10.rst     lane-run-10 to lane-run-14: a repair round on the routed lane
 top-run-20.rst      top-run-20 to top-run-23: repair rounds on the routed top
+lane-run-15.rst     lane-run-15 to lane-run-20: legalisation fix, calibrated estimates
+top-run-24.rst      top-run-24 to top-run-26: rounds on lane-run-18's views, top drc
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

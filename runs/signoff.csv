@@ -6,19 +6,19 @@ lane,bench_idle_end_ns,1.16998e+06
 lane,bench_idle_start_ns,685332
 lane,bench_ref_read_cycles,4
 lane,bench_search_cycles,8692
-lane,cell_area_um2,1.40921e+06
+lane,cell_area_um2,1.43923e+06
 lane,core_area_um2,2.9472e+06
 lane,die_area_um2,2.9808e+06
 lane,excepted_endpoints,16876
 lane,exceptions,6
-lane,hold_slack_ns,-0.048218
-lane,max_delays_ns,51.5977
+lane,hold_slack_ns,0.032638
+lane,max_delays_ns,51.5987
 lane,period_ns,8.695
-lane,power_mw,61.1656
-lane,setup_slack_ns,-1.91994
-lane,synth_cells,75533
+lane,power_mw,61.185
+lane,setup_slack_ns,-0.2481
+lane,synth_cells,75423
 lane,timed_endpoints,55722
-lane,wire_length_um,5.065e+06
+lane,wire_length_um,5.1673e+06
 top,bench_frame_cycles,14866
 top,bench_full_end_ns,678253
 top,bench_full_start_ns,213461
@@ -26,16 +26,16 @@ top,bench_idle_end_ns,1.16599e+06
 top,bench_idle_start_ns,682932
 top,bench_ref_read_cycles,4
 top,bench_search_cycles,8351
-top,cell_area_um2,694580
+top,cell_area_um2,695920
 top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
-top,excepted_endpoints,8302
+top,excepted_endpoints,8320
 top,exceptions,28
-top,hold_slack_ns,0.054294
-top,max_delays_ns,97.2719
+top,hold_slack_ns,0.049714
+top,max_delays_ns,97.2728
 top,period_ns,8.695
-top,power_mw,24.807
-top,setup_slack_ns,-0.510028
+top,power_mw,269.543
+top,setup_slack_ns,0.042595
 top,synth_cells,32722
-top,timed_endpoints,32501
-top,wire_length_um,4.46516e+06
+top,timed_endpoints,32510
+top,wire_length_um,4.48096e+06

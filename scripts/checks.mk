@@ -11,7 +11,7 @@ export CHECK_SCAN_WORK
 CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
 
-.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict cap-calibrate
+.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict cap-calibrate offgrid-check
 
 # The top follows once it has a placed netlist
 scan-shift:
@@ -54,3 +54,10 @@ cap-calibrate:
 	ROUTE_ADJUSTMENTS="$$(sed -n 's/^export ROUTE_ADJUSTMENTS *= *//p' flow/lane/config.mk)" \
 	  openroad -no_init -no_splash -exit scripts/cap_calibrate.tcl
 	$(or $(PYTHON_EXE),python3) scripts/cap_calibrate.py $(CAL_OUT)
+
+# The top drc's off-grid Metal1 pin markers against the kit's SRAM layout,
+# which holds them itself (OFFGRID_DRC names a drc folder of sign-off)
+OFFGRID_DRC ?= build/signoff/top/drc
+offgrid-check:
+	$(or $(PYTHON_EXE),python3) scripts/offgrid_check.py $(OFFGRID_DRC)/checked.gds $(OFFGRID_DRC)/back.lyrdb \
+	  metal1_pin_Offgrid 8/2 5 'RM_IHPSG13_1P_512x64*'

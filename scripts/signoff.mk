@@ -4,7 +4,7 @@
 
 SIGNOFF_STAGES  = synth floorplan place cts route finish
 SIGNOFF_CORNERS = slow typ fast
-SIGNOFF_CHECKS  = lane-check scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict
+SIGNOFF_CHECKS  = lane-check scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict offgrid-check
 
 SIGNOFF_LANE_RESULTS = build/lane/results/ihp-sg13g2/lane/base
 SIGNOFF_TOP_RESULTS  = build/top/results/ihp-sg13g2/top/base

@@ -390,7 +390,10 @@ if {$step eq "antenna"} {
   utl::info FLW 122 "[::eco_diodes $block $insts] diodes added"
   ::eco_unwire $block $nets
 
-  # Nets of ECO_REROUTE_NETS lose their wires as well
+  # Nets of ECO_REROUTE_NETS lose their wires and their guides as well, so
+  # that they take a fresh global route's. Eight nets of top-run-24 were
+  # left open with no router marker, each with a pin that its wires did not
+  # reach.
   if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
     foreach name $::env(ECO_REROUTE_NETS) {
       set net [$block findNet $name]
@@ -399,8 +402,13 @@ if {$step eq "antenna"} {
       }
       if {$net eq "NULL"} {
         utl::warn FLW 107 "ECO_REROUTE_NETS names $name, which the block lacks"
-      } elseif {[$net getWire] ne "NULL"} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
       }
     }
   }
@@ -483,12 +491,15 @@ if {$step eq "route"} {
         -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
     }
   } elseif {$keep} {
-    # Nets with wires, and nets without whose guides reach their pins, keep
-    # their guides; the others take those of a fresh global route
+    # Nets with wires keep their guides; the others take those of a fresh
+    # global route. Where nets without wires kept guides that reached their
+    # pins, eight nets in top-run-24 and six in top-run-25 were left open
+    # with no router marker, most at a buffer that the repair had added; the
+    # eight, routed again on a fresh global route's guides, closed.
     set kept {}
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL" || [::eco_guides_cover $net]} {
+      if {[$net getWire] ne "NULL"} {
         lappend kept $net
       }
     }

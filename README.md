@@ -13,14 +13,14 @@ SRAMs, five a lane.
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The lane of run lane-run-8 after its repair stage (1,840 x 1,620 um): the
+*The lane of run lane-run-18 after its repair rounds (1,840 x 1,620 um): the
 macro column with its three channels on the west, the logic region on the
 east, the seam pins at the south end of the east edge and the other buses
 on the south edge.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of run top-run-23 after its repair rounds (4,106.4 x 3,675.06 um)
+*The top of run top-run-25 after its repair rounds (4,106.4 x 3,675.06 um)
 with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
 south-to-north arm. The north end of the south-to-north arm and the east
 end of the west-to-east arm hold wires but little logic.*
@@ -33,16 +33,19 @@ runs/README.rst); the RTL has not changed since, and the benches' figures
 are the same on every later commit. The flow figures come from the runs
 named, whose records are in runs/, made from the working trees of the
 commits that followed 3f4fd48 and landed with them. The lane of record is
-lane-run-8 (runs/lane-run-8.rst, from commit 33b9eaf's flow on lane-run-6's
-tree stage) and the top of record is top-run-23 (runs/top-run-20.rst):
-top-run-19 (runs/top-run-19.rst, commit 78a0398), built on lane-run-8's
-final views, then two repair rounds with the repair stage of commit
-8fa748c, top-run-20 on top-run-19's final database and top-run-23 on
-top-run-20's. Their `signoff` runs left out the bench group (design,
-bench, coverage, mutants), whose RTL has not changed since 4b29da6; the
-lane's drc ran alone and passed; the top's has not run to an end
-(runs/top-run-20.rst, section 5). Their figures are in runs/signoff.csv. The clean-clone CI
-result of each landed commit is in runs/README.rst.
+lane-run-18 (runs/lane-run-15.rst): lane-run-8 (runs/lane-run-8.rst, from
+commit 33b9eaf's flow on lane-run-6's tree stage) with two repair rounds on
+the routed lane, lane-run-17 on sign-off's parasitics and lane-run-18 on
+the repair stage's own extraction, by the stage of commit 7b95d2b. The top
+of record is top-run-25 (runs/top-run-24.rst): top-run-19 (commit
+78a0398), then repair rounds on each final database, top-run-20 and
+top-run-23 (runs/top-run-20.rst, on lane-run-8's views), top-run-24 and
+top-run-25 (on lane-run-18's views). Their `signoff` runs left out the
+bench group (design, bench, coverage, mutants), whose RTL has not changed
+since 4b29da6, and drc, which ran apart: lane-run-8's passed, and the
+top's ran to an end for the first time on top-run-23
+(runs/top-run-24.rst, section 3). Their figures are in runs/signoff.csv.
+The clean-clone CI result of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,23 +57,23 @@ result of each landed commit is in runs/README.rst.
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.8 mW idle (685.3 to 1,170.0 us), 457.0 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.1 and 33.3 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-8 and top-run-19 (not run again on top-run-23) |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.8 mW idle (685.3 to 1,170.0 us), 457.0 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.1 and 33.3 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-8 and top-run-19 (not run again on later runs) |
 | Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-8 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-19 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-8 8 of 8; top-run-23 with lane-run-8, 38 of 38 | `make scan-shift` |
-| Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and the repair stage's routes) | run lane-run-8 |
-| Lane setup, hold and recovery slack, routed | 0 ns | setup -1.92 ns (slow) on 1,027 endpoints; hold -0.048 ns (slow), -0.028 ns (typical) and -0.032 ns (fast) on 6 to 9 endpoints; recovery met (open) | run lane-run-8, `signoff` |
-| Lane sign-off checks, all but the bench group | pass | 22 pass, among them drc, routing, lvs, antenna, equiv, rtl, gatesim (24 of 24), power (61.2 mW) and ir (0.05%); open: slack, electrical (31 slew and 4 capacitance misses), clocks (port skew 0.78 ns) | run lane-run-8, `signoff` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-18 8 of 8; top-run-25 with lane-run-18, 38 of 38 | `make scan-shift` |
+| Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every repair round's route) | runs lane-run-8 to lane-run-18 |
+| Lane setup, hold and recovery slack, routed | 0 ns | setup -0.248 ns (slow) on 4 endpoints (TNS -0.47 ns; lane-run-8 -1.92 ns on 1,027); hold and recovery met at every corner (open) | run lane-run-18, `signoff` |
+| Lane sign-off checks, all but the bench group | pass | 21 pass, among them routing, lvs, antenna, equiv, rtl, gatesim (24 of 24), power and ir (0.06%); open: slack, electrical (16 slew and 1 capacitance misses), clocks (port skew 0.79 ns); drc see below | run lane-run-18, `signoff` |
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
-| Top setup, hold and recovery slack, routed | 0 ns | setup -0.51 ns (slow) on 12 endpoints (TNS -1.37 ns; top-run-19 -0.71 ns on 94), on the bounded crossing from the register port's `cfg_clk` address into `clk`; hold +0.054 ns; recovery met (open) | run top-run-23, `signoff` |
-| Top routing and lvs | no open or short | every net routed, no marker, open or short; lvs matches every net and pin (the lane's inside is not judged while the lane is open) | run top-run-23, `signoff` |
-| Nets over the antenna ratio | none | lane 0; top 98 (open) | runs lane-run-8 and top-run-23, `signoff` antenna |
+| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes (top-run-23: setup -0.51 ns on 12 endpoints; top-run-19: -0.71 ns on 94) | run top-run-25 on lane-run-18's views, `signoff` |
+| Top routing and lvs | no open or short | no marker or short, 6 nets open (each with a pin that its wires do not reach; top-run-23 had none), so routing, parasitics and lvs fail on them (open) | run top-run-25, `signoff` |
+| Nets over the antenna ratio | none | lane 0; top 16 (open; top-run-23 98) | runs lane-run-18 and top-run-25, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.62 ns and 1.27 ns (slow, open), 2.41 ns and 0.49 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-23 and lane-run-8, sign-off's extractions |
-| Flat setup and hold, functional mode | 0 ns | setup -1.92 ns (slow) and hold -0.048 ns (slow) and -0.032 ns (fast), the lane's own worst paths (open) | `make flat-timing` on top-run-23 and lane-run-8, sign-off's extractions |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.05% (VDD) and 0.05% (VSS); top VDD 0.50%, VSS 0.10%; sums 0.55% and 0.15% (`make ir-sum`) | `signoff` ir on lane-run-8 and top-run-23 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.63 ns and 1.27 ns (slow, open), 2.41 ns and 0.49 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-25 and lane-run-18, sign-off's extractions |
+| Flat setup and hold, functional mode | 0 ns | setup -0.527 ns (slow) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[12]` through a hold buffer at the lane's input, which the top read as met on the lane's views (open); hold +0.140 ns (slow) and +0.050 ns (fast) | `make flat-timing` on top-run-25 and lane-run-18, sign-off's extractions |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.050% (VSS); top VDD 0.502%, VSS 0.145%; sums 0.559% and 0.194% (`make ir-sum`) | `signoff` ir on lane-run-18 and top-run-25 |
 | Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes | `make handoff-lane` on lane-run-8, `make handoff-top` on top-run-23 |
 
 ## Status
@@ -80,81 +83,65 @@ commit e1a5ea3 for the reasons listed in runs/README.rst, and the bench,
 coverage and mutants pass at both levels on it. signoff/pending lists every
 known miss with its figure and cause.
 
-The lane was routed again as lane-run-8 (runs/lane-run-8.rst) from
-lane-run-6's tree stage. Global-route trials showed that Metal2, which kept
-35% of its tracks for the global router, was too scarce between the seam
-pins and the read path: freeing it there halved the nets that detour by
-over 500 um. The reset's bound had counted the clock's insertion delay
-against the reset tree, and is now the period plus the mean clock arrival;
-the weak clock repair buffers are strengthened before the hold repair.
-Against lane-run-6, setup went from -2.51 to -1.92 ns, hold from -0.85 to
--0.048 ns, recovery from -0.56 ns to met, slew misses from 112 to 31 and
-port skew from 1.64 to 0.78 ns. Its `signoff` run passed 22 checks, drc
-among them (the kit's main and extra decks, run alone).
+The lane of record is lane-run-18 (runs/lane-run-15.rst). The repair
+stage's retry after a failed legalisation had started from where the
+failed try left the cells, which moved output port buffers up to 420 um
+from their pins (design review DR-34). With that fixed, a repair round on
+sign-off's parasitics took lane-run-8 from -1.92 ns on 1,027 endpoints to
+-0.50 ns (lane-run-17), and a second on the stage's own extraction to
+-0.25 ns on four endpoints (lane-run-18), with hold met at every corner.
+Each round routed its nets on their kept guides in minutes with no marker.
+`make cap-calibrate` showed that the flow's estimates read the lane's long
+nets at 0.71 to 0.80 times sign-off's capacitance, and the tree and
+global-route stages now scale them per corner (DR-35): from lane-run-8's
+tree stage the routed lane then read -0.21 ns before any repair round
+(lane-run-16, not judged by sign-off). Two further rounds stopped on a
+segmentation fault of OpenROAD in the global router's callback during
+resizing, so the committed configuration runs no repair round.
 
-The top was built again as top-run-18 on lane-run-6's final abstract and
-then as top-run-19 on lane-run-8's (runs/top-run-18.rst and
-runs/top-run-19.rst). Cutting the rows beside the lanes' north and south
-edges took the static drop from 2.68% to 0.63% (0.51% in top-run-19); reading the final abstract
-made the macros check pass; the repair stage now routes the whole top from
-a fresh global route, repairs that route's antennas first and gives the
-router ten passes, and every net was routed with no marker. Its `signoff`
-run passed 19 checks, among them routing, parasitics, macros, clocks, ir,
-equiv, rtl, gatesim and power; lvs matches every net and pin of the top.
-
-Two repair rounds followed on the top's final databases
-(runs/top-run-20.rst). The repair stage now reads its own extraction at
-each corner's capacitance as sign-off does (1.12 times the nominal at the
-slow corner, 0.88 at the fast), and on a final database it keeps the nets'
-global route guides where they still reach the pins and gives the rest
-those of a fresh global route. top-run-20 took setup from -0.71 to
--0.58 ns and top-run-23 to -0.51 ns on 12 endpoints (TNS -22.2 to
--1.37 ns), with recovery met, antenna nets from 128 to 98 and slew misses
-from 76 to 24; its `signoff` run passed 19 checks, routing among them.
-
-A repair round on the routed lane (runs/lane-run-10.rst) resized 250 cells
-and took setup from -1.92 to -0.13 ns on sign-off's parasitics, but read
--2.37 ns once its 1,496 nets were routed again globally around the
-finished routing; on their old guides the router did not converge in the
-time. It is not adopted, and lane-run-8 stays the lane of record.
+The top of record is top-run-25 (runs/top-run-24.rst), two repair rounds
+on top-run-23 with lane-run-18's views: setup, hold and recovery are met
+at every corner, and antenna nets fell from 98 to 16. Six nets were left
+open by the kept-guide route, each with a pin that its wires do not reach
+and with no router marker; the repair stage now gives every net without
+wires a fresh global route's guides (DR-37). The top's drc ran to an end
+for the first time, on top-run-23: the kit's main rules found only
+off-grid Metal1 pin vertices of the kit's own SRAM layout, which sign-off
+checks flat inside the lane at the top (DR-36); `make offgrid-check`
+stands in for that rule.
 
 The main open items are:
 
-- Lane: setup -1.92 ns on 1,027 endpoints, on select nets that chains of
-  `sg13g2_buf_1` drive: the repair after global routing saw -0.05 ns on
-  them, the routed lane reads 1.2 ns worse on the nominal extraction and
-  1.9 ns worse on sign-off's maximum RC; a repair round on the routed lane
-  fixed them before routing but not after (lane-run-10 to lane-run-14).
-  Hold -0.048 ns on 6 to 9 endpoints. 31 slew and 4 capacitance misses.
-  Port skew 0.78 ns.
-  Utilisation 54.6% and logic density 71.1% (lane-run-6's placement).
-- The repair stage upsizes the lane's output buffers to `sg13g2_buf_8`
-  only within a repair round, which it no longer runs (in lane-run-6's
-  trial six found no room at the pin edge), so the lane's outputs keep the
-  drivers that the flow chose.
-- Top: setup -0.51 ns on 12 endpoints, the worst on the bounded crossing
-  from the register port's address (`cfg_clk`) into `clk`; 24 slew and 11
-  capacitance misses at the slow corner; 98 antenna nets; the strict
-  antenna deck (`make antenna-strict`) found 1,954 markers on top-run-19,
-  1,902 of them inside lane 2's outline, cause not found, and was not run
-  on top-run-23; top drc has not run to an end: alone on top-run-23 its
-  first deck had run 43 minutes at 22 GB when it was stopped for the
-  landing, and on top-run-22 the kernel stopped a deck for memory beside a
-  repair run (runs/top-run-20.rst).
+- Lane: setup -0.248 ns on four endpoints (the write queue's read
+  multiplexer through `sg13g2_buf_1` fanout buffers, and the scan enable of
+  one clock gate). 16 slew misses on the read path's select nets and one
+  SRAM output 1.7 fF over its 64 fF limit. Port skew 0.79 ns. Utilisation
+  54.6% and logic density 71.1% (lane-run-6's placement).
+- Top: six open nets, so routing, parasitics and lvs fail on them; 16
+  antenna nets; 22 slew and 10 capacitance misses at the slow corner; one
+  clock pin at 151 ps against 150 ps at the typical corner. Its drc has run
+  only on top-run-23 (2 h 25 min alone); a run on top-run-24 was stopped
+  by the kernel for memory.
+- The strict antenna deck (`make antenna-strict`) found 1,954 markers on
+  top-run-19, 1,902 of them inside lane 2's outline, cause not found, and
+  was not run again.
 - The lane has no whole passing run, so the top's `levels` fails and its
   lvs cannot judge inside the lanes.
-- The clock's insertion delay through both levels is 5.62 ns and its skew
-  1.27 ns at the slow corner on sign-off's extractions (limits 5.1 and
-  0.7 ns), latest at a lane port register that the lane's own port skew
-  check also finds late. Flat setup and hold are the lane's own worst
-  paths, -1.92 and -0.048 ns.
-- The north end of the south-to-north arm and the east end of the
-  west-to-east arm are plain channels over 30 um (design review RV-5), not
-  yet measured as stretches.
+- Through both levels the clock's insertion delay is 5.63 ns and its skew
+  1.27 ns at the slow corner (limits 5.1 and 0.7 ns), latest at a lane
+  port register that the lane's own port skew check also finds late. Flat
+  setup is -0.527 ns on the seam return into lane 2, through a hold buffer
+  at the lane's input, where the top read the lane's views as met.
+- The far ends of the arms hold no logic over 498.96 um (north end of the
+  south-to-north arm) and 204.48 um (east end of the west-to-east arm),
+  against 30 um for a plain channel (`make die-check`, design review
+  RV-5).
 - The clock-gate rules of the specification, section 8.4, are not checked
   (design review DR-27): assertions of them in the top's RTL passed every
   bench run but were not adopted, since the mutant check reads the RTL
   without assertions and Yosys then maps the top differently.
+- The idle-to-full power ratio (3.7%) is from lane-run-8 and top-run-19
+  and was not measured again.
 - Release 1.0 is not made: no clean-checkout `make signoff` has run, and
   closure has not ended.
 - `signoff` can lose a bench start to a race between its own threads
@@ -180,7 +167,8 @@ lane and on the top's synthesized netlist. Other targets:
 | `make top-synth` ... `top-finish` | Top stages, in build/top |
 | `make lane-eco`, `make top-eco` | Repair stage on each level's routed database |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
-| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum` | The project's own checks |
+| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `offgrid-check` | The project's own checks |
+| `make cap-calibrate` | Extracted against estimated wire capacitance of a routed lane (the factors of flow/scripts/rc_scale.tcl) |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
 | `make signoff` | Both levels to GDS, `signoff` on each, and every own check |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the model |
