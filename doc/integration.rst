@@ -17,11 +17,14 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from the runs of record, top-run-23 for
-the top (top-run-19 and two repair rounds, runs/top-run-20.rst) and
-lane-run-8 for the lane, whose hand-off views were built and
-read back by ``make handoff-lane`` and ``make handoff-top``, where no other
-run is named. Neither level is signed off, and the open items are listed in
+The figures of this document come from the runs of record, top-run-26 for
+the top (top-run-19 and five repair rounds, runs/top-run-20.rst and
+runs/top-run-24.rst) and lane-run-18 for the lane (lane-run-8 and two
+repair rounds, runs/lane-run-15.rst), where no other run is named. The
+lane's hand-off views are those of lane-run-18, built and read back by
+``make handoff-lane``. The top's are those of top-run-23: on top-run-26
+the readback of ``make handoff-top`` stops on the three open nets listed in
+section 9, whose loads its SPEF does not reach. Neither level is signed off, and the open items are listed in
 section 9. The hand-off netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
 netlists by the number of diodes.
@@ -35,17 +38,17 @@ netlists by the number of diodes.
 ``make handoff-lane`` and ``make handoff-top`` write each level's views
 from its final database into build/handoff/lane and build/handoff/top. The
 following table lists the files of a level, with the sizes of the views of
-lane-run-8 and top-run-23.
+lane-run-18 and top-run-23.
 
 ========================  =====================================================  ========  ========
 File                      Contents                                               Lane, MB  Top, MB
 ========================  =====================================================  ========  ========
-``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.1     208.1
+``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.2     208.1
                           lanes
 ``<design>.lef``          Abstract with pins, obstructions and antenna areas     0.25      0.10
 ``<design>.v``            Netlist of the final layout, with scan and tree        17.5      6.3
 ``<design>_slow.lib``     Timing model at each corner, also ``_typ``, ``_fast``  0.68      0.21
-``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.5      58.3
+``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.7      58.3
 ``<design>_func.sdc``     Constraints of the functional mode                     0.004     0.008
 ``<design>_shift.sdc``    Constraints of the scan shift mode                     0.003     0.005
 ``readback.txt``          Results of the readback (section 2.4)
@@ -125,17 +128,17 @@ the shift mode, with the netlist linked against the cell, SRAM and lane
 models. The GDS is read in KLayout and its outline compared with the LEF.
 A missing or unreadable view, a driver with loads but no parasitics, or an
 SDC that names a port or pin the netlist lacks stops the target with a
-non-zero exit. The results on lane-run-8 follow.
+non-zero exit. The results on lane-run-18 follow.
 
 ==============  ==================================================================================
-View            Result, lane-run-8
+View            Result, lane-run-18
 ==============  ==================================================================================
 LEF             1,840 x 1,620 um, 927 pins with the supplies, 520 with an antenna model
-Netlist         91,695 instances (5 SRAMs), 925 ports, every port a pin of the LEF
+Netlist         91,823 instances (5 SRAMs), 925 ports, every port a pin of the LEF
 Liberty         953 pins, 1,443 arc sets at each corner
-SPEF            91,068 of 91,077 nets, and none of the 928 drivers without parasitics has a load
-SDC, func       setup -1.920, 1.402 and 2.303 ns, hold -0.048, -0.028 and -0.032 ns (slow, typ, fast)
-SDC, shift      setup 14.439 ns, hold -0.048 ns (slow)
+SPEF            91,181 of 91,190 nets, and none of the 928 drivers without parasitics has a load
+SDC, func       setup -0.248, 1.448 and 2.302 ns, hold 0.136, 0.074 and 0.033 ns (slow, typ, fast)
+SDC, shift      setup 14.437 ns, hold 0.136 ns (slow)
 GDS             1,840 x 1,620 um, 206 cells
 ==============  ==================================================================================
 
@@ -269,7 +272,7 @@ Bits        Chains                                    Clock        Flops
 37          Top                                       ``cfg_clk``  at most 1,200
 ==========  ========================================  ===========  ============
 
-The layout of record follows this plan (runs lane-run-8 and top-run-23,
+The layout of record follows this plan (runs lane-run-18 and top-run-26,
 ``make scan-shift``): every chain shifts a pattern through on the routed
 netlists of both levels, 38 of 38.
 
@@ -288,13 +291,13 @@ Bits        Chains                                    Clock        Flops
 The block has one supply pair, ``VDD`` and ``VSS``. The following table
 gives each level's supply pins and its share of the static IR-drop limit of
 3% per rail, with the drops measured on the layout of record (``make
-ir-sum`` on the sign-off runs of lane-run-8 and top-run-23).
+ir-sum`` on the sign-off runs of lane-run-18 and top-run-26).
 
 =====  =========================================  ========  ======================
 Level  Supply pins                                IR share  Measured, VDD and VSS
 =====  =========================================  ========  ======================
-Top    ``TopMetal2`` straps across the die        2.0%      0.50% and 0.10%
-Lane   ``TopMetal1`` straps, reached from the     1.0%      0.05% and 0.05%
+Top    ``TopMetal2`` straps across the die        2.0%      0.49% and 0.10%
+Lane   ``TopMetal1`` straps, reached from the     1.0%      0.06% and 0.05%
        top's ``TopMetal2`` grid
 Sum                                               3.0%      0.55% and 0.15%
 =====  =========================================  ========  ======================
@@ -369,23 +372,23 @@ The figures of record follow, each with the run that it comes from.
 =================================  ===============  =================================================  ======================
 Figure                             Limit            Measured                                           Run
 =================================  ===============  =================================================  ======================
-Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-23
-Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-8
-Top setup, slow corner             0 ns             -0.51 ns on 12 endpoints                           top-run-23
-Top recovery, slow corner          0 ns             met                                                top-run-23
-Top hold                           0 ns             +0.054 ns                                          top-run-23
-Lane setup, slow corner            0 ns             -1.92 ns on 1,027 endpoints                        lane-run-8
-Lane hold                          0 ns             -0.048 ns (slow), -0.032 ns (fast)                 lane-run-8
-Flat setup, func, slow corner      0 ns             -1.92 ns (sign-off's extractions)                  top-run-23, lane-run-8
-Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.62 and 1.27 ns (slow), 2.41 and 0.49 ns (fast)   top-run-23, lane-run-8
-Router markers                     none             none at either level                               top-run-23, lane-run-8
-Net shorts and opens               none             none at either level                               top-run-23, lane-run-8
-Nets over the antenna ratio        none             98 at the top, none in the lane                    top-run-23, lane-run-8
-Lane drc, main and extra decks     no marker        no marker                                          lane-run-8
-Top drc                            no marker        not run to an end                                  top-run-23
-Static IR drop, VDD                3% per rail      0.55% (lane 0.05%, top 0.50%)                      top-run-23, lane-run-8
-Lane power on the workload         n/a              61.2 mW                                            lane-run-8
-Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-23
+Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-26
+Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-18
+Top setup, slow corner             0 ns             met (+0.023 ns)                                    top-run-26
+Top recovery, slow corner          0 ns             met                                                top-run-26
+Top hold                           0 ns             +0.036 ns                                          top-run-26
+Lane setup, slow corner            0 ns             -0.248 ns on 4 endpoints                           lane-run-18
+Lane hold                          0 ns             met at every corner (+0.033 ns)                    lane-run-18
+Flat setup, func, slow corner      0 ns             -0.549 ns (sign-off's extractions)                 top-run-26, lane-run-18
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.63 and 1.27 ns (slow), 2.41 and 0.49 ns (fast)   top-run-26, lane-run-18
+Router markers                     none             none at either level                               top-run-26, lane-run-18
+Net shorts and opens               none             no short; 3 nets open at the top                   top-run-26, lane-run-18
+Nets over the antenna ratio        none             15 at the top, none in the lane                    top-run-26, lane-run-18
+Lane drc, main and extra decks     no marker        no marker                                          lane-run-18
+Top drc, main rules                no marker        only the kit SRAM's off-grid Metal1 pins           top-run-23
+Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.49%)                      top-run-26, lane-run-18
+Lane power on the workload         n/a              61.2 mW                                            lane-run-18
+Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-26
 Idle-to-full standard-cell power   15%              3.7% (16.8 mW idle, 457.0 mW full)                 top-run-19, lane-run-8
 =================================  ===============  =================================================  ======================
 

@@ -84,7 +84,8 @@ lane-run-18     lane   GDS                   -0.25       -0.47     pass       n/
 lane-run-19     lane   repair, crashed       -0.21       n/a       -0.05      n/a        n/a          OpenROAD segfault in setup repair
 lane-run-20     lane   repair, crashed       -0.25       n/a       pass       n/a        n/a          OpenROAD segfault in setup repair
 top-run-24      top    GDS                   -0.002      -0.002    pass       0          0            sign-off; 8 open, recovery -0.10
-top-run-25      top    GDS                   pass        0.00      pass       0          0            sign-off figures; 6 nets open
+top-run-25      top    GDS                   met         0.00      pass       0          0            sign-off figures; 6 nets open
+top-run-26      top    GDS                   met         0.00      pass       0          0            sign-off figures; 3 nets open
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.

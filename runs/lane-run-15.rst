@@ -143,7 +143,9 @@ runs the calibrated flow (as lane-run-16) and the antenna rounds.
 
 lane-run-18 is the lane of record. Its setup miss is -0.25 ns on four
 endpoints where lane-run-8 missed by 1.92 ns on 1,027, and hold is met at
-every corner. ``scripts/scan_shift.sh lane`` shifted 8 of 8 chains (1,142
+every corner. Its drc (``signoff run --only drc -j 3``, the kit's main and
+extra rules, beside other runs) passed in 3,368 s, with the kit's SRAM
+taken as a black box. ``scripts/scan_shift.sh lane`` shifted 8 of 8 chains (1,142
 and 1,143 flops). The slew misses on the read path's select nets and the
 port-register skew are as in lane-run-8. lane-run-16 showed that the
 calibrated estimates alone take the routed lane to -0.21 ns before any

@@ -26,16 +26,16 @@ top,bench_idle_end_ns,1.16599e+06
 top,bench_idle_start_ns,682932
 top,bench_ref_read_cycles,4
 top,bench_search_cycles,8351
-top,cell_area_um2,695920
+top,cell_area_um2,696116
 top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
 top,excepted_endpoints,8320
 top,exceptions,28
-top,hold_slack_ns,0.049714
-top,max_delays_ns,97.2728
+top,hold_slack_ns,0.035861
+top,max_delays_ns,97.2735
 top,period_ns,8.695
-top,power_mw,269.543
-top,setup_slack_ns,0.042595
+top,power_mw,24.8027
+top,setup_slack_ns,0.0234
 top,synth_cells,32722
 top,timed_endpoints,32510
-top,wire_length_um,4.48096e+06
+top,wire_length_um,4.48099e+06

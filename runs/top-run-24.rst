@@ -36,7 +36,11 @@ antenna step's nets. Its first route stopped on six nets that the router found b
 (DRT-0206), which lost their wires, and the second routed with no
 marker. top-run-25 added one hold buffer, 7 buffers and 3 resized cells
 for setup (+0.11 ns) and 49 diodes, and routed at the first try with no
-marker.
+marker. top-run-26 added one hold buffer, 6 buffers for slew and
+capacitance, one pin swap and 19 diodes. Its first two routes stopped, on a pin without an access
+point (DRT-1231, ``u_live_dist/live_data[14]``'s scan data pin) and then on
+a broken net (DRT-0206, ``net7183``); the third routed with no marker, 120
+nets on a fresh global route's guides and the rest on their own.
 
 2 Sign-off
 ==========
@@ -44,24 +48,28 @@ marker.
 Each run was judged by ``signoff`` with every check but the bench group
 and drc, with lane-run-18 as the lane (``-D lane_work``).
 
-===================  ==============  ==============  ==============
-Figure               top-run-23      top-run-24      top-run-25
-===================  ==============  ==============  ==============
-Setup, slow          -0.51 ns (12)   -0.002 ns (1)   met
-Recovery, slow       met             -0.10 ns (8)    met
-Hold, worst corner   +0.054 ns       met             met
-Open nets            0               8               6
-Antenna nets         98              31              16
-Slew misses, slow    24              22              22
-Capacitance, slow    11              6               10
-Clock pin slew, typ  met             151 ps (1)      151 ps (1)
-===================  ==============  ==============  ==============
+===================  ==============  ==============  ==============  ==============
+Figure               top-run-23      top-run-24      top-run-25      top-run-26
+===================  ==============  ==============  ==============  ==============
+Setup, slow          -0.51 ns (12)   -0.002 ns (1)   met             met
+Recovery, slow       met             -0.10 ns (8)    met             met
+Hold, worst corner   +0.054 ns       met             met             met
+Open nets            0               8               6               3
+Antenna nets         98              31              16              15
+Slew misses, slow    24              22              22              22
+Capacitance, slow    11              6               10              7
+Clock pin slew, typ  met             151 ps (1)      151 ps (1)      151 ps (1)
+===================  ==============  ==============  ==============  ==============
 
-top-run-23 was judged with lane-run-8's views. In top-run-24 and
-top-run-25 the open nets were each left with a pin that its wires did not
-reach, most at a fanout buffer that the repair had added, and the router
-reported no marker on them. The eight nets of top-run-24, routed again on
-a fresh global route's guides in top-run-25, closed. The one clock pin over
+top-run-23 was judged with lane-run-8's views. In each later run the open
+nets were each left with a pin that its wires did not reach, most at a
+buffer that the round's repair had added, and the router reported no
+marker on them. Each set, routed again on a fresh global route's guides in
+the next round (``ECO_REROUTE_NETS``), closed: top-run-26 gave every net
+without wires fresh guides as well, and still left three new ones
+(``nbr_ret_data[882]`` at ``fanout7200``, ``nbr_ret_data[18]`` at
+``wire7201`` and ``live_data[18]`` at ``u_lane0``'s pin). The cause in the
+router was not found. top-run-26 is the top of record. The one clock pin over
 the 150 ps limit at the typical corner is
 ``u_out_merge/beat_count[7]``'s (151.0 ps), on a leaf that no round
 repairs, since the stage keeps clock nets out of repair.
