@@ -239,10 +239,10 @@ following table.
      - Listed as a ``tool:`` row; ``make offgrid-check`` finds every marker on a macro vertex and none elsewhere
      - top-run-23's drc (runs/top-run-24.rst); tests/cases/offgrid_case.py
    * - DR-37
-     - On kept guides, nets without wires whose guides reached their pins were left open with no router marker, most at a fanout buffer that the repair had added (8 in top-run-24, 6 in top-run-25)
+     - After the kept-guide routes, nets were left open with no router marker, each with a pin that its wires do not reach, most at a buffer that the round's repair had added (8 in top-run-24, 6 in top-run-25, 3 in top-run-26)
      - High
-     - Every net without wires takes a fresh global route's guides, and a net named in ``ECO_REROUTE_NETS`` loses its guides too
-     - top-run-25 closed the eight nets of top-run-24; top-run-26 (runs/top-run-24.rst)
+     - A net named in ``ECO_REROUTE_NETS`` loses its wires and guides, and every net without wires takes a fresh global route's guides; the cause in the router was not found
+     - top-run-25 closed the eight nets of top-run-24 and top-run-26 the six of top-run-25, but each round left new ones; top-run-27, a round with no repair (``ECO_REPAIR_STEPS=route``), closed the last three and left none (runs/top-run-24.rst)
 
 4 Findings on the Revised Plan
 ==============================

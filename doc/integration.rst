@@ -17,14 +17,12 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from the runs of record, top-run-26 for
-the top (top-run-19 and five repair rounds, runs/top-run-20.rst and
-runs/top-run-24.rst) and lane-run-18 for the lane (lane-run-8 and two
+The figures of this document come from the runs of record, top-run-27 for
+the top (top-run-19, five repair rounds and a route-only round,
+runs/top-run-20.rst and runs/top-run-24.rst) and lane-run-18 for the lane (lane-run-8 and two
 repair rounds, runs/lane-run-15.rst), where no other run is named. The
-lane's hand-off views are those of lane-run-18, built and read back by
-``make handoff-lane``. The top's are those of top-run-23: on top-run-26
-the readback of ``make handoff-top`` stops on the three open nets listed in
-section 9, whose loads its SPEF does not reach. Neither level is signed off, and the open items are listed in
+hand-off views are those of lane-run-18 and top-run-27, built and read
+back by ``make handoff-lane`` and ``make handoff-top``. Neither level is signed off, and the open items are listed in
 section 9. The hand-off netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
 netlists by the number of diodes.
@@ -38,17 +36,17 @@ netlists by the number of diodes.
 ``make handoff-lane`` and ``make handoff-top`` write each level's views
 from its final database into build/handoff/lane and build/handoff/top. The
 following table lists the files of a level, with the sizes of the views of
-lane-run-18 and top-run-23.
+lane-run-18 and top-run-27.
 
 ========================  =====================================================  ========  ========
 File                      Contents                                               Lane, MB  Top, MB
 ========================  =====================================================  ========  ========
-``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.2     208.1
+``<design>.gds``          Layout, merged with the SRAMs and, at the top, the     117.2     208.7
                           lanes
 ``<design>.lef``          Abstract with pins, obstructions and antenna areas     0.25      0.10
 ``<design>.v``            Netlist of the final layout, with scan and tree        17.5      6.3
 ``<design>_slow.lib``     Timing model at each corner, also ``_typ``, ``_fast``  0.68      0.21
-``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.7      58.3
+``<design>_slow.spef``    Parasitics at each corner, also ``_typ``, ``_fast``    97.7      58.7
 ``<design>_func.sdc``     Constraints of the functional mode                     0.004     0.008
 ``<design>_shift.sdc``    Constraints of the scan shift mode                     0.003     0.005
 ``readback.txt``          Results of the readback (section 2.4)
@@ -142,12 +140,12 @@ SDC, shift      setup 14.437 ns, hold 0.136 ns (slow)
 GDS             1,840 x 1,620 um, 206 cells
 ==============  ==================================================================================
 
-The top of top-run-23 reads back in the same way: 4,106.4 x 3,675.06 um,
-296 pins with the supplies (188 with an antenna model), 41,863 instances
-(the four lanes), 294 ports, 40,563 of 40,687 nets in the SPEF with no
-loaded driver unannotated, setup -0.510, 3.049 and 3.694 ns and hold
-0.232, 0.126 and 0.054 ns in the functional mode (slow, typ, fast), setup
-7.463 ns in the shift mode, 209 GDS cells. The slow SPEF of each level is
+The top of top-run-27 reads back in the same way: 4,106.4 x 3,675.06 um,
+296 pins with the supplies (188 with an antenna model), 42,096 instances
+(the four lanes), 294 ports, 40,596 of 40,720 nets in the SPEF with no
+loaded driver unannotated, setup 0.024, 3.163 and 3.693 ns and hold
+0.232, 0.125 and 0.052 ns in the functional mode (slow, typ, fast), setup
+7.219 ns in the shift mode, 210 GDS cells. The slow SPEF of each level is
 sign-off's extraction at its maximum RC, the fast one at its minimum.
 
 3 Ports and Port Timing
@@ -189,17 +187,18 @@ constraint between them.
 The budgets assume an outside device clocked at the mean arrival of its
 clock at the block's registers. The chip's clock tree must therefore clock
 the device of each interface later than the block's clock port by the
-latency of the following table, which the sign-off of top-run-23 measured. The spread of the top's port registers about the
-mean of ``clk`` is 0.34 ns at the slow corner. The last column is the mean
+latency of the following table, which the hand-off readback of top-run-27
+measured. The spread of the top's port registers about the mean of ``clk``
+was 0.34 ns at the slow corner in top-run-23. The last column is the mean
 arrival at the lane's registers from the lane's clock pin (run
-lane-run-8), from which the lane's port budgets count, for flat timing.
+lane-run-18), from which the lane's port budgets count, for flat timing.
 
 =========  ==================  ==================  ==================  ===================
 Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
 =========  ==================  ==================  ==================  ===================
-slow       4.577               0.881               0.715               2.903
-typ        2.925               0.557               0.455               1.843
-fast       2.027               0.375               0.310               1.260
+slow       4.576               0.881               0.715               2.904
+typ        2.925               0.557               0.454               1.844
+fast       2.028               0.376               0.309               1.261
 =========  ==================  ==================  ==================  ===================
 
 The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
@@ -272,7 +271,7 @@ Bits        Chains                                    Clock        Flops
 37          Top                                       ``cfg_clk``  at most 1,200
 ==========  ========================================  ===========  ============
 
-The layout of record follows this plan (runs lane-run-18 and top-run-26,
+The layout of record follows this plan (runs lane-run-18 and top-run-27,
 ``make scan-shift``): every chain shifts a pattern through on the routed
 netlists of both levels, 38 of 38.
 
@@ -291,7 +290,7 @@ Bits        Chains                                    Clock        Flops
 The block has one supply pair, ``VDD`` and ``VSS``. The following table
 gives each level's supply pins and its share of the static IR-drop limit of
 3% per rail, with the drops measured on the layout of record (``make
-ir-sum`` on the sign-off runs of lane-run-18 and top-run-26).
+ir-sum`` on the sign-off runs of lane-run-18 and top-run-27).
 
 =====  =========================================  ========  ======================
 Level  Supply pins                                IR share  Measured, VDD and VSS
@@ -372,23 +371,23 @@ The figures of record follow, each with the run that it comes from.
 =================================  ===============  =================================================  ======================
 Figure                             Limit            Measured                                           Run
 =================================  ===============  =================================================  ======================
-Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-26
+Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-27
 Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-18
-Top setup, slow corner             0 ns             met (+0.023 ns)                                    top-run-26
-Top recovery, slow corner          0 ns             met                                                top-run-26
-Top hold                           0 ns             +0.036 ns                                          top-run-26
+Top setup, slow corner             0 ns             met (+0.024 ns)                                    top-run-27
+Top recovery, slow corner          0 ns             met                                                top-run-27
+Top hold                           0 ns             +0.052 ns                                          top-run-27
 Lane setup, slow corner            0 ns             -0.248 ns on 4 endpoints                           lane-run-18
 Lane hold                          0 ns             met at every corner (+0.033 ns)                    lane-run-18
-Flat setup, func, slow corner      0 ns             -0.549 ns (sign-off's extractions)                 top-run-26, lane-run-18
-Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.63 and 1.27 ns (slow), 2.41 and 0.49 ns (fast)   top-run-26, lane-run-18
-Router markers                     none             none at either level                               top-run-26, lane-run-18
-Net shorts and opens               none             no short; 3 nets open at the top                   top-run-26, lane-run-18
-Nets over the antenna ratio        none             15 at the top, none in the lane                    top-run-26, lane-run-18
+Flat setup, func, slow corner      0 ns             -0.548 ns (sign-off's extractions)                 top-run-27, lane-run-18
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.63 and 1.27 ns (slow), 2.41 and 0.49 ns (fast)   top-run-27, lane-run-18
+Router markers                     none             none at either level                               top-run-27, lane-run-18
+Net shorts and opens               none             none at either level                               top-run-27, lane-run-18
+Nets over the antenna ratio        none             15 at the top, none in the lane                    top-run-27, lane-run-18
 Lane drc, main and extra decks     no marker        no marker                                          lane-run-18
 Top drc, main rules                no marker        only the kit SRAM's off-grid Metal1 pins           top-run-23
-Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.49%)                      top-run-26, lane-run-18
+Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.49%)                      top-run-27, lane-run-18
 Lane power on the workload         n/a              61.2 mW                                            lane-run-18
-Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-26
+Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-27
 Idle-to-full standard-cell power   15%              3.7% (16.8 mW idle, 457.0 mW full)                 top-run-19, lane-run-8
 =================================  ===============  =================================================  ======================
 

@@ -86,6 +86,7 @@ lane-run-20     lane   repair, crashed       -0.25       n/a       pass       n/
 top-run-24      top    GDS                   -0.002      -0.002    pass       0          0            sign-off; 8 open, recovery -0.10
 top-run-25      top    GDS                   met         0.00      pass       0          0            sign-off figures; 6 nets open
 top-run-26      top    GDS                   met         0.00      pass       0          0            sign-off figures; 3 nets open
+top-run-27      top    GDS                   met         0.00      pass       0          0            sign-off figures; route only, none open
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -120,7 +121,7 @@ top-run-19.rst      top-run-19: the top on lane-run-8, routed whole in repair
 lane-run-10.rst     lane-run-10 to lane-run-14: a repair round on the routed lane
 top-run-20.rst      top-run-20 to top-run-23: repair rounds on the routed top
 lane-run-15.rst     lane-run-15 to lane-run-20: legalisation fix, calibrated estimates
-top-run-24.rst      top-run-24 to top-run-26: rounds on lane-run-18's views, top drc
+top-run-24.rst      top-run-24 to top-run-27: rounds on lane-run-18's views, top drc
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -177,4 +178,5 @@ df11909    5 passed, 0 failed           19 min
 bfadb01    5 passed, 0 failed           13 min
 8fa748c    5 passed, 0 failed           18 min
 dafc1f4    5 passed, 0 failed           20 min
+1a83dca    5 passed, 0 failed           12 min
 =========  ===========================  ========

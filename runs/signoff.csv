@@ -31,11 +31,11 @@ top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
 top,excepted_endpoints,8320
 top,exceptions,28
-top,hold_slack_ns,0.035861
-top,max_delays_ns,97.2735
+top,hold_slack_ns,0.051859
+top,max_delays_ns,97.2733
 top,period_ns,8.695
-top,power_mw,24.8027
-top,setup_slack_ns,0.0234
+top,power_mw,24.8026
+top,setup_slack_ns,0.024318
 top,synth_cells,32722
 top,timed_endpoints,32510
-top,wire_length_um,4.48099e+06
+top,wire_length_um,4.48185e+06

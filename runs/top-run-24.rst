@@ -3,7 +3,7 @@
 .. ==============================================================================
 
 =====================================================
-Runs top-run-24 to top-run-26: Top Repair Rounds
+Runs top-run-24 to top-run-27: Top Repair Rounds
 =====================================================
 
 1 Runs
@@ -28,6 +28,9 @@ top-run-25     top-run-24             the eight open nets of top-run-24 lose
 top-run-26     top-run-25             the six open nets of top-run-25 as well,
                                       and every net without wires takes a
                                       fresh global route's guides
+top-run-27     top-run-26             no repair (``ECO_REPAIR_STEPS=route``);
+                                      the three open nets of top-run-26 lose
+                                      their wires and guides
 =============  =====================  ==========================================
 
 top-run-24's repair added 17 buffers, resized 8 cells and swapped pins on
@@ -41,6 +44,9 @@ capacitance, one pin swap and 19 diodes. Its first two routes stopped, on a pin 
 point (DRT-1231, ``u_live_dist/live_data[14]``'s scan data pin) and then on
 a broken net (DRT-0206, ``net7183``); the third routed with no marker, 120
 nets on a fresh global route's guides and the rest on their own.
+top-run-27 made no edit; its route took 121 nets without wires (the three
+and 118 others) on fresh guides and routed at the first try
+with no marker. Its netlist is top-run-26's.
 
 2 Sign-off
 ==========
@@ -48,18 +54,24 @@ nets on a fresh global route's guides and the rest on their own.
 Each run was judged by ``signoff`` with every check but the bench group
 and drc, with lane-run-18 as the lane (``-D lane_work``).
 
-===================  ==============  ==============  ==============  ==============
-Figure               top-run-23      top-run-24      top-run-25      top-run-26
-===================  ==============  ==============  ==============  ==============
-Setup, slow          -0.51 ns (12)   -0.002 ns (1)   met             met
-Recovery, slow       met             -0.10 ns (8)    met             met
-Hold, worst corner   +0.054 ns       met             met             met
-Open nets            0               8               6               3
-Antenna nets         98              31              16              15
-Slew misses, slow    24              22              22              22
-Capacitance, slow    11              6               10              7
-Clock pin slew, typ  met             151 ps (1)      151 ps (1)      151 ps (1)
-===================  ==============  ==============  ==============  ==============
+===================  ============  ============  ============  ============  ============
+Figure               top-run-23    top-run-24    top-run-25    top-run-26    top-run-27
+===================  ============  ============  ============  ============  ============
+Setup, slow          -0.51 (12)    -0.002 (1)    met           met           met
+Recovery, slow       met           -0.10 (8)     met           met           met
+Hold, worst corner   +0.054        met           met           met           +0.052
+Open nets            0             8             6             3             0
+Antenna nets         98            31            16            15            15
+Slew misses, slow    24            22            22            22            22
+Capacitance, slow    11            6             10            7             7
+Clock pin slew, typ  met           151 ps (1)    151 ps (1)    151 ps (1)    151 ps (1)
+Checks passed        19            16            16            16            17
+===================  ============  ============  ============  ============  ============
+
+Slacks are in ns with the failing endpoints in parentheses. top-run-27's
+sign-off fails routing and parasitics only because their pending rows,
+since removed, found nothing left open, and goals on the bench figures that a run without the
+bench group does not measure; lvs matches every net and pin of the top.
 
 top-run-23 was judged with lane-run-8's views. In each later run the open
 nets were each left with a pin that its wires did not reach, most at a
@@ -69,7 +81,9 @@ the next round (``ECO_REROUTE_NETS``), closed: top-run-26 gave every net
 without wires fresh guides as well, and still left three new ones
 (``nbr_ret_data[882]`` at ``fanout7200``, ``nbr_ret_data[18]`` at
 ``wire7201`` and ``live_data[18]`` at ``u_lane0``'s pin). The cause in the
-router was not found. top-run-26 is the top of record. The one clock pin over
+router was not found. top-run-27 routed those three again with no repair
+of its own and left none open, so a round that edits should be followed by
+one that only routes its open nets. top-run-27 is the top of record. The one clock pin over
 the 150 ps limit at the typical corner is
 ``u_out_merge/beat_count[7]``'s (151.0 ps), on a leaf that no round
 repairs, since the stage keeps clock nets out of repair.
@@ -106,4 +120,4 @@ It fails on the layout that tests/cases/offgrid_case.py writes with an
 off-grid box outside the macro. The row top:drc of signoff/pending gives
 the reason with ``tool:``. A drc run on top-run-24's GDS was stopped by the
 kernel for memory (its front deck at 20 GB beside a sign-off run), and no
-drc ran on top-run-25 or top-run-26.
+drc ran on top-run-25 to top-run-27.

@@ -324,6 +324,11 @@ proc ::eco_port_buffers {block} {
 # Hold at the fast corner, slew, capacitance, ports and setup at the slow
 # ------------------------------------------------------------------------------
 
+# ECO_REPAIR_STEPS names the steps of a round that edit the top, of hold,
+# setup and antenna; a round with none of them (route) only routes again
+# what it is told to, such as the nets of ECO_REROUTE_NETS
+set ::eco_steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {hold setup antenna}}]
+
 if {$step in {hold setup}} {
   # ECO_SETUP_MARGIN, where set, is the setup repair's margin
   if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
@@ -333,7 +338,9 @@ if {$step in {hold setup}} {
   ::eco_report "$round_label, before repair"
 
   set kept [::eco_keep_clocks $block]
-  if {$step eq "hold"} {
+  if {$step ni $::eco_steps} {
+    utl::info FLW 134 "ECO step $step makes no edit (ECO_REPAIR_STEPS: $::eco_steps)"
+  } elseif {$step eq "hold"} {
     repair_timing_helper -hold
   } else {
     if {$::env(ECO_PORT_BUFFER) ne ""} {
@@ -387,7 +394,9 @@ if {$step eq "antenna"} {
   set before [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_before.log]
   utl::info FLW 120 "$before nets over the antenna ratio before repair"
 
-  utl::info FLW 122 "[::eco_diodes $block $insts] diodes added"
+  if {"antenna" in $::eco_steps} {
+    utl::info FLW 122 "[::eco_diodes $block $insts] diodes added"
+  }
   ::eco_unwire $block $nets
 
   # Nets of ECO_REROUTE_NETS lose their wires and their guides as well, so

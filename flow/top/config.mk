@@ -238,6 +238,9 @@ export ECO_SPEF_FAST             =
 export ECO_CAP_SCALE             = slow 1.12 fast 0.88
 export ECO_SETUP_SDC             = constraints/top_func_mode.sdc
 export ECO_ROUNDS                = 1
+# A round's editing steps; ECO_REPAIR_STEPS = route only routes again the
+# nets of ECO_REROUTE_NETS, as after a round that left nets open (top-run-27)
+export ECO_REPAIR_STEPS          = hold setup antenna
 # The stage repairs on its own nominal extraction, sign-off's slow corner
 # reads the maximum RC, and the whole reroute follows the repair: top-run-18
 # reached -0.34 ns on the stage's figures and -1.25 ns at sign-off

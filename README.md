@@ -20,7 +20,7 @@ on the south edge.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of run top-run-26 after its repair rounds (4,106.4 x 3,675.06 um)
+*The top of run top-run-27 after its repair rounds (4,106.4 x 3,675.06 um)
 with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
 south-to-north arm. The north end of the south-to-north arm and the east
 end of the west-to-east arm hold wires but little logic.*
@@ -37,10 +37,11 @@ lane-run-18 (runs/lane-run-15.rst): lane-run-8 (runs/lane-run-8.rst, from
 commit 33b9eaf's flow on lane-run-6's tree stage) with two repair rounds on
 the routed lane, lane-run-17 on sign-off's parasitics and lane-run-18 on
 the repair stage's own extraction, by the stage of commit 7b95d2b. The top
-of record is top-run-26 (runs/top-run-24.rst): top-run-19 (commit
+of record is top-run-27 (runs/top-run-24.rst): top-run-19 (commit
 78a0398), then repair rounds on each final database, top-run-20 and
-top-run-23 (runs/top-run-20.rst, on lane-run-8's views), top-run-24 to
-top-run-26 (on lane-run-18's views). Their `signoff` runs left out the
+top-run-23 (runs/top-run-20.rst, on lane-run-8's views) and top-run-24 to
+top-run-26 (on lane-run-18's views), and top-run-27, a round that only
+routed three open nets again. Their `signoff` runs left out the
 bench group (design, bench, coverage, mutants), whose RTL has not changed
 since 4b29da6, and drc, which ran apart: lane-run-18's passed, and the
 top's ran to an end for the first time on top-run-23
@@ -62,19 +63,19 @@ The clean-clone CI result of each landed commit is in runs/README.rst.
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-19 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-18 8 of 8; top-run-26 with lane-run-18, 38 of 38 | `make scan-shift` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-18 8 of 8; top-run-27 with lane-run-18, 38 of 38 | `make scan-shift` |
 | Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every repair round's route) | runs lane-run-8 to lane-run-18 |
 | Lane setup, hold and recovery slack, routed | 0 ns | setup -0.248 ns (slow) on 4 endpoints (TNS -0.47 ns; lane-run-8 -1.92 ns on 1,027); hold and recovery met at every corner (open) | run lane-run-18, `signoff` |
 | Lane sign-off checks, all but the bench group | pass | 21 pass, among them routing, lvs, antenna, equiv, rtl, gatesim (24 of 24), power and ir (0.06%); open: slack, electrical (16 slew and 1 capacitance misses), clocks (port skew 0.79 ns); drc passed on its own (3,368 s) | run lane-run-18, `signoff` |
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
-| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes (top-run-23: setup -0.51 ns on 12 endpoints; top-run-19: -0.71 ns on 94) | run top-run-26 on lane-run-18's views, `signoff` |
-| Top routing and lvs | no open or short | no marker or short, 3 nets open (each with a pin that its wires do not reach; top-run-23 had none), so routing, parasitics and lvs fail on them (open) | run top-run-26, `signoff` |
-| Nets over the antenna ratio | none | lane 0; top 15 (open; top-run-23 98) | runs lane-run-18 and top-run-26, `signoff` antenna |
+| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes (top-run-23: setup -0.51 ns on 12 endpoints; top-run-19: -0.71 ns on 94) | run top-run-27 on lane-run-18's views, `signoff` |
+| Top routing and lvs | no open or short | every net routed, no marker, open or short (top-run-24 to top-run-26 left 8, 6 and 3 nets open); lvs matches every net and pin of the top (the lane's inside is not judged while the lane is open) | run top-run-27, `signoff` |
+| Nets over the antenna ratio | none | lane 0; top 15 (open; top-run-23 98) | runs lane-run-18 and top-run-27, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.63 ns and 1.27 ns (slow, open), 2.41 ns and 0.49 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-26 and lane-run-18, sign-off's extractions |
-| Flat setup and hold, functional mode | 0 ns | setup -0.549 ns (slow) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[12]` through a hold buffer at the lane's input, which the top read as met on the lane's views (open); hold +0.140 ns (slow) and +0.036 ns (fast) | `make flat-timing` on top-run-26 and lane-run-18, sign-off's extractions |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.050% (VSS); top VDD 0.492%, VSS 0.103%; sums 0.549% and 0.153% (`make ir-sum`) | `signoff` ir on lane-run-18 and top-run-26 |
-| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes | `make handoff-lane` on lane-run-8, `make handoff-top` on top-run-23 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.63 ns and 1.27 ns (slow, open), 2.41 ns and 0.49 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-27 and lane-run-18, sign-off's extractions |
+| Flat setup and hold, functional mode | 0 ns | setup -0.548 ns (slow) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[12]` through a hold buffer at the lane's input, which the top read as met on the lane's views (open); hold +0.140 ns (slow) and +0.051 ns (fast) | `make flat-timing` on top-run-27 and lane-run-18, sign-off's extractions |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.050% (VSS); top VDD 0.492%, VSS 0.103%; sums 0.549% and 0.153% (`make ir-sum`) | `signoff` ir on lane-run-18 and top-run-27 |
+| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes (on top-run-26 the top's readback stopped on its 3 open nets) | `make handoff-lane` on lane-run-18, `make handoff-top` on top-run-27 |
 
 ## Status
 
@@ -99,12 +100,14 @@ tree stage the routed lane then read -0.21 ns before any repair round
 segmentation fault of OpenROAD in the global router's callback during
 resizing, so the committed configuration runs no repair round.
 
-The top of record is top-run-26 (runs/top-run-24.rst), three repair
-rounds on top-run-23 with lane-run-18's views: setup, hold and recovery
-are met at every corner, and antenna nets fell from 98 to 15. Each round's
-kept-guide route left a few nets open with no router marker, each with a
-pin that its wires do not reach (8, 6 and 3); each set closed when routed
-again on fresh guides in the next round (DR-37), and three remain. The top's drc ran to an end
+The top of record is top-run-27 (runs/top-run-24.rst), three repair
+rounds on top-run-23 with lane-run-18's views and a fourth that only
+routed again: setup, hold and recovery are met at every corner, every net
+is routed with no marker, open or short, and antenna nets fell from 98 to
+15. Each repair round's kept-guide route had left a few nets open with no
+router marker, each with a pin that its wires did not reach (8, 6 and 3);
+each set closed when routed again on fresh guides (DR-37), and the last
+round, with no edit of its own (`ECO_REPAIR_STEPS=route`), left none. The top's drc ran to an end
 for the first time, on top-run-23: the kit's main rules found only
 off-grid Metal1 pin vertices of the kit's own SRAM layout, which sign-off
 checks flat inside the lane at the top (DR-36); `make offgrid-check`
@@ -117,11 +120,11 @@ The main open items are:
   one clock gate). 16 slew misses on the read path's select nets and one
   SRAM output 1.7 fF over its 64 fF limit. Port skew 0.79 ns. Utilisation
   54.6% and logic density 71.1% (lane-run-6's placement).
-- Top: three open nets, so routing, parasitics and lvs fail on them; 15
-  antenna nets; 22 slew and 7 capacitance misses at the slow corner; one
-  clock pin at 151 ps against 150 ps at the typical corner. Its drc has run
-  only on top-run-23 (2 h 25 min alone); a run on top-run-24 was stopped
-  by the kernel for memory, and none ran on top-run-26.
+- Top: 15 antenna nets; 22 slew and 7 capacitance misses at the slow
+  corner; one clock pin at 151 ps against 150 ps at the typical corner.
+  Its drc has run only on top-run-23 (2 h 25 min alone); a run on
+  top-run-24 was stopped by the kernel for memory, and none ran on later
+  tops.
 - The strict antenna deck (`make antenna-strict`) found 1,954 markers on
   top-run-19, 1,902 of them inside lane 2's outline, cause not found, and
   was not run again.
@@ -130,7 +133,7 @@ The main open items are:
 - Through both levels the clock's insertion delay is 5.63 ns and its skew
   1.27 ns at the slow corner (limits 5.1 and 0.7 ns), latest at a lane
   port register that the lane's own port skew check also finds late. Flat
-  setup is -0.549 ns on the seam return into lane 2, through a hold buffer
+  setup is -0.548 ns on the seam return into lane 2, through a hold buffer
   at the lane's input, where the top read the lane's views as met.
 - The far ends of the arms hold no logic over 498.96 um (north end of the
   south-to-north arm) and 204.48 um (east end of the west-to-east arm),
