@@ -179,4 +179,5 @@ bfadb01    5 passed, 0 failed           13 min
 8fa748c    5 passed, 0 failed           18 min
 dafc1f4    5 passed, 0 failed           20 min
 1a83dca    5 passed, 0 failed           12 min
+8443ad8    5 passed, 0 failed           11 min
 =========  ===========================  ========
