@@ -95,6 +95,16 @@ top-eco:
 	@test -f $(TOP_ECO_RESULTS_DIR)/6_1_fill.odb || { echo "top-eco: no 6_1_fill.odb written"; exit 1; }
 	$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
+# The lane's current antenna values brought into the routed top's database
+# (scripts/lane_master_antenna.py), then its report and GDS, whose merge
+# takes the lane's current GDS
+LANE_VIEWS ?= build/lane/results/ihp-sg13g2/lane/base
+.PHONY: top-relink
+top-relink:
+	TOP_ODB=$(TOP_ECO_RESULTS_DIR)/6_1_fill.odb LANE_LEF=$(LANE_VIEWS)/levee_lane.lef \
+	    openroad -no_init -exit -python scripts/lane_master_antenna.py
+	$(TOP_ECO) do-6_final.sdc do-6_report do-gds
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -243,6 +243,27 @@ following table.
      - High
      - A net named in ``ECO_REROUTE_NETS`` loses its wires and guides, and every net without wires takes a fresh global route's guides; the cause in the router was not found
      - top-run-25 closed the eight nets of top-run-24 and top-run-26 the six of top-run-25, but each round left new ones; top-run-27, a round with no repair (``ECO_REPAIR_STEPS=route``), closed the last three and left none (runs/top-run-24.rst)
+   * - DR-38
+     - The lane's 24 late port registers (0.79 ns of port skew, lane-run-18) all hang behind ``u_gate_ctrl`` at the ends of five chains of wire buffers, which the tree builder ran from the tree's south half to ``u_control`` registers 900 to 1,550 um north, while the gated tree's own upper nets pass within 35 to 190 um of each chain's head
+     - High
+     - Named edits on the routed lane (flow/lane/eco_edits.tcl, eco_edits_2.tcl and eco_edits_3.tcl): each chain's head, and in the end one leaf, takes an earlier net of the same gated tree, checked to have the same gate at its root; buffers left driving nothing are removed, and delay cells restore the hold that the moved registers and the added load took from scan links and seam return inputs at the fast corner
+     - ``signoff`` clocks on lane-run-21 (0.598 ns, 2 registers), lane-run-22 (0.534 ns) and lane-run-26 (0.451 ns, in its whole run's SIGNOFF PASS; runs/lane-run-21.rst)
+   * - DR-39
+     - The repair rounds left misses that their own extraction read as met: four weak gates driving loads 270 to 340 um away (16 slew misses up to 3.36 ns), one SRAM output at 65.7 fF against 64 fF, the write queue's read pointer through ``sg13g2_buf_1`` fanout buffers (-0.248 ns) and ``scan_en`` at the end of eight buffers into a clock gate's scan enable (-0.065 ns); the two rounds that followed stopped OpenROAD in the global router's callback (lane-run-19 and lane-run-20)
+     - High
+     - Named edits on lane-run-18 read on sign-off's parasitics: a buffer beside each far driver, a buffer at the SRAM's output, stronger fanout buffers, and the enable taken from the chain's first net
+     - ``signoff`` on lane-run-21 and lane-run-26: slack and electrical met at every corner (runs/lane-run-21.rst)
+   * - DR-40
+     - ``test_mode`` ran unbuffered from its port on the north edge to the lanes and the reset synchronisers 3.7 to 3.9 mm away, with 16 antenna diodes (22 slew misses up to 3.0 ns), since the port repair skips an input under case analysis; three output drivers stood 2.76 mm from their ports (735 fF against 600 fF)
+     - Medium
+     - Named edits on the routed top (flow/top/eco_edits.tcl): a buffer at the port and one beside each pair of synchronisers; stronger output drivers and registers; the one late clock pin moved to its sibling leaf 80 um away
+     - ``signoff`` electrical and clocks on top-run-31: no slew or capacitance miss, clock pin slew 140 ps (runs/lane-run-21.rst)
+   * - DR-41
+     - The lane's LEF gave a diffusion area only to the 96 of 521 inputs that had a diode inside the lane, so the top's antenna check read top wires into the other inputs against the plain limit of 200 (10 of top-run-28's 16 nets over the ratio); and a routed top keeps the lane's master as its first stage read it, so a new LEF does not reach its check
+     - High
+     - ``make top-relink`` brings the lane's current gate and diffusion areas into the routed top's database (scripts/lane_master_antenna.py). A diode beside every input port that lacked one (``ECO_INPUT_DIODES``, lane-run-23) was not adopted: the legaliser moved the 424 diodes up to 162 um along the crowded pin edges, and 177 inputs came to over 50 fF (up to 0.39 pF), so the top's own extraction then read 190 slew and 118 capacitance misses; a diode at each input's first load is untried
+     - ``make top-relink`` on top-run-28 with lane-run-24's LEF: 7 nets over the ratio, all at top gates; the lane of record (lane-run-26) has no such diodes, and ``top:antenna`` stays open (runs/lane-run-21.rst)
+
 
 4 Findings on the Revised Plan
 ==============================

@@ -17,12 +17,15 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from the runs of record, top-run-27 for
-the top (top-run-19, five repair rounds and a route-only round,
-runs/top-run-20.rst and runs/top-run-24.rst) and lane-run-18 for the lane (lane-run-8 and two
-repair rounds, runs/lane-run-15.rst), where no other run is named. The
-hand-off views are those of lane-run-18 and top-run-27, built and read
-back by ``make handoff-lane`` and ``make handoff-top``. Neither level is signed off, and the open items are listed in
+The figures of this document come from the runs of record, top-run-31 for
+the top (top-run-19, six repair rounds, a list of named edits and two
+route-only rounds, runs/top-run-20.rst, runs/top-run-24.rst and
+runs/lane-run-21.rst) and lane-run-26 for the lane (lane-run-8, two repair
+rounds and three lists of named edits, runs/lane-run-15.rst and
+runs/lane-run-21.rst), where no other run is named. The hand-off views are
+those of lane-run-26 and top-run-31, built and read back by ``make
+handoff-lane`` and ``make handoff-top``. The lane is signed off (its whole
+``signoff`` run passes); the top is not, and its open items are listed in
 section 9. The hand-off netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
 netlists by the number of diodes.
@@ -36,7 +39,8 @@ netlists by the number of diodes.
 ``make handoff-lane`` and ``make handoff-top`` write each level's views
 from its final database into build/handoff/lane and build/handoff/top. The
 following table lists the files of a level, with the sizes of the views of
-lane-run-18 and top-run-27.
+lane-run-18 and top-run-27 (those of lane-run-26 and top-run-31 are within
+1% of them).
 
 ========================  =====================================================  ========  ========
 File                      Contents                                               Lane, MB  Top, MB
@@ -126,26 +130,26 @@ the shift mode, with the netlist linked against the cell, SRAM and lane
 models. The GDS is read in KLayout and its outline compared with the LEF.
 A missing or unreadable view, a driver with loads but no parasitics, or an
 SDC that names a port or pin the netlist lacks stops the target with a
-non-zero exit. The results on lane-run-18 follow.
+non-zero exit. The results on lane-run-26 follow.
 
 ==============  ==================================================================================
-View            Result, lane-run-18
+View            Result, lane-run-26
 ==============  ==================================================================================
 LEF             1,840 x 1,620 um, 927 pins with the supplies, 520 with an antenna model
-Netlist         91,823 instances (5 SRAMs), 925 ports, every port a pin of the LEF
+Netlist         91,857 instances (5 SRAMs), 925 ports, every port a pin of the LEF
 Liberty         953 pins, 1,443 arc sets at each corner
-SPEF            91,181 of 91,190 nets, and none of the 928 drivers without parasitics has a load
-SDC, func       setup -0.248, 1.448 and 2.302 ns, hold 0.136, 0.074 and 0.033 ns (slow, typ, fast)
-SDC, shift      setup 14.437 ns, hold 0.136 ns (slow)
-GDS             1,840 x 1,620 um, 206 cells
+SPEF            91,213 of 91,222 nets, and none of the 928 drivers without parasitics has a load
+SDC, func       setup 0.123, 1.642 and 2.498 ns, hold 0.125, 0.063 and 0.028 ns (slow, typ, fast)
+SDC, shift      setup 14.436 ns, hold 0.125 ns (slow)
+GDS             1,840 x 1,620 um, 207 cells
 ==============  ==================================================================================
 
-The top of top-run-27 reads back in the same way: 4,106.4 x 3,675.06 um,
-296 pins with the supplies (188 with an antenna model), 42,096 instances
-(the four lanes), 294 ports, 40,596 of 40,720 nets in the SPEF with no
-loaded driver unannotated, setup 0.024, 3.163 and 3.693 ns and hold
+The top of top-run-31 reads back in the same way: 4,106.4 x 3,675.06 um,
+296 pins with the supplies (188 with an antenna model), 42,122 instances
+(the four lanes), 294 ports, 40,603 of 40,727 nets in the SPEF with no
+loaded driver unannotated, setup 0.048, 3.156 and 3.819 ns and hold
 0.232, 0.125 and 0.052 ns in the functional mode (slow, typ, fast), setup
-7.219 ns in the shift mode, 210 GDS cells. The slow SPEF of each level is
+7.354 ns in the shift mode, 211 GDS cells. The slow SPEF of each level is
 sign-off's extraction at its maximum RC, the fast one at its minimum.
 
 3 Ports and Port Timing
@@ -187,18 +191,18 @@ constraint between them.
 The budgets assume an outside device clocked at the mean arrival of its
 clock at the block's registers. The chip's clock tree must therefore clock
 the device of each interface later than the block's clock port by the
-latency of the following table, which the hand-off readback of top-run-27
+latency of the following table, which the hand-off readback of top-run-31
 measured. The spread of the top's port registers about the mean of ``clk``
 was 0.34 ns at the slow corner in top-run-23. The last column is the mean
 arrival at the lane's registers from the lane's clock pin (run
-lane-run-18), from which the lane's port budgets count, for flat timing.
+lane-run-26), from which the lane's port budgets count, for flat timing.
 
 =========  ==================  ==================  ==================  ===================
 Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
 =========  ==================  ==================  ==================  ===================
-slow       4.576               0.881               0.715               2.904
-typ        2.925               0.557               0.454               1.844
-fast       2.028               0.376               0.309               1.261
+slow       4.576               0.881               0.714               2.906
+typ        2.926               0.557               0.454               1.846
+fast       2.029               0.376               0.309               1.262
 =========  ==================  ==================  ==================  ===================
 
 The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
@@ -271,7 +275,7 @@ Bits        Chains                                    Clock        Flops
 37          Top                                       ``cfg_clk``  at most 1,200
 ==========  ========================================  ===========  ============
 
-The layout of record follows this plan (runs lane-run-18 and top-run-27,
+The layout of record follows this plan (runs lane-run-26 and top-run-31,
 ``make scan-shift``): every chain shifts a pattern through on the routed
 netlists of both levels, 38 of 38.
 
@@ -290,12 +294,12 @@ Bits        Chains                                    Clock        Flops
 The block has one supply pair, ``VDD`` and ``VSS``. The following table
 gives each level's supply pins and its share of the static IR-drop limit of
 3% per rail, with the drops measured on the layout of record (``make
-ir-sum`` on the sign-off runs of lane-run-18 and top-run-27).
+ir-sum`` on the sign-off runs of lane-run-26 and top-run-31).
 
 =====  =========================================  ========  ======================
 Level  Supply pins                                IR share  Measured, VDD and VSS
 =====  =========================================  ========  ======================
-Top    ``TopMetal2`` straps across the die        2.0%      0.49% and 0.10%
+Top    ``TopMetal2`` straps across the die        2.0%      0.50% and 0.14%
 Lane   ``TopMetal1`` straps, reached from the     1.0%      0.06% and 0.05%
        top's ``TopMetal2`` grid
 Sum                                               3.0%      0.55% and 0.15%
@@ -371,23 +375,26 @@ The figures of record follow, each with the run that it comes from.
 =================================  ===============  =================================================  ======================
 Figure                             Limit            Measured                                           Run
 =================================  ===============  =================================================  ======================
-Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-27
-Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-18
-Top setup, slow corner             0 ns             met (+0.024 ns)                                    top-run-27
-Top recovery, slow corner          0 ns             met                                                top-run-27
-Top hold                           0 ns             +0.052 ns                                          top-run-27
-Lane setup, slow corner            0 ns             -0.248 ns on 4 endpoints                           lane-run-18
-Lane hold                          0 ns             met at every corner (+0.033 ns)                    lane-run-18
-Flat setup, func, slow corner      0 ns             -0.548 ns (sign-off's extractions)                 top-run-27, lane-run-18
-Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.63 and 1.27 ns (slow), 2.41 and 0.49 ns (fast)   top-run-27, lane-run-18
-Router markers                     none             none at either level                               top-run-27, lane-run-18
-Net shorts and opens               none             none at either level                               top-run-27, lane-run-18
-Nets over the antenna ratio        none             15 at the top, none in the lane                    top-run-27, lane-run-18
-Lane drc, main and extra decks     no marker        no marker                                          lane-run-18
+Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-31
+Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-26
+Lane sign-off, whole run           SIGNOFF PASS     SIGNOFF PASS, 29 checks                            lane-run-26
+Top setup, slow corner             0 ns             met (+0.048 ns)                                    top-run-31
+Top recovery, slow corner          0 ns             met (+0.198 ns)                                    top-run-31
+Top hold                           0 ns             +0.052 ns                                          top-run-31
+Lane setup, slow corner            0 ns             met (+0.123 ns)                                    lane-run-26
+Lane hold                          0 ns             met at every corner (+0.028 ns)                    lane-run-26
+Lane port-register skew            0.5 ns           0.451 ns (slow)                                    lane-run-26
+Flat setup, func, slow corner      0 ns             -0.540 ns (sign-off's extractions)                 top-run-31, lane-run-26
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.28 and 0.92 ns (slow), 2.34 and 0.42 ns (fast)   top-run-31, lane-run-26
+Router markers                     none             none at either level                               top-run-31, lane-run-26
+Net shorts and opens               none             none at either level                               top-run-31, lane-run-26
+Slew and capacitance               limits           no miss at either level                            top-run-31, lane-run-26
+Nets over the antenna ratio        none             15 at the top, none in the lane                    top-run-31, lane-run-26
+Lane drc, main and extra decks     no marker        no marker (3,563 s)                                lane-run-26
 Top drc, main rules                no marker        only the kit SRAM's off-grid Metal1 pins           top-run-23
-Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.49%)                      top-run-27, lane-run-18
-Lane power on the workload         n/a              61.2 mW                                            lane-run-18
-Top power on the workload          n/a              24.8 mW for the top's own cells                    top-run-27
+Static IR drop, VDD                3% per rail      0.56% (lane 0.06%, top 0.50%)                      top-run-31, lane-run-26
+Lane power on the workload         n/a              61.2 mW                                            lane-run-26
+Top power on the workload          n/a              269.4 mW with the four lanes                       top-run-31
 Idle-to-full standard-cell power   15%              3.7% (16.8 mW idle, 457.0 mW full)                 top-run-19, lane-run-8
 =================================  ===============  =================================================  ======================
 

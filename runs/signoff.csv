@@ -1,41 +1,49 @@
 name,figure,value
+lane,bench_first_beat_delay_cycles,24846
+lane,bench_first_beat_delay_ns,216033
 lane,bench_frame_cycles,14884
 lane,bench_full_end_ns,680688
 lane,bench_full_start_ns,214243
 lane,bench_idle_end_ns,1.16998e+06
 lane,bench_idle_start_ns,685332
+lane,bench_last_beat_delay_cycles,33038
+lane,bench_last_beat_delay_ns,287262
 lane,bench_ref_read_cycles,4
 lane,bench_search_cycles,8692
-lane,cell_area_um2,1.43923e+06
+lane,cell_area_um2,1.43974e+06
 lane,core_area_um2,2.9472e+06
 lane,die_area_um2,2.9808e+06
 lane,excepted_endpoints,16876
 lane,exceptions,6
-lane,hold_slack_ns,0.032638
-lane,max_delays_ns,51.5987
+lane,hold_slack_ns,0.028468
+lane,max_delays_ns,51.6009
 lane,period_ns,8.695
-lane,power_mw,61.185
-lane,setup_slack_ns,-0.2481
+lane,power_mw,61.1516
+lane,setup_slack_ns,0.122683
 lane,synth_cells,75423
 lane,timed_endpoints,55722
-lane,wire_length_um,5.1673e+06
-top,bench_frame_cycles,14866
-top,bench_full_end_ns,678253
-top,bench_full_start_ns,213461
-top,bench_idle_end_ns,1.16599e+06
-top,bench_idle_start_ns,682932
+lane,wire_length_um,5.16746e+06
+top,bench_first_beat_delay_cycles,24846
+top,bench_first_beat_delay_ns,216033
+top,bench_frame_cycles,14884
+top,bench_full_end_ns,680688
+top,bench_full_start_ns,214243
+top,bench_idle_end_ns,1.16998e+06
+top,bench_idle_start_ns,685332
+top,bench_last_beat_delay_cycles,33038
+top,bench_last_beat_delay_ns,287262
 top,bench_ref_read_cycles,4
-top,bench_search_cycles,8351
-top,cell_area_um2,696116
+top,bench_search_cycles,8692
+top,cell_area_um2,696401
 top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
 top,excepted_endpoints,8320
 top,exceptions,28
-top,hold_slack_ns,0.051859
-top,max_delays_ns,97.2733
+top,hold_slack_ns,0.052299
+top,max_delays_ns,97.2734
 top,period_ns,8.695
-top,power_mw,24.8026
-top,setup_slack_ns,0.024318
+top,power_mw,269.394
+top,setup_slack_ns,0.047781
 top,synth_cells,32722
 top,timed_endpoints,32510
-top,wire_length_um,4.48185e+06
+top,wire_length_um,4.48315e+06

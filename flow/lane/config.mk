@@ -240,6 +240,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Seven threads, so that the top's run beside it.
 export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
 export ECO_REPAIR_ROUNDS       = 0
+# With "edits" in ECO_REPAIR_STEPS, the first round sources ECO_EDIT_TCL, a
+# list of named edits on the database of record (flow/lane/eco_edits.tcl)
+export ECO_REPAIR_STEPS        =
+export ECO_EDIT_TCL            =
 # A repair round keeps the guides of the nets that it touches, and its setup
 # repair only resizes cells and swaps pins (flow/scripts/lane_eco.tcl). In
 # runs lane-run-12 and lane-run-14 the nets without guides were left to the
@@ -254,6 +258,14 @@ export ECO_ROUTE_END_ITERATION = 20
 # A second antenna round takes the nets that the first one's reroute leaves
 # (14 in run lane-run-5)
 export ECO_ANTENNA_ROUNDS      = 2
+# ECO_INPUT_DIODES = 1 puts a diode beside every input port that lacks one,
+# ahead of the antenna rounds, so that the LEF gives each input a diffusion
+# area for the top's antenna check (flow/scripts/lane_eco.tcl). In
+# lane-run-23 the legaliser moved the 424 diodes up to 162 um along the
+# crowded pin edges and their nets detoured: 177 inputs came to over 50 fF
+# (up to 0.39 pF), which the top's drivers then saw. Not adopted; a diode at
+# each input's first load is untried.
+export ECO_INPUT_DIODES        = 0
 export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
 export ECO_SETUP_MARGIN        = 0.5

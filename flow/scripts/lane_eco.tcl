@@ -501,6 +501,18 @@ if {!$resume} {
       ::eco_output_drivers $block
     }
 
+    # ECO_REPAIR_STEPS holding "edits" sources ECO_EDIT_TCL, a list of named
+    # edits on the database (flow/lane/eco_edits.tcl), before the clock
+    # network is held: some of its edits move clock buffers. The steps are
+    # read here and below.
+    set steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {design setup hold}}]
+    if {$round == 1 && "edits" in $steps} {
+      if {![env_var_exists_and_non_empty ECO_EDIT_TCL] || ![file exists $::env(ECO_EDIT_TCL)]} {
+        utl::error FLW 157 "ECO_REPAIR_STEPS holds edits, but ECO_EDIT_TCL names no file"
+      }
+      source $::env(ECO_EDIT_TCL)
+    }
+
     # The clock network stays as built and balanced. In run lane-eco-3 the
     # detailed router found the clk net broken at its first buffer's pin
     # after repair (DRT-0206), so no clock net or driver is repaired.
@@ -524,7 +536,6 @@ if {!$resume} {
       ::eco_fence_exits $block
     }
     # ECO_REPAIR_STEPS can narrow a round to some of design, setup and hold
-    set steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {design setup hold}}]
     if {"design" in $steps} {
       repair_design_helper
     }
@@ -612,6 +623,44 @@ set diode [[ord::get_db] findMaster $::env(ECO_DIODE)]
 if {$diode eq "NULL"} {
   utl::error FLW 92 "diode master $::env(ECO_DIODE) not found"
 }
+# With ECO_INPUT_DIODES set, each input port whose net has no diode gets one
+# beside its pin, so that the lane's LEF gives every input a diffusion area
+# (scripts/handoff_antenna.py). The top's antenna check sees a lane input
+# only through that LEF: without one, top wires of 150 um on Metal3 into a
+# lane input broke the cumulative ratio at the lane's pin (16 nets of
+# top-run-28, lane-run-21's views), where a diode of 2.0 um2 lifts the
+# limit from 200 to over 3,200. Clock inputs keep no diode.
+if {[env_var_exists_and_non_empty ECO_INPUT_DIODES] && $::env(ECO_INPUT_DIODES)} {
+  lassign [::eco_snapshot $block] nets insts
+  global_route_strict -start_incremental
+  set core [$block getCoreArea]
+  set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set protected 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $diode} { set protected 1 }
+    }
+    if {$protected} continue
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    while {[$block findInst [set diode_name eco_input_diode_[incr ::eco_diode_serial]]] ne "NULL"} {}
+    set inst [odb::dbInst_create $block $diode $diode_name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr added
+  }
+  utl::info FLW 162 "$added input ports without a diode take one beside their pin"
+  global_connect
+  ::eco_legalise $block $insts
+  ::eco_reroute $block $nets
+  ::eco_route
+}
+
 set ::eco_diode_serial 0
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set ::eco_diode_serial 0

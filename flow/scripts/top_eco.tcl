@@ -324,8 +324,8 @@ proc ::eco_port_buffers {block} {
 # Hold at the fast corner, slew, capacitance, ports and setup at the slow
 # ------------------------------------------------------------------------------
 
-# ECO_REPAIR_STEPS names the steps of a round that edit the top, of hold,
-# setup and antenna; a round with none of them (route) only routes again
+# ECO_REPAIR_STEPS names the steps of a round that edit the top, of edits,
+# hold, setup and antenna; a round with none of them (route) only routes again
 # what it is told to, such as the nets of ECO_REROUTE_NETS
 set ::eco_steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {hold setup antenna}}]
 
@@ -337,6 +337,15 @@ if {$step in {hold setup}} {
   lassign [::eco_snapshot $block] nets insts
   ::eco_report "$round_label, before repair"
 
+  # With "edits" in ECO_REPAIR_STEPS the setup session first sources
+  # ECO_EDIT_TCL, a list of named edits (flow/top/eco_edits.tcl), before the
+  # clock network is held: one of its edits moves a clock pin
+  if {$step eq "setup" && "edits" in $::eco_steps} {
+    if {![env_var_exists_and_non_empty ECO_EDIT_TCL] || ![file exists $::env(ECO_EDIT_TCL)]} {
+      utl::error FLW 157 "ECO_REPAIR_STEPS holds edits, but ECO_EDIT_TCL names no file"
+    }
+    source $::env(ECO_EDIT_TCL)
+  }
   set kept [::eco_keep_clocks $block]
   if {$step ni $::eco_steps} {
     utl::info FLW 134 "ECO step $step makes no edit (ECO_REPAIR_STEPS: $::eco_steps)"

@@ -241,6 +241,9 @@ export ECO_ROUNDS                = 1
 # A round's editing steps; ECO_REPAIR_STEPS = route only routes again the
 # nets of ECO_REROUTE_NETS, as after a round that left nets open (top-run-27)
 export ECO_REPAIR_STEPS          = hold setup antenna
+# With "edits" among the steps, the setup session first sources ECO_EDIT_TCL,
+# a list of named edits on the database of record (flow/top/eco_edits.tcl)
+export ECO_EDIT_TCL              =
 # The stage repairs on its own nominal extraction, sign-off's slow corner
 # reads the maximum RC, and the whole reroute follows the repair: top-run-18
 # reached -0.34 ns on the stage's figures and -1.25 ns at sign-off

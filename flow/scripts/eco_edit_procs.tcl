@@ -1,0 +1,164 @@
+# ==============================================================================
+# eco_edit_procs.tcl  Named edits on a routed database, for an ECO list
+# ==============================================================================
+#
+# Sourced by the edit lists of the lane and the top (flow/lane/eco_edits.tcl,
+# flow/top/eco_edits.tcl), which the repair stages source when
+# ECO_REPAIR_STEPS holds "edits". A cell, pin or net that an edit names and
+# the database lacks stops the stage (FLW-0150), so that a list cannot be
+# applied to another database by mistake. The stages find the nets whose
+# pins changed and route them again.
+
+proc ::eco_edit_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    # the database keeps a bus bit's brackets escaped in a register's name
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 150 "edit: no cell $name"
+  }
+  return $inst
+}
+
+proc ::eco_edit_iterm {name} {
+  set inst [::eco_edit_inst [file dirname $name]]
+  set iterm [$inst findITerm [file tail $name]]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 150 "edit: no pin $name"
+  }
+  return $iterm
+}
+
+# The net that a pin stands on
+proc ::eco_edit_net {pin} {
+  set net [[::eco_edit_iterm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 150 "edit: pin $pin is on no net"
+  }
+  return $net
+}
+
+# The cell at the root of a clock net's buffer tree: the clock gate or port
+# whose output the buffers repeat
+proc ::eco_edit_root {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver "NULL"
+    foreach member [$net getITerms] {
+      if {[$member isOutputSignal]} { set driver [$member getInst] }
+    }
+    if {$driver eq "NULL"} { return "port:[$net getName]" }
+    set master [[$driver getMaster] getName]
+    set input [$driver findITerm A]
+    if {![string match sg13g2_buf* $master] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 151 "edit: no root within 60 buffers of [$net getName]"
+}
+
+# Moves a clock buffer's input to the net that another buffer drives. Both
+# nets must be repeated from the same root (the same clock gate), so that the
+# moved registers stay behind their gate.
+proc ::eco_edit_reparent {pin driver} {
+  set iterm [::eco_edit_iterm $pin]
+  set net [::eco_edit_net $driver]
+  set old [$iterm getNet]
+  set root [::eco_edit_root $old]
+  if {[::eco_edit_root $net] ne $root} {
+    utl::error FLW 151 "edit: [$net getName] is repeated from [::eco_edit_root $net], $pin's clock from $root"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  utl::info FLW 152 "edit: $pin moves from [$old getName] to [$net getName], both behind $root"
+}
+
+# Removes a buffer that drives nothing any more
+proc ::eco_edit_remove {name} {
+  set inst [::eco_edit_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      utl::error FLW 153 "edit: $name still drives [$net getName]"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  utl::info FLW 154 "edit: $name removed"
+}
+
+proc ::eco_edit_resize {name master} {
+  set inst [::eco_edit_inst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 150 "edit: no master $master"
+  }
+  set old [[$inst getMaster] getName]
+  $inst swapMaster $cell
+  utl::info FLW 155 "edit: $name from $old to $master"
+}
+
+# A buffer beside a net's driver, which then drives the net's loads
+proc ::eco_edit_buffer {pin master} {
+  set iterm [::eco_edit_iterm $pin]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set name [string map {/ _ [ _ ] _ \\ {}} $pin]
+  insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell $master \
+    -location [list $x $y] -buffer_name eco_$name -net_name eco_$name
+  utl::info FLW 156 "edit: $master after $pin ([$net getName]) at $x $y um"
+}
+
+# A delay cell ahead of a register's scan data pin
+proc ::eco_edit_delay {pin master} {
+  set iterm [::eco_edit_iterm $pin]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # insert_buffer stops OpenROAD without names of its own (a segmentation
+  # fault in dbBlock::makeNewName)
+  set name eco_hold_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $master -location [list $x $y] \
+    -buffer_name $name -net_name $name
+  utl::info FLW 158 "edit: $master ahead of $pin at $x $y um"
+}
+
+# Moves the loads of a net whose cells stand inside a box (x0 y0 x1 y1, um)
+# behind a new buffer at their centre
+proc ::eco_edit_split {driver box master name} {
+  set net [::eco_edit_net $driver]
+  lassign $box x0 y0 x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 159 "edit: no load of [$net getName] stands in $box"
+  }
+  set n [llength $pins]
+  insert_buffer -load_pins $pins -buffer_cell $master \
+    -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
+  utl::info FLW 160 "edit: $master $name takes $n loads of [$net getName] in $box"
+}

@@ -13,14 +13,14 @@ SRAMs, five a lane.
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The lane of run lane-run-18 after its repair rounds (1,840 x 1,620 um): the
-macro column with its three channels on the west, the logic region on the
-east, the seam pins at the south end of the east edge and the other buses
-on the south edge.*
+*The lane of run lane-run-26 after its repair rounds and named edits (1,840
+x 1,620 um): the macro column with its three channels on the west, the
+logic region on the east, the seam pins at the south end of the east edge
+and the other buses on the south edge.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of run top-run-27 after its repair rounds (4,106.4 x 3,675.06 um)
+*The top of run top-run-31 after its repair rounds and named edits (4,106.4 x 3,675.06 um)
 with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
 south-to-north arm. The north end of the south-to-north arm and the east
 end of the west-to-east arm hold wires but little logic.*
@@ -29,24 +29,23 @@ end of the west-to-east arm hold wires but little logic.*
 
 The function figures come from `signoff` runs on commit 4b29da6, the RTL
 as revised after the first full pass (reasons in the freeze note of
-runs/README.rst); the RTL has not changed since, and the benches' figures
-are the same on every later commit. The flow figures come from the runs
-named, whose records are in runs/, made from the working trees of the
-commits that followed 3f4fd48 and landed with them. The lane of record is
-lane-run-18 (runs/lane-run-15.rst): lane-run-8 (runs/lane-run-8.rst, from
-commit 33b9eaf's flow on lane-run-6's tree stage) with two repair rounds on
-the routed lane, lane-run-17 on sign-off's parasitics and lane-run-18 on
-the repair stage's own extraction, by the stage of commit 7b95d2b. The top
-of record is top-run-27 (runs/top-run-24.rst): top-run-19 (commit
-78a0398), then repair rounds on each final database, top-run-20 and
-top-run-23 (runs/top-run-20.rst, on lane-run-8's views) and top-run-24 to
-top-run-26 (on lane-run-18's views), and top-run-27, a round that only
-routed three open nets again. Their `signoff` runs left out the
-bench group (design, bench, coverage, mutants), whose RTL has not changed
-since 4b29da6, and drc, which ran apart: lane-run-18's passed, and the
-top's ran to an end for the first time on top-run-23
-(runs/top-run-24.rst, section 3). Their figures are in runs/signoff.csv.
-The clean-clone CI result of each landed commit is in runs/README.rst.
+runs/README.rst); the RTL has not changed since, and the whole sign-off
+runs of lane-run-26 and top-run-31 measured the same bench figures again.
+The flow figures come from the runs named, whose records are in runs/,
+made from the working trees of the commits that landed with them. The lane
+of record is lane-run-26 (runs/lane-run-21.rst): lane-run-18
+(runs/lane-run-15.rst, two repair rounds on lane-run-8) with three lists of
+named edits on the routed lane (flow/lane/eco_edits.tcl, eco_edits_2.tcl
+and eco_edits_3.tcl, runs lane-run-21, lane-run-22 and lane-run-26). The
+top of record is top-run-31 (runs/lane-run-21.rst): top-run-27
+(runs/top-run-24.rst) with a list of named edits and a repair round on
+lane-run-21's views (flow/top/eco_edits.tcl, top-run-28), lane-run-26's
+antenna values brought into its database (top-run-30) and a round that
+routed its open nets again (top-run-31). lane-run-26's `signoff` ran every
+check (SIGNOFF PASS); top-run-31's ran every check but coverage, mutants
+(the bench group's, on an RTL that has not changed) and lvs and drc, which
+ran apart. Their figures are in runs/signoff.csv. The clean-clone CI result
+of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,94 +58,84 @@ The clean-clone CI result of each landed commit is in runs/README.rst.
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
 | Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.8 mW idle (685.3 to 1,170.0 us), 457.0 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.1 and 33.3 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-8 and top-run-19 (not run again on later runs) |
-| Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-8 |
+| Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-26 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-19 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-18 8 of 8; top-run-27 with lane-run-18, 38 of 38 | `make scan-shift` |
-| Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every repair round's route) | runs lane-run-8 to lane-run-18 |
-| Lane setup, hold and recovery slack, routed | 0 ns | setup -0.248 ns (slow) on 4 endpoints (TNS -0.47 ns; lane-run-8 -1.92 ns on 1,027); hold and recovery met at every corner (open) | run lane-run-18, `signoff` |
-| Lane sign-off checks, all but the bench group | pass | 21 pass, among them routing, lvs, antenna, equiv, rtl, gatesim (24 of 24), power and ir (0.06%); open: slack, electrical (16 slew and 1 capacitance misses), clocks (port skew 0.79 ns); drc passed on its own (3,368 s) | run lane-run-18, `signoff` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-26 8 of 8; top-run-31 with lane-run-26, 38 of 38 | `make scan-shift` |
+| Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every later round's route) | runs lane-run-8 to lane-run-26 |
+| Lane setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.123 ns (slow), hold +0.028 ns (fast) (lane-run-18: setup -0.248 ns on 4 endpoints) | run lane-run-26, `signoff` |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, among them slack, electrical (no slew or capacitance miss), clocks (port skew 0.451 ns), routing, drc (3,563 s), lvs, antenna, equiv, rtl, gatesim (24 of 24), coverage, mutants, power and ir | run lane-run-26, `signoff --record` |
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
-| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes (top-run-23: setup -0.51 ns on 12 endpoints; top-run-19: -0.71 ns on 94) | run top-run-27 on lane-run-18's views, `signoff` |
-| Top routing and lvs | no open or short | every net routed, no marker, open or short (top-run-24 to top-run-26 left 8, 6 and 3 nets open); lvs matches every net and pin of the top (the lane's inside is not judged while the lane is open) | run top-run-27, `signoff` |
-| Nets over the antenna ratio | none | lane 0; top 15 (open; top-run-23 98) | runs lane-run-18 and top-run-27, `signoff` antenna |
+| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.048 ns (slow, seam return into `u_lane1/nbr_ret_data[232]`), hold +0.052 ns (fast), recovery +0.198 ns | run top-run-31 on lane-run-26's views, `signoff` |
+| Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short (top-run-30 left 8 open, which top-run-31 routed again); no slew or capacitance miss; clock pin slew 140 ps against 150 ps (typ) | run top-run-31, `signoff` |
+| Nets over the antenna ratio | none | lane 0; top 15 (open: 9 at lane inputs with no diode inside the lane, 6 at top gates; top-run-23 98) | runs lane-run-26 and top-run-31, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.63 ns and 1.27 ns (slow, open), 2.41 ns and 0.49 ns (fast), latest at a lane's port register | `make flat-timing` on top-run-27 and lane-run-18, sign-off's extractions |
-| Flat setup and hold, functional mode | 0 ns | setup -0.548 ns (slow) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[12]` through a hold buffer at the lane's input, which the top read as met on the lane's views (open); hold +0.140 ns (slow) and +0.051 ns (fast) | `make flat-timing` on top-run-27 and lane-run-18, sign-off's extractions |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.050% (VSS); top VDD 0.492%, VSS 0.103%; sums 0.549% and 0.153% (`make ir-sum`) | `signoff` ir on lane-run-18 and top-run-27 |
-| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes (on top-run-26 the top's readback stopped on its 3 open nets) | `make handoff-lane` on lane-run-18, `make handoff-top` on top-run-27 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at a lane port register | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
+| Flat setup and hold, functional mode | 0 ns | setup -0.540 ns (slow, open), where the top reads the lane's views as met (+0.048 ns); hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.051% (VSS); top VDD 0.503%, VSS 0.145%; sums 0.559% and 0.195% (`make ir-sum`) | `signoff` ir on lane-run-26 and top-run-31 |
+| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes; the readback's setup and hold equal sign-off's | `make handoff-lane` on lane-run-26, `make handoff-top` on top-run-31 |
 
 ## Status
 
-The design is not signed off. The RTL was revised after the freeze at
-commit e1a5ea3 for the reasons listed in runs/README.rst, and the bench,
-coverage and mutants pass at both levels on it. signoff/pending lists every
-known miss with its figure and cause.
+The lane is signed off: the whole `signoff` run of lane-run-26 (every
+check, `--record`) ends in SIGNOFF PASS, 29 checks passed and none open.
+The top is not signed off. The RTL was revised after the freeze at commit
+e1a5ea3 for the reasons listed in runs/README.rst, and the bench, coverage
+and mutants pass at both levels on it. signoff/pending lists every known
+miss with its figure and cause.
 
-The lane of record is lane-run-18 (runs/lane-run-15.rst). The repair
-stage's retry after a failed legalisation had started from where the
-failed try left the cells, which moved output port buffers up to 420 um
-from their pins (design review DR-34). With that fixed, a repair round on
-sign-off's parasitics took lane-run-8 from -1.92 ns on 1,027 endpoints to
--0.50 ns (lane-run-17), and a second on the stage's own extraction to
--0.25 ns on four endpoints (lane-run-18), with hold met at every corner.
-Each round routed its nets on their kept guides in minutes with no marker.
-`make cap-calibrate` showed that the flow's estimates read the lane's long
-nets at 0.71 to 0.80 times sign-off's capacitance, and the tree and
-global-route stages now scale them per corner (DR-35): from lane-run-8's
-tree stage the routed lane then read -0.21 ns before any repair round
-(lane-run-16, not judged by sign-off). Two further rounds stopped on a
-segmentation fault of OpenROAD in the global router's callback during
-resizing, so the committed configuration runs no repair round.
+The lane of record is lane-run-26 (runs/lane-run-21.rst). lane-run-18's
+three misses (setup -0.248 ns, 16 slew and one capacitance miss, port
+skew 0.79 ns) were each read on sign-off's own parasitics and mended by a
+list of named edits on the routed lane, which the repair stage sources
+before it routes the touched nets again on their kept guides
+(`ECO_REPAIR_STEPS=edits`, `ECO_EDIT_TCL`): buffers beside far drivers,
+stronger fanout buffers, and for the port skew the heads of five chains of
+clock wire buffers behind `u_gate_ctrl` moved onto earlier nets of the same
+gated tree, with delay cells restoring the hold that the moved registers
+took (design review DR-38, DR-39). Three lists (lane-run-21, lane-run-22,
+lane-run-26) took setup to +0.123 ns, hold to +0.028 ns and port skew to
+0.451 ns. Diodes at every lane input, so that the lane's LEF would give
+the top's antenna check a diffusion area at each pin, detoured 177 input
+nets to over 50 fF at the crowded pin edges and were given up (DR-41).
 
-The top of record is top-run-27 (runs/top-run-24.rst), three repair
-rounds on top-run-23 with lane-run-18's views and a fourth that only
-routed again: setup, hold and recovery are met at every corner, every net
-is routed with no marker, open or short, and antenna nets fell from 98 to
-15. Each repair round's kept-guide route had left a few nets open with no
-router marker, each with a pin that its wires did not reach (8, 6 and 3);
-each set closed when routed again on fresh guides (DR-37), and the last
-round, with no edit of its own (`ECO_REPAIR_STEPS=route`), left none. The top's drc ran to an end
-for the first time, on top-run-23: the kit's main rules found only
-off-grid Metal1 pin vertices of the kit's own SRAM layout, which sign-off
-checks flat inside the lane at the top (DR-36); `make offgrid-check`
-stands in for that rule.
+The top of record is top-run-31 (runs/lane-run-21.rst): top-run-27 with a
+list of named edits and a repair round on lane-run-21's views (top-run-28:
+`test_mode` buffered from its port, stronger output drivers, the one late
+clock pin on its sibling leaf, DR-40), lane-run-26's antenna values brought
+into its database (`make top-relink`, top-run-30), and a round that routed
+its eight open nets again (top-run-31).
 
 The main open items are:
 
-- Lane: setup -0.248 ns on four endpoints (the write queue's read
-  multiplexer through `sg13g2_buf_1` fanout buffers, and the scan enable of
-  one clock gate). 16 slew misses on the read path's select nets and one
-  SRAM output 1.7 fF over its 64 fF limit. Port skew 0.79 ns. Utilisation
-  54.6% and logic density 71.1% (lane-run-6's placement).
-- Top: 15 antenna nets; 22 slew and 7 capacitance misses at the slow
-  corner; one clock pin at 151 ps against 150 ps at the typical corner.
-  Its drc has run only on top-run-23 (2 h 25 min alone); a run on
-  top-run-24 was stopped by the kernel for memory, and none ran on later
-  tops.
+- Top: 15 nets over the antenna ratio, 9 of them at lane inputs that have
+  no diode inside the lane and 6 at top gates.
+- Top drc: sign-off checks the kit's SRAM layout flat inside the lane at the
+  top, where its off-grid Metal1 pin vertices fail one rule (DR-36, a
+  `tool:` row); `make offgrid-check` stands in.
 - The strict antenna deck (`make antenna-strict`) found 1,954 markers on
   top-run-19, 1,902 of them inside lane 2's outline, cause not found, and
   was not run again.
-- The lane has no whole passing run, so the top's `levels` fails and its
-  lvs cannot judge inside the lanes.
-- Through both levels the clock's insertion delay is 5.63 ns and its skew
-  1.27 ns at the slow corner (limits 5.1 and 0.7 ns), latest at a lane
-  port register that the lane's own port skew check also finds late. Flat
-  setup is -0.548 ns on the seam return into lane 2, through a hold buffer
-  at the lane's input, where the top read the lane's views as met.
+- Through both levels the clock's insertion delay and skew at the slow
+  corner and flat setup on the seam return into the lanes miss their
+  limits (figures in the table above).
 - The far ends of the arms hold no logic over 498.96 um (north end of the
   south-to-north arm) and 204.48 um (east end of the west-to-east arm),
   against 30 um for a plain channel (`make die-check`, design review
   RV-5).
+- Lane utilisation 54.6% and logic density 71.1% at placement (lane-run-6's
+  placement, which every later lane keeps).
 - The clock-gate rules of the specification, section 8.4, are not checked
   (design review DR-27): assertions of them in the top's RTL passed every
   bench run but were not adopted, since the mutant check reads the RTL
   without assertions and Yosys then maps the top differently.
 - The idle-to-full power ratio (3.7%) is from lane-run-8 and top-run-19
   and was not measured again.
-- Release 1.0 is not made: no clean-checkout `make signoff` has run, and
-  closure has not ended.
+- The figures of record come from named edits on routed databases, which a
+  clean checkout's `make signoff` does not repeat: it builds the lane and
+  the top through the flow alone (no repair round, no edit list). Release
+  1.0 is not made, and no clean-checkout `make signoff` has run.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
@@ -168,7 +157,8 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-finish` | Lane stages, in build/lane |
 | `make lane-abstract` | Lane LEF and Liberty, one corner a session |
 | `make top-synth` ... `top-finish` | Top stages, in build/top |
-| `make lane-eco`, `make top-eco` | Repair stage on each level's routed database |
+| `make lane-eco`, `make top-eco` | Repair stage on each level's routed database; `ECO_REPAIR_STEPS=edits` with `ECO_EDIT_TCL` applies a list of named edits (flow/lane/eco_edits*.tcl, flow/top/eco_edits.tcl) |
+| `make top-relink` | The lane's current antenna values in the routed top's database, then its report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
 | `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `offgrid-check` | The project's own checks |
 | `make cap-calibrate` | Extracted against estimated wire capacitance of a routed lane (the factors of flow/scripts/rc_scale.tcl) |
