@@ -191,4 +191,5 @@ bfadb01    5 passed, 0 failed           13 min
 dafc1f4    5 passed, 0 failed           20 min
 1a83dca    5 passed, 0 failed           12 min
 8443ad8    5 passed, 0 failed           11 min
+b1caf62    5 passed, 0 failed           20 min
 =========  ===========================  ========

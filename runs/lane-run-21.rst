@@ -190,8 +190,10 @@ only on its pending row, since removed. Setup +0.048 ns (slow, from
 +0.052 ns (fast), recovery +0.198 ns, no slew or capacitance miss (worst
 slew 2.422 ns against 2.507 ns), clock pin slew 140 ps against 150 ps at
 the typical corner, IR drop 0.503% and 0.145%, 15 nets over the antenna
-ratio (9 at lane inputs, 6 at top gates). Its lvs and drc ran apart
-(section 7).
+ratio (9 at lane inputs, 6 at top gates). Its lvs ran apart (``--only
+lvs``, 992 s): every net and pin of the top matches, and the lanes count as
+black boxes that lane-run-26's whole run passed; it failed only on its
+pending row, since removed. Its drc ran apart as well (section 7).
 
 =========================  ==================================================
 Own check                  Result on lane-run-26 and top-run-31
@@ -218,3 +220,11 @@ move of ``u_gate_ctrl``'s ``wire17416`` onto a net of ``u_gate_ref``'s tree
 clock from u_gate_ctrl/u_cell"). scripts/lane_master_antenna.py stopped on
 a LEF whose diffusion area at ``live_data[32]`` had shrunk from 6.0462 to
 1.0 um2.
+
+7 Top drc
+=========
+
+The kit's main rules started on top-run-31's GDS (``signoff run --only drc
+-j 3``) beside the other runs, and had not ended when this record was
+written; top-run-23's run (runs/top-run-24.rst, section 3) is the last
+that ended.

@@ -42,9 +42,9 @@ top of record is top-run-31 (runs/lane-run-21.rst): top-run-27
 lane-run-21's views (flow/top/eco_edits.tcl, top-run-28), lane-run-26's
 antenna values brought into its database (top-run-30) and a round that
 routed its open nets again (top-run-31). lane-run-26's `signoff` ran every
-check (SIGNOFF PASS); top-run-31's ran every check but coverage, mutants
-(the bench group's, on an RTL that has not changed) and lvs and drc, which
-ran apart. Their figures are in runs/signoff.csv. The clean-clone CI result
+check (SIGNOFF PASS); top-run-31's ran every check but coverage and mutants
+(the bench group's, on an RTL that has not changed), with lvs and drc in
+runs of their own. Their figures are in runs/signoff.csv. The clean-clone CI result
 of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
@@ -69,6 +69,7 @@ of each landed commit is in runs/README.rst.
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
 | Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.048 ns (slow, seam return into `u_lane1/nbr_ret_data[232]`), hold +0.052 ns (fast), recovery +0.198 ns | run top-run-31 on lane-run-26's views, `signoff` |
 | Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short (top-run-30 left 8 open, which top-run-31 routed again); no slew or capacitance miss; clock pin slew 140 ps against 150 ps (typ) | run top-run-31, `signoff` |
+| Top lvs | every net and pin | every net and pin of the top matches; the lanes are black boxes that lane-run-26's whole run passed | run top-run-31, `signoff --only lvs` |
 | Nets over the antenna ratio | none | lane 0; top 15 (open: 9 at lane inputs with no diode inside the lane, 6 at top gates; top-run-23 98) | runs lane-run-26 and top-run-31, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
 | Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at a lane port register | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
