@@ -200,7 +200,7 @@ Own check                  Result on lane-run-26 and top-run-31
 =========================  ==================================================
 ``make scan-shift``        lane 8 of 8 chains; top 38 of 38
 ``make ir-sum``            VDD 0.559%, VSS 0.195% (limit 3% a rail)
-``make flat-timing``       setup -0.540 ns (slow, fail), hold +0.125 and
+``make flat-timing``       setup -0.540 ns (slow, fail; section 6.1), hold +0.125 and
                            +0.029 ns; ``clk`` insertion 5.276 ns and skew
                            0.924 ns at the slow corner (fail; 5.63 and
                            1.27 ns on lane-run-18), 2.344 and 0.423 ns at
@@ -212,6 +212,19 @@ Own check                  Result on lane-run-26 and top-run-31
                            0.052 ns; ``clk`` mean arrival 4.576, 2.926 and
                            2.029 ns
 =========================  ==================================================
+
+6.1 Flat setup
+--------------
+
+The flat check's worst path runs from ``u_seam23/left_ret_valid`` through
+the top's ``_1523_``, a ``sg13g2_nand2_2`` that drives the top net
+``nbr_ret_data[683]`` (1.30 ns), into lane 2's input hold buffer
+``hold19100`` (``sg13g2_dlygate4sd3_1``, 1.31 ns at that slew) and
+``u_control/ret_data[171]``: -0.540 ns at the slow corner. On the lane's
+views the top reads the same path as met (+0.048 ns worst), so the lane's
+timing model reads the pin's setup at a far faster input slew than the
+net gives. The same net is one of the 15 over the antenna ratio. Not
+mended.
 
 The edit procedures were seen to stop on bad input: on a cell name that
 ``insert_buffer`` had given a number (FLW-0150), and, on lane-run-26, on a

@@ -73,7 +73,7 @@ of each landed commit is in runs/README.rst.
 | Nets over the antenna ratio | none | lane 0; top 15 (open: 9 at lane inputs with no diode inside the lane, 6 at top gates; top-run-23 98) | runs lane-run-26 and top-run-31, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
 | Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at a lane port register | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
-| Flat setup and hold, functional mode | 0 ns | setup -0.540 ns (slow, open), where the top reads the lane's views as met (+0.048 ns); hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
+| Flat setup and hold, functional mode | 0 ns | setup -0.540 ns (slow, open) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[171]`: the top's `_1523_` (`sg13g2_nand2_2`) drives the long net into the lane's input hold buffer, 1.30 ns each, where the top reads the lane's views as met (+0.048 ns); hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
 | Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.051% (VSS); top VDD 0.503%, VSS 0.145%; sums 0.559% and 0.195% (`make ir-sum`) | `signoff` ir on lane-run-26 and top-run-31 |
 | Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes; the readback's setup and hold equal sign-off's | `make handoff-lane` on lane-run-26, `make handoff-top` on top-run-31 |
 
