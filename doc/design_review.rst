@@ -261,7 +261,7 @@ following table.
    * - DR-41
      - The lane's LEF gave a diffusion area only to the 96 of 521 inputs that had a diode inside the lane, so the top's antenna check read top wires into the other inputs against the plain limit of 200 (10 of top-run-28's 16 nets over the ratio); and a routed top keeps the lane's master as its first stage read it, so a new LEF does not reach its check
      - High
-     - ``make top-relink`` brings the lane's current gate and diffusion areas into the routed top's database (scripts/lane_master_antenna.py). A diode beside every input port that lacked one (``ECO_INPUT_DIODES``, lane-run-23) was not adopted: the legaliser moved the 424 diodes up to 162 um along the crowded pin edges, and 177 inputs came to over 50 fF (up to 0.39 pF), so the top's own extraction then read 190 slew and 118 capacitance misses; a diode at each input's first load is untried
+     - ``make top-relink`` brings the lane's current gate and diffusion areas into the routed top's database (scripts/lane_master_antenna.py). A diode beside every input port that lacked one (``ECO_INPUT_DIODES``, lane-run-23) was not adopted: the legaliser moved the 424 diodes up to 162 um along the crowded pin edges, and 177 inputs came to over 50 fF (up to 0.39 pF), so the top's own extraction then read 190 slew and 118 capacitance misses; diodes beside each input's first load, which also stands at the pin edge, left 153 inputs over 50 fF (lane-run-27), and were not adopted either
      - ``make top-relink`` on top-run-28 with lane-run-24's LEF: 7 nets over the ratio, all at top gates; the lane of record (lane-run-26) has no such diodes, and ``top:antenna`` stays open (runs/lane-run-21.rst)
 
 

@@ -93,6 +93,7 @@ lane-run-23     lane   GDS                   -0.06       n/a       0.00       n/
 lane-run-24     lane   GDS                   +0.074      0.00      +0.026     n/a        0            not adopted; inputs up to 0.39 pF
 lane-run-25     lane   GDS                   -0.01       n/a       +0.03      n/a        0            stage's figures; not adopted
 lane-run-26     lane   GDS                   +0.123      0.00      +0.028     n/a        0            whole sign-off run: SIGNOFF PASS
+lane-run-27     lane   GDS                   n/a         n/a       n/a        n/a        0            diodes at loads; inputs to 0.40 pF
 top-run-28      top    GDS                   +0.05       0.00      +0.05      0          0            stage's figures; named edits
 top-run-29      top    GDS, stopped          -1.53       -15.74    -0.13      n/a        n/a          DEF read again; names lost modules
 top-run-30      top    GDS                   met         0.00      pass       0          0            sign-off figures; 8 nets open
@@ -132,7 +133,7 @@ lane-run-10.rst     lane-run-10 to lane-run-14: a repair round on the routed lan
 top-run-20.rst      top-run-20 to top-run-23: repair rounds on the routed top
 lane-run-15.rst     lane-run-15 to lane-run-20: legalisation fix, calibrated estimates
 top-run-24.rst      top-run-24 to top-run-27: rounds on lane-run-18's views, top drc
-lane-run-21.rst     lane-run-21 to lane-run-26, top-run-28 to top-run-31: named edits
+lane-run-21.rst     lane-run-21 to lane-run-27, top-run-28 to top-run-31: named edits
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

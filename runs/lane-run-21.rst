@@ -3,7 +3,7 @@
 .. ==============================================================================
 
 ==========================================================
-Runs lane-run-21 to lane-run-26, top-run-28 to top-run-30
+Runs lane-run-21 to lane-run-27, top-run-28 to top-run-31
 ==========================================================
 
 1 Cause
@@ -124,8 +124,12 @@ along the crowded pin edges and their nets were routed around them: in
 lane-run-24's views 177 inputs stood at over 50 fF (up to 0.39 pF at
 ``nbr_ret_data[56]``, against 0.02 pF before), and on those views the top's
 own extraction read setup -1.67 ns, 190 slew and 118 capacitance misses.
-The three runs were given up and ``ECO_INPUT_DIODES`` is 0. A diode at each
-input's first load, away from the pin edge, is untried.
+The three runs were given up and ``ECO_INPUT_DIODES`` is 0. lane-run-27
+put the diodes beside each input's first load instead
+(``ECO_INPUT_DIODE_AT=load``, on lane-run-26). The flow places the input
+buffers at the pin edge too, so the legaliser moved the diodes up to 164 um
+again, and 153 inputs came to over 50 fF (up to 0.40 pF), against 58 (up to
+0.23 pF) in lane-run-26's views; not adopted.
 
 5 The top
 =========

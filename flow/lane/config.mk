@@ -263,9 +263,13 @@ export ECO_ANTENNA_ROUNDS      = 2
 # area for the top's antenna check (flow/scripts/lane_eco.tcl). In
 # lane-run-23 the legaliser moved the 424 diodes up to 162 um along the
 # crowded pin edges and their nets detoured: 177 inputs came to over 50 fF
-# (up to 0.39 pF), which the top's drivers then saw. Not adopted; a diode at
-# each input's first load is untried.
+# (up to 0.39 pF), which the top's drivers then saw. With
+# ECO_INPUT_DIODE_AT = load the diodes stand beside each input's first load
+# instead, which the flow puts at the pin edge as well: lane-run-27 moved
+# them up to 164 um and left 153 inputs over 50 fF (up to 0.40 pF, against
+# 58 and 0.23 pF in lane-run-26). Not adopted.
 export ECO_INPUT_DIODES        = 0
+export ECO_INPUT_DIODE_AT      = pin
 export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
 export ECO_SETUP_MARGIN        = 0.5

@@ -644,9 +644,21 @@ if {[env_var_exists_and_non_empty ECO_INPUT_DIODES] && $::env(ECO_INPUT_DIODES)}
       if {[[$iterm getInst] getMaster] eq $diode} { set protected 1 }
     }
     if {$protected} continue
+    # Beside the pin, or with ECO_INPUT_DIODE_AT = load beside the net's
+    # first load, away from the crowded pin edge
     set pin [$bterm getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[env_var_exists_and_non_empty ECO_INPUT_DIODE_AT] && $::env(ECO_INPUT_DIODE_AT) eq "load"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          break
+        }
+      }
+    }
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
     while {[$block findInst [set diode_name eco_input_diode_[incr ::eco_diode_serial]]] ne "NULL"} {}
     set inst [odb::dbInst_create $block $diode $diode_name]
     $inst setLocation $x $y

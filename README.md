@@ -99,7 +99,9 @@ took (design review DR-38, DR-39). Three lists (lane-run-21, lane-run-22,
 lane-run-26) took setup to +0.123 ns, hold to +0.028 ns and port skew to
 0.451 ns. Diodes at every lane input, so that the lane's LEF would give
 the top's antenna check a diffusion area at each pin, detoured 177 input
-nets to over 50 fF at the crowded pin edges and were given up (DR-41).
+nets to over 50 fF at the crowded pin edges and were given up, as were
+diodes beside each input's first load, which stands at the pin edge too
+(DR-41).
 
 The top of record is top-run-31 (runs/lane-run-21.rst): top-run-27 with a
 list of named edits and a repair round on lane-run-21's views (top-run-28:
