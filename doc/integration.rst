@@ -395,7 +395,7 @@ Top drc, main rules                no marker        only the kit SRAM's off-grid
 Static IR drop, VDD                3% per rail      0.56% (lane 0.06%, top 0.50%)                      top-run-31, lane-run-26
 Lane power on the workload         n/a              61.2 mW                                            lane-run-26
 Top power on the workload          n/a              269.4 mW with the four lanes                       top-run-31
-Idle-to-full standard-cell power   15%              3.7% (16.8 mW idle, 457.0 mW full)                 top-run-19, lane-run-8
+Idle-to-full standard-cell power   15%              3.7% (16.7 mW idle, 456.9 mW full)                 top-run-31, lane-run-26
 =================================  ===============  =================================================  ======================
 
 The top's antenna check reads the lanes' inputs through the antenna areas

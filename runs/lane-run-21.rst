@@ -209,6 +209,9 @@ Own check                  Result on lane-run-26 and top-run-31
                            0.924 ns at the slow corner (fail; 5.63 and
                            1.27 ns on lane-run-18), 2.344 and 0.423 ns at
                            the fast corner
+``make power-ratio``       3.7%: 16.745 mW idle, 456.904 mW full (four
+                           lanes and the top's standard cells), every pin
+                           annotated (limit 15%)
 ``make handoff-lane``      every view read back; setup 0.123 ns, hold
                            0.028 ns; mean register arrival 2.906, 1.846
                            and 1.262 ns

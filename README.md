@@ -57,7 +57,7 @@ of each landed commit is in runs/README.rst.
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.8 mW idle (685.3 to 1,170.0 us), 457.0 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.1 and 33.3 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-8 and top-run-19 (not run again on later runs) |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-31 |
 | Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-26 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
@@ -133,8 +133,6 @@ The main open items are:
   (design review DR-27): assertions of them in the top's RTL passed every
   bench run but were not adopted, since the mutant check reads the RTL
   without assertions and Yosys then maps the top differently.
-- The idle-to-full power ratio (3.7%) is from lane-run-8 and top-run-19
-  and was not measured again.
 - The figures of record come from named edits on routed databases, which a
   clean checkout's `make signoff` does not repeat: it builds the lane and
   the top through the flow alone (no repair round, no edit list). Release
