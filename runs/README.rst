@@ -194,4 +194,5 @@ dafc1f4    5 passed, 0 failed           20 min
 8443ad8    5 passed, 0 failed           11 min
 b1caf62    5 passed, 0 failed           20 min
 0531429    5 passed, 0 failed           20 min
+dda465b    5 passed, 0 failed           20 min
 =========  ===========================  ========

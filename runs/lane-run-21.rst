@@ -244,7 +244,15 @@ a LEF whose diffusion area at ``live_data[32]`` had shrunk from 6.0462 to
 7 Top drc
 =========
 
-The kit's main rules started on top-run-31's GDS (``signoff run --only drc
--j 3``) beside the other runs, and had not ended when this record was
-written; top-run-23's run (runs/top-run-24.rst, section 3) is the last
-that ended.
+The kit's main rules ran on top-run-31's GDS (``signoff run --only drc
+-j 3``) beside the other runs and ended in 8,860 s (the front deck 4,768 s
+at up to 25.6 GB, the back deck 4,176 s). As on top-run-23, one rule
+failed, ``metal1_pin_Offgrid`` with 20,480 markers, all on the kit's SRAM
+layout inside the lanes (design review DR-36); the front, back and wells
+decks found nothing else. ``make offgrid-check`` on this run:
+
+.. code-block:: text
+
+   metal1_pin_Offgrid: 20480 markers; 20480 off-grid vertices of 8/2 in
+   RM_IHPSG13_1P_512x64*, 0 elsewhere
+   PASS: every metal1_pin_Offgrid marker stands on a vertex of RM_IHPSG13_1P_512x64*

@@ -70,6 +70,7 @@ of each landed commit is in runs/README.rst.
 | Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.048 ns (slow, seam return into `u_lane1/nbr_ret_data[232]`), hold +0.052 ns (fast), recovery +0.198 ns | run top-run-31 on lane-run-26's views, `signoff` |
 | Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short (top-run-30 left 8 open, which top-run-31 routed again); no slew or capacitance miss; clock pin slew 140 ps against 150 ps (typ) | run top-run-31, `signoff` |
 | Top lvs | every net and pin | every net and pin of the top matches; the lanes are black boxes that lane-run-26's whole run passed | run top-run-31, `signoff --only lvs` |
+| Top drc, the kit's main rules | no marker | only `metal1_pin_Offgrid`, 20,480 markers, every one on a vertex of the kit's SRAM layout (`make offgrid-check`; a `tool:` row) | run top-run-31, `signoff --only drc`, 8,860 s |
 | Nets over the antenna ratio | none | lane 0; top 15 (open: 9 at lane inputs with no diode inside the lane, 6 at top gates; top-run-23 98) | runs lane-run-26 and top-run-31, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
 | Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at a lane port register | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
@@ -115,8 +116,9 @@ The main open items are:
 - Top: 15 nets over the antenna ratio, 9 of them at lane inputs that have
   no diode inside the lane and 6 at top gates.
 - Top drc: sign-off checks the kit's SRAM layout flat inside the lane at the
-  top, where its off-grid Metal1 pin vertices fail one rule (DR-36, a
-  `tool:` row); `make offgrid-check` stands in.
+  top, where its off-grid Metal1 pin vertices fail one rule, 20,480 markers,
+  and nothing else fails (top-run-31, 8,860 s; DR-36, a `tool:` row); `make
+  offgrid-check` stands in and passes.
 - The strict antenna deck (`make antenna-strict`) found 1,954 markers on
   top-run-19, 1,902 of them inside lane 2's outline, cause not found, and
   was not run again.
