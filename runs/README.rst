@@ -195,4 +195,5 @@ dafc1f4    5 passed, 0 failed           20 min
 b1caf62    5 passed, 0 failed           20 min
 0531429    5 passed, 0 failed           20 min
 dda465b    5 passed, 0 failed           20 min
+9d72e83    5 passed, 0 failed           13 min
 =========  ===========================  ========

@@ -55,8 +55,8 @@ of each landed commit is in runs/README.rst.
 | Delay from a live frame's `sen_sof` to its aligned output | none (interface document) | first beat 24,846 cycles (216.0 us), last beat 33,038 cycles (287.3 us) | testbench `workload`, FIGURE first_beat_delay and last_beat_delay |
 | Two lines 5.5 lines apart (design review DR-26) | final ty within 0.5 line | within 0.03 line (5.6 lines off before the revision) | case `line_pair` in the `flat_lines` run |
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
-| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6 |
-| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6 |
+| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6; the lane's again in lane-run-26's whole run |
+| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6; the lane's again in lane-run-26's whole run |
 | Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-31 |
 | Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-26 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
@@ -73,7 +73,7 @@ of each landed commit is in runs/README.rst.
 | Top drc, the kit's main rules | no marker | only `metal1_pin_Offgrid`, 20,480 markers, every one on a vertex of the kit's SRAM layout (`make offgrid-check`; a `tool:` row) | run top-run-31, `signoff --only drc`, 8,860 s |
 | Nets over the antenna ratio | none | lane 0; top 15 (open: 9 at lane inputs with no diode inside the lane, 6 at top gates; top-run-23 98) | runs lane-run-26 and top-run-31, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at a lane port register | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at `u_lane1/u_correlator/live_column[0]` | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
 | Flat setup and hold, functional mode | 0 ns | setup -0.540 ns (slow, open) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[171]`: the top's `_1523_` (`sg13g2_nand2_2`) drives the long net into the lane's input hold buffer, 1.30 ns each, where the top reads the lane's views as met (+0.048 ns); hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
 | Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.051% (VSS); top VDD 0.503%, VSS 0.145%; sums 0.559% and 0.195% (`make ir-sum`) | `signoff` ir on lane-run-26 and top-run-31 |
 | Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes; the readback's setup and hold equal sign-off's | `make handoff-lane` on lane-run-26, `make handoff-top` on top-run-31 |
