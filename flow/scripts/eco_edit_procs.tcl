@@ -162,3 +162,42 @@ proc ::eco_edit_split {driver box master name} {
     -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
   utl::info FLW 160 "edit: $master $name takes $n loads of [$net getName] in $box"
 }
+
+# An antenna diode beside a pin, on the pin's net. Beside a pin of a hardened
+# block the diode stands just outside the block's edge nearest the pin, so
+# that the router joins it to the pin on the lowest metal, below the wire
+# that breaks the ratio. The stage legalises it with the other new cells.
+proc ::eco_edit_diode {pin master} {
+  set iterm [::eco_edit_iterm $pin]
+  set net [::eco_edit_net $pin]
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 150 "edit: no master $master"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set edge [$inst getBBox]
+    set w [$cell getWidth]
+    set h [$cell getHeight]
+    set sides [list \
+      [list [expr {$x - [$edge xMin]}] [expr {[$edge xMin] - $w}] [expr {$y - $h / 2}]] \
+      [list [expr {[$edge xMax] - $x}] [$edge xMax] [expr {$y - $h / 2}]] \
+      [list [expr {$y - [$edge yMin]}] [expr {$x - $w / 2}] [expr {[$edge yMin] - $h}]] \
+      [list [expr {[$edge yMax] - $y}] [expr {$x - $w / 2}] [$edge yMax]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  }
+  set name eco_diode_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 162 "edit: a cell $name stands already"
+  }
+  set diode [odb::dbInst_create $block $cell $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 163 "edit: $master $name on [$net getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+}
