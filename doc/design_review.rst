@@ -262,7 +262,17 @@ following table.
      - The lane's LEF gave a diffusion area only to the 96 of 521 inputs that had a diode inside the lane, so the top's antenna check read top wires into the other inputs against the plain limit of 200 (10 of top-run-28's 16 nets over the ratio); and a routed top keeps the lane's master as its first stage read it, so a new LEF does not reach its check
      - High
      - ``make top-relink`` brings the lane's current gate and diffusion areas into the routed top's database (scripts/lane_master_antenna.py). A diode beside every input port that lacked one (``ECO_INPUT_DIODES``, lane-run-23) was not adopted: the legaliser moved the 424 diodes up to 162 um along the crowded pin edges, and 177 inputs came to over 50 fF (up to 0.39 pF), so the top's own extraction then read 190 slew and 118 capacitance misses; diodes beside each input's first load, which also stands at the pin edge, left 153 inputs over 50 fF (lane-run-27), and were not adopted either
-     - ``make top-relink`` on top-run-28 with lane-run-24's LEF: 7 nets over the ratio, all at top gates; the lane of record (lane-run-26) has no such diodes, and ``top:antenna`` stays open (runs/lane-run-21.rst)
+     - ``make top-relink`` on top-run-28 with lane-run-24's LEF: 7 nets over the ratio, all at top gates; the lane of record (lane-run-26) has no such diodes, and the nets at its inputs were mended at the top instead (DR-42; runs/lane-run-21.rst)
+   * - DR-42
+     - The repair rounds put each net's diodes beside its driver or another of its pins, so 15 nets of top-run-31 stayed over the antenna ratio at the pin that broke it, 9 at lane inputs (diodes up to 280 um away) and 6 at top gates
+     - High
+     - A diode beside each of the 17 pins over the ratio, just outside the lane's edge at a lane pin (``eco_edit_diode``, flow/top/eco_edits_2.tcl)
+     - ``signoff`` antenna on top-run-32: no net over the ratio (runs/top-run-32.rst)
+   * - DR-43
+     - The lane's timing views give a pin's setup at one input slew, so the top read the seam return into lanes 1 and 2 as met (+0.048 ns) while flat timing missed it by 0.540 ns on 42 endpoints: each return select reached its 512 gates through chains of ``sg13g2_buf_1``, and the gates' slow edges slowed the lanes' input hold buffers
+     - Medium
+     - 227 top buffers on the selects' trees and on flat paths near a miss made ``sg13g2_buf_4``, found by flat timing (scripts/flat_resize.tcl, flow/top/eco_resize_2.txt)
+     - ``make flat-timing`` on top-run-32 and lane-run-26: setup +0.113 ns at the slow corner (runs/top-run-32.rst)
 
 
 4 Findings on the Revised Plan

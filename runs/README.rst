@@ -98,6 +98,7 @@ top-run-28      top    GDS                   +0.05       0.00      +0.05      0 
 top-run-29      top    GDS, stopped          -1.53       -15.74    -0.13      n/a        n/a          DEF read again; names lost modules
 top-run-30      top    GDS                   met         0.00      pass       0          0            sign-off figures; 8 nets open
 top-run-31      top    GDS                   +0.048      0.00      +0.052     0          0            sign-off figures; none open
+top-run-32      top    GDS                   +0.113      0.00      +0.053     0          0            no antenna net; flat setup +0.113
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -134,6 +135,7 @@ top-run-20.rst      top-run-20 to top-run-23: repair rounds on the routed top
 lane-run-15.rst     lane-run-15 to lane-run-20: legalisation fix, calibrated estimates
 top-run-24.rst      top-run-24 to top-run-27: rounds on lane-run-18's views, top drc
 lane-run-21.rst     lane-run-21 to lane-run-27, top-run-28 to top-run-31: named edits
+top-run-32.rst      top-run-32: diodes beside the pins over the ratio, flat sizing
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

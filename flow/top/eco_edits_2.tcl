@@ -16,10 +16,10 @@ source [file join [file dirname [info script]] .. scripts eco_edit_procs.tcl]
 # ------------------------------------------------------------------------------
 
 # Each pin over the ratio gets a diode beside it. The repair rounds' diodes
-# for the nine nets at lane inputs stand up to 260 um from the lane's pin,
-# at the crossing's corner beside the nets' drivers, where only a higher
-# metal joins them to the wire into the pin. Beside a lane pin the diode
-# stands just outside the lane's edge.
+# on the nine nets at lane inputs stand beside the nets' drivers or other
+# pins, up to 330 um from the pin over the ratio, and the check does not
+# count them for the wire into that pin. Beside a lane pin the diode stands
+# just outside the lane's edge.
 foreach pin {
   u_lane0/nbr_ret_data[163]
   u_lane1/nbr_ret_data[118]

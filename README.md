@@ -20,7 +20,7 @@ and the other buses on the south edge.*
 
 ![Routed top](doc/images/top_routed.png)
 
-*The top of run top-run-31 after its repair rounds and named edits (4,106.4 x 3,675.06 um)
+*The top of run top-run-32 after its repair rounds and named edits (4,106.4 x 3,675.06 um)
 with its four lanes, the 434.7 um west-to-east arm and the 426.4 um
 south-to-north arm. The north end of the south-to-north arm and the east
 end of the west-to-east arm hold wires but little logic.*
@@ -30,21 +30,22 @@ end of the west-to-east arm hold wires but little logic.*
 The function figures come from `signoff` runs on commit 4b29da6, the RTL
 as revised after the first full pass (reasons in the freeze note of
 runs/README.rst); the RTL has not changed since, and the whole sign-off
-runs of lane-run-26 and top-run-31 measured the same bench figures again.
+runs of lane-run-26 and top-run-32 measured the same bench figures again.
 The flow figures come from the runs named, whose records are in runs/,
 made from the working trees of the commits that landed with them. The lane
 of record is lane-run-26 (runs/lane-run-21.rst): lane-run-18
 (runs/lane-run-15.rst, two repair rounds on lane-run-8) with three lists of
 named edits on the routed lane (flow/lane/eco_edits.tcl, eco_edits_2.tcl
 and eco_edits_3.tcl, runs lane-run-21, lane-run-22 and lane-run-26). The
-top of record is top-run-31 (runs/lane-run-21.rst): top-run-27
+top of record is top-run-32 (runs/top-run-32.rst): top-run-27
 (runs/top-run-24.rst) with a list of named edits and a repair round on
 lane-run-21's views (flow/top/eco_edits.tcl, top-run-28), lane-run-26's
-antenna values brought into its database (top-run-30) and a round that
-routed its open nets again (top-run-31). lane-run-26's `signoff` ran every
-check (SIGNOFF PASS); top-run-31's ran every check but coverage and mutants
-(the bench group's, on an RTL that has not changed), with lvs and drc in
-runs of their own. Their figures are in runs/signoff.csv. The clean-clone CI result
+antenna values brought into its database (top-run-30), a round that
+routed its open nets again (top-run-31, runs/lane-run-21.rst), and a
+second list of named edits (flow/top/eco_edits_2.tcl, top-run-32).
+lane-run-26's `signoff` ran every check (SIGNOFF PASS); top-run-32's ran
+every check but coverage and mutants (the bench group's, on an RTL that
+has not changed), with lvs and drc in runs of their own. Their figures are in runs/signoff.csv. The clean-clone CI result
 of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
@@ -62,27 +63,30 @@ of each landed commit is in runs/README.rst.
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-19 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-26 8 of 8; top-run-31 with lane-run-26, 38 of 38 | `make scan-shift` |
+| Scan shift through every chain, routed netlists | all shift | lane-run-26 8 of 8; top-run-32 with lane-run-26, 38 of 38 | `make scan-shift` |
 | Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every later round's route) | runs lane-run-8 to lane-run-26 |
 | Lane setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.123 ns (slow), hold +0.028 ns (fast) (lane-run-18: setup -0.248 ns on 4 endpoints) | run lane-run-26, `signoff` |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, among them slack, electrical (no slew or capacitance miss), clocks (port skew 0.451 ns), routing, drc (3,563 s), lvs, antenna, equiv, rtl, gatesim (24 of 24), coverage, mutants, power and ir | run lane-run-26, `signoff --record` |
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
-| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.048 ns (slow, seam return into `u_lane1/nbr_ret_data[232]`), hold +0.052 ns (fast), recovery +0.198 ns | run top-run-31 on lane-run-26's views, `signoff` |
-| Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short (top-run-30 left 8 open, which top-run-31 routed again); no slew or capacitance miss; clock pin slew 140 ps against 150 ps (typ) | run top-run-31, `signoff` |
-| Top lvs | every net and pin | every net and pin of the top matches; the lanes are black boxes that lane-run-26's whole run passed | run top-run-31, `signoff --only lvs` |
+| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.113 ns (slow; top-run-31 +0.048 ns), hold +0.053 ns (fast), recovery +0.191 ns | run top-run-32 on lane-run-26's views, `signoff` |
+| Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short; no slew or capacitance miss; clock pin slew 142.6 ps against 150 ps (typ); port skew 0.343 ns | run top-run-32, `signoff` |
+| Top lvs | every net and pin | every net and pin of the top matches; the lanes are black boxes that lane-run-26's whole run passed | run top-run-32, `signoff --only lvs` |
 | Top drc, the kit's main rules | no marker | only `metal1_pin_Offgrid`, 20,480 markers, every one on a vertex of the kit's SRAM layout (`make offgrid-check`; a `tool:` row) | run top-run-31, `signoff --only drc`, 8,860 s |
-| Nets over the antenna ratio | none | lane 0; top 15 (open: 9 at lane inputs with no diode inside the lane, 6 at top gates; top-run-23 98) | runs lane-run-26 and top-run-31, `signoff` antenna |
+| Nets over the antenna ratio | none | lane 0; top 0 (top-run-31 15, top-run-23 98) | runs lane-run-26 and top-run-32, `signoff` antenna |
 | Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at `u_lane1/u_correlator/live_column[0]` | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
-| Flat setup and hold, functional mode | 0 ns | setup -0.540 ns (slow, open) from `u_seam23/left_ret_valid` into `u_lane2/u_control/ret_data[171]`: the top's `_1523_` (`sg13g2_nand2_2`) drives the long net into the lane's input hold buffer, 1.30 ns each, where the top reads the lane's views as met (+0.048 ns); hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-31 and lane-run-26, sign-off's extractions |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.051% (VSS); top VDD 0.503%, VSS 0.145%; sums 0.559% and 0.195% (`make ir-sum`) | `signoff` ir on lane-run-26 and top-run-31 |
-| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes; the readback's setup and hold equal sign-off's | `make handoff-lane` on lane-run-26, `make handoff-top` on top-run-31 |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at `u_lane1/u_correlator/live_column[0]`; the lane's own sinks spread over 0.90 ns | `make flat-timing` on top-run-32 and lane-run-26, sign-off's extractions |
+| Flat setup and hold, functional mode | 0 ns | setup +0.113 ns (slow; -0.540 ns on top-run-31, before the seam return selects' buffers were strengthened), hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-32 and lane-run-26, sign-off's extractions |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.051% (VSS); top VDD 0.498%, VSS 0.145%; sums 0.554% and 0.195% (`make ir-sum`) | `signoff` ir on lane-run-26 and top-run-32 |
+| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes; the readback's setup and hold equal sign-off's | `make handoff-lane` on lane-run-26, `make handoff-top` on top-run-32 |
 
 ## Status
 
 The lane is signed off: the whole `signoff` run of lane-run-26 (every
 check, `--record`) ends in SIGNOFF PASS, 29 checks passed and none open.
-The top is not signed off. The RTL was revised after the freeze at commit
+The top is not signed off. top-run-32's sign-off runs passed every check
+they ran (all but coverage, mutants and drc); its drc was not yet run to an
+end, and on top-run-31 the kit's main rules failed only one rule, in the
+kit's SRAM layout (a `tool:` row). The RTL was revised after the freeze at commit
 e1a5ea3 for the reasons listed in runs/README.rst, and the bench, coverage
 and mutants pass at both levels on it. signoff/pending lists every known
 miss with its figure and cause.
@@ -104,17 +108,22 @@ nets to over 50 fF at the crowded pin edges and were given up, as were
 diodes beside each input's first load, which stands at the pin edge too
 (DR-41).
 
-The top of record is top-run-31 (runs/lane-run-21.rst): top-run-27 with a
+The top of record is top-run-32 (runs/top-run-32.rst): top-run-27 with a
 list of named edits and a repair round on lane-run-21's views (top-run-28:
 `test_mode` buffered from its port, stronger output drivers, the one late
 clock pin on its sibling leaf, DR-40), lane-run-26's antenna values brought
-into its database (`make top-relink`, top-run-30), and a round that routed
-its eight open nets again (top-run-31).
+into its database (`make top-relink`, top-run-30), a round that routed its
+eight open nets again (top-run-31), and a second list of named edits
+(flow/top/eco_edits_2.tcl, top-run-32): a diode beside each of the 17 pins
+that top-run-31 left over the antenna ratio, just outside the lane's edge
+at a lane pin (DR-42), and 227 top buffers on the seam return selects'
+trees made `sg13g2_buf_4`, as flat timing found them
+(scripts/flat_resize.tcl, DR-43). Sign-off's antenna check then found no
+net over the ratio (15 before), top setup rose from +0.048 to +0.113 ns,
+and flat setup from -0.540 to +0.113 ns.
 
 The main open items are:
 
-- Top: 15 nets over the antenna ratio, 9 of them at lane inputs that have
-  no diode inside the lane and 6 at top gates.
 - Top drc: sign-off checks the kit's SRAM layout flat inside the lane at the
   top, where its off-grid Metal1 pin vertices fail one rule, 20,480 markers,
   and nothing else fails (top-run-31, 8,860 s; DR-36, a `tool:` row); `make
@@ -122,9 +131,10 @@ The main open items are:
 - The strict antenna deck (`make antenna-strict`) found 1,954 markers on
   top-run-19, 1,902 of them inside lane 2's outline, cause not found, and
   was not run again.
-- Through both levels the clock's insertion delay and skew at the slow
-  corner and flat setup on the seam return into the lanes miss their
-  limits (figures in the table above).
+- Through both levels the clock's insertion delay (5.28 ns) and skew
+  (0.92 ns) at the slow corner miss 5.1 and 0.7 ns. The lane's own sinks
+  spread over 0.90 ns behind its clock pin, so this needs a new tree in the
+  lane (`flat_clock` in signoff/pending).
 - The far ends of the arms hold no logic over 498.96 um (north end of the
   south-to-north arm) and 204.48 um (east end of the west-to-east arm),
   against 30 um for a plain channel (`make die-check`, design review
