@@ -237,7 +237,7 @@ following table.
      - At the top, sign-off's drc checks the kit's SRAM layout flat inside the lane, and that layout holds 1,024 Metal1 pin vertices off the 5 nm grid a macro (20,480 markers of metal1_pin_Offgrid on top-run-23)
      - Medium
      - Listed as a ``tool:`` row; ``make offgrid-check`` finds every marker on a macro vertex and none elsewhere
-     - top-run-23's drc (runs/top-run-24.rst); tests/cases/offgrid_case.py
+     - top-run-23's drc (runs/top-run-24.rst); tests/cases/offgrid_case.py. On top-run-32 sign-off took the lanes as black boxes, since lane-run-26's whole run passed drc and lvs on their GDS, and the top's drc passed with no marker (runs/top-run-32.rst)
    * - DR-37
      - After the kept-guide routes, nets were left open with no router marker, each with a pin that its wires do not reach, most at a buffer that the round's repair had added (8 in top-run-24, 6 in top-run-25, 3 in top-run-26)
      - High

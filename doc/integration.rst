@@ -391,7 +391,7 @@ Net shorts and opens               none             none at either level        
 Slew and capacitance               limits           no miss at either level                            top-run-32, lane-run-26
 Nets over the antenna ratio        none             none at either level                               top-run-32, lane-run-26
 Lane drc, main and extra decks     no marker        no marker (3,563 s)                                lane-run-26
-Top drc, main rules                no marker        only the kit SRAM's off-grid Metal1 pins           top-run-31
+Top drc, main rules                no marker        no marker, the lanes as black boxes                top-run-32
 Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.50%)                      top-run-32, lane-run-26
 Lane power on the workload         n/a              61.2 mW                                            lane-run-26
 Top power on the workload          n/a              269.4 mW with the four lanes                       top-run-32
