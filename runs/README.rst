@@ -199,4 +199,5 @@ b1caf62    5 passed, 0 failed           20 min
 dda465b    5 passed, 0 failed           20 min
 9d72e83    5 passed, 0 failed           13 min
 4f20519    5 passed, 0 failed           16 min
+a7a576a    5 passed, 0 failed           12 min
 =========  ===========================  ========

@@ -122,11 +122,23 @@ and sign-off's slow parasitics (lane-run-26, OpenSTA with propagated
 clocks), the lane's own ``clk`` sinks spread over 0.90 ns (2.62 to 3.53 ns
 from its clock), earliest in ``u_ref_store`` (``write_data[0]``), latest in
 ``u_correlator`` (``live_column[0]``) and ``u_live_store``'s binning, with
-about 320 sinks in the last 0.2 ns and 530 in the first 0.2 ns. That is
-the lane's tree as built (design review DR-4 places its five gates at the
-clock pin and builds each gated subtree from its gate). Narrowing it to
-0.7 ns takes a new tree in the lane, and with it the lane's sign-off and
-the top's drc again; it was not tried here.
+about 320 sinks in the last 0.2 ns and 530 in the first 0.2 ns. The
+spread lies within each of the five gated trees, which stand at the
+lane's clock pin (design review DR-4), rather than between them:
+
+==================  ======  =========  =========  =========  ===========
+Gate                Sinks   First, ns  Mean, ns   Last, ns   Buffers
+==================  ======  =========  =========  =========  ===========
+``u_gate_ref``      2,965   2.623      2.959      3.463      16 to 21
+``u_gate_interp``   2,214   2.816      3.086      3.315      12 to 15
+``u_gate_corr``     1,564   2.842      3.050      3.525      12 to 17
+``u_gate_live``     1,433   2.720      3.064      3.523      12 to 18
+``u_gate_ctrl``       972   2.888      3.237      3.521      10 to 13
+==================  ======  =========  =========  =========  ===========
+
+A delay or a stronger driver at a gate moves its whole tree and narrows
+nothing, so the fix is a new tree in the lane, and with it the lane's
+sign-off again. It was not tried here.
 
 5 Top drc
 =========
