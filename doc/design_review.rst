@@ -273,6 +273,11 @@ following table.
      - Medium
      - 227 top buffers on the selects' trees and on flat paths near a miss made ``sg13g2_buf_4``, found by flat timing (scripts/flat_resize.tcl, flow/top/eco_resize_2.txt)
      - ``make flat-timing`` on top-run-32 and lane-run-26: setup +0.113 ns at the slow corner (runs/top-run-32.rst)
+   * - DR-44
+     - Ten mutants survive the bench, six in the lane (``command_valid`` and ``par_read_cycles`` never reset, ``u_gate_live``'s enable held open, and three control conditions of the interpolator and the gradient) and four at the top (a lane's ``column_end`` bit 13, lane 0's ``decision_valid`` in its neighbour requests, ``hold_ctrl[3]`` and a lane's ``phase_start``)
+     - Low
+     - None found at the ports. Reasoned from the RTL and the specification, each changes only state that is reloaded before use, a value used in no cycle where it differs, or a clock gate's extra edges on registers whose loads are held off, so none changes an output. A scratch simulation compared every top output cycle by cycle with and without each survivor over the twelve runs, the extra cases and a sweep of 69 core resets around lane 0's first commands, and found no difference; that harness looked inside the design, which the bench must not, and is not kept
+     - Not covered at the ports (listed); the mutant bars pass with them (lane 90% and 85%, top 93.3% and 90%)
 
 
 4 Findings on the Revised Plan

@@ -24,9 +24,10 @@ runs/lane-run-21.rst and runs/top-run-32.rst) and lane-run-26 for the lane (lane
 rounds and three lists of named edits, runs/lane-run-15.rst and
 runs/lane-run-21.rst), where no other run is named. The hand-off views are
 those of lane-run-26 and top-run-32, built and read back by ``make
-handoff-lane`` and ``make handoff-top``. The lane is signed off (its whole
-``signoff`` run passes); the top is not, and its open items are listed in
-section 9. The hand-off netlists are written from the final databases with
+handoff-lane`` and ``make handoff-top``. Both levels are signed off: the
+whole ``signoff`` runs of lane-run-26 and top-run-32 pass. The items still
+open are the project's own targets listed in section 9. The hand-off
+netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
 netlists by the number of diodes.
 
@@ -378,6 +379,7 @@ Figure                             Limit            Measured                    
 Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-32
 Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-26
 Lane sign-off, whole run           SIGNOFF PASS     SIGNOFF PASS, 29 checks                            lane-run-26
+Top sign-off, whole run            SIGNOFF PASS     SIGNOFF PASS, 30 checks                            top-run-32
 Top setup, slow corner             0 ns             met (+0.113 ns)                                    top-run-32
 Top recovery, slow corner          0 ns             met (+0.191 ns)                                    top-run-32
 Top hold                           0 ns             +0.053 ns                                          top-run-32
@@ -395,8 +397,13 @@ Top drc, main rules                no marker        no marker, the lanes as blac
 Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.50%)                      top-run-32, lane-run-26
 Lane power on the workload         n/a              61.2 mW                                            lane-run-26
 Top power on the workload          n/a              269.4 mW with the four lanes                       top-run-32
-Idle-to-full standard-cell power   15%              3.7% (16.7 mW idle, 456.9 mW full)                 top-run-31, lane-run-26
+Idle-to-full standard-cell power   15%              3.7% (16.7 mW idle, 456.9 mW full)                 top-run-32, lane-run-26
 =================================  ===============  =================================================  ======================
 
 The top's antenna check reads the lanes' inputs through the antenna areas
 of the lane's LEF.
+
+The project's own targets still open are the flat ``clk`` insertion delay
+and skew at the slow corner (the lane's own sinks spread over 0.90 ns),
+the arms' stretches without logic, the lane's starting utilisation and
+logic density, and the strict antenna deck's 780 markers on top-run-32.

@@ -98,7 +98,7 @@ top-run-28      top    GDS                   +0.05       0.00      +0.05      0 
 top-run-29      top    GDS, stopped          -1.53       -15.74    -0.13      n/a        n/a          DEF read again; names lost modules
 top-run-30      top    GDS                   met         0.00      pass       0          0            sign-off figures; 8 nets open
 top-run-31      top    GDS                   +0.048      0.00      +0.052     0          0            sign-off figures; none open
-top-run-32      top    GDS                   +0.113      0.00      +0.053     0          0            no antenna net; flat setup +0.113
+top-run-32      top    GDS                   +0.113      0.00      +0.053     0          0            whole sign-off run: SIGNOFF PASS
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.

@@ -82,9 +82,10 @@ marker, and the stage's check found no net over the antenna ratio.
 4 Sign-off and own checks
 =========================
 
-top-run-32's ``signoff`` ran every check but coverage, mutants, lvs and drc
-with ``--record`` and lane-run-26 as the lane: 25 passed. antenna found no
-net over the ratio and failed only on its pending row, since removed.
+top-run-32's ``signoff`` first ran every check but coverage, mutants, lvs
+and drc with ``--record`` and lane-run-26 as the lane: 25 passed. antenna
+found no net over the ratio and failed only on its pending row, since
+removed.
 Setup +0.113 ns (slow, ``u_sensor_rx/read_ptr[3]`` to
 ``u_frame_control/hold_live[4]``), hold +0.053 ns (fast), recovery
 +0.191 ns, no slew or capacitance miss, clock pin slew 142.6 ps against
@@ -107,6 +108,9 @@ Own check                  Result on lane-run-26 and top-run-32
                            498.96 um at the north end of the south-to-north
                            arm and 204.48 um at the east end of the
                            west-to-east arm (open)
+``make power-ratio``       3.7%: 16.746 mW idle, 456.905 mW full (four
+                           lanes and the top's standard cells), every pin
+                           annotated (limit 15%)
 ``make handoff-top``       every view read back; setup 0.113, 3.156 and
                            3.819 ns, hold 0.232, 0.125 and 0.053 ns (slow,
                            typ, fast); ``clk`` mean arrival 4.576, 2.926 and
@@ -151,3 +155,18 @@ layout inside the lanes, whose off-grid Metal1 pin vertices had failed
 ``metal1_pin_Offgrid`` with 20,480 markers on top-run-23 and top-run-31
 (8,860 s), is no longer read at the top. The ``top:drc`` row is removed.
 On top-run-31 that lane report did not yet exist.
+
+6 Whole run
+===========
+
+With both rows removed, a whole ``signoff`` run of top-run-32 (every
+check, ``--record``, lane-run-26 as the lane, ``-j 3``, 2,972 s) ended in
+SIGNOFF PASS, 30 checks passed, with the figures above, coverage 99.5% of
+lines and 98.3% of branches, mutants 93.3% and 90.0%, and gatesim 24 of 24.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2247 s
+   PASS  gatesim      24 of 24 items passed, 2340 s
+   PASS  mutants      2 of 2 items passed, 2972 s
+   SIGNOFF PASS top: 30 passed; not applicable: frozen, rebuilt, faults, record

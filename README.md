@@ -43,9 +43,8 @@ lane-run-21's views (flow/top/eco_edits.tcl, top-run-28), lane-run-26's
 antenna values brought into its database (top-run-30), a round that
 routed its open nets again (top-run-31, runs/lane-run-21.rst), and a
 second list of named edits (flow/top/eco_edits_2.tcl, top-run-32).
-lane-run-26's `signoff` ran every check (SIGNOFF PASS); top-run-32's ran
-every check but coverage and mutants (the bench group's, on an RTL that
-has not changed), with lvs and drc in runs of their own. Their figures are in runs/signoff.csv. The clean-clone CI result
+The whole `signoff` runs of lane-run-26 and top-run-32 each ran every
+check and ended in SIGNOFF PASS. Their figures are in runs/signoff.csv. The clean-clone CI result
 of each landed commit is in runs/README.rst.
 
 | Target | Limit | Measured | Source |
@@ -56,9 +55,9 @@ of each landed commit is in runs/README.rst.
 | Delay from a live frame's `sen_sof` to its aligned output | none (interface document) | first beat 24,846 cycles (216.0 us), last beat 33,038 cycles (287.3 us) | testbench `workload`, FIGURE first_beat_delay and last_beat_delay |
 | Two lines 5.5 lines apart (design review DR-26) | final ty within 0.5 line | within 0.03 line (5.6 lines off before the revision) | case `line_pair` in the `flat_lines` run |
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
-| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6; the lane's again in lane-run-26's whole run |
-| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6; the lane's again in lane-run-26's whole run |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-31 |
+| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6; again in the whole runs of lane-run-26 and top-run-32 |
+| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6; again in the whole runs of lane-run-26 and top-run-32 |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-32 |
 | Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-26 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
@@ -67,6 +66,7 @@ of each landed commit is in runs/README.rst.
 | Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every later round's route) | runs lane-run-8 to lane-run-26 |
 | Lane setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.123 ns (slow), hold +0.028 ns (fast) (lane-run-18: setup -0.248 ns on 4 endpoints) | run lane-run-26, `signoff` |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, among them slack, electrical (no slew or capacitance miss), clocks (port skew 0.451 ns), routing, drc (3,563 s), lvs, antenna, equiv, rtl, gatesim (24 of 24), coverage, mutants, power and ir | run lane-run-26, `signoff --record` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, among them slack, electrical, clocks (port skew 0.343 ns), routing, antenna, drc (590 rules), lvs, equiv, rtl, gatesim (24 of 24), coverage (99.5% and 98.3%), mutants (93.3% and 90.0%), power, ir, levels and goals | run top-run-32 with lane-run-26, `signoff --record`, 2,972 s |
 | Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
 | Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.113 ns (slow; top-run-31 +0.048 ns), hold +0.053 ns (fast), recovery +0.191 ns | run top-run-32 on lane-run-26's views, `signoff` |
 | Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short; no slew or capacitance miss; clock pin slew 142.6 ps against 150 ps (typ); port skew 0.343 ns | run top-run-32, `signoff` |
@@ -81,13 +81,14 @@ of each landed commit is in runs/README.rst.
 
 ## Status
 
-The lane is signed off: the whole `signoff` run of lane-run-26 (every
-check, `--record`) ends in SIGNOFF PASS, 29 checks passed and none open.
-The top is not yet signed off in one run. top-run-32's sign-off runs
-passed every check that they ran, all but coverage and mutants (the bench
-group's, on an RTL that has not changed): lvs and drc passed in runs of
-their own, with the lanes as black boxes that lane-run-26's whole run
-passed. The RTL was revised after the freeze at commit
+Both levels are signed off on their databases of record. The whole
+`signoff` run of lane-run-26 (every check, `--record`) ends in SIGNOFF
+PASS with 29 checks passed, and that of top-run-32 (every check,
+`--record`, with lane-run-26 as the lane) in SIGNOFF PASS with 30 checks
+passed and none open. At the top, drc and lvs take the lanes as black
+boxes that lane-run-26's run passed. These databases come from named edits
+on routed databases, which a clean checkout's `make signoff` does not
+repeat (see the open items). The RTL was revised after the freeze at commit
 e1a5ea3 for the reasons listed in runs/README.rst, and the bench, coverage
 and mutants pass at both levels on it. signoff/pending lists every known
 miss with its figure and cause.
@@ -125,9 +126,11 @@ and flat setup from -0.540 to +0.113 ns.
 
 The main open items are:
 
-- The strict antenna deck (`make antenna-strict`) found 1,954 markers on
-  top-run-19, 1,902 of them inside lane 2's outline, cause not found, and
-  was not run again.
+- The strict antenna deck (`make antenna-strict`), which counts a diode
+  only on a gate's own net below the wire, found 780 markers on top-run-32
+  (1,954 on top-run-19): 458 at top cells in the arms, 282 in the top's
+  wires inside the lanes' outlines and 40 in the lane's own cell. Sign-off's
+  antenna check passes at both levels.
 - Through both levels the clock's insertion delay (5.28 ns) and skew
   (0.92 ns) at the slow corner miss 5.1 and 0.7 ns. The lane's own sinks
   spread over 0.90 ns behind its clock pin, so this needs a new tree in the
@@ -142,6 +145,10 @@ The main open items are:
   (design review DR-27): assertions of them in the top's RTL passed every
   bench run but were not adopted, since the mutant check reads the RTL
   without assertions and Yosys then maps the top differently.
+- Ten mutants survive the bench (six in the lane, four at the top). By
+  reasoning from the RTL, and in a scratch simulation that is not kept,
+  none changes an output at the ports, so no bench test was added
+  (design review DR-44).
 - The figures of record come from named edits on routed databases, which a
   clean checkout's `make signoff` does not repeat: it builds the lane and
   the top through the flow alone (no repair round, no edit list). Release
