@@ -278,6 +278,11 @@ following table.
      - Low
      - None found at the ports. Reasoned from the RTL and the specification, each changes only state that is reloaded before use, a value used in no cycle where it differs, or a clock gate's extra edges on registers whose loads are held off, so none changes an output. A scratch simulation compared every top output cycle by cycle with and without each survivor over the twelve runs, the extra cases and a sweep of 69 core resets around lane 0's first commands, and found no difference; that harness looked inside the design, which the bench must not, and is not kept
      - Not covered at the ports (listed); the mutant bars pass with them (lane 90% and 85%, top 93.3% and 90%)
+   * - DR-45
+     - Sign-off's antenna check and the kit's deck count a diode that only a higher metal joins to the gate, so ``make antenna-strict`` still found 165 gates over the ratio on top-run-32 (780 markers), 157 of them at the top: lane inputs reached from the top and top cells on long nets
+     - Medium
+     - A diode beside each of the 94 top pins behind those gates (scripts/strict_antenna_pins.py, flow/top/eco_edits_3.tcl), then rounds for the nets that the reroutes broke (top-run-34 to top-run-37)
+     - ``make antenna-strict`` on top-run-34: 14 gates (70 markers), 8 of them in the lane's own cell (runs/top-run-33.rst)
 
 
 4 Findings on the Revised Plan

@@ -17,15 +17,15 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from the runs of record, top-run-32 for
-the top (top-run-19, six repair rounds, two lists of named edits and two
-route-only rounds, runs/top-run-20.rst, runs/top-run-24.rst,
-runs/lane-run-21.rst and runs/top-run-32.rst) and lane-run-26 for the lane (lane-run-8, two repair
-rounds and three lists of named edits, runs/lane-run-15.rst and
+The figures of this document come from the runs of record, top-run-37 for
+the top (top-run-19, seven repair rounds, five lists of named edits and
+two route-only rounds, runs/top-run-20.rst, runs/top-run-24.rst,
+runs/lane-run-21.rst, runs/top-run-32.rst and runs/top-run-33.rst) and
+lane-run-26 for the lane (lane-run-8, two repair rounds and three lists of named edits, runs/lane-run-15.rst and
 runs/lane-run-21.rst), where no other run is named. The hand-off views are
-those of lane-run-26 and top-run-32, built and read back by ``make
+those of lane-run-26 and top-run-37, built and read back by ``make
 handoff-lane`` and ``make handoff-top``. Both levels are signed off: the
-whole ``signoff`` runs of lane-run-26 and top-run-32 pass. The items still
+whole ``signoff`` runs of lane-run-26 and top-run-37 pass. The items still
 open are the project's own targets listed in section 9. The hand-off
 netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
@@ -40,7 +40,7 @@ netlists by the number of diodes.
 ``make handoff-lane`` and ``make handoff-top`` write each level's views
 from its final database into build/handoff/lane and build/handoff/top. The
 following table lists the files of a level, with the sizes of the views of
-lane-run-18 and top-run-27 (those of lane-run-26 and top-run-32 are within
+lane-run-18 and top-run-27 (those of lane-run-26 and top-run-37 are within
 1% of them).
 
 ========================  =====================================================  ========  ========
@@ -145,12 +145,12 @@ SDC, shift      setup 14.436 ns, hold 0.125 ns (slow)
 GDS             1,840 x 1,620 um, 207 cells
 ==============  ==================================================================================
 
-The top of top-run-32 reads back in the same way: 4,106.4 x 3,675.06 um,
-296 pins with the supplies (188 with an antenna model), 42,139 instances
+The top of top-run-37 reads back in the same way: 4,106.4 x 3,675.06 um,
+296 pins with the supplies (188 with an antenna model), 42,237 instances
 (the four lanes), 294 ports, 40,603 of 40,727 nets in the SPEF with no
-loaded driver unannotated, setup 0.113, 3.156 and 3.819 ns and hold
-0.232, 0.125 and 0.053 ns in the functional mode (slow, typ, fast), setup
-7.347 ns in the shift mode, 211 GDS cells. The slow SPEF of each level is
+loaded driver unannotated, setup 0.121, 3.156 and 3.819 ns and hold
+0.232, 0.125 and 0.052 ns in the functional mode (slow, typ, fast), setup
+7.355 ns in the shift mode, 211 GDS cells. The slow SPEF of each level is
 sign-off's extraction at its maximum RC, the fast one at its minimum.
 
 3 Ports and Port Timing
@@ -192,7 +192,7 @@ constraint between them.
 The budgets assume an outside device clocked at the mean arrival of its
 clock at the block's registers. The chip's clock tree must therefore clock
 the device of each interface later than the block's clock port by the
-latency of the following table, which the hand-off readback of top-run-32
+latency of the following table, which the hand-off readback of top-run-37
 measured. The spread of the top's port registers about the mean of ``clk``
 was 0.34 ns at the slow corner in top-run-23. The last column is the mean
 arrival at the lane's registers from the lane's clock pin (run
@@ -201,7 +201,7 @@ lane-run-26), from which the lane's port budgets count, for flat timing.
 =========  ==================  ==================  ==================  ===================
 Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
 =========  ==================  ==================  ==================  ===================
-slow       4.576               0.881               0.715               2.906
+slow       4.576               0.881               0.714               2.906
 typ        2.926               0.557               0.454               1.846
 fast       2.029               0.376               0.309               1.262
 =========  ==================  ==================  ==================  ===================
@@ -276,7 +276,7 @@ Bits        Chains                                    Clock        Flops
 37          Top                                       ``cfg_clk``  at most 1,200
 ==========  ========================================  ===========  ============
 
-The layout of record follows this plan (runs lane-run-26 and top-run-32,
+The layout of record follows this plan (runs lane-run-26 and top-run-37,
 ``make scan-shift``): every chain shifts a pattern through on the routed
 netlists of both levels, 38 of 38.
 
@@ -295,15 +295,15 @@ Bits        Chains                                    Clock        Flops
 The block has one supply pair, ``VDD`` and ``VSS``. The following table
 gives each level's supply pins and its share of the static IR-drop limit of
 3% per rail, with the drops measured on the layout of record (``make
-ir-sum`` on the sign-off runs of lane-run-26 and top-run-32).
+ir-sum`` on the sign-off runs of lane-run-26 and top-run-37).
 
 =====  =========================================  ========  ======================
 Level  Supply pins                                IR share  Measured, VDD and VSS
 =====  =========================================  ========  ======================
-Top    ``TopMetal2`` straps across the die        2.0%      0.50% and 0.14%
+Top    ``TopMetal2`` straps across the die        2.0%      0.51% and 0.14%
 Lane   ``TopMetal1`` straps, reached from the     1.0%      0.06% and 0.05%
        top's ``TopMetal2`` grid
-Sum                                               3.0%      0.55% and 0.20%
+Sum                                               3.0%      0.56% and 0.20%
 =====  =========================================  ========  ======================
 
 The drops assume a bump array on the top's ``TopMetal2`` straps, the
@@ -376,28 +376,28 @@ The figures of record follow, each with the run that it comes from.
 =================================  ===============  =================================================  ======================
 Figure                             Limit            Measured                                           Run
 =================================  ===============  =================================================  ======================
-Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-32
+Die and aspect                     1.0 to 1.2       4,106.4 x 3,675.06 um, 1.117                       top-run-37
 Lane outline                       fixed            1,840 x 1,620 um                                   lane-run-26
 Lane sign-off, whole run           SIGNOFF PASS     SIGNOFF PASS, 29 checks                            lane-run-26
-Top sign-off, whole run            SIGNOFF PASS     SIGNOFF PASS, 30 checks                            top-run-32
-Top setup, slow corner             0 ns             met (+0.113 ns)                                    top-run-32
-Top recovery, slow corner          0 ns             met (+0.191 ns)                                    top-run-32
-Top hold                           0 ns             +0.053 ns                                          top-run-32
+Top sign-off, whole run            SIGNOFF PASS     SIGNOFF PASS, 30 checks                            top-run-37
+Top setup, slow corner             0 ns             met (+0.121 ns)                                    top-run-37
+Top recovery, slow corner          0 ns             met (+0.196 ns)                                    top-run-37
+Top hold                           0 ns             +0.052 ns                                          top-run-37
 Lane setup, slow corner            0 ns             met (+0.123 ns)                                    lane-run-26
 Lane hold                          0 ns             met at every corner (+0.028 ns)                    lane-run-26
 Lane port-register skew            0.5 ns           0.451 ns (slow)                                    lane-run-26
-Flat setup, func, slow corner      0 ns             met (+0.113 ns, sign-off's extractions)            top-run-32, lane-run-26
-Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.28 and 0.92 ns (slow), 2.34 and 0.42 ns (fast)   top-run-32, lane-run-26
-Router markers                     none             none at either level                               top-run-32, lane-run-26
-Net shorts and opens               none             none at either level                               top-run-32, lane-run-26
-Slew and capacitance               limits           no miss at either level                            top-run-32, lane-run-26
-Nets over the antenna ratio        none             none at either level                               top-run-32, lane-run-26
+Flat setup, func, slow corner      0 ns             met (+0.121 ns, sign-off's extractions)            top-run-37, lane-run-26
+Flat ``clk`` insertion and skew    5.1 and 0.7 ns   5.28 and 0.92 ns (slow), 2.34 and 0.42 ns (fast)   top-run-37, lane-run-26
+Router markers                     none             none at either level                               top-run-37, lane-run-26
+Net shorts and opens               none             none at either level                               top-run-37, lane-run-26
+Slew and capacitance               limits           no miss at either level                            top-run-37, lane-run-26
+Nets over the antenna ratio        none             none at either level                               top-run-37, lane-run-26
 Lane drc, main and extra decks     no marker        no marker (3,563 s)                                lane-run-26
-Top drc, main rules                no marker        no marker, the lanes as black boxes                top-run-32
-Static IR drop, VDD                3% per rail      0.55% (lane 0.06%, top 0.50%)                      top-run-32, lane-run-26
+Top drc, main rules                no marker        no marker, the lanes as black boxes                top-run-37
+Static IR drop, VDD                3% per rail      0.56% (lane 0.06%, top 0.51%)                      top-run-37, lane-run-26
 Lane power on the workload         n/a              61.2 mW                                            lane-run-26
-Top power on the workload          n/a              269.4 mW with the four lanes                       top-run-32
-Idle-to-full standard-cell power   15%              3.7% (16.7 mW idle, 456.9 mW full)                 top-run-32, lane-run-26
+Top power on the workload          n/a              269.4 mW with the four lanes                       top-run-37
+Idle-to-full standard-cell power   15%              3.7% (16.7 mW idle, 456.9 mW full)                 top-run-37, lane-run-26
 =================================  ===============  =================================================  ======================
 
 The top's antenna check reads the lanes' inputs through the antenna areas
@@ -406,4 +406,4 @@ of the lane's LEF.
 The project's own targets still open are the flat ``clk`` insertion delay
 and skew at the slow corner (the lane's own sinks spread over 0.90 ns),
 the arms' stretches without logic, the lane's starting utilisation and
-logic density, and the strict antenna deck's 780 markers on top-run-32.
+logic density, and the strict antenna deck's 70 markers on top-run-37.

@@ -99,6 +99,11 @@ top-run-29      top    GDS, stopped          -1.53       -15.74    -0.13      n/
 top-run-30      top    GDS                   met         0.00      pass       0          0            sign-off figures; 8 nets open
 top-run-31      top    GDS                   +0.048      0.00      +0.052     0          0            sign-off figures; none open
 top-run-32      top    GDS                   +0.113      0.00      +0.053     0          0            whole sign-off run: SIGNOFF PASS
+top-run-33      top    GDS                   n/a         n/a       n/a        0          0            94 diodes; 1 net over the ratio
+top-run-34      top    GDS                   n/a         n/a       n/a        0          0            antenna round; 2 capacitance misses
+top-run-35      top    GDS                   n/a         n/a       n/a        0          0            2 drivers resized; 1 net over ratio
+top-run-36      top    GDS                   n/a         n/a       n/a        0          0            antenna round; a driver at 300 fF
+top-run-37      top    GDS                   +0.121      0.00      +0.052     0          0            whole and release runs: SIGNOFF PASS
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -136,6 +141,7 @@ lane-run-15.rst     lane-run-15 to lane-run-20: legalisation fix, calibrated est
 top-run-24.rst      top-run-24 to top-run-27: rounds on lane-run-18's views, top drc
 lane-run-21.rst     lane-run-21 to lane-run-27, top-run-28 to top-run-31: named edits
 top-run-32.rst      top-run-32: diodes beside the pins over the ratio, flat sizing
+top-run-33.rst      top-run-33 to top-run-37: diodes for the strict antenna deck
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -200,4 +206,5 @@ dda465b    5 passed, 0 failed           20 min
 9d72e83    5 passed, 0 failed           13 min
 4f20519    5 passed, 0 failed           16 min
 a7a576a    5 passed, 0 failed           12 min
+b991cc7    5 passed, 0 failed           14 min
 =========  ===========================  ========
