@@ -207,4 +207,5 @@ dda465b    5 passed, 0 failed           20 min
 4f20519    5 passed, 0 failed           16 min
 a7a576a    5 passed, 0 failed           12 min
 b991cc7    5 passed, 0 failed           14 min
+9b87f51    5 passed, 0 failed           13 min
 =========  ===========================  ========

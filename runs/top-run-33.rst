@@ -114,6 +114,8 @@ Own check                  Result on lane-run-26 and top-run-37
                            skew 0.922 ns at the slow corner (fail), 2.343
                            and 0.422 ns at the fast corner
 ``make scan-shift``        top 38 of 38 chains
+``make power-ratio``       3.7%: 16.744 mW idle, 456.905 mW full, every pin
+                           annotated (limit 15%)
 ``make ir-sum``            VDD 0.562%, VSS 0.195% (limit 3% a rail)
 ``make die-check``         aspect 1.117; arms as before (open)
 ``make handoff-top``       every view read back; setup 0.121, 3.156 and

@@ -60,7 +60,7 @@ of each landed commit is in runs/README.rst.
 | Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6; again in the whole runs of lane-run-26 and top-run-37 |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6; again in the whole runs of lane-run-26 and top-run-37 |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-32 |
+| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-37 |
 | Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-26 |
 | Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
 | Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
@@ -142,7 +142,7 @@ The main open items are:
   on 14 gates (780 on top-run-32). Eight are in the lane's own cell, two
   of them at 234 against 200, and six at the top, one at 267
   (`u_seam23/_1853_`, pin B). Sign-off's antenna check passes at both
-  levels.
+  levels (`antenna_strict` in signoff/pending).
 - Through both levels the clock's insertion delay (5.28 ns) and skew
   (0.92 ns) at the slow corner miss 5.1 and 0.7 ns. The lane's own sinks
   spread over 0.90 ns behind its clock pin, so this needs a new tree in the
@@ -164,7 +164,8 @@ The main open items are:
 - The figures of record come from named edits on routed databases, which a
   clean checkout's `make signoff` does not repeat: it builds the lane and
   the top through the flow alone (no repair round, no edit list). Release
-  1.0 is not made, and no clean-checkout `make signoff` has run.
+  1.0 is not made, and no clean-checkout `make signoff` has run, although
+  `signoff --release` passes on both databases of record.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
