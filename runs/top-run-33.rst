@@ -125,3 +125,9 @@ Own check                  Result on lane-run-26 and top-run-37
 
 The eight gates in the lane's own cell are the lane's, which its own
 antenna check passes. The six at the top were not taken further here.
+
+``make offgrid-check`` on top-run-37's drc fails, since the checked GDS
+holds no SRAM cell once the lanes are black boxes ("checked.gds has no cell
+named RM_IHPSG13_1P_512x64*"). It stood in for the top's drc on the kit
+SRAM's layout, which sign-off no longer reads, so ``make signoff`` no longer
+runs it.

@@ -190,7 +190,8 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-eco`, `make top-eco` | Repair stage on each level's routed database; `ECO_REPAIR_STEPS=edits` with `ECO_EDIT_TCL` applies a list of named edits (flow/lane/eco_edits*.tcl, flow/top/eco_edits*.tcl). The top's second and third lists read cell and pin lists written by scripts/flat_resize.tcl (OpenSTA, flat timing) and scripts/strict_antenna_pins.py (OpenROAD's Python, from `make antenna-strict`'s report) |
 | `make top-relink` | The lane's current antenna values in the routed top's database, then its report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
-| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `offgrid-check` | The project's own checks |
+| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `antenna-strict` | The project's own checks, run by `make signoff` |
+| `make offgrid-check` | Off-grid drc markers against the kit SRAM's vertices; for a drc run that reads the SRAM's layout (top-run-31 and earlier) |
 | `make cap-calibrate` | Extracted against estimated wire capacitance of a routed lane (the factors of flow/scripts/rc_scale.tcl) |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
 | `make signoff` | Both levels to GDS, `signoff` on each, and every own check |
