@@ -208,4 +208,5 @@ dda465b    5 passed, 0 failed           20 min
 a7a576a    5 passed, 0 failed           12 min
 b991cc7    5 passed, 0 failed           14 min
 9b87f51    5 passed, 0 failed           13 min
+b682d8e    5 passed, 0 failed           12 min
 =========  ===========================  ========
