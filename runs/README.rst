@@ -209,4 +209,5 @@ a7a576a    5 passed, 0 failed           12 min
 b991cc7    5 passed, 0 failed           14 min
 9b87f51    5 passed, 0 failed           13 min
 b682d8e    5 passed, 0 failed           12 min
+3efb6b2    5 passed, 0 failed           11 min
 =========  ===========================  ========

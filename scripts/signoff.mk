@@ -19,7 +19,7 @@ ifeq ($(filter scripts/checks.mk,$(MAKEFILE_LIST)),)
 include scripts/checks.mk
 endif
 
-.PHONY: signoff signoff-runs handoff-lane handoff-top $(SIGNOFF_CHECKS:%=signoff-check-%)
+.PHONY: handoff-lane handoff-top
 
 # ------------------------------------------------------------------------------
 # Views of the final databases
@@ -107,45 +107,85 @@ handoff-top: $(HANDOFF)/stamps/top-handoff
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# make signoff builds both levels, runs signoff on each, every own check and
+# both hand-offs. The steps form chains, and two chains run side by side where
+# neither needs the other (SIGNOFF_JOBS): the lane's sign-off run beside the
+# top's flow, and the checks that read the routed top beside the top's
+# sign-off run. Each step writes one line to the summary; a step that could
+# not run, since one before it failed, is listed as NOT RUN, and the target
+# fails unless every line is a pass.
+SIGNOFF_JOBS        = 2
+SIGNOFF_RUN_CORES   = 4
+SIGNOFF_BUILDS      = lane-build top-build
+SIGNOFF_HANDOFFS    = handoff-lane handoff-top
+SIGNOFF_STEPS       = $(SIGNOFF_BUILDS) signoff-lane signoff-top $(SIGNOFF_CHECKS) $(SIGNOFF_HANDOFFS)
+
+# A step's command, with its log, its status and one summary line
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS)
+	@( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status
+	@result=$$([ "$$(cat $(SIGNOFF_LOGS)/$(1).status)" = 0 ] && echo PASS || echo FAIL); \
+	 line=$$(grep -E 'PASS|FAIL|miss|passed|failed|ratio|Error|error' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	 printf '%-5s %-14s %s\n' $$result $(1) "$$line" | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS:%=signoff-step-%)
+
+SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory -j1
+
+# The lane through its repair stage, then its views, which the top reads. A
+# build that fails stops the steps that need it.
+signoff-step-lane-build:
+	$(call signoff_step,lane-build,$(SIGNOFF_SUBMAKE) $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco $(HANDOFF)/stamps/lane-views)
+	@[ "$$(cat $(SIGNOFF_LOGS)/lane-build.status)" = 0 ]
+
+signoff-step-top-build: signoff-step-lane-build
+	$(call signoff_step,top-build,$(SIGNOFF_SUBMAKE) $(filter-out top-finish,$(SIGNOFF_STAGES:%=top-%)) top-eco)
+	@[ "$$(cat $(SIGNOFF_LOGS)/top-build.status)" = 0 ]
+
 # The lane's run comes first, since the top's check levels reads its verdict.
 # A run that loses a bench start to signoff's own race ("Text file busy") is
-# repeated once, as in make ci.
-signoff-runs:
+# repeated once, as in make ci. The verdict line is the step's line.
+define signoff_level
+	log=$(SIGNOFF_LOGS)/signoff-run-$(1).log; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$(1) > $$log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "Text file busy" $$log; then \
+	    echo "signoff could not start a bench (Text file busy), run again"; \
+	    signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$(1) > $$log 2>&1; \
+	fi; \
+	verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1); \
+	echo "$${verdict:-SIGNOFF ERROR $(1): no verdict, see $$log}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
+endef
+
+signoff-step-signoff-lane: signoff-step-lane-build
+	$(call signoff_step,signoff-lane,$(call signoff_level,lane))
+
+signoff-step-signoff-top: signoff-step-top-build signoff-step-signoff-lane
+	$(call signoff_step,signoff-top,$(call signoff_level,top))
+
+# Each own check after what it reads. A check that fails is recorded, and the
+# next one still runs.
+signoff-step-lane-check signoff-step-handoff-lane: signoff-step-lane-build
+signoff-step-scan-shift signoff-step-die-check signoff-step-antenna-strict: signoff-step-top-build
+signoff-step-flat-timing signoff-step-ir-sum signoff-step-power-ratio: signoff-step-signoff-top
+signoff-step-handoff-lane: signoff-step-signoff-lane
+signoff-step-handoff-top: signoff-step-signoff-top signoff-step-handoff-lane
+
+$(SIGNOFF_CHECKS:%=signoff-step-%) $(SIGNOFF_HANDOFFS:%=signoff-step-%): signoff-step-%:
+	$(call signoff_step,$*,$(SIGNOFF_SUBMAKE) $*)
+
+signoff-steps: $(SIGNOFF_STEPS:%=signoff-step-%)
+
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_SUMMARY)
-	@for level in lane top; do \
-	    log=$(SIGNOFF_LOGS)/signoff-$$level.log; \
-	    echo "signoff run signoff/$$level.toml --out build/signoff/$$level"; \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level > $$log 2>&1; \
-	    if [ $$? -ne 0 ] && grep -q "Text file busy" $$log; then \
-	        echo "signoff could not start a bench (Text file busy), run again"; \
-	        signoff run signoff/$$level.toml --out build/signoff/$$level > $$log 2>&1; \
-	    fi; \
-	    verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1); \
-	    echo "$${verdict:-SIGNOFF ERROR $$level: no verdict, see $$log}" | tee -a $(SIGNOFF_SUMMARY); \
-	done
-
-# A check that fails is recorded, and the next one still runs. Its status
-# comes from make, its line in the summary from its last verdict line. The
-# check is called through a variable so that make -n only lists it.
-SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory
-
-$(SIGNOFF_CHECKS:%=signoff-check-%): signoff-check-%:
-	@mkdir -p $(SIGNOFF_LOGS); { $(SIGNOFF_SUBMAKE) $* 2>&1; echo $$? > $(SIGNOFF_LOGS)/$*.status; } | tee $(SIGNOFF_LOGS)/$*.log
-	@result=$$([ "$$(cat $(SIGNOFF_LOGS)/$*.status)" = 0 ] && echo PASS || echo FAIL); \
-	 line=$$(grep -E 'PASS|FAIL|miss|passed|failed|ratio' $(SIGNOFF_LOGS)/$*.log | tail -n 1); \
-	 printf '%-5s %-12s %s\n' $$result $* "$$line" >> $(SIGNOFF_SUMMARY)
-
-# The prerequisites are made in the order given, also under -j, and each
-# stage is left to ORFS, which redoes only what is out of date. Each level's
-# repair stage stands in place of its fill stage, so each level's finish is
-# made by lane-eco and top-eco.
-.NOTPARALLEL: signoff
-signoff: $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco $(HANDOFF)/stamps/lane-views \
-         $(filter-out top-finish,$(SIGNOFF_STAGES:%=top-%)) top-eco \
-         signoff-runs $(SIGNOFF_CHECKS:%=signoff-check-%) handoff-lane handoff-top
-	@failed=$$(grep -c -v -E '^(PASS |SIGNOFF (PASS|OPEN) )' $(SIGNOFF_SUMMARY)); \
-	 echo "$$([ $$failed -eq 0 ] && echo PASS || echo FAIL): $$(wc -l < $(SIGNOFF_SUMMARY)) verdicts, $$failed failed" >> $(SIGNOFF_SUMMARY); \
+	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_LOGS)/*.status
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps || true
+	@for step in $(SIGNOFF_STEPS); do \
+	    [ -f $(SIGNOFF_LOGS)/$$step.status ] || printf '%-5s %-14s %s\n' 'NOT' $$step 'RUN: a step before it failed' >> $(SIGNOFF_SUMMARY); \
+	 done
+	@failed=$$(grep -c -v '^PASS ' $(SIGNOFF_SUMMARY)); \
+	 echo "$$([ $$failed -eq 0 ] && echo PASS || echo FAIL): $$(wc -l < $(SIGNOFF_SUMMARY)) steps, $$failed failed" >> $(SIGNOFF_SUMMARY); \
 	 echo; \
 	 cat $(SIGNOFF_SUMMARY); \
 	 [ $$failed -eq 0 ]

@@ -194,7 +194,7 @@ lane and on the top's synthesized netlist. Other targets:
 | `make offgrid-check` | Off-grid drc markers against the kit SRAM's vertices; for a drc run that reads the SRAM's layout (top-run-31 and earlier) |
 | `make cap-calibrate` | Extracted against estimated wire capacitance of a routed lane (the factors of flow/scripts/rc_scale.tcl) |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
-| `make signoff` | Both levels to GDS, `signoff` on each, and every own check |
+| `make signoff` | Both levels to GDS, `signoff` on each, every own check and both hand-offs, two chains side by side where neither needs the other; build/signoff/summary.txt gets one line a step |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the model |
 
 ## Contents
