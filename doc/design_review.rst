@@ -192,7 +192,7 @@ following table.
      - Two mutants that hold a clock gate's enable open survive, since nothing reads the enables
      - Medium
      - The specification states when each gate's enable must be low (section 8.4)
-     - Not covered (open). Immediate assertions of the eleven rules in the top's RTL passed every bench run and fired on each enable held high in a scratch copy, but were not adopted: the mutant check reads the RTL without assertions, so they catch no mutant, and with them the flow's Yosys reader maps the top to 32,308 cells instead of 32,726 (equivalent, from shifted cell names), which would part the RTL from the top's netlist of record
+     - ``make gate-check`` (in ``make ci`` and ``make signoff``): a monitor beside the testbench (tb/levee_gate_monitor.sv) judges all 26 enables against the eleven rules in the fifteen RTL bench runs, and passes on the RTL with at most 36 of the 39 allowed cycles after the work (``en_live``; ``en_ref`` 34). With ``en_live`` of ``u_gate_live`` tied high in a scratch copy of the lane, all fifteen runs fail. Sign-off's bench cannot carry the monitor, because its gate-level and mutant runs have no hierarchy and its design check refuses a bench that reaches inside the design, so the two mutants that hold an enable open still survive sign-off's mutant check (open). Assertions in the top's RTL were tried first and not adopted, since with them the flow's Yosys reader maps the top to 32,308 cells instead of 32,726
    * - DR-28
      - The power sources stopped at x = 3,375 um on a 3,880 um die
      - Low

@@ -11,7 +11,7 @@ export CHECK_SCAN_WORK
 CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
 
-.PHONY: scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict cap-calibrate offgrid-check
+.PHONY: scan-shift x-check gate-check power-ratio flat-timing die-check ir-sum antenna-strict cap-calibrate offgrid-check
 
 # The top follows once it has a placed netlist
 scan-shift:
@@ -20,6 +20,10 @@ scan-shift:
 
 x-check:
 	scripts/x_check.sh
+
+# The clock gate enable rules over the RTL's fifteen bench runs
+gate-check:
+	scripts/gate_check.sh
 
 # Four windowed power runs of sign-off, or the reports of earlier ones in the
 # folder that POWER_REPORTS names

@@ -35,6 +35,7 @@ rm -f build/ci/*.result
 # Function checks of both levels, beside the flow
 step function-lane make function-lane &
 step function-top  make function-top &
+step gate-check    make gate-check &
 
 # Lane through global placement, its landing checks, then early sign-off
 (
@@ -48,4 +49,4 @@ wait
 passed=$(grep -l pass build/ci/*.result | wc -l)
 failed=$(grep -l fail build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]

@@ -6,7 +6,7 @@ SIGNOFF_STAGES  = synth floorplan place cts route finish
 SIGNOFF_CORNERS = slow typ fast
 # offgrid-check is left out: it stood in for the top's drc on the kit SRAM's
 # layout, which sign-off no longer reads once the lane's own run has passed
-SIGNOFF_CHECKS  = lane-check scan-shift x-check power-ratio flat-timing die-check ir-sum antenna-strict
+SIGNOFF_CHECKS  = lane-check scan-shift x-check gate-check power-ratio flat-timing die-check ir-sum antenna-strict
 
 SIGNOFF_LANE_RESULTS = build/lane/results/ihp-sg13g2/lane/base
 SIGNOFF_TOP_RESULTS  = build/top/results/ihp-sg13g2/top/base

@@ -153,10 +153,12 @@ The main open items are:
   RV-5).
 - Lane utilisation 54.6% and logic density 71.1% at placement (lane-run-6's
   placement, which every later lane keeps).
-- The clock-gate rules of the specification, section 8.4, are not checked
-  (design review DR-27): assertions of them in the top's RTL passed every
-  bench run but were not adopted, since the mutant check reads the RTL
-  without assertions and Yosys then maps the top differently.
+- The clock-gate rules of the specification, section 8.4, are checked by
+  `make gate-check`, a monitor beside the testbench over the fifteen RTL
+  bench runs, which passes. Sign-off's own bench cannot carry it (its
+  gate-level and mutant runs have no hierarchy to read), so the two mutants
+  that hold an enable open still survive sign-off's mutant check (design
+  review DR-27).
 - Ten mutants survive the bench (six in the lane, four at the top). By
   reasoning from the RTL, and in a scratch simulation that is not kept,
   none changes an output at the ports, so no bench test was added
@@ -178,8 +180,9 @@ CI runs, is
 
     make ci
 
-It runs lock, design, bench, coverage and mutants at both levels, places
-the lane with its landing checks, and runs `signoff --early` on the placed
+It runs lock, design, bench, coverage and mutants at both levels, the
+clock-gate enable check (`make gate-check`), places the lane with its
+landing checks, and runs `signoff --early` on the placed
 lane and on the top's synthesized netlist. Other targets:
 
 | Target | Result |
@@ -190,7 +193,7 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-eco`, `make top-eco` | Repair stage on each level's routed database; `ECO_REPAIR_STEPS=edits` with `ECO_EDIT_TCL` applies a list of named edits (flow/lane/eco_edits*.tcl, flow/top/eco_edits*.tcl). The top's second and third lists read cell and pin lists written by scripts/flat_resize.tcl (OpenSTA, flat timing) and scripts/strict_antenna_pins.py (OpenROAD's Python, from `make antenna-strict`'s report) |
 | `make top-relink` | The lane's current antenna values in the routed top's database, then its report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
-| `make x-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `antenna-strict` | The project's own checks, run by `make signoff` |
+| `make x-check`, `gate-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `antenna-strict` | The project's own checks, run by `make signoff` |
 | `make offgrid-check` | Off-grid drc markers against the kit SRAM's vertices; for a drc run that reads the SRAM's layout (top-run-31 and earlier) |
 | `make cap-calibrate` | Extracted against estimated wire capacitance of a routed lane (the factors of flow/scripts/rc_scale.tcl) |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
