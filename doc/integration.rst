@@ -31,6 +31,12 @@ netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
 netlists by the number of diodes.
 
+Release 1.0 (commit cd869a3) rebuilds both levels through the flow alone,
+and its own hand-off views, built and read back by the same targets, carry
+the misses that the release note lists: neither rebuilt level passes
+sign-off. The views of this document are those of the databases of
+record, which the release commit does not rebuild.
+
 2 Views
 =======
 

@@ -56,8 +56,8 @@ foreach level {lane top} {
   need $netlist($level) "$level netlist (CHECK_[string toupper $level]_NETLIST may name a placed one)"
   foreach corner $corners {
     set variable CHECK_[string toupper $level]_SPEF_[string toupper $corner]
-    set spef($level,$corner) [pick $variable [list \
-      build/signoff/$level/parasitics/$corner.spef \
+    set signoff_spef [lindex [glob -nocomplain build/signoff/$level/parasitics/${corner}_*.spef] 0]
+    set spef($level,$corner) [pick $variable [list $signoff_spef \
       build/$level/results/ihp-sg13g2/$level/base/6_final.spef]]
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
       need $spef($level,$corner) "$level parasitics at $corner"

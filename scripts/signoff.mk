@@ -125,7 +125,7 @@ define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS)
 	@( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status
 	@result=$$([ "$$(cat $(SIGNOFF_LOGS)/$(1).status)" = 0 ] && echo PASS || echo FAIL); \
-	 line=$$(grep -E 'PASS|FAIL|miss|passed|failed|ratio|Error|error' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	 line=$$(grep -E '(PASS|FAIL|misses|miss|passed|failed|ratio|read back|Error|error)\b' $(SIGNOFF_LOGS)/$(1).log | grep -v '^\[INFO' | tail -n 1); \
 	 printf '%-5s %-14s %s\n' $$result $(1) "$$line" | tee -a $(SIGNOFF_SUMMARY)
 endef
 

@@ -27,77 +27,88 @@ end of the west-to-east arm hold wires but little logic.*
 
 ## Targets and results
 
-The function figures come from `signoff` runs on commit 4b29da6, the RTL
-as revised after the first full pass (reasons in the freeze note of
-runs/README.rst); the RTL has not changed since, and the whole sign-off
-runs of lane-run-26 and top-run-37 measured the same bench figures again.
-The flow figures come from the runs named, whose records are in runs/,
-made from the working trees of the commits that landed with them. The lane
-of record is lane-run-26 (runs/lane-run-21.rst): lane-run-18
-(runs/lane-run-15.rst, two repair rounds on lane-run-8) with three lists of
-named edits on the routed lane (flow/lane/eco_edits.tcl, eco_edits_2.tcl
-and eco_edits_3.tcl, runs lane-run-21, lane-run-22 and lane-run-26). The
-top of record is top-run-37 (runs/top-run-33.rst): top-run-27
-(runs/top-run-24.rst) with a list of named edits and a repair round on
-lane-run-21's views (flow/top/eco_edits.tcl, top-run-28), lane-run-26's
-antenna values brought into its database (top-run-30), a round that
-routed its open nets again (top-run-31, runs/lane-run-21.rst), a second
-list of named edits (flow/top/eco_edits_2.tcl, top-run-32,
-runs/top-run-32.rst), and three more lists and an antenna round
-(flow/top/eco_edits_3.tcl to eco_edits_5.tcl, top-run-33 to top-run-37).
-The whole `signoff` runs of lane-run-26 and top-run-37 each ran every
-check and ended in SIGNOFF PASS, and so did a `signoff --release` run of
-each. Their figures are in runs/signoff.csv. The clean-clone CI result
-of each landed commit is in runs/README.rst.
+Release 1.0 is commit cd869a3, and it is not signed off. Its `make
+signoff` on a clean checkout (runs/release-1.0.rst, doc/release.rst)
+rebuilt both levels through the flow alone as lane-run-28 and top-run-38,
+ran `signoff` on each and every own check, and built both hand-offs.
+Neither rebuilt level passes `signoff`. The databases of record,
+lane-run-26 (runs/lane-run-21.rst) and top-run-37 (runs/top-run-33.rst),
+pass whole and release `signoff` runs, but they were made by repair rounds
+and lists of named edits on routed databases of earlier commits, which the
+release commit cannot rebuild. The following table gives each target with
+the release run's figure and, where it differs, the figure of record. The
+function figures are the same in both, since the RTL has not changed since
+commit 4b29da6 (the revision after the first full pass; reasons in the
+freeze note of runs/README.rst).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Release 1.0: lane-run-28, top-run-38 | Record: lane-run-26, top-run-37 |
 |---|---|---|---|
-| Frame time | 15,000 cycles (plan 14,914) | 14,884 cycles | testbench `workload`, FRAME_CYCLES |
-| Reference-read latency, address issue to window register | 4 cycles | 4 cycles | testbench `workload`, REF_READ_CYCLES |
-| Coarse search and line refinement, `MAC_LANES` = 2 | within the frame pace | 8,316 to 8,715 cycles a frame (link run 8,715 against about 8,934 allowed) | testbench `workload` and `link`, SEARCH_CYCLES |
-| Delay from a live frame's `sen_sof` to its aligned output | none (interface document) | first beat 24,846 cycles (216.0 us), last beat 33,038 cycles (287.3 us) | testbench `workload`, FIGURE first_beat_delay and last_beat_delay |
-| Two lines 5.5 lines apart (design review DR-26) | final ty within 0.5 line | within 0.03 line (5.6 lines off before the revision) | case `line_pair` in the `flat_lines` run |
-| Testbench runs | all pass | 12 of 12, every case included | `signoff --only bench`, both levels |
-| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | `signoff --only coverage`, commit 4b29da6; again in the whole runs of lane-run-26 and top-run-37 |
-| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff --only mutants`, commit 4b29da6; again in the whole runs of lane-run-26 and top-run-37 |
-| Idle-to-full standard-cell power, four lanes and the top | 15% | 3.7%: 16.7 mW idle (685.3 to 1,170.0 us), 456.9 mW full (214.2 to 680.7 us); standard cells of a lane 0.18 and 105.9 mW, of the top 16.0 and 33.2 mW; every pin annotated | `make power-ratio` from `signoff`'s windowed power runs on lane-run-26 and top-run-37 |
-| Lane cells at synthesis | limit 100,000 | 75,423 in the synthesized netlist (`MAC_LANES` = 2) | `signoff` size, lane-run-26 |
-| Lane starting utilisation | 52% +/- 2% | 54.6% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
-| Lane logic-region density at placement | 65% | 71.1% (open) | run lane-run-6, whose placement lane-run-8 keeps, `make lane-check` |
-| Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | lane-run-6 and top-run-19 stitch reports |
-| Scan shift through every chain, routed netlists | all shift | lane-run-26 8 of 8; top-run-37 with lane-run-26, 38 of 38 | `make scan-shift` |
-| Lane global-route overflow and router markers | none | 0 and 0 (the flow's eighth pass and every later round's route) | runs lane-run-8 to lane-run-26 |
-| Lane setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.123 ns (slow), hold +0.028 ns (fast) (lane-run-18: setup -0.248 ns on 4 endpoints) | run lane-run-26, `signoff` |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, among them slack, electrical (no slew or capacitance miss), clocks (port skew 0.451 ns), routing, drc (3,563 s), lvs, antenna, equiv, rtl, gatesim (24 of 24), coverage, mutants, power and ir | run lane-run-26, `signoff --record` |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, among them slack, electrical, clocks (port skew 0.342 ns), routing, antenna, drc (590 rules), lvs, equiv, rtl, gatesim (24 of 24), coverage (99.5% and 98.3%), mutants (93.3% and 90.0%), power, ir, levels and goals | run top-run-37 with lane-run-26, `signoff --record`, 2,803 s (top-run-32 as well) |
-| Release bars | SIGNOFF PASS | lane SIGNOFF PASS, 30 checks (3,194 s); top SIGNOFF PASS, 31 checks, the record among them (2,139 s) | `signoff --release` on lane-run-26 and top-run-37 |
-| Top global-route overflow | none | 0 | runs top-run-15 to top-run-23 |
-| Top setup, hold and recovery slack, routed | 0 ns | met at every corner in both modes: setup +0.121 ns (slow; top-run-31 +0.048 ns), hold +0.052 ns (fast), recovery +0.196 ns | run top-run-37 on lane-run-26's views, `signoff` |
-| Top routing, electrical and clocks | no open, short, slew or capacitance miss | every net routed with no marker, open or short; no slew or capacitance miss; clock pin slew 139.9 ps against 150 ps (typ); port skew 0.342 ns | run top-run-37, `signoff` |
-| Top lvs | every net and pin | every net and pin of the top matches; the lanes are black boxes that lane-run-26's whole run passed | run top-run-37, `signoff` |
-| Top drc, the kit's main rules | no marker | no marker, 590 rules; the lanes are black boxes that lane-run-26's whole run passed (top-run-31, read before that run: only `metal1_pin_Offgrid` in the kit's SRAM layout, 20,480 markers) | run top-run-37, `signoff`, 1,886 s |
-| Nets over the antenna ratio | none | lane 0; top 0 (top-run-31 15, top-run-23 98) | runs lane-run-26 and top-run-37, `signoff` antenna |
-| Strict antenna deck, the top's GDS | no marker | 70 markers on 14 gates, 4 of them over 220: 8 gates in the lane's own cell, 6 at the top (780 markers on top-run-32, 1,954 on top-run-19) | `make antenna-strict` on top-run-37 |
-| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | flow/top/config.mk; top-run-19 to top-run-23 |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.28 ns and 0.92 ns (slow, open; 5.63 and 1.27 ns on lane-run-18), 2.34 ns and 0.42 ns (fast), latest at `u_lane1/u_correlator/live_column[0]`; the lane's own sinks spread over 0.90 ns | `make flat-timing` on top-run-37 and lane-run-26, sign-off's extractions |
-| Flat setup and hold, functional mode | 0 ns | setup +0.121 ns (slow; -0.540 ns on top-run-31, before the seam return selects' buffers were strengthened), hold +0.125 ns (slow) and +0.029 ns (fast) | `make flat-timing` on top-run-37 and lane-run-26, sign-off's extractions |
-| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | lane 0.056% (VDD) and 0.051% (VSS); top VDD 0.505%, VSS 0.145%; sums 0.562% and 0.195% (`make ir-sum`) | `signoff` ir on lane-run-26 and top-run-37 |
-| Hand-off views read back | every view | every view of both levels: GDS, LEF with antenna values, netlist with diodes, Liberty and SPEF at three corners, SDC of both modes; the readback's setup and hold equal sign-off's | `make handoff-lane` on lane-run-26, `make handoff-top` on top-run-37 |
+| Frame time | 15,000 cycles (plan 14,914) | 14,884 cycles (`workload`, FRAME_CYCLES) | same |
+| Reference-read latency, address issue to window register | 4 cycles | 4 cycles (`workload`, REF_READ_CYCLES) | same |
+| Coarse search and line refinement, `MAC_LANES` = 2 | within the frame pace | 8,692 cycles in the `workload` run; 8,316 to 8,715 over the runs (link run 8,715 against about 8,934 allowed) | same |
+| Delay from a live frame's `sen_sof` to its aligned output | none (interface document) | first beat 24,846 cycles (216.0 us), last beat 33,038 cycles (287.3 us) | same |
+| Two lines 5.5 lines apart (design review DR-26) | final ty within 0.5 line | within 0.03 line (case `line_pair`, `flat_lines` run) | same |
+| Testbench runs | all pass | 12 of 12 at both levels, the three extra runs too | same |
+| Clock-gate enable rules (specification, section 8.4) | every enable | 26 enables, 15 of 15 RTL runs (`make gate-check`, CI of commit 8887164; not a step of the release run) | not checked then |
+| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.3% | same |
+| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | same |
+| Idle-to-full standard-cell power | 15% | 3.7%: 17.2 mW idle (685.3 to 1,170.0 us), 459.0 mW full (214.2 to 680.7 us), every pin annotated | 3.7%: 16.7 mW idle, 456.9 mW full |
+| Cells at synthesis | lane 100,000, top 42,000 | lane 75,423, top 32,722 | same |
+| Lane starting utilisation | 52% +/- 2% | 54.6% (open) | same |
+| Lane logic-region density at placement | 65% | 71.1% (open) | same |
+| Scan chain length | 1,200 flops | lane 8 chains of 1,142 and 1,143; top's own 1,111, 634 and 79 | same |
+| Scan shift through every chain, routed netlists | all shift | 38 of 38 | 38 of 38 |
+| Lane setup and hold | 0 ns | setup -0.340 ns (4 endpoints), hold -0.077 ns (slow), -0.066 ns (fast, 30 endpoints) | +0.123 ns, +0.028 ns |
+| Lane port-register clock skew | 0.5 ns | 0.862 ns (slow, 106 of 9,143 registers over) | 0.451 ns |
+| Lane slew and capacitance | kit limits | 3 pins over the slew limit (2.656 against 2.507 ns), 4 drivers over 300 fF (329.8 fF) | none |
+| Lane nets over the antenna ratio | none | 1 (`live_data[27]`, 223 against 200) | none |
+| Lane drc (main and extra decks), lvs, routing | clean | clean (drc 3,240 s) | clean |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack, clocks, electrical, antenna and record failed | SIGNOFF PASS, 29 checks |
+| Top setup and hold | 0 ns | setup -0.434 ns (77 endpoints, `u_solver` accumulator), hold +0.060 ns | +0.121 ns, +0.052 ns |
+| Top slew, capacitance and fanout | kit limits | 38 slew misses (3.209 ns), 23 drivers over 600 fF (782.7 fF), 2 fanout misses (24 against 8) | none |
+| Top nets over the antenna ratio | none | 120 | none |
+| Top clocks, drc (main rules, lanes as black boxes), lvs, routing | clean | clean | clean |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical, antenna, levels (the lane's verdict) and record failed | SIGNOFF PASS, 30 checks |
+| Release bars | SIGNOFF PASS | not run, since both whole runs fail | `signoff --release` passes at both levels |
+| Strict antenna deck, the top's GDS | no marker | 1,756 markers | 70 markers on 14 gates |
+| Die area and aspect | 15,093,200 um2, 1.0 to 1.2 | 15,091,266 um2, 1.117 (4,106.4 x 3,675.06 um) | same |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 6.06 and 1.43 ns (slow), 2.63 and 0.58 ns (fast), on sign-off's extractions; the run's own step read the flow's extraction (5.92 and 1.37 ns) | 5.28 and 0.92 ns (slow, open), 2.34 and 0.42 ns (fast) |
+| Flat setup and hold, functional mode | 0 ns | setup -0.709 ns (slow), hold -0.026 ns (slow) and -0.035 ns (fast), on sign-off's extractions | setup +0.121 ns, hold +0.125 ns (slow) and +0.029 ns (fast) |
+| Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | VDD 0.577% (lane 0.051%, top 0.526%), VSS 0.195% | VDD 0.562%, VSS 0.195% |
+| Hand-off views read back | every view | both levels written and read back; the readback's setup and hold equal sign-off's | both levels |
+
+The release run's figures come from build/signoff/summary.txt and the
+`signoff` reports of the release clone; the record's from runs/signoff.csv
+and the records named. The clean-clone CI result of each landed commit is
+in runs/README.rst.
 
 ## Status
 
-Both levels are signed off on their databases of record. The whole
-`signoff` run of lane-run-26 (every check, `--record`) ends in SIGNOFF
-PASS with 29 checks passed, and that of top-run-37 (every check,
-`--record`, with lane-run-26 as the lane) in SIGNOFF PASS with 30 checks
-passed and none open. `signoff --release` passes on both (lane 30
-checks, top 31). At the top, drc and lvs take the lanes as black
-boxes that lane-run-26's run passed. These databases come from named edits
-on routed databases, which a clean checkout's `make signoff` does not
-repeat (see the open items). The RTL was revised after the freeze at commit
-e1a5ea3 for the reasons listed in runs/README.rst, and the bench, coverage
-and mutants pass at both levels on it. signoff/pending lists every known
-miss with its figure and cause.
+Release 1.0 (commit cd869a3) is not signed off. Its clean-checkout `make
+signoff` ended in FAIL, 14 steps with 4 failed: the lane's and the top's
+sign-off runs, the strict antenna deck (1,756 markers on the top's GDS)
+and flat timing (setup -0.709 ns, clock insertion 6.06 ns and skew 1.43 ns
+at the slow corner). The rebuilt lane, lane-run-28, misses in the same
+classes as lane-run-18 did before its named edits: setup at the
+interpolator's filter taps, hold and clock skew at the port registers, a
+few slews and capacitances, and one net over the antenna ratio. The
+rebuilt top, top-run-38, misses as top-run-19 to top-run-23 did: setup in
+the solver's accumulator, slews and capacitances on the long seam and port
+nets, and 120 nets over the antenna ratio. drc, lvs, routing, the bench,
+coverage, mutants, gate-level simulation, power and IR drop pass at both
+levels, and so do scan shift through all 38 chains and the hand-off
+readback of the lane and the top.
+
+The databases of record are signed off. The whole `signoff` run of
+lane-run-26 (every check, `--record`) ends in SIGNOFF PASS with 29 checks
+passed, and that of top-run-37 (every check, `--record`, with lane-run-26
+as the lane) in SIGNOFF PASS with 30 checks passed and none open. `signoff
+--release` passes on both (lane 30 checks, top 31). At the top, drc and
+lvs take the lanes as black boxes that lane-run-26's run passed. These
+databases were made by repair rounds and lists of named edits on routed
+databases of earlier commits, and the release commit does not rebuild
+them. signoff/pending lists every known miss with its figure and cause,
+the release's rebuild among them.
 
 The lane of record is lane-run-26 (runs/lane-run-21.rst). lane-run-18's
 three misses (setup -0.248 ns, 16 slew and one capacitance miss, port
@@ -137,6 +148,12 @@ over 300 fF (top-run-34 to top-run-37). The deck then found 14 gates.
 
 The main open items are:
 
+- The release does not rebuild its databases of record. `make signoff`
+  builds the lane and the top through the flow alone, and the lists of
+  named edits that closed them name cells and nets of earlier databases.
+  Closing the release means making those fixes steps of the flow (the
+  lane's port-register hold and clock skew, strong drivers on the seam
+  return selects, diodes beside the lanes' pins), which was not done.
 - The strict antenna deck (`make antenna-strict`), which counts a diode
   only on a gate's own net below the wire, found 70 markers on top-run-37,
   on 14 gates (780 on top-run-32). Eight are in the lane's own cell, two
@@ -163,11 +180,6 @@ The main open items are:
   reasoning from the RTL, and in a scratch simulation that is not kept,
   none changes an output at the ports, so no bench test was added
   (design review DR-44).
-- The figures of record come from named edits on routed databases, which a
-  clean checkout's `make signoff` does not repeat: it builds the lane and
-  the top through the flow alone (no repair round, no edit list). Release
-  1.0 is not made, and no clean-checkout `make signoff` has run, although
-  `signoff --release` passes on both databases of record.
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
 
@@ -204,9 +216,9 @@ lane and on the top's synthesized netlist. Other targets:
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification, interface, design review, integration notes |
+| doc/ | Specification, interface, design review, integration notes, release note |
 | rtl/ | Lane units (rtl/lane), top units (rtl/top), shared wrappers (rtl/common) |
-| tb/ | Self-checking testbench of `levee_dre`, twelve runs |
+| tb/ | Self-checking testbench of `levee_dre`, twelve runs, and the clock-gate enable monitor |
 | model/ | Bit-exact reference model and case generator |
 | tests/cases/ | Generated frames and expected outputs |
 | constraints/ | SDC for each level and mode |
