@@ -106,6 +106,7 @@ top-run-36      top    GDS                   n/a         n/a       n/a        0 
 top-run-37      top    GDS                   +0.121      0.00      +0.052     0          0            whole and release runs: SIGNOFF PASS
 lane-run-28     lane   GDS                   -0.340      -0.84     -0.066     0          0            release 1.0 rebuild: SIGNOFF FAIL
 top-run-38      top    GDS                   -0.434      -14.22    +0.060     0          0            release 1.0 rebuild: SIGNOFF FAIL
+lane-run-29     lane   GDS                   -0.246      -0.50     +0.049     0          0            round on lane-run-28; partial sign-off
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -144,7 +145,7 @@ top-run-24.rst      top-run-24 to top-run-27: rounds on lane-run-18's views, top
 lane-run-21.rst     lane-run-21 to lane-run-27, top-run-28 to top-run-31: named edits
 top-run-32.rst      top-run-32: diodes beside the pins over the ratio, flat sizing
 top-run-33.rst      top-run-33 to top-run-37: diodes for the strict antenna deck
-release-1.0.rst     lane-run-28 and top-run-38: make signoff on a clean checkout
+release-1.0.rst     lane-run-28, top-run-38 (make signoff, clean checkout), lane-run-29
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -216,4 +217,5 @@ b682d8e    5 passed, 0 failed           12 min
 cd869a3    5 passed, 0 failed           13 min
 933c7c7    5 passed, 0 failed           14 min
 8887164    6 passed, 0 failed           14 min
+8d8b7db    6 passed, 0 failed           15 min
 =========  ===========================  ========

@@ -101,6 +101,14 @@ names that sign-off does not use (setup -0.168 ns, insertion 5.92 ns and
 skew 1.37 ns at the slow corner, also a fail). The default was corrected
 after the release commit.
 
+Both hand-offs were written and read back. The lane's netlist holds the
+five banks of the integration datasheet's replacement table
+(``u_ref_store/u_ref_bank0/u_macro`` to ``u_ref_bank3/u_macro`` and
+``u_live_store/u_live_bank/u_macro``), and the top's the four lanes
+``u_lane0`` to ``u_lane3``. The readback's setup and hold equal the
+sign-off runs' (lane -0.340 and -0.077 ns, top -0.434 ns and +0.060 ns at
+the fast corner).
+
 4 Why the Rebuild Misses
 ========================
 
@@ -126,3 +134,35 @@ clean-clone CI runs, which have them, and passed in the whole runs of
 record. The clock-gate enable check
 (``make gate-check``) landed after the release commit and is not among the
 run's steps; it passes in CI on the same RTL (commit 8887164).
+
+6 A Repair Round on the Rebuilt Lane
+====================================
+
+To judge how much of the gap a flow step can close, lane-run-29 ran the
+lane's repair stage once more on lane-run-28's final database, with one
+repair round on sign-off's extractions of that database
+(``ECO_REPAIR_ROUNDS=1``, ``ECO_SETUP_MARGIN=0.1``, ``ECO_SPEF_SLOW`` and
+``ECO_SPEF_FAST``, 7 threads), as lane-run-15 to lane-run-18 did. The
+round took setup from -0.49 to -0.22 ns on those extractions, inserted 118
+hold buffers and 24 for slew and capacitance, and routed with no marker
+after two antenna rounds. ``signoff --only slack,electrical,antenna`` then
+read the following.
+
+==============================  ===============  ===============
+Figure                          lane-run-28      lane-run-29
+==============================  ===============  ===============
+Setup, slow                     -0.340 ns, 4     -0.246 ns, 3
+                                endpoints        endpoints
+Hold, every corner              -0.077 ns        +0.049 ns
+Slew misses                     3                3
+Capacitance misses              4                2
+Nets over the antenna ratio     1 (223)          1 (218.5)
+==============================  ===============  ===============
+
+The worst setup path now runs from ``scan_en`` to the test enable of
+``u_gate_ref``, and the slew misses stay at the filter taps of
+``u_interpolator``. The port-register skew, the clocks check, drc and the
+rest were not run on lane-run-29, and the round is not in the committed
+configuration (``ECO_REPAIR_ROUNDS`` stays 0, for the crashes recorded in
+runs/lane-run-15.rst). The clock-skew edits of lane-run-21 to lane-run-26
+have no counterpart in the flow.

@@ -153,7 +153,10 @@ The main open items are:
   named edits that closed them name cells and nets of earlier databases.
   Closing the release means making those fixes steps of the flow (the
   lane's port-register hold and clock skew, strong drivers on the seam
-  return selects, diodes beside the lanes' pins), which was not done.
+  return selects, diodes beside the lanes' pins). One repair round on
+  sign-off's extractions of the rebuilt lane (lane-run-29) took its setup
+  from -0.340 to -0.246 ns and its hold from -0.077 to +0.049 ns; the
+  rest has no flow step yet.
 - The strict antenna deck (`make antenna-strict`), which counts a diode
   only on a gate's own net below the wire, found 70 markers on top-run-37,
   on 14 gates (780 on top-run-32). Eight are in the lane's own cell, two
