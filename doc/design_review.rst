@@ -283,6 +283,16 @@ following table.
      - Medium
      - A diode beside each of the 94 top pins behind those gates (scripts/strict_antenna_pins.py, flow/top/eco_edits_3.tcl), then rounds for the nets that the reroutes broke (top-run-34 to top-run-37)
      - ``make antenna-strict`` on top-run-34: 14 gates (70 markers), 8 of them in the lane's own cell (runs/top-run-33.rst)
+   * - DR-46
+     - The lane of record closed by lists of named edits, which a clean checkout's build does not hold: the rebuilt lane (lane-run-28) missed the port-register skew by 0.362 ns, setup, hold and a few slews, capacitances and antennas
+     - High
+     - Rules of the repair stage in place of the lists: late branches of the gated trees moved onto earlier nets of their tree (flow/scripts/port_skew.tcl), the clock gates' test enables up scan_en's buffer chain (flow/scripts/gate_test_enable.tcl), a buffer beside each driver of a net near its slew or over its capacitance limit, one repair round, and a final pass on the final routing's extraction
+     - ``signoff --only slack,clocks,electrical,antenna`` on lane-run-31: port skew 0.457 ns, hold +0.046 ns, no slew, capacitance or antenna miss; setup -0.118 ns on two endpoints, open (runs/lane-run-30.rst)
+   * - DR-47
+     - The top's repair stage judged its setup repair on the flow's wires and then routed the whole top again, so setup, slew and capacitance came back; ``test_mode``'s port net and the setup repair's split buffers were left unrepaired, and diodes were placed for the global route alone
+     - High
+     - A design step after the setup repair with the ports' case analysis freed, the buffer move in the setup repair, and rounds of diodes and hold buffers on kept routing with a diode beside each lane input over the ratio
+     - ``signoff --only slack,electrical,antenna`` on top-run-40: no antenna, hold or fanout miss; setup -0.314 ns, 4 slew and 6 capacitance misses, open (runs/top-run-39.rst)
 
 
 4 Findings on the Revised Plan

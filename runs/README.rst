@@ -107,6 +107,11 @@ top-run-37      top    GDS                   +0.121      0.00      +0.052     0 
 lane-run-28     lane   GDS                   -0.340      -0.84     -0.066     0          0            release 1.0 rebuild: SIGNOFF FAIL
 top-run-38      top    GDS                   -0.434      -14.22    +0.060     0          0            release 1.0 rebuild: SIGNOFF FAIL
 lane-run-29     lane   GDS                   -0.246      -0.50     +0.049     0          0            round on lane-run-28; partial sign-off
+lane-run-30     lane   GDS                   -0.178      -0.42     +0.002     0          0            rules for the named edits; partial
+lane-run-31     lane   GDS                   -0.118      -0.19     +0.046     0          0            rules and final pass; partial
+lane-run-32     lane   GDS                   -0.128      -0.21     +0.051     0          0            pass with setup, resumed; trial
+top-run-39      top    GDS                   -0.326      -1.11     -0.012     0          0            design step, diode rounds; partial
+top-run-40      top    GDS                   -0.314      -0.99     +0.052     0          0            lane-input diodes, resumed; partial
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -146,6 +151,8 @@ lane-run-21.rst     lane-run-21 to lane-run-27, top-run-28 to top-run-31: named 
 top-run-32.rst      top-run-32: diodes beside the pins over the ratio, flat sizing
 top-run-33.rst      top-run-33 to top-run-37: diodes for the strict antenna deck
 release-1.0.rst     lane-run-28, top-run-38 (make signoff, clean checkout), lane-run-29
+lane-run-30.rst     lane-run-30 to lane-run-34: the lane's named edits as rules
+top-run-39.rst      top-run-39 to top-run-41: repair rules for the rebuilt top
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -218,4 +225,5 @@ cd869a3    5 passed, 0 failed           13 min
 933c7c7    5 passed, 0 failed           14 min
 8887164    6 passed, 0 failed           14 min
 8d8b7db    6 passed, 0 failed           15 min
+c7cdc37    6 passed, 0 failed           13 min
 =========  ===========================  ========

@@ -237,9 +237,26 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # lane-run-10); on their kept guides the detailed router had not converged
 # after two to six passes (runs lane-run-12 and lane-run-14). The stage
 # then runs its antenna rounds and fill only.
+# One round on sign-off's extractions of lane-run-28 (lane-run-29) took setup
+# from -0.340 to -0.246 ns and hold from -0.077 to +0.049 ns, with no router
+# marker, so the flow now runs one round on its own extraction, whose scaled
+# reading came within 0.03 ns of sign-off's there. The second rounds of
+# lane-run-19 and lane-run-20 stopped OpenROAD, so there is one.
 # Seven threads, so that the top's run beside it.
 export ECO_DATABASE            = $(RESULTS_DIR)/5_route.odb
-export ECO_REPAIR_ROUNDS       = 0
+export ECO_REPAIR_ROUNDS       = 1
+# Rules that stand in for the named edits of lane-run-21 to lane-run-26.
+# Late branches of the gated trees take earlier nets of their tree until no
+# register is estimated over 0.4 ns after the mean (flow/scripts/port_skew.tcl;
+# sign-off allows 0.5 ns), the clock gates' test enables move up scan_en's
+# buffer chain (flow/scripts/gate_test_enable.tcl), and a net that the design
+# repair leaves near its slew limit (2.507 ns at the slow corner) or over
+# its capacitance limit gets a buffer beside its driver.
+export ECO_PORT_SKEW           = 0.40
+export ECO_PORT_SKEW_REACH     = 300
+export ECO_GATE_TEST_ENABLE    = 1
+export ECO_LONG_NET_BUFFER     = sg13g2_buf_4
+export ECO_LONG_NET_SLEW       = 2.1
 # With "edits" in ECO_REPAIR_STEPS, the first round sources ECO_EDIT_TCL, a
 # list of named edits on the database of record (flow/lane/eco_edits.tcl)
 export ECO_REPAIR_STEPS        =
@@ -256,8 +273,15 @@ export ECO_GUIDE_REACH         = 7.2
 export ECO_SETUP_SEQUENCE      = sizeup,swap
 export ECO_ROUTE_END_ITERATION = 20
 # A second antenna round takes the nets that the first one's reroute leaves
-# (14 in run lane-run-5)
-export ECO_ANTENNA_ROUNDS      = 2
+# (14 in run lane-run-5), and a third the one net that lane-run-29's second
+# round left at 218.5 against 200
+export ECO_ANTENNA_ROUNDS      = 3
+# After the antenna rounds, one pass on the final routing's extraction buffers
+# long nets, repairs setup by the round's moves and hold under the margin,
+# then runs the antenna rounds again: lane-run-30's antenna reroutes left one
+# input net at 379 fF, and its setup came to -0.178 ns and its hold to
+# +0.002 ns at sign-off (flow/scripts/lane_eco.tcl)
+export ECO_FINAL_PASS          = 1
 # ECO_INPUT_DIODES = 1 puts a diode beside every input port that lacks one,
 # ahead of the antenna rounds, so that the LEF gives each input a diffusion
 # area for the top's antenna check (flow/scripts/lane_eco.tcl). In
@@ -272,7 +296,7 @@ export ECO_INPUT_DIODES        = 0
 export ECO_INPUT_DIODE_AT      = pin
 export ECO_THREADS             = 7
 export ECO_DIODE               = sg13g2_antennanp
-export ECO_SETUP_MARGIN        = 0.5
+export ECO_SETUP_MARGIN        = 0.1
 # The stage's own extraction is read at each corner's capacitance, as
 # sign-off reads it (flow/scripts/spef_scale.tcl)
 export ECO_CAP_SCALE           = slow 1.12 fast 0.88

@@ -117,6 +117,61 @@ proc ::eco_report {label} {
 
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
 
+# A net that the design repair leaves near its slew limit or over its
+# capacitance limit gets a buffer beside its driver, which then drives the
+# long wire. The design repair matches footprints and buffers on estimated
+# wires, and left three slew and two capacitance misses of 300 to 500 um nets
+# behind single-drive gates (lane-run-29); a sg13g2_buf_4 beside each driver
+# had mended the same class by name in lane-run-21. The stage's extraction
+# reads those slews under the limit (lane-run-30), so any load pin over
+# ECO_LONG_NET_SLEW counts.
+proc ::eco_long_nets {block} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] <= $::env(ECO_LONG_NET_SLEW)} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property $driver is_hierarchical]} { dict set drivers [get_full_name $driver] $net }
+    }
+  }
+  set report $::env(REPORTS_DIR)/eco_long_nets.rpt
+  report_check_types -max_capacitance -violators > $report
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex [split [string trim $line]] 0]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      if {[get_ports -quiet [string map {[ \\[ ] \\]} $name]] ne ""} {
+        utl::warn FLW 181 "long nets: port $name is over its limit, left to the port buffer"
+        continue
+      }
+      utl::error FLW 178 "long nets: $name from the report is no pin"
+    }
+    dict set drivers $name [get_nets -of_objects $pin]
+  }
+  close $stream
+
+  set inserted 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {driver net} $drivers {
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $driver]]]
+    if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getNet] isDoNotTouch]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    while {[$block findInst [set name eco_long_[incr ::eco_long_serial]]] ne "NULL"} {}
+    insert_buffer -net $net -buffer_cell $::env(ECO_LONG_NET_BUFFER) -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr inserted
+    utl::info FLW 179 "long nets: $::env(ECO_LONG_NET_BUFFER) $name after $driver at $x $y um"
+  }
+  utl::info FLW 180 "long nets: $inserted buffers beside drivers near their slew or over their capacitance limit"
+}
+set ::eco_long_serial 0
+
 # An output port whose net also feeds logic gets a buffer of its own, so that
 # the port meets no logic (the scan_out ports share their last flop's net
 # with its functional loads; sign-off's port_buffers check, run lane-eco-2).
@@ -422,6 +477,35 @@ proc ::eco_route {{incremental 1}} {
   }
 }
 
+# The clock network stays as built and balanced. In run lane-eco-3 the
+# detailed router found the clk net broken at its first buffer's pin after
+# repair (DRT-0206), so no clock net or driver is repaired.
+proc ::eco_hold_clock {block} {
+  set ::eco_clock_held {}
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    lappend ::eco_clock_held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} { lappend cells $inst }
+    }
+  }
+  set nets [llength $::eco_clock_held]
+  lappend ::eco_clock_held {*}[lsort -unique $cells]
+  foreach object $::eco_clock_held {
+    $object setDoNotTouch 1
+  }
+  utl::info FLW 102 "$nets clock nets and [expr {[llength $::eco_clock_held] - $nets}] of their drivers kept out of repair"
+}
+
+proc ::eco_release_clock {} {
+  foreach object $::eco_clock_held {
+    $object setDoNotTouch 0
+  }
+  set ::eco_clock_held {}
+}
+
 # ------------------------------------------------------------------------------
 # 1 to 3: repair, legalise, route again
 # ------------------------------------------------------------------------------
@@ -501,6 +585,16 @@ if {!$resume} {
       ::eco_output_drivers $block
     }
 
+    # Rules on the clock network, ahead of the named edits: late branches of
+    # the gated trees onto earlier nets (ECO_PORT_SKEW, the target in ns
+    # from the mean) and the gates' test enables nearer their port
+    if {$round == 1 && [env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+      source $::env(FLOW_SCRIPTS)/port_skew.tcl
+    }
+    if {$round == 1 && [env_var_exists_and_non_empty ECO_GATE_TEST_ENABLE] && $::env(ECO_GATE_TEST_ENABLE)} {
+      source $::env(FLOW_SCRIPTS)/gate_test_enable.tcl
+    }
+
     # ECO_REPAIR_STEPS holding "edits" sources ECO_EDIT_TCL, a list of named
     # edits on the database (flow/lane/eco_edits.tcl), before the clock
     # network is held: some of its edits move clock buffers. The steps are
@@ -513,24 +607,7 @@ if {!$resume} {
       source $::env(ECO_EDIT_TCL)
     }
 
-    # The clock network stays as built and balanced. In run lane-eco-3 the
-    # detailed router found the clk net broken at its first buffer's pin
-    # after repair (DRT-0206), so no clock net or driver is repaired.
-    set clock_nets {}
-    set clock_cells {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
-      lappend clock_nets $net
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} { lappend clock_cells $inst }
-      }
-    }
-    set clock_cells [lsort -unique $clock_cells]
-    foreach object [concat $clock_nets $clock_cells] {
-      $object setDoNotTouch 1
-    }
-    utl::info FLW 102 "[llength $clock_nets] clock nets and [llength $clock_cells] of their drivers kept out of repair"
+    ::eco_hold_clock $block
 
     if {[env_var_exists_and_non_empty ECO_FENCE_BUFFER]} {
       ::eco_fence_exits $block
@@ -538,6 +615,9 @@ if {!$resume} {
     # ECO_REPAIR_STEPS can narrow a round to some of design, setup and hold
     if {"design" in $steps} {
       repair_design_helper
+      if {[env_var_exists_and_non_empty ECO_LONG_NET_BUFFER]} {
+        ::eco_long_nets $block
+      }
     }
     # ECO_SETUP_SEQUENCE narrows the setup repair to the moves named (for
     # example sizeup,swap), so that it adds no buffer and reroutes only the
@@ -553,9 +633,7 @@ if {!$resume} {
       repair_timing_helper -hold
     }
 
-    foreach object [concat $clock_nets $clock_cells] {
-      $object setDoNotTouch 0
-    }
+    ::eco_release_clock
     ::eco_report "round $round, after repair, on the old parasitics"
 
     ::eco_legalise $block $insts
@@ -674,58 +752,104 @@ if {[env_var_exists_and_non_empty ECO_INPUT_DIODES] && $::env(ECO_INPUT_DIODES)}
 }
 
 set ::eco_diode_serial 0
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set ::eco_diode_serial 0
-  set report $::env(REPORTS_DIR)/eco_antennas_$round.log
-  check_antennas -report_file $report
-  set over {}
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^Net:\s*(\S+)} $line -> name]} {
-      lappend over [string map {\\ ""} $name]
+proc ::eco_antenna_rounds {block diode stem} {
+  for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    set ::eco_diode_serial 0
+    set report $::env(REPORTS_DIR)/${stem}_$round.log
+    check_antennas -report_file $report
+    set over {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^Net:\s*(\S+)} $line -> name]} {
+        lappend over [string map {\\ ""} $name]
+      }
     }
-  }
-  close $stream
-  set over [lsort -unique $over]
-  utl::info FLW 93 "antenna round $round: [llength $over] nets over the ratio"
-  if {[llength $over] == 0} break
+    close $stream
+    set over [lsort -unique $over]
+    utl::info FLW 93 "$stem round $round: [llength $over] nets over the ratio"
+    if {[llength $over] == 0} break
 
+    lassign [::eco_snapshot $block] nets insts
+    global_route_strict -start_incremental
+    # With no repair round, the clock's weak buffers are swapped here
+    if {$round == 1} {
+      source $::env(FLOW_SCRIPTS)/clock_buffers.tcl
+    }
+    set added 0
+    foreach name $over {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 94 "antenna report names net $name, which the block lacks"
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        # A database that an earlier run of the stage repaired holds diodes of
+        # these names already (dbInst_create then gives NULL, run lane-run-10)
+        incr added
+        while {[$block findInst [set diode_name eco_diode_${round}_[incr ::eco_diode_serial]]] ne "NULL"} {}
+        set inst [odb::dbInst_create $block $diode $diode_name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+      }
+    }
+    utl::info FLW 95 "$stem round $round: $added diodes beside the gates"
+    global_connect
+    ::eco_legalise $block $insts
+    ::eco_reroute $block $nets
+    ::eco_route
+  }
+}
+
+::eco_antenna_rounds $block $diode eco_antennas
+
+# ------------------------------------------------------------------------------
+# Final pass
+# ------------------------------------------------------------------------------
+
+# The antenna rounds' reroutes detour round the crowded east edge: in
+# lane-run-30 they took an input buffer's net to 379 fF against 300, and the
+# round's hold margin of 0.05 ns came to 0.002 ns at sign-off after its own
+# reroute. With ECO_FINAL_PASS set, the final routing is extracted once more,
+# its long nets get their buffers, setup is repaired by the round's moves and
+# hold misses under the margin get delay cells, those nets are routed again,
+# and the antenna rounds follow.
+if {[env_var_exists_and_non_empty ECO_FINAL_PASS] && $::env(ECO_FINAL_PASS)} {
+  set passed $::env(OBJECTS_DIR)/6_0_eco_antenna.odb
+  orfs_write_db $passed
+  ::eco_parasitics $passed pass
+  ::eco_report "final pass, extracted"
   lassign [::eco_snapshot $block] nets insts
-  global_route_strict -start_incremental
-  # With no repair round, the clock's weak buffers are swapped here
-  if {$round == 1} {
-    source $::env(FLOW_SCRIPTS)/clock_buffers.tcl
+  if {!$::eco_keep_guides} {
+    global_route_strict -start_incremental
   }
-  set added 0
-  foreach name $over {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 94 "antenna report names net $name, which the block lacks"
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      # A database that an earlier run of the stage repaired holds diodes of
-      # these names already (dbInst_create then gives NULL, run lane-run-10)
-      incr added
-      while {[$block findInst [set diode_name eco_diode_${round}_[incr ::eco_diode_serial]]] ne "NULL"} {}
-      set inst [odb::dbInst_create $block $diode $diode_name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-    }
+  ::eco_hold_clock $block
+  if {[env_var_exists_and_non_empty ECO_LONG_NET_BUFFER]} {
+    ::eco_long_nets $block
   }
-  utl::info FLW 95 "antenna round $round: $added diodes beside the gates"
-  global_connect
+  if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
+    set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_SEQUENCE)
+  }
+  repair_timing_helper -setup
+  unset -nocomplain ::env(SETUP_MOVE_SEQUENCE)
+  repair_timing_helper -hold
+  ::eco_release_clock
+  ::eco_report "final pass, after repair, on the pass's parasitics"
   ::eco_legalise $block $insts
   ::eco_reroute $block $nets
-  ::eco_route
+  if {$::eco_keep_guides} {
+    ::eco_guide_new_nets $block $nets
+  }
+  ::eco_route [expr {!$::eco_keep_guides}]
+  ::eco_antenna_rounds $block $diode eco_antennas_pass
 }
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # ------------------------------------------------------------------------------

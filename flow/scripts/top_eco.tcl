@@ -54,7 +54,27 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
     file delete -force {*}[glob -nocomplain ${stem}_*]
   }
 
-  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  # Rounds after the first start from the stage's own route, so they keep
+  # its guides and route again only the nets that they touch. The names of
+  # ECO_REROUTE_NETS belong to ECO_DATABASE.
+  set rounds $::env(ECO_ROUNDS)
+  set antenna_rounds 0
+  set antenna_rounds_most [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      set ::env(ECO_ROUTE_WHOLE)       0
+      set ::env(ECO_ROUTE_KEEP_GUIDES) 1
+      set ::env(ECO_REROUTE_NETS)      ""
+      # A stop costs only the broken nets their wires. After a stop on one
+      # net (DRT-0206 on u_fs_rx/net7135), the first round's default would
+      # have routed the whole top afresh and lost the routing kept so far.
+      set ::env(ECO_ROUTE_FULL_AFTER)  [expr {$::env(ECO_ROUTE_RETRIES) + 1}]
+    }
+    if {$round > $::env(ECO_ROUNDS)} {
+      set ::env(ECO_REPAIR_STEPS) "hold antenna"
+    }
+    utl::info FLW 182 "ECO round $round of $rounds: $::env(ECO_REPAIR_STEPS)"
+
     # Sign-off's parasitics serve the first round only if they were
     # extracted from ECO_DATABASE itself
     set slow_spef ${stem}_${round}.spef
@@ -88,6 +108,24 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
       }
     }
     set database $routed
+
+    # Nets that the last route left over the antenna ratio take a further
+    # round of diodes and hold buffers alone, up to ECO_ANTENNA_ROUNDS of
+    # them. Its route keeps the guides of every other net and routes in
+    # detail only the nets that it touched, which needs no cell to move but
+    # the new ones: after a round whose setup repair also resized cells, the
+    # detailed router stopped on an untouched pin (DRT-1231,
+    # u_regs/_1382_/A1 on top-run-38).
+    if {$round == $rounds && $antenna_rounds < $antenna_rounds_most} {
+      set stream [open [file rootname $routed].antennas]
+      set left [string trim [read $stream]]
+      close $stream
+      if {$left > 0} {
+        incr rounds
+        incr antenna_rounds
+        utl::info FLW 183 "$left nets over the antenna ratio after round $round; antenna round $antenna_rounds follows"
+      }
+    }
   }
 
   ::eco_session extract slow $database ${stem}_final.spef
@@ -279,14 +317,17 @@ proc ::eco_is_buffer {master} {
 # A port of ECO_PORT_BUFFER_PORTS whose net meets logic gets a buffer of its
 # own. buffer_ports is of no use here, since it skips inputs under case
 # analysis. Lanes count as no logic, as their ports are buffered inside.
-proc ::eco_port_buffers {block} {
+proc ::eco_port_buffers {block {patterns ""}} {
+  if {$patterns eq ""} {
+    set patterns $::env(ECO_PORT_BUFFER_PORTS)
+  }
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set inset [expr {5 * $dbu}]
   set added 0
   foreach bterm [$block getBTerms] {
     set listed 0
-    foreach pattern $::env(ECO_PORT_BUFFER_PORTS) {
+    foreach pattern $patterns {
       if {[string match $pattern [$bterm getName]]} { set listed 1 }
     }
     set net [$bterm getNet]
@@ -320,19 +361,41 @@ proc ::eco_port_buffers {block} {
   utl::info FLW 119 "$added ports given a buffer of their own"
 }
 
+# An input port drives its net with no cell that repair_design can size or
+# buffer, so the input ports whose nets break the slew or capacitance limit
+# are returned, to be given a buffer (test_mode, 1.2 pF across the die, left
+# 22 pins at 2.95 ns on top-run-38)
+proc ::eco_overloaded_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -net [get_nets [$net getName]]
+    if {[string match *VIOLATED* [sta::redirect_string_end]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
 # ------------------------------------------------------------------------------
 # Hold at the fast corner, slew, capacitance, ports and setup at the slow
 # ------------------------------------------------------------------------------
 
 # ECO_REPAIR_STEPS names the steps of a round that edit the top, of edits,
-# hold, setup and antenna; a round with none of them (route) only routes again
-# what it is told to, such as the nets of ECO_REROUTE_NETS
+# hold, setup, design and antenna; a round with none of them (route) only
+# routes again what it is told to, such as the nets of ECO_REROUTE_NETS
 set ::eco_steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {hold setup antenna}}]
 
 if {$step in {hold setup}} {
-  # ECO_SETUP_MARGIN, where set, is the setup repair's margin
+  # ECO_SETUP_MARGIN and ECO_SETUP_MOVES, where set, are the setup repair's
+  # margin and move sequence
   if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  }
+  if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
+    set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_MOVES)
   }
   lassign [::eco_snapshot $block] nets insts
   ::eco_report "$round_label, before repair"
@@ -347,16 +410,67 @@ if {$step in {hold setup}} {
     source $::env(ECO_EDIT_TCL)
   }
   set kept [::eco_keep_clocks $block]
-  if {$step ni $::eco_steps} {
-    utl::info FLW 134 "ECO step $step makes no edit (ECO_REPAIR_STEPS: $::eco_steps)"
-  } elseif {$step eq "hold"} {
+  if {$step eq "hold" && "hold" in $::eco_steps} {
     repair_timing_helper -hold
-  } else {
+  } elseif {$step eq "setup" && "setup" in $::eco_steps} {
     if {$::env(ECO_PORT_BUFFER) ne ""} {
       ::eco_port_buffers $block
     }
     repair_design_helper
     repair_timing_helper -setup
+  } elseif {$step eq "hold" || "design" ni $::eco_steps} {
+    utl::info FLW 134 "ECO step $step makes no edit (ECO_REPAIR_STEPS: $::eco_steps)"
+  }
+
+  # The design step repairs slew, capacitance and fanout once more after the
+  # timing moves. On top-run-38 the setup repair's resizing left 6 slew and 9
+  # capacitance misses, and its split move two buffers with 24 and 15 loads
+  # against the limit of 8 (u_seam23).
+  if {$step eq "setup" && "design" in $::eco_steps} {
+    set ports [::eco_overloaded_ports $block]
+    if {[llength $ports] > 0 && $::env(ECO_PORT_BUFFER) ne ""} {
+      ::eco_port_buffers $block [lmap port $ports {string map {[ \\[ ] \\]} $port}]
+    }
+    if {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN]} {
+      set ::env(SLEW_MARGIN) $::env(ECO_DESIGN_MARGIN)
+      set ::env(CAP_MARGIN)  $::env(ECO_DESIGN_MARGIN)
+    }
+
+    # repair_design passes over a net that case analysis holds constant, but
+    # sign-off judges slew in each mode. The tree behind test_mode's new
+    # buffer stayed at 8.4 ns until its port was freed for the repair. The
+    # case values are set again afterwards.
+    set cases {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      set port [get_ports [$bterm getName]]
+      set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        unset_case_analysis $port
+        lappend cases $value $port
+      }
+    }
+
+    # A net into a cell kept out of repair takes no buffer before that load,
+    # and repair_design stops on it (RSZ-3006 on en_solve, the enable of
+    # u_gate_solve), so such nets are held as well while it runs
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![$inst isDoNotTouch]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design_helper
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    foreach {value port} $cases {
+      set_case_analysis $value $port
+    }
   }
   foreach object $kept {
     $object setDoNotTouch 0
@@ -384,7 +498,11 @@ proc ::eco_antenna_count {report} {
 # placed here once they have joined their fence. Returns the diodes added.
 proc ::eco_diodes {block insts} {
   set held [::eco_hold $block $insts]
-  if {[catch {repair_antennas $::env(ECO_DIODE) -diode_only -iterations $::env(ECO_ANTENNA_ITERATIONS)} message]} {
+  set margin {}
+  if {[env_var_exists_and_non_empty ECO_ANTENNA_MARGIN]} {
+    set margin [list -ratio_margin $::env(ECO_ANTENNA_MARGIN)]
+  }
+  if {[catch {repair_antennas $::env(ECO_DIODE) -diode_only -iterations $::env(ECO_ANTENNA_ITERATIONS) {*}$margin} message]} {
     utl::warn FLW 121 "repair_antennas could not place its diodes ($message); they are legalised again"
   }
   ::eco_release $held
@@ -398,13 +516,54 @@ proc ::eco_diodes {block insts} {
   return $added
 }
 
+# The pins of a lane over the antenna ratio in a check_antennas report
+proc ::eco_lane_pins {block report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach chunk [split [string map {"\nNet: " "\x01"} "\n$text"] \x01] {
+    foreach piece [lrange [split [string map {"\n  Pin: " "\x02"} $chunk] \x02] 1 end] {
+      if {![string match *VIOLATED* $piece]} continue
+      set pin [lindex [split [string trim $piece] " \n"] 0]
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 if {$step eq "antenna"} {
   lassign [::eco_snapshot $block] nets insts
-  set before [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_before.log]
+  set report $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_before.log
+  set before [::eco_antenna_count $report]
   utl::info FLW 120 "$before nets over the antenna ratio before repair"
 
   if {"antenna" in $::eco_steps} {
     utl::info FLW 122 "[::eco_diodes $block $insts] diodes added"
+
+    # The repair's diodes guard no lane input, whose gates stand inside the
+    # lane: after three rounds of them on top-run-38, all 18 nets left over
+    # the ratio ended at lane inputs. In a round that keeps its routing, each
+    # lane input over the ratio takes a diode just outside the lane's edge
+    # nearest the pin, as the named edits of top-run-32 placed them
+    # (eco_edit_diode), once.
+    set whole [expr {[env_var_exists_and_non_empty ECO_ROUTE_WHOLE] && $::env(ECO_ROUTE_WHOLE)}]
+    if {!$whole} {
+      source $::env(FLOW_SCRIPTS)/eco_edit_procs.tcl
+      set placed 0
+      foreach pin [::eco_lane_pins $block $report] {
+        if {[$block findInst eco_diode_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]] ne "NULL"} continue
+        ::eco_edit_diode $pin $::env(ECO_DIODE)
+        incr placed
+      }
+      if {$placed > 0} {
+        ::eco_legalise $block $insts
+      }
+      utl::info FLW 184 "$placed diodes beside lane inputs over the ratio"
+    }
   }
   ::eco_unwire $block $nets
 
@@ -602,6 +761,9 @@ if {$step eq "route"} {
   orfs_write_db $::env(ECO_OUTPUT)
   set after [::eco_antenna_count $::env(REPORTS_DIR)/[file tail [file rootname $::env(ECO_OUTPUT)]]_antennas.log]
   utl::info FLW 129 "$after nets over the antenna ratio after the route"
+  set stream [open [file rootname $::env(ECO_OUTPUT)].antennas w]
+  puts $stream $after
+  close $stream
   exit
 }
 

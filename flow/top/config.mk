@@ -237,10 +237,23 @@ export ECO_SPEF_SLOW             =
 export ECO_SPEF_FAST             =
 export ECO_CAP_SCALE             = slow 1.12 fast 0.88
 export ECO_SETUP_SDC             = constraints/top_func_mode.sdc
+# One repair round, made to hold through its whole reroute. A second one on
+# the first one's route keeps its guides, but after its repair the detailed
+# router found no access to untouched pins: DRT-1231 on u_regs/_1382_/A1
+# after 225 s (on top-run-38's route), and on u_regs/_1381_/A1, then
+# u_solver/prev_sigma[8]/SCD once the failing net had lost its wires (on
+# top-run-39's). Routed in whole on the kept guides, it ended with 98
+# markers and 118 nets over the antenna ratio.
 export ECO_ROUNDS                = 1
 # A round's editing steps; ECO_REPAIR_STEPS = route only routes again the
-# nets of ECO_REROUTE_NETS, as after a round that left nets open (top-run-27)
-export ECO_REPAIR_STEPS          = hold setup antenna
+# nets of ECO_REROUTE_NETS, as after a round that left nets open (top-run-27).
+# The design step repairs slew, capacitance and fanout after the setup
+# repair, whose resizing left 6 slew and 9 capacitance misses and whose
+# split move left two buffers with 24 and 15 loads on top-run-38, and it
+# buffers an input port over its slew limit (test_mode, 22 pins at 2.95 ns).
+# With it top-run-40 ended with no fanout miss, 4 slew and 6 capacitance
+# misses (38 and 23 on top-run-38).
+export ECO_REPAIR_STEPS          = hold setup design antenna
 # With "edits" among the steps, the setup session first sources ECO_EDIT_TCL,
 # a list of named edits on the database of record (flow/top/eco_edits.tcl)
 export ECO_EDIT_TCL              =
@@ -248,11 +261,33 @@ export ECO_EDIT_TCL              =
 # reads the maximum RC, and the whole reroute follows the repair: top-run-18
 # reached -0.34 ns on the stage's figures and -1.25 ns at sign-off
 export ECO_SETUP_MARGIN          = 0.3
+# The setup repair adds the buffer move, which placement leaves out, since
+# gates that miss behind long wires come in one size (sg13g2_nand3b_1 at
+# 237 fF, sg13g2_nand4_1). The repair of top-run-39 reached +0.19 ns before
+# its reroute and -0.33 ns at sign-off, against -0.62 and -0.43 ns for
+# top-run-38's with the flow's moves.
+export ECO_SETUP_MOVES           = unbuffer,sizeup,swap,buffer,clone,split
+# The whole reroute lengthens some nets after the repair, so the design step
+# repairs to 20% inside the slew and capacitance limits (top-run-39, not
+# tried without). Some nets grew by more: u_fs_rx/ref_data[51] from 0.30 to
+# 0.68 pF of nominal extraction.
+export ECO_DESIGN_MARGIN         = 20
 export ECO_THREADS               = 6
 export ECO_PORT_BUFFER           = sg13g2_buf_4
 export ECO_PORT_BUFFER_PORTS     = scan_in* scan_out*
 export ECO_DIODE                 = sg13g2_antennanp
 export ECO_ANTENNA_ITERATIONS    = 1
+# Diodes also go to nets within 10% of the ratio, since the detailed route
+# strays from the global route that they were placed for (top-run-39, not
+# tried without)
+export ECO_ANTENNA_MARGIN        = 10
+# Rounds of diodes and hold buffers alone, while the route leaves nets over
+# the ratio. Each needs only its new cells placed, so its route of the
+# touched nets on kept guides ends with no marker in 5 to 6 minutes. On
+# top-run-39 four rounds took 139 nets to 32, 22, 18 and 1. With diodes
+# beside the lane inputs (top-run-40), three took them to 10, 1 and none,
+# and their hold buffers took fast hold from -0.012 to +0.052 ns.
+export ECO_ANTENNA_ROUNDS        = 4
 
 # With the global router's default of 50 congestion passes, the incremental
 # route of the 790 antenna nets had not ended after 17 minutes, since the
@@ -270,7 +305,8 @@ export ECO_ROUTE_END_ITERATION   = 10
 # routed again from the start.
 export ECO_ROUTE_RETRIES         = 10
 # After the first stop, the whole top is routed again, the cure that the
-# sign-off tool's closing notes give for DRT-1231 on untouched nets
+# sign-off tool's closing notes give for DRT-1231 on untouched nets. Rounds
+# after the first never do so, since their routing is what they keep.
 export ECO_ROUTE_FULL_AFTER      = 1
 # The incremental route stopped so in top-run-13, top-run-17 and top-run-18,
 # so the route starts with the whole top, and the antennas of its fresh
@@ -284,6 +320,6 @@ export ECO_ROUTE_ANTENNA         = 1
 # routing that sign-off judged holds (ECO_ROUTE_KEEP_GUIDES = 1 there). The
 # first round, from the flow's route, routes afresh.
 export ECO_ROUTE_KEEP_GUIDES     = 0
-export ECO_REROUTE_NETS          = u_solver/net11655 u_solver/prev_det[24] u_solver/_04125_ \
-                                   u_solver/_10813_ u_solver/net9268 u_solver/_10863_ \
-                                   clknet_leaf_106_gclk_solve u_seam/net14112
+# Empty: the list of top-run-24's open nets named three nets that a rebuilt
+# top lacks and five others of the same names (top-run-38)
+export ECO_REROUTE_NETS          =

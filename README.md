@@ -146,17 +146,37 @@ scripts/strict_antenna_pins.py, DR-45), and two lists and an antenna round
 mended what the reroutes broke: one net over the ratio and three drivers
 over 300 fF (top-run-34 to top-run-37). The deck then found 14 gates.
 
+Since the release, the fixes of the named edits are being made rules of
+the repair stages, so that a clean checkout rebuilds what was signed off.
+The lane's stage now moves late branches of its gated clock trees onto
+earlier nets of the same tree until no register is estimated over 0.4 ns
+after the mean, moves the clock gates' test enables up `scan_en`'s buffer
+chain, buffers nets near their slew or over their capacitance limit
+beside the driver, runs one repair round and, after its antenna rounds,
+one pass on the final routing's extraction (design review DR-46,
+runs/lane-run-30.rst). Run whole on lane-run-28's route (lane-run-31),
+`signoff --only slack,clocks,electrical,antenna` read port skew 0.457 ns,
+hold +0.046 ns and no slew, capacitance or antenna miss, but setup -0.118
+ns on two endpoints that every rebuild has missed. The top's stage now
+repairs slew, capacitance and fanout after its setup repair and adds
+rounds of diodes and hold buffers on kept routing; on top-run-38's route
+(top-run-40) sign-off found no antenna, hold or fanout miss, but setup
+-0.314 ns (20 endpoints) and 4 slew and 6 capacitance misses (DR-47,
+runs/top-run-39.rst). Neither stage has had a whole `signoff` run.
+
 The main open items are:
 
 - The release does not rebuild its databases of record. `make signoff`
-  builds the lane and the top through the flow alone, and the lists of
-  named edits that closed them name cells and nets of earlier databases.
-  Closing the release means making those fixes steps of the flow (the
-  lane's port-register hold and clock skew, strong drivers on the seam
-  return selects, diodes beside the lanes' pins). One repair round on
-  sign-off's extractions of the rebuilt lane (lane-run-29) took its setup
-  from -0.340 to -0.246 ns and its hold from -0.077 to +0.049 ns; the
-  rest has no flow step yet.
+  builds the lane and the top through the flow alone. The lane's rules
+  leave setup at -0.118 ns on two endpoints, since the stage sizes only
+  within a footprint and its resizer times the nets that it touches by
+  wire-load models. The top's stage leaves setup at -0.314 ns, since the
+  whole reroute after its repair replaces the wires that it was judged
+  on, and a second repair round stopped the incremental router (DRT-1231
+  on untouched pins). Flat sizing of the seam return selects and the
+  strict deck's pin diodes have no flow step yet. The lane's stage now
+  takes about two hours, which a clean-checkout `make signoff` adds to
+  its 245 minutes.
 - The strict antenna deck (`make antenna-strict`), which counts a diode
   only on a gate's own net below the wire, found 70 markers on top-run-37,
   on 14 gates (780 on top-run-32). Eight are in the lane's own cell, two
