@@ -110,8 +110,10 @@ lane-run-29     lane   GDS                   -0.246      -0.50     +0.049     0 
 lane-run-30     lane   GDS                   -0.178      -0.42     +0.002     0          0            rules for the named edits; partial
 lane-run-31     lane   GDS                   -0.118      -0.19     +0.046     0          0            rules and final pass; partial
 lane-run-32     lane   GDS                   -0.128      -0.21     +0.051     0          0            pass with setup, resumed; trial
+lane-run-33     lane   final pass            -0.09       -0.09     +0.05      n/a        n/a          committed stage whole; not judged
 top-run-39      top    GDS                   -0.326      -1.11     -0.012     0          0            design step, diode rounds; partial
 top-run-40      top    GDS                   -0.314      -0.99     +0.052     0          0            lane-input diodes, resumed; partial
+top-run-41      top    GDS                   -0.314      -0.99     +0.052     0          0            committed stage whole; partial
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -226,4 +228,5 @@ cd869a3    5 passed, 0 failed           13 min
 8887164    6 passed, 0 failed           14 min
 8d8b7db    6 passed, 0 failed           15 min
 c7cdc37    6 passed, 0 failed           13 min
+fe3bf0d    6 passed, 0 failed           21 min
 =========  ===========================  ========

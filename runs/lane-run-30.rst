@@ -144,5 +144,14 @@ path still misses.
 
 lane-run-34 repeated the pass on lane-run-32's database before the pass,
 with sizing across footprints (``MATCH_CELL_FOOTPRINT=0``); it resized two
-cells and reported the same +0.032 ns. lane-run-33 runs the committed stage
-whole (the final pass with setup repair) from lane-run-28's route.
+cells and reported the same +0.032 ns. It was stopped before its route, so
+it has no sign-off figure.
+
+lane-run-33 ran the committed stage whole (the final pass with setup
+repair) from lane-run-28's route. Up to its final pass it repeated
+lane-run-31 exactly (the same clock moves, 275, 9 and 2 nets in the antenna
+rounds). The pass read -0.10 ns on its extraction, resized eight cells and
+swapped pins on fourteen, and read -0.09 ns after them on the two same
+endpoints, so the setup repair in the pass does not close them. The run
+had not ended its pass's routes when these records were written, and
+sign-off has not judged it.

@@ -94,8 +94,13 @@ hold buffer. The list that scripts/flat_resize.tcl writes is not yet a
 step, since applying it needs a round that resizes cells, which stops the
 incremental route on this top. Both hold misses lie inside the lane.
 
-top-run-41 is the committed configuration run whole on the same input, to
-show that the stage runs from start to end as committed.
+top-run-41 is the committed configuration run whole on the same input (97
+minutes at six threads, beside two lane runs). Its round and its four
+rounds of diodes and hold buffers left 139, 10, 1 and then no net over the
+ratio, and sign-off read the same figures as on top-run-40: setup -0.314 ns
+on 20 endpoints (0.986 ns in all), hold +0.052 ns, 4 slew and 6
+capacitance pins, no fanout or antenna miss. The resumes of top-run-40 thus
+changed none of its figures.
 
 4 Open
 ======

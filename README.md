@@ -157,12 +157,14 @@ one pass on the final routing's extraction (design review DR-46,
 runs/lane-run-30.rst). Run whole on lane-run-28's route (lane-run-31),
 `signoff --only slack,clocks,electrical,antenna` read port skew 0.457 ns,
 hold +0.046 ns and no slew, capacitance or antenna miss, but setup -0.118
-ns on two endpoints that every rebuild has missed. The top's stage now
+ns on two endpoints that every rebuild has missed. A setup repair in the
+final pass (lane-run-33, the committed stage) still read -0.09 ns on its
+own extraction and was not judged by sign-off. The top's stage now
 repairs slew, capacitance and fanout after its setup repair and adds
 rounds of diodes and hold buffers on kept routing; on top-run-38's route
-(top-run-40) sign-off found no antenna, hold or fanout miss, but setup
--0.314 ns (20 endpoints) and 4 slew and 6 capacitance misses (DR-47,
-runs/top-run-39.rst). Neither stage has had a whole `signoff` run.
+(top-run-41, the committed stage run whole) sign-off found no antenna,
+hold or fanout miss, but setup -0.314 ns (20 endpoints) and 4 slew and 6
+capacitance misses (DR-47, runs/top-run-39.rst). Neither stage has had a whole `signoff` run.
 
 The main open items are:
 
