@@ -229,4 +229,5 @@ cd869a3    5 passed, 0 failed           13 min
 8d8b7db    6 passed, 0 failed           15 min
 c7cdc37    6 passed, 0 failed           13 min
 fe3bf0d    6 passed, 0 failed           21 min
+dd8c573    6 passed, 0 failed           19 min
 =========  ===========================  ========
