@@ -293,6 +293,16 @@ following table.
      - High
      - A design step after the setup repair with the ports' case analysis freed, the buffer move in the setup repair, and rounds of diodes and hold buffers on kept routing with a diode beside each lane input over the ratio
      - ``signoff --only slack,electrical,antenna`` on top-run-40: no antenna, hold or fanout miss; setup -0.314 ns, 4 slew and 6 capacitance misses, open (runs/top-run-39.rst)
+   * - DR-48
+     - The flow's timing repair left chains of buffers in series, each driving only the next, on near-critical paths of the lane: 29 within 40 um in ``u_correlator/u_score`` (3.4 ns of the path to ``vr[14]``) and 3 behind the ``lane_index[1]`` port buffer, so the rebuilt lane missed setup by 0.118 ns where the stage's sizing could not reach
+     - High
+     - The repair stage removes all but the last buffer of each chain of three or more whose end is within 0.3 ns of a miss, unless the chain spans over 300 um (flow/scripts/buffer_chains.tcl), ahead of each setup repair
+     - ``signoff --only slack,clocks,electrical,antenna`` on lane-run-35 (runs/lane-run-35.rst)
+   * - DR-49
+     - After the top's whole reroute, weak fanout buffers (``sg13g2_buf_1`` at 60 to 100 fF) held the solver's paths at -0.314 ns, which the resizer could not see, since it times each net that it touches by wire-load models; and the antenna repair gave every net without wires the wires of its global route and left them, so the detailed router kept them and stopped on pins without an access point beside them (DRT-1231)
+     - High
+     - A sizing round after the antenna rounds: buffers beside drivers near their slew or capacitance limit, each stage over 0.12 ns on paths within 0.15 ns of a miss tried at every stronger drive in the timer with the wires' parasitics kept (flow/scripts/path_sizing.tcl), the nets of cells within 2 um of a resized one routed again; nets without wires lose the antenna repair's global wires again
+     - ``signoff --only slack,electrical,antenna`` on top-run-43 and top-run-45 (runs/top-run-42.rst)
 
 
 4 Findings on the Revised Plan

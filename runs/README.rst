@@ -114,6 +114,11 @@ lane-run-33     lane   final pass            -0.09       -0.09     +0.05      n/
 top-run-39      top    GDS                   -0.326      -1.11     -0.012     0          0            design step, diode rounds; partial
 top-run-40      top    GDS                   -0.314      -0.99     +0.052     0          0            lane-input diodes, resumed; partial
 top-run-41      top    GDS                   -0.314      -0.99     +0.052     0          0            committed stage whole; partial
+lane-run-35     lane   GDS                   +0.092      0.00      +0.049     0          0            buffer chains removed; partial
+top-run-42      top    sizing round, stop    n/a         n/a       n/a        n/a        n/a          DRT-1231 at each try; stopped
+top-run-43      top    GDS                   +0.167      0.00      +0.053     0          0            sizing round; 3 capacitance misses
+top-run-45      top    GDS                   +0.170      0.00      +0.052     0          0            long nets after sizing; partial
+top-run-46      top    GDS                   +0.169      0.00      +0.052     0          0            round on final wires; partial
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -155,6 +160,8 @@ top-run-33.rst      top-run-33 to top-run-37: diodes for the strict antenna deck
 release-1.0.rst     lane-run-28, top-run-38 (make signoff, clean checkout), lane-run-29
 lane-run-30.rst     lane-run-30 to lane-run-34: the lane's named edits as rules
 top-run-39.rst      top-run-39 to top-run-41: repair rules for the rebuilt top
+lane-run-35.rst     lane-run-35: buffer chains removed ahead of the setup repair
+top-run-42.rst      top-run-42 to top-run-46: the top's sizing round
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -230,4 +237,5 @@ cd869a3    5 passed, 0 failed           13 min
 c7cdc37    6 passed, 0 failed           13 min
 fe3bf0d    6 passed, 0 failed           21 min
 dd8c573    6 passed, 0 failed           19 min
+45d4517    passed (landing run)         16 min
 =========  ===========================  ========

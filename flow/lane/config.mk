@@ -271,6 +271,16 @@ export ECO_KEEP_GUIDES         = 1
 # guides, in um: one global-route cell (7.2 um)
 export ECO_GUIDE_REACH         = 7.2
 export ECO_SETUP_SEQUENCE      = sizeup,swap
+# Ahead of each setup repair, a chain of three or more buffers in series, each
+# driving only the next, whose end is within 0.3 ns of a miss loses all but
+# its last buffer, unless that stands over 300 um from the chain's driver
+# (flow/scripts/buffer_chains.tcl). lane-run-31's two setup misses each run
+# through one (29 buffers in u_correlator/u_score, 3 behind the lane_index[1]
+# port buffer); removing them in the timer on its sign-off extraction took
+# the flow's slack from -0.227 to -0.02 ns.
+export ECO_BUFFER_CHAIN        = 3
+export ECO_BUFFER_CHAIN_MARGIN = 0.3
+export ECO_BUFFER_CHAIN_REACH  = 300
 export ECO_ROUTE_END_ITERATION = 20
 # A second antenna round takes the nets that the first one's reroute leaves
 # (14 in run lane-run-5), and a third the one net that lane-run-29's second

@@ -60,6 +60,13 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
   set rounds $::env(ECO_ROUNDS)
   set antenna_rounds 0
   set antenna_rounds_most [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+  # With ECO_SIZING_ROUNDS set, a sizing round follows the antenna rounds
+  set sizing [expr {[env_var_exists_and_non_empty ECO_SIZING_ROUNDS] && $::env(ECO_SIZING_ROUNDS) > 0}]
+  set sizing_round 0
+  # With ECO_LONG_ROUND set, a round of buffers beside long nets' drivers and
+  # hold follows the sizing round and its antenna rounds
+  set long [expr {[env_var_exists_and_non_empty ECO_LONG_ROUND] && $::env(ECO_LONG_ROUND)}]
+  set long_round 0
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1} {
       set ::env(ECO_ROUTE_WHOLE)       0
@@ -71,7 +78,13 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
       set ::env(ECO_ROUTE_FULL_AFTER)  [expr {$::env(ECO_ROUTE_RETRIES) + 1}]
     }
     if {$round > $::env(ECO_ROUNDS)} {
-      set ::env(ECO_REPAIR_STEPS) "hold antenna"
+      if {$round == $sizing_round} {
+        set ::env(ECO_REPAIR_STEPS) "hold long size antenna"
+      } elseif {$round == $long_round} {
+        set ::env(ECO_REPAIR_STEPS) "hold long antenna"
+      } else {
+        set ::env(ECO_REPAIR_STEPS) "hold antenna"
+      }
     }
     utl::info FLW 182 "ECO round $round of $rounds: $::env(ECO_REPAIR_STEPS)"
 
@@ -125,6 +138,30 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
         incr antenna_rounds
         utl::info FLW 183 "$left nets over the antenna ratio after round $round; antenna round $antenna_rounds follows"
       }
+    }
+
+    # The first round's whole route moves wires that its repair timed: on
+    # top-run-41 the u_solver paths came to -0.314 ns behind sg13g2_buf_1
+    # fanout buffers that drive 60 to 100 fF. After the last antenna round,
+    # one round sizes cells on the final routing's extraction
+    # (flow/scripts/path_sizing.tcl) after buffers beside the drivers of
+    # long nets, with hold and diodes as in an antenna round and a route of
+    # the touched nets on the kept guides. Antenna
+    # rounds can follow it again.
+    if {$round == $rounds && $sizing && $sizing_round == 0} {
+      incr rounds
+      set sizing_round $rounds
+      set antenna_rounds 0
+      utl::info FLW 192 "sizing round $rounds follows round $round"
+    } elseif {$round == $rounds && $long && $sizing_round > 0 && $long_round == 0} {
+      # The sizing round's route moves some wires again: on top-run-45 two
+      # seam return registers that the round had read at 254 fF came to 325
+      # and 330 fF against 300 after it. One more round judges the final
+      # wires.
+      incr rounds
+      set long_round $rounds
+      set antenna_rounds 0
+      utl::info FLW 195 "round $rounds buffers long nets and repairs hold on the final wires"
     }
   }
 
@@ -284,6 +321,68 @@ proc ::eco_unwire {block nets} {
   utl::info FLW 116 "$touched nets touched by the edit lose their wires"
 }
 
+# Cells that the size step makes stronger grow, and legalisation moves them
+# beside wires that the route keeps. On top-run-42 the route after the size
+# step stopped on a pin without an access point (DRT-1231) once a try, each
+# time on another pin of a resized cell or of a neighbour within 1 um,
+# whose nets had kept their wires. The nets of every cell within
+# ECO_SIZING_REACH um of a resized or new cell lose their wires as well,
+# clock nets aside, so that the router places their pins' access afresh.
+proc ::eco_unwire_neighbours {block insts} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_SIZING_REACH) * $dbu)}]
+  # The areas around resized and new cells, filed in a grid of 20 um
+  set grid [expr {20 * $dbu}]
+  set areas [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [lindex [dict get $insts $name] 0] eq [[$inst getMaster] getName]} continue
+    if {[[$inst getMaster] getName] eq $::env(ECO_DIODE) || [[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $area x0 y0 x1 y1
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        dict lappend areas "$gx $gy" $area
+      }
+    }
+    incr count
+  }
+  if {$count == 0} { return }
+  set cleared 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    for {set gx [expr {[$box xMin] / $grid}]} {!$near && $gx <= [$box xMax] / $grid} {incr gx} {
+      for {set gy [expr {[$box yMin] / $grid}]} {!$near && $gy <= [$box yMax] / $grid} {incr gy} {
+        if {![dict exists $areas "$gx $gy"]} continue
+        foreach area [dict get $areas "$gx $gy"] {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 193 "$cleared nets of $cells cells within $::env(ECO_SIZING_REACH) um of $count resized or new cells lose their wires"
+}
+
 # The clock network stays as built and balanced. In the lane's repair the
 # detailed router found clk broken at its first buffer after the tree had
 # been repaired (DRT-0206), so no clock net or driver is repaired here. The
@@ -384,7 +483,7 @@ proc ::eco_overloaded_ports {block} {
 # ------------------------------------------------------------------------------
 
 # ECO_REPAIR_STEPS names the steps of a round that edit the top, of edits,
-# hold, setup, design and antenna; a round with none of them (route) only
+# hold, setup, design, long, size and antenna; a round with none of them (route) only
 # routes again what it is told to, such as the nets of ECO_REROUTE_NETS
 set ::eco_steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {hold setup antenna}}]
 
@@ -472,6 +571,29 @@ if {$step in {hold setup}} {
       set_case_analysis $value $port
     }
   }
+  # The long step puts a buffer beside the driver of each net with a load
+  # over ECO_LONG_NET_SLEW or a driver over its capacitance limit
+  # (flow/scripts/long_nets.tcl). top-run-41's whole reroute left four
+  # diodes on one net at 2.91 ns and six drivers over their limit (flop
+  # outputs of u_fs_rx and the seams, a port buffer), which the first
+  # round's design step had left inside its margin on the old wires.
+  if {$step eq "setup" && "long" in $::eco_steps} {
+    source $::env(FLOW_SCRIPTS)/long_nets.tcl
+    ::eco_long_nets $block
+  }
+  # The size step strengthens cells on near-critical paths, timed on the
+  # extraction with the wires' parasitics kept (flow/scripts/path_sizing.tcl)
+  if {$step eq "setup" && "size" in $::eco_steps} {
+    source $::env(FLOW_SCRIPTS)/path_sizing.tcl
+    ::eco_report "$round_label, before sizing"
+    ::eco_path_sizing $block
+    # Stronger loads raise their drivers' capacitance: on top-run-43 three
+    # seam return registers came to 326 to 331 fF against 300 after the
+    # size step, so the long step looks once more
+    if {"long" in $::eco_steps} {
+      ::eco_long_nets $block
+    }
+  }
   foreach object $kept {
     $object setDoNotTouch 0
   }
@@ -479,6 +601,9 @@ if {$step in {hold setup}} {
 
   ::eco_legalise $block $insts
   ::eco_unwire $block $nets
+  if {$step eq "setup" && "size" in $::eco_steps && [env_var_exists_and_non_empty ECO_SIZING_REACH]} {
+    ::eco_unwire_neighbours $block $insts
+  }
   orfs_write_db $::env(ECO_OUTPUT)
   exit
 }
@@ -542,7 +667,26 @@ if {$step eq "antenna"} {
   utl::info FLW 120 "$before nets over the antenna ratio before repair"
 
   if {"antenna" in $::eco_steps} {
+    # repair_antennas gives each net without wires the wires of its global
+    # route to judge, and leaves them there: after top-run-43's size step
+    # 1,269 nets had no wires and 204 came out of this step without, so the
+    # detailed router kept the others' global wires and stopped on pins
+    # without an access point beside them. Those nets lose the wires again.
+    set unwired {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        lappend unwired $net
+      }
+    }
     utl::info FLW 122 "[::eco_diodes $block $insts] diodes added"
+    set rewired 0
+    foreach net $unwired {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+      }
+    }
+    utl::info FLW 194 "$rewired of [llength $unwired] nets without wires lose the global wires that the antenna repair gave them"
 
     # The repair's diodes guard no lane input, whose gates stand inside the
     # lane: after three rounds of them on top-run-38, all 18 nets left over

@@ -272,6 +272,35 @@ export ECO_SETUP_MOVES           = unbuffer,sizeup,swap,buffer,clone,split
 # tried without). Some nets grew by more: u_fs_rx/ref_data[51] from 0.30 to
 # 0.68 pF of nominal extraction.
 export ECO_DESIGN_MARGIN         = 20
+# After the antenna rounds, a sizing round strengthens cells on paths within
+# 0.15 ns of a setup miss, each stage of more than 0.12 ns tried at every
+# stronger drive of its function, timed on the final routing's extraction
+# with the wires' parasitics kept (flow/scripts/path_sizing.tcl), up to four
+# passes over the 300 worst endpoints. On top-run-41's sign-off extraction it
+# changed 83 cells and took setup from -0.314 to +0.171 ns in the timer.
+export ECO_SIZING_ROUNDS         = 4
+export ECO_SIZING_MARGIN         = 0.15
+export ECO_SIZING_PATHS          = 300
+export ECO_SIZING_DELAY          = 0.12
+# The nets of cells within 2 um of a resized one are routed again with it
+# (flow/scripts/top_eco.tcl): top-run-42's route stopped on a pin without an
+# access point at such cells once a try.
+export ECO_SIZING_REACH          = 2
+# The sizing round puts a buffer beside the driver of each net with a load
+# over 2.1 ns of slew (the slow corner's limit is 2.507 ns) or a driver over
+# 95% of its capacitance limit on the stage's extraction
+# (flow/scripts/long_nets.tcl), before its size step and again after it, as
+# the lane's stage does with no margin. After top-run-43's size step three
+# seam return registers came to 326 to 331 fF against 300, on the stage's
+# final extraction and at sign-off alike, behind loads that the step had
+# made stronger.
+export ECO_LONG_NET_BUFFER       = sg13g2_buf_4
+export ECO_LONG_NET_SLEW         = 2.1
+export ECO_LONG_NET_CAP_MARGIN   = 0.05
+# The sizing round's route lengthened two seam return nets from 254 fF on
+# the round's extraction to 325 and 330 fF at sign-off (top-run-45), so one
+# more round takes the long-net buffers and hold on the final wires
+export ECO_LONG_ROUND            = 1
 export ECO_THREADS               = 6
 export ECO_PORT_BUFFER           = sg13g2_buf_4
 export ECO_PORT_BUFFER_PORTS     = scan_in* scan_out*

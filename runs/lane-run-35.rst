@@ -1,0 +1,86 @@
+.. ==============================================================================
+.. lane-run-35.rst  Buffer chains removed ahead of the lane's setup repair
+.. ==============================================================================
+
+=====================================================
+lane-run-35: Buffer Chains on the Lane's Last Paths
+=====================================================
+
+1 Cause
+=======
+
+lane-run-31, the lane's repair stage run whole on lane-run-28's route,
+passed sign-off's clocks, electrical and antenna checks and hold, and
+missed setup by 0.118 ns on two endpoints that every rebuild since
+lane-run-28 has missed (runs/lane-run-30.rst). Sign-off's slow report of
+lane-run-31 shows both paths running through chains of buffers in series,
+each driving only the next:
+
+- ``u_correlator/u_score/vr[14]`` (-0.075 ns): 29 buffers
+  (``rebuffer17577`` to ``rebuffer17544``), all but one within 40 um of
+  their driver ``_7698_``, take 3.4 ns between two gates that stand 20 um
+  apart.
+- ``u_interpolator/lane_term[18]`` (-0.118 ns), from the input
+  ``lane_index[1]``: three ``sg13g2_buf_16`` in series behind the port
+  buffer, 0.32 ns.
+
+The chains come from the flow's timing repair before routing; they are in
+lane-run-28's routed database. The stage's setup repair resizes and swaps
+pins only, so it cannot shorten them. A script on lane-run-31's final
+database and sign-off's slow extraction found 200 chains of three or more
+buffers, five of them ending within 0.3 ns of a miss. Removing all but the
+last buffer of those five in the timer (43 buffers) took the flow's slack
+from -0.227 to -0.02 ns (the flow's SDC drives ``lane_index`` through a
+driving cell and reads that path 0.11 ns worse than sign-off).
+
+2 Change
+========
+
+Ahead of each setup repair, in the round and in the final pass, the stage
+removes all but the last buffer of each chain of three or more whose end is
+within 0.3 ns of a miss (flow/scripts/buffer_chains.tcl,
+``ECO_BUFFER_CHAIN``). A chain whose last buffer stands over 300 um from
+its driver repeats a long wire and is kept; buffers on a port's net, on a
+clock network (the balance buffers ahead of the clock gates are such a
+chain) or held by dont_touch are not chain members.
+
+3 Run
+=====
+
+lane-run-35 ran the stage whole from lane-run-28's routed database (copied
+from the clean-checkout build of release 1.0), then the lane's views
+(``make lane-abstract LANE_ABSTRACT_SOURCE=6_final``), at seven threads,
+from a copy of the working tree that holds the change above. The stage
+took 146 minutes (07:59 to 10:25 with the report, GDS and views).
+
+The round made the same eight clock moves as lane-run-31, put four buffers
+beside long-net drivers, and removed 43 buffers from five chains (28 of
+29 in ``u_score``, 2 of 3 behind ``lane_index[1]``, 13 in three chains of
+``u_correlator/u_refine``). Its setup repair then read +0.11 ns and its
+hold repair put in 163 delay cells. The antenna rounds took 271 nets over
+the ratio to 7, 1 and none. The final pass read +0.11 ns and -0.00 ns on
+its extraction, found no long net and no chain, put in 45 delay cells, and
+its antenna rounds took 9 nets to 1.
+
+``signoff --only slack,clocks,electrical,antenna`` (9.5 minutes at four
+threads):
+
+==============================  ===============  ===============
+Figure                          lane-run-31      lane-run-35
+==============================  ===============  ===============
+Setup, slow                     -0.118 ns, 2     +0.092 ns
+Hold, every corner              +0.046 ns        +0.049 ns
+Port-register skew, slow        0.457 ns         0.457 ns
+Slew misses                     0                0
+Capacitance misses              0                0
+Nets over the antenna ratio     0                0
+==============================  ===============  ===============
+
+All four checks pass; the clock's latency is 3.045 ns and its skew 0.904 ns
+at the slow corner, and clock-pin slew 72 ps. Since this run, the stage's
+long-net rule has moved to a file of its own (flow/scripts/long_nets.tcl),
+shared with the top, and reads the 2,000 drivers most loaded against their
+limit where it read the violators; with no margin in the lane
+(``ECO_LONG_NET_CAP_MARGIN`` unset) it takes the same drivers. The final
+pass can also run the top's size step (``ECO_SIZING_ROUNDS``), which the
+lane leaves unset.

@@ -1,0 +1,106 @@
+.. ==============================================================================
+.. top-run-42.rst  The top's sizing round
+.. ==============================================================================
+
+=====================================================
+top-run-42 to top-run-46: The Top's Sizing Round
+=====================================================
+
+1 Cause
+=======
+
+top-run-41, the committed top repair stage run whole on top-run-38's route
+with lane-run-28's views, passed hold, fanout and antenna at sign-off but
+missed setup by 0.314 ns on 20 endpoints, with 4 slew and 6 capacitance
+misses (runs/top-run-39.rst). Sign-off's slow report shows the cause of the
+setup miss: the solver's paths from ``u_solver/step[3]`` to ``prev_det``
+pass seven fanout buffers of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` that
+drive 60 to 100 fF each at 0.40 to 0.68 ns a stage. The round's repair
+was judged on the flow's wires, and the whole reroute after it gave these
+nets longer ones. Every buffer of the kit shares one footprint, so
+footprint matching did not stop the resizer. Once the stage has read an
+extraction, the resizer times each net that it touches by wire-load models
+(EST-0027), so on routed wires it sees a stronger cell drive nothing and
+stops early.
+
+``replace_cell`` keeps a net's extracted parasitics. On sign-off's
+extraction of top-run-41, a loop that tries each stronger drive of a cell
+on a near-critical path and keeps it where the endpoint gains and the
+block's worst slack does not fall (flow/scripts/path_sizing.tcl) took
+setup from -0.314 to +0.171 ns in 11 seconds, with 83 cells changed
+(stages over 0.12 ns on paths within 0.15 ns of a miss).
+
+2 Changes
+=========
+
+After its antenna rounds, the top's stage runs a sizing round: hold at the
+fast corner, then buffers beside the drivers of nets near their slew or
+capacitance limit (flow/scripts/long_nets.tcl, the lane's rule, now shared),
+the size step, the long-net rule once more for drivers that stronger loads
+have pushed over a limit, diodes, and a route of the touched nets on the
+kept guides. Antenna rounds follow while nets are over the ratio, and then
+one round of long-net buffers and hold on the final wires
+(``ECO_LONG_ROUND``).
+
+The routes after the size step brought out two faults of the stage:
+
+- The detailed router stopped on a pin without an access point (DRT-1231)
+  once a try, each time at another pin: a resized cell or a neighbour
+  within 1 um whose nets kept their wires. The nets of every cell within
+  2 um of a resized or new cell now lose their wires with it
+  (``ECO_SIZING_REACH``).
+- repair_antennas gives each net without wires the wires of its global
+  route to judge, and leaves them. After top-run-43's size step, 1,269 nets
+  had no wires and only 204 came out of the antenna step without, so the
+  router kept the others' global wires as routed (14,918 markers in its
+  first pass). The antenna step now takes those wires off again. The same
+  fault can explain the untouched pins on which top-run-38's second repair
+  round stopped (runs/top-run-39.rst); that was not tried again.
+
+3 Runs
+======
+
+Each run below resumed top-run-41's stage (``ECO_RESUME=1`` on a copy of
+its work folder), keeping its four rounds, so it adds only the new rounds.
+The stage is deterministic up to the routes that it runs again:
+top-run-40 and top-run-41, resumed and whole, gave the same figures.
+Sign-off ran ``--only slack,electrical,antenna`` with lane-run-28 as the
+lane, as for top-run-41.
+
+==========  =================================================  =========================================
+Run         Stage                                              Outcome
+==========  =================================================  =========================================
+top-run-42  sizing round, size step only                       route stopped on DRT-1231 five times
+                                                               (u_solver pins); stopped
+top-run-43  sizing round with the long-net rule before the     route of 1,269 nets in one try, 0 markers;
+            size step, neighbours' nets and the antenna        one antenna round after it
+            step's global wires taken off
+top-run-45  top-run-43 with the long-net rule after the size    as top-run-43
+            step too (5% capacitance margin)
+top-run-46  top-run-45 with the round on the final wires        6 buffers beside seam return registers
+==========  =================================================  =========================================
+
+==============================  ===========  ===========  ===========  ===========
+Figure (sign-off)               top-run-41   top-run-43   top-run-45   top-run-46
+==============================  ===========  ===========  ===========  ===========
+Setup, slow                     -0.314 ns    +0.167 ns    +0.170 ns    +0.169 ns
+Hold, every corner              +0.052 ns    +0.053 ns    +0.052 ns    +0.052 ns
+Slew misses                     4            0            0            0
+Capacitance misses              6            3            3            0
+Nets over the antenna ratio     0            0            0            0
+==============================  ===========  ===========  ===========  ===========
+
+The size step changed 72 cells in top-run-43 (69 in its first pass, 3 in
+the second), nearly all in ``u_solver`` and ``u_peak_merge``, and the
+long-net rule put 10 buffers beside drivers (16 in top-run-45 with the
+margin). The capacitance misses left in top-run-43 and top-run-45 are
+seam return registers in ``u_seam23`` (325 to 331 fF against 300): in
+top-run-45 the round's extraction read 254 fF on the worst of them, and
+the round's route lengthened its net.
+
+top-run-46 passes all three checks. Its round on the final wires put a
+buffer beside six seam return registers (``u_seam23`` and ``u_seam01``) and
+found no hold miss; its route left one net over the antenna ratio, and one
+antenna round mended it. The sizing round with its antenna round took 28
+minutes at six threads in top-run-45, and the round on the final wires
+with its antenna round 22 minutes in top-run-46.

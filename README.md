@@ -152,33 +152,33 @@ The lane's stage now moves late branches of its gated clock trees onto
 earlier nets of the same tree until no register is estimated over 0.4 ns
 after the mean, moves the clock gates' test enables up `scan_en`'s buffer
 chain, buffers nets near their slew or over their capacitance limit
-beside the driver, runs one repair round and, after its antenna rounds,
-one pass on the final routing's extraction (design review DR-46,
-runs/lane-run-30.rst). Run whole on lane-run-28's route (lane-run-31),
-`signoff --only slack,clocks,electrical,antenna` read port skew 0.457 ns,
-hold +0.046 ns and no slew, capacitance or antenna miss, but setup -0.118
-ns on two endpoints that every rebuild has missed. A setup repair in the
-final pass (lane-run-33, the committed stage) still read -0.09 ns on its
-own extraction and was not judged by sign-off. The top's stage now
-repairs slew, capacitance and fanout after its setup repair and adds
-rounds of diodes and hold buffers on kept routing; on top-run-38's route
-(top-run-41, the committed stage run whole) sign-off found no antenna,
-hold or fanout miss, but setup -0.314 ns (20 endpoints) and 4 slew and 6
-capacitance misses (DR-47, runs/top-run-39.rst). Neither stage has had a whole `signoff` run.
+beside the driver, removes chains of single-load buffers on near-critical
+paths ahead of each setup repair, runs one repair round and, after its
+antenna rounds, one pass on the final routing's extraction (design review
+DR-46, DR-48; runs/lane-run-30.rst, runs/lane-run-35.rst). Run whole on
+lane-run-28's route (lane-run-35), `signoff --only
+slack,clocks,electrical,antenna` passes all four: setup +0.092 ns, hold
++0.049 ns, port skew 0.457 ns, no slew, capacitance or antenna miss. The
+top's stage now repairs slew, capacitance and fanout after its setup
+repair, adds rounds of diodes and hold buffers on kept routing, and ends
+with a sizing round on the final routing's extraction (cells on paths near
+a miss tried at every stronger drive with the wires' parasitics kept,
+buffers beside long nets' drivers) and a round of long-net buffers and
+hold on the final wires (DR-47, DR-49; runs/top-run-39.rst,
+runs/top-run-42.rst). On top-run-38's route with lane-run-28's views
+(top-run-46, resumed from top-run-41's rounds), `signoff --only
+slack,electrical,antenna` passes all three: setup +0.169 ns, hold +0.052
+ns. Neither stage has had a whole `signoff` run yet.
 
 The main open items are:
 
-- The release does not rebuild its databases of record. `make signoff`
-  builds the lane and the top through the flow alone. The lane's rules
-  leave setup at -0.118 ns on two endpoints, since the stage sizes only
-  within a footprint and its resizer times the nets that it touches by
-  wire-load models. The top's stage leaves setup at -0.314 ns, since the
-  whole reroute after its repair replaces the wires that it was judged
-  on, and a second repair round stopped the incremental router (DRT-1231
-  on untouched pins). Flat sizing of the seam return selects and the
-  strict deck's pin diodes have no flow step yet. The lane's stage now
-  takes about two hours, which a clean-checkout `make signoff` adds to
-  its 245 minutes.
+- The release does not rebuild its databases of record. The repair
+  stages' rules now pass the slack, electrical and antenna checks at both
+  levels on the release's routed databases (lane-run-35, top-run-46), but
+  no clean-checkout `make signoff` has run on them: the lane's stage takes
+  about two and a half hours, which such a run adds to its 245 minutes.
+  Flat sizing of the seam return selects and the strict deck's pin diodes
+  have no flow step yet.
 - The strict antenna deck (`make antenna-strict`), which counts a diode
   only on a gate's own net below the wire, found 70 markers on top-run-37,
   on 14 gates (780 on top-run-32). Eight are in the lane's own cell, two
