@@ -114,7 +114,7 @@ lane-run-33     lane   final pass            -0.09       -0.09     +0.05      n/
 top-run-39      top    GDS                   -0.326      -1.11     -0.012     0          0            design step, diode rounds; partial
 top-run-40      top    GDS                   -0.314      -0.99     +0.052     0          0            lane-input diodes, resumed; partial
 top-run-41      top    GDS                   -0.314      -0.99     +0.052     0          0            committed stage whole; partial
-lane-run-35     lane   GDS                   +0.092      0.00      +0.049     0          0            buffer chains removed; partial
+lane-run-35     lane   GDS                   +0.092      0.00      +0.049     0          0            whole sign-off run: SIGNOFF PASS
 top-run-42      top    sizing round, stop    n/a         n/a       n/a        n/a        n/a          DRT-1231 at each try; stopped
 top-run-43      top    GDS                   +0.167      0.00      +0.053     0          0            sizing round; 3 capacitance misses
 top-run-45      top    GDS                   +0.170      0.00      +0.052     0          0            long nets after sizing; partial
@@ -238,4 +238,5 @@ c7cdc37    6 passed, 0 failed           13 min
 fe3bf0d    6 passed, 0 failed           21 min
 dd8c573    6 passed, 0 failed           19 min
 45d4517    passed (landing run)         16 min
+7a90e82    6 passed, 0 failed           27 min
 =========  ===========================  ========

@@ -84,3 +84,30 @@ limit where it read the violators; with no margin in the lane
 (``ECO_LONG_NET_CAP_MARGIN`` unset) it takes the same drivers. The final
 pass can also run the top's size step (``ECO_SIZING_ROUNDS``), which the
 lane leaves unset.
+
+4 Whole sign-off run
+====================
+
+``signoff run signoff/lane.toml --record`` on lane-run-35 (every check, 8
+jobs, 86 minutes) ends in SIGNOFF PASS with 29 checks passed (frozen,
+rebuilt, levels, faults and record not applicable; record wrote its
+figures to runs/signoff.csv). drc passed its three items in 5,121 s; lvs,
+routing, equiv, rtl, gatesim (24 of 24), coverage, mutants (90.0% and
+85.0%; the six survivors are those of design review DR-44), power and IR
+passed as on lane-run-26. Its figures against lane-run-26's:
+
+==============================  ===============  ===============
+Figure                          lane-run-26      lane-run-35
+==============================  ===============  ===============
+Setup, slow                     +0.123 ns        +0.092 ns
+Hold, fast                      +0.028 ns        +0.049 ns
+Port-register skew, slow        0.451 ns         0.457 ns
+Cell area                       1,439,740 um2    1,453,940 um2
+Wire length                     5,167,460 um     5,177,770 um
+Power                           61.15 mW         61.29 mW
+==============================  ===============  ===============
+
+lane-run-35 is the first lane signed off whole that the committed flow
+builds without named edits: the flow up to routing of the release commit
+(lane-run-28's database, from the clean-checkout build) and the repair
+stage of this commit's rules.

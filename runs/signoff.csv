@@ -10,19 +10,19 @@ lane,bench_last_beat_delay_cycles,33038
 lane,bench_last_beat_delay_ns,287262
 lane,bench_ref_read_cycles,4
 lane,bench_search_cycles,8692
-lane,cell_area_um2,1.43974e+06
+lane,cell_area_um2,1.45394e+06
 lane,core_area_um2,2.9472e+06
 lane,die_area_um2,2.9808e+06
-lane,excepted_endpoints,16876
+lane,excepted_endpoints,16884
 lane,exceptions,6
-lane,hold_slack_ns,0.028468
-lane,max_delays_ns,51.6009
+lane,hold_slack_ns,0.048695
+lane,max_delays_ns,51.7397
 lane,period_ns,8.695
-lane,power_mw,61.1516
-lane,setup_slack_ns,0.122683
+lane,power_mw,61.292
+lane,setup_slack_ns,0.092076
 lane,synth_cells,75423
-lane,timed_endpoints,55722
-lane,wire_length_um,5.16746e+06
+lane,timed_endpoints,55726
+lane,wire_length_um,5.17777e+06
 top,bench_first_beat_delay_cycles,24846
 top,bench_first_beat_delay_ns,216033
 top,bench_frame_cycles,14884

@@ -33,14 +33,6 @@ proc ::eco_sizing_variants {master} {
   return [lmap item [lsort -integer -index 0 $variants] {lindex $item 1}]
 }
 
-# The timer reads brackets in a name as a pattern
-proc ::eco_sizing_pin {name} {
-  get_pins [string map {[ \\[ ] \\]} $name]
-}
-proc ::eco_sizing_cell {name} {
-  get_cells [string map {[ \\[ ] \\]} $name]
-}
-
 proc ::eco_sizing_slack {pin} {
   set slack [get_property $pin slack_max]
   return [expr {$slack eq "" ? 1e9 : $slack}]
@@ -56,7 +48,8 @@ proc ::eco_path_sizing {block} {
     set tried [dict create]
     set kept 0
     # The paths are read before any change, since a change leaves the
-    # timer's path ends stale
+    # timer's path ends stale; their pins and cells stay valid, since a
+    # replaced cell keeps its instance and only combinational cells change
     set paths {}
     foreach end [find_timing_paths -path_delay max -group_path_count $most \
                    -endpoint_path_count 1 -slack_max $margin] {
@@ -67,21 +60,20 @@ proc ::eco_path_sizing {block} {
         set arrival [get_property $point arrival]
         if {$before ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]
             && $arrival - $before >= $stage} {
-          lappend stages [get_full_name [get_cells -of_objects $pin]]
+          lappend stages [$pin instance]
         }
         set before $arrival
       }
-      lappend paths [list [get_full_name [get_property $end endpoint]] $stages]
+      lappend paths [list [get_property $end endpoint] $stages]
     }
     foreach path $paths {
-      lassign $path endpoint_name stages
-      set endpoint [::eco_sizing_pin $endpoint_name]
-      foreach name $stages {
-        set inst [::eco_sizing_cell $name]
+      lassign $path endpoint stages
+      foreach inst $stages {
+        set name [get_full_name $inst]
         set pin [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
         if {[dict exists $tried $name]} continue
         dict set tried $name 1
-        set dbinst [$block findInst $name]
+        set dbinst [sta::sta_to_db_inst $inst]
         if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} continue
         set master [$dbinst getMaster]
         if {[$master isBlock] || [$master isPad] || [$master isSequential]} continue

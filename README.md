@@ -77,10 +77,16 @@ freeze note of runs/README.rst).
 | Static IR drop, lane plus top | 3% per rail (lane 1%, top 2%) | VDD 0.577% (lane 0.051%, top 0.526%), VSS 0.195% | VDD 0.562%, VSS 0.195% |
 | Hand-off views read back | every view | both levels written and read back; the readback's setup and hold equal sign-off's | both levels |
 
+Since the release, lane-run-35 (the committed lane flow's rebuild,
+runs/lane-run-35.rst) passes a whole `signoff` run with setup +0.092 ns,
+hold +0.049 ns and port skew 0.457 ns; runs/signoff.csv holds its
+figures, and the table's record column keeps lane-run-26, the lane inside
+the top of record.
+
 The release run's figures come from build/signoff/summary.txt and the
-`signoff` reports of the release clone; the record's from runs/signoff.csv
-and the records named. The clean-clone CI result of each landed commit is
-in runs/README.rst.
+`signoff` reports of the release clone; the record column's from the
+records named (runs/signoff.csv held the lane's until lane-run-35's run).
+The clean-clone CI result of each landed commit is in runs/README.rst.
 
 ## Status
 
@@ -156,9 +162,14 @@ beside the driver, removes chains of single-load buffers on near-critical
 paths ahead of each setup repair, runs one repair round and, after its
 antenna rounds, one pass on the final routing's extraction (design review
 DR-46, DR-48; runs/lane-run-30.rst, runs/lane-run-35.rst). Run whole on
-lane-run-28's route (lane-run-35), `signoff --only
-slack,clocks,electrical,antenna` passes all four: setup +0.092 ns, hold
-+0.049 ns, port skew 0.457 ns, no slew, capacitance or antenna miss. The
+lane-run-28's route (lane-run-35), the whole `signoff` run (every check,
+`--record`) ends in SIGNOFF PASS with 29 checks passed: setup +0.092 ns,
+hold +0.049 ns, port skew 0.457 ns, no slew, capacitance or antenna miss,
+drc, lvs, gate-level simulation, coverage and mutants as on lane-run-26.
+It is the first lane signed off that the committed flow builds without
+named edits, and runs/signoff.csv holds its figures; the hand-off keeps
+lane-run-26, the lane inside top-run-37, until a top built on lane-run-35
+is signed off. The
 top's stage now repairs slew, capacitance and fanout after its setup
 repair, adds rounds of diodes and hold buffers on kept routing, and ends
 with a sizing round on the final routing's extraction (cells on paths near
@@ -168,14 +179,15 @@ hold on the final wires (DR-47, DR-49; runs/top-run-39.rst,
 runs/top-run-42.rst). On top-run-38's route with lane-run-28's views
 (top-run-46, resumed from top-run-41's rounds), `signoff --only
 slack,electrical,antenna` passes all three: setup +0.169 ns, hold +0.052
-ns. Neither stage has had a whole `signoff` run yet.
+ns. The top's stage has had no whole `signoff` run yet.
 
 The main open items are:
 
-- The release does not rebuild its databases of record. The repair
-  stages' rules now pass the slack, electrical and antenna checks at both
-  levels on the release's routed databases (lane-run-35, top-run-46), but
-  no clean-checkout `make signoff` has run on them: the lane's stage takes
+- The release does not rebuild its databases of record. The lane's
+  stage, run whole on the release's routed lane, passes a whole `signoff`
+  run (lane-run-35), and the top's stage passes the slack, electrical and
+  antenna checks on the release's routed top (top-run-46), but no
+  clean-checkout `make signoff` has run on them: the lane's stage takes
   about two and a half hours, which such a run adds to its 245 minutes.
   Flat sizing of the seam return selects and the strict deck's pin diodes
   have no flow step yet.
