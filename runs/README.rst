@@ -119,6 +119,7 @@ top-run-42      top    sizing round, stop    n/a         n/a       n/a        n/
 top-run-43      top    GDS                   +0.167      0.00      +0.053     0          0            sizing round; 3 capacitance misses
 top-run-45      top    GDS                   +0.170      0.00      +0.052     0          0            long nets after sizing; partial
 top-run-46      top    GDS                   +0.169      0.00      +0.052     0          0            round on final wires; partial
+top-run-44      top    GDS                   +0.188      0.00      +0.056     0          0            stage whole on lane-run-35; partial
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -161,7 +162,7 @@ release-1.0.rst     lane-run-28, top-run-38 (make signoff, clean checkout), lane
 lane-run-30.rst     lane-run-30 to lane-run-34: the lane's named edits as rules
 top-run-39.rst      top-run-39 to top-run-41: repair rules for the rebuilt top
 lane-run-35.rst     lane-run-35: buffer chains removed ahead of the setup repair
-top-run-42.rst      top-run-42 to top-run-46: the top's sizing round
+top-run-42.rst      top-run-42 to top-run-46: the top's sizing round, on lane-run-35
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

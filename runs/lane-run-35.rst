@@ -111,3 +111,13 @@ lane-run-35 is the first lane signed off whole that the committed flow
 builds without named edits: the flow up to routing of the release commit
 (lane-run-28's database, from the clean-checkout build) and the repair
 stage of this commit's rules.
+
+The run was given the lane's work folder outside the project
+(``lane_work=/var/cache/...``), so its report lists no layout file among
+its inputs; the top's levels check needs a run of the lane that names them
+(runs/top-run-42.rst).
+
+.. image:: ../doc/images/lane_run35.png
+
+*lane-run-35's lane (1,840 x 1,620 um), made by scripts/layout_image.tcl
+from its 6_final.odb.*

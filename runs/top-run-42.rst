@@ -6,6 +6,8 @@
 top-run-42 to top-run-46: The Top's Sizing Round
 =====================================================
 
+(top-run-44, the stage run whole on lane-run-35's views, is in section 4.)
+
 1 Cause
 =======
 
@@ -104,3 +106,52 @@ found no hold miss; its route left one net over the antenna ratio, and one
 antenna round mended it. The sizing round with its antenna round took 28
 minutes at six threads in top-run-45, and the round on the final wires
 with its antenna round 22 minutes in top-run-46.
+
+4 top-run-44: the stage whole on lane-run-35's views
+====================================================
+
+top-run-44 ran the committed top stage whole on top-run-38's routed
+database (copied from the clean-checkout build of release 1.0) with
+lane-run-35's views (``LANE_VIEWS``), at six threads. The first try
+stopped in the size step: an endpoint on a lane pin
+(``u_lane2/nbr_ret_data[9]``) was found again by its name, in which the
+timer read the bus index as a pattern (STA-0363, then STA-2200). The size
+step now keeps the timer's pin and cell objects, which a replaced cell
+keeps, and the stage was resumed (``ECO_RESUME=1``) from the sizing
+round's hold step; each step of the top's stage runs in a session of its
+own from the database that the last one wrote, so the resumed stage reads
+what the whole one would have. The change was tried on top-run-41's
+sign-off extraction first and gave the same 83 cells and +0.171 ns.
+
+The first round's whole route took 41 minutes and left 126 nets over the
+antenna ratio, and two antenna rounds took them to 7 and none. The sizing
+round read -0.28 ns before its size step, put 16 buffers beside long
+nets' drivers, made 99 cells stronger (97, 1 and 1 in three passes, to
++0.160 ns in the timer), put one more buffer after them, and routed 1,686
+nets in one try with no marker; one antenna round took its 20 nets over
+the ratio to none, and the round on the final wires put 3 buffers beside
+drivers and left none over the ratio.
+
+``signoff --only slack,electrical,antenna,clocks,levels`` with lane-run-35
+as the lane:
+
+==============================  ===========
+Figure (sign-off)               top-run-44
+==============================  ===========
+Setup, slow                     +0.188 ns
+Hold, every corner              +0.056 ns
+Slew, capacitance, fanout       none over
+Nets over the antenna ratio     0
+Clocks                          pass
+==============================  ===========
+
+levels failed: the lane's whole run (lane-run-35) was given its work folder
+as a path outside the project, and sign-off records the digest of an input
+only inside the project, so no run of the lane's own is known to have
+judged this GDS. The lane's run has to be repeated with ``lane_work`` under
+build/ for the top's levels check.
+
+.. image:: ../doc/images/top_run44.png
+
+*top-run-44's top (4,106.4 x 3,675.06 um), made by scripts/layout_image.tcl
+from its 6_final.odb.*

@@ -176,17 +176,19 @@ with a sizing round on the final routing's extraction (cells on paths near
 a miss tried at every stronger drive with the wires' parasitics kept,
 buffers beside long nets' drivers) and a round of long-net buffers and
 hold on the final wires (DR-47, DR-49; runs/top-run-39.rst,
-runs/top-run-42.rst). On top-run-38's route with lane-run-28's views
-(top-run-46, resumed from top-run-41's rounds), `signoff --only
-slack,electrical,antenna` passes all three: setup +0.169 ns, hold +0.052
-ns. The top's stage has had no whole `signoff` run yet.
+runs/top-run-42.rst). Run whole on top-run-38's route with lane-run-35's
+views (top-run-44), `signoff --only slack,electrical,antenna,clocks`
+passes all four: setup +0.188 ns, hold +0.056 ns (top-run-46, on
+lane-run-28's views: +0.169 and +0.052 ns). The top's stage has had no
+whole `signoff` run yet.
 
 The main open items are:
 
 - The release does not rebuild its databases of record. The lane's
   stage, run whole on the release's routed lane, passes a whole `signoff`
-  run (lane-run-35), and the top's stage passes the slack, electrical and
-  antenna checks on the release's routed top (top-run-46), but no
+  run (lane-run-35), and the top's stage passes the slack, electrical,
+  antenna and clocks checks on the release's routed top with lane-run-35's
+  views (top-run-44), but no
   clean-checkout `make signoff` has run on them: the lane's stage takes
   about two and a half hours, which such a run adds to its 245 minutes.
   Flat sizing of the seam return selects and the strict deck's pin diodes
