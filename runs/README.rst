@@ -240,4 +240,5 @@ fe3bf0d    6 passed, 0 failed           21 min
 dd8c573    6 passed, 0 failed           19 min
 45d4517    passed (landing run)         16 min
 7a90e82    6 passed, 0 failed           27 min
+a5dc9be    6 passed, 0 failed           21 min
 =========  ===========================  ========

@@ -151,6 +151,36 @@ only inside the project, so no run of the lane's own is known to have
 judged this GDS. The lane's run has to be repeated with ``lane_work`` under
 build/ for the top's levels check.
 
+A run of every check but bench, coverage and mutants (whose inputs, the
+RTL and the bench, have not changed since top-run-37's whole run), with
+``lane_work`` and ``top_work`` given under build/, passed lock, design,
+size, structure, equiv, crossings, placement, antenna, parasitics,
+electrical, slack, corners, grid, macros, clocks, constrained, exceptions,
+sdc, power, gatesim (24 of 24), rtl, routing and ir. lvs passed 10 of its
+11 items and stopped on the lane inside the top (``inside/levee_lane``:
+nothing shows that this macro is clean), for the same reason as levels.
+drc had not ended after 43 minutes when these records were written, and
+is not judged here.
+
+``make flat-timing`` on top-run-44 and lane-run-35 (both netlists and
+sign-off's extractions, 19 minutes):
+
+======  ======  ==========  ========  ===================================
+Mode    Corner  Setup, ns   Hold, ns  Note
+======  ======  ==========  ========  ===================================
+func    slow    -0.091      +0.150    u_seam12/left_ret_valid to
+                                      u_lane1/u_control/ret_data[193]
+func    fast    +3.591      +0.049
+shift   slow    +7.744      +0.150
+shift   fast    +15.100     +0.049
+======  ======  ==========  ========  ===================================
+
+The clk sinks through both levels: insertion 5.626 ns and skew 1.013 ns at
+the slow corner (limits 5.1 and 0.7 ns), 2.529 and 0.475 ns at the fast
+one. The setup miss is design review DR-43's class, the seam return select
+into a lane, which top-run-32 mended by flat sizing with named edits and
+which has no flow step yet.
+
 .. image:: ../doc/images/top_run44.png
 
 *top-run-44's top (4,106.4 x 3,675.06 um), made by scripts/layout_image.tcl

@@ -179,8 +179,11 @@ hold on the final wires (DR-47, DR-49; runs/top-run-39.rst,
 runs/top-run-42.rst). Run whole on top-run-38's route with lane-run-35's
 views (top-run-44), `signoff --only slack,electrical,antenna,clocks`
 passes all four: setup +0.188 ns, hold +0.056 ns (top-run-46, on
-lane-run-28's views: +0.169 and +0.052 ns). The top's stage has had no
-whole `signoff` run yet.
+lane-run-28's views: +0.169 and +0.052 ns), and a run of every check
+but bench, coverage, mutants and drc passes all but lvs and levels, which
+find no run of the lane's own that names its GDS, since lane-run-35's run
+was given its work folder outside the project. The top's stage has had
+no whole `signoff` run yet.
 
 The main open items are:
 
@@ -188,11 +191,14 @@ The main open items are:
   stage, run whole on the release's routed lane, passes a whole `signoff`
   run (lane-run-35), and the top's stage passes the slack, electrical,
   antenna and clocks checks on the release's routed top with lane-run-35's
-  views (top-run-44), but no
+  views (top-run-44; its lvs and levels wait for a run of lane-run-35
+  given its work folder under build/), but no
   clean-checkout `make signoff` has run on them: the lane's stage takes
   about two and a half hours, which such a run adds to its 245 minutes.
   Flat sizing of the seam return selects and the strict deck's pin diodes
-  have no flow step yet.
+  have no flow step yet: flat timing of top-run-44 with lane-run-35 misses
+  setup by 0.091 ns on the seam return into lane 1 (design review DR-43's
+  class).
 - The strict antenna deck (`make antenna-strict`), which counts a diode
   only on a gate's own net below the wire, found 70 markers on top-run-37,
   on 14 gates (780 on top-run-32). Eight are in the lane's own cell, two
@@ -200,7 +206,8 @@ The main open items are:
   (`u_seam23/_1853_`, pin B). Sign-off's antenna check passes at both
   levels (`antenna_strict` in signoff/pending).
 - Through both levels the clock's insertion delay (5.28 ns) and skew
-  (0.92 ns) at the slow corner miss 5.1 and 0.7 ns. The lane's own sinks
+  (0.92 ns) at the slow corner miss 5.1 and 0.7 ns (5.63 and 1.01 ns on
+  the rebuilt pair, top-run-44 with lane-run-35). The lane's own sinks
   spread over 0.90 ns behind its clock pin, so this needs a new tree in the
   lane (`flat_clock` in signoff/pending).
 - The far ends of the arms hold no logic over 498.96 um (north end of the
