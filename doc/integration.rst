@@ -213,7 +213,7 @@ fast       2.029               0.376               0.309               1.262
 =========  ==================  ==================  ==================  ===================
 
 The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
-mean arrival, which is 9.121 ns after the edge at the ``clk`` port at the
+mean arrival, which is 4.535 + 4.576 = 9.111 ns after the edge at the ``clk`` port at the
 slow corner (design review DR-16 and RV-3 ask for 4.535 ns from the port;
 open). A receiver clocked at the ``clk`` port itself would see them
 late by the latency of the table.
@@ -235,9 +235,10 @@ Reset            Effect of this reset alone                                     
                  reset and a new frame starts. A register request waits
                  unacknowledged and is served after the release. Frame
                  counts restart at 0.
-``sen_rst_n``    Sensor capture and the FIFO's write side are cleared. The      100 ns
-                 live frame in progress is dropped (DROPPED), and capture
-                 resumes at the next ``sen_sof`` after the release.
+``sen_rst_n``    Sensor capture stops. Beats taken before the reset reach the   100 ns
+                 core, the live frame in progress is dropped (DROPPED) unless
+                 its 8,192nd beat was taken, and capture resumes at the next
+                 ``sen_sof`` after the release.
 ``cfg_rst_n``    The handshake in ``cfg_clk`` is cleared and ``cfg_ack`` is     200 ns
                  low. A request in progress is completed in the core but not
                  acknowledged, so the master must start it again. Registers

@@ -54,6 +54,8 @@ and ``fs_ready`` are both high. A frame is 4,096 words (section 2 of the
 specification), the first with ``fs_sof`` high. The frame store may hold
 ``fs_valid`` low at any time. ``fs_ready`` is low during ``rst_n``, while no
 reference buffer is free, and while the lanes' write FIFOs are nearly full.
+An ``fs_sof`` that cuts a frame short is taken with up to three more words
+while no reference buffer is free, and they wait in the block until one is.
 A word with ``fs_sof`` high always starts a new frame. A frame cut short by
 an early ``fs_sof`` is completed with its missing words undefined and is
 flagged LINK_SHORT. Words after the 4,096th and before the next ``fs_sof``
@@ -78,6 +80,12 @@ An aligned frame is 8,192 beats on 8,192 consecutive cycles, with
 ``cmp_valid`` high on each and ``cmp_sof`` high on the first. There is no
 back-pressure. Frames leave in the order of their live frames, including
 dropped ones (section 7.1 of the specification).
+
+The block holds up to eight live frames that have started and have not yet
+been output, the frame in progress included. A live frame that starts while
+eight wait is dropped (DROPPED) and is output in its turn with the previous
+frame's final parameters. Up to 65,535 such frames can wait beyond the
+eight. A SEN_OVERRUN of such a frame is set in STATUS only.
 
 The delay from the first beat of live frame n to the first beat of aligned
 frame n depends on ``MAC_LANES``, because the search must end before the
@@ -119,7 +127,10 @@ next request may start once ``cfg_ack`` is low. An access takes at most 8
 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
 
 During ``rst_n`` a request waits without ``cfg_ack`` and is served after
-the release. During ``cfg_rst_n``, ``cfg_ack`` is low, and a request that
+the release. If ``rst_n`` is asserted while an access is being
+acknowledged, ``cfg_ack`` may still rise, and it falls within three
+``cfg_clk`` cycles even with ``cfg_req`` high; that access was performed
+before the reset. During ``cfg_rst_n``, ``cfg_ack`` is low, and a request that
 the core had taken is completed there but not acknowledged; the master must
 start it again after the release.
 
@@ -136,12 +147,12 @@ Address  Name             Access  Reset         Function
 0x04     STATUS           W1C     0             Sticky flags, bits as in the flag table
 0x08     VAR_FLOOR        RW      0x00002400    Variance floor of the coarse search (32 bits)
 0x0C     PIVOT_FLOOR      RW      0x00000100    Pivot floor of the solve (16 bits)
-0x10     FRAME_COUNT      RO      0             Aligned frames output since reset
+0x10     FRAME_COUNT      RO      0             Frames output since reset, dropped ones included
 0x14     DROP_COUNT       RO      0             Live windows dropped since reset
 0x18     WARP_TX          RO      0             Final tx of the last output frame, sign extended
 0x1C     WARP_TY          RO      0             Final ty of the last output frame, sign extended
 0x20     WARP_SIGMA       RO      0             Final sigma of the last output frame, sign extended
-0x24     FRAME_CYCLES     RO      0             Frame time of the last frame, in ``clk`` cycles
+0x24     FRAME_CYCLES     RO      0             Frame time of the last frame, in ``clk`` cycles, from the shift command for a dropped frame
 0x28     SEARCH_CYCLES    RO      0             Length of lane 0's last search, in cycles
 0x2C     REF_READ_CYCLES  RO      0             Lane 0's measured reference-read latency
 0x30     LAST_FLAGS       RO      0             Flags of the last output frame
@@ -163,13 +174,15 @@ Bit  Name          Meaning
 ===  ============  ===============================================================
 
 SEN_OVERRUN, LINK_SHORT and LINK_LONG are set in STATUS when they occur, and
-in LAST_FLAGS of the frame that they affect.
+again with the other flags of the frame that they affect at its last beat.
+Words discarded after that frame's last beat set LINK_LONG in STATUS only.
 
 A write to VAR_FLOOR takes effect at the next search command and a write to
 PIVOT_FLOOR at the next solve, so a frame in progress may use either value
 for a step that has not started. Reads of the frame registers return the
 values of the last frame completed, which are updated in the cycle of the
-frame's last comparator beat. A write of STATUS in the same cycle as a flag
+frame's last comparator beat. SEARCH_CYCLES and REF_READ_CYCLES are updated
+in the same cycle, with lane 0's latest figures. A write of STATUS in the same cycle as a flag
 is set leaves the flag set.
 
 4 Lane Ports

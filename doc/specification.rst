@@ -486,7 +486,10 @@ waits for a late reference. Frame n with a dropped window gets no search
 and no alignment, its shift pass uses the previous frame's final
 parameters, and it is flagged DROPPED. The pairing of later frames is kept.
 A live frame that ``sen_rst_n`` interrupts, or that an early ``sen_sof``
-cuts short, is dropped in the same way.
+cuts short, is dropped in the same way. A cut that reaches the core after
+the frame's shift pass is commanded leaves that frame as it is. A search
+under way when its frame is cut runs to its end and its result is not used,
+so the next window is dropped if its line 12 comes before that end.
 
 7.2 Schedule
 ------------
@@ -556,7 +559,8 @@ Clock        Frequency               Period    Reset          Logic
 ===========  ======================  ========  =============  =================================
 
 The sensor data cross to ``clk`` in an asynchronous FIFO of 16 beats with
-Gray-coded pointers. The register port crosses in a four-phase request and
+Gray-coded pointers. The FIFO is cleared by ``rst_n`` alone, and a sensor
+reset reaches the core as a marker behind the beats taken before it. The register port crosses in a four-phase request and
 acknowledge synchronizer. Each crossing also carries the other domain's
 reset state, so that a reset of one domain alone leaves the others
 consistent.
@@ -574,19 +578,28 @@ handshake that it must clear.
 ===============  =============================================================  ==========
 Reset            Effect                                                         Minimum
 ===============  =============================================================  ==========
-``rst_n``        Clears the lanes, the top's ``clk`` logic and the registers    200 ns
-                 to their reset values. ``fs_ready`` and ``cmp_valid`` are
-                 low. The FIFO's write side drops sensor beats until the
-                 core is out of reset and a new frame starts. A register
+``rst_n``        Clears the lanes, the top's ``clk`` logic, the live FIFO and   200 ns
+                 the registers to their reset values. ``fs_ready`` and
+                 ``cmp_valid`` are low. The FIFO's write side drops sensor
+                 beats until the core is out of reset and a new frame
+                 starts. A frame whose ``sen_sof`` comes before the third
+                 ``sen_clk`` edge after the release is ignored and gets no
+                 count, and one from the fifth edge on is taken. A register
                  request waits, unacknowledged, until the core is out of
                  reset, and is then served. Frame counts restart at 0.
-``sen_rst_n``    Clears sensor capture and the FIFO's write side. The core      100 ns
-                 drops the live frame in progress (DROPPED) and resumes at
-                 the next ``sen_sof`` after release.
+``sen_rst_n``    Stops sensor capture. Beats taken before it stay in the        100 ns
+                 FIFO and reach the core, followed by a marker, at which the
+                 core drops the live frame in progress (DROPPED). A reset
+                 that falls after the edge that takes a frame's 8,192nd beat
+                 leaves that frame whole. A frame whose ``sen_sof`` comes
+                 before the third ``sen_clk`` edge after the release is
+                 ignored and gets no count.
 ``cfg_rst_n``    Clears the handshake in ``cfg_clk``. ``cfg_ack`` is low. A     200 ns
                  request in progress is completed in the core but not
                  acknowledged. Registers keep their values.
 ===============  =============================================================  ==========
+
+The frame store sends no reference for an ignored frame.
 
 8.3 Modes
 ---------
@@ -636,8 +649,8 @@ condition under which its enable must be low.
 Gate                    Enable            Registers it clocks                       Enable must be low when
 ======================  ================  ========================================  ============================================
 Lane ``u_gate_ref``     ``en_ref``        Reference store, with the write FIFO,     No link frame is in flight, no reference
-                                          the bank staging and capture registers,   word is on its way to the lane, and no
-                                          the window register and the neighbour     search or pass runs
+                                          the bank staging and capture registers,   word is on its way to the lane or in its
+                                          the window register and the neighbour     write FIFO, and no search or pass runs
                                           service
 Lane ``u_gate_corr``    ``en_corr``       Correlator, with its engines, the score   No search runs and no score is draining
                                           comparison and the sub-bin refinement
@@ -665,9 +678,10 @@ Top ``u_gate_seam``     ``en_seam``       Seam registers between neighbouring   
 
 An enable may rise up to 8 cycles before the work that needs its unit and
 must be low from 40 cycles after that work ends, so that every valid and
-pulse register behind the gate has returned to 0 when it closes. Every
-enable is high while ``rst_n`` is asserted (section 10), and the rules apply
-from its release.
+pulse register behind the gate has returned to 0 when it closes. ``en_ref``
+must stay high for 32 cycles after its work ends, so that the lane's write
+path empties. Every enable is high while ``rst_n`` is asserted (section
+10), and the rules apply from its release.
 
 9 Floorplan
 ===========

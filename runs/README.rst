@@ -189,6 +189,15 @@ chains at the top, 38 ports     against 1,200 (design review DR-20 and DR-25)
 Seam logic split by seam        Design review RV-1 and RV-2: the parts stand beside their pins
 Live gate open during a search  Failing bench: the line refinement reads the live bank, and the
                                 last frame never came out once the sensor stopped
+Sensor FIFO kept through a      Failing bench runs rst_start_idle, rst_start_busy and
+sensor reset, reset marker      rst_last_beat: a frame start or last beat still in the crossing
+                                was lost, and every later frame paired with the wrong reference
+Frame counters modulo 16, a     Failing bench runs late_ref_eight, late_ref_nine and
+ninth waiting frame dropped     short_frames: eight waiting frames wrapped the frame table, and
+                                the block stopped
+Cuts after the shift command    Failing bench run cut_frames: a frame cut during its passes was
+ignored, earlier ones restore   output with its own warp but flagged DROPPED
+the previous parameters
 ==============================  ================================================================
 
 lane-place-3 was made from commit 53cb94b (the RTL and flow of that commit)

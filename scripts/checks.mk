@@ -21,7 +21,7 @@ scan-shift:
 x-check:
 	scripts/x_check.sh
 
-# The clock gate enable rules over the RTL's fifteen bench runs
+# The clock gate enable rules over the RTL's twenty-two bench runs
 gate-check:
 	scripts/gate_check.sh
 

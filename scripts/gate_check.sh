@@ -54,7 +54,7 @@ make -s -C "$work/obj" -f Vbench.mk -j "$cores" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJC
     exit 1
 }
 
-# Runs: the design's twelve and the extra bench's three
+# Runs: the design's twelve and the extra bench's ten
 mapfile -t runs < <(python3 - <<'PY'
 import json, tomllib
 runs = json.load(open("designs/top.json"))["bench"]["plusargs"]
@@ -63,7 +63,7 @@ for bench in tomllib.load(open("signoff/top.toml", "rb")).get("extra_bench", [])
 print("\n".join(runs))
 PY
 )
-[ "${#runs[@]}" -eq 15 ] || { echo "FAIL: ${#runs[@]} bench runs found, 15 expected"; exit 1; }
+[ "${#runs[@]}" -eq 22 ] || { echo "FAIL: ${#runs[@]} bench runs found, 22 expected"; exit 1; }
 
 run_one() {
     local plusargs=$1

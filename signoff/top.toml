@@ -86,13 +86,12 @@ reason = "scan chains are stitched by location after global placement"
 # The top's own crossings, drafted by a sign-off run (top-timing, run
 # top-run-12) and each given its scheme from the clock plan in the
 # architecture: the register port's request and acknowledge, the sensor
-# FIFO's Gray pointers, the three reset synchronisers, and the data that
+# FIFO's Gray pointers, the reset synchronisers, and the data that
 # those synchronisers qualify
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.core_ack", "u_regs.port_req", "u_sensor_rx.read_gray", "u_sensor_rx.read_ptr[4]",
-          "u_sensor_rx.write_gray", "u_sensor_rx.write_ptr[4]"]
-reason = "the register port's request and acknowledge between cfg_clk and clk, and the sensor FIFO's Gray pointers between sen_clk and clk, whose top bit synthesis shares with the binary pointer"
+from   = ["u_regs.core_ack", "u_regs.port_req", "u_sensor_rx.read_gray", "u_sensor_rx.write_gray"]
+reason = "the register port's request and acknowledge between cfg_clk and clk, and the sensor FIFO's Gray pointers between sen_clk and clk"
 
 [[crossing]]
 scheme = "reset"
@@ -114,8 +113,8 @@ reason = "the register port's reset is released through its own two-stage synchr
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_rst_core.sync_out", "u_rst_sen.sync_out"]
-reason = "a synchronised reset of one domain reaches the other domain only through that domain's reset synchroniser"
+from   = ["u_rst_core.sync_out"]
+reason = "the core reset clears the sensor FIFO's write side through a reset synchroniser of its own on sen_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -140,11 +139,14 @@ reason = "FIFO words are read only behind the synchronised Gray write pointer"
 # ------------------------------------------------------------------------------
 
 # The same bench with the cases for a zero determinant, for a line offset and
-# for faint frames
+# for faint frames, sensor resets at a frame's first and last beats, eight
+# frames waiting for their outputs, and frames cut late
 [[extra_bench]]
 top      = "levee_tb"
 files    = ["tb/levee_tb.sv"]
-plusargs = ["+test=pivot_zero", "+test=line_offset", "+test=faint"]
+plusargs = ["+test=pivot_zero", "+test=line_offset", "+test=faint",
+            "+test=rst_start_idle", "+test=rst_start_busy", "+test=rst_last_beat", "+test=late_ref_eight",
+            "+test=late_ref_nine", "+test=short_frames", "+test=cut_frames"]
 
 # ------------------------------------------------------------------------------
 # Power

@@ -54,6 +54,7 @@ localparam int READ_LATENCY     = 4;
 localparam int KIND_NONE     = 0;
 localparam int KIND_CASE     = 1;
 localparam int KIND_IDENTITY = 2;
+localparam int KIND_WARP     = 3;
 
 localparam real SEN_PERIOD   = 16.0;
 localparam real CFG_PERIOD   = 40.0;
@@ -282,6 +283,88 @@ function automatic logic [31:0] identity_beat(input int src, input int beat);
 endfunction
 
 // =============================================================================
+// Warp model
+// =============================================================================
+
+// Keys weights in 1/256, one set a phase
+int keys_weight [0:63][0:3];
+
+initial begin
+    int a0;
+    int a2;
+    int a3;
+    for (int k = 0; k < 64; k++) begin
+        a0 = -k*k*k + 128*k*k - 4096*k;
+        a2 = -3*k*k*k + 256*k*k + 4096*k;
+        a3 = k*k*k - 64*k*k;
+        keys_weight[k][0] = (a0 + 1024) >>> 11;
+        keys_weight[k][2] = (a2 + 1024) >>> 11;
+        keys_weight[k][3] = (a3 + 1024) >>> 11;
+        keys_weight[k][1] = 256 - keys_weight[k][0] - keys_weight[k][2] - keys_weight[k][3];
+    end
+end
+
+// Reference pixel with the frame edges clamped
+function automatic int ref_pixel(input int src, input int x, input int y);
+    logic [63:0] word;
+    int          column;
+    int          line;
+    column = (x < 0) ? 0 : (x > 1023) ? 1023 : x;
+    line   = (y < 0) ? 0 : (y > 31) ? 31 : y;
+    word   = ref_mem[src*REF_WORDS + line*128 + column/8];
+    return word[8*(column%8) +: 8];
+endfunction
+
+function automatic int warp_pixel(input int src, input logic [31:0] tx, input logic [31:0] ty,
+                                  input logic [31:0] sigma, input int x, input int y);
+    int xs;
+    int ys;
+    int h;
+    int acc;
+    int value;
+    xs  = 64*x + $signed(tx) + (($signed(sigma) * (2*x - 1023)) >>> 11);
+    ys  = 64*y + $signed(ty) + (($signed(sigma) * (2*y - 31)) >>> 11);
+    acc = 0;
+    for (int j = 0; j < 4; j++) begin
+        h = 0;
+        for (int i = 0; i < 4; i++) begin
+            h += keys_weight[xs & 63][i] * ref_pixel(src, (xs >>> 6) - 1 + i, (ys >>> 6) - 1 + j);
+        end
+        acc += keys_weight[ys & 63][j] * ((h + 8) >>> 4);
+    end
+    value = (acc + 2048) >>> 12;
+    return (value < 0) ? 0 : (value > 255) ? 255 : value;
+endfunction
+
+// Comparator beat of a reference frame warped by (tx, ty, sigma)
+function automatic logic [31:0] warp_beat(input int src, input logic [31:0] tx, input logic [31:0] ty,
+                                          input logic [31:0] sigma, input int beat);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+        value[8*lane +: 8] = warp_pixel(src, tx, ty, sigma, 256*lane + beat % 256, beat / 256);
+    end
+    return value;
+endfunction
+
+// The model must reproduce every aligned frame of the case from its final warp.
+task automatic check_warp_model();
+    int bad;
+    for (int frame = 0; frame < case_frames; frame++) begin
+        bad = 0;
+        for (int beat = 0; beat < CMP_BEATS; beat++) begin
+            if (warp_beat(frame, regs_mem[4*frame], regs_mem[4*frame + 1], regs_mem[4*frame + 2], beat)
+                !== exp_mem[frame*CMP_BEATS + beat]) begin
+                bad++;
+            end
+        end
+        if (bad != 0) begin
+            fatal($sformatf("warp model differs from case frame %0d in %0d beats", frame, bad));
+            return;
+        end
+    end
+endtask
+
+// =============================================================================
 // Expected aligned frames
 // =============================================================================
 
@@ -334,6 +417,18 @@ function automatic frame_t identity_frame(input int src, input logic [31:0] flag
     frame.truth        = 1'b0;
     frame.true_ty      = 0;
     frame.ty_tolerance = 0;
+    return frame;
+endfunction
+
+// A reference frame warped by the given parameters, as a dropped frame is
+function automatic frame_t warp_frame(input int src, input logic [31:0] tx, input logic [31:0] ty,
+                                      input logic [31:0] sigma, input logic [31:0] flags);
+    frame_t frame;
+    frame = identity_frame(src, flags);
+    frame.kind  = KIND_WARP;
+    frame.tx    = tx;
+    frame.ty    = ty;
+    frame.sigma = sigma;
     return frame;
 endfunction
 
@@ -532,8 +627,11 @@ always @(negedge clk) begin
             end
             if (mon_beat < mon_frame.beats) begin
                 logic [31:0] expected;
-                expected = (mon_frame.kind == KIND_CASE) ? exp_mem[mon_frame.src*CMP_BEATS + mon_beat]
-                                                         : identity_beat(mon_frame.src, mon_beat);
+                case (mon_frame.kind)
+                    KIND_CASE: expected = exp_mem[mon_frame.src*CMP_BEATS + mon_beat];
+                    KIND_WARP: expected = warp_beat(mon_frame.src, mon_frame.tx, mon_frame.ty, mon_frame.sigma, mon_beat);
+                    default:   expected = identity_beat(mon_frame.src, mon_beat);
+                endcase
                 if (cmp_data !== expected) begin
                     if (mon_bad == 0) begin
                         mon_first_bad = mon_beat;
@@ -746,6 +844,7 @@ endtask
 
 bit          checker_busy;
 int          frames_checked;
+int          frame_search [0:255];
 logic [31:0] max_frame_cycles;
 logic [31:0] max_search_cycles;
 logic [31:0] max_read_cycles;
@@ -787,6 +886,9 @@ task automatic check_frame(input done_t done);
         return;
     end
     frames_checked++;
+    if (done.count <= 256) begin
+        frame_search[done.count - 1] = search_cycles;
+    end
     $display("frame registers: FRAME_CYCLES %0d, SEARCH_CYCLES %0d, REF_READ_CYCLES %0d, LAST_FLAGS %h",
              frame_cycles, search_cycles, read_cycles, flags);
     name = $sformatf("after aligned frame %0d (case frame %0d)", done.count - 1, done.frame.src);
@@ -1012,6 +1114,7 @@ bit        sen_abort;
 int        sen_gap_pct;
 int        sen_beat;
 real       sen_sof_ns [0:255];
+real       sen_window_ns [0:255];
 
 initial begin
     sen_valid   = 1'b0;
@@ -1105,6 +1208,9 @@ initial begin
                     sen_sof_ns[live_started] = $realtime;
                 end
                 live_started++;
+            end
+            if (beat == 20*256 - 1 && item.counted && live_started <= 256) begin
+                sen_window_ns[live_started - 1] = $realtime;
             end
             @(negedge sen_clk);
         end
@@ -1971,6 +2077,350 @@ task automatic test_rst_min();
 endtask
 
 // =============================================================================
+// Sequences with dropped frames
+// =============================================================================
+
+// Alignment passes with their solves, the shift fill and a few cycles of
+// command and merge latency, from the end of a search to the first beat
+localparam int PASSES_MIN_CYCLES = 3*2048;
+localparam int PASSES_MAX_CYCLES = 3*(2100 + 150) + 32 + 40;
+
+// Line 12 of a live frame at the full rate
+localparam real WINDOW_NS = 12*256*SEN_PERIOD;
+
+// Final warp of the frame queued last, which a dropped frame takes
+logic [31:0] prior_tx;
+logic [31:0] prior_ty;
+logic [31:0] prior_sigma;
+
+initial begin
+    prior_tx    = 32'd0;
+    prior_ty    = 32'd0;
+    prior_sigma = 32'd0;
+end
+
+always @(negedge rst_n) begin
+    prior_tx    = 32'd0;
+    prior_ty    = 32'd0;
+    prior_sigma = 32'd0;
+end
+
+task automatic expect_aligned(input int src);
+    exp_q.push_back(case_frame(src, 32'd0));
+    prior_tx    = regs_mem[4*src];
+    prior_ty    = regs_mem[4*src + 1];
+    prior_sigma = regs_mem[4*src + 2];
+endtask
+
+task automatic expect_dropped(input int src);
+    exp_q.push_back(warp_frame(src, prior_tx, prior_ty, prior_sigma, FLAG_DROPPED));
+endtask
+
+// Frame n takes case frame (n + n div 8) modulo the case length, so that
+// frames one or eight apart never share their data.
+function automatic int case_src(input int frame);
+    return (frame + frame / 8) % case_frames;
+endfunction
+
+function automatic sen_item_t live_frame(input int frame, input int beats, input int gap);
+    sen_item_t item;
+    item     = sen_item(case_src(frame), beats);
+    item.gap = gap;
+    return item;
+endfunction
+
+task automatic queue_links(input int first, input int count);
+    for (int frame = first; frame < first + count; frame++) begin
+        push_link(link_item(case_src(frame), REF_WORDS, -1));
+    end
+endtask
+
+// Pacing that still lets the later frames come if the output never begins
+task automatic wait_started_for(input int count, input real frames);
+    real limit;
+    limit = $realtime + frames * FRAME_NS;
+    while (out_started < count && $realtime < limit) begin
+        @(negedge clk);
+    end
+endtask
+
+// The frame in progress stops at the sensor with the fall of sen_rst_n.
+task automatic pulse_sen_rst(input real length_ns);
+    real fall_ns;
+    fall_ns   = $realtime;
+    sen_rst_n = 1'b0;
+    sen_abort = 1'b1;
+    wait (!sen_busy);
+    sen_abort = 1'b0;
+    #(fall_ns + length_ns - $realtime);
+    sen_rst_n = 1'b1;
+endtask
+
+// End of the search of a frame whose window was complete before its
+// reference, with the window's crossing and the settling of the template
+function automatic real search_end_ns(input int frame);
+    return sen_window_ns[frame] + (frame_search[frame] + 30) * clk_period;
+endfunction
+
+// A test whose timing does not give the intended order of events fails.
+task automatic expect_order(input real early_ns, input real late_ns, input real margin_ns, input string what);
+    $display("schedule: %s, %0.1f ns before %0.1f ns", what, early_ns, late_ns);
+    if (early_ns + margin_ns > late_ns) begin
+        error($sformatf("schedule not met: %s, %0.1f ns is not %0.1f ns before %0.1f ns",
+                        what, early_ns, margin_ns, late_ns));
+    end
+endtask
+
+// =============================================================================
+// Sensor reset at a frame start
+// =============================================================================
+
+localparam int START_POINTS = 8;
+localparam int IDLE_GAP     = 4600;
+
+// sen_rst_n falls in each sen_clk cycle from the edge that takes a frame's
+// sen_sof beat until well after the core has counted that frame, at a new
+// phase each time. A frame start after an idle gap finds the top's live read
+// gate closed, with its reference already loaded, and one on the cycle after
+// the last beat of the frame before finds the gate open. The two frames after
+// each reset must be aligned with their own references. The first of them
+// waits for the output of the dropped frame, so that the references, held
+// back by its shift pass, are not late for the next windows.
+task automatic test_rst_start(input bit busy);
+    int  frame;
+    real phase;
+
+    load_case("workload");
+    check_warp_model();
+    set_watchdog(4.0 * START_POINTS + 8.0);
+    power_up(1000.0);
+    queue_links(0, 3*START_POINTS + 1);
+    push_sen(live_frame(0, LIVE_BEATS, 0));
+    expect_aligned(case_src(0));
+
+    for (int point = 0; point < START_POINTS; point++) begin
+        frame = 3*point + 1;
+        push_sen(live_frame(frame, LIVE_BEATS, busy ? 0 : IDLE_GAP));
+        expect_dropped(case_src(frame));
+
+        // Fall in the given cycle after the edge that takes sen_sof
+        wait (live_started == frame + 1);
+        @(posedge sen_clk);
+        phase = ((7*point + (busy ? 3 : 0)) % 16) + 0.5;
+        #(point * SEN_PERIOD + phase);
+        pulse_sen_rst(SEN_RST_MIN + 12.5 * point);
+
+        wait_started_for(frame + 1, 2.0);
+        push_sen(live_frame(frame + 1, LIVE_BEATS, 0));
+        push_sen(live_frame(frame + 2, LIVE_BEATS, 0));
+        expect_aligned(case_src(frame + 1));
+        expect_aligned(case_src(frame + 2));
+    end
+    wait_out(3*START_POINTS + 1, 6.0);
+    check_idle_counts();
+endtask
+
+// sen_rst_n falls up to three cycles after the edge that takes a frame's
+// 8,192nd beat, which leaves that frame whole.
+task automatic test_rst_last_beat();
+    int  frame;
+    real phase;
+
+    load_case("workload");
+    set_watchdog(14.0);
+    power_up(1000.0);
+    queue_links(0, 6);
+    push_sen(live_frame(0, LIVE_BEATS, 0));
+    expect_aligned(case_src(0));
+    for (int point = 0; point < 4; point++) begin
+        frame = point + 1;
+        push_sen(live_frame(frame, LIVE_BEATS, 8));
+        expect_aligned(case_src(frame));
+        wait (live_started == frame + 1 && sen_beat == LIVE_BEATS - 1);
+        @(posedge sen_clk);
+        phase = ((5*point) % 16) + 1.5;
+        #(point * SEN_PERIOD + phase);
+        pulse_sen_rst(SEN_RST_MIN + 30.0 * point);
+    end
+    push_sen(live_frame(5, LIVE_BEATS, 8));
+    expect_aligned(case_src(5));
+    wait_out(6, 5.0);
+    check_idle_counts();
+endtask
+
+// =============================================================================
+// Eight live frames waiting
+// =============================================================================
+
+// Hold of reference 1, in frame periods from the start of traffic, and the
+// pause before live frame 9, in sen_clk cycles
+localparam real LATE_EIGHT = 8.35;
+localparam real LATE_NINE  = 9.95;
+localparam int  LATE_PAUSE = 2*LIVE_BEATS;
+
+// Live frames 0 to 8 come at the full rate while reference 1 is held back,
+// so that the windows of frames 2 to 8 are lost behind the search of frame 1
+// and frames 1 to 8 wait together. Frame 9 comes after a pause, once frame 1
+// has left (eight waiting) or before (nine, and frame 9 is dropped). Each
+// later frame waits for the output of the one before.
+task automatic test_late_ref_wait(input bit nine);
+    sen_item_t item;
+    real       start_ns;
+
+    load_case("workload");
+    check_warp_model();
+    set_watchdog(32.0);
+    power_up(1000.0);
+    start_ns = $realtime;
+    push_link(link_item(case_src(0), REF_WORDS, -1));
+    for (int frame = 0; frame < 13; frame++) begin
+        item = live_frame(frame, LIVE_BEATS, frame == 9 ? LATE_PAUSE : 0);
+        if (frame > 9) begin
+            item.after_out = frame;
+        end
+        push_sen(item);
+        if (frame < 2 || frame > 9 || (frame == 9 && !nine)) begin
+            expect_aligned(case_src(frame));
+        end else begin
+            expect_dropped(case_src(frame));
+        end
+    end
+    #(start_ns + (nine ? LATE_NINE : LATE_EIGHT) * FRAME_NS - $realtime);
+    queue_links(1, 12);
+    wait_out(13, 16.0);
+
+    expect_order(sen_sof_ns[8] + WINDOW_NS, first_beat_ns[1] - PASSES_MAX_CYCLES * clk_period, 10000.0,
+                 "window 8 begins before the search of frame 1 ends");
+    expect_order(sen_sof_ns[8], last_beat_ns[1], 10000.0, "frame 8 starts before frame 1 leaves");
+    if (nine) begin
+        expect_order(sen_sof_ns[9], last_beat_ns[1], 10000.0, "frame 9 starts before frame 1 leaves");
+    end else begin
+        expect_order(last_beat_ns[1], sen_sof_ns[9], 10000.0, "frame 1 leaves before frame 9 starts");
+    end
+    check_idle_counts();
+endtask
+
+localparam int SHORT_GAP = 60000;
+
+// A normal frame, six or seven frames of one to three beats, each cut short
+// by the next sen_sof, and two normal frames, the last after a long gap. The
+// first normal frame after six short ones makes eight frames waiting, and
+// after seven it is the ninth and is dropped.
+task automatic test_short_frames();
+    int first;
+    int normal;
+
+    load_case("workload");
+    check_warp_model();
+    set_watchdog(30.0);
+    power_up(1000.0);
+    first = 0;
+    for (int shorts = 6; shorts <= 7; shorts++) begin
+        normal = first + shorts + 1;
+        queue_links(first, shorts + 3);
+        push_sen(live_frame(first, LIVE_BEATS, 0));
+        expect_aligned(case_src(first));
+        for (int frame = first + 1; frame < normal; frame++) begin
+            push_sen(live_frame(frame, 1 + frame % 3, 0));
+            expect_dropped(case_src(frame));
+        end
+        push_sen(live_frame(normal, LIVE_BEATS, 0));
+        if (shorts == 6) begin
+            expect_aligned(case_src(normal));
+        end else begin
+            expect_dropped(case_src(normal));
+        end
+        push_sen(live_frame(normal + 1, LIVE_BEATS, SHORT_GAP));
+        expect_aligned(case_src(normal + 1));
+        wait_out(normal + 2, 13.0);
+
+        expect_order(sen_sof_ns[normal], last_beat_ns[first], 10000.0,
+                     $sformatf("frame %0d starts before frame %0d leaves", normal, first));
+        expect_order(first_beat_ns[first] - PASSES_MIN_CYCLES * clk_period, sen_sof_ns[normal] + WINDOW_NS, 10000.0,
+                     $sformatf("the search of frame %0d ends before window %0d begins", first, normal));
+        first = normal + 2;
+    end
+    check_idle_counts();
+endtask
+
+// =============================================================================
+// Frames cut short after their window
+// =============================================================================
+
+// Frames of case corners, each aligned with CLAMPED. A frame cut before its
+// shift command is dropped with the previous frame's final warp and without
+// the flags of its search and solves, and a short frame right after it shows
+// that the next frame takes that warp too. A frame cut after its shift
+// command is output as it is.
+task automatic test_cut_frames();
+    sen_item_t item;
+    real       cut_ns;
+
+    load_case("corners");
+    check_warp_model();
+    set_watchdog(30.0);
+    power_up(1000.0);
+    queue_links(0, 11);
+
+    // sen_sof during the alignment passes
+    push_sen(live_frame(0, LIVE_BEATS, 0));
+    push_sen(live_frame(1, 6639, 20000));
+    push_sen(live_frame(2, 200, 5000));
+    push_sen(live_frame(3, LIVE_BEATS, 0));
+    expect_aligned(case_src(0));
+    expect_dropped(case_src(1));
+    expect_dropped(case_src(2));
+    expect_aligned(case_src(3));
+
+    // sen_sof during the search, after the output of the frame before began
+    item           = live_frame(4, 7839, 0);
+    item.after_out = 4;
+    push_sen(item);
+    push_sen(live_frame(5, LIVE_BEATS, 0));
+    expect_dropped(case_src(4));
+    expect_aligned(case_src(5));
+
+    // sen_sof during the output
+    item                 = live_frame(6, 7001, 0);
+    item.stall_at        = 7000;
+    item.stall_until_out = 7;
+    push_sen(item);
+    push_sen(live_frame(7, LIVE_BEATS, 1000));
+    expect_aligned(case_src(6));
+    expect_aligned(case_src(7));
+
+    // sen_rst_n during the alignment passes. The searches of corners take
+    // about 9,300 cycles, so the frame has 55% idle cycles between beats to
+    // bring beat 7,900 about 2,000 cycles into the passes.
+    push_sen(live_frame(8, LIVE_BEATS, 0));
+    expect_dropped(case_src(8));
+    wait (live_started == 9);
+    sen_gap_pct = 55;
+    wait (sen_beat >= 7900);
+    #(5.3);
+    cut_ns = $realtime;
+    pulse_sen_rst(SEN_RST_MIN);
+    sen_gap_pct = 0;
+    push_sen(live_frame(9, 200, 8));
+    push_sen(live_frame(10, LIVE_BEATS, 0));
+    expect_dropped(case_src(9));
+    expect_aligned(case_src(10));
+    wait_out(11, 8.0);
+
+    // SEARCH_CYCLES after each of these frames is the length of its own search.
+    expect_order(search_end_ns(1), sen_sof_ns[2], 100 * clk_period, "the search of frame 1 ends before its cut");
+    expect_order(sen_sof_ns[2], first_beat_ns[1], 100 * clk_period, "the cut of frame 1 comes before its output");
+    expect_order(sen_window_ns[4], sen_sof_ns[5], 1000 * clk_period, "the window of frame 4 is complete before its cut");
+    expect_order(sen_sof_ns[5], search_end_ns(4), 1000 * clk_period, "the cut of frame 4 comes before its search ends");
+    expect_order(search_end_ns(4), sen_sof_ns[5] + WINDOW_NS, 500 * clk_period, "the search of frame 4 ends before window 5 begins");
+    expect_order(first_beat_ns[6], sen_sof_ns[7], 100 * clk_period, "the output of frame 6 begins before its cut");
+    expect_order(sen_sof_ns[7], last_beat_ns[6], 100 * clk_period, "the cut of frame 6 comes before its output ends");
+    expect_order(search_end_ns(8), cut_ns, 100 * clk_period, "the search of frame 8 ends before its cut");
+    expect_order(cut_ns, first_beat_ns[8], 100 * clk_period, "the cut of frame 8 comes before its output");
+    check_idle_counts();
+endtask
+
+// =============================================================================
 // Test selection
 // =============================================================================
 
@@ -2009,23 +2459,30 @@ initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case (test_name)
-        "workload":    test_workload();
-        "corners":     test_corners();
-        "seams":       test_case("seams");
-        "flat_lines":  test_case("flat_lines");
-        "pivot_zero":  test_case("pivot_zero");
-        "line_offset": test_case("line_offset");
-        "faint":       test_case("faint");
-        "line_pair":   test_case("line_pair");
-        "regs":        test_regs();
-        "link":        test_link();
-        "late_ref":    test_late_ref();
-        "too_fast":    test_too_fast();
-        "rst_core":    test_rst_core();
-        "rst_sensor":  test_rst_sensor();
-        "rst_cfg":     test_rst_cfg();
-        "rst_min":     test_rst_min();
-        default:       fatal($sformatf("unknown test %s", test_name));
+        "workload":       test_workload();
+        "corners":        test_corners();
+        "seams":          test_case("seams");
+        "flat_lines":     test_case("flat_lines");
+        "pivot_zero":     test_case("pivot_zero");
+        "line_offset":    test_case("line_offset");
+        "faint":          test_case("faint");
+        "line_pair":      test_case("line_pair");
+        "regs":           test_regs();
+        "link":           test_link();
+        "late_ref":       test_late_ref();
+        "too_fast":       test_too_fast();
+        "rst_core":       test_rst_core();
+        "rst_sensor":     test_rst_sensor();
+        "rst_cfg":        test_rst_cfg();
+        "rst_min":        test_rst_min();
+        "rst_start_idle": test_rst_start(1'b0);
+        "rst_start_busy": test_rst_start(1'b1);
+        "rst_last_beat":  test_rst_last_beat();
+        "late_ref_eight": test_late_ref_wait(1'b0);
+        "late_ref_nine":  test_late_ref_wait(1'b1);
+        "short_frames":   test_short_frames();
+        "cut_frames":     test_cut_frames();
+        default:          fatal($sformatf("unknown test %s", test_name));
     endcase
     play_cases(more_cases);
     finish_run();

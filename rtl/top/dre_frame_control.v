@@ -13,9 +13,7 @@ module dre_frame_control (
     input  wire        ref_long,
     output wire [1:0]  ref_free,
 
-    input  wire        sen_alive,
     input  wire        live_pending,
-    input  wire        live_active,
     input  wire        live_drop,
     input  wire        live_drop_overrun,
     input  wire        live_start,
@@ -78,6 +76,9 @@ module dre_frame_control (
     localparam FLAG_SHORT      = 5;
     localparam FLAG_LONG       = 6;
 
+    localparam [6:0] FLAG_DROP_BIT = 7'd1 << FLAG_DROPPED;
+    localparam [6:0] FLAGS_INPUT   = (7'd1 << FLAG_OVERRUN) | (7'd1 << FLAG_SHORT) | (7'd1 << FLAG_LONG);
+
     localparam OP_SEARCH = 2'd0;
     localparam OP_ALIGN  = 2'd1;
     localparam OP_SHIFT  = 2'd2;
@@ -86,8 +87,14 @@ module dre_frame_control (
     // Frame table, indexed by frame number modulo 8
     // ==========================================================================
 
-    // Eight entries leave room for a run of dropped live frames, such as one
-    // sensor reset after another, ahead of the frame being output.
+    // The table holds the eight oldest live frames that have started and are
+    // not yet output. The frame counters run modulo 16, so that a full table
+    // is told from an empty one and no stage passes the newest frame. A live
+    // frame that starts while the table is full is dropped and only counted
+    // (spill_count); it takes the next free entry, as a dropped frame, when
+    // the frames ahead of it leave.
+    localparam SPILL_MAX = 16'hFFFF;
+
     reg [7:0] t_started;
     reg [7:0] t_dropped;
     reg [7:0] t_window;
@@ -95,12 +102,19 @@ module dre_frame_control (
     reg [7:0] t_buffer;
     reg [6:0] t_flags [0:7];
 
-    reg [2:0] live_next;
-    reg [2:0] live_current;
-    reg [2:0] ref_index;
-    reg [2:0] search_index;
-    reg [2:0] pass_index;
-    reg [2:0] out_index;
+    reg [3:0]  live_next;
+    reg [3:0]  live_current;
+    reg        live_in_table;
+    reg [15:0] spill_count;
+    reg [2:0]  ref_index;
+    reg [3:0]  search_index;
+    reg [3:0]  pass_index;
+    reg [3:0]  out_index;
+
+    wire       table_full  = (live_next == {~out_index[3], out_index[2:0]});
+    wire       spill_start = live_start & (table_full | (spill_count != 16'd0));
+    wire       spill_enter = ~table_full & (spill_count != 16'd0);
+    wire       table_start = live_start & ~spill_start;
 
     // ==========================================================================
     // Buffers and template
@@ -110,7 +124,7 @@ module dre_frame_control (
     reg [1:0] live_busy;
     reg       template_busy;
     reg       template_searched;
-    reg [2:0] template_frame;
+    reg [3:0] template_frame;
     reg [4:0] window_age;
 
     assign ref_free = ~ref_busy;
@@ -122,13 +136,18 @@ module dre_frame_control (
     wire       drop_frees;
     wire       late_drop;
     wire       drop_any    = drop_frees | late_drop;
-    wire [1:0] live_left   = live_busy & ~(drop_any ? (2'b01 << t_buffer[live_current]) : 2'b00);
+    wire [1:0] live_left   = live_busy & ~(drop_any ? (2'b01 << t_buffer[live_current[2:0]]) : 2'b00);
     wire       template_on = template_busy & ~(drop_frees & (template_frame == live_current) & ~template_searched);
     wire       live_free   = ~live_left[0] | ~live_left[1];
     wire       free_buffer = live_left[0];
-    wire       take_now    = live_start & ~live_start_lost & live_free;
+    wire       take_now    = table_start & ~live_start_lost & live_free;
     wire       window_take = live_window_begin & live_take & ~template_on;
     assign     late_drop   = live_window_begin & live_take & template_on;
+
+    // The frame in progress, from its shift command on, is output as it is:
+    // a later cut neither drops it nor changes its flags.
+    wire       live_shifted;
+    wire       live_cut    = live_drop & live_in_table & t_started[live_current[2:0]] & ~live_shifted;
 
     // ==========================================================================
     // Search stage
@@ -136,12 +155,12 @@ module dre_frame_control (
 
     reg        search_running;
     reg        coarse_full;
-    reg [2:0]  coarse_frame;
+    reg [3:0]  coarse_frame;
 
-    wire search_started   = t_started[search_index];
-    wire search_skip      = search_started & t_dropped[search_index] & ~search_running;
-    wire search_ready     = search_started & ~t_dropped[search_index] & t_window[search_index]
-                          & t_reference[search_index] & (window_age == 5'd16);
+    wire search_started   = (search_index != live_next) & t_started[search_index[2:0]];
+    wire search_skip      = search_started & t_dropped[search_index[2:0]] & ~search_running;
+    wire search_ready     = search_started & ~t_dropped[search_index[2:0]] & t_window[search_index[2:0]]
+                          & t_reference[search_index[2:0]] & (window_age == 5'd16);
     wire search_issue     = search_ready & ~search_running & ~coarse_full & ~(|search_busy);
 
     // ==========================================================================
@@ -157,16 +176,20 @@ module dre_frame_control (
     reg  [2:0] pass_state;
     reg  [1:0] pass_count;
     reg        pass_seen;
+    reg        pass_restored;
     reg        out_pending;
     wire       publish_next = merge_last & out_pending;
 
-    wire pass_frame_ready = t_started[pass_index] & t_reference[pass_index];
-    wire pass_dropped     = t_dropped[pass_index] & ~(search_running & (search_index == pass_index));
-    wire pass_coarse      = ~t_dropped[pass_index] & coarse_full & (coarse_frame == pass_index);
+    wire pass_frame_ready = (pass_index != live_next) & t_started[pass_index[2:0]] & t_reference[pass_index[2:0]];
+    wire pass_dropped     = t_dropped[pass_index[2:0]] & ~(search_running & (search_index == pass_index));
+    wire pass_coarse      = ~t_dropped[pass_index[2:0]] & coarse_full & (coarse_frame == pass_index);
     wire lanes_idle       = ~(|pass_busy) & ~solver_busy;
     wire pass_begin       = (pass_state == PASS_IDLE) & pass_frame_ready & (pass_dropped | pass_coarse) & lanes_idle;
     wire align_issue      = (pass_state == PASS_ALIGN) & lanes_idle;
-    wire shift_issue      = (pass_state == PASS_SHIFT) & lanes_idle;
+    // A frame dropped after its passes began gets the previous frame's final
+    // parameters before its shift command, as a frame dropped before them.
+    wire pass_restore     = (pass_state == PASS_SHIFT) & t_dropped[pass_index[2:0]] & ~pass_restored;
+    wire shift_issue      = (pass_state == PASS_SHIFT) & lanes_idle & ~pass_restore;
     wire shift_end        = (pass_state == PASS_SHIFT_WAIT) & pass_seen & ~(|pass_busy);
     wire load_coarse_next = pass_begin & ~pass_dropped;
 
@@ -174,19 +197,23 @@ module dre_frame_control (
     // Live frames
     // ==========================================================================
 
-    assign     drop_frees  = live_drop & t_started[live_current] & ~t_dropped[live_current]
-                           & ~((pass_state != PASS_IDLE) & (pass_index == live_current));
-    wire [2:0] new_frame   = live_next;
+    assign     live_shifted = (pass_index == live_current + 4'd1)
+                            | ((pass_index == live_current) & ((pass_state == PASS_SHIFT_WAIT) | shift_issue));
+    assign     drop_frees   = live_cut & ~t_dropped[live_current[2:0]]
+                            & ~((pass_state != PASS_IDLE) & (pass_index == live_current));
+    wire [3:0] new_frame    = live_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            live_next         <= 3'd0;
-            live_current      <= 3'd0;
+            live_next         <= 4'd0;
+            live_current      <= 4'd0;
+            live_in_table     <= 1'b0;
+            spill_count       <= 16'd0;
             live_take         <= 1'b0;
             live_take_buffer  <= 1'b0;
             template_busy     <= 1'b0;
             template_searched <= 1'b0;
-            template_frame    <= 3'd0;
+            template_frame    <= 4'd0;
             window_age        <= 5'd0;
         end else begin
             if (live_drop | late_drop) begin
@@ -194,11 +221,23 @@ module dre_frame_control (
             end
             template_busy <= template_on;
 
-            if (live_start) begin
-                live_next        <= live_next + 3'd1;
+            if (table_start) begin
+                live_next        <= live_next + 4'd1;
                 live_current     <= new_frame;
+                live_in_table    <= 1'b1;
                 live_take        <= take_now;
                 live_take_buffer <= free_buffer;
+            end else if (spill_start) begin
+                live_in_table    <= 1'b0;
+                live_take        <= 1'b0;
+            end
+            if (spill_enter) begin
+                live_next <= live_next + 4'd1;
+            end
+            if (spill_start & ~spill_enter & (spill_count != SPILL_MAX)) begin
+                spill_count <= spill_count + 16'd1;
+            end else if (spill_enter & ~spill_start) begin
+                spill_count <= spill_count - 16'd1;
             end
             if (window_take) begin
                 template_busy     <= 1'b1;
@@ -226,6 +265,9 @@ module dre_frame_control (
     // ==========================================================================
 
     wire [2:0] long_frame = ref_index - 3'd1;
+    wire [2:0] out_entry  = out_index[2:0];
+    wire [2:0] cur_entry  = live_current[2:0];
+    wire [2:0] new_entry  = new_frame[2:0];
     integer    entry;
 
     always @(posedge clk or negedge rst_n) begin
@@ -240,32 +282,32 @@ module dre_frame_control (
             end
         end else begin
             if (publish_next) begin
-                t_started[out_index]   <= 1'b0;
-                t_dropped[out_index]   <= 1'b0;
-                t_window[out_index]    <= 1'b0;
-                t_reference[out_index] <= 1'b0;
-                t_flags[out_index]     <= 7'd0;
+                t_started[out_entry]   <= 1'b0;
+                t_dropped[out_entry]   <= 1'b0;
+                t_window[out_entry]    <= 1'b0;
+                t_reference[out_entry] <= 1'b0;
+                t_flags[out_entry]     <= 7'd0;
             end
 
-            if ((live_drop & t_started[live_current]) | late_drop) begin
-                t_dropped[live_current] <= 1'b1;
+            if (live_cut | late_drop) begin
+                t_dropped[cur_entry] <= 1'b1;
             end
-            if (live_drop & live_drop_overrun & t_started[live_current]) begin
-                t_flags[live_current][FLAG_OVERRUN] <= 1'b1;
+            if (live_cut & live_drop_overrun) begin
+                t_flags[cur_entry][FLAG_OVERRUN] <= 1'b1;
             end
 
-            if (live_start) begin
-                t_started[new_frame] <= 1'b1;
-                t_dropped[new_frame] <= ~take_now;
-                t_window[new_frame]  <= 1'b0;
-                t_buffer[new_frame]  <= free_buffer;
-                if (live_start_lost) begin
-                    t_flags[new_frame][FLAG_OVERRUN] <= 1'b1;
+            if (table_start | spill_enter) begin
+                t_started[new_entry] <= 1'b1;
+                t_dropped[new_entry] <= ~take_now;
+                t_window[new_entry]  <= 1'b0;
+                t_buffer[new_entry]  <= free_buffer;
+                if (table_start & live_start_lost) begin
+                    t_flags[new_entry][FLAG_OVERRUN] <= 1'b1;
                 end
             end
 
             if (live_window_done) begin
-                t_window[live_current] <= 1'b1;
+                t_window[cur_entry] <= 1'b1;
             end
 
             if (ref_done) begin
@@ -278,18 +320,18 @@ module dre_frame_control (
                 t_flags[long_frame][FLAG_LONG] <= 1'b1;
             end
 
-            if (peak_done & peak_none & ~t_dropped[search_index]) begin
-                t_flags[search_index][FLAG_NO_PEAK] <= 1'b1;
+            if (peak_done & peak_none & ~t_dropped[search_index[2:0]]) begin
+                t_flags[search_index[2:0]][FLAG_NO_PEAK] <= 1'b1;
             end
-            if (peak_done & peak_clamped & ~t_dropped[search_index]) begin
-                t_flags[search_index][FLAG_CLAMPED] <= 1'b1;
+            if (peak_done & peak_clamped & ~t_dropped[search_index[2:0]]) begin
+                t_flags[search_index[2:0]][FLAG_CLAMPED] <= 1'b1;
             end
 
             if (solve_done & solve_unobserved) begin
-                t_flags[pass_index][FLAG_UNOBSERVED] <= 1'b1;
+                t_flags[pass_index[2:0]][FLAG_UNOBSERVED] <= 1'b1;
             end
             if (solve_done & solve_clamped) begin
-                t_flags[pass_index][FLAG_CLAMPED] <= 1'b1;
+                t_flags[pass_index[2:0]][FLAG_CLAMPED] <= 1'b1;
             end
         end
     end
@@ -317,10 +359,10 @@ module dre_frame_control (
             end
 
             if (drop_any) begin
-                live_busy[t_buffer[live_current]] <= 1'b0;
+                live_busy[t_buffer[cur_entry]] <= 1'b0;
             end
             if (finish_align) begin
-                live_busy[t_buffer[pass_index]] <= 1'b0;
+                live_busy[t_buffer[pass_index[2:0]]] <= 1'b0;
             end
             if (take_now) begin
                 live_busy[free_buffer] <= 1'b1;
@@ -338,10 +380,10 @@ module dre_frame_control (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            search_index   <= 3'd0;
+            search_index   <= 4'd0;
             search_running <= 1'b0;
             coarse_full    <= 1'b0;
-            coarse_frame   <= 3'd0;
+            coarse_frame   <= 4'd0;
             peak_start     <= 1'b0;
             search_seen    <= 1'b0;
             search_length  <= 16'd0;
@@ -349,7 +391,7 @@ module dre_frame_control (
         end else begin
             peak_start <= search_issue;
             if (search_skip) begin
-                search_index <= search_index + 3'd1;
+                search_index <= search_index + 4'd1;
             end
             if (search_issue) begin
                 search_running <= 1'b1;
@@ -358,7 +400,7 @@ module dre_frame_control (
                 search_running <= 1'b0;
                 coarse_full    <= 1'b1;
                 coarse_frame   <= search_index;
-                search_index   <= search_index + 3'd1;
+                search_index   <= search_index + 4'd1;
             end else if (load_coarse_next | (pass_begin & pass_dropped & (coarse_frame == pass_index))) begin
                 coarse_full <= 1'b0;
             end
@@ -380,15 +422,16 @@ module dre_frame_control (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_state    <= PASS_IDLE;
-            pass_index    <= 3'd0;
+            pass_index    <= 4'd0;
             pass_count    <= 2'd0;
             pass_seen     <= 1'b0;
+            pass_restored <= 1'b0;
             load_coarse   <= 1'b0;
             load_previous <= 1'b0;
             commit        <= 1'b0;
         end else begin
             load_coarse   <= load_coarse_next;
-            load_previous <= pass_begin & pass_dropped;
+            load_previous <= (pass_begin & pass_dropped) | pass_restore;
             commit        <= shift_issue;
             if (pass_busy[0]) begin
                 pass_seen <= 1'b1;
@@ -397,7 +440,8 @@ module dre_frame_control (
                 PASS_IDLE: begin
                     pass_count <= 2'd0;
                     if (pass_begin) begin
-                        pass_state <= pass_dropped ? PASS_SHIFT : PASS_ALIGN;
+                        pass_state    <= pass_dropped ? PASS_SHIFT : PASS_ALIGN;
+                        pass_restored <= pass_dropped;
                     end
                 end
                 PASS_ALIGN: begin
@@ -412,6 +456,9 @@ module dre_frame_control (
                     end
                 end
                 PASS_SHIFT: begin
+                    if (pass_restore) begin
+                        pass_restored <= 1'b1;
+                    end
                     if (shift_issue) begin
                         pass_seen  <= 1'b0;
                         pass_state <= PASS_SHIFT_WAIT;
@@ -419,7 +466,7 @@ module dre_frame_control (
                 end
                 default: begin
                     if (shift_end) begin
-                        pass_index <= pass_index + 3'd1;
+                        pass_index <= pass_index + 4'd1;
                         pass_state <= PASS_IDLE;
                     end
                 end
@@ -442,11 +489,11 @@ module dre_frame_control (
             if (search_issue) begin
                 par_op          <= OP_SEARCH;
                 par_ref_buffer  <= search_index[0];
-                par_live_buffer <= t_buffer[search_index];
+                par_live_buffer <= t_buffer[search_index[2:0]];
             end else if (align_issue | shift_issue) begin
                 par_op          <= align_issue ? OP_ALIGN : OP_SHIFT;
                 par_ref_buffer  <= pass_index[0];
-                par_live_buffer <= t_buffer[pass_index];
+                par_live_buffer <= t_buffer[pass_index[2:0]];
             end
         end
     end
@@ -461,14 +508,14 @@ module dre_frame_control (
     reg  [1:0]  frame_timing;
     integer     timer;
 
-    wire        first_command = (align_issue & (pass_count == 2'd0)) | (shift_issue & t_dropped[pass_index]);
+    wire        first_command = (align_issue & (pass_count == 2'd0)) | (shift_issue & t_dropped[pass_index[2:0]]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_time[0] <= 16'd0;
             frame_time[1] <= 16'd0;
             frame_timing  <= 2'd0;
-            out_index     <= 3'd0;
+            out_index     <= 4'd0;
             out_pending   <= 1'b0;
         end else begin
             for (timer = 0; timer < 2; timer = timer + 1) begin
@@ -485,7 +532,7 @@ module dre_frame_control (
                 out_pending <= 1'b0;
             end
             if (publish_next) begin
-                out_index <= out_index + 3'd1;
+                out_index <= out_index + 4'd1;
                 frame_timing[out_index[0]] <= 1'b0;
             end
         end
@@ -494,8 +541,9 @@ module dre_frame_control (
     // The registers take the results in the same edge as the last beat
     // reaches the comparator port.
     assign publish               = publish_next;
-    assign publish_dropped       = t_dropped[out_index];
-    assign publish_flags         = t_flags[out_index] | {3'd0, t_dropped[out_index], 3'd0};
+    // A dropped frame carries DROPPED and none of the search and solve flags.
+    assign publish_dropped       = t_dropped[out_entry];
+    assign publish_flags         = t_dropped[out_entry] ? ((t_flags[out_entry] & FLAGS_INPUT) | FLAG_DROP_BIT) : t_flags[out_entry];
     assign publish_frame_cycles  = frame_time[out_index[0]] + 16'd1;
     assign publish_search_cycles = search_last;
     assign publish_read_cycles   = read_cycles;
@@ -511,7 +559,7 @@ module dre_frame_control (
     // valid and pulse register behind the gate has returned to 0 when it
     // closes.
     wire act_link   = link_busy;
-    wire act_live   = live_pending | (live_active & ~sen_alive) | live_start | live_drop | live_window_begin | live_window_done;
+    wire act_live   = live_pending | live_start | live_drop | live_window_begin | live_window_done;
     wire act_search = search_running | search_issue | peak_start;
     wire act_align  = (pass_state == PASS_ALIGN) | (pass_state == PASS_ALIGN_WAIT) | solver_busy | pass_begin | load_coarse | load_previous;
     wire act_shift  = (pass_state == PASS_SHIFT) | (pass_state == PASS_SHIFT_WAIT) | out_pending | commit;

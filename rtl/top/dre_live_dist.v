@@ -5,7 +5,6 @@
 module dre_live_dist (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        sen_alive,
     input  wire        rd_empty,
     input  wire [34:0] rd_entry,
     output wire        rd_en,
@@ -16,7 +15,6 @@ module dre_live_dist (
     output reg  [2:0]  live_line,
     output reg  [4:0]  live_word,
     output reg  [63:0] live_data,
-    output reg         frame_active,
     output reg         ev_drop,
     output reg         ev_drop_overrun,
     output reg         ev_start,
@@ -50,12 +48,13 @@ module dre_live_dist (
     // Beat position
     // ==========================================================================
 
+    reg         frame_active;
     wire        entry_overrun = entry[34];
     wire        entry_sof     = entry[33];
     wire        entry_beat    = entry[32];
-    wire        use_entry     = entry_valid & sen_alive;
-    wire        drop_current  = frame_active & (~sen_alive | (use_entry & (entry_overrun | entry_sof)));
-    wire        beat_taken    = use_entry & entry_beat & (entry_sof | frame_active);
+    wire        entry_reset   = ~entry_beat & entry[0];
+    wire        drop_current  = frame_active & entry_valid & (entry_overrun | entry_sof | entry_reset);
+    wire        beat_taken    = entry_valid & entry_beat & (entry_sof | frame_active);
 
     reg  [12:0] position;
     wire [12:0] beat_position = entry_sof ? 13'd0 : position;
@@ -90,9 +89,9 @@ module dre_live_dist (
             ev_window_done  <= 1'b0;
         end else begin
             ev_drop         <= drop_current;
-            ev_drop_overrun <= use_entry & entry_overrun;
-            ev_start        <= use_entry & entry_sof;
-            ev_start_lost   <= use_entry & entry_sof & ~entry_beat;
+            ev_drop_overrun <= entry_valid & entry_overrun;
+            ev_start        <= entry_valid & entry_sof;
+            ev_start_lost   <= entry_valid & entry_sof & ~entry_beat;
             ev_window_begin <= beat_taken & (beat_position == {5'd11, 8'd255});
             ev_window_done  <= word_ready & (beat_position == {5'd19, 8'd255});
         end

@@ -220,10 +220,8 @@ module levee_dre (
     wire        fifo_empty;
     wire        fifo_pending;
     wire [34:0] fifo_entry;
-    wire        sen_alive;
     wire        live_take;
     wire        live_take_buffer;
-    wire        live_active;
     wire        live_drop;
     wire        live_drop_overrun;
     wire        live_start;
@@ -237,20 +235,19 @@ module levee_dre (
         .sen_valid  (sen_valid),
         .sen_sof    (sen_sof),
         .sen_data   (sen_data),
+        .test_mode  (test_mode),
         .clk        (clk),
         .gclk       (gclk_live),
         .rst_n      (core_rst_n),
         .rd_en      (fifo_read),
         .rd_empty   (fifo_empty),
         .rd_pending (fifo_pending),
-        .rd_entry   (fifo_entry),
-        .sen_alive  (sen_alive)
+        .rd_entry   (fifo_entry)
     );
 
     dre_live_dist u_live_dist (
         .clk             (gclk_live),
         .rst_n           (core_rst_n),
-        .sen_alive       (sen_alive),
         .rd_empty        (fifo_empty),
         .rd_entry        (fifo_entry),
         .rd_en           (fifo_read),
@@ -261,7 +258,6 @@ module levee_dre (
         .live_line       (live_line),
         .live_word       (live_word),
         .live_data       (live_data),
-        .frame_active    (live_active),
         .ev_drop         (live_drop),
         .ev_drop_overrun (live_drop_overrun),
         .ev_start        (live_start),
@@ -359,9 +355,7 @@ module levee_dre (
         .ref_short             (ref_short),
         .ref_long              (ref_long),
         .ref_free              (ref_free),
-        .sen_alive             (sen_alive),
         .live_pending          (fifo_pending),
-        .live_active           (live_active),
         .live_drop             (live_drop),
         .live_drop_overrun     (live_drop_overrun),
         .live_start            (live_start),

@@ -36,10 +36,11 @@ lane-run-26 (runs/lane-run-21.rst) and top-run-37 (runs/top-run-33.rst),
 pass whole and release `signoff` runs, but they were made by repair rounds
 and lists of named edits on routed databases of earlier commits, which the
 release commit cannot rebuild. The following table gives each target with
-the release run's figure and, where it differs, the figure of record. The
-function figures are the same in both, since the RTL has not changed since
-commit 4b29da6 (the revision after the first full pass; reasons in the
-freeze note of runs/README.rst).
+the release run's figure and, where it differs, the figure of record. Both
+were built from the RTL of commit 4b29da6 (the revision after the first
+full pass). The top's RTL has changed since, in its sensor FIFO and frame
+control (reasons in the freeze note of runs/README.rst), so neither column
+holds a layout of the current top.
 
 | Target | Limit | Release 1.0: lane-run-28, top-run-38 | Record: lane-run-26, top-run-37 |
 |---|---|---|---|
@@ -217,7 +218,7 @@ The main open items are:
 - Lane utilisation 54.6% and logic density 71.1% at placement (lane-run-6's
   placement, which every later lane keeps).
 - The clock-gate rules of the specification, section 8.4, are checked by
-  `make gate-check`, a monitor beside the testbench over the fifteen RTL
+  `make gate-check`, a monitor beside the testbench over the twenty-two RTL
   bench runs, which passes. Sign-off's own bench cannot carry it (its
   gate-level and mutant runs have no hierarchy to read), so the two mutants
   that hold an enable open still survive sign-off's mutant check (design
