@@ -119,7 +119,7 @@ and during a second reading of the plan. The following table holds them.
      - ``cmp_`` valid by 4.535 ns from the clk port while its register is clocked at about 4.6 ns
      - Medium
      - Budgets count from the mean clock arrival at the port registers; the integration notes give the outside clock latency that this assumes
-     - Sign-off port budgets
+     - Sign-off port budgets, and ``make flat-timing``, which reports at each corner the time after the ``clk`` port edge at which ``cmp_valid``, ``cmp_sof`` and ``cmp_data`` are valid, on the final netlists and parasitics of both levels, and fails above 4.535 ns
    * - DR-17
      - The next window's binning overwrites the template while a late search still uses it
      - Medium
@@ -334,8 +334,8 @@ those on the floorplan as written for the flow (FP), with the fixes taken.
    * - RV-3
      - From the ``clk`` port the comparator output must be valid by 4.535 ns, which under the skew limit caps the latest sink near 4.5 ns
      - Medium
-     - The integration notes state the outside clock latency that the budgets assume, and the flat check reports the comparator slack from the port
-     - ``make flat-timing`` on the final layout
+     - The integration notes state the outside clock latency that the budgets assume, and the flat check reports the comparator valid time from the port
+     - ``make flat-timing`` on the final layout: the comparator outputs' latest valid time after the ``clk`` port edge at the slow and fast corners, against 4.535 ns
    * - RV-4
      - The cell ceilings allow 150,000 lane cells, more than the outline holds
      - Low

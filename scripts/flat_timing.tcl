@@ -12,6 +12,11 @@ set latency_limit_ns 5.1
 set skew_limit_ns    0.7
 set work             build/checks/flat-timing
 
+# Latest valid time of the comparator outputs after the clk port edge, from
+# the design review, comparator valid time. It is the clk period less its
+# setup uncertainty and the comparator's 3.9 ns output budget.
+set valid_limit_ns [expr {8.695 - 0.26 - 3.9}]
+
 set kit_libs  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set cell_lib(slow) $kit_libs/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -130,6 +135,40 @@ if {[info exists ::env(FLAT_MODE)]} {
     }
     puts [format "CLOCK %s %.3f %.3f %s %s" $corner $latest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
   }
+
+  # Comparator outputs, valid time from the clk port edge
+  if {$mode eq "func"} {
+    # The SDC counts the output delay from the mean clock arrival, which hides
+    # a late tree from the slack. Take the data arrival of each port instead,
+    # which starts at the port edge and leaves the output delay out.
+    set ports [get_ports {cmp_valid cmp_sof cmp_data*}]
+    if {[llength $ports] != 34} {
+      puts "FLAT FAIL: the top has [llength $ports] comparator output ports, not 34"
+      exit 1
+    }
+    set ends [find_timing_paths -from [get_clocks clk] -to $ports -path_delay max \
+      -group_path_count 1000 -endpoint_path_count 1]
+    set valid -1e9
+    set timed {}
+    foreach end $ends {
+      set port [get_full_name [$end pin]]
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      lappend timed $port
+      if {$arrival > $valid} {
+        set valid $arrival
+        set valid_port $port
+      }
+    }
+    foreach port $ports {
+      if {[get_full_name $port] ni $timed} {
+        puts "FLAT FAIL: no path from clk times [get_full_name $port] at $corner"
+        exit 1
+      }
+    }
+    puts [format "VALID %s %.3f %d %s" $corner $valid [llength $timed] $valid_port]
+    report_checks -from [get_clocks clk] -to [get_ports $valid_port] -path_delay max \
+      -format full_clock_expanded -digits 3 > $work/$mode-$corner-cmp.rpt
+  }
   exit 0
 }
 
@@ -150,6 +189,7 @@ set checks 0
 set failures 0
 set slack_lines {}
 set clock_lines {}
+set valid_lines {}
 foreach mode $modes {
   foreach corner $corners {
     set log $work/$mode-$corner.log
@@ -183,6 +223,19 @@ foreach mode $modes {
       lappend clock_lines [format "%-6s %9.3f %9.3f%s" $corner $latency $skew $mark]
       lappend clock_lines "       latest   $latest_pin" "       earliest $earliest_pin"
     }
+    if {$mode eq "func"} {
+      if {![regexp -line {^VALID \S+ (\S+) (\d+) (\S+)$} $text -> valid timed valid_port] || $timed == 0} {
+        puts "FLAT FAIL: the func session at $corner ended without the comparator valid time, see $log"
+        exit 1
+      }
+      incr checks
+      set mark ""
+      if {$valid > $valid_limit_ns} {
+        set mark "  FAIL"
+        incr failures
+      }
+      lappend valid_lines [format "%-6s %9.3f %9.3f   %s%s" $corner $valid $valid_limit_ns $valid_port $mark]
+    }
   }
 }
 
@@ -191,5 +244,8 @@ puts [join $slack_lines "\n"]
 puts "\nclk sinks, limits $latency_limit_ns ns and $skew_limit_ns ns"
 puts "corner  insertion    skew"
 puts [join $clock_lines "\n"]
+puts "\ncmp outputs, valid after the clk port edge"
+puts "corner  valid ns  limit ns   worst port"
+puts [join $valid_lines "\n"]
 puts "\nflat timing: [expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures > 0}]
