@@ -212,11 +212,14 @@ typ        2.926               0.557               0.454               1.846
 fast       2.029               0.376               0.309               1.262
 =========  ==================  ==================  ==================  ===================
 
-The comparator outputs are valid 8.695 - 0.26 - 3.9 = 4.535 ns after the
-mean arrival, which is 4.535 + 4.576 = 9.111 ns after the edge at the ``clk`` port at the
-slow corner (design review DR-16 and RV-3 ask for 4.535 ns from the port;
-open). A receiver clocked at the ``clk`` port itself would see them
-late by the latency of the table.
+The comparator outputs must be valid 8.695 - 0.26 - 3.9 = 4.535 ns after
+the edge at the ``clk`` port (design review DR-16 and RV-3). ``make
+flat-timing`` measures them valid 6.854 ns after that edge at the slow
+corner and 2.996 ns at the fast corner on top-run-47, the layout of the
+current RTL (``cmp_data[0]``: clock at its register 4.901 ns, clock to
+output 0.357 ns, output buffer and wire 1.596 ns). The slow corner misses
+by 2.319 ns (open). A receiver clocked at the ``clk`` port itself would see
+them that late.
 
 4 Resets
 ========

@@ -120,6 +120,8 @@ top-run-43      top    GDS                   +0.167      0.00      +0.053     0 
 top-run-45      top    GDS                   +0.170      0.00      +0.052     0          0            long nets after sizing; partial
 top-run-46      top    GDS                   +0.169      0.00      +0.052     0          0            round on final wires; partial
 top-run-44      top    GDS                   +0.188      0.00      +0.056     0          0            stage whole on lane-run-35; partial
+lane-run-36     lane   GDS                   +0.092      0.00      +0.049     0          n/a          lane-run-35 again, clean start
+top-run-47      top    GDS, relink not run   -0.674      -15.61    +0.003     0          n/a          current RTL; accumulator chain
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -163,6 +165,7 @@ lane-run-30.rst     lane-run-30 to lane-run-34: the lane's named edits as rules
 top-run-39.rst      top-run-39 to top-run-41: repair rules for the rebuilt top
 lane-run-35.rst     lane-run-35: buffer chains removed ahead of the setup repair
 top-run-42.rst      top-run-42 to top-run-46: the top's sizing round, on lane-run-35
+top-run-47.rst      lane-run-36, top-run-47: the top of the mended frame control
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -250,4 +253,6 @@ dd8c573    6 passed, 0 failed           19 min
 45d4517    passed (landing run)         16 min
 7a90e82    6 passed, 0 failed           27 min
 a5dc9be    6 passed, 0 failed           21 min
+02ef796    passed (landing run)         17 min
+f6b43b0    6 passed, 0 failed           28 min
 =========  ===========================  ========

@@ -27,6 +27,33 @@ end of the west-to-east arm hold wires but little logic.*
 
 ## Targets and results
 
+The top's RTL changed at commit 0df7fde, in its sensor FIFO and frame
+control (reasons in the freeze note of runs/README.rst): a sensor reset
+now keeps the beats taken before it, a live frame that starts while eight
+frames wait for their outputs is dropped, and a cut after a frame's shift
+command leaves it as it is. The current RTL was laid out as lane-run-36
+and top-run-47 (runs/top-run-47.rst). lane-run-36 is the committed lane
+flow from a clean start and repeats lane-run-35. top-run-47 is the
+committed top flow on lane-run-36's views. Neither has had a whole
+`signoff` run, so the current RTL is not signed off. The following table
+gives what was run on them (layouts of commit 0df7fde, flat check of
+commit f6b43b0).
+
+| Target | Limit | Current RTL: lane-run-36, top-run-47 |
+|---|---|---|
+| Testbench runs | all pass | 12 of 12, and the ten extra runs (`signoff --only lock,design,bench,coverage,mutants` at commit 0df7fde) |
+| Line and branch coverage | 90% | top 99.2% and 98.0% by the design's bench alone |
+| Mutants caught, all and control | 85% and 70% | top 93.3% and 90.0%, the four survivors of design review DR-44 |
+| Clock-gate enable rules | every enable | 22 of 22 RTL runs (`make gate-check`) |
+| Top setup and hold | 0 ns | setup -0.674 ns (45 endpoints, `u_solver` accumulator), hold +0.003 ns, with the routed lane's views (`signoff --only slack,electrical,antenna`) |
+| Top slew, capacitance and fanout | kit limits | none |
+| Top nets over the antenna ratio | none | none |
+| Top crossings | every crossing listed, with its structure | 10 of 10 (`signoff --only crossings` on the placed top) |
+| Lane setup and hold, port skew | 0 ns, 0.5 ns | setup +0.092 ns, hold +0.049 ns, port skew 0.457 ns, as lane-run-35 (`signoff --only slack,clocks,electrical,antenna`) |
+| Lane slew, capacitance and antenna | kit limits, none | none |
+| Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.854 ns at the slow corner (`cmp_data[0]`, open), 2.996 ns at the fast corner (`make flat-timing`) |
+| Sign-off, whole runs | SIGNOFF PASS | not run at either level |
+
 Release 1.0 is commit cd869a3, and it is not signed off. Its `make
 signoff` on a clean checkout (runs/release-1.0.rst, doc/release.rst)
 rebuilt both levels through the flow alone as lane-run-28 and top-run-38,
@@ -90,6 +117,17 @@ records named (runs/signoff.csv held the lane's until lane-run-35's run).
 The clean-clone CI result of each landed commit is in runs/README.rst.
 
 ## Status
+
+The current top RTL (commit 0df7fde) is not signed off. Its function
+checks pass: the bench's twelve runs and ten more, coverage, mutants and
+the clock-gate rules. Its first layout, top-run-47 on lane-run-36, passes
+sign-off's electrical and antenna checks but misses setup by 0.674 ns in
+the solver's accumulator, where a chain of 30 single-load buffers from the
+flow's repair before routing stands on the worst path. The lane's repair
+stage removes such chains and the top's does not yet. No whole `signoff`
+run was made on either level (runs/top-run-47.rst, `current_rtl` in
+signoff/pending). The databases of record below, and their hand-off, hold
+the earlier top RTL.
 
 Release 1.0 (commit cd869a3) is not signed off. Its clean-checkout `make
 signoff` ended in FAIL, 14 steps with 4 failed: the lane's and the top's
@@ -188,6 +226,15 @@ no whole `signoff` run yet.
 
 The main open items are:
 
+- The current top RTL has no signed-off layout (above). Next: the lane's
+  buffer-chain rule in the top's repair stage, then whole `signoff` runs of
+  both levels. A clean-checkout `make signoff` takes longer than a working
+  session (lane-run-36's stage alone ran from 22:52 to 02:37 beside
+  the top's), so the levels must be built and judged across sessions.
+- The comparator outputs are valid 6.854 ns after the `clk` port edge at
+  the slow corner against 4.535 ns (design review DR-16, RV-3): their
+  registers take the clock at the top tree's mean arrival (4.90 ns) and the
+  path to the port adds 1.60 ns (`cmp_valid_time` in signoff/pending).
 - The release does not rebuild its databases of record. The lane's
   stage, run whole on the release's routed lane, passes a whole `signoff`
   run (lane-run-35), and the top's stage passes the slack, electrical,
@@ -229,6 +276,20 @@ The main open items are:
   (design review DR-44).
 - `signoff` can lose a bench start to a race between its own threads
   ("Text file busy"); `make ci` then runs that step once more and says so.
+- The sensor reset reaches the FIFO's write side as data: `cap_run` and
+  `cap_valid` sample it at each `sen_clk` edge beside the beat, so a reset
+  that falls within a register's aperture can leave them metastable for
+  one `sen_clk` cycle (16 ns, less the logic behind them) before the write
+  side uses them. No check of this project or of `signoff` judges such a
+  reset-domain crossing.
+
+The lists of named edits that made the databases of record
+(flow/lane/eco_edits*.tcl, flow/top/eco_edits*.tcl, flow/top/eco_*.txt,
+with scripts/flat_resize.tcl and scripts/strict_antenna_pins.py behind
+them) are kept outside the build and CI. They run with
+`ECO_REPAIR_STEPS=edits` and `ECO_EDIT_TCL` on the routed databases of
+commit b1caf62 (the lane's lists and the top's first), commit 1483a9b
+(the top's second) and commit 9b87f51 (the top's third to fifth).
 
 ## Building and testing
 
@@ -265,7 +326,7 @@ lane and on the top's synthesized netlist. Other targets:
 |---|---|
 | doc/ | Specification, interface, design review, integration notes, release note |
 | rtl/ | Lane units (rtl/lane), top units (rtl/top), shared wrappers (rtl/common) |
-| tb/ | Self-checking testbench of `levee_dre`, twelve runs, and the clock-gate enable monitor |
+| tb/ | Self-checking testbench of `levee_dre`, twelve runs and ten more, and the clock-gate enable monitor |
 | model/ | Bit-exact reference model and case generator |
 | tests/cases/ | Generated frames and expected outputs |
 | constraints/ | SDC for each level and mode |
