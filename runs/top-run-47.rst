@@ -88,15 +88,21 @@ capacitance or antenna miss. The lane's stage ran from 22:52 to 02:37
 (225 minutes beside the top's stage, 146 for lane-run-35).
 
 ``make flat-timing`` read top-run-47's final netlist with sign-off's slow
-and fast extractions and lane-run-36's routed netlist (``5_route``, no
-extraction), since the lane's stage had not ended. The comparator paths
-start and end in the top, so the lane's netlist does not enter them; the
-run's other figures, which do cross the lanes, are not taken from it.
+and fast extractions, first beside lane-run-36's routed netlist without
+extraction (the lane's stage had not ended), then beside its final netlist
+and sign-off's extractions. The comparator paths start and end in the
+top, and both runs read the same figures for them. The second run's
+functional sessions give the following; its shift-mode sessions had not
+ended at the close of the session and are not reported.
 
 ==================================  ===============  ===============  ========
 Figure                              Slow             Fast             Limit
 ==================================  ===============  ===============  ========
 Comparator valid after clk port     6.854 ns         2.996 ns         4.535 ns
+Setup, functional mode              -0.688 ns        +3.817 ns        0 ns
+Hold, functional mode               +0.150 ns        +0.003 ns        0 ns
+clk insertion delay                 5.727 ns         2.477 ns         5.1 ns
+clk skew                            1.069 ns         0.427 ns         0.7 ns
 ==================================  ===============  ===============  ========
 
 The worst port is ``cmp_data[0]`` at both corners. At the slow corner its
@@ -105,7 +111,10 @@ register takes the clock 4.901 ns after the port edge, its output rises
 it add 1.004 and 0.592 ns. The slow corner misses by 2.319 ns. The
 register stands at the top tree's mean arrival, from which the functional
 SDC counts the port budgets, so sign-off's slack on the same path is
-+2.368 ns.
++2.368 ns. The flat setup miss is the accumulator path of section 3. The
+latest clk sinks are lane 3's ``u_control`` registers, the earliest lane
+0's reference write path, as on the earlier pairs (``flat_clock`` in
+signoff/pending).
 
 4 Not run
 =========

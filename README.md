@@ -52,6 +52,8 @@ commit f6b43b0).
 | Lane setup and hold, port skew | 0 ns, 0.5 ns | setup +0.092 ns, hold +0.049 ns, port skew 0.457 ns, as lane-run-35 (`signoff --only slack,clocks,electrical,antenna`) |
 | Lane slew, capacitance and antenna | kit limits, none | none |
 | Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.854 ns at the slow corner (`cmp_data[0]`, open), 2.996 ns at the fast corner (`make flat-timing`) |
+| Flat setup and hold, functional mode | 0 ns | setup -0.688 ns (slow), hold +0.150 ns (slow) and +0.003 ns (fast), on sign-off's extractions (`make flat-timing`; its shift-mode sessions not ended) |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.727 and 1.069 ns (slow, open), 2.477 and 0.427 ns (fast) |
 | Sign-off, whole runs | SIGNOFF PASS | not run at either level |
 
 Release 1.0 is commit cd869a3, and it is not signed off. Its `make
