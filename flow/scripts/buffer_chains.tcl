@@ -2,7 +2,7 @@
 # buffer_chains.tcl  Chains of single-load buffers on near-critical paths
 # ==============================================================================
 
-# Sourced by the repair stages (flow/scripts/lane_eco.tcl). The flow's timing
+# Sourced by the repair stages (flow/scripts/lane_eco.tcl, top_eco.tcl). The flow's timing
 # repair can leave a chain of buffers, each driving only the next, on a side
 # path: in lane-run-28 a chain of 29 stood within 40 um of its driver in
 # u_correlator/u_score and took 3.4 ns of the path to vr[14] (-0.075 ns at

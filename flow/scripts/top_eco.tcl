@@ -516,6 +516,14 @@ if {$step in {hold setup}} {
       ::eco_port_buffers $block
     }
     repair_design_helper
+    # Chains of single-load buffers on near-critical paths go first
+    # (flow/scripts/buffer_chains.tcl): on top-run-47 a chain of 30 from the
+    # flow's repair before routing held u_solver/c11[11] at -0.674 ns, and
+    # the sizing round cannot shorten a chain
+    if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN]} {
+      source $::env(FLOW_SCRIPTS)/buffer_chains.tcl
+      ::eco_buffer_chains $block
+    }
     repair_timing_helper -setup
   } elseif {$step eq "hold" || "design" ni $::eco_steps} {
     utl::info FLW 134 "ECO step $step makes no edit (ECO_REPAIR_STEPS: $::eco_steps)"
@@ -585,6 +593,11 @@ if {$step in {hold setup}} {
   # extraction with the wires' parasitics kept (flow/scripts/path_sizing.tcl)
   if {$step eq "setup" && "size" in $::eco_steps} {
     source $::env(FLOW_SCRIPTS)/path_sizing.tcl
+    # and so do chains that the first round's setup repair left
+    if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN]} {
+      source $::env(FLOW_SCRIPTS)/buffer_chains.tcl
+      ::eco_buffer_chains $block
+    }
     ::eco_report "$round_label, before sizing"
     ::eco_path_sizing $block
     # Stronger loads raise their drivers' capacitance: on top-run-43 three

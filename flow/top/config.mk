@@ -267,6 +267,16 @@ export ECO_SETUP_MARGIN          = 0.3
 # its reroute and -0.33 ns at sign-off, against -0.62 and -0.43 ns for
 # top-run-38's with the flow's moves.
 export ECO_SETUP_MOVES           = unbuffer,sizeup,swap,buffer,clone,split
+# Ahead of the setup repair and of the size step, chains of three or more
+# single-load buffers whose output lies within 0.3 ns of a miss lose all but
+# their last buffer, unless it stands over 300 um from the chain's driver
+# (flow/scripts/buffer_chains.tcl), as in the lane's stage. On top-run-47 a
+# chain of 30 from the flow's repair before routing stood on the worst path
+# of the 45 endpoints that missed, into u_solver's c11 accumulator (-0.674
+# ns at sign-off).
+export ECO_BUFFER_CHAIN          = 3
+export ECO_BUFFER_CHAIN_MARGIN   = 0.3
+export ECO_BUFFER_CHAIN_REACH    = 300
 # The whole reroute lengthens some nets after the repair, so the design step
 # repairs to 20% inside the slew and capacitance limits (top-run-39, not
 # tried without). Some nets grew by more: u_fs_rx/ref_data[51] from 0.30 to
