@@ -255,4 +255,5 @@ dd8c573    6 passed, 0 failed           19 min
 a5dc9be    6 passed, 0 failed           21 min
 02ef796    passed (landing run)         17 min
 f6b43b0    6 passed, 0 failed           28 min
+7b870db    passed (landing run)         19 min
 =========  ===========================  ========

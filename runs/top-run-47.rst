@@ -75,7 +75,10 @@ rebuild (top-run-38): the worst path runs from
 ``u_solver/product_clear`` through its fanout tree and the adder into
 ``u_solver/c11[11]`` and passes a chain of 30 single-load buffers
 (``rebuffer7011`` to ``rebuffer7018`` and on), 0.12 to 0.14 ns each. The
-flow's timing repair before routing made the chain. The lane's stage
+stage's own setup repair in its first round made the chain: the routed
+top (5_route.odb) holds no chain of single-load buffers in ``u_solver``,
+and the first round's setup database holds three, of 23, 29 and 35
+(runs/top-run-48.rst). The lane's stage
 removes such chains ahead of each setup repair (runs/lane-run-35.rst,
 ``ECO_BUFFER_CHAIN``); the top's stage does not, and its sizing round
 cannot shorten them. That is the next change to the top's stage.

@@ -516,10 +516,11 @@ if {$step in {hold setup}} {
       ::eco_port_buffers $block
     }
     repair_design_helper
-    # Chains of single-load buffers on near-critical paths go first
-    # (flow/scripts/buffer_chains.tcl): on top-run-47 a chain of 30 from the
-    # flow's repair before routing held u_solver/c11[11] at -0.674 ns, and
-    # the sizing round cannot shorten a chain
+    # Chains of single-load buffers on near-critical paths go first, as in
+    # the lane's stage (flow/scripts/buffer_chains.tcl). Chains that this
+    # repair makes go ahead of the size step: on top-run-47 the first
+    # round's setup repair left chains of 23 to 35 in u_solver, one of which
+    # held u_solver/c11[11] at -0.674 ns, and sizing cannot shorten one.
     if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN]} {
       source $::env(FLOW_SCRIPTS)/buffer_chains.tcl
       ::eco_buffer_chains $block
@@ -593,7 +594,7 @@ if {$step in {hold setup}} {
   # extraction with the wires' parasitics kept (flow/scripts/path_sizing.tcl)
   if {$step eq "setup" && "size" in $::eco_steps} {
     source $::env(FLOW_SCRIPTS)/path_sizing.tcl
-    # and so do chains that the first round's setup repair left
+    # and so do chains that the first round's setup repair made
     if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN]} {
       source $::env(FLOW_SCRIPTS)/buffer_chains.tcl
       ::eco_buffer_chains $block

@@ -270,10 +270,10 @@ export ECO_SETUP_MOVES           = unbuffer,sizeup,swap,buffer,clone,split
 # Ahead of the setup repair and of the size step, chains of three or more
 # single-load buffers whose output lies within 0.3 ns of a miss lose all but
 # their last buffer, unless it stands over 300 um from the chain's driver
-# (flow/scripts/buffer_chains.tcl), as in the lane's stage. On top-run-47 a
-# chain of 30 from the flow's repair before routing stood on the worst path
-# of the 45 endpoints that missed, into u_solver's c11 accumulator (-0.674
-# ns at sign-off).
+# (flow/scripts/buffer_chains.tcl), as in the lane's stage. On top-run-47
+# the first round's setup repair left chains of 23, 29 and 35 in u_solver,
+# and one stood on the worst path of the 45 endpoints that missed, into the
+# c11 accumulator (-0.674 ns at sign-off); the routed top held none.
 export ECO_BUFFER_CHAIN          = 3
 export ECO_BUFFER_CHAIN_MARGIN   = 0.3
 export ECO_BUFFER_CHAIN_REACH    = 300
