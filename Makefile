@@ -105,27 +105,29 @@ top-relink:
 	    openroad -no_init -exit -python scripts/lane_master_relink.py
 	$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
-# A round of hold buffers and diodes on the relinked top's final database, in
-# a work folder of its own (TOP_ROUND_HOME), whose routing it keeps: the
-# database is taken as that folder's routed top, with the SDC files and the
-# synthesized netlist that the stage and sign-off read. Antenna rounds follow
-# while nets stay over the ratio. The lane's final values can put nets at
-# lane inputs over the ratio that the stage judged with an earlier lane's
-# values: 69 on top-run-48, built on the lane's clock-tree views
-# (runs/top-run-48.rst). Sign-off then reads the round's folder
-# (-D top_work=$(TOP_ROUND_HOME)).
+# A round on the relinked top's final database, in a work folder of its own
+# (TOP_ROUND_HOME), whose routing it keeps: the database is taken as that
+# folder's routed top, with the SDC files and the synthesized netlist that
+# the stage and sign-off read. TOP_ROUND_STEPS are the round's repair steps:
+# hold buffers and diodes by default, and "edits" with ECO_EDIT_TCL for a
+# list of named edits. Antenna rounds follow while nets stay over the ratio.
+# The lane's final values put 67 lane inputs of top-run-48, built on the
+# lane's clock-tree views, over the ratio that the stage had judged with
+# the earlier values (runs/top-run-48.rst). Sign-off then reads the round's
+# folder (-D top_work=$(TOP_ROUND_HOME)).
 TOP_ROUND_HOME   ?= build/top-round
 TOP_ROUND_FROM    = $(TOP_ECO_RESULTS_DIR)
+TOP_ROUND_STEPS   = hold antenna
 TOP_ROUND_RESULTS = $(TOP_ROUND_HOME)/results/ihp-sg13g2/top/base
 TOP_ROUND_FILES   = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.sdc 3_place.sdc 4_cts.sdc clock_period.txt mem.json
-.PHONY: top-antenna-round
-top-antenna-round:
+.PHONY: top-round
+top-round:
 	rm -rf $(TOP_ROUND_HOME)
 	mkdir -p $(TOP_ROUND_RESULTS)
 	cp $(TOP_ROUND_FROM)/6_final.odb $(TOP_ROUND_RESULTS)/5_route.odb
 	cp $(TOP_ROUND_FROM)/6_final.sdc $(TOP_ROUND_RESULTS)/5_route.sdc
 	cd $(TOP_ROUND_FROM) && cp $(TOP_ROUND_FILES) $(abspath $(TOP_ROUND_RESULTS))/
-	$(MAKE) --no-print-directory top-eco TOP_ECO_HOME=$(TOP_ROUND_HOME) ECO_REPAIR_STEPS="hold antenna" \
+	$(MAKE) --no-print-directory top-eco TOP_ECO_HOME=$(TOP_ROUND_HOME) ECO_REPAIR_STEPS="$(TOP_ROUND_STEPS)" \
 	    ECO_ROUTE_WHOLE=0 ECO_ROUTE_KEEP_GUIDES=1 ECO_ROUTE_FULL_AFTER=11 ECO_SIZING_ROUNDS=0 ECO_LONG_ROUND=0
 
 # ------------------------------------------------------------------------------

@@ -261,8 +261,8 @@ following table.
    * - DR-41
      - The lane's LEF gave a diffusion area only to the 96 of 521 inputs that had a diode inside the lane, so the top's antenna check read top wires into the other inputs against the plain limit of 200 (10 of top-run-28's 16 nets over the ratio); and a routed top keeps the lane's master as its first stage read it, so a new LEF does not reach its check
      - High
-     - ``make top-relink`` brings the lane's current gate and diffusion areas into the routed top's database (scripts/lane_master_antenna.py). A diode beside every input port that lacked one (``ECO_INPUT_DIODES``, lane-run-23) was not adopted: the legaliser moved the 424 diodes up to 162 um along the crowded pin edges, and 177 inputs came to over 50 fF (up to 0.39 pF), so the top's own extraction then read 190 slew and 118 capacitance misses; diodes beside each input's first load, which also stands at the pin edge, left 153 inputs over 50 fF (lane-run-27), and were not adopted either
-     - ``make top-relink`` on top-run-28 with lane-run-24's LEF: 7 nets over the ratio, all at top gates; the lane of record (lane-run-26) has no such diodes, and the nets at its inputs were mended at the top instead (DR-42; runs/lane-run-21.rst)
+     - ``make top-relink`` replaces the lane's master in the routed top's database by its current LEF's: pins, obstructions and antenna values (scripts/lane_master_relink.py; until commit 4e7a588 it set the gate and diffusion areas alone, by scripts/lane_master_antenna.py, which stays in the tree). A diode beside every input port that lacked one (``ECO_INPUT_DIODES``, lane-run-23) was not adopted: the legaliser moved the 424 diodes up to 162 um along the crowded pin edges, and 177 inputs came to over 50 fF (up to 0.39 pF), so the top's own extraction then read 190 slew and 118 capacitance misses; diodes beside each input's first load, which also stands at the pin edge, left 153 inputs over 50 fF (lane-run-27), and were not adopted either
+     - ``make top-relink`` on top-run-28 with lane-run-24's LEF: 7 nets over the ratio, all at top gates; on top-run-48 with lane-run-36's LEF, sign-off's macros check passes where it had failed on the clock-tree lane's obstructions (runs/top-run-48.rst); the lane of record (lane-run-26) has no such diodes, and the nets at its inputs were mended at the top instead (DR-42; runs/lane-run-21.rst)
    * - DR-42
      - The repair rounds put each net's diodes beside its driver or another of its pins, so 15 nets of top-run-31 stayed over the antenna ratio at the pin that broke it, 9 at lane inputs (diodes up to 280 um away) and 6 at top gates
      - High

@@ -120,8 +120,11 @@ top-run-43      top    GDS                   +0.167      0.00      +0.053     0 
 top-run-45      top    GDS                   +0.170      0.00      +0.052     0          0            long nets after sizing; partial
 top-run-46      top    GDS                   +0.169      0.00      +0.052     0          0            round on final wires; partial
 top-run-44      top    GDS                   +0.188      0.00      +0.056     0          0            stage whole on lane-run-35; partial
-lane-run-36     lane   GDS                   +0.092      0.00      +0.049     0          n/a          lane-run-35 again, clean start
+lane-run-36     lane   GDS                   +0.092      0.00      +0.049     0          0            lane-run-35 again; SIGNOFF PASS
 top-run-47      top    GDS, relink not run   -0.674      -15.61    +0.003     0          n/a          current RTL; accumulator chain
+top-run-48      top    GDS                   +0.202      0.00      +0.003     0          n/a          buffer chains; old lane master
+top-run-49      top    GDS                   +0.205      0.00      +0.004     0          n/a          master replaced, diodes; 3 slews
+top-run-50      top    GDS                   n/a         n/a       n/a        0          n/a          one buffer resized; whole run
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -166,6 +169,7 @@ top-run-39.rst      top-run-39 to top-run-41: repair rules for the rebuilt top
 lane-run-35.rst     lane-run-35: buffer chains removed ahead of the setup repair
 top-run-42.rst      top-run-42 to top-run-46: the top's sizing round, on lane-run-35
 top-run-47.rst      lane-run-36, top-run-47: the top of the mended frame control
+top-run-48.rst      lane-run-36 sign-off, top-run-48 to top-run-50: repaired and relinked
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later

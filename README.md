@@ -31,30 +31,37 @@ The top's RTL changed at commit 0df7fde, in its sensor FIFO and frame
 control (reasons in the freeze note of runs/README.rst): a sensor reset
 now keeps the beats taken before it, a live frame that starts while eight
 frames wait for their outputs is dropped, and a cut after a frame's shift
-command leaves it as it is. The current RTL was laid out as lane-run-36
-and top-run-47 (runs/top-run-47.rst). lane-run-36 is the committed lane
-flow from a clean start and repeats lane-run-35. top-run-47 is the
-committed top flow on lane-run-36's views. Neither has had a whole
-`signoff` run, so the current RTL is not signed off. The following table
-gives what was run on them (layouts of commit 0df7fde, flat check of
-commit f6b43b0).
+command leaves it as it is. The current RTL is laid out as lane-run-36
+and top-run-50 (runs/top-run-47.rst, runs/top-run-48.rst). lane-run-36 is
+the committed lane flow from a clean start, and its whole `signoff` run
+ends in SIGNOFF PASS. top-run-49 is the committed top flow on lane-run-36's
+views, its repair stage with the buffer-chain rule (top-run-48), then the
+lane's final master brought in (`make top-relink`) and a round of diodes
+on the kept routing (`make top-round`, top-run-49), and top-run-50 is
+top-run-49 with one long-net buffer made stronger by a named edit
+(flow/top/eco_edits_6.tcl). The following table gives what was run on
+them.
 
-| Target | Limit | Current RTL: lane-run-36, top-run-47 |
+| Target | Limit | Current RTL: lane-run-36, top-run-49 and top-run-50 |
 |---|---|---|
-| Testbench runs | all pass | 12 of 12, and the ten extra runs (`signoff --only lock,design,bench,coverage,mutants` at commit 0df7fde) |
-| Line and branch coverage | 90% | top 99.2% and 98.0% by the design's bench alone |
-| Mutants caught, all and control | 85% and 70% | top 93.3% and 90.0%, the four survivors of design review DR-44 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`signoff run signoff/lane.toml --record`) |
+| Top sign-off, whole run | SIGNOFF PASS | top-run-50's was running when this commit was made; top-run-49's, stopped once electrical failed, passed every other check that had ended |
+| Testbench runs | all pass | 12 of 12 at both levels, and the ten extra runs at the top |
+| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.2% and 98.0%, by the design's bench alone |
+| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0%, the survivors of design review DR-44 |
 | Clock-gate enable rules | every enable | 22 of 22 RTL runs (`make gate-check`) |
-| Top setup and hold | 0 ns | setup -0.674 ns (45 endpoints, `u_solver` accumulator), hold +0.003 ns, with the routed lane's views (`signoff --only slack,electrical,antenna`) |
-| Top slew, capacitance and fanout | kit limits | none |
-| Top nets over the antenna ratio | none | none |
-| Top crossings | every crossing listed, with its structure | 10 of 10 (`signoff --only crossings` on the placed top) |
-| Lane setup and hold, port skew | 0 ns, 0.5 ns | setup +0.092 ns, hold +0.049 ns, port skew 0.457 ns, as lane-run-35 (`signoff --only slack,clocks,electrical,antenna`) |
-| Lane slew, capacitance and antenna | kit limits, none | none |
-| Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.854 ns at the slow corner (`cmp_data[0]`, open), 2.996 ns at the fast corner (`make flat-timing`) |
-| Flat setup and hold, functional mode | 0 ns | setup -0.688 ns (slow), hold +0.150 ns (slow) and +0.003 ns (fast), on sign-off's extractions (`make flat-timing`; its shift-mode sessions not ended) |
-| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.727 and 1.069 ns (slow, open), 2.477 and 0.427 ns (fast) |
-| Sign-off, whole runs | SIGNOFF PASS | not run at either level |
+| Lane setup and hold, port skew | 0 ns, 0.5 ns | setup +0.092 ns, hold +0.049 ns, port skew 0.457 ns |
+| Lane slew, capacitance, antenna, drc, lvs, gate-level simulation | clean | clean; gate-level simulation 24 of 24 |
+| Top setup and hold | 0 ns | setup +0.205 ns, hold +0.004 ns (top-run-49, sign-off's slack check) |
+| Top slew, capacitance, fanout, antenna | kit limits, none | top-run-49: 3 slews 8 ps over (2.515 against 2.507 ns, the net that top-run-50's edit mends), no capacitance or fanout miss, no net over the antenna ratio |
+| Top crossings | every crossing listed, with its structure | 10 of 10 (top-run-49) |
+| Top drc, lvs, routing, gate-level simulation | clean | routing clean and gate-level simulation 24 of 24 (top-run-49); drc and lvs had not ended on top-run-49 |
+| Scan shift through every chain, routed netlists | all shift | lane 8 of 8 (lane-run-36), top 38 of 38 (top-run-48) |
+| Hand-off views read back | every view | lane written and read back (lane-run-36); top written and read back (top-run-50; its own timing of the flow's extraction reads setup +0.423 ns, hold +0.024 ns) |
+| Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.863 ns at the slow corner (`cmp_data[0]`, open), 2.989 ns at the fast corner (`make flat-timing`, top-run-49 with lane-run-36, sign-off's extractions) |
+| Flat setup and hold, functional mode | 0 ns | setup -0.412 ns (slow, open, seam return into lane 1), hold +0.150 ns (slow) and +0.004 ns (fast); shift mode setup +7.554 ns, hold +0.004 ns (top-run-49) |
+| Clock insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.727 and 1.059 ns (slow, open), 2.480 and 0.424 ns (fast) (top-run-49) |
+| Strict antenna deck, the top's GDS | no marker | 1,036 markers on top-run-48 (open); not run to its end on top-run-49 or top-run-50 |
 
 Release 1.0 is commit cd869a3, and it is not signed off. Its `make
 signoff` on a clean checkout (runs/release-1.0.rst, doc/release.rst)
@@ -120,16 +127,28 @@ The clean-clone CI result of each landed commit is in runs/README.rst.
 
 ## Status
 
-The current top RTL (commit 0df7fde) is not signed off. Its function
-checks pass: the bench's twelve runs and ten more, coverage, mutants and
-the clock-gate rules. Its first layout, top-run-47 on lane-run-36, passes
-sign-off's electrical and antenna checks but misses setup by 0.674 ns in
-the solver's accumulator, where a chain of 30 single-load buffers from the
-flow's repair before routing stands on the worst path. The lane's repair
-stage removes such chains and the top's does not yet. No whole `signoff`
-run was made on either level (runs/top-run-47.rst, `current_rtl` in
-signoff/pending). The databases of record below, and their hand-off, hold
-the earlier top RTL.
+The current RTL (commit 0df7fde) is laid out as lane-run-36 and
+top-run-50 (runs/top-run-48.rst). lane-run-36, the committed lane flow
+from a clean start, passes a whole `signoff` run (SIGNOFF PASS, 29
+checks) with lane-run-35's figures. On the top, the repair stage now
+removes chains of single-load buffers ahead of its setup repair and its
+size step, as the lane's does: the first round's own setup repair had
+strung chains of 23 to 36 buffers in `u_solver`, and removing them took
+top setup from -0.674 ns (top-run-47) to +0.202 ns (top-run-48). That top
+was placed and routed on the lane's clock-tree views, and its database
+kept that lane master. `make top-relink` now replaces the master by the
+routed lane's LEF (scripts/lane_master_relink.py), after which 67 lane
+inputs and two top gates were over the antenna ratio; `make top-round`
+mended them with diodes on the kept routing (top-run-49), and a named edit
+made one long-net buffer stronger for three slews 8 ps over the limit
+(flow/top/eco_edits_6.tcl, top-run-50). Flat timing through
+both levels misses setup by 0.412 ns on a seam return select (top-run-49),
+and the comparator outputs are valid 6.863 ns after the `clk` port edge
+against 4.535 ns.
+
+The databases of record below, and the hand-off of release 1.0, hold the
+earlier top RTL. `make handoff-lane` and `make handoff-top` were run on
+lane-run-36 and top-run-50 and read back every view.
 
 Release 1.0 (commit cd869a3) is not signed off. Its clean-checkout `make
 signoff` ended in FAIL, 14 steps with 4 failed: the lane's and the top's
@@ -223,16 +242,23 @@ passes all four: setup +0.188 ns, hold +0.056 ns (top-run-46, on
 lane-run-28's views: +0.169 and +0.052 ns), and a run of every check
 but bench, coverage, mutants and drc passes all but lvs and levels, which
 find no run of the lane's own that names its GDS, since lane-run-35's run
-was given its work folder outside the project. The top's stage has had
-no whole `signoff` run yet.
+was given its work folder outside the project. The top's stage was first
+judged by whole runs on top-run-48 to top-run-50 (runs/top-run-48.rst).
 
 The main open items are:
 
-- The current top RTL has no signed-off layout (above). Next: the lane's
-  buffer-chain rule in the top's repair stage, then whole `signoff` runs of
-  both levels. A clean-checkout `make signoff` takes longer than a working
-  session (lane-run-36's stage alone ran from 22:52 to 02:37 beside
-  the top's), so the levels must be built and judged across sessions.
+- The current top's whole `signoff` run: top-run-50's had not ended when this was written. A clean-checkout
+  `make signoff` takes longer than a working session (lane-run-36's stage
+  alone ran 225 minutes beside the top's), so the current layouts were
+  built across sessions, and the top's on the lane's clock-tree views; no
+  clean-checkout run has rebuilt them.
+- Flat setup misses by 0.412 ns at the slow corner on the seam return
+  select `u_seam12/left_ret_valid`, through chains of `sg13g2_buf_1`
+  fanout buffers into lane 1 (top-run-49 with lane-run-36, design review
+  DR-43's class; `flat_setup` in signoff/pending). The lane's Liberty
+  views give a pin's setup at one slew, so the top's own timing passes.
+  The top of record was mended by edits from scripts/flat_resize.tcl,
+  which the top's flow does not run.
 - The comparator outputs are valid 6.854 ns after the `clk` port edge at
   the slow corner against 4.535 ns (design review DR-16, RV-3): their
   registers take the clock at the top tree's mean arrival (4.90 ns) and the
@@ -313,7 +339,8 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-abstract` | Lane LEF and Liberty, one corner a session |
 | `make top-synth` ... `top-finish` | Top stages, in build/top |
 | `make lane-eco`, `make top-eco` | Repair stage on each level's routed database; `ECO_REPAIR_STEPS=edits` with `ECO_EDIT_TCL` applies a list of named edits (flow/lane/eco_edits*.tcl, flow/top/eco_edits*.tcl). The top's second and third lists read cell and pin lists written by scripts/flat_resize.tcl (OpenSTA, flat timing) and scripts/strict_antenna_pins.py (OpenROAD's Python, from `make antenna-strict`'s report) |
-| `make top-relink` | The lane's current antenna values in the routed top's database, then its report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
+| `make top-relink` | The lane's master in the routed top's database replaced by its current LEF's (scripts/lane_master_relink.py), then the top's report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
+| `make top-round` | A repair round on a relinked top's final database (`TOP_ROUND_FROM`), routing kept: hold and antenna rounds by default, `TOP_ROUND_STEPS="edits hold antenna"` with `ECO_EDIT_TCL` for named edits, in a work folder of its own (`TOP_ROUND_HOME`, default build/top-round); sign-off then reads it with `-D top_work=` that folder |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
 | `make x-check`, `gate-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `antenna-strict` | The project's own checks, run by `make signoff` |
 | `make offgrid-check` | Off-grid drc markers against the kit SRAM's vertices; for a drc run that reads the SRAM's layout (top-run-31 and earlier) |
