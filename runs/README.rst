@@ -124,7 +124,7 @@ lane-run-36     lane   GDS                   +0.092      0.00      +0.049     0 
 top-run-47      top    GDS, relink not run   -0.674      -15.61    +0.003     0          n/a          current RTL; accumulator chain
 top-run-48      top    GDS                   +0.202      0.00      +0.003     0          n/a          buffer chains; old lane master
 top-run-49      top    GDS                   +0.205      0.00      +0.004     0          n/a          master replaced, diodes; 3 slews
-top-run-50      top    GDS                   n/a         n/a       n/a        0          n/a          one buffer resized; whole run
+top-run-50      top    GDS                   +0.205      0.00      +0.004     0          0            one buffer resized; SIGNOFF PASS
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -260,4 +260,6 @@ a5dc9be    6 passed, 0 failed           21 min
 02ef796    passed (landing run)         17 min
 f6b43b0    6 passed, 0 failed           28 min
 7b870db    passed (landing run)         19 min
+4e7a588    6 passed, 0 failed           27 min
+664dbe6    6 passed, 0 failed           33 min
 =========  ===========================  ========

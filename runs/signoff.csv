@@ -34,16 +34,16 @@ top,bench_last_beat_delay_cycles,33038
 top,bench_last_beat_delay_ns,287262
 top,bench_ref_read_cycles,4
 top,bench_search_cycles,8692
-top,cell_area_um2,698667
+top,cell_area_um2,702078
 top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
-top,excepted_endpoints,8324
+top,excepted_endpoints,8400
 top,exceptions,28
-top,hold_slack_ns,0.052244
-top,max_delays_ns,97.2736
+top,hold_slack_ns,0.004414
+top,max_delays_ns,97.5507
 top,period_ns,8.695
-top,power_mw,269.394
-top,setup_slack_ns,0.120577
-top,synth_cells,32722
-top,timed_endpoints,32512
-top,wire_length_um,4.48838e+06
+top,power_mw,270.566
+top,setup_slack_ns,0.205378
+top,synth_cells,33065
+top,timed_endpoints,32605
+top,wire_length_um,4.40715e+06

@@ -163,14 +163,19 @@ again on the kept guides: no marker, no net over the ratio. The stage read
 +0.21 ns of setup on its own extraction.
 
 ``signoff run signoff/top.toml --record -j 13 -D top_work=build/top-r50
---out build/signoff/top-r50`` was started at 08:34.
+--out build/signoff/top-r50`` (08:34 to 09:33) ends in SIGNOFF PASS, 30 checks: setup +0.205 ns (slow),
+hold +0.004 ns (fast), no slew, capacitance or fanout miss, no net over
+the antenna ratio, macros, routing, drc and lvs clean, gate-level
+simulation 24 of 24, coverage 99.2% and 98.0%, mutants 93.3% and 90.0%,
+IR drop within its limits. record wrote the top's figures to
+runs/signoff.csv.
 
 On top-run-50 and lane-run-36:
 
 - ``make handoff-top`` wrote and read back every view (27 readback lines);
   the readback's own timing, on the flow's extraction, reads setup
   +0.423 ns and hold +0.024 ns at the fast corner.
-- ``scripts/scan_shift.sh top`` was started.
+- ``scripts/scan_shift.sh top``: 38 of 38 chains shift.
 
 On top-run-49 and lane-run-36 (the edit of top-run-50 touches one net of
 ``ref_data``, which no path of these figures passes):

@@ -45,18 +45,18 @@ them.
 | Target | Limit | Current RTL: lane-run-36, top-run-49 and top-run-50 |
 |---|---|---|
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`signoff run signoff/lane.toml --record`) |
-| Top sign-off, whole run | SIGNOFF PASS | top-run-50's was running when this commit was made; top-run-49's, stopped once electrical failed, passed every other check that had ended |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (top-run-50, `signoff run signoff/top.toml --record -D top_work=build/top-r50`) |
 | Testbench runs | all pass | 12 of 12 at both levels, and the ten extra runs at the top |
 | Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.2% and 98.0%, by the design's bench alone |
 | Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0%, the survivors of design review DR-44 |
 | Clock-gate enable rules | every enable | 22 of 22 RTL runs (`make gate-check`) |
 | Lane setup and hold, port skew | 0 ns, 0.5 ns | setup +0.092 ns, hold +0.049 ns, port skew 0.457 ns |
 | Lane slew, capacitance, antenna, drc, lvs, gate-level simulation | clean | clean; gate-level simulation 24 of 24 |
-| Top setup and hold | 0 ns | setup +0.205 ns, hold +0.004 ns (top-run-49, sign-off's slack check) |
-| Top slew, capacitance, fanout, antenna | kit limits, none | top-run-49: 3 slews 8 ps over (2.515 against 2.507 ns, the net that top-run-50's edit mends), no capacitance or fanout miss, no net over the antenna ratio |
-| Top crossings | every crossing listed, with its structure | 10 of 10 (top-run-49) |
-| Top drc, lvs, routing, gate-level simulation | clean | routing clean and gate-level simulation 24 of 24 (top-run-49); drc and lvs had not ended on top-run-49 |
-| Scan shift through every chain, routed netlists | all shift | lane 8 of 8 (lane-run-36), top 38 of 38 (top-run-48) |
+| Top setup and hold | 0 ns | setup +0.205 ns (slow), hold +0.004 ns (fast) (top-run-50) |
+| Top slew, capacitance, fanout, antenna | kit limits, none | none (top-run-50; top-run-49 had 3 slews 8 ps over, which its edit mends) |
+| Top crossings | every crossing listed, with its structure | 10 of 10 (top-run-50) |
+| Top drc, lvs, routing, gate-level simulation | clean | drc (main rules, lanes as black boxes), lvs (every net and pin), routing clean; gate-level simulation 24 of 24; IR drop VSS 0.14% (top-run-50) |
+| Scan shift through every chain, routed netlists | all shift | lane 8 of 8 (lane-run-36), top 38 of 38 (top-run-50) |
 | Hand-off views read back | every view | lane written and read back (lane-run-36); top written and read back (top-run-50; its own timing of the flow's extraction reads setup +0.423 ns, hold +0.024 ns) |
 | Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.863 ns at the slow corner (`cmp_data[0]`, open), 2.989 ns at the fast corner (`make flat-timing`, top-run-49 with lane-run-36, sign-off's extractions) |
 | Flat setup and hold, functional mode | 0 ns | setup -0.412 ns (slow, open, seam return into lane 1), hold +0.150 ns (slow) and +0.004 ns (fast); shift mode setup +7.554 ns, hold +0.004 ns (top-run-49) |
@@ -141,7 +141,7 @@ routed lane's LEF (scripts/lane_master_relink.py), after which 67 lane
 inputs and two top gates were over the antenna ratio; `make top-round`
 mended them with diodes on the kept routing (top-run-49), and a named edit
 made one long-net buffer stronger for three slews 8 ps over the limit
-(flow/top/eco_edits_6.tcl, top-run-50). Flat timing through
+(flow/top/eco_edits_6.tcl, top-run-50). top-run-50's whole `signoff` run ends in SIGNOFF PASS, 30 checks, so the current RTL is signed off at both levels. Flat timing through
 both levels misses setup by 0.412 ns on a seam return select (top-run-49),
 and the comparator outputs are valid 6.863 ns after the `clk` port edge
 against 4.535 ns.
@@ -247,7 +247,7 @@ judged by whole runs on top-run-48 to top-run-50 (runs/top-run-48.rst).
 
 The main open items are:
 
-- The current top's whole `signoff` run: top-run-50's had not ended when this was written. A clean-checkout
+- The current layouts were made across sessions. A clean-checkout
   `make signoff` takes longer than a working session (lane-run-36's stage
   alone ran 225 minutes beside the top's), so the current layouts were
   built across sessions, and the top's on the lane's clock-tree views; no
