@@ -130,6 +130,33 @@ top-round:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_HOME=$(TOP_ROUND_HOME) ECO_REPAIR_STEPS="$(TOP_ROUND_STEPS)" \
 	    ECO_ROUTE_WHOLE=0 ECO_ROUTE_KEEP_GUIDES=1 ECO_ROUTE_FULL_AFTER=11 ECO_SIZING_ROUNDS=0 ECO_LONG_ROUND=0
 
+# The strict antenna deck on the repaired top's GDS (scripts/antenna_strict.sh),
+# the pins behind its markers (scripts/strict_antenna_pins.py), then a round
+# on the kept routing that gives each of them a diode, times the top flat
+# with its lanes again, since the diodes load the seam return pins, brings
+# the lanes' clock pins to their lead (the align step), and repairs hold and
+# antennas (make top-round): the top's final database, in TOP_STRICT_HOME. The deck marks a gate whose diode stands only beside its
+# net's driver or across a via; sign-off's antenna check and the kit's deck
+# count such a diode. TOP_STRICT_REPORT may name the deck's report on that
+# GDS from an earlier run, which is then read in place of a new run.
+TOP_STRICT_HOME   ?= build/top-final
+TOP_STRICT_WORK    = $(TOP_ECO_HOME)/strict
+TOP_STRICT_REPORT ?=
+TOP_STRICT_LYRDB   = $(or $(TOP_STRICT_REPORT),$(TOP_STRICT_WORK)/antenna.lyrdb)
+.PHONY: top-strict
+top-strict:
+	@if [ -z "$(TOP_STRICT_REPORT)" ]; then \
+	    CHECK_WORK=$(TOP_STRICT_WORK) scripts/antenna_strict.sh $(TOP_ECO_RESULTS_DIR)/6_final.gds levee_dre; \
+	    test -s $(TOP_STRICT_LYRDB) || { echo "top-strict: the deck wrote no report"; exit 1; }; \
+	fi
+	mkdir -p $(TOP_STRICT_WORK)
+	STRICT_LYRDB=$(TOP_STRICT_LYRDB) TOP_ODB=$(TOP_ECO_RESULTS_DIR)/6_final.odb LANE_ODB=$(LANE_VIEWS)/6_final.odb \
+	    PINS_OUT=$(TOP_STRICT_WORK)/pins.txt \
+	    PINS_SOURCE="the strict deck's report $(TOP_STRICT_LYRDB) on $(TOP_ECO_RESULTS_DIR)/6_final.gds" \
+	    openroad -no_init -exit -python scripts/strict_antenna_pins.py
+	$(MAKE) --no-print-directory top-round TOP_ROUND_FROM=$(TOP_ECO_RESULTS_DIR) TOP_ROUND_HOME=$(TOP_STRICT_HOME) \
+	    TOP_ROUND_STEPS="flat strict align hold antenna" ECO_STRICT_PINS=$(abspath $(TOP_STRICT_WORK)/pins.txt)
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -162,7 +189,7 @@ early-lane:
 early-top:
 	$(MAKE) lane-abstract
 	$(MAKE) top-synth
-	signoff run signoff/top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D top_work=build/top
 
 # The function checks run beside the flow; every step is reported
 ci:

@@ -262,4 +262,5 @@ f6b43b0    6 passed, 0 failed           28 min
 7b870db    passed (landing run)         19 min
 4e7a588    6 passed, 0 failed           27 min
 664dbe6    6 passed, 0 failed           33 min
+5bac146    passed (landing run)         24 min
 =========  ===========================  ========

@@ -12,12 +12,13 @@
 #
 #   scripts/antenna_strict.sh [GDS [TOPCELL]]
 #
-# The default is the top's final GDS. CHECK_WORK may name another folder.
+# The default is the top's final GDS, in CHECK_TOP_WORK (build/top-final).
+# CHECK_WORK may name another folder.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-gds=${1:-build/top/results/ihp-sg13g2/top/base/6_final.gds}
+gds=${1:-${CHECK_TOP_WORK:-build/top-final}/results/ihp-sg13g2/top/base/6_final.gds}
 topcell=${2:-levee_dre}
 work=${CHECK_WORK:-build/checks/antenna-strict}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

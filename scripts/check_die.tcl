@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # Runs as 'openroad -exit' from the project's root, on the top's latest
-# database. CHECK_ODB may name another.
+# database in CHECK_TOP_WORK (build/top-final). CHECK_ODB may name another.
 
-set results build/top/results/ihp-sg13g2/top/base
+set top_work [expr {[info exists ::env(CHECK_TOP_WORK)] && $::env(CHECK_TOP_WORK) ne "" ? $::env(CHECK_TOP_WORK) : "build/top-final"}]
+set results $top_work/results/ihp-sg13g2/top/base
 set lane_master [expr {[info exists ::env(LANE_NAME)] && $::env(LANE_NAME) ne "" ? $::env(LANE_NAME) : "levee_lane"}]
 
 if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {

@@ -4,11 +4,17 @@
 
 # Either netlist may be named on the command line, as a Verilog file or, for
 # scan-shift, a database. CHECK_SCAN_WORK moves the scan-shift work folders.
+# The top's checks read its final database in TOP_WORK, the strict round's
+# folder (make top-strict), and its sign-off run in TOP_SIGNOFF.
+TOP_WORK    ?= build/top-final
+TOP_SIGNOFF ?= build/signoff/top
 export CHECK_LANE_NETLIST
 export CHECK_TOP_NETLIST
 export CHECK_SCAN_WORK
+export CHECK_TOP_WORK    = $(TOP_WORK)
+export CHECK_TOP_SIGNOFF = $(TOP_SIGNOFF)
 
-CHECK_TOP_RESULTS = build/top/results/ihp-sg13g2/top/base
+CHECK_TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
 CHECK_TOP_LAYOUT  = $(wildcard $(CHECK_TOP_RESULTS)/3_place.odb $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_NETLIST)
 
 .PHONY: scan-shift x-check gate-check power-ratio flat-timing die-check ir-sum antenna-strict cap-calibrate offgrid-check

@@ -10,7 +10,7 @@ set modes            {func shift}
 set corners          {slow fast}
 set latency_limit_ns 5.1
 set skew_limit_ns    0.7
-set work             build/checks/flat-timing
+set work             [expr {[info exists ::env(CHECK_WORK)] && $::env(CHECK_WORK) ne "" ? $::env(CHECK_WORK) : "build/checks/flat-timing"}]
 
 # Latest valid time of the comparator outputs after the clk port edge, from
 # the design review, comparator valid time. It is the clk period less its
@@ -29,7 +29,9 @@ set sram_lib(fast) $sram_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.li
 # ------------------------------------------------------------------------------
 
 # The file named in the environment, else the first candidate that exists,
-# else the first candidate
+# else the first candidate. The candidates are sign-off's export, then the
+# flow's final netlist and extraction; the top's come from CHECK_TOP_SIGNOFF
+# (build/signoff/top) and CHECK_TOP_WORK (build/top-final).
 proc pick {variable candidates} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     return $::env($variable)
@@ -49,21 +51,21 @@ proc need {file what} {
   }
 }
 
-set netlist(lane) [pick CHECK_LANE_NETLIST {
-  build/signoff/lane/layout/final.v
-  build/lane/results/ihp-sg13g2/lane/base/6_final.v
-}]
-set netlist(top) [pick CHECK_TOP_NETLIST {
-  build/signoff/top/layout/final.v
-  build/top/results/ihp-sg13g2/top/base/6_final.v
-}]
+proc env_or {variable default} {
+  expr {[info exists ::env($variable)] && $::env($variable) ne "" ? $::env($variable) : $default}
+}
+set signoff_dir(lane) build/signoff/lane
+set signoff_dir(top)  [env_or CHECK_TOP_SIGNOFF build/signoff/top]
+set flow_dir(lane)    build/lane/results/ihp-sg13g2/lane/base
+set flow_dir(top)     [env_or CHECK_TOP_WORK build/top-final]/results/ihp-sg13g2/top/base
+set netlist(lane) [pick CHECK_LANE_NETLIST [list $signoff_dir(lane)/layout/final.v $flow_dir(lane)/6_final.v]]
+set netlist(top)  [pick CHECK_TOP_NETLIST  [list $signoff_dir(top)/layout/final.v $flow_dir(top)/6_final.v]]
 foreach level {lane top} {
   need $netlist($level) "$level netlist (CHECK_[string toupper $level]_NETLIST may name a placed one)"
   foreach corner $corners {
     set variable CHECK_[string toupper $level]_SPEF_[string toupper $corner]
-    set signoff_spef [lindex [glob -nocomplain build/signoff/$level/parasitics/${corner}_*.spef] 0]
-    set spef($level,$corner) [pick $variable [list $signoff_spef \
-      build/$level/results/ihp-sg13g2/$level/base/6_final.spef]]
+    set signoff_spef [lindex [glob -nocomplain $signoff_dir($level)/parasitics/${corner}_*.spef] 0]
+    set spef($level,$corner) [pick $variable [list $signoff_spef $flow_dir($level)/6_final.spef]]
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
       need $spef($level,$corner) "$level parasitics at $corner"
     } elseif {![file exists $spef($level,$corner)]} {

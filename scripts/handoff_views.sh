@@ -67,7 +67,9 @@ done <<< "$modes"
 # flow's own extraction for every corner
 signoff_spef() {
     local spef
-    spef=$(ls build/signoff/$level/parasitics/${1}_*.spef 2>/dev/null | head -n 1)
+    local runs=build/signoff/$level
+    [ "$level" = top ] && runs=${CHECK_TOP_SIGNOFF:-build/signoff/top}
+    spef=$(ls $runs/parasitics/${1}_*.spef 2>/dev/null | head -n 1)
     [ -n "$spef" ] && [ "$spef" -nt "$final/6_final.odb" ] && echo "$spef"
 }
 extracted=

@@ -75,7 +75,8 @@ def rail_drops(path, level):
 def main():
     parser = argparse.ArgumentParser(description="Adds each rail's static IR drop of the lane and the top.")
     parser.add_argument("--lane", default="build/signoff/lane/report.json", help="the lane's report.json")
-    parser.add_argument("--top", default="build/signoff/top/report.json", help="the top's report.json")
+    parser.add_argument("--top", default=os.environ.get("CHECK_TOP_SIGNOFF", "build/signoff/top") + "/report.json",
+                        help="the top's report.json (default in CHECK_TOP_SIGNOFF)")
     parser.add_argument("--pending", default=os.environ.get("PENDING_FILE", "signoff/pending"))
     args = parser.parse_args()
 

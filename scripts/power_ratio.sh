@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 # A folder of earlier runs, with LEVEL-WINDOW/report.json in it, may be given
 # as the argument, and nothing is run then. CHECK_WORK may name another folder
-# for the runs, and CHECK_CORES the cores of each of the two runs at a time.
+# for the runs, CHECK_CORES the cores of each of the two runs at a time, and
+# CHECK_TOP_WORK the top's work folder (build/top-final).
 reports=${1:-}
 work=${CHECK_WORK:-build/checks/power}
 cores=${CHECK_CORES:-2}
@@ -37,7 +38,9 @@ name    = "$level"
 from_ns = "${window}_start_ns"
 to_ns   = "${window}_end_ns"
 EOF
-    signoff run "$config" --only power -j "$cores" --out "$work/$level-$window" > "$work/$level-$window.log" 2>&1 || true
+    local layout=()
+    [ "$level" = top ] && layout=(-D "top_work=${CHECK_TOP_WORK:-build/top-final}")
+    signoff run "$config" --only power -j "$cores" "${layout[@]}" --out "$work/$level-$window" > "$work/$level-$window.log" 2>&1 || true
     tail -1 "$work/$level-$window.log"
 }
 

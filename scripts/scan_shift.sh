@@ -64,7 +64,7 @@ case $level in
         top=levee_lane
         ;;
     top)
-        top_source=${CHECK_TOP_NETLIST:-$(latest build/top/results/ihp-sg13g2/top/base)}
+        top_source=${CHECK_TOP_NETLIST:-$(latest ${CHECK_TOP_WORK:-build/top-final}/results/ihp-sg13g2/top/base)}
         lane_source=${CHECK_LANE_NETLIST:-$(latest build/lane/results/ihp-sg13g2/lane/base)}
         as_verilog "$top_source" "$work/top.v"
         as_verilog "$lane_source" "$work/lane.v"

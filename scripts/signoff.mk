@@ -9,12 +9,13 @@ SIGNOFF_CORNERS = slow typ fast
 SIGNOFF_CHECKS  = lane-check scan-shift x-check gate-check power-ratio flat-timing die-check ir-sum antenna-strict
 
 SIGNOFF_LANE_RESULTS = build/lane/results/ihp-sg13g2/lane/base
-SIGNOFF_TOP_RESULTS  = build/top/results/ihp-sg13g2/top/base
+SIGNOFF_TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/top/base
 SIGNOFF_LOGS         = build/signoff/logs
 SIGNOFF_SUMMARY      = build/signoff/summary.txt
 HANDOFF              = build/handoff
 
-# The project's own checks, unless the Makefile has them already
+# The project's own checks, unless the Makefile has them already. They set
+# TOP_WORK, the folder of the top's final database.
 ifeq ($(filter scripts/checks.mk,$(MAKEFILE_LIST)),)
 include scripts/checks.mk
 endif
@@ -139,19 +140,23 @@ signoff-step-lane-build:
 	$(call signoff_step,lane-build,$(SIGNOFF_SUBMAKE) $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco $(HANDOFF)/stamps/lane-views)
 	@[ "$$(cat $(SIGNOFF_LOGS)/lane-build.status)" = 0 ]
 
+# The top through its repair stage and the strict round, whose folder
+# (TOP_WORK) holds the final database
 signoff-step-top-build: signoff-step-lane-build
-	$(call signoff_step,top-build,$(SIGNOFF_SUBMAKE) $(filter-out top-finish,$(SIGNOFF_STAGES:%=top-%)) top-eco)
+	$(call signoff_step,top-build,$(SIGNOFF_SUBMAKE) $(filter-out top-finish,$(SIGNOFF_STAGES:%=top-%)) top-eco top-strict TOP_STRICT_HOME=$(TOP_WORK))
 	@[ "$$(cat $(SIGNOFF_LOGS)/top-build.status)" = 0 ]
 
 # The lane's run comes first, since the top's check levels reads its verdict.
 # A run that loses a bench start to signoff's own race ("Text file busy") is
 # repeated once, as in make ci. The verdict line is the step's line.
+SIGNOFF_RUN_ARGS_lane = --out build/signoff/lane
+SIGNOFF_RUN_ARGS_top  = -D top_work=$(TOP_WORK) --out $(TOP_SIGNOFF)
 define signoff_level
 	log=$(SIGNOFF_LOGS)/signoff-run-$(1).log; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$(1) > $$log 2>&1; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RUN_ARGS_$(1)) > $$log 2>&1; \
 	if [ $$? -ne 0 ] && grep -q "Text file busy" $$log; then \
 	    echo "signoff could not start a bench (Text file busy), run again"; \
-	    signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$(1) > $$log 2>&1; \
+	    signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RUN_ARGS_$(1)) > $$log 2>&1; \
 	fi; \
 	verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1); \
 	echo "$${verdict:-SIGNOFF ERROR $(1): no verdict, see $$log}"; \

@@ -9,9 +9,10 @@ design  = "designs/top.json"
 # so every tool's time-out is tripled
 patience = 3
 
-# The work folders, which a run of another build names with -D
+# The work folders, which a run of another build names with -D. The top's
+# final database is the strict round's (make top-strict).
 [vars]
-top_work = "build/top"
+top_work = "build/top-final"
 lane_work = "build/lane"
 
 [files]

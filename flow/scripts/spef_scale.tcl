@@ -12,9 +12,9 @@
 # file, the top's repair stage read -0.17 ns where sign-off read -0.71 ns on
 # the same routing (run top-run-19).
 #
-# Returns the file to read for the corner: the copy, or the file itself if
-# no scale is given for the corner.
-proc ::spef_for_corner {spef corner} {
+# Returns the file to read for the corner: the copy (beside the file, or
+# where copy names), or the file itself if no scale is given for the corner.
+proc ::spef_for_corner {spef corner {copy ""}} {
   if {![info exists ::env(ECO_CAP_SCALE)] || ![dict exists $::env(ECO_CAP_SCALE) $corner]} {
     return $spef
   }
@@ -22,7 +22,9 @@ proc ::spef_for_corner {spef corner} {
   if {![string is double -strict $scale] || $scale <= 0} {
     utl::error FLW 140 "ECO_CAP_SCALE gives $corner the factor '$scale'"
   }
-  set copy [file rootname $spef]_$corner.spef
+  if {$copy eq ""} {
+    set copy [file rootname $spef]_$corner.spef
+  }
   set in [open $spef]
   set out [open $copy w]
   set done 0

@@ -43,6 +43,43 @@ proc ::eco_session {step corner input output {parasitics ""}} {
   utl::info FLW 112 "ECO step $step at $corner took [expr {[clock seconds] - $start}] s"
 }
 
+# The lanes' timing views give each lane input's setup at one slew, so the
+# top's own timing reads a seam return into a lane as met where, timed flat,
+# the top's slow edges make the lane's input hold buffers slow: top-run-49
+# read +0.205 ns alone and -0.412 ns flat (u_seam12/left_ret_valid into
+# u_lane1/u_control/ret_data[14]). scripts/flat_resize.tcl times the top
+# with its four lanes, the lane as ECO_FLAT_LANE_NETLIST with
+# ECO_FLAT_LANE_SPEF read at the slow corner's capacitance, and lists the
+# weak buffers repeated from the seam return selects and those of the top
+# on flat paths within its margin, each to be made sg13g2_buf_4. Returns
+# the list's file; a run that writes none stops the stage.
+proc ::eco_flat_list {netlist spef list} {
+  foreach name {ECO_FLAT_LANE_NETLIST ECO_FLAT_LANE_SPEF ECO_FLAT_SCRIPT} {
+    if {![env_var_exists_and_non_empty $name] || ![file exists $::env($name)]} {
+      utl::error FLW 196 "the flat step needs $name, which names no file"
+    }
+  }
+  set lane_spef [::spef_for_corner $::env(ECO_FLAT_LANE_SPEF) slow \
+    $::env(OBJECTS_DIR)/[file rootname [file tail $::env(ECO_FLAT_LANE_SPEF)]]_lane_slow.spef]
+  file delete -force $list
+  set ::env(CHECK_LANE_NETLIST)   $::env(ECO_FLAT_LANE_NETLIST)
+  set ::env(CHECK_LANE_SPEF_SLOW) $lane_spef
+  set ::env(CHECK_TOP_NETLIST)    $netlist
+  set ::env(CHECK_TOP_SPEF_SLOW)  $spef
+  set ::env(RESIZE_OUT)           $list
+  set ::env(RESIZE_SOURCE)        "[file tail $netlist] and $::env(ECO_FLAT_LANE_NETLIST)"
+  set sta [expr {[info exists ::env(OPENSTA_EXE)] ? $::env(OPENSTA_EXE) : "sta"}]
+  set start [clock seconds]
+  if {[catch {exec $sta -no_init -no_splash -exit $::env(ECO_FLAT_SCRIPT) >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 197 "flat timing failed: $message"
+  }
+  if {![file exists $list]} {
+    utl::error FLW 198 "flat timing wrote no $list"
+  }
+  utl::info FLW 199 "flat timing took [expr {[clock seconds] - $start}] s"
+  return $list
+}
+
 if {![env_var_exists_and_non_empty ECO_STEP]} {
   file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
   set database $::env(ECO_DATABASE)
@@ -79,7 +116,7 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
     }
     if {$round > $::env(ECO_ROUNDS)} {
       if {$round == $sizing_round} {
-        set ::env(ECO_REPAIR_STEPS) "hold long size antenna"
+        set ::env(ECO_REPAIR_STEPS) "hold long size flat align antenna"
       } elseif {$round == $long_round} {
         set ::env(ECO_REPAIR_STEPS) "hold long antenna"
       } else {
@@ -99,6 +136,16 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
       ::eco_session extract slow $database $slow_spef
       set fast_spef [::spef_for_corner $slow_spef fast]
       set slow_spef [::spef_for_corner $slow_spef slow]
+    }
+
+    # With "flat" among the round's steps, the top and its four lanes are
+    # timed flat at the slow corner on this extraction and the lane's final
+    # netlist and extraction, and the setup session makes the buffers that
+    # the timing names stronger (::eco_flat_list)
+    set ::env(ECO_FLAT_LIST) ""
+    if {"flat" in $::env(ECO_REPAIR_STEPS)} {
+      ::eco_session netlist slow $database ${stem}_${round}.v
+      set ::env(ECO_FLAT_LIST) [::eco_flat_list ${stem}_${round}.v $slow_spef ${stem}_${round}_flat.txt]
     }
 
     ::eco_session hold    fast $database ${stem}_${round}_hold.odb $fast_spef
@@ -185,6 +232,12 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $::env(ECO_OUTPUT)
+  exit
+}
+# The netlist that the flat step times, without the physical cells
+if {$step eq "netlist"} {
+  log_cmd read_db $::env(ECO_INPUT)
+  log_cmd write_verilog $::env(ECO_OUTPUT)
   exit
 }
 
@@ -483,9 +536,141 @@ proc ::eco_overloaded_ports {block} {
 # ------------------------------------------------------------------------------
 
 # ECO_REPAIR_STEPS names the steps of a round that edit the top, of edits,
-# hold, setup, design, long, size and antenna; a round with none of them (route) only
+# flat, strict, align, hold, setup, design, long, size and antenna; a round with none of them (route) only
 # routes again what it is told to, such as the nets of ECO_REROUTE_NETS
 set ::eco_steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : {hold setup antenna}}]
+
+# Each cell of the flat step's list becomes sg13g2_buf_4; a cell that the
+# database lacks, or whose master is not the one listed, stops the stage
+proc ::eco_flat_resize {list} {
+  if {$list eq "" || ![file exists $list]} {
+    utl::error FLW 200 "ECO_REPAIR_STEPS holds flat, but no flat list was written ($list)"
+  }
+  set stream [open $list]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach line $lines {
+    if {[string match #* $line]} continue
+    lassign $line name was
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 201 "flat: the database has no cell $name"
+    }
+    set is [[$inst getMaster] getName]
+    if {$is ne $was} {
+      utl::error FLW 202 "flat: $name is $is, not $was as the flat list gives"
+    }
+    $inst swapMaster $strong
+    incr count
+  }
+  utl::info FLW 203 "flat: $count buffers made sg13g2_buf_4"
+}
+
+# The strict antenna deck counts a diode only on a gate's own net below the
+# wire that breaks the ratio, so a net's repair diodes beside its driver do
+# not guard a gate at its far end, inside a lane or at the top.
+# ECO_STRICT_PINS, written by scripts/strict_antenna_pins.py from the deck's
+# report on this top (make top-strict), names each pin behind a marker with
+# no diode within 10 um; each gets one beside it (just outside the lane's
+# edge for a lane input). A pin whose net is not the one listed stops the
+# stage; a pin that has its diode already is passed over.
+proc ::eco_strict_diodes {list} {
+  if {$list eq "" || ![file exists $list]} {
+    utl::error FLW 204 "ECO_REPAIR_STEPS holds strict, but ECO_STRICT_PINS names no file ($list)"
+  }
+  source $::env(FLOW_SCRIPTS)/eco_edit_procs.tcl
+  set stream [open $list]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set block [ord::get_db_block]
+  set placed 0
+  set kept 0
+  foreach line $lines {
+    if {[string match #* $line]} continue
+    # Tcl's list reading drops the database's escapes, so both names lose them
+    lassign $line pin net
+    set is [string map {\\ {}} [[::eco_edit_net $pin] getName]]
+    if {$is ne $net} {
+      utl::error FLW 205 "strict: $pin is on $is, not $net as the pin list gives"
+    }
+    if {[$block findInst eco_diode_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]] ne "NULL"} {
+      incr kept
+      continue
+    }
+    ::eco_edit_diode $pin $::env(ECO_DIODE)
+    incr placed
+  }
+  utl::info FLW 206 "strict: $placed diodes placed, $kept pins have theirs already"
+}
+
+# The lanes' clock pins lead the top's mean register arrival by
+# LANE_CLOCK_LATENCY after the tree (flow/scripts/top_clock.tcl), each behind
+# a chain of align buffers. The latest register through both levels then
+# stands a lane's own latest sink (3.62 ns) behind the latest lane pin:
+# 5.727 ns on top-run-49 and top-run-50 (lane 0 at 1.995 ns, lanes 1 to 3
+# at 2.097 to 2.104 ns, the top's mean 5.098 ns), against 5.1 ns. With
+# ECO_LANE_CLOCK_LEAD set, the step takes out the align buffer at each
+# lane's pin while the pin leads the top's mean by less than that lead,
+# and stops where one more would leave the pin earlier than the lead by
+# over BALANCE_TOLERANCE. Flat timing of top-run-50 with the lanes 0.1 to
+# 0.2 ns earlier read the same worst setup (+0.119 ns, inside a lane) and
+# hold (+0.004 ns at the fast corner, inside the top), with insertion 5.509
+# ns and skew 0.960 ns at the slow corner. Returns the buffers taken out.
+proc ::eco_align_lanes {block} {
+  set lead $::env(ECO_LANE_CLOCK_LEAD)
+  set tolerance $::env(BALANCE_TOLERANCE)
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(LANE_NAME)} {
+      lappend pins [get_pins [$inst getName]/$::env(CLOCK_PORT)]
+    }
+  }
+  if {[llength $pins] != 4} {
+    utl::error FLW 207 "align: the top holds [llength $pins] lanes, not 4"
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $::env(CLOCK_PORT)] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(LANE_NAME)} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set target [expr {$sum / $count - $lead}]
+  set removed 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set before [get_property $pin arrival_max_rise]
+    for {set round 0} {$round < 10} {incr round} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival <= $target + $tolerance} break
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set buffer [get_cells -of_objects $driver]
+      if {![string match align_* [get_full_name $buffer]]} break
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set delay [expr {$arrival - [get_property $input arrival_max_rise]}]
+      if {$arrival - $delay < $target - $tolerance} break
+      # remove_buffers strips every buffer when its argument matches none,
+      # so it is given this one cell alone
+      set buffer_name [get_full_name $buffer]
+      remove_buffers $buffer
+      if {[$block findInst $buffer_name] ne "NULL"} {
+        utl::error FLW 210 "align: remove_buffers left $buffer_name in place"
+      }
+      incr removed
+    }
+    utl::info FLW 208 [format "align: %s from %.3f to %.3f ns, target %.3f ns" $name $before \
+      [get_property $pin arrival_max_rise] $target]
+  }
+  utl::info FLW 209 "align: $removed align buffers taken out"
+  return $removed
+}
 
 if {$step in {hold setup}} {
   # ECO_SETUP_MARGIN and ECO_SETUP_MOVES, where set, are the setup repair's
@@ -507,6 +692,15 @@ if {$step in {hold setup}} {
       utl::error FLW 157 "ECO_REPAIR_STEPS holds edits, but ECO_EDIT_TCL names no file"
     }
     source $::env(ECO_EDIT_TCL)
+  }
+  if {$step eq "setup" && "flat" in $::eco_steps} {
+    ::eco_flat_resize $::env(ECO_FLAT_LIST)
+  }
+  if {$step eq "setup" && "strict" in $::eco_steps} {
+    ::eco_strict_diodes $::env(ECO_STRICT_PINS)
+  }
+  if {$step eq "setup" && "align" in $::eco_steps} {
+    ::eco_align_lanes $block
   }
   set kept [::eco_keep_clocks $block]
   if {$step eq "hold" && "hold" in $::eco_steps} {
@@ -615,7 +809,7 @@ if {$step in {hold setup}} {
 
   ::eco_legalise $block $insts
   ::eco_unwire $block $nets
-  if {$step eq "setup" && "size" in $::eco_steps && [env_var_exists_and_non_empty ECO_SIZING_REACH]} {
+  if {$step eq "setup" && ("size" in $::eco_steps || "flat" in $::eco_steps) && [env_var_exists_and_non_empty ECO_SIZING_REACH]} {
     ::eco_unwire_neighbours $block $insts
   }
   orfs_write_db $::env(ECO_OUTPUT)

@@ -311,6 +311,24 @@ export ECO_LONG_NET_CAP_MARGIN   = 0.05
 # the round's extraction to 325 and 330 fF at sign-off (top-run-45), so one
 # more round takes the long-net buffers and hold on the final wires
 export ECO_LONG_ROUND            = 1
+# The sizing round also times the top flat with its four lanes, the lane's
+# final netlist and extraction beside the round's own (the flat step,
+# scripts/flat_resize.tcl), and makes the weak buffers of the seam return
+# selects and of flat paths within 0.15 ns of a miss sg13g2_buf_4: the
+# lane's Liberty views give an input's setup at one slew, and top-run-49
+# read +0.205 ns alone and -0.412 ns flat on the seam return into lane 1.
+export ECO_FLAT_SCRIPT           = scripts/flat_resize.tcl
+export ECO_FLAT_LANE_NETLIST     = $(LANE_VIEWS)/6_final.v
+export ECO_FLAT_LANE_SPEF        = $(LANE_VIEWS)/6_final.spef
+# The sizing round and the strict round also take out align buffers ahead of
+# the lanes' clock pins until each leads the top's mean register arrival by
+# 3.2 ns (the align step, flow/scripts/top_eco.tcl): the latest register
+# through both levels stands 3.62 ns behind a lane's pin, and at the
+# tree's lead of 3.0 ns it came to 5.727 ns against 5.1 ns (top-run-50)
+export ECO_LANE_CLOCK_LEAD       = 3.2
+# The strict antenna deck's pins (make top-strict): a file of pins that take
+# a diode each in a round whose steps hold "strict"
+export ECO_STRICT_PINS           =
 export ECO_THREADS               = 6
 export ECO_PORT_BUFFER           = sg13g2_buf_4
 export ECO_PORT_BUFFER_PORTS     = scan_in* scan_out*
