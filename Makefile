@@ -118,6 +118,7 @@ top-relink:
 TOP_ROUND_HOME   ?= build/top-round
 TOP_ROUND_FROM    = $(TOP_ECO_RESULTS_DIR)
 TOP_ROUND_STEPS   = hold antenna
+TOP_ROUND_LONG    = 0
 TOP_ROUND_RESULTS = $(TOP_ROUND_HOME)/results/ihp-sg13g2/top/base
 TOP_ROUND_FILES   = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.sdc 3_place.sdc 4_cts.sdc clock_period.txt mem.json
 .PHONY: top-round
@@ -128,14 +129,15 @@ top-round:
 	cp $(TOP_ROUND_FROM)/6_final.sdc $(TOP_ROUND_RESULTS)/5_route.sdc
 	cd $(TOP_ROUND_FROM) && cp $(TOP_ROUND_FILES) $(abspath $(TOP_ROUND_RESULTS))/
 	$(MAKE) --no-print-directory top-eco TOP_ECO_HOME=$(TOP_ROUND_HOME) ECO_REPAIR_STEPS="$(TOP_ROUND_STEPS)" \
-	    ECO_ROUTE_WHOLE=0 ECO_ROUTE_KEEP_GUIDES=1 ECO_ROUTE_FULL_AFTER=11 ECO_SIZING_ROUNDS=0 ECO_LONG_ROUND=0
+	    ECO_ROUTE_WHOLE=0 ECO_ROUTE_KEEP_GUIDES=1 ECO_ROUTE_FULL_AFTER=11 ECO_SIZING_ROUNDS=0 ECO_LONG_ROUND=$(TOP_ROUND_LONG)
 
 # The strict antenna deck on the repaired top's GDS (scripts/antenna_strict.sh),
 # the pins behind its markers (scripts/strict_antenna_pins.py), then a round
 # on the kept routing that gives each of them a diode, times the top flat
 # with its lanes again, since the diodes load the seam return pins, brings
 # the lanes' clock pins to their lead (the align step), and repairs hold and
-# antennas (make top-round): the top's final database, in TOP_STRICT_HOME. The deck marks a gate whose diode stands only beside its
+# antennas (make top-round), then a round of long-net buffers and hold on
+# its final wires: the top's final database, in TOP_STRICT_HOME. The deck marks a gate whose diode stands only beside its
 # net's driver or across a via; sign-off's antenna check and the kit's deck
 # count such a diode. TOP_STRICT_REPORT may name the deck's report on that
 # GDS from an earlier run, which is then read in place of a new run.
@@ -155,7 +157,8 @@ top-strict:
 	    PINS_SOURCE="the strict deck's report $(TOP_STRICT_LYRDB) on $(TOP_ECO_RESULTS_DIR)/6_final.gds" \
 	    openroad -no_init -exit -python scripts/strict_antenna_pins.py
 	$(MAKE) --no-print-directory top-round TOP_ROUND_FROM=$(TOP_ECO_RESULTS_DIR) TOP_ROUND_HOME=$(TOP_STRICT_HOME) \
-	    TOP_ROUND_STEPS="flat strict align hold antenna" ECO_STRICT_PINS=$(abspath $(TOP_STRICT_WORK)/pins.txt)
+	    TOP_ROUND_STEPS="flat strict align hold antenna" TOP_ROUND_LONG=1 \
+	    ECO_STRICT_PINS=$(abspath $(TOP_STRICT_WORK)/pins.txt)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

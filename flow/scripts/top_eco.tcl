@@ -200,11 +200,13 @@ if {![env_var_exists_and_non_empty ECO_STEP]} {
       set sizing_round $rounds
       set antenna_rounds 0
       utl::info FLW 192 "sizing round $rounds follows round $round"
-    } elseif {$round == $rounds && $long && $sizing_round > 0 && $long_round == 0} {
+    } elseif {$round == $rounds && $long && ($sizing_round > 0 || !$sizing) && $long_round == 0} {
       # The sizing round's route moves some wires again: on top-run-45 two
       # seam return registers that the round had read at 254 fF came to 325
       # and 330 fF against 300 after it. One more round judges the final
-      # wires.
+      # wires; so it does after a round without sizing (make top-strict),
+      # whose stronger buffers and diodes took u_seam12/ret_data[51] to
+      # 310 fF on top-run-52.
       incr rounds
       set long_round $rounds
       set antenna_rounds 0
@@ -684,6 +686,11 @@ if {$step in {hold setup}} {
   lassign [::eco_snapshot $block] nets insts
   ::eco_report "$round_label, before repair"
 
+  # The align step comes first: remove_buffers stops on the parasitics'
+  # state once diodes have been placed (EST-0104, in top-run-52's first try)
+  if {$step eq "setup" && "align" in $::eco_steps} {
+    ::eco_align_lanes $block
+  }
   # With "edits" in ECO_REPAIR_STEPS the setup session first sources
   # ECO_EDIT_TCL, a list of named edits (flow/top/eco_edits.tcl), before the
   # clock network is held: one of its edits moves a clock pin
@@ -698,9 +705,6 @@ if {$step in {hold setup}} {
   }
   if {$step eq "setup" && "strict" in $::eco_steps} {
     ::eco_strict_diodes $::env(ECO_STRICT_PINS)
-  }
-  if {$step eq "setup" && "align" in $::eco_steps} {
-    ::eco_align_lanes $block
   }
   set kept [::eco_keep_clocks $block]
   if {$step eq "hold" && "hold" in $::eco_steps} {
