@@ -307,12 +307,12 @@ following table.
      - DR-43's and DR-45's fixes were named edits on one routed top, so the rebuilt top lost them: flat setup missed by 0.412 ns on the seam return select into lane 1 (top-run-49 with lane-run-36) and the strict antenna deck found 704 markers (top-run-50)
      - High
      - Steps of the top's repair stage: flat (scripts/flat_resize.tcl on the round's extraction and the lane's final netlist and extraction, the weak buffers it names made ``sg13g2_buf_4``) in the sizing round and the strict round, and strict (a diode beside each pin behind the deck's markers, scripts/strict_antenna_pins.py) in the strict round after the deck's run on the stage's GDS (``make top-strict``)
-     - ``make flat-timing`` on top-run-51 and top-run-52, ``make antenna-strict`` on top-run-52 (runs/top-run-51.rst)
+     - ``make flat-timing`` on top-run-51 and top-run-53: setup +0.119 ns at the slow corner; ``make antenna-strict`` on top-run-53 (runs/top-run-51.rst)
    * - DR-51
      - The lanes' clock pins lead the top's mean register arrival by the lane's mean insertion (3.0 ns), and a lane's latest register stands 3.62 ns behind its pin, so the clock's insertion through both levels came to 5.727 ns and its skew to 1.059 ns (top-run-49), lane 0's pin 0.1 ns ahead of the other three
      - Medium
      - The align step of the top's repair stage takes align buffers out ahead of each lane's pin until it leads the top's mean by 3.2 ns (``ECO_LANE_CLOCK_LEAD``); the limits of 5.1 and 0.7 ns still need a shorter tree in the lane or the top
-     - ``make flat-timing`` on top-run-52 (runs/top-run-51.rst)
+     - ``make flat-timing`` on top-run-53: insertion 5.526 ns and skew 0.956 ns at the slow corner, still over the limits (runs/top-run-51.rst)
 
 
 4 Findings on the Revised Plan

@@ -17,16 +17,18 @@ are delivered as well, because the top's netlist, timing model and
 parasitics stop at the lane boundary, and flat timing, simulation and LVS
 need both levels.
 
-The figures of this document come from the runs of record, top-run-37 for
+Section 3.2 gives the final layout of the current RTL (commit 0df7fde),
+top-run-53 with lane-run-36, whose whole ``signoff`` runs are listed in the
+README. The other figures of this document come from the runs of record, top-run-37 for
 the top (top-run-19, seven repair rounds, five lists of named edits and
 two route-only rounds, runs/top-run-20.rst, runs/top-run-24.rst,
 runs/lane-run-21.rst, runs/top-run-32.rst and runs/top-run-33.rst) and
 lane-run-26 for the lane (lane-run-8, two repair rounds and three lists of named edits, runs/lane-run-15.rst and
 runs/lane-run-21.rst), where no other run is named. The hand-off views are
 those of lane-run-26 and top-run-37, built and read back by ``make
-handoff-lane`` and ``make handoff-top``. Both levels are signed off: the
-whole ``signoff`` runs of lane-run-26 and top-run-37 pass. The items still
-open are the project's own targets listed in section 9. The hand-off
+handoff-lane`` and ``make handoff-top``. The whole ``signoff`` runs of
+lane-run-26 and top-run-37 pass, but the design is not signed off: the
+project's own targets listed in section 9 stay open. The hand-off
 netlists are written from the final databases with
 their antenna diodes, so their instance counts exceed those of the flow's
 netlists by the number of diodes.
@@ -198,28 +200,29 @@ constraint between them.
 The budgets assume an outside device clocked at the mean arrival of its
 clock at the block's registers. The chip's clock tree must therefore clock
 the device of each interface later than the block's clock port by the
-latency of the following table, which the hand-off readback of top-run-37
-measured. The spread of the top's port registers about the mean of ``clk``
-was 0.34 ns at the slow corner in top-run-23. The last column is the mean
-arrival at the lane's registers from the lane's clock pin (run
-lane-run-26), from which the lane's port budgets count, for flat timing.
+latency of the following table, which the hand-off readback of the final
+layout of the current RTL, top-run-53, measured. The spread of the top's
+port registers about the mean of ``clk`` was 0.34 ns at the slow corner in
+top-run-23. The last column is the mean arrival at the lane's registers
+from the lane's clock pin (run lane-run-36), from which the lane's port
+budgets count, for flat timing. The lanes' clock pins lead the top's mean
+``clk`` arrival by 3.2 ns at the slow corner in top-run-53.
 
 =========  ==================  ==================  ==================  ===================
 Corner     ``clk``, ns         ``sen_clk``, ns     ``cfg_clk``, ns     Lane ``clk``, ns
 =========  ==================  ==================  ==================  ===================
-slow       4.576               0.881               0.714               2.906
-typ        2.926               0.557               0.454               1.846
-fast       2.029               0.376               0.309               1.262
+slow       4.859               0.853               0.710               3.045
+typ        3.108               0.540               0.448               1.934
+fast       2.159               0.367               0.303               1.325
 =========  ==================  ==================  ==================  ===================
 
 The comparator outputs must be valid 8.695 - 0.26 - 3.9 = 4.535 ns after
 the edge at the ``clk`` port (design review DR-16 and RV-3). ``make
-flat-timing`` measures them valid 6.854 ns after that edge at the slow
-corner and 2.996 ns at the fast corner on top-run-47, the layout of the
-current RTL (``cmp_data[0]``: clock at its register 4.901 ns, clock to
-output 0.357 ns, output buffer and wire 1.596 ns). The slow corner misses
-by 2.319 ns (open). A receiver clocked at the ``clk`` port itself would see
-them that late.
+flat-timing`` measures them valid 6.867 ns after that edge at the slow
+corner and 2.991 ns at the fast corner on the final layout of the current
+RTL, top-run-53 with lane-run-36, on sign-off's extractions
+(``cmp_data[0]``: clock at its register 4.916 ns, behind the top tree's 20-buffer delay chain that sets its registers to the lanes' insertion; clock to output 0.355 ns; output buffer ``sg13g2_buf_2`` and wire 1.597 ns). The slow corner misses by 2.332 ns (open). A
+receiver clocked at the ``clk`` port itself would see them that late.
 
 4 Resets
 ========

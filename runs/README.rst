@@ -125,6 +125,9 @@ top-run-47      top    GDS, relink not run   -0.674      -15.61    +0.003     0 
 top-run-48      top    GDS                   +0.202      0.00      +0.003     0          n/a          buffer chains; old lane master
 top-run-49      top    GDS                   +0.205      0.00      +0.004     0          n/a          master replaced, diodes; 3 slews
 top-run-50      top    GDS                   +0.205      0.00      +0.004     0          0            one buffer resized; SIGNOFF PASS
+top-run-51      top    GDS                   +0.205      0.00      +0.009     0          0            flat step; flat setup +0.119 ns
+top-run-52      top    GDS                   +0.21       0.00      +0.00      0          0            strict round; one driver at 310 fF
+top-run-53      top    GDS                   +0.206      0.00      +0.001     0          0            long round; SIGNOFF PASS
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -170,6 +173,7 @@ lane-run-35.rst     lane-run-35: buffer chains removed ahead of the setup repair
 top-run-42.rst      top-run-42 to top-run-46: the top's sizing round, on lane-run-35
 top-run-47.rst      lane-run-36, top-run-47: the top of the mended frame control
 top-run-48.rst      lane-run-36 sign-off, top-run-48 to top-run-50: repaired and relinked
+top-run-51.rst      top-run-51 to top-run-53: flat, strict and align steps; the final top
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -263,4 +267,5 @@ f6b43b0    6 passed, 0 failed           28 min
 4e7a588    6 passed, 0 failed           27 min
 664dbe6    6 passed, 0 failed           33 min
 5bac146    passed (landing run)         24 min
+ed81f0b    6 passed, 0 failed           46 min
 =========  ===========================  ========

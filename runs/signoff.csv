@@ -34,16 +34,16 @@ top,bench_last_beat_delay_cycles,33038
 top,bench_last_beat_delay_ns,287262
 top,bench_ref_read_cycles,4
 top,bench_search_cycles,8692
-top,cell_area_um2,702078
+top,cell_area_um2,704229
 top,core_area_um2,1.50876e+07
 top,die_area_um2,1.50913e+07
-top,excepted_endpoints,8400
+top,excepted_endpoints,8404
 top,exceptions,28
-top,hold_slack_ns,0.004414
-top,max_delays_ns,97.5507
+top,hold_slack_ns,0.001304
+top,max_delays_ns,97.5572
 top,period_ns,8.695
-top,power_mw,270.566
-top,setup_slack_ns,0.205378
+top,power_mw,270.501
+top,setup_slack_ns,0.205686
 top,synth_cells,33065
-top,timed_endpoints,32605
-top,wire_length_um,4.40715e+06
+top,timed_endpoints,32607
+top,wire_length_um,4.42342e+06

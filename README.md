@@ -17,40 +17,76 @@ SRAMs, five a lane.
 three channels on the west, the logic region on the east, the seam pins at
 the south end of the east edge and the other buses on the south edge.*
 
-![Routed top](doc/images/top_run52.png)
+![Routed top](doc/images/top_run53.png)
 
-*The top of run top-run-52 (4,106.4 x 3,675.06 um) with its four lanes, the
+*The top of run top-run-53 (4,106.4 x 3,675.06 um) with its four lanes, the
 434.7 um west-to-east arm and the 426.4 um south-to-north arm.*
 
 ## Status
 
 LEVEE-DRE is not signed off. The design is signed off when one `make
 signoff` from a clean checkout gives SIGNOFF PASS at both levels and every
-own check passes. On the current layout, lane-run-36 and top-run-52:
+own check passes. On the current layout, lane-run-36 and top-run-53:
 
 - No clean-checkout `make signoff` has built it, and no `signoff
   --release` run has judged it. The lane is the committed lane flow from a
-  clean start. The top was built across sessions on the lane's clock-tree
+  clean start. The top was built in separate runs on the lane's clock-tree
   views, then repaired, its lane master relinked, and mended by rounds on
   its kept routing and one named edit (runs/top-run-48.rst,
   runs/top-run-51.rst).
-@@FAILS@@
+- Own checks fail on it: `make flat-timing`, on the clock's insertion
+  delay (5.526 ns against 5.1 ns) and skew (0.956 ns against 0.7 ns) and
+  on the comparator outputs' valid time (6.867 ns against 4.535 ns), and
+  `make antenna-strict` (116 markers against none).
 
-@@PASSES@@
+What passes on it: the whole `signoff` runs of lane-run-36 (SIGNOFF
+PASS, 29 checks) and top-run-53 (SIGNOFF PASS, 30 checks); flat setup and
+hold through both levels; the power ratio, the IR sum, scan shift, the
+four-state reset, the clock-gate rules, the lane's floorplan and the die
+checks (with the open items listed below); and both hand-offs, written and
+read back.
 
 ## Targets and results
 
 The current RTL is that of commit 0df7fde. Its layout is lane-run-36 and
-top-run-52. top-run-52 is top-run-50 (the top's flow and repair stage on
+top-run-53. top-run-53 is top-run-50 (the top's flow and repair stage on
 lane-run-36's views, the relinked lane master, a diode round and the named
-edit of flow/top/eco_edits_6.tcl) with the strict round (`make
-top-strict`): the flat step, a diode beside each pin behind the strict
-deck's markers on top-run-50, the lanes' clock pins brought to a lead of
-3.2 ns, and hold and antenna rounds. The following table gives each target
-with its figure on that layout. Figures of the bench come from top-run-52's
-whole `signoff` run, on the RTL of commit 0df7fde.
+edit of flow/top/eco_edits_6.tcl) with the strict round of `make
+top-strict` (top-run-52: the flat step, a diode beside each pin behind the
+strict deck's markers on top-run-50, the lanes' clock pins brought to a
+lead of 3.2 ns, hold and antenna rounds) and its round of long-net buffers
+and hold (runs/top-run-51.rst). The following table gives each target with
+its figure on that layout.
+Figures of the bench come from top-run-53's whole `signoff` run, on the
+RTL of commit 0df7fde.
 
-@@TABLE@@
+| Target | Limit | Figure | Run or check |
+|---|---|---|---|
+| Frame time | 15,000 cycles (plan 14,914) | 14,884 cycles | bench `workload` run, FRAME_CYCLES |
+| Reference-read latency, address issue to window register | 4 cycles | 4 cycles | bench `workload` run, REF_READ_CYCLES |
+| Coarse search and line refinement, `MAC_LANES` = 2 | within the frame pace | 8,692 cycles | bench `workload` run |
+| Delay from a live frame's `sen_sof` to its aligned output | none (interface document) | first beat 24,846 cycles (216.0 us), last beat 33,038 cycles (287.3 us) | bench `workload` run |
+| Idle-to-full standard-cell power | 15% | 3.8%: 17.4 mW idle (685.3 to 1,170.0 us), 458.5 mW full (214.2 to 680.7 us), every pin annotated | `make power-ratio`, lane-run-36 and top-run-53 |
+| Testbench runs | all pass | 12 of 12 at both levels, and the ten extra runs at the top | `signoff` bench |
+| Line and branch coverage | 90% | lane 99.8% and 99.5%, top 99.5% and 98.4% | `signoff` coverage |
+| Mutants caught, all and control | 85% and 70% | lane 90.0% and 85.0%, top 93.3% and 90.0% | `signoff` mutants, survivors in design review DR-44 |
+| Clock-gate enable rules | every enable | 22 of 22 RTL runs | `make gate-check` |
+| Four-state reset | every output known | 4 of 4 | `make x-check` |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane-run-36, `signoff run signoff/lane.toml --record` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-run-53, `signoff run signoff/top.toml --record -D top_work=build/top-r53` |
+| Lane setup and hold, port skew | 0 ns, 0.5 ns | setup +0.092 ns, hold +0.049 ns, port skew 0.457 ns | lane-run-36 |
+| Top setup and hold | 0 ns | setup +0.206 ns (slow), hold +0.001 ns (fast) | top-run-53 |
+| Slew, capacitance, fanout, nets over the antenna ratio | kit limits, none | none at either level | lane-run-36, top-run-53 |
+| drc, lvs, routing, gate-level simulation | clean | clean at both levels (the top's drc on the main rules, the lanes as black boxes that lane-run-36's run passed; top drc 3,907 s); gate-level simulation 24 of 24 at each | lane-run-36, top-run-53 |
+| Static IR drop, lane plus top | 3% per rail | VDD 0.649% (lane 0.051%, top 0.598%), VSS 0.195% | `make ir-sum` |
+| Scan shift through every chain, routed netlists | all shift | lane 8 of 8, top 38 of 38 | `make scan-shift` |
+| Flat setup and hold through both levels, functional mode | 0 ns | setup +0.119 ns (slow, inside a lane), hold +0.150 ns (slow) and +0.001 ns (fast, `cmp_data[15]` to `u_out_merge`); shift mode setup +7.737 ns (slow), hold +0.001 ns (fast) | `make flat-timing`, sign-off's extractions |
+| `clk` insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.526 and 0.956 ns (slow, missed), 2.409 and 0.396 ns (fast) | `make flat-timing` |
+| Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.867 ns at the slow corner (`cmp_data[0]`, missed), 2.991 ns at the fast corner | `make flat-timing` |
+| Strict antenna deck, the top's GDS | no marker | 116 markers on about 22 gates (missed): 34 in the lane's own cell, 50 at lane inputs, 32 at top cells; 704 on top-run-50 before the strict step, 70 on the top of record | `make antenna-strict` |
+| Lane utilisation and logic density at placement | 52% +/- 2%, 65% | 54.6% and 71.1% (missed) | `make lane-check`, lane-run-6's placement |
+| Die area and aspect; plain stretches of the arms | 15,093,200 um2, 1.0 to 1.2; 30 um | 15,091,266 um2, 1.117; 491.40 um (south-to-north arm, north end) and 212.16 um (west-to-east arm, east end), missed | `make die-check` |
+| Hand-off views read back | every view | both levels written and read back; the top's views time setup +0.206 ns (slow) and hold +0.001 ns (fast) | `make handoff-lane`, `make handoff-top` |
 
 signoff/pending lists every target that is missed, with its best figure
 and cause. The clean-clone CI result of each landed commit is in
@@ -58,7 +94,59 @@ runs/README.rst.
 
 ## Open items
 
-@@OPEN@@
+- No clean-checkout `make signoff` has built the current layout, and no
+  `signoff --release` run has judged it (`current_rtl`,
+  `release_rebuild` in signoff/pending). The release's clean-checkout run took 245
+  minutes, and the lane's repair stage, which it lacked, adds about 225
+  minutes. `make top-eco` with the flat and align steps in its sizing
+  round has not run; those steps ran in `make top-round` and `make
+  top-strict` (runs/top-run-51.rst).
+- Through both levels the clock's insertion delay is 5.526 ns and its
+  skew 0.956 ns at the slow corner, against 5.1 and 0.7 ns (`flat_clock`).
+  A lane's latest register stands 3.62 ns behind the lane's clock pin and
+  its own sinks spread over 0.95 ns, so this needs a shorter, tighter tree
+  in the lane, or a shorter top tree; the align step brought the lanes'
+  pins 0.1 to 0.2 ns earlier (design review DR-51).
+- The comparator outputs are valid 6.867 ns after the `clk` port edge at
+  the slow corner, against 4.535 ns (design review DR-16, RV-3;
+  `cmp_valid_time`): their registers take the clock at the top tree's
+  mean arrival, about 4.9 ns, and the output buffer and wire add about
+  1.6 ns.
+- The strict antenna deck (`make antenna-strict`), which counts a diode
+  only on a gate's own net below the wire that breaks the ratio, finds 116
+  markers on top-run-53 (`antenna_strict`): 34 in the lane's own cell,
+  which the lane's own antenna check passes, 50 at gates inside a lane
+  behind its inputs and 32 at top cells. The strict step took top-run-50's
+  704 to 116, and all but one of the pins behind the markers now have a
+  diode within 10 um, so another round of the same rule would add one
+  diode; the top of record had 70. Sign-off's antenna check passes at both
+  levels.
+- Flat hold at the fast corner passes by 0.001 ns, on a top path from
+  the `cmp_data[15]` register to `u_out_merge/merge_data[11]`; the top's
+  own sign-off reads its hold on the same path.
+- The far ends of the arms hold no logic over 491.40 um (north end of the
+  south-to-north arm) and 212.16 um (east end of the west-to-east arm),
+  against 30 um (`arm_plain_stretch`); the lane's utilisation (54.6%) and
+  logic density (71.1%) at placement miss 52% +/- 2% and 65%
+  (`utilisation`, `logic_density`).
+- The flat step reads the lane's flow netlist, which lacks the lane's
+  antenna diodes, so their parasitics are dropped with a warning; sign-off
+  and `make flat-timing` read sign-off's netlist with them.
+- The clock-gate rules of the specification, section 8.4, are checked by
+  `make gate-check` beside the bench; sign-off's own bench cannot carry the
+  monitor, so the two mutants that hold an enable open survive its mutant
+  check (design review DR-27). Ten mutants survive the bench (design
+  review DR-44).
+- The sensor reset reaches the FIFO's write side as data: `cap_run` and
+  `cap_valid` sample it at each `sen_clk` edge beside the beat, so a reset
+  within a register's aperture can leave them metastable for one
+  `sen_clk` cycle before the write side uses them. No check of this
+  project or of `signoff` judges such a reset-domain crossing.
+- The bench has no case of the `SEN_OVERRUN` flag for a frame dropped at
+  the eight-frame limit, nor of the 65,535-frame count limit.
+- `signoff` can lose a bench start to a race between its own threads
+  ("Text file busy"); `make ci` and `make signoff` then run that step
+  once more and say so.
 
 ## Release 1.0 and the databases of record
 
