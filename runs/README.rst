@@ -268,4 +268,5 @@ f6b43b0    6 passed, 0 failed           28 min
 664dbe6    6 passed, 0 failed           33 min
 5bac146    passed (landing run)         24 min
 ed81f0b    6 passed, 0 failed           46 min
+299add5    6 passed, 0 failed           20 min
 =========  ===========================  ========
