@@ -56,6 +56,39 @@ lane-eco:
 	@test -f $(LANE_RESULTS_DIR)/6_1_fill.odb || { echo "lane-eco: no 6_1_fill.odb written"; exit 1; }
 	$(LANE) do-6_final.sdc do-6_report do-gds
 
+# The strict antenna deck on the lane's final GDS (scripts/antenna_strict.sh),
+# the gate inputs behind its markers (scripts/strict_antenna_pins.py), then a
+# round on the final database that gives each a diode in its row and routes
+# those nets again (flow/scripts/lane_eco.tcl with the strict step alone), and
+# the report and GDS, in place. The lane's own antenna check counts a diode
+# that joins its gate only through a metal above the wire that breaks the
+# ratio; the deck does not. LANE_STRICT_REPORT may name the deck's report
+# from an earlier run, which is then read against the lane's database in
+# place of a new run.
+LANE_STRICT_WORK    = build/lane-strict
+LANE_STRICT_REPORT ?=
+LANE_STRICT_LYRDB   = $(or $(LANE_STRICT_REPORT),$(LANE_STRICT_WORK)/antenna.lyrdb)
+LANE_STRICT_ARGS    = ECO_DATABASE=$(abspath $(LANE_STRICT_WORK))/6_0_strict_in.odb ECO_REPAIR_STEPS=strict \
+    ECO_STRICT_PINS=$(abspath $(LANE_STRICT_WORK))/pins.txt ECO_PORT_SKEW= ECO_GATE_TEST_ENABLE=0 \
+    ECO_LONG_NET_BUFFER= ECO_BUFFER_CHAIN= ECO_OUTPUT_DRIVER= ECO_PORT_BUFFER= ECO_FENCE_BUFFER= \
+    ECO_FINAL_PASS=0 ECO_INPUT_DIODES=0
+.PHONY: lane-strict
+lane-strict:
+	@if [ -z "$(LANE_STRICT_REPORT)" ]; then \
+	    CHECK_WORK=$(LANE_STRICT_WORK) scripts/antenna_strict.sh $(LANE_RESULTS_DIR)/6_final.gds levee_lane; \
+	    test -s $(LANE_STRICT_LYRDB) || { echo "lane-strict: the deck wrote no report"; exit 1; }; \
+	fi
+	mkdir -p $(LANE_STRICT_WORK)
+	LEVEL=lane STRICT_LYRDB=$(LANE_STRICT_LYRDB) LANE_ODB=$(LANE_RESULTS_DIR)/6_final.odb \
+	    PINS_OUT=$(LANE_STRICT_WORK)/pins.txt \
+	    PINS_SOURCE="the strict deck's report $(LANE_STRICT_LYRDB), read against $(LANE_RESULTS_DIR)/6_final.odb" \
+	    openroad -no_init -exit -python scripts/strict_antenna_pins.py
+	@if ! grep -qv '^#' $(LANE_STRICT_WORK)/pins.txt; then echo "lane-strict: no pin to mend"; exit 0; fi; \
+	cp $(LANE_RESULTS_DIR)/6_final.odb $(LANE_STRICT_WORK)/6_0_strict_in.odb && \
+	$(LANE) run RUN_SCRIPT=flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_strict $(LANE_STRICT_ARGS) && \
+	test -f $(LANE_RESULTS_DIR)/6_1_fill.odb && \
+	$(LANE) do-6_final.sdc do-6_report do-gds
+
 lane-check:
 	$(LANE) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
@@ -137,10 +170,12 @@ top-round:
 # with its lanes again, since the diodes load the seam return pins, brings
 # the lanes' clock pins to their lead (the align step), and repairs hold and
 # antennas (make top-round), then a round of long-net buffers and hold on
-# its final wires: the top's final database, in TOP_STRICT_HOME. The deck marks a gate whose diode stands only beside its
-# net's driver or across a via; sign-off's antenna check and the kit's deck
-# count such a diode. TOP_STRICT_REPORT may name the deck's report on that
-# GDS from an earlier run, which is then read in place of a new run.
+# its final wires: the top's final database, in TOP_STRICT_HOME. The deck
+# counts a diode against a metal only where that metal and those below join
+# it to the gate; sign-off's antenna check and the kit's deck count a diode
+# anywhere on the net. TOP_STRICT_REPORT may name the deck's report from an
+# earlier run, which is then read against the stage's database in place of
+# a new run.
 TOP_STRICT_HOME   ?= build/top-final
 TOP_STRICT_WORK    = $(TOP_ECO_HOME)/strict
 TOP_STRICT_REPORT ?=
@@ -152,9 +187,9 @@ top-strict:
 	    test -s $(TOP_STRICT_LYRDB) || { echo "top-strict: the deck wrote no report"; exit 1; }; \
 	fi
 	mkdir -p $(TOP_STRICT_WORK)
-	STRICT_LYRDB=$(TOP_STRICT_LYRDB) TOP_ODB=$(TOP_ECO_RESULTS_DIR)/6_final.odb LANE_ODB=$(LANE_VIEWS)/6_final.odb \
+	LEVEL=top STRICT_LYRDB=$(TOP_STRICT_LYRDB) TOP_ODB=$(TOP_ECO_RESULTS_DIR)/6_final.odb LANE_ODB=$(LANE_VIEWS)/6_final.odb \
 	    PINS_OUT=$(TOP_STRICT_WORK)/pins.txt \
-	    PINS_SOURCE="the strict deck's report $(TOP_STRICT_LYRDB) on $(TOP_ECO_RESULTS_DIR)/6_final.gds" \
+	    PINS_SOURCE="the strict deck's report $(TOP_STRICT_LYRDB), read against $(TOP_ECO_RESULTS_DIR)/6_final.odb" \
 	    openroad -no_init -exit -python scripts/strict_antenna_pins.py
 	$(MAKE) --no-print-directory top-round TOP_ROUND_FROM=$(TOP_ECO_RESULTS_DIR) TOP_ROUND_HOME=$(TOP_STRICT_HOME) \
 	    TOP_ROUND_STEPS="flat strict align hold antenna" TOP_ROUND_LONG=1 \

@@ -134,10 +134,10 @@ endef
 
 SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory -j1
 
-# The lane through its repair stage, then its views, which the top reads. A
-# build that fails stops the steps that need it.
+# The lane through its repair stage and its strict round, then its views,
+# which the top reads. A build that fails stops the steps that need it.
 signoff-step-lane-build:
-	$(call signoff_step,lane-build,$(SIGNOFF_SUBMAKE) $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco $(HANDOFF)/stamps/lane-views)
+	$(call signoff_step,lane-build,$(SIGNOFF_SUBMAKE) $(filter-out lane-finish,$(SIGNOFF_STAGES:%=lane-%)) lane-eco lane-strict $(HANDOFF)/stamps/lane-views)
 	@[ "$$(cat $(SIGNOFF_LOGS)/lane-build.status)" = 0 ]
 
 # The top through its repair stage and the strict round, whose folder

@@ -261,6 +261,9 @@ export ECO_LONG_NET_SLEW       = 2.1
 # list of named edits on the database of record (flow/lane/eco_edits.tcl)
 export ECO_REPAIR_STEPS        =
 export ECO_EDIT_TCL            =
+# With "strict" in ECO_REPAIR_STEPS, the first round gives each gate input
+# that ECO_STRICT_PINS names a diode beside it (make lane-strict)
+export ECO_STRICT_PINS         =
 # A repair round keeps the guides of the nets that it touches, and its setup
 # repair only resizes cells and swaps pins (flow/scripts/lane_eco.tcl). In
 # runs lane-run-12 and lane-run-14 the nets without guides were left to the

@@ -167,7 +167,7 @@ proc ::eco_edit_split {driver box master name} {
 # block the diode stands just outside the block's edge nearest the pin, so
 # that the router joins it to the pin on the lowest metal, below the wire
 # that breaks the ratio. The stage legalises it with the other new cells.
-proc ::eco_edit_diode {pin master} {
+proc ::eco_edit_diode {pin master {name ""}} {
   set iterm [::eco_edit_iterm $pin]
   set net [::eco_edit_net $pin]
   set block [ord::get_db_block]
@@ -179,7 +179,15 @@ proc ::eco_edit_diode {pin master} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
+    # In the gate's own row, centred on its pin, so that the legaliser takes
+    # the free sites nearest the pin. With the pin's centre as its corner, a
+    # diode went a row or two up (top-run-53), and the router joined three
+    # such diodes to their gates only through Metal4, above the metal that
+    # broke the ratio.
+    set x [expr {$x - [$cell getWidth] / 2}]
+    set y [lindex [$inst getLocation] 1]
+  } else {
     set edge [$inst getBBox]
     set w [$cell getWidth]
     set h [$cell getHeight]
@@ -190,7 +198,9 @@ proc ::eco_edit_diode {pin master} {
       [list [expr {[$edge yMax] - $y}] [expr {$x - $w / 2}] [$edge yMax]]]
     lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
   }
-  set name eco_diode_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]
+  if {$name eq ""} {
+    set name [::eco_diode_name $pin]
+  }
   if {[$block findInst $name] ne "NULL"} {
     utl::error FLW 162 "edit: a cell $name stands already"
   }
@@ -200,4 +210,55 @@ proc ::eco_edit_diode {pin master} {
   [$diode findITerm A] connect $net
   set dbu [$block getDbUnitsPerMicron]
   utl::info FLW 163 "edit: $master $name on [$net getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+}
+
+proc ::eco_diode_name {pin} {
+  return eco_diode_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]
+}
+
+# The strict antenna deck counts a diode against a metal only where that
+# metal and those below join it to the gate. ECO_STRICT_PINS, written by
+# scripts/strict_antenna_pins.py from the deck's report on this level (make
+# lane-strict, make top-strict), names each gate input whose sub-net through
+# the metal over the ratio holds no diffusion; each gets a diode beside it
+# (just outside the edge of a lane or macro for its input). A diode that an
+# earlier strict step gave the pin has failed it, so it is taken out, and
+# the new one takes a name of its own, so that the stage legalises it and
+# routes its net again. A pin whose net is not the one listed stops the stage.
+proc ::eco_strict_diodes {list} {
+  if {$list eq "" || ![file exists $list]} {
+    utl::error FLW 204 "ECO_REPAIR_STEPS holds strict, but ECO_STRICT_PINS names no file ($list)"
+  }
+  set stream [open $list]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set block [ord::get_db_block]
+  set placed 0
+  set replaced 0
+  foreach line $lines {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    # Tcl's list reading drops the database's escapes, so both names lose them
+    lassign $line pin net
+    set is [string map {\\ {}} [[::eco_edit_net $pin] getName]]
+    if {$is ne $net} {
+      utl::error FLW 205 "strict: $pin is on $is, not $net as the pin list gives"
+    }
+    # the new name is taken before the old diodes go, so that it names no
+    # cell of the stage's snapshot, which would hold it where it is put
+    set base [::eco_diode_name $pin]
+    set serial 1
+    while {[$block findInst [set name ${base}_s$serial]] ne "NULL"} {
+      incr serial
+    }
+    foreach iterm [[::eco_edit_net $pin] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ${base}* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr replaced
+      }
+    }
+    ::eco_edit_diode $pin $::env(ECO_DIODE) $name
+    incr placed
+  }
+  utl::info FLW 206 "strict: $placed diodes placed, $replaced earlier diodes of those pins taken out"
 }

@@ -553,6 +553,12 @@ if {!$resume} {
       }
       source $::env(ECO_EDIT_TCL)
     }
+    # "strict" gives each gate input that ECO_STRICT_PINS names a diode beside
+    # it (make lane-strict, flow/scripts/eco_edit_procs.tcl)
+    if {$round == 1 && "strict" in $steps} {
+      source $::env(FLOW_SCRIPTS)/eco_edit_procs.tcl
+      ::eco_strict_diodes $::env(ECO_STRICT_PINS)
+    }
 
     ::eco_hold_clock $block
 

@@ -574,43 +574,6 @@ proc ::eco_flat_resize {list} {
   utl::info FLW 203 "flat: $count buffers made sg13g2_buf_4"
 }
 
-# The strict antenna deck counts a diode only on a gate's own net below the
-# wire that breaks the ratio, so a net's repair diodes beside its driver do
-# not guard a gate at its far end, inside a lane or at the top.
-# ECO_STRICT_PINS, written by scripts/strict_antenna_pins.py from the deck's
-# report on this top (make top-strict), names each pin behind a marker with
-# no diode within 10 um; each gets one beside it (just outside the lane's
-# edge for a lane input). A pin whose net is not the one listed stops the
-# stage; a pin that has its diode already is passed over.
-proc ::eco_strict_diodes {list} {
-  if {$list eq "" || ![file exists $list]} {
-    utl::error FLW 204 "ECO_REPAIR_STEPS holds strict, but ECO_STRICT_PINS names no file ($list)"
-  }
-  source $::env(FLOW_SCRIPTS)/eco_edit_procs.tcl
-  set stream [open $list]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  set block [ord::get_db_block]
-  set placed 0
-  set kept 0
-  foreach line $lines {
-    if {[string match #* $line]} continue
-    # Tcl's list reading drops the database's escapes, so both names lose them
-    lassign $line pin net
-    set is [string map {\\ {}} [[::eco_edit_net $pin] getName]]
-    if {$is ne $net} {
-      utl::error FLW 205 "strict: $pin is on $is, not $net as the pin list gives"
-    }
-    if {[$block findInst eco_diode_[string map {/ _ [ _ ] _ $ _ \\ {}} $pin]] ne "NULL"} {
-      incr kept
-      continue
-    }
-    ::eco_edit_diode $pin $::env(ECO_DIODE)
-    incr placed
-  }
-  utl::info FLW 206 "strict: $placed diodes placed, $kept pins have theirs already"
-}
-
 # The lanes' clock pins lead the top's mean register arrival by
 # LANE_CLOCK_LATENCY after the tree (flow/scripts/top_clock.tcl), each behind
 # a chain of align buffers. The latest register through both levels then
@@ -704,6 +667,7 @@ if {$step in {hold setup}} {
     ::eco_flat_resize $::env(ECO_FLAT_LIST)
   }
   if {$step eq "setup" && "strict" in $::eco_steps} {
+    source $::env(FLOW_SCRIPTS)/eco_edit_procs.tcl
     ::eco_strict_diodes $::env(ECO_STRICT_PINS)
   }
   set kept [::eco_keep_clocks $block]
