@@ -22,8 +22,11 @@
 # but DEF keeps no module: the flat database's names under modules then held
 # a plain slash, which the timer reads as a path through missing cells.
 
+import hashlib
 import os
+import shutil
 import sys
+import tempfile
 
 import odb
 
@@ -59,8 +62,19 @@ if old is None:
     fail(f"{top_odb} has no master {master_name}")
 old_lib = old.getLib().getName()
 
+# The database names a library after its LEF's file name, and a relinked top
+# holds a library of that name already: the LEF is read from a copy named
+# after its content
 libs_before = {lib.getName() for lib in db.getLibs()}
-odb.read_lef(db, lane_lef)
+with open(lane_lef, "rb") as stream:
+    digest = hashlib.sha256(stream.read()).hexdigest()[:12]
+copy_dir = tempfile.mkdtemp(prefix="lane_relink_")
+copy = os.path.join(copy_dir, f"{master_name}_{digest}.lef")
+shutil.copyfile(lane_lef, copy)
+if os.path.basename(copy) in libs_before:
+    fail(f"{top_odb} holds a library of {lane_lef} as it is already")
+odb.read_lef(db, copy)
+shutil.rmtree(copy_dir)
 new = None
 for lib in db.getLibs():
     if lib.getName() in libs_before:
