@@ -128,6 +128,9 @@ top-run-50      top    GDS                   +0.205      0.00      +0.004     0 
 top-run-51      top    GDS                   +0.205      0.00      +0.009     0          0            flat step; flat setup +0.119 ns
 top-run-52      top    GDS                   +0.21       0.00      +0.00      0          0            strict round; one driver at 310 fF
 top-run-53      top    GDS                   +0.206      0.00      +0.001     0          0            long round; SIGNOFF PASS
+top-run-54      top    GDS                   +0.21       0.00      +0.00      0          0            strict round on sub-nets; partial
+lane-run-37     lane   GDS                   +0.092      0.00      +0.047     0          0            lane-strict; SIGNOFF PASS
+top-run-55      top    GDS, relinked         +0.21       0.00      +0.00      0          0            strict round; not judged
 ==============  =====  ====================  ==========  ========  =========  =========  ===========  ===================================
 
 The records of the runs follow.
@@ -174,6 +177,7 @@ top-run-42.rst      top-run-42 to top-run-46: the top's sizing round, on lane-ru
 top-run-47.rst      lane-run-36, top-run-47: the top of the mended frame control
 top-run-48.rst      lane-run-36 sign-off, top-run-48 to top-run-50: repaired and relinked
 top-run-51.rst      top-run-51 to top-run-53: flat, strict and align steps; the final top
+lane-run-37.rst     lane-run-37, top-run-54, top-run-55: strict rounds by sub-net
 ==================  =================================================================
 
 RTL freeze is declared at commit e1a5ea3. The runs lane-place-4 and later
@@ -269,4 +273,5 @@ f6b43b0    6 passed, 0 failed           28 min
 5bac146    passed (landing run)         24 min
 ed81f0b    6 passed, 0 failed           46 min
 299add5    6 passed, 0 failed           20 min
+f27b809    passed (landing run)         19 min
 =========  ===========================  ========

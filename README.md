@@ -39,6 +39,14 @@ own check passes. On the current layout, lane-run-36 and top-run-53:
   on the comparator outputs' valid time (6.867 ns against 4.535 ns), and
   `make antenna-strict` (116 markers against none).
 
+A next layout is built and not yet judged at the top: lane-run-37
+(lane-run-36 after `make lane-strict`, whose whole `signoff` run gives
+SIGNOFF PASS, 29 checks) with top-run-55 (top-run-53 after two strict
+rounds of the new rule, relinked to lane-run-37). The strict deck, the
+top's `signoff` run and the own checks have not run on top-run-55
+(runs/lane-run-37.rst), so the layout of record stays lane-run-36 with
+top-run-53.
+
 What passes on it: the whole `signoff` runs of lane-run-36 (SIGNOFF
 PASS, 29 checks) and top-run-53 (SIGNOFF PASS, 30 checks); flat setup and
 hold through both levels; the power ratio, the IR sum, scan shift, the
@@ -83,7 +91,7 @@ RTL of commit 0df7fde.
 | Flat setup and hold through both levels, functional mode | 0 ns | setup +0.119 ns (slow, inside a lane), hold +0.150 ns (slow) and +0.001 ns (fast, `cmp_data[15]` to `u_out_merge`); shift mode setup +7.737 ns (slow), hold +0.001 ns (fast) | `make flat-timing`, sign-off's extractions |
 | `clk` insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.526 and 0.956 ns (slow, missed), 2.409 and 0.396 ns (fast) | `make flat-timing` |
 | Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.867 ns at the slow corner (`cmp_data[0]`, missed), 2.991 ns at the fast corner | `make flat-timing` |
-| Strict antenna deck, the top's GDS | no marker | 116 markers on about 22 gates (missed): 34 in the lane's own cell, 50 at lane inputs, 32 at top cells; 704 on top-run-50 before the strict step, 70 on the top of record | `make antenna-strict` |
+| Strict antenna deck, the top's GDS | no marker | 116 markers on 11 gate inputs (missed): 34 in the lane's own cell, 40 at a lane gate whose cause is the lane's routing, 42 from the top's routing; 704 on top-run-50 before the strict step, 70 on the top of record; not run on top-run-55 | `make antenna-strict` |
 | Lane utilisation and logic density at placement | 52% +/- 2%, 65% | 54.6% and 71.1% (missed) | `make lane-check`, lane-run-6's placement |
 | Die area and aspect; plain stretches of the arms | 15,093,200 um2, 1.0 to 1.2; 30 um | 15,091,266 um2, 1.117; 491.40 um (south-to-north arm, north end) and 212.16 um (west-to-east arm, east end), missed | `make die-check` |
 | Hand-off views read back | every view | both levels written and read back; the top's views time setup +0.206 ns (slow) and hold +0.001 ns (fast) | `make handoff-lane`, `make handoff-top` |
@@ -100,7 +108,12 @@ runs/README.rst.
   minutes, and the lane's repair stage, which it lacked, adds about 225
   minutes. `make top-eco` with the flat and align steps in its sizing
   round has not run; those steps ran in `make top-round` and `make
-  top-strict` (runs/top-run-51.rst).
+  top-strict` (runs/top-run-51.rst). `make lane-strict` ran once, on
+  lane-run-36 with its deck report read in (about 60 minutes for its
+  round, report and GDS; the deck on the lane takes about 30 more).
+- top-run-55 (runs/lane-run-37.rst) waits for the strict deck, its whole
+  `signoff` run and the own checks; its strict rounds' own extraction
+  reads hold at the fast corner at +0.00 ns.
 - Through both levels the clock's insertion delay is 5.526 ns and its
   skew 0.956 ns at the slow corner, against 5.1 and 0.7 ns (`flat_clock`).
   A lane's latest register stands 3.62 ns behind the lane's clock pin and
@@ -113,14 +126,15 @@ runs/README.rst.
   mean arrival, about 4.9 ns, and the output buffer and wire add about
   1.6 ns.
 - The strict antenna deck (`make antenna-strict`), which counts a diode
-  only on a gate's own net below the wire that breaks the ratio, finds 116
-  markers on top-run-53 (`antenna_strict`): 34 in the lane's own cell,
-  which the lane's own antenna check passes, 50 at gates inside a lane
-  behind its inputs and 32 at top cells. The strict step took top-run-50's
-  704 to 116, and all but one of the pins behind the markers now have a
-  diode within 10 um, so another round of the same rule would add one
-  diode; the top of record had 70. Sign-off's antenna check passes at both
-  levels.
+  against a metal only where that metal and those below join it to the
+  gate, finds 116 markers on top-run-53 (`antenna_strict`), on 11 gate
+  inputs: 3 in the lane's own cell, `hold18173/A` in each lane, and 4 from
+  the top's routing. Each had a diode or driver joined only through a
+  higher metal (design review DR-52). The strict step now lists inputs by
+  that reading, at both levels (`make lane-strict`, `make top-strict`),
+  and on lane-run-37 and top-run-55 the lister reads every one of them
+  joined below its failing metal; the deck has not run on top-run-55. The
+  top of record had 70. Sign-off's antenna check passes at both levels.
 - Flat hold at the fast corner passes by 0.001 ns, on a top path from
   the `cmp_data[15]` register to `u_out_merge/merge_data[11]`; the top's
   own sign-off reads its hold on the same path.
@@ -196,13 +210,14 @@ lane and on the top's synthesized netlist. Other targets:
 | `make lane-eco`, `make top-eco` | Repair stage on each level's routed database. The top's runs rounds of hold, setup, design, diode and sizing steps, with the flat step (scripts/flat_resize.tcl: flat timing with the lanes, weak buffers made stronger) and the align step (lanes' clock pins to their lead) in its sizing round. `ECO_REPAIR_STEPS=edits` with `ECO_EDIT_TCL` applies a list of named edits |
 | `make top-relink` | The lane's master in the routed top's database replaced by its current LEF's (scripts/lane_master_relink.py), then the top's report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
 | `make top-round` | A repair round on a relinked top's final database (`TOP_ROUND_FROM`), routing kept, in a work folder of its own (`TOP_ROUND_HOME`): hold and antenna rounds by default, other steps by `TOP_ROUND_STEPS` |
-| `make top-strict` | The strict antenna deck on the repaired top's GDS, the pins behind its markers (scripts/strict_antenna_pins.py), then a round with the flat, strict (a diode beside each pin), align, hold and antenna steps into build/top-final (`TOP_STRICT_HOME`), the top's final database; `TOP_STRICT_REPORT` may name the deck's report of an earlier run |
+| `make lane-strict` | The strict antenna deck on the lane's final GDS, the gate inputs behind its markers (scripts/strict_antenna_pins.py, `LEVEL=lane`), then a round of the lane's repair stage with the strict step alone (a diode in each input's row), its report and GDS, in build/lane; `LANE_STRICT_REPORT` may name the deck's report of an earlier run |
+| `make top-strict` | The strict antenna deck on the repaired top's GDS, the gate inputs behind its markers and the lane inputs on their sub-nets (scripts/strict_antenna_pins.py), then a round with the flat, strict (a diode beside each pin), align, hold and antenna steps into build/top-final (`TOP_STRICT_HOME`), the top's final database; `TOP_STRICT_REPORT` may name the deck's report of an earlier run |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
 | `make x-check`, `gate-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `antenna-strict` | The project's own checks, run by `make signoff`; the top's read `TOP_WORK` (build/top-final) and `TOP_SIGNOFF` (build/signoff/top) |
 | `make offgrid-check` | Off-grid drc markers against the kit SRAM's vertices; for a drc run that reads the SRAM's layout (top-run-31 and earlier) |
 | `make cap-calibrate` | Extracted against estimated wire capacitance of a routed lane (the factors of flow/scripts/rc_scale.tcl) |
 | `make handoff-lane`, `handoff-top` | Hand-off views of each level in build/handoff |
-| `make signoff` | Both levels to GDS (the top through `make top-eco` and `make top-strict`), `signoff` on each, every own check and both hand-offs, two chains side by side where neither needs the other; build/signoff/summary.txt gets one line a step |
+| `make signoff` | Both levels to GDS (the lane through `make lane-eco` and `make lane-strict`, the top through `make top-eco` and `make top-strict`), `signoff` on each, every own check and both hand-offs, two chains side by side where neither needs the other; build/signoff/summary.txt gets one line a step |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the model |
 
 ## Contents
