@@ -317,7 +317,7 @@ following table.
      - The strict step listed only pins with no diode within 10 um, and placed each diode from the pin's centre, so that the legaliser put it a row or two away; the router joined such diodes, and the lane's own, to their gates only through a metal above the wire that broke the ratio, and 116 markers (11 gate inputs) stayed on top-run-53, 74 of them from the lane's own routing
      - Medium
      - scripts/strict_antenna_pins.py reads each marked gate's sub-net through the failing metal on the routed database and lists the input with no diffusion there (and at the top every lane input on it); diodes stand in the gate's row; ``make lane-strict`` runs the deck and a strict round on the lane, and ``make signoff`` builds the lane through it
-     - lane-run-37: whole ``signoff`` run SIGNOFF PASS; the lister reads every marked input of both levels joined to a diffusion on lane-run-37 and top-run-55. The deck and sign-off on top-run-55 have not run, open (runs/lane-run-37.rst)
+     - lane-run-37: whole ``signoff`` run SIGNOFF PASS, and ``make antenna-strict`` on its own GDS finds no marker (62 on lane-run-36); the lister reads every marked input of both levels joined to a diffusion on lane-run-37 and top-run-55. The deck and sign-off on top-run-55 have not run, open (runs/lane-run-37.rst)
 
 
 4 Findings on the Revised Plan

@@ -69,7 +69,9 @@ again with no router marker, then one antenna round that gave
 ``live_data[31]`` 3 more diodes. ``hold18173``'s diode went to (995.04,
 49.14), 30 um from the gate, since its rows hold a bank of delay cells;
 after the antenna round the lister reads every one of the 7 inputs joined
-to a diffusion below its failing metal.
+to a diffusion below its failing metal. The strict deck on lane-run-37's
+own GDS (scripts/antenna_strict.sh with the lane as top cell, 30 minutes)
+finds no marker (62 on lane-run-36's).
 
 Whole ``signoff`` run (``signoff run signoff/lane.toml --record -j 8``):
 SIGNOFF PASS, 29 checks, drc 6,416 s; setup +0.092 ns, hold +0.047 ns.
@@ -107,8 +109,9 @@ below its failing metal. That is the script's reading, not the deck's.
 =========
 
 - The strict deck on top-run-55's GDS, its whole ``signoff`` run and the
-  own checks on it (flat timing, power ratio, IR sum, scan shift, die
-  check, hand-offs). Until they run, the layout of record stays
+  own checks that need it (flat timing, power ratio, IR sum, hand-offs).
+  ``make scan-shift`` (lane 8 of 8, top 38 of 38) and ``make die-check``
+  (PASS, the same 2 open stretches) ran on top-run-55 with lane-run-37. Until they run, the layout of record stays
   lane-run-36 with top-run-53.
 - A rebuild from the committed flow would do top-run-54's and top-run-55's
   lists in one round, since the lister now adds the lane input.

@@ -41,7 +41,8 @@ own check passes. On the current layout, lane-run-36 and top-run-53:
 
 A next layout is built and not yet judged at the top: lane-run-37
 (lane-run-36 after `make lane-strict`, whose whole `signoff` run gives
-SIGNOFF PASS, 29 checks) with top-run-55 (top-run-53 after two strict
+SIGNOFF PASS, 29 checks, and on whose own GDS the strict deck finds no
+marker) with top-run-55 (top-run-53 after two strict
 rounds of the new rule, relinked to lane-run-37). The strict deck, the
 top's `signoff` run and the own checks have not run on top-run-55
 (runs/lane-run-37.rst), so the layout of record stays lane-run-36 with
@@ -133,7 +134,9 @@ runs/README.rst.
   higher metal (design review DR-52). The strict step now lists inputs by
   that reading, at both levels (`make lane-strict`, `make top-strict`),
   and on lane-run-37 and top-run-55 the lister reads every one of them
-  joined below its failing metal; the deck has not run on top-run-55. The
+  joined below its failing metal. The deck finds no marker on
+  lane-run-37's own GDS (62 on lane-run-36's); it has not run on
+  top-run-55. The
   top of record had 70. Sign-off's antenna check passes at both levels.
 - Flat hold at the fast corner passes by 0.001 ns, on a top path from
   the `cmp_data[15]` register to `u_out_merge/merge_data[11]`; the top's
