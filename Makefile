@@ -176,10 +176,23 @@ top-round:
 # anywhere on the net. TOP_STRICT_REPORT may name the deck's report from an
 # earlier run, which is then read against the stage's database in place of
 # a new run.
+#
+# A round routes nets again after the deck has read them (hold buffers,
+# diodes, long-net buffers), so a net that the deck passed can break the
+# ratio on the round's final wires. The deck therefore reads each round's
+# GDS, and while it finds a marker a further round, up to TOP_STRICT_ROUNDS
+# in all, gives the pins behind it a diode, with the hold and antenna steps
+# alone, so that only those nets and the diodes' are routed again. The
+# round before is kept in TOP_STRICT_HOME-previous. The last round is
+# judged by make antenna-strict, as every round is by sign-off.
 TOP_STRICT_HOME   ?= build/top-final
 TOP_STRICT_WORK    = $(TOP_ECO_HOME)/strict
 TOP_STRICT_REPORT ?=
 TOP_STRICT_LYRDB   = $(or $(TOP_STRICT_REPORT),$(TOP_STRICT_WORK)/antenna.lyrdb)
+TOP_STRICT_ROUNDS      = 3
+TOP_STRICT_MORE_STEPS  = strict hold antenna
+TOP_STRICT_RESULTS     = results/ihp-sg13g2/top/base
+TOP_STRICT_FINAL       = $(TOP_STRICT_HOME)/$(TOP_STRICT_RESULTS)
 .PHONY: top-strict
 top-strict:
 	@if [ -z "$(TOP_STRICT_REPORT)" ]; then \
@@ -194,6 +207,27 @@ top-strict:
 	$(MAKE) --no-print-directory top-round TOP_ROUND_FROM=$(TOP_ECO_RESULTS_DIR) TOP_ROUND_HOME=$(TOP_STRICT_HOME) \
 	    TOP_ROUND_STEPS="flat strict align hold antenna" TOP_ROUND_LONG=1 \
 	    ECO_STRICT_PINS=$(abspath $(TOP_STRICT_WORK)/pins.txt)
+	@round=2; while [ $$round -le $(TOP_STRICT_ROUNDS) ]; do \
+	    work=$(TOP_STRICT_WORK)-$$round; \
+	    echo "top-strict: the deck on round $$((round - 1))'s GDS"; \
+	    if CHECK_WORK=$$work scripts/antenna_strict.sh $(TOP_STRICT_FINAL)/6_final.gds levee_dre; then \
+	        echo "top-strict: no marker after round $$((round - 1))"; exit 0; \
+	    fi; \
+	    test -s $$work/antenna.lyrdb || { echo "top-strict: the deck wrote no report"; exit 1; }; \
+	    LEVEL=top STRICT_LYRDB=$$work/antenna.lyrdb TOP_ODB=$(TOP_STRICT_FINAL)/6_final.odb \
+	        LANE_ODB=$(LANE_VIEWS)/6_final.odb PINS_OUT=$$work/pins.txt \
+	        PINS_SOURCE="the strict deck's report $$work/antenna.lyrdb, read against round $$((round - 1))'s 6_final.odb" \
+	        openroad -no_init -exit -python scripts/strict_antenna_pins.py || exit 1; \
+	    if ! grep -qv '^#' $$work/pins.txt; then \
+	        echo "top-strict: the markers after round $$((round - 1)) name no pin of the top"; exit 0; \
+	    fi; \
+	    rm -rf $(TOP_STRICT_HOME)-previous && mv $(TOP_STRICT_HOME) $(TOP_STRICT_HOME)-previous || exit 1; \
+	    $(MAKE) --no-print-directory top-round TOP_ROUND_FROM=$(TOP_STRICT_HOME)-previous/$(TOP_STRICT_RESULTS) \
+	        TOP_ROUND_HOME=$(TOP_STRICT_HOME) TOP_ROUND_STEPS="$(TOP_STRICT_MORE_STEPS)" TOP_ROUND_LONG=0 \
+	        ECO_STRICT_PINS=$$(realpath $$work/pins.txt) || exit 1; \
+	    round=$$((round + 1)); \
+	done; \
+	echo "top-strict: $(TOP_STRICT_ROUNDS) rounds run; make antenna-strict judges the last"
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -318,6 +318,11 @@ following table.
      - Medium
      - scripts/strict_antenna_pins.py reads each marked gate's sub-net through the failing metal on the routed database and lists the input with no diffusion there (and at the top every lane input on it); diodes stand in the gate's row; ``make lane-strict`` runs the deck and a strict round on the lane, and ``make signoff`` builds the lane through it
      - lane-run-37: whole ``signoff`` run SIGNOFF PASS, and ``make antenna-strict`` on its own GDS finds no marker (62 on lane-run-36); the lister reads every marked input of both levels joined to a diffusion on lane-run-37 and top-run-55. The deck and sign-off on top-run-55 have not run, open (runs/lane-run-37.rst)
+   * - DR-53
+     - ``make top-strict`` ran the strict deck once, on the repaired top's GDS, and its round then routed nets again (diodes, hold buffers, antenna rounds, long-net buffers) with no deck after it; the top that ``make signoff`` builds from a clean checkout of commit 5611b4c holds one marker, ``u_seam12/_1070_/A`` on ``nbr_rsp_data[474]`` (lane 1's output ``nbr_rsp_data[218]``), 465 on Metal4 against 200
+     - Medium
+     - ``make top-strict`` runs the deck on each round's GDS, and while it finds a marker a further round with the strict, hold and antenna steps alone gives the pins behind it a diode, up to three rounds in all; ``make antenna-strict`` judges the last. At a top cell where the lister reads no input as exposed, the deck's marker stands and the input with the most metal is listed
+     - Not run: no build has run the new rounds, open (``antenna_strict`` in signoff/pending)
 
 
 4 Findings on the Revised Plan

@@ -276,4 +276,5 @@ ed81f0b    6 passed, 0 failed           46 min
 f27b809    passed (landing run)         19 min
 fe33d67    6 passed, 0 failed           24 min
 87516db    6 passed, 0 failed           19 min
+5611b4c    passed (landing run)         22 min
 =========  ===========================  ========

@@ -16,7 +16,8 @@
 # wires, vias and pin shapes of the net. Of the inputs whose sub-net holds
 # no diffusion, the one with the most metal there is listed, for a diode
 # beside it in its row, and so is every lane input on that sub-net, for a
-# diode beside the lane's edge. The router then joins most such diodes to
+# diode beside the lane's edge. At a top cell where no input reads so, the
+# deck's marker stands: the input with the most metal there is listed. The router then joins most such diodes to
 # their gate through the lowest metals; whether it did is read by running
 # this script again on the new database with the same report.
 #
@@ -350,15 +351,15 @@ def gate_inputs(gate, x):
     return inputs
 
 
-def exposed(gate, x, metal):
+def exposed(gate, x, metal, any_input=False):
     """The gate's input that the marker stands for: of the inputs whose sub-net
     through the marker's metal holds no diffusion and MIN_METAL_UM of metal or
     more, the one with the most metal in that sub-net (a marker is one gate
-    polygon, so one input)."""
+    polygon, so one input). With any_input, of all the gate's inputs."""
     best = None
     for iterm in gate_inputs(gate, x):
         terms, length = sub_net(iterm, metal)
-        if protected(terms, metal) or sum(length.values()) < min_metal_um:
+        if not any_input and (protected(terms, metal) or sum(length.values()) < min_metal_um):
             continue
         if best is None or sum(length.values()) > sum(best[2].values()):
             best = (iterm, terms, length)
@@ -438,10 +439,18 @@ for (cell, x_um, y_um), (count, metal) in sorted(gates.items()):
     if gate is None:
         fail(f"no top cell under the marker at {x_um} {y_um}")
     listed = 0
-    for iterm, terms, length in exposed(gate, x, metal):
+    found = exposed(gate, x, metal)
+    reading = ""
+    if not found:
+        # The deck is the judge: where this reading finds no input exposed,
+        # the input with the most metal through the failing metal takes the
+        # diode
+        found = exposed(gate, x, metal, any_input=True)
+        reading = ", listed on the deck's marker alone"
+    for iterm, terms, length in found:
         pins[term_name(iterm)] = iterm.getNet().getName()
         notes.append(f"{term_name(iterm)}: Metal{metal} sub-net "
-                     + " ".join(f"{k} {v:.0f} um" for k, v in sorted(length.items())))
+                     + " ".join(f"{k} {v:.0f} um" for k, v in sorted(length.items())) + reading)
         listed += 1
         # a lane input on the same sub-net takes a diode too: beside the
         # lane's edge it stands clear of the logic, on the wire's far end

@@ -48,6 +48,14 @@ top's `signoff` run and the own checks have not run on top-run-55
 (runs/lane-run-37.rst), so the layout of record stays lane-run-36 with
 top-run-53.
 
+The top that `make signoff` builds from a clean checkout of commit
+5611b4c (build/top-final) holds one strict deck marker:
+`u_seam12/_1070_/A` on `nbr_rsp_data[474]` (lane 1's output
+`nbr_rsp_data[218]`), 465 on Metal4 against 200, a miss. `make
+top-strict` runs the deck on each round's GDS and mends in further rounds
+while it finds a marker (design review DR-53); no build has run those
+rounds yet.
+
 What passes on it: the whole `signoff` runs of lane-run-36 (SIGNOFF
 PASS, 29 checks) and top-run-53 (SIGNOFF PASS, 30 checks); flat setup and
 hold through both levels; the power ratio, the IR sum, scan shift, the
@@ -92,7 +100,7 @@ RTL of commit 0df7fde.
 | Flat setup and hold through both levels, functional mode | 0 ns | setup +0.119 ns (slow, inside a lane), hold +0.150 ns (slow) and +0.001 ns (fast, `cmp_data[15]` to `u_out_merge`); shift mode setup +7.737 ns (slow), hold +0.001 ns (fast) | `make flat-timing`, sign-off's extractions |
 | `clk` insertion delay and skew through both levels | 5.1 ns and 0.7 ns | 5.526 and 0.956 ns (slow, missed), 2.409 and 0.396 ns (fast) | `make flat-timing` |
 | Comparator outputs valid after the `clk` port edge (design review DR-16, RV-3) | 4.535 ns | 6.867 ns at the slow corner (`cmp_data[0]`, missed), 2.991 ns at the fast corner | `make flat-timing` |
-| Strict antenna deck, the top's GDS | no marker | 116 markers on 11 gate inputs (missed): 34 in the lane's own cell, 40 at a lane gate whose cause is the lane's routing, 42 from the top's routing; 704 on top-run-50 before the strict step, 70 on the top of record; not run on top-run-55 | `make antenna-strict` |
+| Strict antenna deck, the top's GDS | no marker | 116 markers on 11 gate inputs (missed): 34 in the lane's own cell, 40 at a lane gate whose cause is the lane's routing, 42 from the top's routing; 704 on top-run-50 before the strict step, 70 on the top of record; not run on top-run-55; 1 marker (`u_seam12/_1070_/A`, 465 on Metal4 against 200, missed) on the top that `make signoff` builds from a clean checkout of commit 5611b4c | `make antenna-strict` |
 | Lane utilisation and logic density at placement | 52% +/- 2%, 65% | 54.6% and 71.1% (missed) | `make lane-check`, lane-run-6's placement |
 | Die area and aspect; plain stretches of the arms | 15,093,200 um2, 1.0 to 1.2; 30 um | 15,091,266 um2, 1.117; 491.40 um (south-to-north arm, north end) and 212.16 um (west-to-east arm, east end), missed | `make die-check` |
 | Hand-off views read back | every view | both levels written and read back; the top's views time setup +0.206 ns (slow) and hold +0.001 ns (fast) | `make handoff-lane`, `make handoff-top` |
@@ -107,11 +115,13 @@ runs/README.rst.
   `signoff --release` run has judged it (`current_rtl`,
   `release_rebuild` in signoff/pending). The release's clean-checkout run took 245
   minutes, and the lane's repair stage, which it lacked, adds about 225
-  minutes. `make top-eco` with the flat and align steps in its sizing
-  round has not run; those steps ran in `make top-round` and `make
+  minutes. Here, `make top-eco` with the flat and align steps in its
+  sizing round has not run; those steps ran in `make top-round` and `make
   top-strict` (runs/top-run-51.rst). `make lane-strict` ran once, on
   lane-run-36 with its deck report read in (about 60 minutes for its
-  round, report and GDS; the deck on the lane takes about 30 more).
+  round, report and GDS; the deck on the lane takes about 30 more). Of
+  the clean-checkout `make signoff` of commit 5611b4c only the strict
+  deck's reading on its top is on record here (below).
 - top-run-55 (runs/lane-run-37.rst) waits for the strict deck, its whole
   `signoff` run and the own checks; its strict rounds' own extraction
   reads hold at the fast corner at +0.00 ns.
@@ -138,6 +148,16 @@ runs/README.rst.
   lane-run-37's own GDS (62 on lane-run-36's); it has not run on
   top-run-55. The
   top of record had 70. Sign-off's antenna check passes at both levels.
+- On the top that `make signoff` builds from a clean checkout of commit
+  5611b4c, the deck finds one marker, `u_seam12/_1070_/A` on lane 1's
+  output `nbr_rsp_data[474]`, 465 on Metal4 against 200
+  (`antenna_strict`). A strict round's hold, diode, antenna and long-net
+  steps route nets after the deck has read them, so `make top-strict`
+  runs the deck on each round's GDS and, while it finds a marker,
+  a further round with the strict, hold and antenna steps alone, up to
+  three rounds; where the lister reads no input of a marked top cell as
+  exposed, the input with the most metal takes the diode
+  (design review DR-53). No build has run these rounds yet.
 - Flat hold at the fast corner passes by 0.001 ns, on a top path from
   the `cmp_data[15]` register to `u_out_merge/merge_data[11]`; the top's
   own sign-off reads its hold on the same path.
@@ -214,7 +234,7 @@ lane and on the top's synthesized netlist. Other targets:
 | `make top-relink` | The lane's master in the routed top's database replaced by its current LEF's (scripts/lane_master_relink.py), then the top's report and GDS (`TOP_ECO_HOME`, `LANE_VIEWS`) |
 | `make top-round` | A repair round on a relinked top's final database (`TOP_ROUND_FROM`), routing kept, in a work folder of its own (`TOP_ROUND_HOME`): hold and antenna rounds by default, other steps by `TOP_ROUND_STEPS` |
 | `make lane-strict` | The strict antenna deck on the lane's final GDS, the gate inputs behind its markers (scripts/strict_antenna_pins.py, `LEVEL=lane`), then a round of the lane's repair stage with the strict step alone (a diode in each input's row), its report and GDS, in build/lane; `LANE_STRICT_REPORT` may name the deck's report of an earlier run |
-| `make top-strict` | The strict antenna deck on the repaired top's GDS, the gate inputs behind its markers and the lane inputs on their sub-nets (scripts/strict_antenna_pins.py), then a round with the flat, strict (a diode beside each pin), align, hold and antenna steps into build/top-final (`TOP_STRICT_HOME`), the top's final database; `TOP_STRICT_REPORT` may name the deck's report of an earlier run |
+| `make top-strict` | The strict antenna deck on the repaired top's GDS, the gate inputs behind its markers and the lane inputs on their sub-nets (scripts/strict_antenna_pins.py), then a round with the flat, strict (a diode beside each pin), align, hold and antenna steps into build/top-final (`TOP_STRICT_HOME`), the top's final database; then the deck on each round's GDS and, while it finds a marker, a round with the strict, hold and antenna steps alone, up to `TOP_STRICT_ROUNDS` (3) in all, the round before kept in build/top-final-previous; `TOP_STRICT_REPORT` may name the deck's report of the first round's input |
 | `make lane-check` | Floorplan, pin plan and scan targets on the placed lane |
 | `make x-check`, `gate-check`, `scan-shift`, `power-ratio`, `flat-timing`, `die-check`, `ir-sum`, `antenna-strict` | The project's own checks, run by `make signoff`; the top's read `TOP_WORK` (build/top-final) and `TOP_SIGNOFF` (build/signoff/top) |
 | `make offgrid-check` | Off-grid drc markers against the kit SRAM's vertices; for a drc run that reads the SRAM's layout (top-run-31 and earlier) |
