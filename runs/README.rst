@@ -277,4 +277,5 @@ f27b809    passed (landing run)         19 min
 fe33d67    6 passed, 0 failed           24 min
 87516db    6 passed, 0 failed           19 min
 5611b4c    passed (landing run)         22 min
+76d8b78    6 passed, 0 failed           17 min
 =========  ===========================  ========
